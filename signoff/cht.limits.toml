@@ -1,0 +1,108 @@
+# Teramo-CHT channel tracker: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 96000                      # planned 48,000 placed instances; ceiling at twice that
+
+[limits]
+ir_drop_pct = 3.0                  # static drop per rail
+
+[power]
+macro_mw.fakeram7_128x64 = 4.0     # assumed power of each SRAM
+
+[routing]
+top_layer = "M7"                   # signal layers M1 to M7; M8 and M9 carry power
+
+# Clocks, functional mode
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.136                  # 880 MHz core clock
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func"]
+period_ns = 9.09                   # 110 MHz configuration clock, asynchronous to clk
+uncertainty_ns = [0.008, 0.035]
+
+# Clocks, scan shift mode
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz shift on every clock
+uncertainty_ns = [0.008, 0.035]
+
+# West edge inputs
+[[timing.port]]
+name = ["bin_*", "guard_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["stall"]
+modes = ["func"]
+input_ns = [0.0, 0.62]
+
+# East edge outputs
+[[timing.port]]
+name = ["mat_*", "phasor_*"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+# North edge register port, on cfg_clk
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports: a share of the clock in either mode
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Every port in scan shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["clk", "cfg_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Throughput: one update every 256/G cycles
+[[goal]]
+figure = "update_slot_product"
+value = "bench_update_interval_cycles * bench_tracked_bins"
+max = 256
+
+[[goal]]
+figure = "bench_tracked_bins"
+min = 32
+max = 128
+
+# Latency: fixed, at most 32 enabled cycles from decisions to matrix
+[[goal]]
+figure = "bench_max_latency_max_cycles"
+max = 32
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
+max = 0
