@@ -1,0 +1,468 @@
+==============================
+cht Channel Tracker Interface
+==============================
+
+1. Overview
+===========
+
+The tracker takes the modem's bins, decisions and guard chips at its west edge
+and presents updated channel matrices and phasors to the equalizer at its east
+edge. The register port, clocks, resets and scan ports are at the north edge,
+and the south edge has no pins. Every west and east port is on ``clk`` and the
+register port is on ``cfg_clk``. Data ports are registered at the edge, and
+every port is sampled or launched on the rising edge of its clock.
+
+The arithmetic that produces the matrices and phasors is specified in the cht
+Channel Tracker Specification, sections 4 and 5.
+
+2. Ports
+========
+
+The ports are listed in the following table.
+
+============  ===  =====  ========  =====  ==============================================
+Name          Dir  Width  Clock     Edge   Function
+============  ===  =====  ========  =====  ==============================================
+bin_valid     in   1      clk       West   bin beat valid
+bin_index     in   9      clk       West   block parity [8], pair index [7:0]
+bin_data      in   96     clk       West   bins 2p and 2p + 1 of both chains
+dec_valid     in   1      clk       West   decision beat valid
+dec_index     in   9      clk       West   block parity [8], pair index [7:0]
+dec_data      in   96     clk       West   re-modulated decisions of bins 2p and 2p + 1,
+                                           both streams
+guard_valid   in   1      clk       West   guard beat valid
+guard_data    in   80     clk       West   two guard chips of both chains
+stall         in   1      clk       West   modem sequencer stall
+mat_valid     out  1      clk       East   matrix beat valid
+mat_index     out  9      clk       East   tracked bin index i, 0 to 511
+mat_data      out  112    clk       East   updated H, four entries
+phasor_valid  out  1      clk       East   phasor beat valid, once a decision block
+phasor_data   out  96     clk       East   four phasors
+reg_req       in   1      cfg_clk   North  register request
+reg_we        in   1      cfg_clk   North  write when high, read when low
+reg_addr      in   8      cfg_clk   North  register word address
+reg_wdata     in   32     cfg_clk   North  write data
+reg_ack       out  1      cfg_clk   North  acknowledge, one-cycle pulse
+reg_rdata     out  32     cfg_clk   North  read data, valid with reg_ack
+clk           in   1                North  core clock, 880 MHz
+cfg_clk       in   1                North  register clock, 110 MHz, asynchronous to clk
+rst_n         in   1      async     North  core reset, active low
+cfg_rst_n     in   1      async     North  register reset, active low
+scan_en       in   1      both      North  scan shift enable
+scan_in       in   16     by chain  North  scan chain inputs
+scan_out      out  16     by chain  North  scan chain outputs
+============  ===  =====  ========  =====  ==============================================
+
+The scan chains are stitched at synthesis, and each chain is clocked by
+``clk`` or by ``cfg_clk``, never both. In the RTL ``scan_out`` is driven low.
+In the ``func`` mode ``scan_en`` is held low.
+
+The port budgets at the slow corner are listed in the following table. Delays
+are given against the clock at the macro's clock pin. Every port is assumed to
+be driven by a BUFx4 cell (BUFx8 for the clocks) and to load 4 fF.
+
+===============  ========  =================  =================
+Ports            Clock     Input delay        Output delay
+===============  ========  =================  =================
+bin_*, guard_*   clk       450 ps
+dec_*            clk       400 ps
+stall            clk       620 ps
+mat_*, phasor_*  clk                          500 ps
+reg_*            cfg_clk   4 ns               4 ns
+scan_*           by chain  40% of the period  40% of the period
+===============  ========  =================  =================
+
+3. Data Formats
+===============
+
+3.1 Indexes
+-----------
+
+``bin_index`` and ``dec_index`` carry the block parity q in bit 8 and the pair
+index p in bits 7:0. A beat carries bins 2p and 2p + 1. ``mat_index`` carries
+the bin index i (0 to 511) of the tracked bin and has no parity bit.
+
+3.2 Bins and Decisions
+----------------------
+
+A 24-bit field holds one complex value, with I in bits [11:0] and Q in bits
+[23:12], each Q1.11. The fields of ``bin_data`` and ``dec_data`` are laid out
+as in the following table. ``bin_data`` carries receive chains and
+``dec_data`` carries streams.
+
+=======  ===================  ====================
+Bits     bin_data             dec_data
+=======  ===================  ====================
+[23:0]   bin 2p, chain 0      bin 2p, stream 0
+[47:24]  bin 2p, chain 1      bin 2p, stream 1
+[71:48]  bin 2p + 1, chain 0  bin 2p + 1, stream 0
+[95:72]  bin 2p + 1, chain 1  bin 2p + 1, stream 1
+=======  ===================  ====================
+
+3.3 Guard Chips
+---------------
+
+A 20-bit field holds one guard chip, with I in bits [9:0] and Q in bits
+[19:10], each Q1.9. Beat m of a burst carries chips 2m and 2m + 1 of both
+chains, laid out as in the following table.
+
+=======  ====================
+Bits     guard_data
+=======  ====================
+[19:0]   chip 2m, chain 0
+[39:20]  chip 2m, chain 1
+[59:40]  chip 2m + 1, chain 0
+[79:60]  chip 2m + 1, chain 1
+=======  ====================
+
+3.4 Matrix
+----------
+
+A 28-bit field of ``mat_data`` holds one entry h[r][s] of the updated matrix,
+from stream s to receive chain r, with I in bits [13:0] and Q in bits [27:14],
+each Q2.12. The fields are laid out as in the following table.
+
+========  ===========================
+Bits      mat_data
+========  ===========================
+[27:0]    h00, chain 0 from stream 0
+[55:28]   h01, chain 0 from stream 1
+[83:56]   h10, chain 1 from stream 0
+[111:84]  h11, chain 1 from stream 1
+========  ===========================
+
+3.5 Phasors
+-----------
+
+A 24-bit field of ``phasor_data`` holds the phasor phi[r][s] of chain r and
+stream s, with I in bits [11:0] and Q in bits [23:12], each Q2.10, so 1.0 is
+1024. The fields are laid out as in the following table.
+
+=======  =========================
+Bits     phasor_data
+=======  =========================
+[23:0]   phi00, chain 0, stream 0
+[47:24]  phi01, chain 0, stream 1
+[71:48]  phi10, chain 1, stream 0
+[95:72]  phi11, chain 1, stream 1
+=======  =========================
+
+4. Beats and Stall
+==================
+
+4.1 Enabled Cycles
+------------------
+
+Cycle n lies between clock edges n and n + 1 of ``clk``. The stall register
+holds the ``stall`` pin as sampled at edge n during cycle n, and cycle n is
+enabled when the stall register is 0 during it. Every ``clk`` register except
+the stall register and the synchronizers updates at edge n + 1 only if cycle n
+is enabled. This includes the west port registers.
+
+4.2 West Ports
+--------------
+
+The west port registers capture the pins at edge n + 1 when cycle n is enabled.
+A beat driven on the pins for edge n + 1 is therefore taken only if ``stall``
+was low at edge n, so the modem's sequencer raises ``stall`` one cycle ahead.
+Pins at an edge whose previous cycle is stalled are ignored. A beat is taken
+when its valid was high. The enabled cycle of a beat is the enabled cycle in
+which it sits in the port register. The west streams have no back-pressure.
+
+4.3 East Ports
+--------------
+
+``mat_valid`` and ``phasor_valid`` are their valid registers AND NOT the stall
+register. An east beat is presented only in an enabled cycle, so exactly once,
+and its data is stable from the cycle its register is loaded until it is
+presented.
+
+4.4 Example
+-----------
+
+The following table shows a stall of two cycles. The stall pin is high at edges
+1 and 2, so cycles 1 and 2 are stalled. Beat A sits in the west port register
+from cycle 1, and its enabled cycle is cycle 3. Beat Q is loaded into the east
+port register at edge 1 and presented in cycle 3.
+
+=  ===============  =======  ==================  =============  =============  =========
+n  stall at edge n  Cycle n  Pins at edge n + 1  West register  East register  mat_valid
+=  ===============  =======  ==================  =============  =============  =========
+0  0                enabled  A, taken            earlier beat   P              1
+1  1                stalled  ignored             A              Q              0
+2  1                stalled  ignored             A              Q              0
+3  0                enabled  B, taken            A              Q              1
+4  0                enabled  C, taken            B              R              1
+5  0                enabled  D, taken            C              S              1
+=  ===============  =======  ==================  =============  =============  =========
+
+4.5 Latency
+-----------
+
+The latency of a tracked bin is the number of enabled cycles from the enabled
+cycle of its decision beat to the enabled cycle of its matrix beat, which is the
+difference of their counts of enabled cycles. It is LATENCY_TBD enabled cycles
+for every bin, and the limit is 32. Stalls do not change it.
+
+5. Streams and Blocks
+=====================
+
+5.1 Bin Blocks
+--------------
+
+A bin block is 256 consecutive enabled beats with pair index 0 to 255, all with
+the same parity bit. It starts on a taken bin beat with pair index 0.
+Consecutive bin blocks start at least 288 enabled cycles apart and alternate
+parity.
+
+The block counter b counts bin blocks from the end of the initialization sweep,
+the first being 0. The offset of block b is o = b mod S, and it is stored with
+the bank of the block's parity.
+
+5.2 Decision Blocks
+-------------------
+
+A decision block follows the same rules on the ``dec_*`` ports. Each decision
+beat is taken 8 to 480 enabled cycles after the bin beat of the same parity and
+pair index, so a decision block can trail its bins by more than a block, and the
+parity bit pairs it with its bin bank. Pair 0 of a decision block is taken at
+least L enabled cycles after pair 255 of the previous decision block, so that
+two updates are never closer than one slot.
+
+Each bin bank has a flag. A core reset clears both flags, and the flag of bank
+q is set when a bin block of parity q starts after the core is ready. A decision
+block of parity q reads the flag and the offset of bank q at its pair 0 beat. If
+the flag is clear, the whole decision block is ignored, with no phasor beat, no
+matrix beat and no state write. A decision block is enabled when its flag is
+set.
+
+5.3 Tracked Bins and Matrix Beats
+---------------------------------
+
+In a block with offset o, pair p is tracked when p mod (S/2) = o >> 1. Its
+tracked bin is i = 2p + (o & 1), and its slot, which is the address in the bin
+buffer and the state banks, is k = p / (S/2) = i / S. For example, at G = 64
+(S = 8) a block with o = 5 tracks pairs 2, 6, 10 to 254, bins 5, 13, 21 to 509,
+in slots 0 to 63.
+
+The tracked bin's received values are written into bin bank q at address k.
+For each tracked decision beat of an enabled decision block, the core reads y
+from bin bank q and the state at slot k, performs the update and writes the
+state back, and presents one matrix beat with ``mat_index`` = i and
+``mat_data`` the new H. The matrix beats of a block follow in pair order, L
+enabled cycles apart, which is the throughput of one update every 256/G cycles.
+
+5.4 Phasor Beats
+----------------
+
+Each enabled decision block presents one phasor beat, PHASOR_TBD enabled cycles
+after the enabled cycle of its pair 0 beat. It carries the phasors that every
+update of the block applies. An ignored decision block presents none.
+
+5.5 Guard Bursts
+----------------
+
+A guard burst is 32 consecutive enabled beats with ``guard_valid`` high, and the
+enabled cycle before its first beat has ``guard_valid`` low. A window starts
+only on such a first beat, so a burst joined late, with ``guard_valid`` already
+high when the core became ready, is dropped. Consecutive windows start at least
+256 enabled cycles apart. A window uses the TAU value active at its first beat.
+
+5.6 Stream Rules
+----------------
+
+The rules of sections 5.1, 5.2 and 5.5 are requirements on the modem. The
+behaviour of the tracker outside them is not specified, and the testbench
+asserts every one of them, the gap of L cycles between decision blocks included.
+
+6. Register Port
+================
+
+6.1 Handshake
+-------------
+
+A request starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` valid. The requester holds all four until ``reg_ack``.
+``reg_ack`` is a pulse of one ``cfg_clk`` cycle, ACK_TBD cycles after the edge
+at which ``reg_req`` is first sampled high, and ``reg_rdata`` is valid in that
+cycle. ``reg_rdata`` is 0 for a write. A write has taken effect when it is
+acknowledged.
+
+Requests are served one at a time. ``reg_req`` must be low for at least one
+cycle between requests, and a ``reg_req`` still high after its acknowledge is
+not a new request. No request is acknowledged while the configuration reset is
+active.
+
+6.2 Register Map
+----------------
+
+``reg_addr`` is a word address and the data is 32 bits. The registers are listed
+in the following table. Bits not listed read 0, and writes to them are ignored.
+
+=====  ==========  ======  ==========  ==============================================
+Addr   Name        Access  Reset       Fields
+=====  ==========  ======  ==========  ==============================================
+0x00   ID          RO      0x43485401  constant
+0x01   LAMBDA      RW      0x0000FAE1  [15:0] lambda, Q0.16, 0.98 at reset
+0x02   LAMBDA_INV  RW      0x00010539  [16:0] 1/lambda, Q1.16, 66873 at reset
+0x03   TAU         RW      0x00000000  [5:0] tracked timing
+0x04   COMMIT      WO, RO  0x00000000  a write commits, [0] reads commit pending
+0x05   STATUS      RO      0x00000000  [0] core ready, [1] commit pending, [31:16]
+                                       enabled decision blocks since core reset
+0x06   ACTIVE      RO      0x00000000  [15:0] active lambda, [21:16] active tau
+other              RO      0x00000000  reads 0, writes ignored
+=====  ==========  ======  ==========  ==============================================
+
+LAMBDA must lie in the supported range of 58982 to 65471 (lambda 0.9 to 0.999),
+and software writes LAMBDA_INV as round(2^16 / lambda). TAU is the tracked
+timing in chips (cht Channel Tracker Specification, section 5.2).
+
+STATUS[31:16] and ACTIVE are a snapshot, taken in the core at each decision
+block start, each configuration copy and the end of the initialization sweep.
+The snapshot crosses to ``cfg_clk`` as a whole, qualified by a synchronized
+toggle, so a read returns fields of one snapshot. STATUS[31:16] counts the
+enabled decision blocks since the core reset, modulo 2^16.
+
+7. Configuration Commit
+=======================
+
+A write to COMMIT, with any data, loads the hold register with the present
+values of LAMBDA, LAMBDA_INV and TAU and sends a request to the core. COMMIT[0]
+and STATUS[1] read 1 from that write until the core's acknowledge has crossed
+back.
+
+The core copies the hold register into its active configuration at the first
+enabled cycle in which it sees the request and one of the following holds:
+
+a. the core is in its initialization sweep,
+b. a decision block starts, that is, its pair 0 beat is in the cycle, and that
+   block uses the new values,
+c. no decision block and no guard window is in progress.
+
+An enabled decision block is in progress from its pair 0 beat to its pair 255
+beat, and an ignored one never is. A guard window is in progress from its first
+beat to its phase commit (cht Channel Tracker Specification, section 5.6). After the copy the core
+acknowledges, and the snapshot of ACTIVE is taken.
+
+A guard window uses the TAU active at its first beat, and an update uses the
+LAMBDA and LAMBDA_INV active at the start of its decision block.
+
+When the register side sees the core leave a reset, it commits the hold
+register again by itself if a commit was made since the last configuration
+reset. While it sees the core in reset, it abandons a pending commit, and it
+then recommits in the same way.
+
+8. Resets
+=========
+
+8.1 Core Reset Alone
+--------------------
+
+A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
+
+- The stall register is cleared and every clock-gate enable is forced on, so the
+  reset acts even while ``stall`` is high.
+- The control state, the bank flags, the phase references and the pending
+  angles are cleared, and the active configuration returns to the reset values
+  of LAMBDA, LAMBDA_INV and TAU (section 6.2).
+- After the synchronized release the core writes H = 0 and P = delta I into all
+  128 slots, one slot per enabled cycle, so a stall lengthens the sweep.
+- The core then becomes ready, READY_TBD enabled cycles after the first ``clk``
+  edge at which ``rst_n`` is sampled high. It takes bins from the next pair
+  index 0, so the first bin block has b = 0 and offset 0, guard chips from the
+  next burst start, and decisions from the next decision pair 0.
+- Decision blocks whose bins came before the reset find their bank flag clear
+  and are ignored.
+- The register port keeps working. STATUS[0] reads 0 until the sweep is done
+  and no automatic recommit is pending (section 7), and STATUS[31:16] restarts
+  from 0.
+
+8.2 Configuration Reset Alone
+-----------------------------
+
+A reset of the ``cfg_clk`` domain alone, by ``cfg_rst_n``, has the following
+effects:
+
+- LAMBDA, LAMBDA_INV, TAU, COMMIT and the status copies return to their reset
+  values, and ``reg_ack`` is held low.
+- The core keeps its active configuration and its traffic, and the hold
+  register keeps its contents.
+- A commit pending at the reset takes effect whole or not at all, because the
+  core copies the hold register, which has no reset.
+- STATUS[31:16] and ACTIVE read 0 until the core's next snapshot arrives, and
+  STATUS[0] reads 0 until the core's ready state has crossed again.
+- No automatic recommit follows a later core reset until a new commit is made.
+
+8.3 Ports in Reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. From the fall
+of ``rst_n`` until the core is ready, no west beat is taken, and ``mat_valid``
+and ``phasor_valid`` stay low. While ``cfg_rst_n`` is low, and until its
+synchronized release, no register request is acknowledged.
+
+8.4 First Access After a Reset
+------------------------------
+
+A register request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n``
+rises is held by the requester and acknowledged ACK_TBD cycles after the first
+edge at which the port is out of reset and samples ``reg_req`` high. A register
+request in the first cycle after a core reset ends is served as usual, and a
+read of STATUS then shows the core as not ready. West beats offered in the first
+cycle after ``rst_n`` rises are not taken, because the core is still in its
+synchronizer or its sweep.
+
+9. Meeting Requests
+===================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+=============  ========================  ====================================================
+Resource       Requests                  Outcome
+=============  ========================  ====================================================
+State bank     update read and an        The read takes the port and the write waits one
+               earlier update's held     cycle in the bank's holding register. A read never
+               write                     needs the held write, because each slot is read once
+                                         a block.
+Bin bank       decision read and         The same rule applies. The minimum decision delay of
+               tracked bin write         8 cycles keeps a read from meeting a held write to
+                                         its own address, and the maximum of 480 keeps bin
+                                         block b + 2 from overwriting block b before its
+                                         decisions are read.
+State banks    initialization sweep and  They never meet, because no decision beat is taken
+               updates                   before the sweep ends.
+Bank flag      bin block start and       They never meet under the stream rules, because a
+               decision pair 0 of one    decision block starts at most 480 cycles after its
+               parity                    bins and the next bin block of its parity starts at
+                                         least 576 cycles after them.
+Configuration  commit copy and block     Rules a to c of section 7 decide the cycle. A commit
+               boundary                  seen in the cycle of a decision block's pair 0 beat
+                                         is copied there, and that block uses the new values.
+                                         A guard window or decision block already in progress
+                                         keeps the values it started with.
+Pending angle  phase commit and          In the same cycle the commit acts first and the
+               decision block start      block takes the committed phasor. A decision block
+                                         start between the snapshot and the commit makes the
+                                         commit apply the new step alone (cht Channel Tracker
+                                         Specification, section 5.6).
+Register       register write and        The write changes the register, and the hold
+               pending commit            register keeps the committed copy, which the core
+                                         copies. The new value takes effect only with a
+                                         further commit.
+Hold register  second COMMIT while one   The write is acknowledged and ignored. The hold
+               is pending                register keeps the first commit's values, and
+                                         COMMIT[0] and STATUS[1] read 1 until the first
+                                         commit completes.
+Hold register  COMMIT and core reset     A commit pending while the register side sees the
+                                         core in reset is abandoned and made again by the
+                                         automatic recommit when the core leaves reset.
+Hold register  COMMIT and configuration  The commit takes effect whole or not at all.
+               reset
+Register port  two requests              Requests are served one at a time, and reg_req must
+                                         drop for at least one cycle between them.
+Snapshot       snapshot crossing and     The read returns all fields of the snapshot before
+               register read             or of the one after. The order is free.
+East ports     matrix beat and phasor    They are separate ports and may be presented in the
+               beat                      same cycle. The order is free.
+=============  ========================  ====================================================

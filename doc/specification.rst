@@ -1,0 +1,821 @@
+==================================
+cht Channel Tracker Specification
+==================================
+
+1. Design
+=========
+
+The cht block tracks the 2x2 MIMO channel of the 60 GHz single-carrier modem
+bin by bin and delivers each updated channel matrix to the equalizer. It is one
+flat hard macro in ASAP7. The core clock ``clk`` runs at 880 MHz (1.136 ns),
+and the register clock ``cfg_clk`` runs at 110 MHz, asynchronous to it.
+
+A data block is 512 chips plus a 64-chip guard interval. At two chips a cycle
+this is 288 cycles of ``clk``. The FFT delivers the 512 bins of both receive
+chains in 256 cycles, two bins a cycle, and the guard chips arrive in 32
+cycles.
+
+In each block the tracker updates the complex channel matrix H and the
+inverse-correlation state P of G tracked bins by recursive least squares, with
+the re-modulated decisions of both streams as the regressor. Each stream sends
+its own length-64 Golay sequence in the guard interval. The tracker correlates
+the guard chips of each receive chain with both sequences, measures the phase
+step of each chain and stream from block to block, and rotates H by it before
+each update.
+
+The parameters of the block are listed in the following table.
+
+======  ======  ==============================================================
+Symbol  G = 64  Definition
+======  ======  ==============================================================
+G       64      tracked bins a block, parameter TRACKED_BINS, 32, 64 or 128
+S       8       bin spacing, 512/G
+L       4       update slot in cycles, 256/G
+U       1       entry units built, max(1, G/64)
+======  ======  ==============================================================
+
+Throughput is one update every L enabled cycles, which is G updates in the 256
+cycles of a block's bins. G = 32 builds the same hardware as G = 64, and G is
+set after the first placement (section 10.1).
+
+The ports, stream rules and registers are specified in the cht Channel Tracker
+Interface.
+
+2. Units and Data Flow
+======================
+
+The units follow the data flow from the west edge to the east edge, as listed
+in the following table.
+
+=============  ====================  ==================================================
+Unit           Module                Function
+=============  ====================  ==================================================
+Input          cht_ingress           west port registers, tracked-bin selection, bin
+                                     buffer write, decision decode, bank flags and
+                                     offsets, decision block start
+Correlators    cht_golay_corr, two   one per chain, 16 lag accumulators (2 streams x 8
+                                     lags), add and subtract only
+Phase          cht_phase             burst rule, peak, references, one shared iterative
+                                     CORDIC, pending angles, phasor beat
+Bin buffer     cht_bin_buffer        two 128x64 SRAMs, one for each block parity
+State banks    cht_state_banks       four 128x64 SRAMs, one holding register each,
+                                     initialization sweep writes
+RLS pipeline   cht_rls,              rotation, error, gain, reciprocal, H and P update,
+               cht_rls_entry,        matrix beat
+               cht_recip
+Sequencer      cht_sequencer         stall register, initialization sweep, block
+                                     counter and offsets, configuration copy, snapshots
+Register file  cht_regs              register port, configuration, status, crossings,
+                                     recommit after a core reset
+Wrappers       cht_sram,             SRAM macro, clock gate cell, synchronizer
+               cht_clock_gate,
+               cht_sync
+=============  ====================  ==================================================
+
+The west port registers take bins, decisions and guard chips in every enabled
+cycle. For each bin block the input unit picks the G tracked bins and writes
+their received values y for both chains into the bin bank of the block's
+parity, at the bin's slot address. The tracked bins of a block and their slots
+are defined in the cht Channel Tracker Interface, section 5.3.
+
+The guard chips of a window feed both correlators. At the end of the window
+the phase unit finds the peak lag of each chain and stream, measures the phase
+step against the previous window, and adds it to a pending angle (section 5).
+
+When the decision beat of a tracked bin is taken, the RLS pipeline reads y from
+the bin bank and H and P from the state banks at the bin's slot. It rotates H by
+the phasors of the decision block, forms the error of each chain and the gain,
+writes H and P back, and presents the new H as a matrix beat. Each decision
+block takes the converted pending angles as its phasors when it starts and
+presents them once as a phasor beat.
+
+The entry unit ``cht_rls_entry`` performs the rotation, error term and update of
+one H entry with three complex multipliers. It is built max(1, G/64) times, and
+each unit serves its entries in turn, so at G = 64 one unit covers the four
+entries of an update in the four-cycle slot. The gain path (u, the denominator,
+the reciprocal, k and the P update) is built once, because it sets the latency.
+
+3. Number Formats
+=================
+
+Values are two's complement integers with an implied binary point. QA.B has A
+integer bits, the sign included, and B fraction bits. The rounding and
+saturation functions are defined as follows::
+
+    rnd(v, n)  = floor((v + 2^(n-1)) / 2^n)      round half up, n >= 1
+    satW(v)    = min(max(v, -2^(W-1)), 2^(W-1) - 1)
+    usatW(v)   = min(max(v, 0), 2^W - 1)
+    v >>> n    = floor(v / 2^n)                  arithmetic shift right
+
+Every narrowing rounds with rnd and then saturates, except where section 4
+states that a result fits unsaturated. Products and sums before a narrowing are
+exact. The reference model computes the same integers bit for bit.
+
+Complex products use four real multipliers in the form (ac - bd, ad + bc), as
+in the butterfly unit of "The Design of a Vector-Radix 2DFFT Chip", section 3.1.
+
+The formats are listed in the following table. I and Q of a complex value have
+the same format.
+
+==============  =========  ====  ================================================
+Quantity        Format     Bits  Note
+==============  =========  ====  ================================================
+y               Q1.11      12    received bin, port bin_data
+d               Q1.11      12    decision, port dec_data
+v               Q1.9       10    guard chip, port guard_data
+phi             Q2.10      12    phasor, 1.0 = 1024 exactly, port phasor_data
+h               Q2.12      14    matrix entry, port mat_data
+e               Q3.13      16    error
+p00, p11, p01   Q1.17      18    state entries
+u, k            Q1.17      18    P d and gain
+x               Q4.16      20    denominator, unsigned
+r1              Q0.16      16    reciprocal mantissa, unsigned, with exponent E
+LAMBDA          Q0.16      16    lambda, unsigned
+LAMBDA_INV      Q1.16      17    1/lambda, unsigned
+C               integer    17    correlation, exact
+angle           2^16/turn  16    phase step and pending angle, wraps
+==============  =========  ====  ================================================
+
+4. Recursion
+============
+
+The recursion is the exponentially weighted RLS with forgetting factor lambda.
+h[r][s] is the channel from stream s to receive chain r, y[r] the received bin
+of chain r, d the decisions of both streams and phi[r][s] the phasor of chain r
+and stream s::
+
+    h'[r][s] = h[r][s] phi[r][s]
+    e[r]     = y[r] - h'[r][0] d[0] - h'[r][1] d[1]
+    u        = P d
+    k        = u / (lambda + Re(d^H u))
+    h[r][s]  = h'[r][s] + e[r] conj(k[s])
+    P        = (P - k u^H) / lambda
+
+P is Hermitian, so only p00 and p11 (real) and p01 (complex) are stored. The
+sections below give the bit-exact form of each step. A suffix r or i, as in hr
+or h'[r][0].i, denotes the real or imaginary part.
+
+4.1 Rotation
+------------
+
+For r and s in {0, 1}, with (pr, pi) = phi[r][s]::
+
+    hr' = sat14(rnd(hr*pr - hi*pi, 10))
+    hi' = sat14(rnd(hr*pi + hi*pr, 10))
+
+With phi = (1024, 0) the result equals h, so a block with nothing pending leaves
+H unrotated.
+
+4.2 Error
+---------
+
+For each chain r the error is formed in Q3.13::
+
+    er_full = (yr[r] << 12) - (h'[r][0].r*d0r - h'[r][0].i*d0i) - (h'[r][1].r*d1r - h'[r][1].i*d1i)
+    ei_full = (yi[r] << 12) - (h'[r][0].r*d0i + h'[r][0].i*d0r) - (h'[r][1].r*d1i + h'[r][1].i*d1r)
+    e[r]    = (sat16(rnd(er_full, 10)), sat16(rnd(ei_full, 10)))
+
+4.3 Product u = P d
+-------------------
+
+The product is formed in Q1.17::
+
+    u0r = sat18(rnd(p00*d0r + p01r*d1r - p01i*d1i, 11))
+    u0i = sat18(rnd(p00*d0i + p01r*d1i + p01i*d1r, 11))
+    u1r = sat18(rnd(p01r*d0r + p01i*d0i + p11*d1r, 11))
+    u1i = sat18(rnd(p01r*d0i - p01i*d0r + p11*d1i, 11))
+
+4.4 Denominator
+---------------
+
+The denominator x is formed in Q4.16, unsigned::
+
+    sfull = d0r*u0r + d0i*u0i + d1r*u1r + d1i*u1i
+    s16   = rnd(max(sfull, 0), 12)
+    x     = usat20(LAMBDA + s16)
+
+Re(d^H u) is never negative in exact arithmetic, but saturation of P can make it
+so. It is therefore clamped at zero, and x is at least LAMBDA.
+
+4.5 Reciprocal
+--------------
+
+Over the supported range of LAMBDA (section 4.9), x >= 58982 > 2^15, so the
+leading one of x is at a bit position pos from 15 to 19. x is normalized by its
+leading-zero count, and its reciprocal is seeded from a 64-entry table and
+refined by one Newton step r1 = r0 (2 - x r0)::
+
+    xm  = x >> (pos - 15)           16 bits, bit 15 set, Q1.15 in [1, 2), truncated
+    E   = pos - 16                  x = xm * 2^E in real terms
+    idx = xm[14:9]                  six bits after the leading one
+    r0  = SEED[idx]
+    w   = rnd(xm * r0, 15)          Q1.16
+    t   = 2^17 - w                  Q1.16
+    r1  = min(rnd(r0 * t, 16), 65535)
+
+r1 is a 16-bit mantissa in Q0.16, and 1/x = r1 * 2^-E. The seed is the
+reciprocal of the midpoint of the interval that idx selects, rounded to Q0.16::
+
+    SEED[idx] = floor((2^24 + (129 + 2*idx)) / (2*(129 + 2*idx)))     = round(2^23 / (129 + 2*idx))
+
+The table runs from SEED[0] = 65028 to SEED[63] = 32897.
+
+4.6 Gain
+--------
+
+Each of k0r, k0i, k1r and k1i is formed from the matching part of u, in Q1.17,
+with a shift of 15 to 19::
+
+    k = sat18(rnd(u * r1, 16 + E))
+
+4.7 Entry Update
+----------------
+
+For r and s in {0, 1}, H is updated by h' + e conj(k). The product of e (Q3.13)
+and k (Q1.17) is Q4.30 and is shifted by 18 to Q2.12::
+
+    hr_new = sat14(hr' + rnd(e[r].r*k[s].r + e[r].i*k[s].i, 18))
+    hi_new = sat14(hi' + rnd(e[r].i*k[s].r - e[r].r*k[s].i, 18))
+
+4.8 State Update and Keep Rule
+------------------------------
+
+The products k u^H are Q2.34. The intermediate results m and p' are not
+saturated, because m fits 21 bits and p' fits 23 bits::
+
+    a00  = k0r*u0r + k0i*u0i
+    a11  = k1r*u1r + k1i*u1i
+    a01r = k0r*u1r + k0i*u1i
+    a01i = k0i*u1r - k0r*u1i
+    m    = rnd((p << 17) - a, 17)          for (p, a) in (p00, a00), (p11, a11), (p01r, a01r), (p01i, a01i)
+    p'   = rnd(m * LAMBDA_INV, 16)
+
+The new state is written only if it is in range and positive definite::
+
+    0 < p00' < 2^17  and  0 < p11' < 2^17
+    -2^17 <= p01r' < 2^17  and  -2^17 <= p01i' < 2^17
+    p00' * p11' > p01r'^2 + p01i'^2
+
+Otherwise the slot is written with delta I (p00 = p11 = 65536, p01 = 0), so
+that a state spoilt by saturation restarts instead of driving the gain without
+bound. H is written as in section 4.7 in both cases.
+
+4.9 Forgetting Factor and Initial State
+---------------------------------------
+
+lambda is held in the register LAMBDA in Q0.16, and its reciprocal in the
+register LAMBDA_INV in Q1.16 (17 bits). Software writes LAMBDA_INV as
+round(2^16 / lambda). The hardware does not check one against the other.
+
+The supported range of lambda is 0.9 to 0.999, which is LAMBDA 58982 to 65471
+and LAMBDA_INV 72818 to 65602. Below LAMBDA 2^15 the normalization of section
+4.5 is undefined, so values outside the range are not supported.
+
+The initial state of every slot, written by the initialization sweep and by the
+keep rule, is H = 0 and P = delta I with delta = 0.5 (p00 = p11 = 65536).
+
+The worst magnitude bias of H that the model shows on a static channel over the
+supported range of lambda is BIAS_TBD.
+
+5. Guard Windows and Phase
+==========================
+
+5.1 Golay Pair
+--------------
+
+Stream 0 sends Ga64 and stream 1 sends Gb64. The pair is built from
+a_1 = b_1 = [+1] by a_2n = [a_n, b_n] and b_2n = [a_n, -b_n], element 0 first.
+The following table gives the sequences as 64-bit words, in which bit j = 1
+means g[j] = -1 and bit j = 0 means g[j] = +1.
+
+======  ========  ========================
+Stream  Sequence  Word, bit 0 = element 0
+======  ========  ========================
+0       Ga64      0xb8b7b8484748b848
+1       Gb64      0x474847b74748b848
+======  ========  ========================
+
+5.2 Correlation and Lag
+-----------------------
+
+A window holds the 64 guard chips of one burst. Beat m of the burst (0 to 31)
+carries chips n = 2m and 2m + 1. tau is the TAU value active at the window's
+first beat. For chain c, stream s and lag l from -4 to +3, with v_c[n] the
+chip of chain c::
+
+    C[c][s][l] = sum over n = 0..63 of v_c[n] * g_s[(n - tau - l) mod 64]
+
+I and Q are correlated separately, in 17 bits, exactly. Lag l therefore stands
+for an absolute delay of tau + l chips (mod 64), and a chain whose chips carry
+g_s delayed by D chips peaks at l = D - tau.
+
+Each correlator forms sum = v[2m] + v[2m+1] and diff = v[2m] - v[2m+1] once per
+beat. Each of its 16 accumulators adds or subtracts the sum where its two
+sequence signs for the beat agree, and the difference where they differ. This
+is the add and subtract structure of the butterfly unit of "The Design of a
+Vector-Radix 2DFFT Chip", section 3.1, and no multiplier is used.
+
+5.3 Peak and Phase Step
+-----------------------
+
+The score of a lag is ``|C.I| + |C.Q|``. The peak lag is the lag with the largest
+score, the lowest lag on a tie.
+
+Each chain and stream (index cs = 2c + s) keeps a reference: a valid flag, a
+reference delay rd (6 bits, absolute) and a reference value RV (17-bit I and
+Q). A core reset clears the valid flags. At the end of each window the four
+references are processed in the order cs = 0, 1, 2, 3::
+
+    if valid:
+        l* = ((rd - tau + 32) mod 64) - 32
+        if -4 <= l* <= 3:
+            zr = Cr[l*]*RVr + Ci[l*]*RVi          35 bits, exact
+            zi = Ci[l*]*RVr - Cr[l*]*RVi
+            step[cs] = vectoring angle of (zr, zi)      section 5.4
+            has_step[cs] = 1
+        else:
+            has_step[cs] = 0
+    else:
+        has_step[cs] = 0
+    rd = (tau + peak) mod 64
+    RV = C[peak]
+    valid = 1
+
+The step is measured at the previous window's peak delay, not at the new peak,
+so a peak that moves between two paths cannot corrupt it. The reference delay
+is absolute, so a change of TAU cannot pair two different path delays. A step
+whose reference delay has left the lag window is dropped, and the first window
+after a core reset only sets the references.
+
+5.4 Vectoring CORDIC
+--------------------
+
+Angles are 16-bit, with 2^16 a full turn, and wrap. The shared iterative CORDIC
+uses the 14 angles below in both modes::
+
+    A[0..13] = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+The vectoring mode turns (zr, zi) into its angle. x and y are 38 bits wide, so
+they never overflow::
+
+    x = zr, y = zi, z = 0
+    if x < 0:
+        if y >= 0: (x, y) = (y, -x), z = 16384
+        else:      (x, y) = (-y, x), z = -16384
+    for i in 0..13:
+        if y >= 0: (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
+        else:      (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
+    angle = z mod 2^16
+
+5.5 Rotation CORDIC and Phasor Magnitude
+----------------------------------------
+
+The rotation mode converts a 16-bit angle phi into a Q2.10 phasor conv(phi).
+The start value 159149 is round((1 - 2^-12) K 2^18) in Q2.18, where
+K = 0.607253 is the product of 1/sqrt(1 + 2^-2i) for i = 0 to 13::
+
+    if phi == 0: return (1024, 0)
+    treat phi as signed 16-bit
+    if phi >= 16384 or phi < -16384: flip = 1, phi = phi - 32768 (wrapped to signed 16-bit)
+    else: flip = 0
+    x = 159149, y = 0, z = phi
+    for i in 0..13:
+        if z >= 0: (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
+        else:      (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
+    if flip: (x, y) = (-x, -y)
+    c = sat12(rnd(x, 8)), s = sat12(rnd(y, 8))
+    if c*c + s*s > 2^20: reduce the magnitude of each nonzero of c and s by 1
+    return (c, s)
+
+The magnitude of a phasor never exceeds 1.0. The factor 1 - 2^-12 keeps the
+CORDIC output below 1.0 before rounding, and the last step removes what rounding
+adds. The rotation therefore never grows H, and a zero angle leaves it
+unchanged. The shrinkage that remains is the bias stated in section 4.9.
+
+5.6 Pending Angles and Commit Schedule
+--------------------------------------
+
+Each cs keeps a pending angle PA (16 bits), the sum of the measured steps not
+yet applied, and an applied phasor PH = conv(PA). A core reset sets PA = 0 and
+PH = (1024, 0).
+
+The processing of a window runs on a fixed schedule, counted in enabled cycles
+from the enabled cycle tw of the window's last beat. The phase unit takes a
+snapshot of PA at cycle tw + DSNAP and commits the new values at cycle
+tw + DPHASE, as listed in the following table.
+
+========  =============  ================================
+Step      Enabled cycle  Value
+========  =============  ================================
+Snapshot  tw + DSNAP     DSNAP = DSNAP_TBD
+Commit    tw + DPHASE    DPHASE = DPHASE_TBD, below 256
+========  =============  ================================
+
+At the commit, each cs with a step is updated as follows, and a cs without a
+step is left unchanged::
+
+    if no decision block started in cycles tw + DSNAP + 1 to tw + DPHASE - 1:
+        PA = snapshot + step, PH = conv(snapshot + step)
+    else:
+        PA = step, PH = conv(step)
+
+The snapshot holds PA as left by a decision block start in cycle tw + DSNAP
+itself. When a decision block starts (the enabled cycle of its pair 0 beat), it
+applies PH of every cs to all of its updates, presents PH once as a phasor beat,
+and sets PA = 0 and PH = (1024, 0). When the commit and a decision block start
+fall in the same cycle, the commit acts first and the block takes the committed
+phasor.
+
+Every measured step is thus applied exactly once, whatever the decision delay,
+and a decision block that starts during the conversion cannot make the applied
+phase oscillate. PH = conv(PA) holds in every enabled cycle outside the
+processing of a window.
+
+6. Latency
+==========
+
+The latency of a tracked bin is counted in enabled cycles from its decision beat
+to its matrix beat, as defined in the cht Channel Tracker Interface, section 4.5.
+It is the same for every bin and at most 32 enabled cycles, as the equalizer's
+schedule assumes.
+
+The following table is the latency budget for G = 64 with one entry unit. It
+counts the west port register as the first cycle. The RTL must meet or improve
+it.
+
+==========================================  ======  ==========
+Step                                        Cycles  Cumulative
+==========================================  ======  ==========
+West port register                          1       1
+Slot decode and SRAM address register       1       2
+SRAM read, output register                  1       3
+u = P d (multiply, add, round)              3       6
+Re(d^H u), clamp, add lambda                3       9
+Normalize, seed table                       2       11
+Newton step (two multiplies, one subtract)  5       16
+k = u r, shift and round                    3       19
+Entry update, four entries in turn          5       24
+Round, saturate, east port register         1       25
+==========================================  ======  ==========
+
+Rotation and error run beside the gain path and finish by cycle 12. The P update
+writes back near cycle 28 and is off the latency path. The budget is 25 cycles
+at G = 32 or 64 and 23 at G = 128, where two entry units share the four entries,
+which leaves at least 7 cycles for timing fixes.
+
+The latency of the RTL, measured by the testbench, is LATENCY_TBD enabled cycles
+for every bin.
+
+7. Memories
+===========
+
+All six memories are the kit's ``fakeram7_128x64``, a single-port SRAM of 128
+words of 64 bits, 16.72 x 21.6 um, with its 138 signal pins on its left edge on
+M4 and its supply on M4 stripes. Each sits behind the wrapper ``cht_sram``. Read
+data appears in the cycle after the access edge and is held while ``ce_in`` is
+low, as a compiled single-port SRAM does. The project's behavioural model of the
+macro does the same, because the kit's model drives its outputs to X on an edge
+with ``ce_in`` low, which a stall in the cycle after a read would pass on. The
+macro's timing rests on an abstract model, so every SRAM figure in this document
+is an estimate.
+
+The instances and their word layouts are listed in the following table. Unused
+bits are written as zero.
+
+====================  =================  ==============================  =============  ================
+Instance              Content            Word layout                     Read           Write
+====================  =================  ==============================  =============  ================
+u_bin_buffer/u_bank0  y of both chains,  [23:0] chain 0 (I [11:0], Q     decision beat  tracked bin beat
+                      parity 0           [23:12]), [47:24] chain 1
+u_bin_buffer/u_bank1  y of both chains,  as u_bank0                      decision beat  tracked bin beat
+                      parity 1
+u_state/u_h_row0      H row of chain 0   [27:0] h[0][0] (I [13:0], Q     update start   entry update
+                                         [27:14]), [55:28] h[0][1]
+u_state/u_h_row1      H row of chain 1   [27:0] h[1][0], [55:28]         update start   entry update
+                                         h[1][1]
+u_state/u_p_diag      p00, p11           [17:0] p00, [35:18] p11         update start   P update
+u_state/u_p_off       p01                [17:0] p01 I, [35:18] p01 Q     update start   P update
+====================  =================  ==============================  =============  ================
+
+Each state bank is read once and written once in every update slot. Reads of one
+bank are at least L >= 2 cycles apart, and so are writes. A read takes the port,
+and a write that meets a read waits one cycle in a holding register, one for
+each bank. A slot is updated once a block, so a read never needs the held write.
+The bin buffer uses the same rule. Its minimum decision delay of 8 cycles keeps a
+read from meeting a held write to its own address, and its maximum of 480 cycles
+keeps block b+2 from overwriting block b before its decisions arrive.
+
+Every SRAM enable is the access request AND the enabled cycle, so the stall
+register gates every SRAM access.
+
+8. Clocks, Resets and Modes
+===========================
+
+8.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Their periods by mode are listed
+in the following table.
+
+=======  ========  =====  ==================================================
+Clock    func      shift  Domain
+=======  ========  =====  ==================================================
+clk      1.136 ns  10 ns  datapath, memories, sequencer, stall register
+cfg_clk  9.09 ns   10 ns  register file, register side of the crossings
+=======  ========  =====  ==================================================
+
+8.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain (the core) and ``cfg_rst_n`` the ``cfg_clk``
+domain (the register file). Each is asserted asynchronously and released through
+a two-stage synchronizer in its own domain. The flip-flops of the two reset
+synchronizers are the only ones with an asynchronous reset. Control flip-flops reset synchronously from
+the synchronized reset and datapath flip-flops have no reset, so every other
+flip-flop maps to a scan flop.
+
+A core reset clears the stall register, and the synchronized reset forces every
+clock-gate enable on, so the reset acts even while the stall pin is high. It
+clears the control state, the bank flags, the references and the pending angles,
+and returns the active configuration to its defaults. After release the core
+writes H = 0 and P = delta I into all 128 words of the state banks, one word per
+enabled cycle, and then becomes ready. What each reset alone does at the ports
+is specified in the cht Channel Tracker Interface, section 8.
+
+8.3 Crossings
+-------------
+
+Configuration crosses to ``clk`` through a four-phase request and acknowledge. A
+write to COMMIT loads a hold register (LAMBDA, LAMBDA_INV and TAU) that has no
+reset, and the core copies that register into its active configuration under the
+rules of the cht Channel Tracker Interface, section 7. Only the request and
+acknowledge flip-flops are reset, each side its own, so a commit pending at a
+configuration reset takes effect whole or not at all.
+
+Status crosses back as a snapshot, taken in the core at each decision block
+start, each configuration copy and the end of the initialization sweep, and
+qualified by a synchronized toggle. Every crossing uses ``cht_sync``.
+
+8.4 Modes
+---------
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
+clocks at 100 MHz). There are sixteen scan chains. A chain never mixes clock
+domains and never ends on the first stage of a synchronizer. Clock gates take
+``scan_en`` on their test enable.
+
+9. Stall
+========
+
+``stall`` is registered once at the port. The stall register's output reaches
+every clock-gate enable, every enable of an ungated register and every SRAM
+enable in the next cycle, with no timing exception. The stall register itself,
+the reset synchronizers and the crossing synchronizers are the only ``clk``
+registers that it does not hold. The port-level timing is specified in the cht
+Channel Tracker Interface, section 4.
+
+Pipeline registers are grouped behind clock gates of about 32 registers each,
+about 310 gates for 10,000 flip-flops, so the stall net drives some hundreds of
+gate and SRAM enables rather than ten thousand flip-flops. The stall register is
+placed between its pin at mid-height of the west edge and the core centre, and
+its net is a planned buffer tree.
+
+The time available to each stall path at the slow corner is derived in the
+following table, with an insertion delay of about 300 ps (section 11) and the
+setup uncertainty of 35 ps. The clock pin of a gate sits one gate delay, about
+65 ps, ahead of the leaves, so the gate enables have less time than the
+register enables.
+
+==========================  ============================================================
+Path                        Time available before the end point setup
+==========================  ============================================================
+Pin to stall register       1,136 - 620 (input delay) - 35 + 300 (capture insertion) =
+                            about 780 ps
+To register enables         1,136 - 35 = 1,101 ps, launch and capture balanced
+To SRAM enables             1,101 ps, SRAM clock pins balanced to the leaves
+To clock-gate enables       1,101 - 65 = about 1,036 ps
+To mat_valid, phasor_valid  1,136 - 35 - 500 (output delay) - 300 (launch insertion) =
+                            about 300 ps, from the stall register west of the centre to
+                            the east pins
+==========================  ============================================================
+
+A project script reports the worst stall slack separately for registers, clock
+gates and SRAM enables.
+
+10. Floorplan
+=============
+
+10.1 Area and Core Size
+-----------------------
+
+The core is sized at 54% utilization, counting cells and SRAMs over the core
+area. The scan flops take about half of the standard-cell area, so they are
+counted at the size of their cell (SDFHx1, 1.35 x 0.27 um) and not at an average
+cell size. The derivation is shown in the following table.
+
+====================================  =========  =================
+Item                                  Area, um2  Square side, um
+====================================  =========  =================
+10,000 scan flops at 0.3645 um2       3,645
+38,000 other cells at about 0.09 um2  3,420
+6 SRAMs at 16.72 x 21.6 um            2,167
+Total at synthesis                    9,232
+Core at 54%                           17,096     130.8
+Placement growth, 10% of the cells    707
+Total after placement                 9,939
+Core at 54%, first floorplan          18,404     135.7, set to 136
+====================================  =========  =================
+
+The first floorplan is therefore a square core of 136 x 136 um, an aspect ratio
+of 1.0 within the allowed 0.8 to 1.25. The outline is set from the first
+synthesis with scan flops mapped plus the growth measured at the first
+placement, and the figures above are estimates until then.
+
+The same measured growth sets G. The first synthesis counts cells at G = 64,
+and G becomes 64 or 128, whichever projects nearer to 48,000 placed instances
+once the instances added by placement (hold, tree and repair buffers) are
+counted.
+
+10.2 SRAM Row and Pin Channels
+------------------------------
+
+The six SRAMs sit in one row along the south core edge, flush with it, in data
+flow order from west to east: the two bin banks, the two H rows, ``p_diag`` and
+``p_off``. They are unmirrored (R0), with their pins facing west. Each macro
+has 138 signal pins on M4 at 0.144 um pitch over 21.3 um of its west edge, so
+each has a pin channel of 5 um on its west side, kept free of cells. The channel
+gives the pin nets 138 vertical tracks on M3, 104 on M5 and 78 on M7 to leave
+northwards, about 2.3 tracks a pin.
+
+The sizes of the row are derived in the following table.
+
+===================  ======================================================================
+Item                 Size
+===================  ======================================================================
+Macro and channel    16.72 + 5.0 = 21.72 um wide, 21.6 um high
+Row length           6 x 21.72 = 130.3 um of the 136 um edge, 5.7 um left at the east end
+Row height           21.6 um, 16% of the core height
+Area left for cells  136 x 136 - 6 x 21.72 x 21.6 = 15,681 um2
+Cell density there   7,772 um2 of cells after growth, about 50%
+===================  ======================================================================
+
+10.3 Pins
+---------
+
+Pins sit on the edge of their interface, and the south edge has none. On the
+west and east edges the pins sit above the SRAM row, so the pin channels stay
+free of them. The pin spacing on each edge is derived in the following table.
+
+=====  ====  ========  =======  ============
+Edge   Pins  Length    Pitch    Tracks a pin
+=====  ====  ========  =======  ============
+West   294   114.4 um  0.39 um  8 on M4
+East   219   114.4 um  0.52 um  10 on M4
+North  112   136 um    1.21 um  25 on M5
+South  0
+=====  ====  ========  =======  ============
+
+On the west edge the guard pins are at the north, beside the correlators, the
+bin and decision pins below them, and ``stall`` at mid-height, nearest the core
+centre. On the east edge the matrix pins face the RLS pipeline and the phasor
+pins are at the north, nearest the CORDIC. The clock, reset and register pins
+are at the north centre.
+
+10.4 Regions
+------------
+
+The regions of the first floorplan are listed in the following table. The
+floorplan is revised from the congestion and timing of the first placement.
+
+============  ======================================================================
+Region        Content
+============  ======================================================================
+South edge    the six SRAMs in one row with their pin channels
+West third    port registers, bin selection, correlators at the north-west, stall
+              register
+Centre        RLS entry units and gain path above the state banks, flowing west to
+              east
+North centre  register file, crossings, CORDIC, clock and register pins
+East edge     output registers
+============  ======================================================================
+
+10.5 Power Grid and IR Drop
+---------------------------
+
+Supply straps run only on M8 (horizontal) and M9 (vertical). The cells' rails
+are on M1 and M2 and are reached by via stacks where the straps cross them. M1
+to M7 carry signals.
+
+The SRAMs carry their supply only on M4 stripes, 29 of each net at 0.768 um
+pitch across the full width of the macro, and no cell rail crosses them. At
+least one M9 strap of each net therefore runs over every SRAM, with a via stack
+onto every M4 stripe of its net that it crosses. A regular M9 pattern meets
+this only if its pitch for each net is at most the SRAM width of 16.72 um
+minus one strap width. Otherwise straps are added over each SRAM, which the
+power grid script finds by query.
+
+The static IR drop limit is 3% of the supply on each rail, 18.9 mV at 0.63 V,
+with each SRAM assumed at 4 mW (6.35 mA). The limit covers the drop inside the
+macro, from its supply pins on the M9 straps to every cell and SRAM. The drop of
+the SoC grid up to those pins adds to it and is budgeted at the level above.
+
+11. Clock Structure
+===================
+
+``clk`` enters at the north centre, and its tree root sits at the core centre,
+68 um below the pin. The clock gates sit at one depth of the tree, each placed
+beside its cluster of about 32 registers. The ungated sinks (the SRAM clock
+pins, the stall register and the synchronizers) hang on the same tree and are
+balanced to the gated leaves. The SRAM clock pins have no separate macro tree.
+
+The insertion delay and skew are budgeted in the following table.
+
+============================  ================================================
+Item                          Value
+============================  ================================================
+Insertion delay limit         350 ps
+Budget, trunk, tree and gate  300 ps
+Gate into its cluster         about 65 ps of the budget
+Root to gate input            about 235 ps of the budget
+Margin to the limit           50 ps
+Skew limit                    80 ps between any two sinks, gated or ungated
+Gates                         about 310, all at one depth
+============================  ================================================
+
+``cfg_clk`` enters beside ``clk`` and clocks the register file and the register
+side of the crossings in the north centre, under the same limits.
+
+A clock-tree trial on the first placement measures skew and insertion delay
+before the structure is fixed. It is planned and has not been run.
+
+12. Verification
+================
+
+12.1 Model
+----------
+
+A bit-exact Python model in ``model/`` implements sections 4 and 5 and the
+stream, reset and commit rules of the cht Channel Tracker Interface. Its
+generator in ``tests/gen/`` writes the vectors of every testbench run into
+``tests/cases/``.
+
+12.2 Testbench
+--------------
+
+The self-checking SystemVerilog testbench in ``tb/`` is written from this
+specification and the interface specification by an author other than the
+RTL's. Every run checks every east beat against the vectors, asserts the stream
+rules of the interface (including the gap between decision blocks), measures the
+latency of every tracked bin in enabled cycles, and prints both latency figures.
+The runs are listed in the following table. None has been run yet.
+
+==============  ======================================================================
+Run             Content
+==============  ======================================================================
+workload        sustained traffic over many blocks, measuring throughput and latency
+                and giving the activity for power
+stalls          random stalls, and a stall in the cycle after every kind of SRAM read
+core_reset      core reset alone in mid-traffic with decisions trailing by less and by
+                more than a block, released inside a guard burst, after a commit, then
+                a register access in the first cycle after it ends
+cfg_reset       configuration reset alone in mid-traffic and at several points of a
+                pending commit, checking lambda and tau in the core, then a register
+                access in the first cycle after it ends
+reset_in_stall  core reset asserted and released while the stall pin is held high
+delays          decision delays of 8 and 480 and changes of delay between blocks,
+                decision blocks L cycles apart, decision block starts at every point
+                of a window's processing
+lambda_static   static channel over many blocks at LAMBDA 58982 and 65471, H within
+                BIAS_TBD
+two_path        two-path channel whose peak moves between lags
+saturation      full-scale inputs, and constant full-scale decisions at the minimum
+                lambda
+commit          commits in mid-stream under each copy rule, a TAU change, a register
+                write and a second COMMIT while a commit is pending
+==============  ======================================================================
+
+12.3 Figures
+------------
+
+The testbench prints the figures below, which the sign-off goals read. The goals
+are a product of tracked bins and update interval of at most 256, tracked bins
+from 32 to 128, a maximum latency of at most 32 and no spread between the
+maximum and minimum latency.
+
+===============================  ============================================================
+Figure line                      Meaning
+===============================  ============================================================
+FIGURE tracked_bins N            matrix beats a block in the workload run
+FIGURE update_interval_cycles N  longest enabled interval between matrix beats within a
+                                 block, workload run
+FIGURE latency_max_cycles N      longest decision-to-matrix latency in the run
+FIGURE latency_min_cycles N      shortest decision-to-matrix latency in the run
+===============================  ============================================================
+
+12.4 Further Checks
+-------------------
+
+Project scripts cover a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, the
+worst stall slack by class (section 9), and the floorplan and scan targets of
+section 10. They are planned and have not been run.
