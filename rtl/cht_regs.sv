@@ -1,0 +1,252 @@
+// ============================================================================
+// cht_regs.sv   Register file, commit handshake and status crossing
+// ============================================================================
+
+module cht_regs (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst,
+
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [7:0]  reg_addr,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic        commit_request,
+  output logic [15:0] hold_lambda,
+  output logic [16:0] hold_lambda_inv,
+  output logic [5:0]  hold_tau,
+  input  logic        commit_ack,
+
+  input  logic        core_notice,
+  input  logic        core_ready,
+
+  input  logic        snapshot_toggle,
+  input  logic [15:0] snapshot_blocks,
+  input  logic [15:0] snapshot_lambda,
+  input  logic [5:0]  snapshot_tau,
+  output logic        snapshot_echo
+);
+
+  localparam logic [7:0]  ADDR_ID         = 8'h00;
+  localparam logic [7:0]  ADDR_LAMBDA     = 8'h01;
+  localparam logic [7:0]  ADDR_LAMBDA_INV = 8'h02;
+  localparam logic [7:0]  ADDR_TAU        = 8'h03;
+  localparam logic [7:0]  ADDR_COMMIT     = 8'h04;
+  localparam logic [7:0]  ADDR_STATUS     = 8'h05;
+  localparam logic [7:0]  ADDR_ACTIVE     = 8'h06;
+
+  localparam logic [31:0] ID_VALUE           = 32'h43485401;
+  localparam logic [15:0] DEFAULT_LAMBDA     = 16'hFAE1;
+  localparam logic [16:0] DEFAULT_LAMBDA_INV = 17'h10539;
+  localparam logic [5:0]  DEFAULT_TAU        = 6'd0;
+
+  // ==========================================================================
+  // Crossings from the core
+  // ==========================================================================
+  logic ack_seen;
+  logic notice_seen;
+  logic ready_seen;
+  logic toggle_seen;
+
+  cht_sync u_ack_sync (
+    .clk   (cfg_clk),
+    .rst_n (~cfg_rst),
+    .d     (commit_ack),
+    .q     (ack_seen)
+  );
+
+  cht_sync u_notice_sync (
+    .clk   (cfg_clk),
+    .rst_n (~cfg_rst),
+    .d     (core_notice),
+    .q     (notice_seen)
+  );
+
+  cht_sync u_ready_sync (
+    .clk   (cfg_clk),
+    .rst_n (~cfg_rst),
+    .d     (core_ready),
+    .q     (ready_seen)
+  );
+
+  cht_sync u_toggle_sync (
+    .clk   (cfg_clk),
+    .rst_n (~cfg_rst),
+    .d     (snapshot_toggle),
+    .q     (toggle_seen)
+  );
+
+  // ==========================================================================
+  // Request port
+  // ==========================================================================
+  logic        served;
+  logic        accept;
+  logic        write;
+  logic        write_commit;
+  logic [31:0] read_value;
+  logic        pending;
+  logic        ready;
+  logic [15:0] lambda;
+  logic [16:0] lambda_inv;
+  logic [5:0]  tau;
+  logic [15:0] status_blocks;
+  logic [15:0] active_lambda;
+  logic [5:0]  active_tau;
+
+  // One acknowledge per request
+  assign accept       = reg_req & ~served;
+  assign write        = accept & reg_we;
+  assign write_commit = write & (reg_addr == ADDR_COMMIT);
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      served <= 1'b0;
+    end else if (accept) begin
+      served <= 1'b1;
+    end else if (!reg_req) begin
+      served <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    case (reg_addr)
+      ADDR_ID:         read_value = ID_VALUE;
+      ADDR_LAMBDA:     read_value = {16'd0, lambda};
+      ADDR_LAMBDA_INV: read_value = {15'd0, lambda_inv};
+      ADDR_TAU:        read_value = {26'd0, tau};
+      ADDR_COMMIT:     read_value = {31'd0, pending};
+      ADDR_STATUS:     read_value = {status_blocks, 14'd0, pending, ready};
+      ADDR_ACTIVE:     read_value = {10'd0, active_tau, active_lambda};
+      default:         read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack   <= accept;
+      reg_rdata <= (accept && !reg_we) ? read_value : 32'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      lambda     <= DEFAULT_LAMBDA;
+      lambda_inv <= DEFAULT_LAMBDA_INV;
+      tau        <= DEFAULT_TAU;
+    end else if (write) begin
+      case (reg_addr)
+        ADDR_LAMBDA:     lambda     <= reg_wdata[15:0];
+        ADDR_LAMBDA_INV: lambda_inv <= reg_wdata[16:0];
+        ADDR_TAU:        tau        <= reg_wdata[5:0];
+        default:         ;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Commit handshake
+  // ==========================================================================
+  logic commit_queued;
+  logic commit_made;
+  logic recommit_queued;
+  logic recommit_active;
+  logic handshake_idle;
+  logic commit_wanted;
+  logic launch_commit;
+  logic launch_recommit;
+  logic finish;
+
+  assign handshake_idle  = ~commit_request & ~ack_seen & ~notice_seen;
+  assign commit_wanted   = commit_queued | write_commit;
+  assign launch_commit   = handshake_idle & commit_wanted;
+  assign launch_recommit = handshake_idle & ~commit_wanted & recommit_queued;
+  assign finish          = commit_request & ack_seen & ~notice_seen;
+
+  // A core reset abandons the request, and the hold register is sent again
+  // once the core leaves reset.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      commit_request  <= 1'b0;
+      commit_queued   <= 1'b0;
+      commit_made     <= 1'b0;
+      recommit_queued <= 1'b0;
+      recommit_active <= 1'b0;
+    end else begin
+      if (notice_seen) begin
+        commit_request <= 1'b0;
+      end else if (launch_commit || launch_recommit) begin
+        commit_request <= 1'b1;
+      end else if (finish) begin
+        commit_request <= 1'b0;
+      end
+
+      if (launch_commit) begin
+        commit_queued <= 1'b0;
+      end else if (write_commit) begin
+        commit_queued <= 1'b1;
+      end
+
+      if (launch_commit) begin
+        commit_made <= 1'b1;
+      end
+
+      if (notice_seen && commit_made) begin
+        recommit_queued <= 1'b1;
+      end else if (launch_commit || launch_recommit) begin
+        recommit_queued <= 1'b0;
+      end
+
+      if (launch_recommit) begin
+        recommit_active <= 1'b1;
+      end else if (notice_seen || finish) begin
+        recommit_active <= 1'b0;
+      end
+    end
+  end
+
+  // The hold register has no reset, so a configuration reset cannot change it
+  // while the core may be copying it.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst && launch_commit) begin
+      hold_lambda     <= lambda;
+      hold_lambda_inv <= lambda_inv;
+      hold_tau        <= tau;
+    end
+  end
+
+  assign pending = commit_queued | recommit_queued | commit_request;
+  assign ready   = ready_seen & ~notice_seen & ~recommit_queued & ~recommit_active;
+
+  // ==========================================================================
+  // Status snapshot
+  // ==========================================================================
+  logic capture;
+
+  // The core holds its snapshot until this echo has crossed back
+  assign capture = toggle_seen ^ snapshot_echo;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      snapshot_echo <= 1'b0;
+      status_blocks <= 16'd0;
+      active_lambda <= 16'd0;
+      active_tau    <= 6'd0;
+    end else if (capture) begin
+      snapshot_echo <= toggle_seen;
+      status_blocks <= snapshot_blocks;
+      active_lambda <= snapshot_lambda;
+      active_tau    <= snapshot_tau;
+    end
+  end
+
+endmodule
