@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.136, "target_ns": 1.136},
-    {"port": "cfg_clk", "period_ns": 9.09, "target_ns": 9.09}
+    {
+      "port": "clk",
+      "period_ns": 1.136,
+      "target_ns": 1.136
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 9.09,
+      "target_ns": 9.09
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cht_tb",
-    "files": ["tb/cht_tb.sv"],
+    "files": [
+      "tb/cht_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=delays +seed=3 +random_stalls",
+      "+test=core_reset",
+      "+test=reset_in_stall",
+      "+test=cfg_reset +seed=4",
+      "+test=commit +seed=5",
+      "+test=lambda_static",
+      "+test=two_path",
+      "+test=saturation"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cht_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "update_slot_product", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["The Design of a Vector-Radix 2DFFT Chip"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "update_slot_product",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "The Design of a Vector-Radix 2DFFT Chip"
+    ]
+  }
 }
