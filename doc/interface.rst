@@ -201,7 +201,7 @@ n  stall at edge n  Cycle n  Pins at edge n + 1  West register  East register  m
 
 The latency of a tracked bin is the number of enabled cycles from the enabled
 cycle of its decision beat to the enabled cycle of its matrix beat, which is the
-difference of their counts of enabled cycles. It is LATENCY_TBD enabled cycles
+difference of their counts of enabled cycles. It is 22 enabled cycles
 for every bin, and the limit is 32. Stalls do not change it.
 
 5. Streams and Blocks
@@ -230,7 +230,9 @@ least L enabled cycles after pair 255 of the previous decision block, so that
 two updates are never closer than one slot.
 
 Each bin bank has a flag. A core reset clears both flags, and the flag of bank
-q is set when a bin block of parity q starts after the core is ready. A decision
+q is set when pair 255 of a bin block of parity q is taken after the core is
+ready, so that a whole block has been written into the bank. The flag then stays
+set until the next core reset. A decision
 block of parity q reads the flag and the offset of bank q at its pair 0 beat. If
 the flag is clear, the whole decision block is ignored, with no phasor beat, no
 matrix beat and no state write. A decision block is enabled when its flag is
@@ -255,7 +257,7 @@ enabled cycles apart, which is the throughput of one update every 256/G cycles.
 5.4 Phasor Beats
 ----------------
 
-Each enabled decision block presents one phasor beat, PHASOR_TBD enabled cycles
+Each enabled decision block presents one phasor beat, 2 enabled cycles
 after the enabled cycle of its pair 0 beat. It carries the phasors that every
 update of the block applies. An ignored decision block presents none.
 
@@ -283,7 +285,7 @@ asserts every one of them, the gap of L cycles between decision blocks included.
 
 A request starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` valid. The requester holds all four until ``reg_ack``.
-``reg_ack`` is a pulse of one ``cfg_clk`` cycle, ACK_TBD cycles after the edge
+``reg_ack`` is a pulse of one ``cfg_clk`` cycle, 1 cycle after the edge
 at which ``reg_req`` is first sampled high, and ``reg_rdata`` is valid in that
 cycle. ``reg_rdata`` is 0 for a write. A write has taken effect when it is
 acknowledged.
@@ -367,12 +369,14 @@ A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
   of LAMBDA, LAMBDA_INV and TAU (section 6.2).
 - After the synchronized release the core writes H = 0 and P = delta I into all
   128 slots, one slot per enabled cycle, so a stall lengthens the sweep.
-- The core then becomes ready, READY_TBD enabled cycles after the first ``clk``
+- The core then becomes ready, 129 enabled cycles after the first ``clk``
   edge at which ``rst_n`` is sampled high. It takes bins from the next pair
   index 0, so the first bin block has b = 0 and offset 0, guard chips from the
   next burst start, and decisions from the next decision pair 0.
 - Decision blocks whose bins came before the reset find their bank flag clear
-  and are ignored.
+  and are ignored. With decisions trailing their bins by less than one block,
+  the first decision block of each parity after the reset is ignored as well,
+  because its bank is not yet full when its pair 0 arrives.
 - The register port keeps working. STATUS[0] reads 0 until the sweep is done
   and no automatic recommit is pending (section 7), and STATUS[31:16] restarts
   from 0.
@@ -405,7 +409,7 @@ synchronized release, no register request is acknowledged.
 ------------------------------
 
 A register request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n``
-rises is held by the requester and acknowledged ACK_TBD cycles after the first
+rises is held by the requester and acknowledged 1 cycle after the first
 edge at which the port is out of reset and samples ``reg_req`` high. A register
 request in the first cycle after a core reset ends is served as usual, and a
 read of STATUS then shows the core as not ready. West beats offered in the first
@@ -450,10 +454,12 @@ Register       register write and        The write changes the register, and the
                pending commit            register keeps the committed copy, which the core
                                          copies. The new value takes effect only with a
                                          further commit.
-Hold register  second COMMIT while one   The write is acknowledged and ignored. The hold
-               is pending                register keeps the first commit's values, and
-                                         COMMIT[0] and STATUS[1] read 1 until the first
-                                         commit completes.
+Hold register  second COMMIT while one   The write is acknowledged and queued. The hold
+               is pending                register keeps the first commit's values until
+                                         that commit completes, then loads the registers
+                                         as they are and launches the second commit.
+                                         COMMIT[0] and STATUS[1] read 1 until both are
+                                         done.
 Hold register  COMMIT and core reset     A commit pending while the register side sees the
                                          core in reset is abandoned and made again by the
                                          automatic recommit when the core leaves reset.

@@ -407,8 +407,8 @@ tw + DPHASE, as listed in the following table.
 ========  =============  ================================
 Step      Enabled cycle  Value
 ========  =============  ================================
-Snapshot  tw + DSNAP     DSNAP = DSNAP_TBD
-Commit    tw + DPHASE    DPHASE = DPHASE_TBD, below 256
+Snapshot  tw + DSNAP     DSNAP = 134
+Commit    tw + DPHASE    DPHASE = 202, below 256
 ========  =============  ================================
 
 At the commit, each cs with a step is updated as follows, and a cs without a
@@ -463,8 +463,8 @@ writes back near cycle 28 and is off the latency path. The budget is 25 cycles
 at G = 32 or 64 and 23 at G = 128, where two entry units share the four entries,
 which leaves at least 7 cycles for timing fixes.
 
-The latency of the RTL, measured by the testbench, is LATENCY_TBD enabled cycles
-for every bin.
+The latency of the RTL is 22 enabled cycles for every bin at G = 32 or 64 and
+20 at G = 128. The testbench measures it at G = 64 in every run.
 
 7. Memories
 ===========
