@@ -274,8 +274,29 @@ and LAMBDA_INV 72818 to 65602. Below LAMBDA 2^15 the normalization of section
 The initial state of every slot, written by the initialization sweep and by the
 keep rule, is H = 0 and P = delta I with delta = 0.5 (p00 = p11 = 65536).
 
-The worst magnitude bias of H that the model shows on a static channel over the
-supported range of lambda is BIAS_TBD.
+The model gives the magnitude bias of H below (model/bias.py, noise-free
+slots run to steady state with entry magnitudes of 0.25 and 0.5, three seeds). A static
+channel with nothing pending uses the exact phasor (1, 0), and its bias comes
+from the rounding of the recursion alone. Any nonzero phase step gives a phasor
+of magnitude down to 0.99902, such as (1023, 0), and the loss builds up to about
+that shortfall divided by 1 - lambda. Noisy guard windows give small steps in
+every block, so a real static channel sees the second column.
+
+The worst bias for each lambda is given in the following table.
+
+======  ====================  ==========================================
+lambda  static channel        constant phase step per block (0.05 to 20 degrees)
+======  ====================  ==========================================
+0.9     -0.4 %                -1.4 %
+0.99    -2.2 %                -12 %
+0.998   -3.2 %                -40 %
+0.999   -3.4 %                -42 %
+======  ====================  ==========================================
+
+Over the supported range the worst bias is -3.4 % on a static channel and -42 %
+with a phase step in every block. A 12-bit phasor cannot do much better, since
+the best point inside the unit circle still loses about 4e-4 on average. The
+equalizer must allow for this at lambda above 0.98, where the bias passes -6.5 %.
 
 5. Guard Windows and Phase
 ==========================
@@ -785,8 +806,8 @@ reset_in_stall  core reset asserted and released while the stall pin is held hig
 delays          decision delays of 8 and 480 and changes of delay between blocks,
                 decision blocks L cycles apart, decision block starts at every point
                 of a window's processing
-lambda_static   static channel over many blocks at LAMBDA 58982 and 65471, H within
-                BIAS_TBD
+lambda_static   static channel over many blocks at LAMBDA 58982 and 65471, compared
+                bit for bit with the model
 two_path        two-path channel whose peak moves between lags
 saturation      full-scale inputs, and constant full-scale decisions at the minimum
                 lambda
