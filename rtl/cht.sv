@@ -69,6 +69,7 @@ module cht #(
   // Sequencer
   // ==========================================================================
   logic                    en;
+  logic                    east_en;
   logic                    core_ready;
   logic                    core_notice;
   logic                    sweep_active;
@@ -101,6 +102,7 @@ module cht #(
     .scan_en         (scan_en),
     .stall           (stall),
     .en              (en),
+    .east_en         (east_en),
     .core_ready      (core_ready),
     .core_notice     (core_notice),
     .sweep_active    (sweep_active),
@@ -327,8 +329,8 @@ module cht #(
   // East valids and scan
   // ==========================================================================
   // East valids drop in a stalled cycle, so each beat is presented once
-  assign mat_valid    = mat_valid_q & en;
-  assign phasor_valid = phasor_valid_q & en;
+  assign mat_valid    = mat_valid_q & east_en;
+  assign phasor_valid = phasor_valid_q & east_en;
   assign phasor_data  = phasor_data_q;
 
   // Scan chains are stitched in layout

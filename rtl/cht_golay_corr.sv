@@ -51,7 +51,7 @@ module cht_golay_corr (
   logic signed [10:0] chip1_q;
   logic               stage_clk;
   logic               beat_q;
-  logic               first_q;
+  logic [15:0]        clear_q;
   logic signed [10:0] sum_i_q;
   logic signed [10:0] sum_q_q;
   logic signed [10:0] difference_i_q;
@@ -80,13 +80,15 @@ module cht_golay_corr (
     negate_q         <= negate;
   end
 
+  // The first-beat clear is kept once per lag accumulator, so that no one
+  // register drives the select of all 544 accumulator bits.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       beat_q  <= 1'b0;
-      first_q <= 1'b0;
+      clear_q <= '0;
     end else if (en) begin
       beat_q  <= beat;
-      first_q <= beat_first;
+      clear_q <= {16{beat_first}};
     end
   end
 
@@ -125,8 +127,8 @@ module cht_golay_corr (
 
       assign term_i = use_difference_q[INDEX] ? difference_i_wide : sum_i_wide;
       assign term_q = use_difference_q[INDEX] ? difference_q_wide : sum_q_wide;
-      assign base_i = first_q ? 17'sd0 : accumulator_i;
-      assign base_q = first_q ? 17'sd0 : accumulator_q;
+      assign base_i = clear_q[INDEX] ? 17'sd0 : accumulator_i;
+      assign base_q = clear_q[INDEX] ? 17'sd0 : accumulator_q;
 
       always_ff @(posedge stream_clk[s]) begin
         if (negate_q[INDEX]) begin

@@ -119,7 +119,7 @@ module cht_rls #(
   logic [6:0]  slot_carry       [1:LAST];
   logic [47:0] d_carry          [1:5];
   logic [15:0] lambda_carry     [3:6];
-  logic [16:0] lambda_inv_carry [3:17];
+  logic [16:0] lambda_inv_carry [3:16];
   logic [71:0] p_carry          [3:16];
   logic [71:0] u_carry          [5:15];
 
@@ -154,7 +154,7 @@ module cht_rls #(
     assign lambda_carry[s] = lambda_register;
   end
 
-  for (genvar s = 4; s <= 17; s++) begin : g_carry_lambda_inv
+  for (genvar s = 4; s <= 16; s++) begin : g_carry_lambda_inv
     logic [16:0] lambda_inv_register;
     always_ff @(posedge stage_clock[s]) begin
       lambda_inv_register <= lambda_inv_carry[s - 1];
@@ -184,6 +184,7 @@ module cht_rls #(
 
   // Phasors and lambda of a block are valid from stage 2 of its first update
   // and stay until stage L + 2 of its last, so they are taken here.
+  logic [53:0]  p_row_3 [0:3];
   logic [71:0]  p_3;
   logic [111:0] h_3;
   logic [47:0]  y_3;
@@ -191,8 +192,12 @@ module cht_rls #(
   logic [15:0]  lambda_3;
   logic [16:0]  lambda_inv_3;
 
+  // P is taken once for each row of u, so that a P bit drives one multiplier
   always_ff @(posedge stage_clock[3]) begin
-    p_3          <= {state_p_off, state_p_diag};
+    p_row_3[0]   <= {state_p_off, state_p_diag[17:0]};
+    p_row_3[1]   <= {state_p_off, state_p_diag[17:0]};
+    p_row_3[2]   <= {state_p_off, state_p_diag[35:18]};
+    p_row_3[3]   <= {state_p_off, state_p_diag[35:18]};
     h_3          <= {state_h_row1, state_h_row0};
     y_3          <= bin_read_data;
     phasor_3     <= applied_phasor;
@@ -200,6 +205,7 @@ module cht_rls #(
     lambda_inv_3 <= blk_lambda_inv;
   end
 
+  assign p_3                 = {p_row_3[0][53:18], p_row_3[2][17:0], p_row_3[0][17:0]};
   assign p_carry[3]          = p_3;
   assign lambda_carry[3]     = lambda_3;
   assign lambda_inv_carry[3] = lambda_inv_3;
@@ -208,19 +214,24 @@ module cht_rls #(
   // Stages 4 and 5: u = P d
   // ==========================================================================
 
-  logic signed [17:0] p00_3;
-  logic signed [17:0] p11_3;
-  logic signed [17:0] p01_re_3;
-  logic signed [17:0] p01_im_3;
+  logic signed [17:0] p00_3 [0:1];
+  logic signed [17:0] p11_3 [2:3];
+  logic signed [17:0] p01_re_3 [0:3];
+  logic signed [17:0] p01_im_3 [0:3];
   logic signed [11:0] d0_re_3;
   logic signed [11:0] d0_im_3;
   logic signed [11:0] d1_re_3;
   logic signed [11:0] d1_im_3;
 
-  assign p00_3    = p_3[17:0];
-  assign p11_3    = p_3[35:18];
-  assign p01_re_3 = p_3[53:36];
-  assign p01_im_3 = p_3[71:54];
+  for (genvar i = 0; i < 4; i++) begin : g_p_row
+    assign p01_re_3[i] = p_row_3[i][35:18];
+    assign p01_im_3[i] = p_row_3[i][53:36];
+  end
+
+  assign p00_3[0] = p_row_3[0][17:0];
+  assign p00_3[1] = p_row_3[1][17:0];
+  assign p11_3[2] = p_row_3[2][17:0];
+  assign p11_3[3] = p_row_3[3][17:0];
   assign d0_re_3  = d_carry[3][11:0];
   assign d0_im_3  = d_carry[3][23:12];
   assign d1_re_3  = d_carry[3][35:24];
@@ -229,18 +240,18 @@ module cht_rls #(
   logic signed [29:0] pd_4 [0:11];
 
   always_ff @(posedge stage_clock[4]) begin
-    pd_4[0]  <= p00_3 * d0_re_3;
-    pd_4[1]  <= p01_re_3 * d1_re_3;
-    pd_4[2]  <= p01_im_3 * d1_im_3;
-    pd_4[3]  <= p00_3 * d0_im_3;
-    pd_4[4]  <= p01_re_3 * d1_im_3;
-    pd_4[5]  <= p01_im_3 * d1_re_3;
-    pd_4[6]  <= p01_re_3 * d0_re_3;
-    pd_4[7]  <= p01_im_3 * d0_im_3;
-    pd_4[8]  <= p11_3 * d1_re_3;
-    pd_4[9]  <= p01_re_3 * d0_im_3;
-    pd_4[10] <= p01_im_3 * d0_re_3;
-    pd_4[11] <= p11_3 * d1_im_3;
+    pd_4[0]  <= p00_3[0] * d0_re_3;
+    pd_4[1]  <= p01_re_3[0] * d1_re_3;
+    pd_4[2]  <= p01_im_3[0] * d1_im_3;
+    pd_4[3]  <= p00_3[1] * d0_im_3;
+    pd_4[4]  <= p01_re_3[1] * d1_im_3;
+    pd_4[5]  <= p01_im_3[1] * d1_re_3;
+    pd_4[6]  <= p01_re_3[2] * d0_re_3;
+    pd_4[7]  <= p01_im_3[2] * d0_im_3;
+    pd_4[8]  <= p11_3[2] * d1_re_3;
+    pd_4[9]  <= p01_re_3[3] * d0_im_3;
+    pd_4[10] <= p01_im_3[3] * d0_re_3;
+    pd_4[11] <= p11_3[3] * d1_im_3;
   end
 
   logic signed [31:0] u_sum [0:3];
@@ -402,12 +413,21 @@ module cht_rls #(
     end
   end
 
+  // 1/lambda is taken once for each multiplier, to keep its fan-out short
+  logic [16:0] lambda_inv_17 [0:3];
+
+  always_ff @(posedge stage_clock[17]) begin
+    for (int i = 0; i < 4; i++) begin
+      lambda_inv_17[i] <= lambda_inv_carry[16];
+    end
+  end
+
   // p' = rnd(m / lambda, 16)
   logic signed [39:0] scaled_full [0:3];
   logic signed [22:0] p_next_18 [0:3];
 
   for (genvar i = 0; i < 4; i++) begin : g_p_scale
-    assign scaled_full[i] = (40'(m_17[i]) * 40'(signed'({1'b0, lambda_inv_carry[17]})) + 40'sd32768) >>> 16;
+    assign scaled_full[i] = (40'(m_17[i]) * 40'(signed'({1'b0, lambda_inv_17[i]})) + 40'sd32768) >>> 16;
   end
 
   always_ff @(posedge stage_clock[18]) begin
@@ -416,31 +436,53 @@ module cht_rls #(
     end
   end
 
-  // Keep rule: positive definite and inside 18 bits, or else delta I
+  // Keep rule: positive definite and inside 18 bits, or else delta I. Each
+  // product is split at bit 9 of its second factor into two short products.
   logic               diagonal_ok;
   logic               off_diagonal_ok;
+  logic signed [17:0] p00_18;
+  logic signed [17:0] p11_18;
+  logic signed [17:0] p01_re_18;
+  logic signed [17:0] p01_im_18;
   logic               range_ok_19;
-  logic signed [35:0] determinant_19;
-  logic signed [35:0] square_re_19;
-  logic signed [35:0] square_im_19;
+  logic signed [26:0] determinant_high_19;
+  logic signed [26:0] determinant_low_19;
+  logic signed [26:0] square_re_high_19;
+  logic signed [26:0] square_re_low_19;
+  logic signed [26:0] square_im_high_19;
+  logic signed [26:0] square_im_low_19;
   logic [71:0]        p_next_19;
+
+  assign p00_18    = p_next_18[0][17:0];
+  assign p11_18    = p_next_18[1][17:0];
+  assign p01_re_18 = p_next_18[2][17:0];
+  assign p01_im_18 = p_next_18[3][17:0];
 
   assign diagonal_ok     = (p_next_18[0] > 23'sd0) & (p_next_18[0] < 23'sd131072) & (p_next_18[1] > 23'sd0) & (p_next_18[1] < 23'sd131072);
   assign off_diagonal_ok = (p_next_18[2] >= -23'sd131072) & (p_next_18[2] < 23'sd131072) & (p_next_18[3] >= -23'sd131072) & (p_next_18[3] < 23'sd131072);
 
   always_ff @(posedge stage_clock[19]) begin
-    range_ok_19    <= diagonal_ok & off_diagonal_ok;
-    determinant_19 <= signed'(p_next_18[0][17:0]) * signed'(p_next_18[1][17:0]);
-    square_re_19   <= signed'(p_next_18[2][17:0]) * signed'(p_next_18[2][17:0]);
-    square_im_19   <= signed'(p_next_18[3][17:0]) * signed'(p_next_18[3][17:0]);
+    range_ok_19         <= diagonal_ok & off_diagonal_ok;
+    determinant_high_19 <= 27'(p00_18 * signed'(p11_18[17:9]));
+    determinant_low_19  <= 27'(p00_18 * signed'({1'b0, p11_18[8:0]}));
+    square_re_high_19   <= 27'(p01_re_18 * signed'(p01_re_18[17:9]));
+    square_re_low_19    <= 27'(p01_re_18 * signed'({1'b0, p01_re_18[8:0]}));
+    square_im_high_19   <= 27'(p01_im_18 * signed'(p01_im_18[17:9]));
+    square_im_low_19    <= 27'(p01_im_18 * signed'({1'b0, p01_im_18[8:0]}));
     for (int i = 0; i < 4; i++) begin
       p_next_19[i * 18 +: 18] <= p_next_18[i][17:0];
     end
   end
 
-  logic keep;
+  logic signed [37:0] margin_high;
+  logic signed [37:0] margin_low;
+  logic signed [37:0] margin;
+  logic               keep;
 
-  assign keep = range_ok_19 & (37'(determinant_19) > 37'(square_re_19) + 37'(square_im_19));
+  assign margin_high = 38'(determinant_high_19) - 38'(square_re_high_19) - 38'(square_im_high_19);
+  assign margin_low  = 38'(determinant_low_19) - 38'(square_re_low_19) - 38'(square_im_low_19);
+  assign margin      = (margin_high <<< 9) + margin_low;
+  assign keep        = range_ok_19 & (margin > 38'sd0);
 
   logic [71:0] p_write_data;
 

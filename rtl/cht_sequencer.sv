@@ -11,6 +11,7 @@ module cht_sequencer #(
   input  logic                    scan_en,
   input  logic                    stall,
   output logic                    en,
+  output logic                    east_en,
 
   output logic                    core_ready,
   output logic                    core_notice,
@@ -63,6 +64,20 @@ module cht_sequencer #(
   end
 
   assign en = ~stall_q;
+
+  // A second copy of the stall register drives only the two east valids. The
+  // first reaches hundreds of enables, and its net would eat the output budget.
+  logic stall_east_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      stall_east_q <= 1'b0;
+    end else begin
+      stall_east_q <= stall;
+    end
+  end
+
+  assign east_en = ~stall_east_q;
 
   // ==========================================================================
   // Initialization sweep
