@@ -1,0 +1,258 @@
+# ==============================================================================
+# floorplan.tcl: outline, south SRAM row, pins and taps
+# ==============================================================================
+
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_views
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Outline from the netlist's area
+# ------------------------------------------------------------------------------
+# Flops are counted at the size of their scan twins, since placement swaps them
+# in before it spreads the cells.
+set cell_area  0.0
+set macro_area 0.0
+set srams      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[regexp {^DFFHQN?x([1-4])_ASAP7_75t_(.*)$} $name -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend srams $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Core area = (cells x (1 + growth) + SRAMs) / utilization. The growth is the
+# hold, tree, repair and tap cells that placement and the clock tree add. The
+# first estimate was (7,050 x 1.10 + 2,170) / 0.54, about 136 um square. A
+# synthesized netlist of 8,780 um2 of cells, with scan twins, gives
+# (8,780 x 1.10 + 2,167) / 0.54 = 21,900 um2, or 148 um square.
+set core_area [expr {($cell_area * (1.0 + $placement_growth) + $macro_area) / $target_utilization}]
+
+set row_height 0.27
+
+set sram_master_db [$db findMaster $sram_master]
+set sram_width  [expr {double([$sram_master_db getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
+
+# The SRAM row sets the least width: each SRAM, its pin channel, and a last
+# channel at the east end.
+set row_span   [expr {[llength $sram_order] * ($sram_width + $sram_pin_channel) + $sram_pin_channel}]
+set core_width [expr {max(sqrt($core_area), $row_span)}]
+# A whole number of sites (0.054 um) and of M5 tracks (0.048 um)
+set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set aspect [expr {$core_height / $core_width}]
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+  error "floorplan: aspect ratio [format %.3f $aspect] is outside $aspect_min to $aspect_max"
+}
+
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2 (flops as scan twins), SRAMs %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2), aspect %.3f, die %.3f x %.3f um" \
+  $core_width $core_height [expr {$core_width * $core_height}] $aspect $die_width $die_height]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $dbu}]
+set core_lly [expr {double([$core yMin]) / $dbu}]
+set core_urx [expr {double([$core xMax]) / $dbu}]
+set core_ury [expr {double([$core yMax]) / $dbu}]
+
+# ------------------------------------------------------------------------------
+# SRAM row on the south edge
+# ------------------------------------------------------------------------------
+# Pins are on the SRAM's west edge, so each SRAM sits east of its own channel.
+set placed_srams {}
+set index 0
+foreach pattern $sram_order {
+  set matches {}
+  foreach inst $srams {
+    if {[string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "floorplan: [llength $matches] SRAMs match $pattern"
+  }
+  set inst [lindex $matches 0]
+  set x [expr {$core_llx + $sram_pin_channel + $index * ($sram_width + $sram_pin_channel)}]
+  set x [expr {round($x / 0.054) * 0.054}]
+  $inst setOrient $sram_orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($core_lly * $dbu)}]
+  $inst setPlacementStatus FIRM
+  lappend placed_srams $inst
+  puts [format "floorplan: %-40s at (%.3f, %.3f) %s" [$inst getName] $x $core_lly $sram_orientation]
+  incr index
+}
+if {[llength $placed_srams] != [llength $srams]} {
+  error "floorplan: [llength $srams] SRAMs in the netlist, [llength $placed_srams] placed"
+}
+
+# Keep-outs: a hard strip north and east of each SRAM, over the rows that the
+# taps cut away, and a soft one over the pin channel. Global placement keeps
+# logic out of the channel, and legalization still puts the hold buffers of
+# the SRAM inputs there.
+foreach inst $placed_srams {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set halo_x [expr {round($sram_halo_x * $dbu)}]
+  set halo_n [expr {round($sram_halo_north * $dbu)}]
+  set channel [expr {round($sram_pin_channel * $dbu)}]
+  odb::dbBlockage_create $block [expr {$x0 - $halo_x}] $y1 [expr {$x1 + $halo_x}] [expr {$y1 + $halo_n}]
+  odb::dbBlockage_create $block $x1 $y0 [expr {$x1 + $halo_x}] $y1
+  set channel_blockage [odb::dbBlockage_create $block [expr {$x0 - $channel}] $y0 $x0 $y1]
+  $channel_blockage setSoft
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# West and east pins stay above the SRAM row, whose channels they would crowd.
+set side_low  [expr {$core_lly + $sram_height + $sram_halo_north + 2.0}]
+set side_high [expr {$core_ury - 2.0}]
+set top_low   [expr {$core_llx + 2.0}]
+set top_high  [expr {$core_urx - 2.0}]
+
+set clock_x [expr {round(($core_llx + $core_urx) / 2.0 / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name $clock_port -layer $pin_layer_vertical \
+  -location [list $clock_x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
+
+# Scan pins: the chains of the core clock in strips west to east, each pair
+# over its strip, and the chains of other clocks beside the clock pin, over
+# the register file.
+set core_chains {}
+set other_chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {[lindex $scan_chain_clocks $chain] eq $clock_port} {
+    lappend core_chains $chain
+  } else {
+    lappend other_chains $chain
+  }
+}
+set strip_width [expr {$core_width / [llength $core_chains]}]
+set pin_centres {}
+foreach chain $core_chains {
+  lappend pin_centres $chain [expr {$core_llx + ([lsearch $core_chains $chain] + 0.5) * $strip_width}]
+}
+foreach chain $other_chains {
+  lappend pin_centres $chain [expr {$clock_x + 2.88 * ([lsearch $other_chains $chain] + 1)}]
+}
+foreach {chain centre} $pin_centres {
+  foreach {port offset} [list scan_in\[$chain\] -0.96 scan_out\[$chain\] 0.96] {
+    set x [expr {round(($centre + $offset) / 0.048) * 0.048 + 0.012}]
+    place_pin -pin_name $port -layer $pin_layer_vertical \
+      -location [list $x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
+  }
+}
+
+set west_pins  [ports_matching $pins_west]
+set east_pins  [ports_matching $pins_east]
+set north_pins {}
+foreach name [ports_matching $pins_north] {
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    lappend north_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $west_pins  -region left:$side_low-$side_high
+set_io_pin_constraint -pin_names $east_pins  -region right:$side_low-$side_high
+set_io_pin_constraint -pin_names $north_pins -region top:$top_low-$top_high
+
+set assigned [concat $west_pins $east_pins $north_pins $clock_port]
+foreach name [ports_matching *] {
+  if {$name ni $assigned && ![string match scan_in* $name] && ![string match scan_out* $name]} {
+    error "floorplan: port $name has no edge"
+  }
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -halo_width_x   $sram_halo_x \
+  -halo_width_y   $sram_halo_north
+
+# Short rows beside the SRAMs: a row segment left without any tap or endcap
+# gets one at its west end, since the kit's reach of 30 um covers it whole.
+set tap_db    [$db findMaster $tap_master]
+set tap_width [$tap_db getWidth]
+set taps_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_db} {
+    dict lappend taps_by_row [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set taps {}
+  if {[dict exists $taps_by_row $y]} {
+    set taps [dict get $taps_by_row $y]
+  }
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set inside {}
+  foreach x $taps {
+    if {$x >= $x0 && $x < $x1} {
+      lappend inside $x
+    }
+  }
+  if {[llength $inside] == 0 && $x1 - $x0 >= $tap_width && $x1 - $x0 <= 2 * $tap_distance * $dbu} {
+    set tap [odb::dbInst_create $block $tap_db TAP_SHORT_ROW_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x0 $y
+    $tap setPlacementStatus LOCKED
+    incr added
+  }
+}
+puts "floorplan: $added taps added in short rows"
+
+write_stage floorplan

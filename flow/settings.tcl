@@ -1,0 +1,148 @@
+# ==============================================================================
+# settings.tcl: layout settings of cht, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# Each comes from the environment when set there, else from the default below.
+#   CHT_BUILD_DIR   build folder                     build
+#   CHT_NETLIST     synthesized netlist              $build_dir/synth/cht.v
+#   CHT_SDC         functional constraints           constraints/func.sdc
+#   CHT_PNR_DIR     layout output, one folder/stage  $build_dir/pnr
+#   CHT_THREADS     threads of every step            8
+#   FLOW_HOME       flow installation with the ASAP7 platform
+
+proc setting_from_environment {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir    [setting_from_environment CHT_BUILD_DIR build]
+set netlist      [setting_from_environment CHT_NETLIST   $build_dir/synth/cht.v]
+set sdc_file     [setting_from_environment CHT_SDC       constraints/func.sdc]
+set pnr_dir      [setting_from_environment CHT_PNR_DIR   $build_dir/pnr]
+set thread_count [setting_from_environment CHT_THREADS   8]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design       cht
+
+# ------------------------------------------------------------------------------
+# Libraries, slow corner
+# ------------------------------------------------------------------------------
+set tech_lef    $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master fakeram7_128x64
+set sram_lef    $platform_dir/lef/$sram_master.lef
+
+set liberty_files {}
+foreach vt {R L SL} {
+  foreach group {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                 OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+                 SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+lappend liberty_files $platform_dir/lib/NLDM/$sram_master.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set site_name               asap7sc7p5t
+set target_utilization      0.54
+set aspect_min              0.80
+set aspect_max              1.25
+
+# Placement added 3 to 4% to the first netlists; the tree, and hold buffers
+# on the SRAM inputs and the shift paths, are expected to bring the rest.
+set placement_growth        0.10
+
+# A whole number of rows and sites between die and core, with room for pins
+set core_margin             2.16
+
+# South row, west to east in data-flow order. The patterns match the
+# hierarchical names whatever separator synthesis wrote.
+set sram_order {
+  *u_bin_buffer?u_bank0?*
+  *u_bin_buffer?u_bank1?*
+  *u_state?u_h_row0?*
+  *u_state?u_h_row1?*
+  *u_state?u_p_diag?*
+  *u_state?u_p_off?*
+}
+set sram_orientation        R0
+set sram_pin_channel        5.0
+set sram_halo_x             0.54
+set sram_halo_north         1.08
+
+set pins_west               {bin_* dec_* guard_* stall}
+set pins_east               {mat_* phasor_*}
+set pins_north              {reg_* rst_n cfg_clk cfg_rst_n scan_*}
+set clock_port              clk
+set pin_layer_horizontal    M4
+set pin_layer_vertical      M5
+
+# Taps every 20 um keep each cell within the kit's 30 um of one
+set tap_master              TAPCELL_ASAP7_75t_R
+set tap_distance            20
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width              0.018
+# A strap of each net every 5.4 um, with stacks of 8 columns of cuts. A static
+# estimate of the placed trial at default activity (172 mW) gave these drops
+# and global-route overflows, against 18.9 mV (3%):
+#   pitch 10.8 um, 3 columns   81 mV worst, 4.5 mV mean
+#   pitch  5.4 um, 3 columns   39 mV worst, 1.6 mV mean, overflow 1
+#   pitch  5.4 um, 8 columns   28 mV worst, 0.8 mV mean, overflow 138
+#   pitch  2.7 um, 8 columns   14 mV worst, 0.4 mV mean, overflow 406
+# Every stack passes V5 as a single cut, which the grid generator does not widen.
+set strap_layers            {M9}
+set strap_width             1.2
+set strap_pitch             5.4
+set m9_offset               1.35
+set stack_cut_pitch         0.114
+set stack_columns           8
+
+# The platform gives M8 and M9 no resistance; these are the extraction rules'
+set m8_resistance           8.4e-3
+set m9_resistance           8.9e-3
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+set placement_density       0.60
+set max_fanout              24
+set scan_chain_count        16
+set scan_enable_port        scan_en
+set scan_out_buffer         BUFx2_ASAP7_75t_R
+
+# Clock of each chain, chain 0 first; the constraints give chain 15 to cfg_clk
+set scan_chain_clocks       [concat [lrepeat 15 clk] cfg_clk]
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+set min_routing_layer       M2
+set max_routing_layer       M7
+set min_clock_routing_layer M4
+
+# ------------------------------------------------------------------------------
+# Clock tree trial
+# ------------------------------------------------------------------------------
+set clock_wire_layer        M5
+set clock_root_buffer       BUFx24_ASAP7_75t_SL
+set clock_buffers           {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set sram_clock_buffer       BUFx4_ASAP7_75t_SL
+set sram_clock_buffers_max  4
+set sram_clock_candidates   8
+set sram_clock_tolerance_ps 15
+set skew_limit_ps           80
+set insertion_limit_ps      350

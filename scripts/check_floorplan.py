@@ -1,0 +1,314 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py: placed design against floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import fnmatch
+import re
+import sys
+
+from utilization import Def, default_lefs, read_lef_masters, read_settings, tcl_list, utilization
+
+# Targets of the specification
+TARGET_UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.03
+ASPECT_LIMITS = (0.8, 1.25)
+SCAN_CHAINS = 16
+TOP_SIGNAL_LAYER = 7
+SUPPLY_LAYERS = {"M8", "M9"}
+
+SCAN_FLOP = re.compile(r"^SDFH")
+CLOCK_PASS = re.compile(r"^(BUF|INV|CKINV|HB)")
+LAYER_NUMBER = re.compile(r"^M(\d+)$")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, name, detail):
+        print(f"check_floorplan: {'pass' if passed else 'FAIL'}  {name:22s} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns)
+
+
+def check_settings(report, settings):
+    stated = (float(settings["target_utilization"]), float(settings["aspect_min"]),
+              float(settings["aspect_max"]), int(settings["scan_chain_count"]))
+    report.check(stated == (TARGET_UTILIZATION, *ASPECT_LIMITS, SCAN_CHAINS), "settings targets",
+                 f"utilization {stated[0]}, aspect {stated[1]} to {stated[2]}, {stated[3]} chains")
+    straps = set(tcl_list(settings["strap_layers"]))
+    report.check(straps <= SUPPLY_LAYERS, "settings straps", f"straps on {sorted(straps)}")
+    clocks = tcl_list(settings["scan_chain_clocks"])
+    report.check(len(clocks) == SCAN_CHAINS, "settings chain clocks", f"{len(clocks)} chains given a clock")
+
+
+def check_outline(report, design, settings, masters):
+    figures = utilization(design, masters)
+    target = TARGET_UTILIZATION
+    tolerance = UTILIZATION_TOLERANCE
+    value = figures["utilization"]
+    report.check(abs(value - target) <= tolerance, "utilization",
+                 f"{value:.1%} against {target:.0%} +- {tolerance:.0%}")
+
+    x0, y0, x1, y1 = figures["core_um"]
+    aspect = (y1 - y0) / (x1 - x0)
+    low, high = ASPECT_LIMITS
+    report.check(low <= aspect <= high, "aspect ratio",
+                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f} within {low} to {high}")
+    return figures
+
+
+def check_srams(report, design, settings, masters, figures):
+    units = design.units
+    sram = settings["sram_master"]
+    core = [round(v * units) for v in figures["core_um"]]
+    placed = [(name, location, orient) for name, (master, location, orient, _) in design.components.items()
+              if master == sram]
+    order = tcl_list(settings["sram_order"])
+    report.check(len(placed) == len(order), "SRAM count", f"{len(placed)} placed, {len(order)} planned")
+    if not placed:
+        return
+
+    by_x = sorted(placed, key=lambda entry: entry[1][0])
+    expected = []
+    for name, _, _ in by_x:
+        hits = [index for index, pattern in enumerate(order) if fnmatch.fnmatchcase(plain(name), pattern)]
+        expected.append(hits[0] if hits else None)
+    report.check(expected == list(range(len(order))), "SRAM row order",
+                 "west to east: " + ", ".join(plain(name) for name, _, _ in by_x))
+
+    flush = all(location[1] == core[1] for _, location, _ in placed)
+    report.check(flush, "SRAM south edge", "every SRAM on the core's south edge" if flush
+                 else "SRAMs off the core's south edge: " + ", ".join(
+                     plain(name) for name, location, _ in placed if location[1] != core[1]))
+
+    # Pin side from the LEF, turned by the placed orientation
+    width, height = masters[sram]["size"]
+    west_pins = sum(1 for rects in masters[sram]["pins"].values() for rect in rects
+                    if rect[0] == "M4" and rect[1] <= 0.001)
+    signal_pins = sum(1 for rects in masters[sram]["pins"].values() if rects)
+    side_of = {"N": "west", "FN": "east", "S": "east", "FS": "west"}
+    wanted = {"R0": "N", "MY": "FN", "R180": "S", "MX": "FS"}.get(settings["sram_orientation"], "N")
+    channel = float(settings["sram_pin_channel"])
+    for name, location, orient in by_x:
+        side = side_of.get(orient, "none")
+        report.check(orient == wanted and side == "west", "SRAM orientation",
+                     f"{plain(name)} {orient}, pins to the {side} ({west_pins} on the LEF's left edge)")
+        x = location[0]
+        obstacles = [core[0]] + [other_location[0] + round(width * units) for other, other_location, _ in placed
+                                 if other != name and other_location[0] < x]
+        room = (x - max(obstacles)) / units
+        report.check(room >= channel - 0.05, "SRAM pin channel", f"{plain(name)}: {room:.3f} um clear to the west")
+
+    # Keep-outs: a hard strip on the north edge and a soft one over the channel
+    for name, location, _ in by_x:
+        x0, y0 = location
+        x1, y1 = x0 + round(width * units), y0 + round(height * units)
+        north = [b for b in design.blockages if b["kind"] == "PLACEMENT" and not b["soft"] and not b["partial"]
+                 and b["rect"][1] == y1 and b["rect"][0] <= x0 and b["rect"][2] >= x1]
+        west = [b for b in design.blockages if b["kind"] == "PLACEMENT" and (b["soft"] or b["partial"])
+                and b["rect"][2] == x0 and b["rect"][1] <= y0 and b["rect"][3] >= y1]
+        report.check(bool(north) and bool(west), "SRAM keep-outs",
+                     f"{plain(name)}: {len(north)} hard north, {len(west)} soft over the channel")
+
+
+def nearest_edge(design, location):
+    """The die edge that a pin lies on, within a micron; else inside."""
+    x0, y0, x1, y1 = design.die
+    x, y = location
+    distances = {"west": x - x0, "east": x1 - x, "north": y1 - y, "south": y - y0}
+    side = min(distances, key=distances.get)
+    return side if distances[side] <= design.units else "inside"
+
+
+def check_pins(report, design, settings):
+    x0, y0, x1, y1 = design.die
+    sides = {
+        "west": tcl_list(settings["pins_west"]),
+        "east": tcl_list(settings["pins_east"]),
+        "north": tcl_list(settings["pins_north"]) + [settings["clock_port"]],
+        "south": [],
+    }
+    wrong = []
+    unplaced = []
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["location"] is None:
+            unplaced.append(name)
+            continue
+        side = nearest_edge(design, pin["location"])
+        if not matches(name, sides.get(side, [])):
+            wrong.append(f"{plain(name)} on {side}")
+    report.check(not unplaced, "pins placed", f"{len(unplaced)} unplaced" + (f": {unplaced[:3]}" if unplaced else ""))
+    report.check(not wrong, "pin sides",
+                 f"{len(design.pins)} pins on their edges" if not wrong else f"{len(wrong)} off their edge: {wrong[:4]}")
+
+    clock = design.pins.get(settings["clock_port"])
+    if clock and clock["location"]:
+        centre = (x0 + x1) / 2
+        offset = abs(clock["location"][0] - centre) / design.units
+        report.check(nearest_edge(design, clock["location"]) == "north" and offset <= 1.0, "clock pin",
+                     f"{settings['clock_port']} {offset:.2f} um from the north centre")
+    else:
+        report.check(False, "clock pin", "not found")
+
+
+def check_scan(report, design, settings):
+    components = design.components
+    chain_count = SCAN_CHAINS
+    chain_clocks = tcl_list(settings["scan_chain_clocks"])
+
+    # Net of each pin, and the driver of each net
+    pin_net = {}
+    driver = {}
+    for net, data in design.nets.items():
+        for instance, pin in data["connections"]:
+            pin_net[(instance, pin)] = net
+            if instance == "PIN":
+                if design.pins.get(pin, {}).get("location") is not None and \
+                        any(pin == name for name in design.pins) and pin in design.pins:
+                    driver.setdefault(net, ("PIN", pin))
+            elif pin in ("QN", "Q", "Y", "GCLK"):
+                driver[net] = (instance, pin)
+
+    def clock_of(instance):
+        net = pin_net.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            master = components[source][0]
+            if master.startswith("ICG"):
+                net = pin_net.get((source, "CLK"))
+            elif CLOCK_PASS.match(master):
+                net = pin_net.get((source, "A"))
+            else:
+                return None
+        return None
+
+    loads = {}
+    for net, data in design.nets.items():
+        loads[net] = [(instance, pin) for instance, pin in data["connections"] if instance != "PIN"]
+    port_net = {}
+    for net, data in design.nets.items():
+        for instance, pin in data["connections"]:
+            if instance == "PIN":
+                port_net[pin] = net
+
+    flops = {name for name, (master, *_rest) in components.items() if SCAN_FLOP.match(master)}
+
+    def reached_from(net):
+        """Flop SI pins and ports that a net reaches, through buffers and inverters."""
+        found_flops, found_ports = [], []
+        pending, visited = [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for instance, pin in design.nets[current]["connections"]:
+                if instance == "PIN":
+                    found_ports.append(pin)
+                elif pin == "SI" and instance in flops:
+                    found_flops.append(instance)
+                elif pin == "A" and CLOCK_PASS.match(components[instance][0]):
+                    pending.append(pin_net.get((instance, "Y")))
+        return found_flops, found_ports
+
+    seen = set()
+    chains = 0
+    for index in range(chain_count):
+        net = port_net.get(f"scan_in[{index}]")
+        members = []
+        reached = False
+        while net is not None:
+            next_flops, ports = reached_from(net)
+            if f"scan_out[{index}]" in ports and not next_flops:
+                reached = True
+                break
+            if len(next_flops) != 1 or next_flops[0] in seen or next_flops[0] in members:
+                break
+            members.append(next_flops[0])
+            net = pin_net.get((next_flops[0], "QN"))
+        clocks = {clock_of(member) for member in members}
+        wanted = chain_clocks[index] if index < len(chain_clocks) else None
+        ends_on_sync = bool(members) and "sync" in plain(members[-1]).lower()
+        passed = reached and members and clocks == {wanted} and not ends_on_sync
+        if passed:
+            chains += 1
+        seen.update(members)
+        detail = f"chain {index}: {len(members)} flops on {','.join(sorted(str(c) for c in clocks))}"
+        if not reached:
+            detail += ", does not reach its scan output"
+        if ends_on_sync:
+            detail += ", ends on a synchronizer"
+        if clocks != {wanted}:
+            detail += f", planned on {wanted}"
+        report.check(passed, "scan chain", detail)
+    report.check(chains == chain_count, "scan chains", f"{chains} whole chains of {chain_count}")
+    left = flops - seen
+    report.check(not left, "scan coverage", f"{len(seen)} of {len(flops)} scan flops on chains"
+                 + (f", such as {plain(sorted(left)[0])}" if left else ""))
+
+
+def check_layers(report, design, settings):
+    def number(layer):
+        found = LAYER_NUMBER.match(layer)
+        return int(found.group(1)) if found else None
+
+    low, high = number(settings["min_routing_layer"]), number(settings["max_routing_layer"])
+    report.check(low is not None and high is not None and 1 <= low <= high <= TOP_SIGNAL_LAYER, "routing layers",
+                 f"signals on {settings['min_routing_layer']} to {settings['max_routing_layer']}, within M1 to M7")
+    signal_layers = set()
+    for data in design.nets.values():
+        signal_layers |= data["layers"]
+    above = sorted(layer for layer in signal_layers if (number(layer) or 0) > TOP_SIGNAL_LAYER)
+    report.check(not above, "signal wiring", "no signal wire above M7" if not above else f"on {above}")
+
+    # Stacks leave short fill patches on the layers that they cross
+    patch_limit = round((float(settings["strap_width"]) + 0.5) * design.units)
+    straps = {layer for _, layer, shape, is_via, _ in design.special_wires if not is_via and shape == "STRIPE"}
+    rails = {layer for _, layer, shape, is_via, _ in design.special_wires if not is_via and shape == "FOLLOWPIN"}
+    other = {layer for _, layer, shape, is_via, length in design.special_wires
+             if not is_via and shape not in ("STRIPE", "FOLLOWPIN")
+             and not (shape == "DRCFILL" and length <= patch_limit)}
+    report.check(bool(straps) and straps <= SUPPLY_LAYERS, "supply straps", f"on {sorted(straps) or 'nothing'}")
+    report.check(bool(rails) and rails <= {"M1", "M2"}, "supply rails", f"on {sorted(rails) or 'nothing'}")
+    report.check(not other, "other supply wires", "stack patches only" if not other else f"on {sorted(other)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", help="LEF files; default: those of flow/settings.tcl")
+    arguments = parser.parse_args()
+
+    settings = read_settings()
+    masters = read_lef_masters(arguments.lef or default_lefs(settings))
+    design = Def(arguments.def_file)
+    report = Report()
+    check_settings(report, settings)
+    figures = check_outline(report, design, settings, masters)
+    check_srams(report, design, settings, masters, figures)
+    check_pins(report, design, settings)
+    check_scan(report, design, settings)
+    check_layers(report, design, settings)
+    print(f"check_floorplan: {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failed)")
+    return 0 if report.failures == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
