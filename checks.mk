@@ -1,0 +1,68 @@
+# ==============================================================================
+# checks.mk : project checks beside sign-off
+# ==============================================================================
+# The commands of the simulator stand in tools/tools.mk.
+
+.PHONY: scan-sim xcheck slvt
+
+CHECKS_DIR := build/checks
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the placed netlist
+# ------------------------------------------------------------------------------
+# The netlist is written from whatever placed database stands there, which the
+# layout rebuilds on its own schedule, so the database is no prerequisite here.
+# SCAN_NETLIST=FILE checks a given netlist instead.
+SCAN_DATABASE ?= build/pnr/detail_place/cht.odb
+SCAN_DIR      ?= $(CHECKS_DIR)/scan
+SCAN_NETLIST  ?=
+SCAN_SIM_NETLIST := $(or $(SCAN_NETLIST),$(SCAN_DIR)/cht.v)
+
+scan-sim:
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/chains.hex $(SCAN_DIR)/findings.txt
+ifeq ($(SCAN_NETLIST),)
+	test -s $(SCAN_DATABASE) || { echo "scan: no placed database $(SCAN_DATABASE)"; exit 1; }
+	$(call layout_netlist,$(SCAN_DATABASE),$(SCAN_DIR)/cht.v)
+endif
+	python3 scripts/scan_shift_sim.py prepare --netlist $(SCAN_SIM_NETLIST) --cells $(CELL_MODEL_DIR) \
+	  --sram $(SRAM_MODEL) --out $(SCAN_DIR)
+	$(call scan_shift_simulate,$(SCAN_DIR)/cells.v,$(SCAN_SIM_NETLIST),$(SCAN_DIR)/chains.hex,$(SCAN_DIR)/shift.log)
+	python3 scripts/scan_shift_sim.py judge --out $(SCAN_DIR) --log $(SCAN_DIR)/shift.log
+
+# ------------------------------------------------------------------------------
+# Four-state simulation: no unknown control output after reset
+# ------------------------------------------------------------------------------
+XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
+XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# A bench passes when the simulator ends with status 0 and the log's last
+# verdict is BENCH PASS. The top-level bench reports a failure with status 0.
+# $(call bench_verdict,LOG)
+define bench_verdict
+if [ "$$(cat $1.status 2>/dev/null)" = 0 ] && ! grep -q "BENCH FAIL" $1 \
+   && [ "$$(grep "^BENCH " $1 | tail -1)" = "BENCH PASS" ]; then \
+  echo "$1: PASS"; \
+else \
+  echo "$1: FAIL (status $$(cat $1.status 2>/dev/null || echo missing))"; \
+  grep -m 8 "BENCH FAIL\|XCHECK\|rror" $1; status=1; \
+fi
+endef
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(call four_state_simulate,cht_tb,$(XCHECK_RTL) tb/cht_tb.sv,+test=workload,$(XCHECK_DIR)/workload.log)
+	$(call four_state_simulate,xcheck_tb,$(XCHECK_RTL) tb/xcheck_tb.sv,+seed=1,$(XCHECK_DIR)/xcheck.log)
+	@status=0; \
+	$(call bench_verdict,$(XCHECK_DIR)/workload.log); \
+	$(call bench_verdict,$(XCHECK_DIR)/xcheck.log); \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# SLVT share of the placed cells
+# ------------------------------------------------------------------------------
+SLVT_DESIGN ?= build/pnr/detail_place/cht.def
+SLVT_LIMIT  := 35
+
+slvt:
+	python3 scripts/slvt_share.py $(SLVT_DESIGN) --limit $(SLVT_LIMIT)
