@@ -1,0 +1,256 @@
+# ----------------------------------------------------------------------------
+# cht_arith.py : bit-exact arithmetic of the channel tracker
+# ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Rounding and saturation
+# ----------------------------------------------------------------------------
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return min(max(value, low), high)
+
+
+def usat(value, width):
+    return min(max(value, 0), (1 << width) - 1)
+
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+# ----------------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------------
+
+DELTA_P          = 65536
+LAMBDA_MIN       = 58982
+LAMBDA_MAX       = 65471
+LAMBDA_DEFAULT   = 0xFAE1
+LAMBDA_INV_DEFAULT = 0x10539
+TAU_DEFAULT      = 0
+PHASOR_ONE       = (1024, 0)
+
+SEED = [((1 << 24) + (129 + 2 * index)) // (2 * (129 + 2 * index)) for index in range(64)]
+
+CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+CORDIC_GAIN_START = 159149
+
+GOLAY_A = 0xB8B7B8484748B848
+GOLAY_B = 0x474847B74748B848
+GOLAY = [[-1 if (word >> j) & 1 else 1 for j in range(64)] for word in (GOLAY_A, GOLAY_B)]
+
+
+# ----------------------------------------------------------------------------
+# Recursion
+# ----------------------------------------------------------------------------
+
+def rotate(h, phi):
+    """h' = h * phi for one entry; h Q2.12, phi Q2.10."""
+    hr, hi = h
+    pr, pi = phi
+    return (sat(rnd(hr * pr - hi * pi, 10), 14), sat(rnd(hr * pi + hi * pr, 10), 14))
+
+
+def error(y_chain, h_row, d):
+    """e[r] for one chain from y[r], the rotated row h'[r][0..1] and d[0..1] (Q3.13)."""
+    yr, yi = y_chain
+    (h0r, h0i), (h1r, h1i) = h_row
+    (d0r, d0i), (d1r, d1i) = d
+    er_full = (yr << 12) - (h0r * d0r - h0i * d0i) - (h1r * d1r - h1i * d1i)
+    ei_full = (yi << 12) - (h0r * d0i + h0i * d0r) - (h1r * d1i + h1i * d1r)
+    return (sat(rnd(er_full, 10), 16), sat(rnd(ei_full, 10), 16))
+
+
+def p_times_d(p, d):
+    """u = P d (Q1.17); p = (p00, p11, p01r, p01i)."""
+    p00, p11, p01r, p01i = p
+    (d0r, d0i), (d1r, d1i) = d
+    u0r = sat(rnd(p00 * d0r + p01r * d1r - p01i * d1i, 11), 18)
+    u0i = sat(rnd(p00 * d0i + p01r * d1i + p01i * d1r, 11), 18)
+    u1r = sat(rnd(p01r * d0r + p01i * d0i + p11 * d1r, 11), 18)
+    u1i = sat(rnd(p01r * d0i - p01i * d0r + p11 * d1i, 11), 18)
+    return ((u0r, u0i), (u1r, u1i))
+
+
+def denominator(d, u, lam):
+    """x = usat20(LAMBDA + rnd(max(Re(d^H u), 0), 12)) (Q4.16); returns (sfull, s16, x)."""
+    (d0r, d0i), (d1r, d1i) = d
+    (u0r, u0i), (u1r, u1i) = u
+    sfull = d0r * u0r + d0i * u0i + d1r * u1r + d1i * u1i
+    s16 = rnd(max(sfull, 0), 12)
+    return sfull, s16, usat(lam + s16, 20)
+
+
+def reciprocal(x):
+    """1/x = r1 * 2^-E; returns (pos, xm, exponent, index, r0, w, t, r1)."""
+    if x < (1 << 15) or x >= (1 << 20):
+        raise ValueError("reciprocal input %d outside 2^15..2^20-1" % x)
+    pos = x.bit_length() - 1
+    xm = x >> (pos - 15)
+    exponent = pos - 16
+    index = (xm >> 9) & 63
+    r0 = SEED[index]
+    w = rnd(xm * r0, 15)
+    t = (1 << 17) - w
+    r1 = min(rnd(r0 * t, 16), 65535)
+    return pos, xm, exponent, index, r0, w, t, r1
+
+
+def gain(u, r1, exponent):
+    """k = sat18(rnd(u * r1, 16 + E)) for the four components (Q1.17)."""
+    shift = 16 + exponent
+    return tuple((sat(rnd(ur * r1, shift), 18), sat(rnd(ui * r1, shift), 18)) for ur, ui in u)
+
+
+def entry_update(h_rot, e_chain, k_stream):
+    """h_new = h' + e[r] conj(k[s]) (Q2.12)."""
+    hr, hi = h_rot
+    er, ei = e_chain
+    kr, ki = k_stream
+    return (sat(hr + rnd(er * kr + ei * ki, 18), 14), sat(hi + rnd(ei * kr - er * ki, 18), 14))
+
+
+def p_update(p, k, u, lam_inv):
+    """P' = (P - k u^H) / lambda with the keep rule; returns (a, m, p_new, kept)."""
+    (k0r, k0i), (k1r, k1i) = k
+    (u0r, u0i), (u1r, u1i) = u
+    a = (k0r * u0r + k0i * u0i,
+         k1r * u1r + k1i * u1i,
+         k0r * u1r + k0i * u1i,
+         k0i * u1r - k0r * u1i)
+    m = tuple(rnd((p_old << 17) - a_term, 17) for p_old, a_term in zip(p, a))
+    p_new = tuple(rnd(m_term * lam_inv, 16) for m_term in m)
+    p00, p11, p01r, p01i = p_new
+    kept = (0 < p00 < (1 << 17) and 0 < p11 < (1 << 17)
+            and -(1 << 17) <= p01r < (1 << 17) and -(1 << 17) <= p01i < (1 << 17)
+            and p00 * p11 > p01r * p01r + p01i * p01i)
+    if not kept:
+        p_new = (DELTA_P, DELTA_P, 0, 0)
+    return a, m, p_new, kept
+
+
+def update(h, p, y, d, phasor, lam, lam_inv, trace=None):
+    """One RLS update of a slot.
+
+    h[r][s] = (I, Q) Q2.12, p = (p00, p11, p01r, p01i) Q1.17, y[r] Q1.11,
+    d[s] Q1.11, phasor[r][s] Q2.10. Returns (h_new, p_new). With trace (a dict)
+    every intermediate value is stored in it.
+    """
+    h_rot = [[rotate(h[r][s], phasor[r][s]) for s in range(2)] for r in range(2)]
+    e = [error(y[r], h_rot[r], d) for r in range(2)]
+    u = p_times_d(p, d)
+    sfull, s16, x = denominator(d, u, lam)
+    pos, xm, exponent, index, r0, w, t, r1 = reciprocal(x)
+    k = gain(u, r1, exponent)
+    h_new = [[entry_update(h_rot[r][s], e[r], k[s]) for s in range(2)] for r in range(2)]
+    a, m, p_new, kept = p_update(p, k, u, lam_inv)
+    if trace is not None:
+        trace.update(h_rot=h_rot, e=e, u=u, sfull=sfull, s16=s16, x=x, pos=pos, xm=xm,
+                     exponent=exponent, seed_index=index, r0=r0, w=w, t=t, r1=r1, k=k,
+                     h_new=h_new, a=a, m=m, p_new=p_new, kept=kept)
+    return h_new, p_new
+
+
+# ----------------------------------------------------------------------------
+# Correlators and peak
+# ----------------------------------------------------------------------------
+
+LAGS = tuple(range(-4, 4))
+
+
+def correlate(chips, stream, tau, lag):
+    """C = sum_n x[n] g_s[(n - tau - lag) mod 64], I and Q separately (exact)."""
+    sequence = GOLAY[stream]
+    ci = 0
+    cq = 0
+    for n, (xi, xq) in enumerate(chips):
+        sign = sequence[(n - tau - lag) % 64]
+        ci += sign * xi
+        cq += sign * xq
+    return ci, cq
+
+
+def correlate_pairs(chips, stream, tau, lag):
+    """Same result through the per-beat sum and difference of the hardware."""
+    sequence = GOLAY[stream]
+    ci = 0
+    cq = 0
+    for m in range(32):
+        (ai, aq), (bi, bq) = chips[2 * m], chips[2 * m + 1]
+        first = sequence[(2 * m - tau - lag) % 64]
+        second = sequence[(2 * m + 1 - tau - lag) % 64]
+        if first == second:
+            ci += first * (ai + bi)
+            cq += first * (aq + bq)
+        else:
+            ci += first * (ai - bi)
+            cq += first * (aq - bq)
+    return ci, cq
+
+
+def peak_lag(correlations):
+    """Lag of largest |I| + |Q|, lowest lag on a tie; correlations indexed by lag + 4."""
+    best_lag = LAGS[0]
+    best_score = -1
+    for lag in LAGS:
+        ci, cq = correlations[lag + 4]
+        score = abs(ci) + abs(cq)
+        if score > best_score:
+            best_score = score
+            best_lag = lag
+    return best_lag
+
+
+# ----------------------------------------------------------------------------
+# CORDIC
+# ----------------------------------------------------------------------------
+
+def vectoring(zr, zi):
+    """Angle of z (16-bit, 2^16 = full turn)."""
+    x, y, z = zr, zi, 0
+    if x < 0:
+        if y >= 0:
+            x, y, z = y, -x, 16384
+        else:
+            x, y, z = -y, x, -16384
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y = x + (y >> i), y - (x >> i)
+            z += angle
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+            z -= angle
+    return z & 0xFFFF
+
+
+def convert(phi):
+    """Phasor (Q2.10) of a 16-bit angle, magnitude never above 1.0."""
+    phi &= 0xFFFF
+    if phi == 0:
+        return PHASOR_ONE
+    phi = to_signed(phi, 16)
+    flip = phi >= 16384 or phi < -16384
+    if flip:
+        phi = to_signed(phi - 32768, 16)
+    x, y, z = CORDIC_GAIN_START, 0, phi
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if z >= 0:
+            x, y = x - (y >> i), y + (x >> i)
+            z -= angle
+        else:
+            x, y = x + (y >> i), y - (x >> i)
+            z += angle
+    if flip:
+        x, y = -x, -y
+    c = sat(rnd(x, 8), 12)
+    s = sat(rnd(y, 8), 12)
+    if c * c + s * s > (1 << 20):
+        c -= (c > 0) - (c < 0)
+        s -= (s > 0) - (s < 0)
+    return c, s

@@ -1,0 +1,375 @@
+# ----------------------------------------------------------------------------
+# cht_model.py : enabled-cycle reference model of the channel tracker
+# ----------------------------------------------------------------------------
+from dataclasses import dataclass, field
+
+import cht_arith as arith
+
+
+# ----------------------------------------------------------------------------
+# Fixed numbers of the RTL
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Timing:
+    latency: int = 22          # decision beat to matrix beat, enabled cycles
+    phasor_latency: int = 2    # decision pair 0 beat to phasor beat
+    dsnap: int = 134           # last guard beat to pending-angle snapshot
+    dphase: int = 202          # last guard beat to phase commit
+    ready_offset: int = 129    # reset line to the first line the core takes
+
+
+# ----------------------------------------------------------------------------
+# Port words
+# ----------------------------------------------------------------------------
+
+@dataclass
+class Line:
+    bin_valid: int = 0
+    bin_index: int = 0
+    bin_data: int = 0
+    dec_valid: int = 0
+    dec_index: int = 0
+    dec_data: int = 0
+    guard_valid: int = 0
+    guard_data: int = 0
+
+
+def unpack_iq(word, offset, width):
+    value_i = arith.to_signed(word >> offset, width)
+    value_q = arith.to_signed(word >> (offset + width), width)
+    return value_i, value_q
+
+
+def pack_iq(value, width):
+    mask = (1 << width) - 1
+    return (value[0] & mask) | ((value[1] & mask) << width)
+
+
+def pack_matrix(h):
+    word = 0
+    for position, (r, s) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
+        word |= pack_iq(h[r][s], 14) << (28 * position)
+    return word
+
+
+def pack_phasors(phasors):
+    word = 0
+    for cs in range(4):
+        word |= pack_iq(phasors[cs], 12) << (24 * cs)
+    return word
+
+
+def unpack_pair(word, odd):
+    """Two 12-bit I/Q fields of bin 2p (odd = 0) or 2p+1 (odd = 1)."""
+    base = 48 * odd
+    return (unpack_iq(word, base, 12), unpack_iq(word, base + 24, 12))
+
+
+def unpack_guard(word):
+    """Chips 2m and 2m+1 of both chains: [chain][chip] = (I, Q)."""
+    return [[unpack_iq(word, 40 * chip + 20 * chain, 10) for chip in range(2)] for chain in range(2)]
+
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+@dataclass
+class MatrixBeat:
+    line: int
+    index: int
+    h: list
+
+    def data(self):
+        return pack_matrix(self.h)
+
+
+@dataclass
+class PhasorBeat:
+    line: int
+    phasors: list
+
+    def data(self):
+        return pack_phasors(self.phasors)
+
+
+@dataclass
+class Config:
+    lam: int = arith.LAMBDA_DEFAULT
+    lam_inv: int = arith.LAMBDA_INV_DEFAULT
+    tau: int = arith.TAU_DEFAULT
+
+
+@dataclass
+class Window:
+    first_line: int
+    tau: int
+    chips: list = field(default_factory=lambda: [[], []])
+    last_line: int = -1
+    steps: list = None
+    snapshot: list = None
+    taken_after_snapshot: bool = False
+
+
+# ----------------------------------------------------------------------------
+# Block model
+# ----------------------------------------------------------------------------
+
+class Cht:
+    def __init__(self, tracked_bins=64, timing=None, trace=None):
+        self.tracked_bins = tracked_bins
+        self.spacing = 512 // tracked_bins
+        self.timing = timing or Timing()
+        self.trace = trace
+        self.mat_beats = []
+        self.phasor_beats = []
+        self.lost_mat_beats = []
+        self.lost_phasor_beats = []
+        self.commit_copies = []
+        self.decision_blocks = 0
+        self.hold_request = None
+        self.line = 0
+        self.previous_guard_valid = 0
+        self.core_reset()
+
+    # reset and configuration
+
+    def core_reset(self):
+        # Beats still inside the pipeline when the reset asserts never leave it
+        self.lost_mat_beats += [beat for beat in self.mat_beats if beat.line + self.timing.latency >= self.line]
+        self.mat_beats = [beat for beat in self.mat_beats if beat.line + self.timing.latency < self.line]
+        self.lost_phasor_beats += [beat for beat in self.phasor_beats
+                                   if beat.line + self.timing.phasor_latency >= self.line]
+        self.phasor_beats = [beat for beat in self.phasor_beats
+                             if beat.line + self.timing.phasor_latency < self.line]
+
+        self.ready_line = self.line + self.timing.ready_offset
+        self.active = Config()
+        self.hold_request = None
+        self.h = [[[(0, 0), (0, 0)], [(0, 0), (0, 0)]] for _ in range(128)]
+        self.p = [(arith.DELTA_P, arith.DELTA_P, 0, 0) for _ in range(128)]
+        self.buffer = [[None] * 128, [None] * 128]
+        self.bank_flag = [False, False]
+        self.bank_offset = [0, 0]
+        self.block_counter = 0
+        self.bin_block_parity = None
+        self.next_bin_pair = None
+        self.decision = None
+        self.next_dec_pair = None
+        self.window = None
+        self.processing = None
+        self.reference = [None] * 4
+        self.measured_angle = [0] * 4
+        self.taken_angle = [0] * 4
+        self.pending_angle = [0] * 4
+        self.applied = [arith.PHASOR_ONE] * 4
+        self.decision_blocks = 0
+
+    def request_commit(self, config):
+        self.hold_request = Config(config.lam, config.lam_inv, config.tau)
+
+    def cancel_commit(self):
+        self.hold_request = None
+
+    def angles_balanced(self):
+        """Every measured step is either applied or still pending."""
+        return all((self.taken_angle[cs] + self.pending_angle[cs] - self.measured_angle[cs]) & 0xFFFF == 0
+                   for cs in range(4))
+
+    def ready(self):
+        return self.line >= self.ready_line
+
+    def window_busy(self):
+        if self.window is not None:
+            return True
+        return self.processing is not None and self.line <= self.processing.last_line + self.timing.dphase
+
+    def decision_busy(self):
+        return self.decision is not None and self.decision["enabled"]
+
+    def copy_configuration(self):
+        self.active = self.hold_request
+        self.hold_request = None
+        self.commit_copies.append((self.line, Config(self.active.lam, self.active.lam_inv, self.active.tau)))
+
+    # one enabled cycle
+
+    def step(self, line):
+        if not self.ready():
+            if self.hold_request is not None:
+                self.copy_configuration()
+            self.previous_guard_valid = line.guard_valid
+            self.line += 1
+            return
+
+        # A window takes the TAU active before a copy in its first beat's cycle
+        tau = self.active.tau
+        decision_start = self.decision_starts(line)
+        free = not self.decision_busy() and not self.window_busy()
+
+        self.phase_commit()
+        if self.hold_request is not None:
+            if decision_start or free:
+                self.copy_configuration()
+
+        # Decisions read the bank flags and offsets as they were before this cycle's bin beat
+        self.decision_beat(line)
+        self.bin_beat(line)
+        self.guard_beat(line, tau)
+        self.phase_snapshot()
+
+        self.previous_guard_valid = line.guard_valid
+        self.line += 1
+
+    # bins
+
+    def bin_beat(self, line):
+        if not line.bin_valid:
+            return
+        parity = line.bin_index >> 8
+        pair = line.bin_index & 0xFF
+        if pair == 0:
+            self.bin_block_parity = parity
+            self.next_bin_pair = 0
+            self.bank_offset[parity] = self.block_counter % self.spacing
+            self.block_counter += 1
+        if self.next_bin_pair is None or pair != self.next_bin_pair or parity != self.bin_block_parity:
+            self.next_bin_pair = None
+            return
+        self.next_bin_pair = pair + 1 if pair < 255 else None
+
+        # The flag rises with a whole block written since the core became ready and stays up
+        if pair == 255:
+            self.bank_flag[parity] = True
+
+        offset = self.bank_offset[parity]
+        if pair % (self.spacing // 2) != offset >> 1:
+            return
+        odd = offset & 1
+        slot = pair // (self.spacing // 2)
+        self.buffer[parity][slot] = unpack_pair(line.bin_data, odd)
+
+    # decisions
+
+    def decision_starts(self, line):
+        if not (line.dec_valid and (line.dec_index & 0xFF) == 0):
+            return False
+        return self.bank_flag[line.dec_index >> 8]
+
+    def decision_beat(self, line):
+        if not line.dec_valid:
+            return
+        parity = line.dec_index >> 8
+        pair = line.dec_index & 0xFF
+        if pair == 0:
+            enabled = self.bank_flag[parity]
+            self.decision = dict(parity=parity, offset=self.bank_offset[parity], enabled=enabled,
+                                 lam=self.active.lam, lam_inv=self.active.lam_inv, phasors=None)
+            self.next_dec_pair = 0
+            if enabled:
+                self.take_phasors()
+        if self.decision is None or pair != self.next_dec_pair or parity != self.decision["parity"]:
+            self.decision = None
+            return
+        block = self.decision
+        self.next_dec_pair = pair + 1
+        if pair == 255:
+            self.decision = None
+        if not block["enabled"]:
+            return
+
+        offset = block["offset"]
+        if pair % (self.spacing // 2) != offset >> 1:
+            return
+        odd = offset & 1
+        slot = pair // (self.spacing // 2)
+        index = 2 * pair + odd
+        d = unpack_pair(line.dec_data, odd)
+        y = self.buffer[parity][slot]
+        phasors = block["phasors"]
+        phasor_matrix = [[phasors[0], phasors[1]], [phasors[2], phasors[3]]]
+        record = {} if self.trace is not None else None
+        h_new, p_new = arith.update(self.h[slot], self.p[slot], y, d, phasor_matrix,
+                                    block["lam"], block["lam_inv"], record)
+        if record is not None:
+            record.update(line=self.line, index=index, slot=slot, h=self.h[slot], p=self.p[slot],
+                          y=y, d=d, phasor=phasor_matrix, lam=block["lam"], lam_inv=block["lam_inv"])
+            self.trace.append(record)
+        self.h[slot] = h_new
+        self.p[slot] = p_new
+        self.mat_beats.append(MatrixBeat(self.line, index, h_new))
+
+    # phase
+
+    def take_phasors(self):
+        for cs in range(4):
+            self.taken_angle[cs] = (self.taken_angle[cs] + self.pending_angle[cs]) & 0xFFFF
+        phasors = list(self.applied)
+        self.decision["phasors"] = phasors
+        self.phasor_beats.append(PhasorBeat(self.line, phasors))
+        self.pending_angle = [0] * 4
+        self.applied = [arith.PHASOR_ONE] * 4
+        self.decision_blocks += 1
+        if self.processing is not None and self.processing.snapshot is not None:
+            self.processing.taken_after_snapshot = True
+
+    def guard_beat(self, line, tau):
+        if self.window is None:
+            if line.guard_valid and not self.previous_guard_valid:
+                self.window = Window(self.line, tau)
+            else:
+                return
+        if not line.guard_valid:
+            # A burst shorter than 32 beats is not a window.
+            self.window = None
+            return
+        chips = unpack_guard(line.guard_data)
+        for chain in range(2):
+            self.window.chips[chain].extend(chips[chain])
+        if len(self.window.chips[0]) == 64:
+            self.window.last_line = self.line
+            self.finish_window(self.window)
+            self.processing = self.window
+            self.window = None
+
+    def finish_window(self, window):
+        tau = window.tau
+        window.steps = [None] * 4
+        for chain in range(2):
+            for stream in range(2):
+                cs = 2 * chain + stream
+                correlations = [arith.correlate(window.chips[chain], stream, tau, lag) for lag in arith.LAGS]
+                peak = arith.peak_lag(correlations)
+                reference = self.reference[cs]
+                if reference is not None:
+                    delay, value = reference
+                    lag = ((delay - tau + 32) % 64) - 32
+                    if -4 <= lag <= 3:
+                        ci, cq = correlations[lag + 4]
+                        vi, vq = value
+                        window.steps[cs] = arith.vectoring(ci * vi + cq * vq, cq * vi - ci * vq)
+                self.reference[cs] = ((tau + peak) % 64, correlations[peak + 4])
+
+    def phase_snapshot(self):
+        window = self.processing
+        if window is not None and self.line == window.last_line + self.timing.dsnap:
+            window.snapshot = list(self.pending_angle)
+            window.taken_after_snapshot = False
+
+    def phase_commit(self):
+        window = self.processing
+        if window is None or self.line != window.last_line + self.timing.dphase:
+            return
+        for cs in range(4):
+            step = window.steps[cs]
+            if step is None:
+                continue
+            self.measured_angle[cs] = (self.measured_angle[cs] + step) & 0xFFFF
+            if window.taken_after_snapshot:
+                angle = step
+            else:
+                angle = (window.snapshot[cs] + step) & 0xFFFF
+            self.pending_angle[cs] = angle
+            self.applied[cs] = arith.convert(angle)
+        self.processing = None
