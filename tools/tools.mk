@@ -10,12 +10,13 @@ LAYOUT      := laypnr
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR  := $(PLATFORM_DIR)/lib/NLDM
 SYNTHESIS_VERSION = $(shell $(SYNTHESIS) --version)
 LAYOUT_VERSION    = $(shell $(LAYOUT) -version)
 
-export PLATFORM_DIR
+export FLOW_HOME PLATFORM_DIR
 
 # Slow-corner cells of the three thresholds, then the SRAM
 SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT, \
@@ -41,11 +42,20 @@ endef
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
-# $(call lay_out,SCRIPT,STAGE_DIR): the stage script reads and writes by the
-# variables that the Makefile exports.
+# $(call lay_out,STAGE,SCRIPT,STAGE_DIR): the stage script reads the CHT_*
+# variables that the Makefile exports, and logs into STAGE_DIR/STAGE.log.
 define lay_out
-$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $2/stage.log $1 > /dev/null \
-  || { tail -20 $2/stage.log; exit 1; }
+mkdir -p $3
+start=$$(date +%s); \
+$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $3/$1.log $2 > /dev/null \
+  || { grep -E "^\[?ERROR|^Error" $3/$1.log | tail -5; tail -20 $3/$1.log; exit 1; }; \
+echo "layout: $1 took $$(( $$(date +%s) - start )) s, log $3/$1.log"
+endef
+
+# $(call lay_out_check,SCRIPT,LOG,STAGE): a check script on a saved stage
+define lay_out_check
+CHT_STAGE=$3 $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $2 $1 > /dev/null \
+  || { tail -20 $2; exit 1; }
 endef
 
 # $(call layout_netlist,ODB,NETLIST)
@@ -85,3 +95,26 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ==============================================================================
+# Project checks: scan shift and four-state simulations
+# ==============================================================================
+# Each run keeps the simulator's exit status beside its log, and the check then
+# judges both, so that a run that stops early fails instead of passing.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODEL     := sim/fakeram7_128x64.sv
+
+# $(call scan_shift_simulate,CELL_MODELS,NETLIST,CHAIN_FILE,LOG)
+define scan_shift_simulate
+rm -f $4 $4.status
+$(SIMULATOR) sim --top scan_shift_tb --seed 1 --threads 4 -nospecify --timescale 1ns/1ps \
+  $1 $(SRAM_MODEL) $2 tb/scan_shift_tb.sv +chains=$3 +seed=1 > $4 2>&1; echo $$? > $4.status
+endef
+
+# The RTL instantiates the kit's clock gate, whose model is read as a library.
+# $(call four_state_simulate,TOP,FILES,PLUSARGS,LOG)
+define four_state_simulate
+rm -f $4 $4.status
+$(SIMULATOR) sim --top $1 --seed 1 --threads 4 -nospecify \
+  -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) $2 $3 > $4 2>&1; echo $$? > $4.status
+endef
