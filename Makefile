@@ -12,7 +12,7 @@ DESIGN       := cht
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth model cases sim place equivalence early clean FORCE
+.PHONY: all synth model cases sim place equivalence early signoff clean FORCE
 
 all: place
 
@@ -73,39 +73,89 @@ sim:
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
-# Each stage starts from the database that the stage before it saved, and writes
-# build/pnr/STAGE/cht.odb and cht.def. The stage scripts read these variables.
-STAGES       := floorplan pdn place cts_trial
-PNR_DIR      := build/pnr
-FLOW_COMMON  := $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
-LAST_STAGE   := $(lastword $(STAGES))
-SCAN_CHAINS  := 16
+# Each stage starts from the database that the stage before it saved. A stage's
+# stamp, log and output folder are build/pnr/STAGE/, except where its script
+# writes elsewhere (placement ends in detail_place, the finish in final).
+# Every stage through placement stops on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply.
+PNR_DIR     := build/pnr
 
-export DESIGN THREADS SYNTH_NETLIST FUNC_SDC SHIFT_SDC SCAN_CHAINS
+export CHT_BUILD_DIR := build
+export CHT_NETLIST   := $(SYNTH_NETLIST)
+export CHT_SDC       := $(FUNC_SDC)
+export CHT_PNR_DIR   := $(PNR_DIR)
+export CHT_THREADS   := $(THREADS)
 
-place: $(PNR_DIR)/$(LAST_STAGE)/$(DESIGN).odb
+FLOORPLAN_DB := $(PNR_DIR)/floorplan/$(DESIGN).odb
+PDN_DB       := $(PNR_DIR)/pdn/$(DESIGN).odb
+PLACED_DB    := $(PNR_DIR)/detail_place/$(DESIGN).odb
+PLACED_DEF   := $(PNR_DIR)/detail_place/$(DESIGN).def
+TRIAL_DB     := $(PNR_DIR)/cts_trial/$(DESIGN).odb
+CTS_DB       := $(PNR_DIR)/cts/$(DESIGN).odb
+ROUTE_DB     := $(PNR_DIR)/route/$(DESIGN).odb
+FINAL_DB     := $(PNR_DIR)/final/$(DESIGN).odb
+ECO_DB       := $(PNR_DIR)/eco/$(DESIGN).odb
 
-# $(call layout_stage,STAGE,INPUT): INPUT is the previous database, or the netlist
+.PHONY: floorplan pdn placed cts_trial cts route finish eco
+
+floorplan: $(FLOORPLAN_DB)
+pdn:       $(PDN_DB)
+place:     $(PLACED_DB)
+placed:    $(PLACED_DB)
+cts_trial: $(TRIAL_DB)
+cts:       $(CTS_DB)
+route:     $(ROUTE_DB)
+finish:    $(FINAL_DB)
+eco:       $(ECO_DB)
+
+# Sections of flow/settings.tcl that a stage reads, so that a later stage's
+# settings leave the earlier stages standing; a stage not listed reads them all.
+SECTIONS_floorplan := Inputs 'Libraries, slow corner' Floorplan
+SECTIONS_pdn       := $(SECTIONS_floorplan) 'Power grid'
+SECTIONS_place     := $(SECTIONS_pdn) 'Placement and scan' 'Routing layers'
+SECTIONS_cts_trial := $(SECTIONS_place) 'Clock tree trial'
+
+settings_digest = $(shell python3 scripts/settings_digest.py flow/settings.tcl $(SECTIONS_$1))
+
+# $(call layout_stage,STAGE,OUTPUT_DB,INPUTS,MORE_SCRIPTS)
+# INPUTS are the netlist or the database of the stage before, and any other
+# file that the stage reads; MORE_SCRIPTS are the scripts that it sources.
 define layout_stage
 $(PNR_DIR)/$1/inputs.sha256: FORCE
-	$$(call stamp,$$@,$2 flow/$1.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS) $$(LAYOUT_VERSION))
+	@test -f flow/$1.tcl || { echo "layout: flow/$1.tcl is not written yet"; exit 1; }
+	@python3 scripts/settings_digest.py flow/settings.tcl $(SECTIONS_$1) > /dev/null
+	$$(call stamp,$$@,$3 flow/$1.tcl $4 flow/libraries.tcl $(FUNC_SDC),$(THREADS) $$(LAYOUT_VERSION) settings $$(call settings_digest,$1))
 
-$(PNR_DIR)/$1/$(DESIGN).odb: $(PNR_DIR)/$1/inputs.sha256 $2
-	STAGE_INPUT=$(filter %.odb,$2) STAGE_DIR=$(PNR_DIR)/$1 $$(call lay_out,flow/$1.tcl,$(PNR_DIR)/$1)
-	test -s $(PNR_DIR)/$1/$(DESIGN).def
+$2: $(PNR_DIR)/$1/inputs.sha256 $3
+	$$(call lay_out,$1,flow/$1.tcl,$(PNR_DIR)/$1)
+	test -s $2 && test -s $(basename $2).def
 endef
 
-$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST)))
-$(eval $(call layout_stage,pdn,$(PNR_DIR)/floorplan/$(DESIGN).odb))
-$(eval $(call layout_stage,place,$(PNR_DIR)/pdn/$(DESIGN).odb))
-$(eval $(call layout_stage,cts_trial,$(PNR_DIR)/place/$(DESIGN).odb))
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_DB),$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,pdn,$(PDN_DB),$(FLOORPLAN_DB)))
+$(eval $(call layout_stage,place,$(PLACED_DB),$(PDN_DB),flow/scan.tcl flow/picture.tcl))
+$(eval $(call layout_stage,cts_trial,$(TRIAL_DB),$(PLACED_DB),scripts/clock_skew.tcl))
+# The ECO, once its script exists, works on the routed database, and the finish
+# then takes the ECO's database in place of the router's.
+ROUTED_STAGE := $(if $(wildcard flow/eco.tcl),eco,route)
+ROUTED_DB    := $(PNR_DIR)/$(ROUTED_STAGE)/$(DESIGN).odb
+
+export CHT_ECO_FROM     := route
+export CHT_ROUTED_STAGE := $(ROUTED_STAGE)
+
+$(eval $(call layout_stage,cts,$(CTS_DB),$(PLACED_DB),scripts/report_timing.tcl scripts/clock_skew.tcl))
+$(eval $(call layout_stage,route,$(ROUTE_DB),$(CTS_DB),scripts/report_timing.tcl))
+$(eval $(call layout_stage,eco,$(ECO_DB),$(ROUTE_DB),scripts/report_timing.tcl))
+$(eval $(call layout_stage,finish,$(FINAL_DB),$(ROUTED_DB),flow/merge_gds.py flow/picture.tcl scripts/report_timing.tcl))
 
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
+# The placed netlist has its scan chains stitched; the check holds scan_en at 0
+# and takes scan_out off both sides.
 EQUIVALENCE_DIR := build/equivalence
 
-equivalence: $(PNR_DIR)/$(LAST_STAGE)/$(DESIGN).odb $(SYNTH_NETLIST)
+equivalence: $(PLACED_DB) $(SYNTH_NETLIST)
 	mkdir -p $(EQUIVALENCE_DIR)
 	$(call layout_netlist,$<,$(EQUIVALENCE_DIR)/$(DESIGN).v)
 	$(call check_equivalence,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)/$(DESIGN).v,$(TRACKED_BINS),$(RTL_FILES),$(SYNTH_DIR)/stages)
@@ -113,11 +163,25 @@ equivalence: $(PNR_DIR)/$(LAST_STAGE)/$(DESIGN).odb $(SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-early: $(PNR_DIR)/place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/place/$(DESIGN).def
+.PHONY: signoff checks
+
+early: $(PLACED_DB)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# The whole flow to GDS, the ECO included, then the sign-off command and the
+# project's own checks on the final layout
+signoff: $(FINAL_DB)
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) checks
+
+checks: $(FINAL_DB) scan-sim xcheck
+	python3 scripts/check_floorplan.py $(PNR_DIR)/final/$(DESIGN).def
+	python3 scripts/slvt_share.py $(PNR_DIR)/final/$(DESIGN).def
+	$(call lay_out_check,scripts/stall_slack.tcl,$(PNR_DIR)/final/stall_slack.log,final)
 
 # ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR) $(SIM_DIR)
+include checks.mk
