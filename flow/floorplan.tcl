@@ -7,7 +7,8 @@ source [file join [file dirname [info script]] libraries.tcl]
 read_views
 read_verilog $netlist
 link_design $design
-read_sdc $sdc_file
+read_constraints
+check_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -111,6 +112,7 @@ foreach pattern $sram_order {
 if {[llength $placed_srams] != [llength $srams]} {
   error "floorplan: [llength $srams] SRAMs in the netlist, [llength $placed_srams] placed"
 }
+check_macros
 
 # Keep-outs: a hard strip north and east of each SRAM, over the rows that the
 # taps cut away, and a soft one over the pin channel. Global placement keeps

@@ -9,6 +9,7 @@ load_stage floorplan
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ------------------------------------------------------------------------------
@@ -16,9 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Rails join the M9 straps by stacks at every crossing, and M3 to M8 carry only
 # the stacks. Each stack is held to a few columns of cuts, since every column
-# takes vertical tracks on M3 to M7. Horizontal M8 straps are left out: no
-# rail crosses them, and the grid generator then stops on channels that it
-# cannot repair (PDN-0179).
+# takes vertical tracks on M3 to M7. Horizontal M8 straps are left out: they run
+# along the rails, the grid generator then takes every row between two of them
+# for an unconnected channel, also with M8 joined to M9 alone, and stops
+# (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -15,6 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # ------------------------------------------------------------------------------
 swap_scan_flops
 global_connect
+check_supply_pins
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -29,6 +30,7 @@ write_stage global_place
 # ------------------------------------------------------------------------------
 stitch_scan_chains
 global_connect
+check_constraints
 write_stage scan
 
 # The scan enable reaches every flop; the fanout limit has repair build it a
@@ -51,6 +53,11 @@ set start [clock seconds]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_macros
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -placement
@@ -62,6 +69,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set scan_enable_net [get_nets -of_objects [get_ports $scan_enable_port]]
 puts "place: scan enable port drives [llength [get_pins -of_objects $scan_enable_net -filter direction==input]] pins"
 puts "place: [llength [[ord::get_db_block] getInsts]] instances placed"
+
+# Static drop estimate at default activity, fed over the M9 straps as the
+# block's pins; the SRAMs draw the power that the specification assumes.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power_w
+  }
+}
+report_power
+analyze_power_grid -net VDD -source_type STRAPS
+analyze_power_grid -net VSS -source_type STRAPS
 write_stage detail_place
 
 # ------------------------------------------------------------------------------

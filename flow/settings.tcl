@@ -96,20 +96,25 @@ set tap_distance            20
 # Power grid
 # ------------------------------------------------------------------------------
 set rail_width              0.018
-# A strap of each net every 5.4 um, with stacks of 8 columns of cuts. A static
-# estimate of the placed trial at default activity (172 mW) gave these drops
-# and global-route overflows, against 18.9 mV (3%):
-#   pitch 10.8 um, 3 columns   81 mV worst, 4.5 mV mean
-#   pitch  5.4 um, 3 columns   39 mV worst, 1.6 mV mean, overflow 1
-#   pitch  5.4 um, 8 columns   28 mV worst, 0.8 mV mean, overflow 138
-#   pitch  2.7 um, 8 columns   14 mV worst, 0.4 mV mean, overflow 406
+# A strap of each net every 3.6 um, with stacks of 10 columns of cuts. Static
+# drops on the first placement at default activity (148 to 156 mW with 4 mW
+# for each SRAM), fed over the M9 straps, and the global-route overflow of that
+# placement under each grid, against 18.9 mV (3%):
+#   pitch 5.40 um, width 1.2 um,  8 columns   23.5 mV worst, 0.7 mV mean
+#   pitch 4.32 um, width 1.2 um,  8 columns   18.5 mV worst, overflow 11 edges
+#   pitch 4.32 um, width 1.6 um, 12 columns   18.7 mV worst, overflow  8 edges
+#   pitch 3.60 um, width 1.2 um,  8 columns   15.3 mV worst, overflow 82 edges
+#   pitch 3.60 um, width 1.2 um, 10 columns   14.8 mV worst, overflow 20 edges
+# The worst drop is a local one, along the rails between two stacks under a
+# dense cluster, so a closer pitch helps more than wider straps.
 # Every stack passes V5 as a single cut, which the grid generator does not widen.
 set strap_layers            {M9}
 set strap_width             1.2
-set strap_pitch             5.4
-set m9_offset               1.35
+set strap_pitch             3.6
+set m9_offset               1.8
 set stack_cut_pitch         0.114
-set stack_columns           8
+set stack_columns           10
+set sram_power_w            0.004
 
 # The platform gives M8 and M9 no resistance; these are the extraction rules'
 set m8_resistance           8.4e-3
@@ -146,3 +151,91 @@ set sram_clock_candidates   8
 set sram_clock_tolerance_ps 15
 set skew_limit_ps           80
 set insertion_limit_ps      350
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# From the tree on, hold is repaired at FF with SS loaded beside it. The SRAM
+# has one view, read at both corners and derated by the constraints.
+set fast_liberty_files {}
+foreach vt {R L SL} {
+  foreach group {AO_${vt}VT_FF_nldm_211120.lib.gz INVBUF_${vt}VT_FF_nldm_220122.lib.gz
+                 OA_${vt}VT_FF_nldm_211120.lib.gz SIMPLE_${vt}VT_FF_nldm_211120.lib.gz
+                 SEQ_${vt}VT_FF_nldm_220123.lib} {
+    lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
+  }
+}
+lappend fast_liberty_files $platform_dir/lib/NLDM/$sram_master.lib
+
+# Loads a saved stage with both corners. Behind the tree the constraints are
+# read with propagated clocks, so that port budgets follow the tree.
+proc load_stage_at_corners {stage tree_built} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::sram_lef
+  define_corners slow fast
+  foreach liberty $::liberty_files {
+    read_liberty -corner slow $liberty
+  }
+  foreach liberty $::fast_liberty_files {
+    read_liberty -corner fast $liberty
+  }
+  read_db $::pnr_dir/$stage/$::design.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree builder's own skew limit leaves half of the specification's 80 ps
+# for routing and the SRAM branches.
+set tree_skew_ps            40
+set sram_clock_driver       BUFx12f_ASAP7_75t_SL
+set setup_margin_ps         10
+set hold_margin_ps          10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Capacity held back from the global router on each signal layer. From 0.5
+# down to 0.1 on M2 the edges over this reserve fell from 757 to 110 and then
+# stayed, all with free tracks: the rest lie beside the grid's via stacks.
+set layer_adjustments {
+  M2 0.20
+  M3 0.20
+  M4 0.20
+  M5 0.20
+  M6 0.10
+  M7 0.10
+}
+
+# Set to 1 to stop after global routing, where settings are judged
+set global_route_only       [setting_from_environment CHT_GLOBAL_ROUTE_ONLY 0]
+
+# Plain fillers only, of every threshold voltage in use so that implants
+# match: decap cells placed after routing can break spacing to the wires
+# above them.
+set fill_cells              {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ------------------------------------------------------------------------------
+# ECO and finishing
+# ------------------------------------------------------------------------------
+# The ECO reads the routed stage (CHT_ECO_FROM) and writes the stage eco;
+# finishing reads the last routed stage (CHT_ROUTED_STAGE), route or eco.
+set eco_source_stage        [setting_from_environment CHT_ECO_FROM     route]
+set routed_stage            [setting_from_environment CHT_ROUTED_STAGE route]
+
+set cell_gds_files [list \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set layer_map_file          $platform_dir/KLayout/asap7.lyt

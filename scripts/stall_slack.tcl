@@ -8,7 +8,7 @@ if {[llength [info commands ord::get_db_block]] == 0 || [ord::get_db_block] eq "
   source [file join [file dirname [info script]] .. flow libraries.tcl]
   set stage [setting_from_environment CHT_STAGE detail_place]
   load_stage $stage
-  if {$stage eq "cts_trial"} {
+  if {$stage ni {global_place scan repair detail_place}} {
     set_propagated_clock [all_clocks]
   }
   estimate_parasitics -placement
