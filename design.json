@@ -64,7 +64,8 @@
       "+test=commit +seed=5",
       "+test=lambda_static",
       "+test=two_path",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=lag_sweep"
     ]
   },
   "spec": "doc/specification.rst",

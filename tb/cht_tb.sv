@@ -530,20 +530,29 @@ module cht_tb;
   bit registers_done = 1'b0;
   bit cfg_armed      = 1'b0;
 
-  // Starts at a falling edge and ends one cfg_clk cycle after reg_req has dropped
+  // Starts at a falling edge and ends one cfg_clk cycle after reg_req has dropped. Operations 3
+  // and 4 pull cfg_rst_n low in the cycle that reg_req rises, and hold the request through the
+  // reset until its acknowledge after the release.
   task automatic register_access(input logic [191:0] op);
-    int waited = 0;
+    int  waited  = 0;
+    bit  across  = op[107:104] == 3 || op[107:104] == 4;
     reg_req   = 1'b1;
-    reg_we    = op[107:104] == 1;
+    reg_we    = op[107:104] == 1 || op[107:104] == 4;
     reg_addr  = op[103:96];
     reg_wdata = op[31:0];
+    if (across) begin
+      cfg_rst_n = 1'b0;
+      repeat (int'(op[151:144]))
+        @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+    end
     do begin
       @(posedge cfg_clk);
       #(CFG_PERIOD_NS / 4.0);
       if (++waited > ACK_TIMEOUT)
         fail($sformatf("no reg_ack for register %h", op[103:96]));
     end while (reg_ack !== 1'b1);
-    if (op[107:104] == 0 && ((reg_rdata ^ op[63:32]) & op[95:64]) != 0 &&
+    if (!reg_we && ((reg_rdata ^ op[63:32]) & op[95:64]) != 0 &&
         ((reg_rdata ^ op[191:160]) & op[95:64]) != 0)
       fail($sformatf("register %h read %h, expected %h or %h under mask %h",
                      op[103:96], reg_rdata, op[63:32], op[191:160], op[95:64]));

@@ -37,6 +37,8 @@ EVENT_STALL = 3
 OP_READ = 0
 OP_WRITE = 1
 OP_CFG_RESET = 2
+OP_READ_ACROSS_RESET = 3
+OP_WRITE_ACROSS_RESET = 4
 
 ADDR_ID = 0x00
 ADDR_LAMBDA = 0x01
@@ -58,6 +60,7 @@ RECOMMIT_DELAY = 40
 CORE_RESET_HOLD = 48
 CFG_RESET_HOLD = 4
 DRAIN_LINES = 96
+ALIGNED_BLOCKS = 10
 
 
 # ----------------------------------------------------------------------------
@@ -222,19 +225,24 @@ class Scenario:
 
     # register side
 
-    def register_op(self, op, addr=0, data=0, expect=0, mask=0, alternative=None, trigger=0, line=0, delay=0):
+    def register_op(self, op, addr=0, data=0, expect=0, mask=0, alternative=None, trigger=0, line=0, delay=0,
+                    reset_hold=0):
         # Operations run in order; a late estimate of each start shows whether a line trigger is exact.
         begin = self.register_free + CFG_RATIO * delay
         if trigger == 0:
             begin = max(begin, line + CFG_RATIO * delay)
         self.register_start = begin
-        self.register_free = begin + OPERATION_LINES + (CFG_RATIO * data if op == OP_CFG_RESET else 0)
+        hold = data if op == OP_CFG_RESET else reset_hold
+        self.register_free = begin + OPERATION_LINES + CFG_RATIO * hold
         self.regs.append(dict(op=op, addr=addr, data=data, expect=expect, mask=mask,
                               alternative=expect if alternative is None else alternative,
-                              trigger=trigger, line=line, delay=delay))
+                              trigger=trigger, line=line, delay=delay, reset_hold=reset_hold))
 
     def write(self, addr, value, line=0, trigger=0, delay=0):
         self.register_op(OP_WRITE, addr, value, trigger=trigger, line=line, delay=delay)
+        self.store(addr, value)
+
+    def store(self, addr, value):
         if addr == ADDR_LAMBDA:
             self.registers.lam = value & 0xFFFF
         elif addr == ADDR_LAMBDA_INV:
@@ -245,6 +253,19 @@ class Scenario:
     def read(self, addr, expect, mask=0xFFFFFFFF, line=0, trigger=0, delay=0, alternative=None):
         self.register_op(OP_READ, addr, expect=expect, mask=mask, alternative=alternative,
                          trigger=trigger, line=line, delay=delay)
+
+    def across_cfg_reset(self, addr, value=0, expect=None, line=0, trigger=0, delay=0):
+        """Request raised in the cycle that cfg_rst_n falls and held until its acknowledge after release."""
+        if expect is None:
+            self.register_op(OP_WRITE_ACROSS_RESET, addr, value, trigger=trigger, line=line, delay=delay,
+                             reset_hold=CFG_RESET_HOLD)
+        else:
+            self.register_op(OP_READ_ACROSS_RESET, addr, expect=expect, mask=0xFFFFFFFF, trigger=trigger,
+                             line=line, delay=delay, reset_hold=CFG_RESET_HOLD)
+        self.registers = Config()
+        self.committed = False
+        if expect is None:
+            self.store(addr, value)
 
     def commit(self, line, lam=None, tau=None, modelled=True, trigger=0):
         """Register writes ahead of line, then COMMIT at line."""
@@ -390,9 +411,15 @@ def check_reset_clearance(scenario, model):
 
 def saturation_events(trace):
     """Counts of the saturating and restarting steps among the updates of a run."""
-    counts = dict(keep_restart=0, u_saturated=0, h_saturated=0, clamp=0)
+    counts = dict(keep_restart=0, u_saturated=0, h_saturated=0, clamp=0, singular_kept=0)
     for record in trace:
         counts["keep_restart"] += not record["kept"]
+
+        # kept with a determinant margin below |p01r| * 2^14
+        p00, p11, p01r, p01i = record["p_new"]
+        margin = p00 * p11 - p01r * p01r - p01i * p01i
+        counts["singular_kept"] += record["kept"] and margin < abs(p01r) << 14
+
         counts["u_saturated"] += any(abs(part) >= (1 << 17) - 1 for value in record["u"] for part in value)
         counts["clamp"] += record["sfull"] < 0
         for r in range(2):
@@ -447,6 +474,7 @@ def run_core_reset():
     scenario = Scenario("core_reset", 202)
     channel = default_channel(scenario.rng)
     scenario.commit(200, lam=0.95)
+    scenario.write(ADDR_LAMBDA_INV, lambda_registers(0.999)[1], trigger=1)
     scenario.read(ADDR_ACTIVE, lambda_registers(0.95)[0], line=700)
 
     # decisions trailing by less than a block, reset released in a guard burst; the block
@@ -517,10 +545,16 @@ def run_cfg_reset():
     scenario.commit(idle + 400, lam=0.97)
     scenario.read(ADDR_ACTIVE, lambda_registers(0.97)[0], mask=0x3FFFFF, line=idle + 560)
 
+    # requests pending when cfg_rst_n falls, acknowledged after its release
     modem.last_decision_start = None
     start = idle + 640
     for number in range(3):
         modem.block(start + BLOCK * number, 100)
+    scenario.write(ADDR_LAMBDA, 0xF0A5, line=start + 120)
+    scenario.across_cfg_reset(ADDR_LAMBDA, expect=arith.LAMBDA_DEFAULT, trigger=1)
+    scenario.across_cfg_reset(ADDR_LAMBDA_INV, value=0x1234B, trigger=1)
+    scenario.read(ADDR_LAMBDA_INV, 0x1234B, trigger=1)
+    scenario.read(ADDR_LAMBDA, arith.LAMBDA_DEFAULT, trigger=1)
     scenario.finish()
     return scenario
 
@@ -611,6 +645,43 @@ def run_two_path():
     return scenario
 
 
+def run_lag_sweep():
+    scenario = Scenario("lag_sweep", 1010)
+    rng = scenario.rng
+    main = [[cmath.rect(0.2, rng.uniform(-math.pi, math.pi)) for s in range(2)] for r in range(2)]
+    echo = [[main[r][s] * cmath.rect(0.6, math.radians(rng.uniform(60, 300))) for s in range(2)] for r in range(2)]
+    drifts = [[rng.choice((-1, 1)) * rng.uniform(15, 40) for s in range(2)] for r in range(2)]
+    channel = Channel(rng, [(0, main), (-1, echo)], drifts, 0.008)
+    modem = Modem(scenario, channel, QPSK)
+
+    # Equal full-scale decisions on both streams in the first blocks leave P nearly singular
+    # but kept. The path delay moves one chip a window and TAU follows it, so every lag of each
+    # correlator is the peak of one window and is read for the step of the next. The echo one
+    # chip early keeps the old peak lag strong. A TAU move of 7 keeps the old delay at lag -4,
+    # while the move from 35 to 61 leaves the window. Each decision start falls between the
+    # snapshot and the commit of the window before, so every phasor beat shows one step.
+    segments = [(28, range(-4, 4)), (35, range(-3, 4)), (61, range(-3, 4)), (4, range(-3, 4))]
+    start = 300
+    number = 0
+    scenario.commit(100, tau=segments[0][0])
+    for tau, lags in segments:
+        if number:
+            scenario.commit(start + BLOCK * (number - 1) + 250, tau=tau)
+        for lag in lags:
+            channel.guard_delay = tau + lag
+            symbols = None
+            if number < ALIGNED_BLOCKS:
+                symbols = [[complex(rng.choice((-1, 1)), rng.choice((-1, 1)))] * 2 for _ in range(512)]
+            modem.block(start + BLOCK * number, 150, symbols=symbols)
+            number += 1
+    for _ in range(2):
+        modem.block(start + BLOCK * number, 150)
+        number += 1
+    scenario.finish()
+    scenario.coverage = ("singular_kept",)
+    return scenario
+
+
 def run_saturation():
     scenario = Scenario("saturation", 808)
     rng = scenario.rng
@@ -642,19 +713,27 @@ def run_commit():
     channel = default_channel(scenario.rng)
     modem = Modem(scenario, channel, QAM16)
     start = 300
-    for number in range(6):
+    for number in range(9):
         modem.block(start + BLOCK * number, 120)
     decision = modem.decision_starts
     scenario.commit(decision[1] + 60, lam=0.93, tau=1)
     scenario.read(ADDR_ACTIVE, lambda_registers(0.93)[0] | (1 << 16), line=decision[2] + 80)
     scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
     scenario.commit(decision[3] + 60, lam=0.99, tau=0)
+
+    # LAMBDA_INV alone; the write after the COMMIT leaves the copied hold register as it was
+    scenario.write(ADDR_LAMBDA_INV, lambda_registers(0.95)[1], line=decision[5] + 60 - 2 * OPERATION_LINES)
+    scenario.commit(decision[5] + 60)
+    scenario.write(ADDR_LAMBDA_INV, lambda_registers(0.999)[1], trigger=1)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.read(ADDR_LAMBDA_INV, lambda_registers(0.999)[1], line=decision[6] + 80)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
     scenario.finish()
     return scenario
 
 
 RUNS = [run_workload, run_stalls, run_core_reset, run_cfg_reset, run_reset_in_stall, run_delays,
-        run_lambda_static, run_two_path, run_saturation, run_commit]
+        run_lambda_static, run_two_path, run_saturation, run_commit, run_lag_sweep]
 
 
 # ----------------------------------------------------------------------------
@@ -683,6 +762,7 @@ def regs_word(op):
     word |= op["trigger"] << 108
     word |= op["line"] << 112
     word |= op["delay"] << 128
+    word |= op["reset_hold"] << 144
     word |= (op["alternative"] & 0xFFFFFFFF) << 160
     return word
 
