@@ -121,7 +121,7 @@ settings_digest = $(shell python3 scripts/settings_digest.py flow/settings.tcl $
 # INPUTS are the netlist or the database of the stage before, and any other
 # file that the stage reads; MORE_SCRIPTS are the scripts that it sources.
 define layout_stage
-$(PNR_DIR)/$1/inputs.sha256: FORCE
+$(PNR_DIR)/$1/inputs.sha256: $3 FORCE
 	@test -f flow/$1.tcl || { echo "layout: flow/$1.tcl is not written yet"; exit 1; }
 	@python3 scripts/settings_digest.py flow/settings.tcl $(SECTIONS_$1) > /dev/null
 	$$(call stamp,$$@,$3 flow/$1.tcl $4 flow/libraries.tcl $(FUNC_SDC),$(THREADS) $$(LAYOUT_VERSION) settings $$(call settings_digest,$1))
