@@ -197,8 +197,17 @@ proc load_stage_at_corners {stage tree_built} {
 # for routing and the SRAM branches.
 set tree_skew_ps            40
 set sram_clock_driver       BUFx12f_ASAP7_75t_SL
+set port_buffer             BUFx4_ASAP7_75t_R
 set setup_margin_ps         10
-set hold_margin_ps          10
+
+# Hold at FF read 3 ps after extraction and 1 ps at sign-off with a margin of 10
+set hold_margin_ps          15
+
+# Rebuffered nets, of the scan enable's tree above all, came out of sign-off's
+# extraction up to 2% over the 320 ps slew limit where this flow read them
+# under it. Repairs keep these shares of each limit in hand.
+set slew_margin_pct         20
+set capacitance_margin_pct  10
 
 # ------------------------------------------------------------------------------
 # Routing
