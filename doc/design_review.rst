@@ -11,82 +11,83 @@ and reported only faults that they could show. Each fault is listed in the
 following table with its failing case, its severity, the fix now in the cht
 Channel Tracker Specification and the test or layout run that covers it. No
 requirement was eased. Testbench runs are named as in the specification,
-section 12.2, and layout runs by their stage. None of them has been run yet,
-so every one is marked planned.
+section 12.2, and layout runs by their record in runs/. Every testbench run
+named here passes on the RTL of commit 6cdda4f, and the layout runs are those
+recorded in runs/.
 
 =====  ================  ========================================  ========  ======================================  ================
 ID     Finding           Failing case                              Severity  Fix                                     Covered by
 =====  ================  ========================================  ========  ======================================  ================
 DR-1   Decision-to-bin   After a core reset restarts the block     high      Bit 8 of both indexes carries the       core_reset,
-       block matching    counters, decisions trailing by 100 and             block parity and selects the bin bank,  planned
+       block matching    counters, decisions trailing by 100 and             block parity and selects the bin bank,  passed
                          by 388 cycles look alike at the ports,              and a decision block whose bank has no
                          so one of them pairs every decision                 block taken since reset gives no
                          block with the next block's bins for                matrix beat and no state write.
                          ever.
 DR-2   Guard window      A sweep that ends 14 beats into a guard   high      A window starts only on the first beat  core_reset,
-       alignment         burst makes the core count the rest of              of a burst, which follows an enabled    planned
+       alignment         burst makes the core count the rest of              of a burst, which follows an enabled    passed
                          that burst and the start of the next as             cycle with guard_valid low, and a
                          one window, so every later window                   burst joined late is dropped.
                          straddles two guard intervals.
 DR-3   Reset during      With the stall high from cycle 101 and    high      The stall register clears in reset,     reset_in_stall,
-       stall             rst_n low from 102 to 112, the gated                and the synchronized reset forces       planned
+       stall             rst_n low from 102 to 112, the gated                and the synchronized reset forces       passed
                          clocks never run, the control state                 every clock-gate enable on.
                          survives the reset and mat_valid rises
                          during the initialization sweep.
 DR-4   Commit across a   A configuration reset during a pending    medium    The core copies a hold register that    cfg_reset,
-       configuration     commit clears the registers while the               has no reset, and only the handshake    planned
+       configuration     commit clears the registers while the               has no reset, and only the handshake    passed
        reset             core still sees the request for two or              flip-flops are reset, so a pending
                          three clk edges, so a block boundary in             commit takes effect whole or not at
                          that time copies defaults or a mix of               all.
                          bits.
 DR-5   Reciprocal input  At the minimum lambda with constant       medium    Re(d^H u) is clamped at zero, so the    saturation,
-       range             decisions d = (A, A/2), p11 saturates               denominator is at least LAMBDA, and     planned
+       range             decisions d = (A, A/2), p11 saturates               denominator is at least LAMBDA, and     passed
                          first and Re(d^H P d) turns negative                the specification states the LAMBDA
                          within a block or two, so the                       range that the seed table and exponent
                          denominator reaches zero or below.                  cover.
-DR-6   Stall after an    A stall in the cycle after a read makes   medium    The project's SRAM model holds its      stalls, planned
+DR-6   Stall after an    A stall in the cycle after a read makes   medium    The project's SRAM model holds its      stalls, passed
        SRAM read         the kit's SRAM model drive X on its held            read data while ce_in is low, as a
                          outputs, and the X reaches the state                compiled single-port SRAM does.
                          banks and mat_data.
-DR-7   Phasor hand-over  With decision delays of 8 in one block    medium    Each chain and stream keeps a pending   delays, planned
+DR-7   Phasor hand-over  With decision delays of 8 in one block    medium    Each chain and stream keeps a pending   delays, passed
                          and 480 in the next, three phasor sets              angle of the steps not yet applied,
                          complete between two decision block                 and each decision block takes its
                          starts, so applying one set a block                 converted phasor and subtracts that
                          loses two blocks of drift.                          angle.
 DR-8   Peak lag flip     With paths of 1000 at lag 0 and 900 at    medium    The step is measured at the previous    two_path,
-                         lag +1, 120 degrees apart, and 2 degrees            window's peak delay against the stored  planned
+                         lag +1, 120 degrees apart, and 2 degrees            window's peak delay against the stored  passed
                          of drift a block, the peak moves between            previous peak value.
                          the lags and the step reads -118 degrees
                          instead of +2.
 DR-9   Phasor magnitude  A Q1.11 phasor saturates 1.0 to           medium    Phasors are Q2.10 so that 1.0 is        lambda_static,
-                         2047/2048, so H settles at 0.954 of its             exact, a zero angle gives exactly (1,   planned
+                         2047/2048, so H settles at 0.954 of its             exact, a zero angle gives exactly (1,   passed
                          size at lambda 0.99 and at 0.672 at                 0), and the CORDIC output never
                          0.999, while rounded phasors above 1.0              exceeds magnitude 1.0. The
                          let H grow until it saturates.                      specification states the worst bias
                                                                              over the lambda range.
-DR-10  Clock gates       About 310 gates of 32 flip-flops beside   medium    The gates sit at one depth beside       clock-tree
-       against skew and  ungated sinks showed 84 to 330 ps of                their clusters, the ungated sinks are   trial, planned
+DR-10  Clock gates       About 310 gates of 32 flip-flops beside   medium    The gates sit at one depth beside       run 005 and
+       against skew and  ungated sinks showed 84 to 330 ps of                their clusters, the ungated sinks are   sign-off
        insertion         gated against ungated skew with the tree            balanced to the gated leaves, and
                          builder, and a gate adds about 65 ps to             trunk, tree and gate are budgeted at
                          a tree of about 300 ps, against limits              300 ps.
                          of 80 and 350 ps.
-DR-11  Area estimate     About 10,000 scan flops take 3,645 um2,   medium    The scan flops are counted at their     synthesis and
-                         63% of a 5,760 um2 cell budget, which               own size and the growth of placement    placement,
-                         leaves less than a NAND2xp5 for each                is added, giving a first core of about  planned
+DR-11  Area estimate     About 10,000 scan flops take 3,645 um2,   medium    The scan flops are counted at their     runs 001 and
+                         63% of a 5,760 um2 cell budget, which               own size and the growth of placement    003
+                         leaves less than a NAND2xp5 for each                is added, giving a first core of about  
                          other cell and fills a 122 um core to               136 um square, which the first
                          63% before placement.                               synthesis and placement then set.
-DR-12  SRAM supply       The SRAMs carry their supply only on M4   medium    At least one M9 strap of each net runs  power grid,
-                         stripes that no cell rail crosses, so               over every SRAM, with via stacks to     planned
+DR-12  SRAM supply       The SRAMs carry their supply only on M4   medium    At least one M9 strap of each net runs  runs 003 and
+                         stripes that no cell rail crosses, so               over every SRAM, with via stacks to     004
                          via stacks at rail crossings never reach            every M4 stripe of its net.
                          them, and a single stack would drop 264
                          mV at 4 mW.
-DR-13  Entry-unit count  At G = 64 one pipelined entry unit        medium    max(1, G/64) entry units are built,     synthesis,
-                         already covers the four entries of the              and the latency budget rises to 25      planned
+DR-13  Entry-unit count  At G = 64 one pipelined entry unit        medium    max(1, G/64) entry units are built,     run 001
+                         already covers the four entries of the              and the latency budget rises to 25      
                          four-cycle slot, so G/32 units leave                cycles at G = 32 or 64, within the
                          each idle half the time and a larger G              limit of 32.
                          only adds idle hardware.
-DR-14  Sizing on placed  Placement adds about 10% to the           low       G is chosen on the synthesis count      placement,
-       count             synthesized count in hold, tree and                 plus the growth measured at the first   planned
+DR-14  Sizing on placed  Placement adds about 10% to the           low       G is chosen on the synthesis count      runs 001 and
+       count             synthesized count in hold, tree and                 plus the growth measured at the first   003
                          repair buffers, so a G chosen on the                placement.
                          synthesis count lands about 10% low.
 =====  ================  ========================================  ========  ======================================  ================
@@ -101,11 +102,11 @@ outcomes are listed in the following table.
 Case  Finding             Failing case                                Outcome                                   Covered by
 ====  ==================  ==========================================  ========================================  ============
 1     State indefinite    Saturation can leave the state of a slot    Fixed. A new state is written only when   saturation,
-      after saturation    indefinite, after which its gain has no     it is in range and positive definite,     planned
+      after saturation    indefinite, after which its gain has no     it is in range and positive definite,     passed
                           bound and the slot never recovers.          and otherwise the slot restarts from
                                                                       delta I.
 2     Decision start      A decision block that starts while the      Fixed. Each window snapshots the pending  delays,
-      during phase        CORDIC converts a new pending angle can     angle and commits on a fixed schedule,    planned
+      during phase        CORDIC converts a new pending angle can     angle and commits on a fixed schedule,    passed
       conversion          take a phasor that does not match the       and the commit allows for a decision
                           angle it clears, so a step is lost or the   block start in between.
                           applied phase oscillates.
@@ -115,19 +116,47 @@ Case  Finding             Failing case                                Outcome   
                           bins, so its rotation carries drift of a
                           later block.
 4     Configuration       After a core reset the active lambda and    Fixed. A core reset returns the active    core_reset,
-      after a core reset  tau of the core no longer matched the       configuration to its defaults, and the    planned
+      after a core reset  tau of the core no longer matched the       configuration to its defaults, and the    passed
                           values committed through the registers.     register side commits the hold register
                                                                       again by itself if a commit was made
                                                                       since the last configuration reset.
 5     Two updates one     Decision blocks sent back to back can       Fixed. Pair 0 of a decision block must    delays,
-      cycle apart         place the last update of one block and the  follow pair 255 of the previous one by    planned
+      cycle apart         place the last update of one block and the  follow pair 255 of the previous one by    passed
                           first of the next in consecutive cycles,    at least L enabled cycles, and the
                           which the state banks cannot serve.         testbench asserts the rule in every run.
 6     Reference lost at   A change of TAU moves the lag window, so a  Fixed. The reference is kept as an        commit,
-      a TAU change        reference kept as a lag compares two        absolute delay, and a step is dropped     planned
+      a TAU change        reference kept as a lag compares two        absolute delay, and a step is dropped     passed
                           different path delays and reads a false     when that delay has left the new lag
                           step.                                       window.
 ====  ==================  ==========================================  ========================================  ============
 
 Case 3 stays open until the modem's timing of guard intervals against bin
 blocks is known. It has no covering test.
+
+3. Weaknesses Left
+==================
+
+The following weaknesses were found by tests, probes or reasoning after the
+fixes above. Each stays listed until it is removed.
+
+================================  ==========================================================
+Weakness                          Status
+================================  ==========================================================
+Magnitude bias of H (DR-9)        A phasor of magnitude at most 1.0 in 12 bits loses up to
+                                  1e-3 a block. The model shows -3.4 % on a static channel
+                                  and -42 % with a phase step in every block at lambda
+                                  0.999 (specification, section 4.9). Stated, not removed.
+Denominator clamp (DR-5)          No reachable state was found in which Re(d^H u) is below
+                                  zero with the keep rule in place, so no test drives the
+                                  clamp. It stays as protection.
+Clock gates at one depth (DR-10)  The gates sit 1 to 4 cells below the clock port, not at one
+                                  depth. Skew and insertion meet their limits (sign-off
+                                  clocks: 18 ps, 189 ps), so the structure was not forced.
+Supply straps on M8               The grid generator stops on horizontal M8 straps, so the
+                                  mesh runs on M9 alone (runs 003 and 004).
+Cell count                        The block places 71,505 instances against the estimate of
+                                  48,000, at the smallest G that the plan allows with the
+                                  same hardware (run 001).
+Three mutants                     Survivors 27, 91 and 102 change registers whose new values
+                                  are never used, so no test at the ports can catch them.
+================================  ==========================================================
