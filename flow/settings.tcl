@@ -96,25 +96,35 @@ set tap_distance            20
 # Power grid
 # ------------------------------------------------------------------------------
 set rail_width              0.018
-# A strap of each net every 3.6 um, with stacks of 10 columns of cuts. Static
-# drops on the first placement at default activity (148 to 156 mW with 4 mW
-# for each SRAM), fed over the M9 straps, and the global-route overflow of that
-# placement under each grid, against 18.9 mV (3%):
-#   pitch 5.40 um, width 1.2 um,  8 columns   23.5 mV worst, 0.7 mV mean
-#   pitch 4.32 um, width 1.2 um,  8 columns   18.5 mV worst, overflow 11 edges
-#   pitch 4.32 um, width 1.6 um, 12 columns   18.7 mV worst, overflow  8 edges
-#   pitch 3.60 um, width 1.2 um,  8 columns   15.3 mV worst, overflow 82 edges
-#   pitch 3.60 um, width 1.2 um, 10 columns   14.8 mV worst, overflow 20 edges
-# The worst drop is a local one, along the rails between two stacks under a
-# dense cluster, so a closer pitch helps more than wider straps.
+# Straps of each net every 1.8 um on M9, with stacks of 4 columns of cuts at
+# each crossing with a rail. Static drops on the placement of the 1.2 um grid
+# at default activity (147 mW with 4 mW for each SRAM), fed over the M9
+# straps, and global-route edges over the reserve of that placement under each
+# grid, against 18.9 mV (3%):
+#   width 1.20 um, pitch 3.60 um, 10 columns   15.0 / 16.1 mV   406 edges
+#   width 1.20 um, pitch 3.60 um,  4 columns   21.5 / 22.5 mV     5 edges
+#   width 0.40 um, pitch 1.80 um,  3 columns   12.4 / 12.3 mV     3 edges
+#   width 0.48 um, pitch 1.80 um,  4 columns   11.1 / 11.1 mV    12 edges
+#   width 0.40 um, pitch 1.44 um,  3 columns    9.9 / 10.0 mV    21 edges
+# The chosen grid then read 11.7 / 11.5 mV on its own placement at 156 mW.
+# The 1.2 um straps break M9's spacing of 1.0 um beside wires of 1.0 um and
+# wider. The drop follows the cuts that feed each rail span: a wide stack's
+# columns block vertical tracks on M3 and M7 at every rail, so narrow straps
+# at a close pitch give the lower drop and the freer routing.
 # Every stack passes V5 as a single cut, which the grid generator does not widen.
-set strap_layers            {M9}
-set strap_width             1.2
-set strap_pitch             3.6
-set m9_offset               1.8
+set strap_layers            {M8 M9}
+set strap_width             0.48
+set strap_pitch             1.8
+set m9_offset               0.9
 set stack_cut_pitch         0.114
-set stack_columns           10
+set stack_columns           4
 set sram_power_w            0.004
+
+# M8 straps lie over every third rail, so the nets alternate and a strap of
+# each net comes every 1.62 um. At 0.36 um a strap keeps 0.07 um from the
+# stack pads of the rails beside it.
+set m8_strap_width          0.36
+set m8_rail_step            3
 
 # The platform gives M8 and M9 no resistance; these are the extraction rules'
 set m8_resistance           8.4e-3
