@@ -45,17 +45,20 @@ foreach bterm [$block getBTerms] {
   set name   [string trimright [regsub -all {[\[\]]} [$bterm getName] _] _]
   set buffer [odb::dbInst_create $block $port_buffer_master ${name}_port_buffer]
   set inner  [odb::dbNet_create $block ${name}_port_net]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  # The port keeps its own net in both directions. Moving an output port to a
+  # new net left the old net under the port's name, and the written netlist
+  # then drove the port twice, through a loop.
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   set pin [$bterm getBBox]
   set x [expr {max([$core xMin], min([$core xMax] - [$port_buffer_master getWidth], [$pin xMin]))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$port_buffer_master getHeight], [$pin yMin]))}]
