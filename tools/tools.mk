@@ -118,3 +118,17 @@ rm -f $4 $4.status
 $(SIMULATOR) sim --top $1 --seed 1 --threads 4 -nospecify \
   -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(SRAM_MODEL) $2 $3 > $4 2>&1; echo $$? > $4.status
 endef
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+# $(call write_views,CORNER,VIEWS_DIR,SDC): one corner's timing model and
+# parasitics, in a session with only that corner's libraries
+define write_views
+mkdir -p $2
+start=$$(date +%s); \
+CHT_VIEWS_CORNER=$1 CHT_VIEWS_DIR=$2 CHT_VIEWS_SDC=$3 \
+  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $2/views_$1.log flow/views.tcl > /dev/null \
+  || { grep -E "^\[?ERROR|^Error" $2/views_$1.log | tail -5; tail -20 $2/views_$1.log; exit 1; }; \
+echo "layout: views at $1 took $$(( $$(date +%s) - start )) s, log $2/views_$1.log"
+endef
