@@ -152,8 +152,6 @@ Denominator clamp (DR-5)          No reachable state was found in which Re(d^H u
 Clock gates at one depth (DR-10)  The gates sit 1 to 4 cells below the clock port, not at one
                                   depth. Skew and insertion meet their limits (sign-off
                                   clocks: 18 ps, 189 ps), so the structure was not forced.
-Supply straps on M8               The grid generator stops on horizontal M8 straps, so the
-                                  mesh runs on M9 alone (runs 003 and 004).
 Cell count                        The block places 71,505 instances against the estimate of
                                   48,000, at the smallest G that the plan allows with the
                                   same hardware (run 001).
