@@ -652,6 +652,11 @@ of 1.0 within the allowed 0.8 to 1.25. The outline is set from the first
 synthesis with scan flops mapped plus the growth measured at the first
 placement, and the figures above are estimates until then.
 
+The first synthesis gave 55,415 cells and 8,779 um2 of cells with scan flops
+mapped, 29% more than the estimate above. With 10% for placement growth and the
+2,167 um2 of SRAMs at 54%, the core is 148.18 x 147.96 um (aspect 0.999) in a
+die of 152.50 x 152.28 um. The routed block fills 55.1% of it.
+
 The same measured growth sets G. The first synthesis counts cells at G = 64,
 and G becomes 64 or 128, whichever projects nearer to 48,000 placed instances
 once the instances added by placement (hold, tree and repair buffers) are
@@ -727,6 +732,14 @@ Supply straps run only on M8 (horizontal) and M9 (vertical). The cells' rails
 are on M1 and M2 and are reached by via stacks where the straps cross them. M1
 to M7 carry signals.
 
+M9 carries 0.48 um straps of each net every 1.8 um, with a four-column stack
+at 0.114 um cut pitch at every crossing of a rail of the same net. M8 carries
+0.36 um straps over every third rail, alternating the two nets, joined to the
+M9 straps through the stacks' M8 pads. The M9 straps are the block's supply
+pins. Narrow straps at a close pitch gave both the lower drop and the lower
+congestion, because the drop follows the number of cuts that feed each stretch
+of rail and the congestion follows the width of the stacks.
+
 The SRAMs carry their supply only on M4 stripes, 29 of each net at 0.768 um
 pitch across the full width of the macro, and no cell rail crosses them. At
 least one M9 strap of each net therefore runs over every SRAM, with a via stack
@@ -760,14 +773,22 @@ Gate into its cluster         about 65 ps of the budget
 Root to gate input            about 235 ps of the budget
 Margin to the limit           50 ps
 Skew limit                    80 ps between any two sinks, gated or ungated
-Gates                         about 310, all at one depth
+Gates                         84 in the RTL, one per pipeline stage or group
 ============================  ================================================
+
+The built tree differs from this plan in one point. The tree builder places the
+84 gates 1 to 4 buffers below the root while every register ends 4 to 5 deep,
+and padding the gates to one depth raised the skew from 21 to 75 ps in the
+trial. The gates are therefore left where the builder balances them, and the
+tree is held to the limits instead: 187.5 ps of insertion and 14.9 ps of skew
+at sign-off. Each SRAM clock pin is driven by its own BUFx12f from a leaf of the
+register tree.
 
 ``cfg_clk`` enters beside ``clk`` and clocks the register file and the register
 side of the crossings in the north centre, under the same limits.
 
-A clock-tree trial on the first placement measures skew and insertion delay
-before the structure is fixed. It is planned and has not been run.
+A clock-tree trial on the first placement measured 22 ps of skew and 208 ps of
+insertion before the structure was fixed.
 
 12. Verification
 ================
@@ -788,7 +809,7 @@ specification and the interface specification by an author other than the
 RTL's. Every run checks every east beat against the vectors, asserts the stream
 rules of the interface (including the gap between decision blocks), measures the
 latency of every tracked bin in enabled cycles, and prints both latency figures.
-The runs are listed in the following table. None has been run yet.
+The runs are listed in the following table. All twelve pass on the frozen RTL.
 
 ==============  ======================================================================
 Run             Content
@@ -809,6 +830,9 @@ delays          decision delays of 8 and 480 and changes of delay between blocks
 lambda_static   static channel over many blocks at LAMBDA 58982 and 65471, compared
                 bit for bit with the model
 two_path        two-path channel whose peak moves between lags
+lag_sweep       path delay moving one chip a window and TAU committed through 28, 35,
+                61 and 4, so every lag accumulator is both a peak and a reference, and
+                reference delays wrap past 32 and 64
 saturation      full-scale inputs, and constant full-scale decisions at the minimum
                 lambda
 commit          commits in mid-stream under each copy rule, a TAU change, a register

@@ -1,0 +1,99 @@
+==================================
+cht Channel Tracker Integration
+==================================
+
+1. Hand-off Views
+=================
+
+The block is delivered as a flat hard macro for the modem of the SoC. All
+views are built by ``make views`` from the final layout into ``build/views``
+and are listed in the following table.
+
+================  ==============================================================
+File              Content
+================  ==============================================================
+``cht.gds``       layout, standard cells as instances, SRAMs as their abstracts
+``cht.lef``       abstract: 152.496 x 152.28 um, 625 signal pins, VDD and VSS
+``cht_ss.lib``    timing model at SS, 0.63 V, 100 C
+``cht_ff.lib``    timing model at FF
+``cht.v``         netlist of the final layout, scan chains stitched
+``cht_ss.spef``   parasitics of the final layout (SS)
+``cht_ff.spef``   parasitics of the final layout (FF)
+``cht.sdc``       functional constraints of the block (``constraints/func.sdc``)
+================  ==============================================================
+
+Each timing model is written in a session with only its own corner loaded, from
+the functional constraints without their driving cells, so that the fast view
+carries fast clock-to-output delays. The two SPEF files hold the same
+resistance and capacitance, because the kit gives one set of extraction rules.
+Paths into and out of the SRAMs rest on the kit's typical-only SRAM view with a
+10% derate, and their figures are estimates.
+
+2. Placement and Supply
+=======================
+
+The outline is a rectangle of 152.496 x 152.28 um. Pins sit on the edge of
+their interface as given in the cht Channel Tracker Interface, section 2: the
+west edge holds the bin, decision, guard and stall pins, the east edge the
+matrix and phasor pins, and the north edge the clock, reset, register and scan
+pins. The south edge has none, because the six SRAMs lie along it.
+
+Signals are routed on M2 to M7 inside the block. The supply pins are the 82 M9
+straps of each net, 0.48 um wide at a pitch of 1.8 um for each net, running
+north to south over the whole block. The top connects to them on M9 or through
+its own straps above. The LEF blocks every routing layer over the whole outline.
+
+3. Clocks and Port Timing
+=========================
+
+The block has two clocks, which are asynchronous to each other. Their figures
+are given in the following table.
+
+===========  =======================  =====================  ============================
+Clock        Functional period        Scan shift period      Insertion inside the block
+===========  =======================  =====================  ============================
+``clk``      1.136 ns (880 MHz)       10 ns                  187.5 ps at SS (sign-off)
+``cfg_clk``  9.09 ns (110 MHz)        10 ns                  65.8 ps at SS (sign-off)
+===========  =======================  =====================  ============================
+
+Port delays in the block's constraints count from the mean clock arrival at the
+port registers, as the specification's budgets do: inputs 450 ps (bins and
+guard samples), 400 ps (decisions) and 620 ps (stall); outputs 500 ps; the
+register port 4 ns on ``cfg_clk``. The timing models include the block's own
+clock tree, so the top clocks the block's ``clk`` and ``cfg_clk`` pins like
+any other sink and balances them against the modem's registers that drive and
+receive the block's ports.
+
+The only timing exceptions are the bounded crossings between ``clk`` and
+``cfg_clk`` and the asynchronous resets (one period, without clock latency, and
+no hold check). The stall pin has no exception.
+
+4. Resets and Start-up
+======================
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
+two-stage synchronizers inside the block, so the top may release them at any
+time. After ``rst_n`` rises the block writes its initial state and takes its
+first west beat 129 enabled cycles later (cht Channel Tracker Interface,
+section 8). No port takes a transfer while the logic behind it is in reset.
+
+5. Scan
+=======
+
+The block has 16 scan chains, each within one clock domain: chains 0 to 14 on
+``clk`` (14 of 647 flip-flops and one of 639) and chain 15 on ``cfg_clk`` (164
+flip-flops). The scan flops have an inverting output only, so a chain may
+invert. ``make scan-sim`` derives the length and the inversion of every chain
+from the netlist and shifts patterns through all 16. ``scan_en`` high selects
+shift, with both clocks at 100 MHz. The four flip-flops of the two reset
+synchronizers are not on a chain.
+
+6. Static IR Drop
+=================
+
+The specification's limit of 3% of the supply per rail covers the drop from the
+SoC's supply to every cell, so it is shared between the SoC grid and the block.
+The block's own drop, from its M9 supply pins to its cells and SRAMs, is 0.34%
+(2.4 mV) at 48.6 mW of workload power with 4 mW assumed for each SRAM
+(sign-off ir). The SoC grid up to the block's pins may therefore drop at most
+2.66% of the supply on each rail.

@@ -97,6 +97,6 @@ merge), Verilator, Python 3 and ImageMagick. `.ci/run` is the landing check.
 | `flow/` | layout scripts and settings by stage |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | tool recipes, synthesis script, tool versions |
