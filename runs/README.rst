@@ -19,9 +19,10 @@ Run    Subject                              Stage        WNS (ps)    TNS (ns)  H
 007    port buffers made loops              sign-off     +25.5       0         +10.7              -      55 %
 008    supply mesh on M8 and M9             routing      +28.2       0         +11.8              0      55 %
 009    full sign-off                        sign-off     +39.7       0         +10.8              0      55.1 %
+010    make signoff, clean checkout         sign-off     +39.7       0         +10.8              0      55.1 %
 =====  ===================================  ===========  ==========  ========  =================  =====  ===========
 
-Global route overflow was 0 in runs 006 to 009 (edges over their reserve:
+Global route overflow was 0 in runs 006 to 010 (edges over their reserve:
 615 in run 006, 38 in run 008). Run 006's setup and hold are the sign-off
 command's; run 008's are the flow's own.
 
@@ -29,6 +30,6 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit 04d9efe, after the fan-out fixes of run 002.
-No RTL file has changed since; runs 003 to 009 use that RTL. A later RTL change
+No RTL file has changed since; runs 003 to 010 use that RTL. A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.

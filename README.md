@@ -17,7 +17,10 @@ the port-level behaviour [doc/interface.rst](doc/interface.rst).
 The block is signed off: the full sign-off run recorded in
 [runs/009_signoff.rst](runs/009_signoff.rst), on the layout of commit 3e5c516,
 ended in SIGNOFF PASS, and the project's own checks (`make checks`) passed on
-the same layout. The figures below come from those two runs.
+the same layout. `make signoff` from a clean checkout of commit 62965b9
+repeated both with identical figures
+([runs/010_clean_checkout_signoff.rst](runs/010_clean_checkout_signoff.rst)).
+The figures below come from those runs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
