@@ -20,17 +20,17 @@ Hold at sign-off was +1 ps with a 10 ps repair margin, so the margin went to
 15 ps. The figures of the flow's own timing and of the sign-off command are
 given in the following table.
 
-=================================  ==================  ==================
-Figure                             Flow                Sign-off
-=================================  ==================  ==================
-Setup slack, SS                    +10.3 ps            +25.5 ps
-Hold slack, FF                     +11.6 ps            +10.7 ps
-Skew / insertion, SS               20.0 / 211.9 ps     18 / 189 ps
+=================================  ==========================  ==================
+Figure                             Flow                        Sign-off
+=================================  ==========================  ==================
+Setup slack, SS                    +10.3 ps                    +25.5 ps
+Hold slack, FF                     +11.6 ps                    +10.7 ps
+Skew / insertion, SS               20.0 / 211.9 ps             18 / 189 ps
 Instances (no fill)                71,505
 Hold buffers                       8,995
 Global route, edges over reserve   500 (none short of tracks)
 Router DRC markers                 81, all M9 supply spacing
-=================================  ==================  ==================
+=================================  ==========================  ==================
 
 The 81 markers were between VDD and VSS M9 straps: the 1.2 um straps fall
 under the wide-metal spacing rule of 1.0 um and stood 0.6 um apart. Run 008

@@ -6,7 +6,7 @@ The first full sign-off run (on run 006's layout, commit f114fe4) passed lvs,
 grid, slack, electrical, clocks, crossings and coverage, and failed structure,
 equiv, rtl and final-netlist gate simulation on six outputs.
 
-The report's lines:
+The report's lines::
 
     fail loop: 6 combinational loops ...: (mat_data_28_port_buffer), (mat_data_29_port_buffer) ...
     fail drivers: 6 nets with drivers that can fight ...: mat_data[28], mat_data[29], mat_data[35], mat_data[3], mat_valid and 1 more

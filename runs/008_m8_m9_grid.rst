@@ -1,6 +1,6 @@
-===============================
+=================================
 Run 008: Supply Mesh on M8 and M9
-===============================
+=================================
 
 Run 006 left 81 spacing markers between the 1.2 um M9 straps, and their
 10-column via stacks blocked M2, M3 and M7 beside every rail. Grids were

@@ -7,7 +7,7 @@ M8/M9 grid of run 008 and the port-buffer fix of run 007), with `--record`,
 on 8 cores in 33 minutes. It ended in SIGNOFF PASS. The project's own checks
 (`make checks`) ran on the same layout and passed.
 
-The sign-off report's verdict lines:
+The sign-off report's verdict lines::
 
     PASS  structure    7 of 7 items passed
     PASS  equiv        6 of 6 items passed

@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run 010: make signoff from a Clean Checkout
-=========================================
+===========================================
 
 `make signoff` ran in a fresh clone of commit 62965b9 with an empty build
 folder: synthesis, every layout stage, the whole sign-off command and the own
