@@ -106,3 +106,10 @@ max = 32
 figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: 54% utilization of the frozen design's routed
+# cells (9,809 um2) and six SRAMs (2,167 um2) gives a core of 22,178 um2, and
+# with 2.16 um margins a die of about 23,484 um2
+[[goal]]
+figure = "die_area_um2"
+max = 23500
