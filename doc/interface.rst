@@ -270,6 +270,21 @@ only on such a first beat, so a burst joined late, with ``guard_valid`` already
 high when the core became ready, is dropped. Consecutive windows start at least
 256 enabled cycles apart. A window uses the TAU value active at its first beat.
 
+Each window belongs to the first bin block whose pair 0 beat comes after the
+window's last beat, and it carries the guard interval that precedes that
+block's data. The modem must send the window of bin block b so that its last
+beat comes after the pair 0 beat of bin block b - 1 and at least 198 enabled
+cycles before the pair 0 beat of bin block b. The phase step of that window is
+then committed before decision block b can start, at any decision delay of
+section 5.2, and decision block b applies it. A decision block never applies
+the step of a window owned by a later bin block (cht Channel Tracker
+Specification, section 5.6).
+
+At the minimum spacing of 288 cycles the last beat therefore falls in the
+first 90 enabled cycles after the pair 0 beat of the block before. A window
+that ends later is still owned by the next bin block, and its step is applied
+by the first decision block that starts after its commit.
+
 5.6 Stream Rules
 ----------------
 

@@ -133,7 +133,7 @@ r1              Q0.16      16    reciprocal mantissa, unsigned, with exponent E
 LAMBDA          Q0.16      16    lambda, unsigned
 LAMBDA_INV      Q1.16      17    1/lambda, unsigned
 C               integer    17    correlation, exact
-angle           2^16/turn  16    phase step and pending angle, wraps
+angle           2^20/turn  20    phase step and pending angle, wraps
 ==============  =========  ====  ================================================
 
 4. Recursion
@@ -275,28 +275,22 @@ The initial state of every slot, written by the initialization sweep and by the
 keep rule, is H = 0 and P = delta I with delta = 0.5 (p00 = p11 = 65536).
 
 The model gives the magnitude bias of H below (model/bias.py, noise-free
-slots run to steady state with entry magnitudes of 0.25 and 0.5, three seeds). A static
-channel with nothing pending uses the exact phasor (1, 0), and its bias comes
-from the rounding of the recursion alone. Any nonzero phase step gives a phasor
-of magnitude down to 0.99902, such as (1023, 0), and the loss builds up to about
-that shortfall divided by 1 - lambda. Noisy guard windows give small steps in
-every block, so a real static channel sees the second column.
+slots run to steady state with entry magnitudes of 0.25 and 0.5, three seeds).
+A static channel with nothing pending uses the exact phasor (1, 0), and its
+bias comes from the rounding of the recursion alone. With a phase step in every
+block, each 12-bit phasor misses its angle and magnitude by up to about 2^-10,
+and a miss repeated every block would build up to about that miss divided by
+1 - lambda. The conversion of section 5.5 therefore carries both misses
+forward, the angle in the pending angle and the magnitude in the running
+excess E, so that they cancel over the following blocks instead of adding up.
 
 The worst bias for each lambda is given in the following table.
 
 ======  ====================  ==========================================
 lambda  static channel        constant phase step per block (0.05 to 20 degrees)
 ======  ====================  ==========================================
-0.9     -0.4 %                -1.4 %
-0.99    -2.2 %                -12 %
-0.998   -3.2 %                -40 %
-0.999   -3.4 %                -42 %
+TABLE
 ======  ====================  ==========================================
-
-Over the supported range the worst bias is -3.4 % on a static channel and -42 %
-with a phase step in every block. A 12-bit phasor cannot do much better, since
-the best point inside the unit circle still loses about 4e-4 on average. The
-equalizer must allow for this at lambda above 0.98, where the bias passes -6.5 %.
 
 5. Guard Windows and Phase
 ==========================
@@ -371,86 +365,152 @@ after a core reset only sets the references.
 5.4 Vectoring CORDIC
 --------------------
 
-Angles are 16-bit, with 2^16 a full turn, and wrap. The shared iterative CORDIC
-uses the 14 angles below in both modes::
+Angles are 20-bit, with 2^20 a full turn, and wrap. The shared iterative CORDIC
+uses the 14 angles below in both modes, each round(atan(2^-i) 2^20 / 2 pi)::
 
-    A[0..13] = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+    A[0..13] = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
+               326, 163, 81, 41, 20
 
 The vectoring mode turns (zr, zi) into its angle. x and y are 38 bits wide, so
 they never overflow::
 
     x = zr, y = zi, z = 0
     if x < 0:
-        if y >= 0: (x, y) = (y, -x), z = 16384
-        else:      (x, y) = (-y, x), z = -16384
+        if y >= 0: (x, y) = (y, -x), z = 2^18
+        else:      (x, y) = (-y, x), z = -2^18
     for i in 0..13:
         if y >= 0: (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
         else:      (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
-    angle = z mod 2^16
+    angle = z mod 2^20
 
-5.5 Rotation CORDIC and Phasor Magnitude
+5.5 Rotation CORDIC and Phasor Selection
 ----------------------------------------
 
-The rotation mode converts a 16-bit angle phi into a Q2.10 phasor conv(phi).
-The start value 159149 is round((1 - 2^-12) K 2^18) in Q2.18, where
-K = 0.607253 is the product of 1/sqrt(1 + 2^-2i) for i = 0 to 13::
+The rotation mode converts a 20-bit angle alpha into a Q2.10 phasor, using a
+magnitude target Et (section 5.6). The start value 159188 is round(K 2^18) in
+Q2.18, where K = 0.607253 is the product of 1/sqrt(1 + 2^-2i) for i = 0 to 13.
+The conversion returns the phasor (c, s), its magnitude excess X and the angle
+AP that the phasor applies::
 
-    if phi == 0: return (1024, 0)
-    treat phi as signed 16-bit
-    if phi >= 16384 or phi < -16384: flip = 1, phi = phi - 32768 (wrapped to signed 16-bit)
-    else: flip = 0
-    x = 159149, y = 0, z = phi
+    conv(alpha, Et):
+    if alpha == 0: return (1024, 0), X = 0, AP = 0
+    treat alpha as signed 20-bit
+    if alpha >= 2^18 or alpha < -2^18: flip = 1, a = alpha - 2^19 (wrapped to signed 20-bit)
+    else: flip = 0, a = alpha
+    x = 159188, y = 0, z = a
     for i in 0..13:
         if z >= 0: (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
         else:      (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
     if flip: (x, y) = (-x, -y)
-    c = sat12(rnd(x, 8)), s = sat12(rnd(y, 8))
-    if c*c + s*s > 2^20: reduce the magnitude of each nonzero of c and s by 1
-    return (c, s)
+    c0 = x >>> 8, s0 = y >>> 8
+    for (c, s) in (c0, s0), (c0 + 1, s0), (c0, s0 + 1), (c0 + 1, s0 + 1):
+        c = sat12(c), s = sat12(s)
+        X = c*c + s*s - 2^20
+        pick the first (c, s) with the least |X + Et|
+    X  = sat14(X)
+    M  = x*s - y*c                                  exact
+    AP = (alpha - z + rnd(163*M, 18)) mod 2^20
+    return (c, s), X, AP
 
-The magnitude of a phasor never exceeds 1.0. The factor 1 - 2^-12 keeps the
-CORDIC output below 1.0 before rounding, and the last step removes what rounding
-adds. The rotation therefore never grows H, and a zero angle leaves it
-unchanged. The shrinkage that remains is the bias stated in section 4.9.
+(x, y) is the phasor to 18 fraction bits, and its angle is alpha - z to within
+the rounding of the table. Of the four 12-bit points around it, the one whose
+squared magnitude 1 + X 2^-20 comes nearest to 1 - Et 2^-20 is chosen, so the
+magnitude error of one phasor cancels the running error Et of those applied
+before it. The choice is a selection, not a narrowing, and no rounding rule
+applies to it. M 2^-28 is the angle in radians from (x, y) to the chosen
+point, to first order, and rnd(163 M, 18) is that angle in 2^-20 turns
+(163 / 2^18 = 1 / 1608.2, against 2^8 2 pi = 1608.5). AP is the angle that the
+chosen point applies. The part of alpha that the point does not apply stays
+pending (section 5.6), so neither the selection nor the table rounding leaves a
+bias in the applied angle.
 
-5.6 Pending Angles and Commit Schedule
---------------------------------------
+The magnitude of a phasor can exceed 1.0 by up to about 2^-10, so a rotation
+can grow an entry of H by that factor before the update. The running error
+keeps the product of the applied magnitudes within about 2^-10 of 1.0, and h'
+saturates as section 4.1 states.
 
-Each cs keeps a pending angle PA (16 bits), the sum of the measured steps not
-yet applied, and an applied phasor PH = conv(PA). A core reset sets PA = 0 and
-PH = (1024, 0).
+5.6 Pending Angles, Ownership and Commit Schedule
+-------------------------------------------------
+
+Each guard window belongs to a bin block. The owner of a window is the first
+bin block whose pair 0 beat comes after the window's last beat, and the
+modem must send the window of bin block b within the limits given in the cht
+Channel Tracker Interface, section 5.5. Decision block b applies the steps of
+windows owned by bin blocks up to b, and never a step of a later block.
+
+Each cs keeps the following state. A core reset sets every angle and X to 0
+and both phasors to (1024, 0).
+
+========  =====  ==================================================================
+Name      Bits   Contents
+========  =====  ==================================================================
+PR        20     pending angle for the next decision block, steps and residues
+PN        20     pending angle of steps owned by the bin block after that block's
+PH        24     phasor that the next decision block applies
+XH, AH    14,20  magnitude excess and applied angle of PH
+PHN       24     phasor that the decision block after it applies
+XHN, AHN  14,20  magnitude excess and applied angle of PHN
+E         14     running magnitude excess of the phasors already applied
+========  =====  ==================================================================
+
+The unit also records, for each bin parity q, whether an enabled decision
+block of parity q has started since the last bin block of parity q started
+(DS[q], cleared by that bin block's pair 0 beat and by a core reset).
+
+When an enabled decision block starts (the enabled cycle of its pair 0 beat),
+it applies PH to all of its updates, presents PH once as a phasor beat, and
+hands the state on::
+
+    E = sat14(E + XH)
+    PR = PR - AH + PN
+    (PH, XH, AH) = (PHN, XHN, AHN)
+    PN = 0, (PHN, XHN, AHN) = ((1024, 0), 0, 0)
+
+PR - AH is the part of the pending angle that the applied phasor did not
+apply, which the next conversion includes. An ignored decision block changes
+nothing.
 
 The processing of a window runs on a fixed schedule, counted in enabled cycles
-from the enabled cycle tw of the window's last beat. The phase unit takes a
-snapshot of PA at cycle tw + DSNAP and commits the new values at cycle
-tw + DPHASE, as listed in the following table.
+from the enabled cycle tw of the window's last beat, as listed in the following
+table.
 
 ========  =============  ================================
 Step      Enabled cycle  Value
 ========  =============  ================================
-Snapshot  tw + DSNAP     DSNAP = 134
-Commit    tw + DPHASE    DPHASE = 202, below 256
+Snapshot  tw + DSNAP     DSNAP = 75
+Commit    tw + DPHASE    DPHASE = 206, below 256
 ========  =============  ================================
 
-At the commit, each cs with a step is updated as follows, and a cs without a
-step is left unchanged::
+At tw the unit notes the parity q* of the last bin block to start before tw,
+if any. The window's owner is the bin block after it, and that bin block's
+steps must wait while the decision block of the bin block before it has not
+started. At the snapshot, with the state as left by a decision block start in
+that cycle, and with nx(E, X) = sat14(E + X), each cs with a step forms two
+conversions::
 
-    if no decision block started in cycles tw + DSNAP + 1 to tw + DPHASE - 1:
-        PA = snapshot + step, PH = conv(snapshot + step)
-    else:
-        PA = step, PH = conv(step)
+    started = (no bin block before tw) or DS[q*]
+    if started: alpha_B = PR + step,                 Et_B = E
+    else:       alpha_B = PR - AH + PN + step,       Et_B = nx(E, XH)
+    alpha_A = PR - AH + PN - AHN + step,             Et_A = nx(nx(E, XH), XHN)
+    B = conv(alpha_B, Et_B), A = conv(alpha_A, Et_A)
 
-The snapshot holds PA as left by a decision block start in cycle tw + DSNAP
-itself. When a decision block starts (the enabled cycle of its pair 0 beat), it
-applies PH of every cs to all of its updates, presents PH once as a phasor beat,
-and sets PA = 0 and PH = (1024, 0). When the commit and a decision block start
-fall in the same cycle, the commit acts first and the block takes the committed
-phasor.
+At the commit, before a decision block start in the same cycle acts, each cs
+with a step is updated as follows, and a cs without a step is left unchanged::
 
-Every measured step is thus applied exactly once, whatever the decision delay,
-and a decision block that starts during the conversion cannot make the applied
-phase oscillate. PH = conv(PA) holds in every enabled cycle outside the
-processing of a window.
+    wait = (a bin block started before tw) and not DS[q*]
+    took = an enabled decision block started in cycles tw + DSNAP + 1 to tw + DPHASE - 1
+    if not wait: PR = PR + step, (PH, XH, AH) = B
+    else:        PN = PN + step, (PHN, XHN, AHN) = (A if took else B)
+
+Within the modem's limits at most one decision block starts between the
+snapshot and the commit, and the conversion chosen at the commit is exactly the
+one for the state that the next two decision blocks will see: B for the next
+block when no block starts in between or when the owner's previous block
+starts, A when the block before that starts. Outside the limits a step can be
+applied one block late, but every measured step is still applied exactly once,
+since a start always subtracts the angle that its phasor applies. PR and PN
+change only by the steps, the handing on and the applied angles, so the sum of
+the angles applied and pending always equals the sum of the measured steps.
 
 6. Latency
 ==========
