@@ -8,14 +8,18 @@ python3 model/bias.py [--quick]
 
 The channel is a fixed 2x2 H, noise free, with QPSK decisions at 0.5 and y
 quantized to Q1.11. With a drift, every entry turns by the same angle each
-update and the slot is rotated by the converted phasor of that angle, as the
-tracker does with a noise-free guard. The bias is the mean of |h| / |h true|
-minus one over the settled half of the run, worst entry.
+update, and each update is one block: the slot is rotated by the phasor that
+the phase unit converts from the pending angle plus the step, with the running
+magnitude excess, and the angle that the phasor does not apply stays pending,
+as the tracker does with a noise-free guard. The bias is the mean of
+|h| / |h true| minus one over the settled half of the run, worst entry; the
+phase error is the mean angle of h / h true in degrees, worst entry.
 """
 
 import argparse
 import cmath
 import math
+import multiprocessing
 import random
 import sys
 
@@ -23,6 +27,7 @@ import cht_arith as arith
 
 LAMBDAS = (0.9, 0.92, 0.95, 0.98, 0.99, 0.995, 0.998, 0.999)
 DRIFT_DEGREES = (0.0, 0.05, 0.5, 1.0, 2.0, 5.0, 10.0, 20.0)
+FULL_TURN = 1 << arith.ANGLE_BITS
 
 
 def settle_length(lam):
@@ -34,13 +39,14 @@ def run(lam, drift_step, magnitude, seed):
     lam_reg = int(math.floor(lam * 65536 + 0.5))
     lam_inv = int(math.floor(65536 / lam + 0.5))
     truth = [[cmath.rect(magnitude, rng.uniform(-math.pi, math.pi)) for _ in range(2)] for _ in range(2)]
-    phasor = arith.convert(drift_step)
-    phasor_matrix = [[phasor, phasor], [phasor, phasor]]
-    turn = cmath.exp(2j * math.pi * drift_step / 65536)
+    turn = cmath.exp(2j * math.pi * drift_step / FULL_TURN)
+    pending = 0
+    excess = 0
     h = [[(0, 0), (0, 0)], [(0, 0), (0, 0)]]
     p = (arith.DELTA_P, arith.DELTA_P, 0, 0)
     length = settle_length(lam)
     ratios = [[0.0, 0.0], [0.0, 0.0]]
+    angles = [[0.0, 0.0], [0.0, 0.0]]
     count = 0
     for number in range(2 * length):
         rotation = turn ** (number + 1)
@@ -50,39 +56,51 @@ def run(lam, drift_step, magnitude, seed):
             value = sum(truth[r][s] * rotation * complex(*d[s]) / 2048 for s in range(2))
             y.append((arith.sat(int(math.floor(value.real * 2048 + 0.5)), 12),
                       arith.sat(int(math.floor(value.imag * 2048 + 0.5)), 12)))
-        h, p = arith.update(h, p, y, d, phasor_matrix if drift_step else
-                            [[arith.PHASOR_ONE] * 2] * 2, lam_reg, lam_inv)
+        alpha = (pending + drift_step) & arith.ANGLE_MASK
+        phasor, phasor_excess, applied = arith.convert(alpha, excess)
+        excess = arith.next_excess(excess, phasor_excess)
+        pending = (alpha - applied) & arith.ANGLE_MASK
+        h, p = arith.update(h, p, y, d, [[phasor, phasor], [phasor, phasor]], lam_reg, lam_inv)
         if number >= length:
             count += 1
             for r in range(2):
                 for s in range(2):
-                    ratios[r][s] += abs(complex(*h[r][s])) / 4096 / magnitude
+                    ratio = complex(*h[r][s]) / 4096 / (truth[r][s] * rotation)
+                    ratios[r][s] += abs(ratio)
+                    angles[r][s] += math.degrees(cmath.phase(ratio))
     biases = [ratios[r][s] / count - 1 for r in range(2) for s in range(2)]
-    return max(biases, key=abs)
+    phases = [angles[r][s] / count for r in range(2) for s in range(2)]
+    return max(biases, key=abs), max(phases, key=abs)
+
+
+def job(arguments):
+    lam, step, magnitude, seed = arguments
+    return run(lam, step, magnitude, seed)
 
 
 def main():
     parser = argparse.ArgumentParser(description="magnitude bias of H over the lambda range")
     parser.add_argument("--quick", action="store_true", help="fewer channels")
+    parser.add_argument("--jobs", type=int, default=4, help="processes")
     arguments = parser.parse_args()
 
     seeds = (1,) if arguments.quick else (1, 2, 3)
     magnitudes = (0.5,) if arguments.quick else (0.25, 0.5)
-    worst = {}
-    print("%-8s" % "lambda" + "".join("%10s" % ("%.2f deg" % drift) for drift in DRIFT_DEGREES))
+    steps = [int(round(drift / 360 * FULL_TURN)) for drift in DRIFT_DEGREES]
+    work = [(lam, step, magnitude, seed) for lam in LAMBDAS for step in steps
+            for magnitude in magnitudes for seed in seeds]
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        results = dict(zip(work, pool.map(job, work)))
+
+    print("%-8s%10s%10s%10s%12s" % ("lambda", "static", "step", "step -", "step phase"))
+    print("%-8s%10s%10s%10s%12s" % ("", "bias %", "bias %", "static pp", "error deg"))
     for lam in LAMBDAS:
-        row = []
-        for drift in DRIFT_DEGREES:
-            step = int(round(drift / 360 * 65536))
-            values = [run(lam, step, magnitude, seed) for magnitude in magnitudes for seed in seeds]
-            bias = max(values, key=abs)
-            row.append(bias)
-            key = "static" if drift == 0 else "drift"
-            if abs(bias) > abs(worst.get(key, 0)):
-                worst[key] = bias
-        print("%-8g" % lam + "".join("%10.5f" % bias for bias in row))
-        sys.stdout.flush()
-    print("worst static %.5f, worst with drift %.5f" % (worst["static"], worst["drift"]))
+        static = max((results[(lam, 0, m, s)][0] for m in magnitudes for s in seeds), key=abs)
+        drift = max((results[(lam, step, m, s)][0] for step in steps[1:] for m in magnitudes for s in seeds),
+                    key=abs)
+        phase = max((results[(lam, step, m, s)][1] for step in steps[1:] for m in magnitudes for s in seeds),
+                    key=abs)
+        print("%-8g%10.2f%10.2f%10.2f%12.2f" % (lam, 100 * static, 100 * drift, 100 * (drift - static), phase))
 
 
 if __name__ == "__main__":

@@ -38,8 +38,11 @@ PHASOR_ONE       = (1024, 0)
 
 SEED = [((1 << 24) + (129 + 2 * index)) // (2 * (129 + 2 * index)) for index in range(64)]
 
-CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
-CORDIC_GAIN_START = 159149
+ANGLE_BITS = 20
+ANGLE_MASK = (1 << ANGLE_BITS) - 1
+CORDIC_ANGLES = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20]
+CORDIC_GAIN_START = 159188
+EXCESS_BITS = 14
 
 GOLAY_A = 0xB8B7B8484748B848
 GOLAY_B = 0x474847B74748B848
@@ -212,13 +215,13 @@ def peak_lag(correlations):
 # ----------------------------------------------------------------------------
 
 def vectoring(zr, zi):
-    """Angle of z (16-bit, 2^16 = full turn)."""
+    """Angle of z (20-bit, 2^20 = full turn)."""
     x, y, z = zr, zi, 0
     if x < 0:
         if y >= 0:
-            x, y, z = y, -x, 16384
+            x, y, z = y, -x, 1 << 18
         else:
-            x, y, z = -y, x, -16384
+            x, y, z = -y, x, -(1 << 18)
     for i, angle in enumerate(CORDIC_ANGLES):
         if y >= 0:
             x, y = x + (y >> i), y - (x >> i)
@@ -226,31 +229,43 @@ def vectoring(zr, zi):
         else:
             x, y = x - (y >> i), y + (x >> i)
             z -= angle
-    return z & 0xFFFF
+    return z & ANGLE_MASK
 
 
-def convert(phi):
-    """Phasor (Q2.10) of a 16-bit angle, magnitude never above 1.0."""
-    phi &= 0xFFFF
-    if phi == 0:
-        return PHASOR_ONE
-    phi = to_signed(phi, 16)
-    flip = phi >= 16384 or phi < -16384
+def next_excess(excess, step):
+    return sat(excess + step, EXCESS_BITS)
+
+
+def convert(alpha, target):
+    """Phasor (Q2.10) of a 20-bit angle, its magnitude excess and the angle it applies.
+
+    Of the four points around the CORDIC output, the one whose squared magnitude
+    comes nearest to 1 - target 2^-20 is chosen.
+    """
+    alpha &= ANGLE_MASK
+    if alpha == 0:
+        return PHASOR_ONE, 0, 0
+    angle = to_signed(alpha, ANGLE_BITS)
+    flip = angle >= (1 << 18) or angle < -(1 << 18)
     if flip:
-        phi = to_signed(phi - 32768, 16)
-    x, y, z = CORDIC_GAIN_START, 0, phi
-    for i, angle in enumerate(CORDIC_ANGLES):
+        angle = to_signed(angle - (1 << 19), ANGLE_BITS)
+    x, y, z = CORDIC_GAIN_START, 0, angle
+    for i, step in enumerate(CORDIC_ANGLES):
         if z >= 0:
             x, y = x - (y >> i), y + (x >> i)
-            z -= angle
+            z -= step
         else:
             x, y = x + (y >> i), y - (x >> i)
-            z += angle
+            z += step
     if flip:
         x, y = -x, -y
-    c = sat(rnd(x, 8), 12)
-    s = sat(rnd(y, 8), 12)
-    if c * c + s * s > (1 << 20):
-        c -= (c > 0) - (c < 0)
-        s -= (s > 0) - (s < 0)
-    return c, s
+    c0, s0 = x >> 8, y >> 8
+    best = None
+    for c, s in ((c0, s0), (c0 + 1, s0), (c0, s0 + 1), (c0 + 1, s0 + 1)):
+        excess = c * c + s * s - (1 << 20)
+        if best is None or abs(excess + target) < abs(best[2] + target):
+            best = (c, s, excess)
+    c, s, excess = best
+    miss = x * s - y * c
+    applied = (alpha - z + rnd(163 * miss, 18)) & ANGLE_MASK
+    return (c, s), sat(excess, EXCESS_BITS), applied

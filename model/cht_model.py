@@ -14,8 +14,8 @@ import cht_arith as arith
 class Timing:
     latency: int = 22          # decision beat to matrix beat, enabled cycles
     phasor_latency: int = 2    # decision pair 0 beat to phasor beat
-    dsnap: int = 134           # last guard beat to pending-angle snapshot
-    dphase: int = 202          # last guard beat to phase commit
+    dsnap: int = 74            # last guard beat to pending-angle snapshot
+    dphase: int = 205          # last guard beat to phase commit
     ready_offset: int = 129    # reset line to the first line the core takes
 
 
@@ -108,7 +108,8 @@ class Window:
     chips: list = field(default_factory=lambda: [[], []])
     last_line: int = -1
     steps: list = None
-    snapshot: list = None
+    owner_parity: int = None
+    conversions: list = None
     taken_after_snapshot: bool = False
 
 
@@ -162,8 +163,13 @@ class Cht:
         self.reference = [None] * 4
         self.measured_angle = [0] * 4
         self.taken_angle = [0] * 4
-        self.pending_angle = [0] * 4
-        self.applied = [arith.PHASOR_ONE] * 4
+        self.pending = [0] * 4
+        self.pending_next = [0] * 4
+        self.phasor = [(arith.PHASOR_ONE, 0, 0)] * 4
+        self.phasor_next = [(arith.PHASOR_ONE, 0, 0)] * 4
+        self.excess = [0] * 4
+        self.last_bin_parity = None
+        self.decision_seen = [False, False]
         self.decision_blocks = 0
 
     def request_commit(self, config):
@@ -174,8 +180,8 @@ class Cht:
 
     def angles_balanced(self):
         """Every measured step is either applied or still pending."""
-        return all((self.taken_angle[cs] + self.pending_angle[cs] - self.measured_angle[cs]) & 0xFFFF == 0
-                   for cs in range(4))
+        return all((self.taken_angle[cs] + self.pending[cs] + self.pending_next[cs] - self.measured_angle[cs])
+                   & arith.ANGLE_MASK == 0 for cs in range(4))
 
     def ready(self):
         return self.line >= self.ready_line
@@ -213,10 +219,12 @@ class Cht:
             if decision_start or free:
                 self.copy_configuration()
 
-        # Decisions read the bank flags and offsets as they were before this cycle's bin beat
+        # Decisions read the bank flags and offsets as they were before this cycle's bin beat,
+        # and a window ending in this cycle sees the bin blocks started before it
         self.decision_beat(line)
+        bin_parity_before = self.last_bin_parity
         self.bin_beat(line)
-        self.guard_beat(line, tau)
+        self.guard_beat(line, tau, bin_parity_before)
         self.phase_snapshot()
 
         self.previous_guard_valid = line.guard_valid
@@ -232,6 +240,8 @@ class Cht:
         if pair == 0:
             self.bin_block_parity = parity
             self.next_bin_pair = 0
+            self.decision_seen[parity] = False
+            self.last_bin_parity = parity
             self.bank_offset[parity] = self.block_counter % self.spacing
             self.block_counter += 1
         if self.next_bin_pair is None or pair != self.next_bin_pair or parity != self.bin_block_parity:
@@ -268,7 +278,7 @@ class Cht:
                                  lam=self.active.lam, lam_inv=self.active.lam_inv, phasors=None)
             self.next_dec_pair = 0
             if enabled:
-                self.take_phasors()
+                self.take_phasors(parity)
         if self.decision is None or pair != self.next_dec_pair or parity != self.decision["parity"]:
             self.decision = None
             return
@@ -302,19 +312,24 @@ class Cht:
 
     # phase
 
-    def take_phasors(self):
+    def take_phasors(self, parity):
+        phasors = [self.phasor[cs][0] for cs in range(4)]
         for cs in range(4):
-            self.taken_angle[cs] = (self.taken_angle[cs] + self.pending_angle[cs]) & 0xFFFF
-        phasors = list(self.applied)
+            _, excess, applied = self.phasor[cs]
+            self.taken_angle[cs] = (self.taken_angle[cs] + applied) & arith.ANGLE_MASK
+            self.excess[cs] = arith.next_excess(self.excess[cs], excess)
+            self.pending[cs] = (self.pending[cs] - applied + self.pending_next[cs]) & arith.ANGLE_MASK
+        self.phasor = list(self.phasor_next)
+        self.pending_next = [0] * 4
+        self.phasor_next = [(arith.PHASOR_ONE, 0, 0)] * 4
         self.decision["phasors"] = phasors
         self.phasor_beats.append(PhasorBeat(self.line, phasors))
-        self.pending_angle = [0] * 4
-        self.applied = [arith.PHASOR_ONE] * 4
+        self.decision_seen[parity] = True
         self.decision_blocks += 1
-        if self.processing is not None and self.processing.snapshot is not None:
+        if self.processing is not None and self.processing.conversions is not None:
             self.processing.taken_after_snapshot = True
 
-    def guard_beat(self, line, tau):
+    def guard_beat(self, line, tau, bin_parity_before):
         if self.window is None:
             if line.guard_valid and not self.previous_guard_valid:
                 self.window = Window(self.line, tau)
@@ -329,6 +344,7 @@ class Cht:
             self.window.chips[chain].extend(chips[chain])
         if len(self.window.chips[0]) == 64:
             self.window.last_line = self.line
+            self.window.owner_parity = bin_parity_before
             self.finish_window(self.window)
             self.processing = self.window
             self.window = None
@@ -353,23 +369,44 @@ class Cht:
 
     def phase_snapshot(self):
         window = self.processing
-        if window is not None and self.line == window.last_line + self.timing.dsnap:
-            window.snapshot = list(self.pending_angle)
-            window.taken_after_snapshot = False
+        if window is None or self.line != window.last_line + self.timing.dsnap:
+            return
+        parity = window.owner_parity
+        started = parity is None or self.decision_seen[parity]
+        window.conversions = [None] * 4
+        window.taken_after_snapshot = False
+        for cs in range(4):
+            step = window.steps[cs]
+            if step is None:
+                continue
+            _, excess, applied = self.phasor[cs]
+            _, excess_next, applied_next = self.phasor_next[cs]
+            handed_on = self.pending[cs] - applied + self.pending_next[cs]
+            after_one = arith.next_excess(self.excess[cs], excess)
+            if started:
+                alpha_b, target_b = self.pending[cs] + step, self.excess[cs]
+            else:
+                alpha_b, target_b = handed_on + step, after_one
+            alpha_a = handed_on - applied_next + step
+            target_a = arith.next_excess(after_one, excess_next)
+            window.conversions[cs] = (arith.convert(alpha_a, target_a), arith.convert(alpha_b, target_b))
 
     def phase_commit(self):
         window = self.processing
         if window is None or self.line != window.last_line + self.timing.dphase:
             return
+        parity = window.owner_parity
+        wait = parity is not None and not self.decision_seen[parity]
         for cs in range(4):
             step = window.steps[cs]
             if step is None:
                 continue
-            self.measured_angle[cs] = (self.measured_angle[cs] + step) & 0xFFFF
-            if window.taken_after_snapshot:
-                angle = step
+            self.measured_angle[cs] = (self.measured_angle[cs] + step) & arith.ANGLE_MASK
+            conversion_a, conversion_b = window.conversions[cs]
+            if not wait:
+                self.pending[cs] = (self.pending[cs] + step) & arith.ANGLE_MASK
+                self.phasor[cs] = conversion_b
             else:
-                angle = (window.snapshot[cs] + step) & 0xFFFF
-            self.pending_angle[cs] = angle
-            self.applied[cs] = arith.convert(angle)
+                self.pending_next[cs] = (self.pending_next[cs] + step) & arith.ANGLE_MASK
+                self.phasor_next[cs] = conversion_a if window.taken_after_snapshot else conversion_b
         self.processing = None

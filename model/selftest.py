@@ -67,22 +67,36 @@ check("reciprocal error below 2^-13", worst < 2 ** -13, "(worst %.2e)" % worst)
 # ----------------------------------------------------------------------------
 
 worst_angle = 0.0
-worst_magnitude = 0.0
-above_one = 0
-for angle in range(65536):
-    c, s = arith.convert(angle)
-    above_one += c * c + s * s > 1 << 20
-    error = math.atan2(s, c) - 2 * math.pi * angle / 65536
+worst_applied = 0.0
+worst_excess = 0
+excess_mismatch = 0
+for alpha in range(0, 1 << 20, 13):
+    target = rng.randint(-1500, 1500)
+    (c, s), excess, applied = arith.convert(alpha, target)
+    excess_mismatch += excess != c * c + s * s - (1 << 20)
+    worst_excess = max(worst_excess, abs(excess))
+    error = math.atan2(s, c) - 2 * math.pi * alpha / (1 << 20)
     worst_angle = max(worst_angle, abs((error + math.pi) % (2 * math.pi) - math.pi))
-    worst_magnitude = max(worst_magnitude, 1 - math.hypot(c, s) / 1024)
-check("rotation magnitude never above 1", above_one == 0)
-check("rotation angle error below 0.1 degree", math.degrees(worst_angle) < 0.1,
-      "(worst %.4f degree, magnitude loss up to %.2e)" % (math.degrees(worst_angle), worst_magnitude))
+    error = math.atan2(s, c) - 2 * math.pi * applied / (1 << 20)
+    worst_applied = max(worst_applied, abs((error + math.pi) % (2 * math.pi) - math.pi))
+check("rotation point within 0.12 degree of its angle", math.degrees(worst_angle) < 0.12,
+      "(worst %.4f degree)" % math.degrees(worst_angle))
+check("applied angle within the table rounding (4.2e-5 rad) of the point's angle", worst_applied < 4.2e-5,
+      "(worst %.2e rad)" % worst_applied)
+check("magnitude excess exact and below 2^12", excess_mismatch == 0 and worst_excess < 4096,
+      "(worst %d)" % worst_excess)
+running = 0
+worst_running = 0
+for block in range(20000):
+    _, excess, _ = arith.convert(rng.randint(1, (1 << 20) - 1), running)
+    running = arith.next_excess(running, excess)
+    worst_running = max(worst_running, abs(running))
+check("running magnitude excess stays below 2^11", worst_running < 2048, "(worst %d)" % worst_running)
 worst_vector = 0.0
 for _ in range(20000):
     z = cmath.rect(rng.uniform(1, 2 ** 34), rng.uniform(-math.pi, math.pi))
     zr, zi = int(z.real), int(z.imag)
-    error = 2 * math.pi * arith.vectoring(zr, zi) / 65536 - math.atan2(zi, zr)
+    error = 2 * math.pi * arith.vectoring(zr, zi) / (1 << 20) - math.atan2(zi, zr)
     worst_vector = max(worst_vector, abs((error + math.pi) % (2 * math.pi) - math.pi))
 check("vectoring angle error below 0.03 degree", math.degrees(worst_vector) < 0.03,
       "(worst %.4f degree)" % math.degrees(worst_vector))
@@ -117,7 +131,7 @@ for _ in range(2000):
     p = (p00, p11, rng.randint(-limit, limit) // 2, rng.randint(-limit, limit) // 2)
     y = [(rng.randint(-1500, 1500), rng.randint(-1500, 1500)) for _ in range(2)]
     d = [(rng.choice((-1536, -512, 512, 1536)), rng.choice((-1536, -512, 512, 1536))) for _ in range(2)]
-    phasor = [[arith.convert(rng.randint(0, 65535)) for _ in range(2)] for _ in range(2)]
+    phasor = [[arith.convert(rng.randint(0, (1 << 20) - 1), 0)[0] for _ in range(2)] for _ in range(2)]
     lam = rng.randint(arith.LAMBDA_MIN, arith.LAMBDA_MAX)
     lam_inv = int(round(2 ** 32 / lam))
     h_new, p_new = arith.update(h, p, y, d, phasor, lam, lam_inv)

@@ -13,37 +13,37 @@ module cht_cordic (
   input  logic [3:0]          iteration,
   input  logic signed [33:0]  load_x,
   input  logic signed [33:0]  load_y,
-  input  logic [15:0]         load_angle,
+  input  logic [19:0]         load_angle,
   output logic signed [33:0]  result_x,
   output logic signed [33:0]  result_y,
-  output logic [15:0]         result_angle
+  output logic [19:0]         result_angle
 );
 
-  // Rotation start vector, round((1 - 2^-12) K 2^18)
-  localparam logic signed [33:0] ROTATION_START = 34'sd159149;
+  // Rotation start vector, round(K 2^18)
+  localparam logic signed [33:0] ROTATION_START = 34'sd159188;
 
   // ----------------------------------------------------------------------------
   // Arctangent table
   // ----------------------------------------------------------------------------
 
-  logic [15:0] arctangent;
+  logic [19:0] arctangent;
 
   always_comb begin
     case (iteration)
-      4'd0:    arctangent = 16'd8192;
-      4'd1:    arctangent = 16'd4836;
-      4'd2:    arctangent = 16'd2555;
-      4'd3:    arctangent = 16'd1297;
-      4'd4:    arctangent = 16'd651;
-      4'd5:    arctangent = 16'd326;
-      4'd6:    arctangent = 16'd163;
-      4'd7:    arctangent = 16'd81;
-      4'd8:    arctangent = 16'd41;
-      4'd9:    arctangent = 16'd20;
-      4'd10:   arctangent = 16'd10;
-      4'd11:   arctangent = 16'd5;
-      4'd12:   arctangent = 16'd3;
-      default: arctangent = 16'd1;
+      4'd0:    arctangent = 20'd131072;
+      4'd1:    arctangent = 20'd77376;
+      4'd2:    arctangent = 20'd40884;
+      4'd3:    arctangent = 20'd20753;
+      4'd4:    arctangent = 20'd10417;
+      4'd5:    arctangent = 20'd5213;
+      4'd6:    arctangent = 20'd2607;
+      4'd7:    arctangent = 20'd1304;
+      4'd8:    arctangent = 20'd652;
+      4'd9:    arctangent = 20'd326;
+      4'd10:   arctangent = 20'd163;
+      4'd11:   arctangent = 20'd81;
+      4'd12:   arctangent = 20'd41;
+      default: arctangent = 20'd20;
     endcase
   end
 
@@ -53,29 +53,29 @@ module cht_cordic (
 
   logic signed [33:0] start_x;
   logic signed [33:0] start_y;
-  logic [15:0]        start_angle;
+  logic [19:0]        start_angle;
   logic               start_flip;
 
   // Rotation folds angles beyond a quarter turn by a half turn and negates the result.
   always_comb begin
     start_flip = 1'b0;
     if (load_rotate) begin
-      start_flip  = load_angle[15] ^ load_angle[14];
+      start_flip  = load_angle[19] ^ load_angle[18];
       start_x     = ROTATION_START;
       start_y     = 34'sd0;
-      start_angle = {load_angle[15] ^ start_flip, load_angle[14:0]};
+      start_angle = {load_angle[19] ^ start_flip, load_angle[18:0]};
     end else if (!load_x[33]) begin
       start_x     = load_x;
       start_y     = load_y;
-      start_angle = 16'h0000;
+      start_angle = 20'h00000;
     end else if (!load_y[33]) begin
       start_x     = load_y;
       start_y     = -load_x;
-      start_angle = 16'h4000;
+      start_angle = 20'h40000;
     end else begin
       start_x     = -load_y;
       start_y     = load_x;
-      start_angle = 16'hc000;
+      start_angle = 20'hc0000;
     end
   end
 
@@ -86,7 +86,7 @@ module cht_cordic (
   logic               cordic_clk;
   logic signed [33:0] x_q;
   logic signed [33:0] y_q;
-  logic [15:0]        angle_q;
+  logic [19:0]        angle_q;
   logic               rotate_q;
   logic               flip_q;
   logic signed [33:0] x_shifted;
@@ -97,7 +97,7 @@ module cht_cordic (
   assign y_shifted = y_q >>> iteration;
 
   // Turning up adds x to y and takes the table angle off the residual.
-  assign turn_up = rotate_q ? ~angle_q[15] : y_q[33];
+  assign turn_up = rotate_q ? ~angle_q[19] : y_q[33];
 
   cht_clock_gate u_cordic_gate (
     .clk         (clk),

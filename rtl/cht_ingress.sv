@@ -36,6 +36,9 @@ module cht_ingress #(
   output logic                    upd_bank,
   output logic [47:0]             upd_d,
   output logic                    dec_block_start,
+  output logic                    dec_block_parity,
+  output logic                    bin_block_started,
+  output logic                    bin_block_parity,
 
   output logic                    guard_valid_q,
   output logic [79:0]             guard_data_q
@@ -216,6 +219,23 @@ module cht_ingress #(
     end else if (en) begin
       upd_valid       <= dec_tracked;
       dec_block_start <= dec_start;
+    end
+  end
+
+  // Block starts for the phase unit, one enabled cycle late like the decision start
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      dec_block_parity <= 1'b0;
+      bin_block_started   <= 1'b0;
+      bin_block_parity <= 1'b0;
+    end else if (en) begin
+      bin_block_started   <= bin_block_start;
+      if (dec_start) begin
+        dec_block_parity <= dec_parity;
+      end
+      if (bin_block_start) begin
+        bin_block_parity <= bin_parity;
+      end
     end
   end
 

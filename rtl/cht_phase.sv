@@ -12,6 +12,9 @@ module cht_phase (
   input  logic [79:0]  guard_data_q,
   input  logic [5:0]   tau_active,
   input  logic         dec_block_start,
+  input  logic         dec_block_parity,
+  input  logic         bin_block_started,
+  input  logic         bin_block_parity,
   output logic [95:0]  applied_phasor,
   output logic         phasor_valid_q,
   output logic [95:0]  phasor_data_q,
@@ -24,25 +27,13 @@ module cht_phase (
     absolute = value[16] ? 17'(-value) : 17'(value);
   endfunction
 
-  function automatic logic [11:0] round_saturate(input logic signed [33:0] value);
-    logic signed [33:0] rounded;
-    rounded = (value + 34'sd128) >>> 8;
-    if (rounded > 34'sd2047) begin
-      round_saturate = 12'h7ff;
-    end else if (rounded < -34'sd2048) begin
-      round_saturate = 12'h800;
+  function automatic logic [13:0] saturate14(input logic signed [23:0] value);
+    if (value > 24'sd8191) begin
+      saturate14 = 14'h1fff;
+    end else if (value < -24'sd8192) begin
+      saturate14 = 14'h2000;
     end else begin
-      round_saturate = rounded[11:0];
-    end
-  endfunction
-
-  function automatic logic [11:0] shrink(input logic [11:0] value);
-    if (value == 12'd0) begin
-      shrink = value;
-    end else if (value[11]) begin
-      shrink = value + 12'd1;
-    end else begin
-      shrink = value - 12'd1;
+      saturate14 = value[13:0];
     end
   endfunction
 
@@ -147,6 +138,7 @@ module cht_phase (
   logic       cordic_iterate;
   logic       step_capture;
   logic       round_stage;
+  logic       select_stage;
   logic       candidate_write;
   logic       snapshot;
   logic       commit;
@@ -155,23 +147,24 @@ module cht_phase (
   assign product_issue        = processing & (slot <= 4'd3) & (position >= 4'd8) & (position <= 4'd11);
   assign product_partial      = processing & (slot <= 4'd3) & (position >= 4'd9) & (position <= 4'd12);
   assign product_accumulate   = processing & (slot <= 4'd3) & (position >= 4'd10) & (position <= 4'd13);
-  assign magnitude_issue      = processing & (slot >= 4'd6) & (position <= 4'd1);
-  assign magnitude_partial    = processing & (slot >= 4'd6) & (position >= 4'd1) & (position <= 4'd2);
-  assign magnitude_accumulate = processing & (slot >= 4'd6) & (position >= 4'd2) & (position <= 4'd3);
+  assign magnitude_issue      = processing & (slot >= 4'd6) & (position <= 4'd3);
+  assign magnitude_partial    = processing & (slot >= 4'd6) & (position >= 4'd1) & (position <= 4'd4);
+  assign magnitude_accumulate = processing & (slot >= 4'd6) & (position >= 4'd2) & (position <= 4'd5);
   assign multiply_issue       = product_issue | magnitude_issue;
   assign multiply_partial     = product_partial | magnitude_partial;
   assign multiply_accumulate  = product_accumulate | magnitude_accumulate;
-  assign accumulate_first     = (position == 4'd10) | (position == 4'd12) | (position == 4'd2);
-  assign accumulate_imaginary = product_accumulate & (position >= 4'd12);
-  assign accumulate_subtract  = product_accumulate & (position == 4'd13);
+  assign accumulate_first     = (position == 4'd10) | (position == 4'd12) | (position == 4'd2) | (position == 4'd4);
+  assign accumulate_imaginary = (product_accumulate & (position >= 4'd12)) | (magnitude_accumulate & (position >= 4'd4));
+  assign accumulate_subtract  = (position == 4'd13) | (position == 4'd5);
   assign reference_update     = processing & (slot == 4'd3) & (position == 4'd12);
   assign cordic_load          = processing & (slot <= 4'd11) & (position == 4'd14);
   assign cordic_iterate       = processing & (slot >= 4'd1) & (slot <= 4'd12) & (position <= 4'd13);
   assign step_capture         = processing & (slot >= 4'd1) & (slot <= 4'd4) & (position == 4'd14);
   assign round_stage          = processing & (slot >= 4'd5) & (slot <= 4'd12) & (position == 4'd14);
-  assign candidate_write      = processing & (slot >= 4'd6) & (position == 4'd4);
-  assign snapshot             = processing & (slot == 4'd8) & (position == 4'd13);
-  assign commit               = processing & (slot == 4'd13) & (position == 4'd5);
+  assign select_stage         = processing & (slot >= 4'd6) & (position == 4'd6);
+  assign candidate_write      = processing & (slot >= 4'd6) & (position == 4'd7);
+  assign snapshot             = processing & (slot == 4'd4) & (position == 4'd13);
+  assign commit               = processing & (slot == 4'd13) & (position == 4'd8);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -296,10 +289,58 @@ module cht_phase (
   end
 
   // ----------------------------------------------------------------------------
+  // Block starts and window owner
+  // ----------------------------------------------------------------------------
+
+  // Block starts arrive one enabled cycle after their beats, decision before bin
+  // within one beat, as the owner rule counts them.
+  logic       bin_seen;
+  logic       bin_seen_next;
+  logic [1:0] decision_seen;
+  logic [1:0] decision_seen_next;
+  logic       owner_valid;
+  logic       owner_parity;
+  logic       started;
+  logic       wait_owner;
+
+  assign bin_seen_next = bin_seen | bin_block_started;
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      if (bin_block_started && (bin_block_parity == 1'(q))) begin
+        decision_seen_next[q] = 1'b0;
+      end else if (dec_block_start && (dec_block_parity == 1'(q))) begin
+        decision_seen_next[q] = 1'b1;
+      end else begin
+        decision_seen_next[q] = decision_seen[q];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bin_seen      <= 1'b0;
+      decision_seen <= 2'b00;
+      owner_valid   <= 1'b0;
+      owner_parity  <= 1'b0;
+    end else if (en) begin
+      bin_seen      <= bin_seen_next;
+      decision_seen <= decision_seen_next;
+      if (window_last) begin
+        owner_valid  <= bin_seen_next;
+        owner_parity <= bin_block_parity;
+      end
+    end
+  end
+
+  assign started    = ~owner_valid | decision_seen_next[owner_parity];
+  assign wait_owner = ~started;
+
+  // ----------------------------------------------------------------------------
   // Shared multiplier
   // ----------------------------------------------------------------------------
 
-  // Products C conj(RV) for the CORDIC, then c^2 + s^2 of each rotated phasor.
+  // Products C conj(RV) for the CORDIC, then c0^2 + s0^2 and the miss term of each phasor.
   logic               operand_clk;
   logic               partial_clk;
   logic               product_clk;
@@ -316,19 +357,42 @@ module cht_phase (
   logic signed [33:0] product;
   logic signed [33:0] product_r;
   logic signed [33:0] product_i;
-  logic [11:0]        round_c;
-  logic [11:0]        round_s;
+  logic signed [20:0] point_x;
+  logic signed [20:0] point_y;
+  logic signed [11:0] corner_c;
+  logic signed [11:0] corner_s;
+  logic signed [8:0]  remainder_x;
+  logic signed [8:0]  remainder_y;
+
+  // The corner below the phasor and the remainders 256 c0 - x and 256 s0 - y
+  assign corner_c    = 12'(point_x >>> 8);
+  assign corner_s    = 12'(point_y >>> 8);
+  assign remainder_x = -9'(signed'({1'b0, point_x[7:0]}));
+  assign remainder_y = -9'(signed'({1'b0, point_y[7:0]}));
 
   always_comb begin
     if (product_issue) begin
       next_operand_a = (position[0] ^ position[1]) ? selected_q[slot[1:0]] : selected_i[slot[1:0]];
       next_operand_b = position[0] ? reference_q[slot[1:0]] : reference_i[slot[1:0]];
-    end else if (position[0]) begin
-      next_operand_a = 17'(signed'(round_s));
-      next_operand_b = 17'(signed'(round_s));
     end else begin
-      next_operand_a = 17'(signed'(round_c));
-      next_operand_b = 17'(signed'(round_c));
+      case (position[1:0])
+        2'd0: begin
+          next_operand_a = 17'(corner_c);
+          next_operand_b = 17'(corner_c);
+        end
+        2'd1: begin
+          next_operand_a = 17'(corner_s);
+          next_operand_b = 17'(corner_s);
+        end
+        2'd2: begin
+          next_operand_a = 17'(remainder_y);
+          next_operand_b = 17'(corner_c);
+        end
+        default: begin
+          next_operand_a = 17'(remainder_x);
+          next_operand_b = 17'(corner_s);
+        end
+      endcase
     end
   end
 
@@ -390,27 +454,136 @@ module cht_phase (
   end
 
   // ----------------------------------------------------------------------------
+  // Pending state
+  // ----------------------------------------------------------------------------
+
+  logic [19:0] pending          [4];
+  logic [19:0] pending_next     [4];
+  logic [23:0] phasor           [4];
+  logic [13:0] phasor_excess    [4];
+  logic [19:0] phasor_applied   [4];
+  logic [23:0] phasor_n         [4];
+  logic [13:0] phasor_n_excess  [4];
+  logic [19:0] phasor_n_applied [4];
+  logic [13:0] excess           [4];
+
+  // State after a decision block start in this cycle
+  logic [19:0] taken_pending          [4];
+  logic [19:0] taken_pending_next     [4];
+  logic [23:0] taken_phasor           [4];
+  logic [13:0] taken_phasor_excess    [4];
+  logic [19:0] taken_phasor_applied   [4];
+  logic [23:0] taken_phasor_n         [4];
+  logic [13:0] taken_phasor_n_excess  [4];
+  logic [19:0] taken_phasor_n_applied [4];
+  logic [13:0] taken_excess           [4];
+
+  always_comb begin
+    for (int cs = 0; cs < 4; cs++) begin
+      if (dec_block_start) begin
+        taken_pending[cs]          = pending[cs] - phasor_applied[cs] + pending_next[cs];
+        taken_pending_next[cs]     = 20'd0;
+        taken_phasor[cs]           = phasor_n[cs];
+        taken_phasor_excess[cs]    = phasor_n_excess[cs];
+        taken_phasor_applied[cs]   = phasor_n_applied[cs];
+        taken_phasor_n[cs]         = UNIT_PHASOR;
+        taken_phasor_n_excess[cs]  = 14'd0;
+        taken_phasor_n_applied[cs] = 20'd0;
+        taken_excess[cs]           = saturate14(24'(signed'(excess[cs])) + 24'(signed'(phasor_excess[cs])));
+      end else begin
+        taken_pending[cs]          = pending[cs];
+        taken_pending_next[cs]     = pending_next[cs];
+        taken_phasor[cs]           = phasor[cs];
+        taken_phasor_excess[cs]    = phasor_excess[cs];
+        taken_phasor_applied[cs]   = phasor_applied[cs];
+        taken_phasor_n[cs]         = phasor_n[cs];
+        taken_phasor_n_excess[cs]  = phasor_n_excess[cs];
+        taken_phasor_n_applied[cs] = phasor_n_applied[cs];
+        taken_excess[cs]           = excess[cs];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Snapshot
+  // ----------------------------------------------------------------------------
+
+  // Base angles and magnitude targets of both conversions of each cs, A for the
+  // case where the owner's previous decision block has not started but the one
+  // before it starts before the commit, B otherwise.
+  logic [19:0] base_a   [4];
+  logic [19:0] base_b   [4];
+  logic [13:0] target_a [4];
+  logic [13:0] target_b [4];
+  logic        snapshot_clk;
+  logic        took;
+  logic        took_any;
+
+  cht_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      ((en & snapshot) | core_rst),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    for (int cs = 0; cs < 4; cs++) begin
+      logic [19:0] handed_on;
+      logic [13:0] after_one;
+      handed_on = taken_pending[cs] - taken_phasor_applied[cs] + taken_pending_next[cs];
+      after_one = saturate14(24'(signed'(taken_excess[cs])) + 24'(signed'(taken_phasor_excess[cs])));
+      base_a[cs]   <= handed_on - taken_phasor_n_applied[cs];
+      target_a[cs] <= saturate14(24'(signed'(after_one)) + 24'(signed'(taken_phasor_n_excess[cs])));
+      if (started) begin
+        base_b[cs]   <= taken_pending[cs];
+        target_b[cs] <= taken_excess[cs];
+      end else begin
+        base_b[cs]   <= handed_on;
+        target_b[cs] <= after_one;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      took <= 1'b0;
+    end else if (en) begin
+      took <= ~snapshot & (took | dec_block_start);
+    end
+  end
+
+  // A block start seen in the commit cycle was taken one cycle earlier, before the commit.
+  assign took_any = took | dec_block_start;
+
+  // ----------------------------------------------------------------------------
   // CORDIC jobs
   // ----------------------------------------------------------------------------
 
-  // Job j loads at slot j: vectoring of each chain and stream (0 to 3), rotation of each
-  // step (4 to 7), rotation of each snapshot plus step (8 to 11).
-  logic [15:0]        step           [4];
-  logic [15:0]        snapshot_angle [4];
-  logic [15:0]        rotation_angle;
+  // Job j loads at slot j: vectoring of each chain and stream (0 to 3), then the
+  // conversions A (4 to 7) and B (8 to 11) of each cs.
+  logic [19:0]        step           [4];
+  logic [19:0]        rotation_angle;
+  logic [13:0]        rotation_target;
   logic signed [33:0] cordic_x;
   logic signed [33:0] cordic_y;
-  logic [15:0]        cordic_angle;
+  logic [19:0]        cordic_angle;
+  logic [19:0]        job_angle;
+  logic [13:0]        job_target;
   logic               job_zero;
-  logic               round_zero;
+  logic [19:0]        point_angle;
+  logic [19:0]        point_residual;
+  logic [13:0]        point_target;
+  logic               point_zero;
   logic               step_clk;
   logic               round_clk;
 
   always_comb begin
     if (slot <= 4'd7) begin
-      rotation_angle = step[slot[1:0]];
+      rotation_angle  = base_a[slot[1:0]] + step[slot[1:0]];
+      rotation_target = target_a[slot[1:0]];
     end else begin
-      rotation_angle = snapshot_angle[slot[1:0]] + step[slot[1:0]];
+      rotation_angle  = base_b[slot[1:0]] + step[slot[1:0]];
+      rotation_target = target_b[slot[1:0]];
     end
   end
 
@@ -433,7 +606,9 @@ module cht_phase (
 
   always_ff @(posedge clk) begin
     if (en & cordic_load) begin
-      job_zero <= rotation_angle == 16'd0;
+      job_angle  <= rotation_angle;
+      job_target <= rotation_target;
+      job_zero   <= rotation_angle == 20'd0;
     end
   end
 
@@ -459,35 +634,87 @@ module cht_phase (
     .gclk        (round_clk)
   );
 
+  // The CORDIC output stays within 2^18 (1 + 2^-14), so 21 bits hold it.
   always_ff @(posedge round_clk) begin
-    round_c    <= round_saturate(cordic_x);
-    round_s    <= round_saturate(cordic_y);
-    round_zero <= job_zero;
+    point_x        <= 21'(cordic_x);
+    point_y        <= 21'(cordic_y);
+    point_residual <= cordic_angle;
+    point_angle    <= job_angle;
+    point_target   <= job_target;
+    point_zero     <= job_zero;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Phasor selection
+  // ----------------------------------------------------------------------------
+
+  // Of the four points around the CORDIC output, the first whose excess comes
+  // nearest to cancelling the target.
+  logic signed [23:0] corner_excess [4];
+  logic signed [23:0] corner_cost   [4];
+  logic [1:0]         corner_best;
+  logic signed [23:0] best_cost;
+  logic               select_clk;
+  logic signed [11:0] chosen_c;
+  logic signed [11:0] chosen_s;
+  logic [13:0]        chosen_excess;
+  logic signed [23:0] chosen_miss;
+
+  always_comb begin
+    corner_excess[0] = 24'(product_r) - 24'sd1048576;
+    corner_excess[1] = corner_excess[0] + 24'(corner_c) + 24'(corner_c) + 24'sd1;
+    corner_excess[2] = corner_excess[0] + 24'(corner_s) + 24'(corner_s) + 24'sd1;
+    corner_excess[3] = corner_excess[1] + 24'(corner_s) + 24'(corner_s) + 24'sd1;
+    for (int k = 0; k < 4; k++) begin
+      corner_cost[k] = corner_excess[k] + 24'(signed'(point_target));
+      if (corner_cost[k] < 0) begin
+        corner_cost[k] = -corner_cost[k];
+      end
+    end
+    corner_best = 2'd0;
+    best_cost   = corner_cost[0];
+    for (int k = 1; k < 4; k++) begin
+      if (corner_cost[k] < best_cost) begin
+        corner_best = 2'(k);
+        best_cost   = corner_cost[k];
+      end
+    end
+  end
+
+  cht_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      ((en & select_stage) | core_rst),
+    .test_enable (scan_en),
+    .gclk        (select_clk)
+  );
+
+  // Miss term x s - y c of the chosen point from the lower corner's
+  always_ff @(posedge select_clk) begin
+    chosen_c      <= corner_c + 12'(corner_best[0]);
+    chosen_s      <= corner_s + 12'(corner_best[1]);
+    chosen_excess <= saturate14(corner_excess[corner_best]);
+    chosen_miss   <= 24'(product_i) - (corner_best[0] ? 24'(point_y) : 24'sd0)
+                                    + (corner_best[1] ? 24'(point_x) : 24'sd0);
   end
 
   // ----------------------------------------------------------------------------
   // Phasor candidates
   // ----------------------------------------------------------------------------
 
-  // Entries 0 to 3 hold the phasor of each step alone, 4 to 7 of snapshot plus step.
-  logic [23:0] candidate [8];
-  logic [23:0] candidate_phasor;
-  logic        beyond_unit;
-  logic [2:0]  candidate_index;
-  logic        candidate_clk;
+  // Entries 0 to 3 hold conversion A of each cs, 4 to 7 conversion B.
+  logic [23:0]        candidate         [8];
+  logic [13:0]        candidate_excess  [8];
+  logic [19:0]        candidate_applied [8];
+  logic [2:0]         candidate_index;
+  logic signed [31:0] miss_scaled;
+  logic [19:0]        miss_angle;
+  logic               candidate_clk;
 
-  assign beyond_unit     = product_r > 34'sd1048576;
+  // 163 / 2^18 turns the miss into 2^-20 turns
+  assign miss_scaled     = (32'(chosen_miss) <<< 7) + (32'(chosen_miss) <<< 5) + (32'(chosen_miss) <<< 1)
+                         + 32'(chosen_miss) + 32'sd131072;
+  assign miss_angle      = 20'(miss_scaled >>> 18);
   assign candidate_index = 3'(slot - 4'd6);
-
-  always_comb begin
-    if (round_zero) begin
-      candidate_phasor = UNIT_PHASOR;
-    end else if (beyond_unit) begin
-      candidate_phasor = {shrink(round_s), shrink(round_c)};
-    end else begin
-      candidate_phasor = {round_s, round_c};
-    end
-  end
 
   cht_clock_gate u_candidate_gate (
     .clk         (clk),
@@ -499,46 +726,24 @@ module cht_phase (
   always_ff @(posedge candidate_clk) begin
     for (int index = 0; index < 8; index++) begin
       if (candidate_index == 3'(index)) begin
-        candidate[index] <= candidate_phasor;
+        if (point_zero) begin
+          candidate[index]         <= UNIT_PHASOR;
+          candidate_excess[index]  <= 14'd0;
+          candidate_applied[index] <= 20'd0;
+        end else begin
+          candidate[index]         <= {chosen_s, chosen_c};
+          candidate_excess[index]  <= chosen_excess;
+          candidate_applied[index] <= point_angle - point_residual + miss_angle;
+        end
       end
     end
   end
 
   // ----------------------------------------------------------------------------
-  // Pending angles and applied phasors
+  // Decision block starts and commits
   // ----------------------------------------------------------------------------
 
-  logic [15:0] pending_angle [4];
-  logic [23:0] phasor        [4];
-  logic        took;
-  logic        took_any;
-  logic        snapshot_clk;
-  logic        pending_clk;
-
-  // A block start seen in the snapshot cycle was taken before the snapshot, which then reads zero.
-  cht_clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      ((en & snapshot) | core_rst),
-    .test_enable (scan_en),
-    .gclk        (snapshot_clk)
-  );
-
-  always_ff @(posedge snapshot_clk) begin
-    for (int cs = 0; cs < 4; cs++) begin
-      snapshot_angle[cs] <= dec_block_start ? 16'd0 : pending_angle[cs];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      took <= 1'b0;
-    end else if (en) begin
-      took <= ~snapshot & (took | dec_block_start);
-    end
-  end
-
-  // A block start seen in the commit cycle was taken one cycle earlier, before the commit.
-  assign took_any = took | dec_block_start;
+  logic pending_clk;
 
   cht_clock_gate u_pending_gate (
     .clk         (clk),
@@ -550,19 +755,43 @@ module cht_phase (
   always_ff @(posedge pending_clk) begin
     for (int cs = 0; cs < 4; cs++) begin
       if (core_rst) begin
-        pending_angle[cs] <= 16'd0;
-        phasor[cs]        <= UNIT_PHASOR;
-      end else if (commit & has_step[cs]) begin
-        if (took_any) begin
-          pending_angle[cs] <= step[cs];
-          phasor[cs]        <= candidate[cs];
-        end else begin
-          pending_angle[cs] <= snapshot_angle[cs] + step[cs];
-          phasor[cs]        <= candidate[4 + cs];
+        pending[cs]          <= 20'd0;
+        pending_next[cs]     <= 20'd0;
+        phasor[cs]           <= UNIT_PHASOR;
+        phasor_excess[cs]    <= 14'd0;
+        phasor_applied[cs]   <= 20'd0;
+        phasor_n[cs]         <= UNIT_PHASOR;
+        phasor_n_excess[cs]  <= 14'd0;
+        phasor_n_applied[cs] <= 20'd0;
+        excess[cs]           <= 14'd0;
+      end else begin
+        pending[cs]          <= taken_pending[cs];
+        pending_next[cs]     <= taken_pending_next[cs];
+        phasor[cs]           <= taken_phasor[cs];
+        phasor_excess[cs]    <= taken_phasor_excess[cs];
+        phasor_applied[cs]   <= taken_phasor_applied[cs];
+        phasor_n[cs]         <= taken_phasor_n[cs];
+        phasor_n_excess[cs]  <= taken_phasor_n_excess[cs];
+        phasor_n_applied[cs] <= taken_phasor_n_applied[cs];
+        excess[cs]           <= taken_excess[cs];
+        if (commit & has_step[cs]) begin
+          if (!wait_owner) begin
+            pending[cs]        <= taken_pending[cs] + step[cs];
+            phasor[cs]         <= candidate[4 + cs];
+            phasor_excess[cs]  <= candidate_excess[4 + cs];
+            phasor_applied[cs] <= candidate_applied[4 + cs];
+          end else if (took_any) begin
+            pending_next[cs]     <= taken_pending_next[cs] + step[cs];
+            phasor_n[cs]         <= candidate[cs];
+            phasor_n_excess[cs]  <= candidate_excess[cs];
+            phasor_n_applied[cs] <= candidate_applied[cs];
+          end else begin
+            pending_next[cs]     <= taken_pending_next[cs] + step[cs];
+            phasor_n[cs]         <= candidate[4 + cs];
+            phasor_n_excess[cs]  <= candidate_excess[4 + cs];
+            phasor_n_applied[cs] <= candidate_applied[4 + cs];
+          end
         end
-      end else if (dec_block_start) begin
-        pending_angle[cs] <= 16'd0;
-        phasor[cs]        <= UNIT_PHASOR;
       end
     end
   end

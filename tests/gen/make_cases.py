@@ -28,6 +28,9 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 TRACKED_BINS = 64
 BLOCK = 288
+# The guard burst of bin block b + 1 is sent during bin block b, from this beat on, so that
+# its window ends 198 or more cycles ahead of block b + 1 (interface, section 5.5).
+GUARD_OFFSET = 32
 SLOT = 256 // TRACKED_BINS
 
 EVENT_CORE_RESET = 1
@@ -304,7 +307,7 @@ class Scenario:
 # ----------------------------------------------------------------------------
 
 class Modem:
-    """Block sequence of the modem: bins, guard after the bins, decisions after a delay."""
+    """Block sequence of the modem: bins, the next block's guard during them, decisions after a delay."""
 
     def __init__(self, scenario, channel, constellation=QPSK, parity=0):
         self.scenario = scenario
@@ -325,8 +328,8 @@ class Modem:
         scenario.bin_block(start, self.parity, values)
         self.bin_starts.append(start)
         if guard:
-            scenario.guard_burst(start + 256, self.channel.guard(start + 272))
-            self.guard_starts.append(start + 256)
+            scenario.guard_burst(start + GUARD_OFFSET, self.channel.guard(start + 272))
+            self.guard_starts.append(start + GUARD_OFFSET)
         if delay is not None:
             assert 8 <= delay <= 480
             dec_start = start + delay
@@ -591,12 +594,13 @@ def run_delays(timing=Timing()):
         modem.block(start + BLOCK * number, delay)
     start += BLOCK * len(delays)
 
-    # decision start swept across the phase processing of the previous window
+    # decision start swept across the phase processing of the window sent during its bins,
+    # which belongs to the next bin block
     offsets = [timing.dsnap - 1, timing.dsnap, timing.dsnap + 1, (timing.dsnap + timing.dphase) // 2,
                timing.dphase - 1, timing.dphase, timing.dphase + 1, timing.dphase + 8]
     for number, offset in enumerate(offsets):
         block_start = start + BLOCK * number
-        window_last = block_start - BLOCK + 287
+        window_last = block_start + GUARD_OFFSET + 31
         modem.block(block_start, window_last + offset - block_start)
     scenario.finish()
     return scenario
