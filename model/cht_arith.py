@@ -239,8 +239,8 @@ def next_excess(excess, step):
 def convert(alpha, target):
     """Phasor (Q2.10) of a 20-bit angle, its magnitude excess and the angle it applies.
 
-    Of the four points around the CORDIC output, the one whose squared magnitude
-    comes nearest to 1 - target 2^-20 is chosen.
+    Of the rounded CORDIC output and its four neighbours, the one whose squared
+    magnitude comes nearest to 1 - target 2^-20 is chosen.
     """
     alpha &= ANGLE_MASK
     if alpha == 0:
@@ -259,9 +259,9 @@ def convert(alpha, target):
             z += step
     if flip:
         x, y = -x, -y
-    c0, s0 = x >> 8, y >> 8
+    c0, s0 = rnd(x, 8), rnd(y, 8)
     best = None
-    for c, s in ((c0, s0), (c0 + 1, s0), (c0, s0 + 1), (c0 + 1, s0 + 1)):
+    for c, s in ((c0, s0), (c0 - 1, s0), (c0 + 1, s0), (c0, s0 - 1), (c0, s0 + 1)):
         excess = c * c + s * s - (1 << 20)
         if best is None or abs(excess + target) < abs(best[2] + target):
             best = (c, s, excess)

@@ -15,7 +15,7 @@ class Timing:
     latency: int = 22          # decision beat to matrix beat, enabled cycles
     phasor_latency: int = 2    # decision pair 0 beat to phasor beat
     dsnap: int = 74            # last guard beat to pending-angle snapshot
-    dphase: int = 205          # last guard beat to phase commit
+    dphase: int = 206          # last guard beat to phase commit
     ready_offset: int = 129    # reset line to the first line the core takes
 
 
@@ -109,6 +109,7 @@ class Window:
     last_line: int = -1
     steps: list = None
     owner_parity: int = None
+    started: bool = False
     conversions: list = None
     taken_after_snapshot: bool = False
 
@@ -220,11 +221,10 @@ class Cht:
                 self.copy_configuration()
 
         # Decisions read the bank flags and offsets as they were before this cycle's bin beat,
-        # and a window ending in this cycle sees the bin blocks started before it
+        # and a window ending in this cycle sees a bin block started in it
         self.decision_beat(line)
-        bin_parity_before = self.last_bin_parity
         self.bin_beat(line)
-        self.guard_beat(line, tau, bin_parity_before)
+        self.guard_beat(line, tau)
         self.phase_snapshot()
 
         self.previous_guard_valid = line.guard_valid
@@ -276,9 +276,10 @@ class Cht:
             enabled = self.bank_flag[parity]
             self.decision = dict(parity=parity, offset=self.bank_offset[parity], enabled=enabled,
                                  lam=self.active.lam, lam_inv=self.active.lam_inv, phasors=None)
+            self.decision_seen[parity] = True
             self.next_dec_pair = 0
             if enabled:
-                self.take_phasors(parity)
+                self.take_phasors()
         if self.decision is None or pair != self.next_dec_pair or parity != self.decision["parity"]:
             self.decision = None
             return
@@ -312,7 +313,7 @@ class Cht:
 
     # phase
 
-    def take_phasors(self, parity):
+    def take_phasors(self):
         phasors = [self.phasor[cs][0] for cs in range(4)]
         for cs in range(4):
             _, excess, applied = self.phasor[cs]
@@ -324,12 +325,11 @@ class Cht:
         self.phasor_next = [(arith.PHASOR_ONE, 0, 0)] * 4
         self.decision["phasors"] = phasors
         self.phasor_beats.append(PhasorBeat(self.line, phasors))
-        self.decision_seen[parity] = True
         self.decision_blocks += 1
         if self.processing is not None and self.processing.conversions is not None:
             self.processing.taken_after_snapshot = True
 
-    def guard_beat(self, line, tau, bin_parity_before):
+    def guard_beat(self, line, tau):
         if self.window is None:
             if line.guard_valid and not self.previous_guard_valid:
                 self.window = Window(self.line, tau)
@@ -344,7 +344,7 @@ class Cht:
             self.window.chips[chain].extend(chips[chain])
         if len(self.window.chips[0]) == 64:
             self.window.last_line = self.line
-            self.window.owner_parity = bin_parity_before
+            self.window.owner_parity = self.last_bin_parity
             self.finish_window(self.window)
             self.processing = self.window
             self.window = None
@@ -364,7 +364,9 @@ class Cht:
                     if -4 <= lag <= 3:
                         ci, cq = correlations[lag + 4]
                         vi, vq = value
-                        window.steps[cs] = arith.vectoring(ci * vi + cq * vq, cq * vi - ci * vq)
+                        zr, zi = ci * vi + cq * vq, cq * vi - ci * vq
+                        if zr or zi:
+                            window.steps[cs] = arith.vectoring(zr, zi)
                 self.reference[cs] = ((tau + peak) % 64, correlations[peak + 4])
 
     def phase_snapshot(self):
@@ -373,6 +375,7 @@ class Cht:
             return
         parity = window.owner_parity
         started = parity is None or self.decision_seen[parity]
+        window.started = started
         window.conversions = [None] * 4
         window.taken_after_snapshot = False
         for cs in range(4):
@@ -404,8 +407,10 @@ class Cht:
             self.measured_angle[cs] = (self.measured_angle[cs] + step) & arith.ANGLE_MASK
             conversion_a, conversion_b = window.conversions[cs]
             if not wait:
+                # A start after the snapshot outside the modem's limits leaves the phasor it handed on
                 self.pending[cs] = (self.pending[cs] + step) & arith.ANGLE_MASK
-                self.phasor[cs] = conversion_b
+                if not (window.started and window.taken_after_snapshot):
+                    self.phasor[cs] = conversion_b
             else:
                 self.pending_next[cs] = (self.pending_next[cs] + step) & arith.ANGLE_MASK
                 self.phasor_next[cs] = conversion_a if window.taken_after_snapshot else conversion_b

@@ -78,7 +78,9 @@ module cht #(
   logic                    bin_block_start;
   logic [SPACING_BITS-1:0] next_offset;
   logic                    dec_block_start;
+  logic                    dec_block_first;
   logic                    dec_block_parity;
+  logic                    bin_block_parity_now;
   logic                    bin_block_started;
   logic                    bin_block_parity;
   logic                    dec_busy;
@@ -175,7 +177,9 @@ module cht #(
     .upd_bank        (upd_bank),
     .upd_d           (upd_d),
     .dec_block_start (dec_block_start),
+    .dec_block_first (dec_block_first),
     .dec_block_parity (dec_block_parity),
+    .bin_block_parity_now (bin_block_parity_now),
     .bin_block_started (bin_block_started),
     .bin_block_parity (bin_block_parity),
     .guard_valid_q   (guard_valid_q),
@@ -199,7 +203,10 @@ module cht #(
     .core_ready      (core_ready),
     .tau_active      (tau_active),
     .dec_block_start (dec_block_start),
+    .dec_block_first (dec_block_first),
     .dec_block_parity (dec_block_parity),
+    .bin_block_start (bin_block_start),
+    .bin_block_parity_now (bin_block_parity_now),
     .bin_block_started (bin_block_started),
     .bin_block_parity (bin_block_parity),
     .applied_phasor  (applied_phasor),

@@ -36,7 +36,9 @@ module cht_ingress #(
   output logic                    upd_bank,
   output logic [47:0]             upd_d,
   output logic                    dec_block_start,
+  output logic                    dec_block_first,
   output logic                    dec_block_parity,
+  output logic                    bin_block_parity_now,
   output logic                    bin_block_started,
   output logic                    bin_block_parity,
 
@@ -222,15 +224,20 @@ module cht_ingress #(
     end
   end
 
-  // Block starts for the phase unit, one enabled cycle late like the decision start
+  // Block starts for the phase unit, one enabled cycle late like the decision start;
+  // an ignored decision block counts as started.
+  assign bin_block_parity_now = bin_parity;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      dec_block_parity <= 1'b0;
-      bin_block_started   <= 1'b0;
-      bin_block_parity <= 1'b0;
+      dec_block_first   <= 1'b0;
+      dec_block_parity  <= 1'b0;
+      bin_block_started <= 1'b0;
+      bin_block_parity  <= 1'b0;
     end else if (en) begin
-      bin_block_started   <= bin_block_start;
-      if (dec_start) begin
+      dec_block_first   <= dec_first;
+      bin_block_started <= bin_block_start;
+      if (dec_first) begin
         dec_block_parity <= dec_parity;
       end
       if (bin_block_start) begin

@@ -12,7 +12,10 @@ module cht_phase (
   input  logic [79:0]  guard_data_q,
   input  logic [5:0]   tau_active,
   input  logic         dec_block_start,
+  input  logic         dec_block_first,
   input  logic         dec_block_parity,
+  input  logic         bin_block_start,
+  input  logic         bin_block_parity_now,
   input  logic         bin_block_started,
   input  logic         bin_block_parity,
   output logic [95:0]  applied_phasor,
@@ -138,6 +141,7 @@ module cht_phase (
   logic       cordic_iterate;
   logic       step_capture;
   logic       round_stage;
+  logic       cost_stage;
   logic       select_stage;
   logic       candidate_write;
   logic       snapshot;
@@ -161,10 +165,11 @@ module cht_phase (
   assign cordic_iterate       = processing & (slot >= 4'd1) & (slot <= 4'd12) & (position <= 4'd13);
   assign step_capture         = processing & (slot >= 4'd1) & (slot <= 4'd4) & (position == 4'd14);
   assign round_stage          = processing & (slot >= 4'd5) & (slot <= 4'd12) & (position == 4'd14);
-  assign select_stage         = processing & (slot >= 4'd6) & (position == 4'd6);
-  assign candidate_write      = processing & (slot >= 4'd6) & (position == 4'd7);
+  assign cost_stage           = processing & (slot >= 4'd6) & (position == 4'd6);
+  assign select_stage         = processing & (slot >= 4'd6) & (position == 4'd7);
+  assign candidate_write      = processing & (slot >= 4'd6) & (position == 4'd8);
   assign snapshot             = processing & (slot == 4'd4) & (position == 4'd13);
-  assign commit               = processing & (slot == 4'd13) & (position == 4'd8);
+  assign commit               = processing & (slot == 4'd13) & (position == 4'd9);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -198,6 +203,7 @@ module cht_phase (
   logic signed [16:0] reference_i     [4];
   logic signed [16:0] reference_q     [4];
   logic [3:0]         reference_valid;
+  logic [3:0]         product_zero;
   logic [2:0]         best_lag        [4];
   logic [17:0]        best_score      [4];
   logic [5:0]         delay_offset    [4];
@@ -278,6 +284,7 @@ module cht_phase (
     end
   end
 
+  // A zero product has no angle, so its window gives no step.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       reference_valid <= 4'd0;
@@ -285,6 +292,8 @@ module cht_phase (
     end else if (en & reference_update) begin
       reference_valid <= 4'hf;
       has_step        <= reference_valid & delay_in_window;
+    end else if (en & step_capture & (slot == 4'd4)) begin
+      has_step <= has_step & ~product_zero;
     end
   end
 
@@ -293,7 +302,8 @@ module cht_phase (
   // ----------------------------------------------------------------------------
 
   // Block starts arrive one enabled cycle after their beats, decision before bin
-  // within one beat, as the owner rule counts them.
+  // within one beat. A window's owner is judged against the last bin block started
+  // at or before its last beat, so a start in that same beat is taken directly.
   logic       bin_seen;
   logic       bin_seen_next;
   logic [1:0] decision_seen;
@@ -309,7 +319,7 @@ module cht_phase (
     for (int q = 0; q < 2; q++) begin
       if (bin_block_started && (bin_block_parity == 1'(q))) begin
         decision_seen_next[q] = 1'b0;
-      end else if (dec_block_start && (dec_block_parity == 1'(q))) begin
+      end else if (dec_block_first && (dec_block_parity == 1'(q))) begin
         decision_seen_next[q] = 1'b1;
       end else begin
         decision_seen_next[q] = decision_seen[q];
@@ -327,8 +337,8 @@ module cht_phase (
       bin_seen      <= bin_seen_next;
       decision_seen <= decision_seen_next;
       if (window_last) begin
-        owner_valid  <= bin_seen_next;
-        owner_parity <= bin_block_parity;
+        owner_valid  <= bin_seen_next | bin_block_start;
+        owner_parity <= bin_block_start ? bin_block_parity_now : bin_block_parity;
       end
     end
   end
@@ -364,11 +374,16 @@ module cht_phase (
   logic signed [8:0]  remainder_x;
   logic signed [8:0]  remainder_y;
 
-  // The corner below the phasor and the remainders 256 c0 - x and 256 s0 - y
-  assign corner_c    = 12'(point_x >>> 8);
-  assign corner_s    = 12'(point_y >>> 8);
-  assign remainder_x = -9'(signed'({1'b0, point_x[7:0]}));
-  assign remainder_y = -9'(signed'({1'b0, point_y[7:0]}));
+  // The rounded point and the remainders 256 c0 - x and 256 s0 - y
+  logic [20:0] point_x_half;
+  logic [20:0] point_y_half;
+
+  assign point_x_half = 21'(point_x) + 21'd128;
+  assign point_y_half = 21'(point_y) + 21'd128;
+  assign corner_c     = 12'(signed'(point_x_half) >>> 8);
+  assign corner_s     = 12'(signed'(point_y_half) >>> 8);
+  assign remainder_x  = 9'sd128 - 9'(signed'({1'b0, point_x_half[7:0]}));
+  assign remainder_y  = 9'sd128 - 9'(signed'({1'b0, point_y_half[7:0]}));
 
   always_comb begin
     if (product_issue) begin
@@ -544,11 +559,17 @@ module cht_phase (
     end
   end
 
+  logic started_q;
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      took <= 1'b0;
+      took      <= 1'b0;
+      started_q <= 1'b0;
     end else if (en) begin
       took <= ~snapshot & (took | dec_block_start);
+      if (snapshot) begin
+        started_q <= started;
+      end
     end
   end
 
@@ -605,6 +626,12 @@ module cht_phase (
   );
 
   always_ff @(posedge clk) begin
+    if (en & cordic_load & (slot <= 4'd3)) begin
+      product_zero[slot[1:0]] <= (product_r == 34'sd0) & (product_i == 34'sd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (en & cordic_load) begin
       job_angle  <= rotation_angle;
       job_target <= rotation_target;
@@ -648,12 +675,16 @@ module cht_phase (
   // Phasor selection
   // ----------------------------------------------------------------------------
 
-  // Of the four points around the CORDIC output, the first whose excess comes
-  // nearest to cancelling the target.
-  logic signed [23:0] corner_excess [4];
-  logic signed [23:0] corner_cost   [4];
-  logic [1:0]         corner_best;
-  logic signed [23:0] best_cost;
+  // Of the rounded point and its four neighbours, the first in the order (c0, s0),
+  // (c0 - 1, s0), (c0 + 1, s0), (c0, s0 - 1), (c0, s0 + 1) whose excess comes nearest
+  // to cancelling the target.
+  logic signed [23:0] corner_excess [5];
+  logic signed [23:0] corner_sum    [5];
+  logic [23:0]        corner_cost   [5];
+  logic signed [23:0] cost_excess   [5];
+  logic [2:0]         corner_best;
+  logic [23:0]        best_cost;
+  logic               cost_clk;
   logic               select_clk;
   logic signed [11:0] chosen_c;
   logic signed [11:0] chosen_s;
@@ -662,20 +693,35 @@ module cht_phase (
 
   always_comb begin
     corner_excess[0] = 24'(product_r) - 24'sd1048576;
-    corner_excess[1] = corner_excess[0] + 24'(corner_c) + 24'(corner_c) + 24'sd1;
-    corner_excess[2] = corner_excess[0] + 24'(corner_s) + 24'(corner_s) + 24'sd1;
-    corner_excess[3] = corner_excess[1] + 24'(corner_s) + 24'(corner_s) + 24'sd1;
-    for (int k = 0; k < 4; k++) begin
-      corner_cost[k] = corner_excess[k] + 24'(signed'(point_target));
-      if (corner_cost[k] < 0) begin
-        corner_cost[k] = -corner_cost[k];
-      end
+    corner_excess[1] = corner_excess[0] - 24'(corner_c) - 24'(corner_c) + 24'sd1;
+    corner_excess[2] = corner_excess[0] + 24'(corner_c) + 24'(corner_c) + 24'sd1;
+    corner_excess[3] = corner_excess[0] - 24'(corner_s) - 24'(corner_s) + 24'sd1;
+    corner_excess[4] = corner_excess[0] + 24'(corner_s) + 24'(corner_s) + 24'sd1;
+    for (int k = 0; k < 5; k++) begin
+      corner_sum[k] = corner_excess[k] + 24'(signed'(point_target));
     end
-    corner_best = 2'd0;
+  end
+
+  cht_clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      ((en & cost_stage) | core_rst),
+    .test_enable (scan_en),
+    .gclk        (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    for (int k = 0; k < 5; k++) begin
+      cost_excess[k] <= corner_excess[k];
+      corner_cost[k] <= corner_sum[k][23] ? 24'(-corner_sum[k]) : 24'(corner_sum[k]);
+    end
+  end
+
+  always_comb begin
+    corner_best = 3'd0;
     best_cost   = corner_cost[0];
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 5; k++) begin
       if (corner_cost[k] < best_cost) begin
-        corner_best = 2'(k);
+        corner_best = 3'(k);
         best_cost   = corner_cost[k];
       end
     end
@@ -688,13 +734,36 @@ module cht_phase (
     .gclk        (select_clk)
   );
 
-  // Miss term x s - y c of the chosen point from the lower corner's
+  // Miss term x s - y c of the chosen point from the rounded point's
   always_ff @(posedge select_clk) begin
-    chosen_c      <= corner_c + 12'(corner_best[0]);
-    chosen_s      <= corner_s + 12'(corner_best[1]);
-    chosen_excess <= saturate14(corner_excess[corner_best]);
-    chosen_miss   <= 24'(product_i) - (corner_best[0] ? 24'(point_y) : 24'sd0)
-                                    + (corner_best[1] ? 24'(point_x) : 24'sd0);
+    chosen_excess <= saturate14(cost_excess[corner_best]);
+    case (corner_best)
+      3'd1: begin
+        chosen_c    <= corner_c - 12'sd1;
+        chosen_s    <= corner_s;
+        chosen_miss <= 24'(product_i) + 24'(point_y);
+      end
+      3'd2: begin
+        chosen_c    <= corner_c + 12'sd1;
+        chosen_s    <= corner_s;
+        chosen_miss <= 24'(product_i) - 24'(point_y);
+      end
+      3'd3: begin
+        chosen_c    <= corner_c;
+        chosen_s    <= corner_s - 12'sd1;
+        chosen_miss <= 24'(product_i) - 24'(point_x);
+      end
+      3'd4: begin
+        chosen_c    <= corner_c;
+        chosen_s    <= corner_s + 12'sd1;
+        chosen_miss <= 24'(product_i) + 24'(point_x);
+      end
+      default: begin
+        chosen_c    <= corner_c;
+        chosen_s    <= corner_s;
+        chosen_miss <= 24'(product_i);
+      end
+    endcase
   end
 
   // ----------------------------------------------------------------------------
@@ -775,11 +844,14 @@ module cht_phase (
         phasor_n_applied[cs] <= taken_phasor_n_applied[cs];
         excess[cs]           <= taken_excess[cs];
         if (commit & has_step[cs]) begin
+          // A start after the snapshot outside the modem's limits leaves the phasor it handed on.
           if (!wait_owner) begin
-            pending[cs]        <= taken_pending[cs] + step[cs];
-            phasor[cs]         <= candidate[4 + cs];
-            phasor_excess[cs]  <= candidate_excess[4 + cs];
-            phasor_applied[cs] <= candidate_applied[4 + cs];
+            pending[cs] <= taken_pending[cs] + step[cs];
+            if (!(started_q & took_any)) begin
+              phasor[cs]         <= candidate[4 + cs];
+              phasor_excess[cs]  <= candidate_excess[4 + cs];
+              phasor_applied[cs] <= candidate_applied[4 + cs];
+            end
           end else if (took_any) begin
             pending_next[cs]     <= taken_pending_next[cs] + step[cs];
             phasor_n[cs]         <= candidate[cs];

@@ -443,7 +443,10 @@ def evaluate(scenario):
         counts = saturation_events(run_model(scenario, Timing(), trace=True).trace)
         missing = [name for name in scenario.coverage if not counts[name]]
         assert not missing, "%s: never reaches %s (%s)" % (scenario.name, ", ".join(missing), counts)
+    check_turns(scenario, reference)
     expected = outputs(reference)
+    if getattr(scenario, "single_timing", False):
+        return reference
     for offset in READY_OFFSETS:
         variant = outputs(run_model(scenario, Timing(ready_offset=offset)))
         assert variant == expected, "%s: outputs depend on the ready offset (%d)" % (scenario.name, offset)
@@ -736,8 +739,92 @@ def run_commit():
     return scenario
 
 
+class SteppedChannel(Channel):
+    """Channel whose phase rises by a fixed angle at each of a list of times."""
+
+    def __init__(self, rng, taps, noise, jumps, jump_degrees):
+        super().__init__(rng, taps, [[0.0, 0.0], [0.0, 0.0]], noise)
+        self.jumps = jumps
+        self.jump = math.radians(jump_degrees)
+
+    def phase(self, r, s, time):
+        return self.start[r][s] + self.jump * sum(1 for jump in self.jumps if time >= jump)
+
+
+def phasor_degrees(word, cs):
+    value_i, value_q = arith.to_signed(word >> (24 * cs), 12), arith.to_signed(word >> (24 * cs + 12), 12)
+    return math.degrees(math.atan2(value_q, value_i))
+
+
+def run_ownership():
+    scenario = Scenario("ownership", 1111)
+    rng = scenario.rng
+    jumps = []
+    channel = SteppedChannel(rng, [(0, random_matrix(rng, 0.3))], 0.002, jumps, 90.0)
+    modem = Modem(scenario, channel, QPSK)
+
+    # Each segment holds the phase for three blocks and raises it by 90 degrees from its
+    # fourth block on, the guard burst of that block (sent during the bins before it)
+    # included. Decision delays rise from segment to segment over the allowed range, so
+    # the decision blocks stay a block apart; the first segment repeats the case of a
+    # decision block that trails its bins by 480 cycles.
+    delays = [480, 8, 100, 140, 200, 268, 300, 400, 440, 480]
+    start = 300
+    plan = []
+    last_decision = None
+    for delay in delays:
+        while last_decision is not None and start + BLOCK * len(plan) + delay < last_decision + 255 + SLOT:
+            plan.append((None, None))
+        for position in range(4):
+            plan.append((delay, position))
+            last_decision = start + BLOCK * (len(plan) - 1) + delay
+
+    # The guard burst of a block is made while the block before it is sent, so the
+    # phase steps are placed first.
+    for number, (delay, position) in enumerate(plan):
+        if position == 3:
+            jumps.append(start + BLOCK * number - 32)
+    scenario.expected_turns = []
+    for number, (delay, position) in enumerate(plan):
+        block_start = start + BLOCK * number
+        modem.block(block_start, delay)
+        if delay is not None:
+            scenario.expected_turns.append((block_start + delay, 90.0 if position == 3 else 0.0))
+    scenario.finish()
+    return scenario
+
+
+def check_turns(scenario, model):
+    """Each decision block turns H by its own block's phase step and by no later one."""
+    beats = {beat.line: beat.data() for beat in model.phasor_beats}
+    for line, degrees in getattr(scenario, "expected_turns", []):
+        assert line in beats, "%s: decision block at line %d presents no phasor beat" % (scenario.name, line)
+        for cs in range(4):
+            turn = phasor_degrees(beats[line], cs)
+            assert abs(turn - degrees) < 5.0, "%s: decision block at line %d turns cs %d by %.1f, not %.1f degrees" % (
+                scenario.name, line, cs, turn, degrees)
+
+
+def run_phase_step():
+    scenario = Scenario("phase_step", 1212)
+    rng = scenario.rng
+    scenario.commit(100, lam=0.999)
+    drifts = [[2.0, -1.5], [0.7, 3.0]]
+    channel = Channel(rng, [(0, random_matrix(rng, 0.3))], drifts, 0.001)
+    modem = Modem(scenario, channel, QPSK)
+
+    # A constant phase step in every block at lambda 0.999, several hundred blocks
+    modem.run(300, [200] * PHASE_STEP_BLOCKS)
+    scenario.finish()
+    scenario.single_timing = True
+    return scenario
+
+
+PHASE_STEP_BLOCKS = 320
+
 RUNS = [run_workload, run_stalls, run_core_reset, run_cfg_reset, run_reset_in_stall, run_delays,
-        run_lambda_static, run_two_path, run_saturation, run_commit, run_lag_sweep]
+        run_lambda_static, run_two_path, run_saturation, run_commit, run_lag_sweep, run_ownership,
+        run_phase_step]
 
 
 # ----------------------------------------------------------------------------
