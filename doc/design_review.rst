@@ -110,11 +110,12 @@ Case  Finding             Failing case                                Outcome   
       conversion          take a phasor that does not match the       and the commit allows for a decision
                           angle it clears, so a step is lost or the   block start in between.
                           applied phase oscillates.
-3     Trailing decisions  A decision block that trails its bins by    Open. The fix needs the modem's timing    none
-      take a later step   more than a block also applies steps        of guard intervals against bin blocks.
-                          measured on guard intervals after its
-                          bins, so its rotation carries drift of a
-                          later block.
+3     Trailing decisions  A decision block that trails its bins by    Fixed. Each window belongs to the next    ownership,
+      take a later step   more than a block also applies steps        bin block, the modem sends it at least    delays,
+                          measured on guard intervals after its       198 cycles ahead of that block, and a     passed
+                          bins, so its rotation carries drift of a    step waits in PN while the previous
+                          later block.                                block's decisions have not started
+                                                                      (interface, section 5.5).
 4     Configuration       After a core reset the active lambda and    Fixed. A core reset returns the active    core_reset,
       after a core reset  tau of the core no longer matched the       configuration to its defaults, and the    passed
                           values committed through the registers.     register side commits the hold register
@@ -130,10 +131,86 @@ Case  Finding             Failing case                                Outcome   
                           step.                                       window.
 ====  ==================  ==========================================  ========================================  ============
 
-Case 3 stays open until the modem's timing of guard intervals against bin
-blocks is known. It has no covering test.
+The ownership run raises the phase by 90 degrees at one block in each of ten
+segments, with decision delays of 8 to 480 cycles, and the generator asserts
+that each decision block turns H by its own block's step and by no later one.
+That assertion was seen to fail while the run was written, when the guard
+burst of the raised block was made before the raise was placed.
 
-3. Weaknesses Left
+3. Closure Review
+=================
+
+The findings below came from a review of the first signed-off layout. Each is
+listed with its outcome and the test or run that covers it.
+
+====  =====================  ==========================================  ========================================  =============
+Item  Finding                Failing case                                Outcome                                   Covered by
+====  =====================  ==========================================  ========================================  =============
+C1    Magnitude bias of H    A constant phase step every block biased    Partly fixed. Phasors are chosen among    phase_step,
+      with a step every      H by -12 % at lambda 0.99 and -42 % at      five points to cancel the running         passed;
+      block                  0.999, because every 12-bit phasor fell     magnitude excess, and the angle a         model/bias.py
+                             short of 1.0 the same way.                  phasor does not apply stays pending.
+                                                                         Within 2 points of the static column up
+                                                                         to 0.995, 5.4 and 6.7 points at 0.998
+                                                                         and 0.999 (specification, section 4.9).
+C2    Guard-window owner     Case 3 of the second review.                Fixed, as case 3 above.                   ownership,
+                                                                                                                   passed
+C3    Outline moved with     The floorplan derived the die from the      Fixed. The die is a floorplan setting,    floorplan
+      the netlist            netlist, so an RTL change moved the LEF.    and the floorplan stops when the cells    check
+                                                                         do not fit it.
+C4    Pin order not          place_pins ordered pins within regions,     Fixed. The pin tables of the interface    pin-order
+      written                so the written order was not enforced.      drive the placement of each pin, and a    check
+                                                                         check compares the placed DEF with them.
+C5    Cell count figures     Two figures of different quantities were    Fixed. The README gives each quantity     none
+      disagreed              given without saying what they counted.     once, with what it counts and its run.
+C6    Scan stitching         The interface said the chains were          Fixed. The chains are stitched after the  none
+      wording                stitched at synthesis.                      floorplan, by location.
+C7    CI setup               The CI script stopped when Verilator was    Fixed. The script installs every package  CI
+                             missing instead of installing it.           it uses.
+====  =====================  ==========================================  ========================================  =============
+
+4. Review of the Phasor Change
+==============================
+
+Before the RTL of the phasor change was written, its specification was reviewed
+by itself, with the requirements alone, to find sequences that break it. The
+findings and their outcomes are listed below.
+
+====  =========================  ======================================  ========================================  ==============
+Case  Finding                    Failing case                            Outcome                                   Covered by
+====  =========================  ======================================  ========================================  ==============
+P1    Ignored block left its     After a core reset, the first enabled   Fixed. Every decision pair 0 beat marks   core_reset,
+      parity unmarked            block missed its own step.              its parity, enabled or ignored.           passed
+P2    Late window applied a      A window later than the modem rule      Fixed. Such a commit keeps the phasor     none, outside
+      step twice                 could re-apply an earlier step.         the start handed on.                      the rules
+P3    Window ending with a bin   The owner and the block judged were     Fixed. The bin block started in the       none
+      pair 0                     one block apart.                        window's last beat counts.
+P4    Order of DS at snapshot    Not stated whether the snapshot sees    Specified. The snapshot sees a start in   delays,
+      and commit                 a start in its own cycle.               its cycle, the commit does not.           passed
+P5    Core reset of the phase    The reset of XR, DS and a window in     Specified. All are cleared and the        core_reset,
+      state                      progress was not stated.                commit is dropped.                        passed
+P6    Excess grew for small      For steps near 0 or 90 degrees all      Fixed. The rounded point and its four     model selftest
+      steps                      four points around the output were at   neighbours are the candidates. The        (seen to fail
+                                 or above 1.0, so the running excess     selftest runs constant steps of 0.01 to   with four
+                                 rose to saturation.                     180 degrees for 20,000 blocks.            points)
+P7    Vectoring error repeats    A constant step is measured with the    Open, listed below.                       none
+                                 same error of up to 23 2^-20 turns.
+P8    Applied angle misses the   AP differs from the point's angle by    Open, listed below. The selftest bounds   model selftest
+      table rounding             up to about 6 2^-20 turns.              it by the table rounding.
+P9    Zero product               A window with no signal measured a      Fixed. A zero product gives no step.      none
+                                 100-degree step.
+P10   TAU at a copy in a         Not stated which TAU such a window      Specified: the TAU before the copy.       none
+      window's first beat        uses.
+P11   Ignored block and rule b   Not stated whether an ignored block     Specified: only an enabled block.         none
+                                 triggers a copy.
+P12   Bank flag set and read     A decision delay of exactly 255 after   Specified: the read sees the flag as it   none
+      in one cycle               a reset was undefined.                  was before the cycle.
+P13   Meeting table row          The row described the old commit.       Rewritten.                                none
+P14   Symbols reused             E and snapshot had two meanings.        The running excess is XR, and the         none
+                                                                         phase snapshot is named as such.
+====  =========================  ======================================  ========================================  ==============
+
+5. Weaknesses Left
 ==================
 
 The following weaknesses were found by tests, probes or reasoning after the
@@ -142,19 +219,30 @@ fixes above. Each stays listed until it is removed.
 ================================  ==========================================================
 Weakness                          Status
 ================================  ==========================================================
-Magnitude bias of H (DR-9)        A phasor of magnitude at most 1.0 in 12 bits loses up to
-                                  1e-3 a block. The model shows -3.4 % on a static channel
-                                  and -42 % with a phase step in every block at lambda
-                                  0.999 (specification, section 4.9). Stated, not removed.
+Magnitude bias of H (DR-9, C1)    With a phase step in every block the model shows -8.6 %
+                                  and -10.1 % at lambda 0.998 and 0.999, against -3.2 % and
+                                  -3.4 % on a static channel, with phase errors of 12 and 13
+                                  degrees (specification, section 4.9). The rounding of each
+                                  rotated entry to 14 bits causes it. Keeping each entry's
+                                  rotation remainder in spare state-bank bits reaches about
+                                  1.7 points in the model and is not built.
+Step measurement error (P7, P8)   The vectoring CORDIC measures a constant step with the
+                                  same error of up to 23 2^-20 turns every block, and the
+                                  applied angle can miss the point's angle by up to about
+                                  6. At lambda 0.999 this turns H by several degrees.
+Ignored start in processing       After a core reset, an ignored decision block that starts
+                                  between a window's phase snapshot and its commit leaves an
+                                  earlier step to be applied one block late.
 Denominator clamp (DR-5)          No reachable state was found in which Re(d^H u) is below
                                   zero with the keep rule in place, so no test drives the
                                   clamp. It stays as protection.
 Clock gates at one depth (DR-10)  The gates sit 1 to 4 cells below the clock port, not at one
                                   depth. Skew and insertion meet their limits (sign-off
                                   clocks: 18 ps, 189 ps), so the structure was not forced.
-Cell count                        The block places 71,505 instances against the estimate of
-                                  48,000, at the smallest G that the plan allows with the
-                                  same hardware (run 001).
+Cell count                        The block is over the estimate of 48,000 placed instances
+                                  at the smallest G that the plan allows with the same
+                                  hardware; the figure of the final layout and what it
+                                  counts are in the README.
 Three mutants                     Survivors 27, 91 and 102 change registers whose new values
                                   are never used, so no test at the ports can catch them.
 ================================  ==========================================================

@@ -53,8 +53,8 @@ scan_in       in   16     by chain  North  scan chain inputs
 scan_out      out  16     by chain  North  scan chain outputs
 ============  ===  =====  ========  =====  ==============================================
 
-The scan chains are stitched at synthesis, and each chain is clocked by
-``clk`` or by ``cfg_clk``, never both. In the RTL ``scan_out`` is driven low.
+The scan chains are stitched after the floorplan, by cell location, and each
+chain is clocked by ``clk`` or by ``cfg_clk``, never both. In the RTL ``scan_out`` is driven low.
 In the ``func`` mode ``scan_en`` is held low.
 
 The port budgets at the slow corner are listed in the following table. Delays
@@ -282,8 +282,11 @@ Specification, section 5.6).
 
 At the minimum spacing of 288 cycles the last beat therefore falls in the
 first 90 enabled cycles after the pair 0 beat of the block before. A window
-that ends later is still owned by the next bin block, and its step is applied
-by the first decision block that starts after its commit.
+that ends in the same cycle as a bin pair 0 beat belongs to the bin block
+after that one. A window that ends later than the rule allows is still owned
+by the next bin block, but its step can be applied one block late, and the
+tracker's behaviour is then not specified beyond the balance of applied and
+pending angles.
 
 5.6 Stream Rules
 ----------------
@@ -352,8 +355,8 @@ The core copies the hold register into its active configuration at the first
 enabled cycle in which it sees the request and one of the following holds:
 
 a. the core is in its initialization sweep,
-b. a decision block starts, that is, its pair 0 beat is in the cycle, and that
-   block uses the new values,
+b. an enabled decision block starts, that is, its pair 0 beat is in the cycle,
+   and that block uses the new values,
 c. no decision block and no guard window is in progress.
 
 An enabled decision block is in progress from its pair 0 beat to its pair 255
@@ -455,16 +458,26 @@ Bank flag      bin block start and       They never meet under the stream rules,
                decision pair 0 of one    decision block starts at most 480 cycles after its
                parity                    bins and the next bin block of its parity starts at
                                          least 576 cycles after them.
+Bank flag      bin pair 255 and decision The decision pair 0 beat reads the flag as it was
+               pair 0 in one cycle       before the cycle, so after a core reset a decision
+                                         block that trails its bins by exactly 255 cycles
+                                         is ignored.
 Configuration  commit copy and block     Rules a to c of section 7 decide the cycle. A commit
                boundary                  seen in the cycle of a decision block's pair 0 beat
                                          is copied there, and that block uses the new values.
                                          A guard window or decision block already in progress
-                                         keeps the values it started with.
+                                         keeps the values it started with. A window whose
+                                         first beat falls in the cycle of a copy uses the
+                                         TAU active before the copy.
 Pending angle  phase commit and          In the same cycle the commit acts first and the
-               decision block start      block takes the committed phasor. A decision block
-                                         start between the snapshot and the commit makes the
-                                         commit apply the new step alone (cht Channel Tracker
+               decision block start      block takes the committed phasor. For a start
+                                         between the phase snapshot and the commit, the
+                                         commit installs the conversion made for the state
+                                         that start leaves (cht Channel Tracker
                                          Specification, section 5.6).
+Window owner   window's last beat and    The bin block started in that cycle counts as
+               bin pair 0 in one cycle   started before the window, and the window belongs
+                                         to the bin block after it.
 Register       register write and        The write changes the register, and the hold
                pending commit            register keeps the committed copy, which the core
                                          copies. The new value takes effect only with a

@@ -282,15 +282,37 @@ block, each 12-bit phasor misses its angle and magnitude by up to about 2^-10,
 and a miss repeated every block would build up to about that miss divided by
 1 - lambda. The conversion of section 5.5 therefore carries both misses
 forward, the angle in the pending angle and the magnitude in the running
-excess E, so that they cancel over the following blocks instead of adding up.
+excess XR, so that they cancel over the following blocks instead of adding up.
 
-The worst bias for each lambda is given in the following table.
+The worst bias for each lambda is given in the following table, as
+``python3 model/bias.py`` prints it for the model of commit 46c79c5.
+The phase error is the mean angle of h against the true entry, worst entry.
 
-======  ====================  ==========================================
-lambda  static channel        constant phase step per block (0.05 to 20 degrees)
-======  ====================  ==========================================
-TABLE
-======  ====================  ==========================================
+======  ========  ==============  ==========  ===========
+lambda  static    constant step   difference  phase error
+        channel   per block,      to static   with steps
+                  0.05 to 20 deg
+======  ========  ==============  ==========  ===========
+0.9     -0.38 %   +0.55 %         0.93 pp     0.22 deg
+0.92    -0.32 %   +0.62 %         0.94 pp     0.28 deg
+0.95    -0.55 %   +0.86 %         1.41 pp     0.53 deg
+0.98    -1.28 %   -2.14 %         0.86 pp     1.20 deg
+0.99    -2.17 %   -3.31 %         1.14 pp     2.21 deg
+0.995   -2.87 %   -4.73 %         1.86 pp     4.90 deg
+0.998   -3.22 %   -8.63 %         5.41 pp     11.6 deg
+0.999   -3.42 %   -10.10 %        6.68 pp     13.0 deg
+======  ========  ==============  ==========  ===========
+
+Up to lambda 0.995 a phase step in every block biases H by at most 2
+percentage points more than a static channel. At 0.998 and 0.999 the
+difference is 5.4 and 6.7 points, against 37 and 39 points before the change.
+What remains there comes from the rounding of each rotated entry to 14 bits,
+which for a slowly turning entry repeats with the same sign over many blocks.
+The same model with the remainder of each rotation's rounding kept per entry
+and added to its next rotation (``model/bias.py --rotation-carry``, not part
+of the design) brings the difference at 0.999 to about 1.7 points, at the cost
+of 56 more state bits per slot. The equalizer must allow for the larger bias
+above lambda 0.995.
 
 5. Guard Windows and Phase
 ==========================
@@ -346,8 +368,11 @@ references are processed in the order cs = 0, 1, 2, 3::
         if -4 <= l* <= 3:
             zr = Cr[l*]*RVr + Ci[l*]*RVi          35 bits, exact
             zi = Ci[l*]*RVr - Cr[l*]*RVi
-            step[cs] = vectoring angle of (zr, zi)      section 5.4
-            has_step[cs] = 1
+            if zr == 0 and zi == 0:
+                has_step[cs] = 0                        no angle to measure
+            else:
+                step[cs] = vectoring angle of (zr, zi)  section 5.4
+                has_step[cs] = 1
         else:
             has_step[cs] = 0
     else:
@@ -402,9 +427,8 @@ AP that the phasor applies::
         if z >= 0: (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
         else:      (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
     if flip: (x, y) = (-x, -y)
-    c0 = x >>> 8, s0 = y >>> 8
-    for (c, s) in (c0, s0), (c0 + 1, s0), (c0, s0 + 1), (c0 + 1, s0 + 1):
-        c = sat12(c), s = sat12(s)
+    c0 = rnd(x, 8), s0 = rnd(y, 8)
+    for (c, s) in (c0, s0), (c0 - 1, s0), (c0 + 1, s0), (c0, s0 - 1), (c0, s0 + 1):
         X = c*c + s*s - 2^20
         pick the first (c, s) with the least |X + Et|
     X  = sat14(X)
@@ -413,19 +437,22 @@ AP that the phasor applies::
     return (c, s), X, AP
 
 (x, y) is the phasor to 18 fraction bits, and its angle is alpha - z to within
-the rounding of the table. Of the four 12-bit points around it, the one whose
-squared magnitude 1 + X 2^-20 comes nearest to 1 - Et 2^-20 is chosen, so the
-magnitude error of one phasor cancels the running error Et of those applied
-before it. The choice is a selection, not a narrowing, and no rounding rule
-applies to it. M 2^-28 is the angle in radians from (x, y) to the chosen
-point, to first order, and rnd(163 M, 18) is that angle in 2^-20 turns
-(163 / 2^18 = 1 / 1608.2, against 2^8 2 pi = 1608.5). AP is the angle that the
-chosen point applies. The part of alpha that the point does not apply stays
-pending (section 5.6), so neither the selection nor the table rounding leaves a
-bias in the applied angle.
+the rounding of the table. x and y stay within 2^18 (1 + 2^-14), so c and s
+stay within 1026 and need no saturation. Of the rounded point and its four
+neighbours, the one whose squared magnitude 1 + X 2^-20 comes nearest to
+1 - Et 2^-20 is chosen, so the magnitude error of one phasor cancels the
+running excess Et of those applied before it. Moving c or s by one changes the
+magnitude by at least 0.7 2^-10 in either direction, so a point on each side
+of the target is always among the five. The choice is a selection, not a
+narrowing, and no rounding rule applies to it. M 2^-28 is the angle in radians
+from (x, y) to the chosen point, to first order, and rnd(163 M, 18) is that
+angle in 2^-20 turns (163 / 2^18 = 1 / 1608.2, against 2^8 2 pi = 1608.5). AP is
+the angle that the chosen point applies, to within the table rounding of about
+7 2^-20 turns. The part of alpha that the point does not apply stays pending
+(section 5.6), so the selection leaves no lasting error in the applied angle.
 
 The magnitude of a phasor can exceed 1.0 by up to about 2^-10, so a rotation
-can grow an entry of H by that factor before the update. The running error
+can grow an entry of H by that factor before the update. The running excess
 keeps the product of the applied magnitudes within about 2^-10 of 1.0, and h'
 saturates as section 4.1 states.
 
@@ -450,18 +477,21 @@ PH        24     phasor that the next decision block applies
 XH, AH    14,20  magnitude excess and applied angle of PH
 PHN       24     phasor that the decision block after it applies
 XHN, AHN  14,20  magnitude excess and applied angle of PHN
-E         14     running magnitude excess of the phasors already applied
+XR        14     running magnitude excess of the phasors already applied
 ========  =====  ==================================================================
 
-The unit also records, for each bin parity q, whether an enabled decision
-block of parity q has started since the last bin block of parity q started
-(DS[q], cleared by that bin block's pair 0 beat and by a core reset).
+The unit also records, for each bin parity q, whether a decision block of
+parity q, enabled or ignored, has started since the last bin block of parity q
+started (DS[q], set by the decision pair 0 beat and cleared by the bin pair 0
+beat of that parity, the bin beat acting second in one cycle). A core reset
+clears all of this state, DS and the owner of the window in progress, and
+drops the processing of that window, so no commit follows the reset.
 
 When an enabled decision block starts (the enabled cycle of its pair 0 beat),
 it applies PH to all of its updates, presents PH once as a phasor beat, and
 hands the state on::
 
-    E = sat14(E + XH)
+    XR = sat14(XR + XH)
     PR = PR - AH + PN
     (PH, XH, AH) = (PHN, XHN, AHN)
     PN = 0, (PHN, XHN, AHN) = ((1024, 0), 0, 0)
@@ -477,40 +507,49 @@ table.
 ========  =============  ================================
 Step      Enabled cycle  Value
 ========  =============  ================================
-Snapshot  tw + DSNAP     DSNAP = 75
+Snapshot  tw + DSNAP     DSNAP = 74
 Commit    tw + DPHASE    DPHASE = 206, below 256
 ========  =============  ================================
 
-At tw the unit notes the parity q* of the last bin block to start before tw,
-if any. The window's owner is the bin block after it, and that bin block's
+At tw the unit notes the parity q* of the last bin block to start at or before
+tw, if any. The window's owner is the bin block after it, and the owner's
 steps must wait while the decision block of the bin block before it has not
-started. At the snapshot, with the state as left by a decision block start in
-that cycle, and with nx(E, X) = sat14(E + X), each cs with a step forms two
-conversions::
+started. At the phase snapshot, with the state and DS as left by a decision
+block start in that cycle, and with nx(XR, X) = sat14(XR + X), each cs with a
+step forms two conversions::
 
-    started = (no bin block before tw) or DS[q*]
-    if started: alpha_B = PR + step,                 Et_B = E
-    else:       alpha_B = PR - AH + PN + step,       Et_B = nx(E, XH)
-    alpha_A = PR - AH + PN - AHN + step,             Et_A = nx(nx(E, XH), XHN)
+    started = (no bin block at or before tw) or DS[q*]
+    if started: alpha_B = PR + step,                 Et_B = XR
+    else:       alpha_B = PR - AH + PN + step,       Et_B = nx(XR, XH)
+    alpha_A = PR - AH + PN - AHN + step,             Et_A = nx(nx(XR, XH), XHN)
     B = conv(alpha_B, Et_B), A = conv(alpha_A, Et_A)
 
-At the commit, before a decision block start in the same cycle acts, each cs
-with a step is updated as follows, and a cs without a step is left unchanged::
+At the commit, with DS as it was before a decision block start in the same
+cycle, which acts after the commit, each cs with a step is updated as follows,
+and a cs without a step is left unchanged::
 
-    wait = (a bin block started before tw) and not DS[q*]
+    wait = (a bin block started at or before tw) and not DS[q*]
     took = an enabled decision block started in cycles tw + DSNAP + 1 to tw + DPHASE - 1
-    if not wait: PR = PR + step, (PH, XH, AH) = B
-    else:        PN = PN + step, (PHN, XHN, AHN) = (A if took else B)
+    if not wait:
+        PR = PR + step
+        if not (started and took): (PH, XH, AH) = B
+    else:
+        PN = PN + step, (PHN, XHN, AHN) = (A if took else B)
 
 Within the modem's limits at most one decision block starts between the
 snapshot and the commit, and the conversion chosen at the commit is exactly the
 one for the state that the next two decision blocks will see: B for the next
 block when no block starts in between or when the owner's previous block
-starts, A when the block before that starts. Outside the limits a step can be
-applied one block late, but every measured step is still applied exactly once,
-since a start always subtracts the angle that its phasor applies. PR and PN
-change only by the steps, the handing on and the applied angles, so the sum of
-the angles applied and pending always equals the sum of the measured steps.
+starts, A when the block before that starts. An enabled start after the
+snapshot of a window whose owner's previous block had already started happens
+only outside the limits, and the commit then leaves the phasor that start
+handed on. An ignored start between the snapshot and the commit, which happens
+only after a core reset, leaves B converted for a hand-on that did not take
+place, and an earlier step is then applied one block late. In every case each
+measured step is applied exactly once, since a start always subtracts the
+angle that its phasor applies. PR and PN change only by the steps, the handing
+on and the applied angles, so the sum of the angles applied and pending always
+equals the sum of the measured steps.
 
 6. Latency
 ==========

@@ -73,8 +73,31 @@ def run(lam, drift_step, magnitude, seed):
     return max(biases, key=abs), max(phases, key=abs)
 
 
+def carry_rotation():
+    """Experiment, not the design: each entry keeps the remainder of its rotation's rounding
+    and adds it to its next rotation, as spare state-bank bits could hold."""
+    remainders = {}
+    count = [0]
+
+    def rotate(h, phi):
+        entry = count[0] % 4
+        count[0] += 1
+        hr, hi = h
+        pr, pi = phi
+        carry_r, carry_i = remainders.get(entry, (0, 0))
+        real = hr * pr - hi * pi + carry_r
+        imag = hr * pi + hi * pr + carry_i
+        out_r, out_i = arith.rnd(real, 10), arith.rnd(imag, 10)
+        remainders[entry] = (real - (out_r << 10), imag - (out_i << 10))
+        return arith.sat(out_r, 14), arith.sat(out_i, 14)
+
+    arith.rotate = rotate
+
+
 def job(arguments):
-    lam, step, magnitude, seed = arguments
+    lam, step, magnitude, seed, experiment = arguments
+    if experiment:
+        carry_rotation()
     return run(lam, step, magnitude, seed)
 
 
@@ -82,15 +105,17 @@ def main():
     parser = argparse.ArgumentParser(description="magnitude bias of H over the lambda range")
     parser.add_argument("--quick", action="store_true", help="fewer channels")
     parser.add_argument("--jobs", type=int, default=4, help="processes")
+    parser.add_argument("--rotation-carry", action="store_true",
+                        help="experiment: carry each entry's rotation remainder (not in the design)")
     arguments = parser.parse_args()
 
     seeds = (1,) if arguments.quick else (1, 2, 3)
     magnitudes = (0.5,) if arguments.quick else (0.25, 0.5)
     steps = [int(round(drift / 360 * FULL_TURN)) for drift in DRIFT_DEGREES]
-    work = [(lam, step, magnitude, seed) for lam in LAMBDAS for step in steps
+    work = [(lam, step, magnitude, seed, arguments.rotation_carry) for lam in LAMBDAS for step in steps
             for magnitude in magnitudes for seed in seeds]
-    with multiprocessing.Pool(arguments.jobs) as pool:
-        results = dict(zip(work, pool.map(job, work)))
+    with multiprocessing.Pool(arguments.jobs, maxtasksperchild=1) as pool:
+        results = {entry[:4]: result for entry, result in zip(work, pool.map(job, work))}
 
     print("%-8s%10s%10s%10s%12s" % ("lambda", "static", "step", "step -", "step phase"))
     print("%-8s%10s%10s%10s%12s" % ("", "bias %", "bias %", "static pp", "error deg"))

@@ -92,6 +92,19 @@ for block in range(20000):
     running = arith.next_excess(running, excess)
     worst_running = max(worst_running, abs(running))
 check("running magnitude excess stays below 2^11", worst_running < 2048, "(worst %d)" % worst_running)
+worst_running = 0
+for degrees in (0.01, 0.05, 0.1, 45.0, 89.95, 90.05, 179.95):
+    step = int(round(degrees / 360 * (1 << 20)))
+    running = 0
+    pending = 0
+    for block in range(20000):
+        alpha = (pending + step) & arith.ANGLE_MASK
+        _, excess, applied = arith.convert(alpha, running)
+        running = arith.next_excess(running, excess)
+        pending = (alpha - applied) & arith.ANGLE_MASK
+        worst_running = max(worst_running, abs(running))
+check("running excess below 2^11 for small and axis-near constant steps", worst_running < 2048,
+      "(worst %d)" % worst_running)
 worst_vector = 0.0
 for _ in range(20000):
     z = cmath.rect(rng.uniform(1, 2 ** 34), rng.uniform(-math.pi, math.pi))
