@@ -18,7 +18,49 @@ set dbu   [$tech getDbUnitsPerMicron]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
-# Outline from the netlist's area
+# Outline
+# ------------------------------------------------------------------------------
+# The die is a setting and the core follows from its margins. The core must
+# hold a whole number of sites and rows, and the SRAM row with its channels
+# and a last channel at the east end.
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_area   [expr {$core_width * $core_height}]
+
+foreach library [$db getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+if {$site eq "NULL"} {
+  error "floorplan: no site $site_name in the libraries"
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+foreach {length step unit} [list $core_width $site_width sites $core_height $row_height rows] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "floorplan: core side of $length um is not a whole number of $unit of $step um"
+  }
+}
+
+set sram_master_db [$db findMaster $sram_master]
+set sram_width  [expr {double([$sram_master_db getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
+set row_span    [expr {[llength $sram_order] * ($sram_width + $sram_pin_channel) + $sram_pin_channel}]
+if {$row_span > $core_width} {
+  error [format "floorplan: the SRAM row needs %.3f um, the core is %.3f um wide" $row_span $core_width]
+}
+
+set aspect [expr {$core_height / $core_width}]
+if {$aspect < $aspect_min || $aspect > $aspect_max} {
+  error "floorplan: aspect ratio [format %.3f $aspect] is outside $aspect_min to $aspect_max"
+}
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2), aspect %.3f" \
+  $die_width $die_height $core_width $core_height $core_area $aspect]
+
+# ------------------------------------------------------------------------------
+# Fit of the netlist
 # ------------------------------------------------------------------------------
 # Flops are counted at the size of their scan twins, since placement swaps them
 # in before it spreads the cells.
@@ -40,40 +82,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core area = (cells x (1 + growth) + SRAMs) / utilization. The growth is the
-# hold, tree, repair and tap cells that placement and the clock tree add. The
-# first estimate was (7,050 x 1.10 + 2,170) / 0.54, about 136 um square. A
-# synthesized netlist of 8,780 um2 of cells, with scan twins, gives
-# (8,780 x 1.10 + 2,167) / 0.54 = 21,900 um2, or 148 um square.
-set core_area [expr {($cell_area * (1.0 + $placement_growth) + $macro_area) / $target_utilization}]
-
-set row_height 0.27
-
-set sram_master_db [$db findMaster $sram_master]
-set sram_width  [expr {double([$sram_master_db getWidth]) / $dbu}]
-set sram_height [expr {double([$sram_master_db getHeight]) / $dbu}]
-
-# The SRAM row sets the least width: each SRAM, its pin channel, and a last
-# channel at the east end.
-set row_span   [expr {[llength $sram_order] * ($sram_width + $sram_pin_channel) + $sram_pin_channel}]
-set core_width [expr {max(sqrt($core_area), $row_span)}]
-# A whole number of sites (0.054 um) and of M5 tracks (0.048 um)
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set aspect [expr {$core_height / $core_width}]
-if {$aspect < $aspect_min || $aspect > $aspect_max} {
-  error "floorplan: aspect ratio [format %.3f $aspect] is outside $aspect_min to $aspect_max"
-}
-
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# Placement, the clock tree, hold repair and taps add to the cells, so the
+# cells grown by that share and the SRAMs must stay within the limit.
+set grown_area [expr {$cell_area * (1.0 + $placement_growth) + $macro_area}]
 puts [format "floorplan: cells %.1f um2 (flops as scan twins), SRAMs %.1f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.3f x %.3f um (%.1f um2), aspect %.3f, die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] $aspect $die_width $die_height]
+puts [format "floorplan: utilization %.1f%% cells alone, %.1f%% with SRAMs, %.1f%% with %.0f%% growth, limit %.0f%%" \
+  [expr {100 * $cell_area / $core_area}] [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * $grown_area / $core_area}] [expr {100 * $placement_growth}] [expr {100 * $max_utilization}]]
+if {$grown_area > $max_utilization * $core_area} {
+  error [format "floorplan: cells do not fit: %.1f um2 x %.2f + %.1f um2 of SRAMs = %.1f um2, %.1f%% of the %.1f um2 core, over the limit of %.0f%%" \
+    $cell_area [expr {1.0 + $placement_growth}] $macro_area $grown_area \
+    [expr {100 * $grown_area / $core_area}] $core_area [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -101,7 +125,7 @@ foreach pattern $sram_order {
   }
   set inst [lindex $matches 0]
   set x [expr {$core_llx + $sram_pin_channel + $index * ($sram_width + $sram_pin_channel)}]
-  set x [expr {round($x / 0.054) * 0.054}]
+  set x [expr {round($x / $site_width) * $site_width}]
   $inst setOrient $sram_orientation
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($core_lly * $dbu)}]
   $inst setPlacementStatus FIRM

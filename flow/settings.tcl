@@ -59,12 +59,22 @@ set target_utilization      0.54
 set aspect_min              0.80
 set aspect_max              1.25
 
-# Placement added 3 to 4% to the first netlists; the tree, and hold buffers
-# on the SRAM inputs and the shift paths, are expected to bring the rest.
-set placement_growth        0.10
+# The outline of the signed-off layout (run 009), fixed so that the abstract
+# stays where the SoC's floorplan put it. The die-area goal is 23,500 um2.
+set die_width               152.496
+set die_height              152.28
 
 # A whole number of rows and sites between die and core, with room for pins
 set core_margin             2.16
+
+# Routed cells and taps of run 009, 9,918 um2, over the 8,779 um2 of the
+# synthesized netlist with its flops counted as scan twins
+set placement_growth        0.13
+
+# The floorplan stops when cells with their growth, and the SRAMs, would fill
+# more of the core than this. Run 009 routed at 55.1% without overflow, and
+# the floorplan check holds the placed design to 54% +- 3%.
+set max_utilization         0.57
 
 # South row, west to east in data-flow order. The patterns match the
 # hierarchical names whatever separator synthesis wrote.
