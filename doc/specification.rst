@@ -629,38 +629,43 @@ gates and SRAM enables.
 10.1 Area and Core Size
 -----------------------
 
-The core is sized at 54% utilization, counting cells and SRAMs over the core
-area. The scan flops take about half of the standard-cell area, so they are
-counted at the size of their cell (SDFHx1, 1.35 x 0.27 um) and not at an average
-cell size. The derivation is shown in the following table.
+The die is fixed at 152.496 x 152.28 um (23,222 um2), the outline of the
+signed-off layout of run 009, within the die-area goal of 23,500 um2. It is a
+setting of the floorplan, so a change of the netlist does not move the
+abstract. The core lies 2.16 um inside each die edge, a whole number of sites
+and rows that leaves room for the pins. The outline and its utilization are
+derived in the following table from the figures measured in runs 002 and 009.
 
-====================================  =========  =================
-Item                                  Area, um2  Square side, um
-====================================  =========  =================
-10,000 scan flops at 0.3645 um2       3,645
-38,000 other cells at about 0.09 um2  3,420
-6 SRAMs at 16.72 x 21.6 um            2,167
-Total at synthesis                    9,232
-Core at 54%                           17,096     130.8
-Placement growth, 10% of the cells    707
-Total after placement                 9,939
-Core at 54%, first floorplan          18,404     135.7, set to 136
-====================================  =========  =================
+=======================================  ====================================  ========
+Item                                     Figure                                Run
+=======================================  ====================================  ========
+Die                                      152.496 x 152.28 um, 23,222 um2       009
+Core, die less 2.16 um on each side      148.176 x 147.96 um, 21,924 um2       009
+Sites and rows                           2,744 sites of 0.054 um, 548 rows
+                                         of 0.27 um
+Core aspect ratio                        0.999, within 0.8 to 1.25
+SRAMs, 6 x 16.72 x 21.6 um               2,167 um2
+Synthesized cells, flops as scan flops   55,415 cells, 8,779 um2               002
+Routed cells                             67,595 cells, 9,809 um2               009
+Taps                                     3,735 cells, 109 um2                  009
+Utilization, cells, taps and SRAMs       (9,918 + 2,167) / 21,924 = 55.1%      009
+Growth, synthesis to routed with taps    9,918 / 8,779 = 1.13                  002, 009
+=======================================  ====================================  ========
 
-The first floorplan is therefore a square core of 136 x 136 um, an aspect ratio
-of 1.0 within the allowed 0.8 to 1.25. The outline is set from the first
-synthesis with scan flops mapped plus the growth measured at the first
-placement, and the figures above are estimates until then.
+The floorplan script sums the cell area of the netlist with its flops counted
+as scan flops, adds the growth of 13% and the SRAMs, and stops with an error
+when the sum exceeds 57% of the core. The netlist of run 002 projects to
+(8,779 x 1.13 + 2,167) / 21,924 = 55.1%, the utilization that run 009
+measured after routing. The limit of 57% is the top of the band of 54% +- 3%
+to which the floorplan check holds the placed design, and run 009 routed at
+55.1% with no overflow. The script also logs the cells alone over the core
+(40.0%) and the cells with the SRAMs (49.9%).
 
-The first synthesis gave 55,415 cells and 8,779 um2 of cells with scan flops
-mapped, 29% more than the estimate above. With 10% for placement growth and the
-2,167 um2 of SRAMs at 54%, the core is 148.18 x 147.96 um (aspect 0.999) in a
-die of 152.50 x 152.28 um. The routed block fills 55.1% of it.
-
-The same measured growth sets G. The first synthesis counts cells at G = 64,
-and G becomes 64 or 128, whichever projects nearer to 48,000 placed instances
-once the instances added by placement (hold, tree and repair buffers) are
-counted.
+The plan's first estimate of a 136 um square core, from 10,000 scan flops and
+38,000 other cells, fell 29% short of the first synthesis (run 001) and no
+longer applies. The growth measured at placement also set G. At G = 64, the
+smallest value that the plan allows with this hardware, the block has 67,595
+placed cells (run 009), so G stays at 64.
 
 10.2 SRAM Row and Pin Channels
 ------------------------------
@@ -673,16 +678,18 @@ each has a pin channel of 5 um on its west side, kept free of cells. The channel
 gives the pin nets 138 vertical tracks on M3, 104 on M5 and 78 on M7 to leave
 northwards, about 2.3 tracks a pin.
 
-The sizes of the row are derived in the following table.
+The sizes of the row in the fixed core are given in the following table, with
+the cell area of run 009.
 
 ===================  ======================================================================
 Item                 Size
 ===================  ======================================================================
 Macro and channel    16.72 + 5.0 = 21.72 um wide, 21.6 um high
-Row length           6 x 21.72 = 130.3 um of the 136 um edge, 5.7 um left at the east end
-Row height           21.6 um, 16% of the core height
-Area left for cells  136 x 136 - 6 x 21.72 x 21.6 = 15,681 um2
-Cell density there   7,772 um2 of cells after growth, about 50%
+Row length           6 x 21.72 = 130.3 um of the 148.176 um core width, 17.8 um left at
+                     the east end
+Row height           21.6 um (80 rows), 14.6% of the 147.96 um core height
+Area left for cells  21,924 - 6 x 21.72 x 21.6 = 19,109 um2
+Cell density there   9,918 um2 of routed cells and taps, 51.9%
 ===================  ======================================================================
 
 10.3 Pins
