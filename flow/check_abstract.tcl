@@ -66,13 +66,13 @@ if {[dict size $ports] == 0} {
 # ------------------------------------------------------------------------------
 # Signal pins and their edges
 # ------------------------------------------------------------------------------
+set planned_edges [dict create]
+foreach {edge name position} [pin_plan] {
+  dict set planned_edges $name $edge
+}
 proc planned_edge {name} {
-  foreach {edge patterns} [list west $::pins_west east $::pins_east north [concat $::pins_north $::clock_port]] {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $edge
-      }
-    }
+  if {[dict exists $::planned_edges $name]} {
+    return [dict get $::planned_edges $name]
   }
   return none
 }

@@ -160,80 +160,58 @@ foreach inst $placed_srams {
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} {
-      continue
+# Each pin goes where the written order puts it. West and east pins stay above
+# the SRAM row and its keep-out, and every pin stays 2 um inside the core's
+# extent along its edge.
+set side_low [expr {$core_lly + $sram_height + $sram_halo_north + 2.0}]
+set edge_range [dict create \
+  west  [list $side_low [expr {$core_ury - 2.0}]] \
+  east  [list $side_low [expr {$core_ury - 2.0}]] \
+  north [list [expr {$core_llx + 2.0}] [expr {$core_urx - 2.0}]]]
+set pin_layers [dict create]
+foreach {edge layer pitch} $pin_edges {
+  dict set pin_layers $edge $layer
+}
+
+set planned [dict create]
+foreach {edge name position} [pin_plan] {
+  lassign [dict get $edge_range $edge] low high
+  if {$position < $low || $position > $high} {
+    error [format "floorplan: pin %s at %.3f um lies outside %.3f to %.3f um of the %s edge" \
+      $name $position $low $high $edge]
+  }
+  switch $edge {
+    west  { set location [list [expr {$pin_depth / 2}] $position] }
+    east  { set location [list [expr {$die_width - $pin_depth / 2}] $position] }
+    north { set location [list $position [expr {$die_height - $pin_depth / 2}]] }
+  }
+  set size [list $pin_depth $pin_width]
+  if {$edge eq "north"} {
+    set size [list $pin_width $pin_depth]
+  }
+  place_pin -pin_name $name -layer [dict get $pin_layers $edge] -location $location -pin_size $size \
+    -force_to_die_boundary
+  dict set planned $name $location
+}
+
+# Every port is in the order, and no pin was moved off its place
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $planned $name]} {
+    error "floorplan: port $name is not in the pin order"
+  }
+  set box [$bterm getBBox]
+  set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  foreach placed $centre wanted [dict get $planned $name] {
+    if {abs($placed - $wanted) > 0.0005} {
+      error "floorplan: pin $name placed at {$centre}, not at its place {[dict get $planned $name]}"
     }
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-
-# West and east pins stay above the SRAM row, whose channels they would crowd.
-set side_low  [expr {$core_lly + $sram_height + $sram_halo_north + 2.0}]
-set side_high [expr {$core_ury - 2.0}]
-set top_low   [expr {$core_llx + 2.0}]
-set top_high  [expr {$core_urx - 2.0}]
-
-set clock_x [expr {round(($core_llx + $core_urx) / 2.0 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name $clock_port -layer $pin_layer_vertical \
-  -location [list $clock_x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
-
-# Scan pins: the chains of the core clock in strips west to east, each pair
-# over its strip, and the chains of other clocks beside the clock pin, over
-# the register file.
-set core_chains {}
-set other_chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  if {[lindex $scan_chain_clocks $chain] eq $clock_port} {
-    lappend core_chains $chain
-  } else {
-    lappend other_chains $chain
   }
 }
-set strip_width [expr {$core_width / [llength $core_chains]}]
-set pin_centres {}
-foreach chain $core_chains {
-  lappend pin_centres $chain [expr {$core_llx + ([lsearch $core_chains $chain] + 0.5) * $strip_width}]
-}
-foreach chain $other_chains {
-  lappend pin_centres $chain [expr {$clock_x + 2.88 * ([lsearch $other_chains $chain] + 1)}]
-}
-foreach {chain centre} $pin_centres {
-  foreach {port offset} [list scan_in\[$chain\] -0.96 scan_out\[$chain\] 0.96] {
-    set x [expr {round(($centre + $offset) / 0.048) * 0.048 + 0.012}]
-    place_pin -pin_name $port -layer $pin_layer_vertical \
-      -location [list $x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
-  }
-}
-
-set west_pins  [ports_matching $pins_west]
-set east_pins  [ports_matching $pins_east]
-set north_pins {}
-foreach name [ports_matching $pins_north] {
-  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
-    lappend north_pins $name
-  }
-}
-set_io_pin_constraint -pin_names $west_pins  -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names $east_pins  -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names $north_pins -region top:$top_low-$top_high
-
-set assigned [concat $west_pins $east_pins $north_pins $clock_port]
-foreach name [ports_matching *] {
-  if {$name ni $assigned && ![string match scan_in* $name] && ![string match scan_out* $name]} {
-    error "floorplan: port $name has no edge"
-  }
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.144
+puts "floorplan: [dict size $planned] pins placed in the written order"
 
 # ------------------------------------------------------------------------------
 # Taps

@@ -91,12 +91,119 @@ set sram_pin_channel        5.0
 set sram_halo_x             0.54
 set sram_halo_north         1.08
 
-set pins_west               {bin_* dec_* guard_* stall}
-set pins_east               {mat_* phasor_*}
-set pins_north              {reg_* rst_n cfg_clk cfg_rst_n scan_*}
 set clock_port              clk
-set pin_layer_horizontal    M4
-set pin_layer_vertical      M5
+
+# Layer and pitch of each edge's pins. Every pitch is a whole number of the
+# layer's tracks (0.048 um on M4 and M5).
+set pin_edges {
+  west   M4  0.384
+  east   M4  0.480
+  north  M5  0.192
+}
+set pin_depth               0.084
+set pin_width               0.024
+
+# Pin order: one row for each port or bus, in order along its edge, south to
+# north on the west and east edges and west to east on the north edge. A bus
+# runs from its first bit to its last, one pitch apart. A position (um from the
+# die's south-west corner to the centre of the row's first pin) starts a run;
+# a dash continues the run one pitch on. Each scan pair sits over the middle
+# of its chain's strip, one of 15 strips of equal width, and the pairs of the
+# middle strip and of the cfg_clk chain join the register port.
+#   edge   port         first  last  position
+set pin_order {
+  west   bin_data          0    95  35.436
+  west   bin_index         0     8  -
+  west   bin_valid         -     -  -
+  west   stall             -     -  -
+  west   dec_valid         -     -  -
+  west   dec_index         0     8  -
+  west   dec_data          0    95  -
+  west   guard_valid       -     -  -
+  west   guard_data        0    79  -
+
+  east   mat_data          0   111  43.452
+  east   mat_index         0     8  -
+  east   mat_valid         -     -  -
+  east   phasor_valid      -     -  -
+  east   phasor_data       0    95  -
+
+  north  scan_in           0     0  7.020
+  north  scan_out          0     0  -
+  north  scan_in           1     1  16.860
+  north  scan_out          1     1  -
+  north  scan_in           2     2  26.748
+  north  scan_out          2     2  -
+  north  scan_in           3     3  36.636
+  north  scan_out          3     3  -
+  north  scan_in           4     4  46.524
+  north  scan_out          4     4  -
+  north  scan_in           5     5  56.412
+  north  scan_out          5     5  -
+  north  scan_in           6     6  66.252
+  north  scan_out          6     6  -
+  north  reg_req           -     -  67.452
+  north  reg_we            -     -  -
+  north  reg_addr          0     7  -
+  north  reg_wdata         0    31  -
+  north  scan_in          15    15  -
+  north  scan_out         15    15  -
+  north  cfg_clk           -     -  -
+  north  cfg_rst_n         -     -  -
+  north  clk               -     -  -
+  north  rst_n             -     -  -
+  north  scan_en           -     -  -
+  north  scan_in           7     7  -
+  north  scan_out          7     7  -
+  north  reg_ack           -     -  -
+  north  reg_rdata         0    31  -
+  north  scan_in           8     8  86.028
+  north  scan_out          8     8  -
+  north  scan_in           9     9  95.916
+  north  scan_out          9     9  -
+  north  scan_in          10    10  105.804
+  north  scan_out         10    10  -
+  north  scan_in          11    11  115.644
+  north  scan_out         11    11  -
+  north  scan_in          12    12  125.532
+  north  scan_out         12    12  -
+  north  scan_in          13    13  135.420
+  north  scan_out         13    13  -
+  north  scan_in          14    14  145.308
+  north  scan_out         14    14  -
+}
+
+# Pins in order, as a flat list of edge, pin name and position (um) along the
+# edge. Positions are counted in nanometres so that runs add no rounding.
+proc pin_plan {} {
+  set pitches [dict create]
+  foreach {edge layer pitch} $::pin_edges {
+    dict set pitches $edge [expr {round($pitch * 1000)}]
+  }
+  set plan {}
+  set run_edge {}
+  foreach {edge port first last position} $::pin_order {
+    if {$position ne "-"} {
+      set next [expr {round($position * 1000)}]
+      set run_edge $edge
+    } elseif {$edge ne $run_edge} {
+      error "pin order: $port continues a run on the $run_edge edge"
+    }
+    set names [list $port]
+    if {$first ne "-"} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      set names {}
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend names "$port\[$bit\]"
+      }
+    }
+    foreach name $names {
+      lappend plan $edge $name [format %.3f [expr {$next / 1000.0}]]
+      incr next [dict get $pitches $edge]
+    }
+  }
+  return $plan
+}
 
 # Taps every 20 um keep each cell within the kit's 30 um of one
 set tap_master              TAPCELL_ASAP7_75t_R

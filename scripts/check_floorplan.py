@@ -37,10 +37,6 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def matches(name, patterns):
-    return any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns)
-
-
 def check_settings(report, settings):
     stated = (float(settings["target_utilization"]), float(settings["aspect_min"]),
               float(settings["aspect_max"]), int(settings["scan_chain_count"]))
@@ -122,6 +118,33 @@ def check_srams(report, design, settings, masters, figures):
                      f"{plain(name)}: {len(north)} hard north, {len(west)} soft over the channel")
 
 
+def pin_plan(settings):
+    """Edge, pin name and position in nanometres of each pin, in the written order of the settings."""
+    pitches = {}
+    edges = tcl_list(settings["pin_edges"])
+    for edge, _layer, pitch in zip(edges[0::3], edges[1::3], edges[2::3]):
+        pitches[edge] = round(float(pitch) * 1000)
+    rows = tcl_list(settings["pin_order"])
+    if not rows or len(rows) % 5:
+        raise SystemExit(f"check_floorplan: the pin order has {len(rows)} words, not rows of five")
+    plan = []
+    run_edge, position = None, None
+    for edge, port, first, last, start in zip(*(rows[index::5] for index in range(5))):
+        if start != "-":
+            run_edge, position = edge, round(float(start) * 1000)
+        elif edge != run_edge:
+            raise SystemExit(f"check_floorplan: {port} continues a run on the {run_edge} edge")
+        if first == "-":
+            names = [port]
+        else:
+            step = 1 if int(last) >= int(first) else -1
+            names = [f"{port}[{bit}]" for bit in range(int(first), int(last) + step, step)]
+        for name in names:
+            plan.append((edge, name, position, start != "-" and name == names[0]))
+            position += pitches[edge]
+    return plan
+
+
 def nearest_edge(design, location):
     """The die edge that a pin lies on, within a micron; else inside."""
     x0, y0, x1, y1 = design.die
@@ -133,12 +156,7 @@ def nearest_edge(design, location):
 
 def check_pins(report, design, settings):
     x0, y0, x1, y1 = design.die
-    sides = {
-        "west": tcl_list(settings["pins_west"]),
-        "east": tcl_list(settings["pins_east"]),
-        "north": tcl_list(settings["pins_north"]) + [settings["clock_port"]],
-        "south": [],
-    }
+    planned_edge = {name: edge for edge, name, _, _ in pin_plan(settings)}
     wrong = []
     unplaced = []
     for name, pin in design.pins.items():
@@ -148,7 +166,7 @@ def check_pins(report, design, settings):
             unplaced.append(name)
             continue
         side = nearest_edge(design, pin["location"])
-        if not matches(name, sides.get(side, [])):
+        if planned_edge.get(plain(name)) != side:
             wrong.append(f"{plain(name)} on {side}")
     report.check(not unplaced, "pins placed", f"{len(unplaced)} unplaced" + (f": {unplaced[:3]}" if unplaced else ""))
     report.check(not wrong, "pin sides",
