@@ -118,12 +118,16 @@ def check_srams(report, design, settings, masters, figures):
                      f"{plain(name)}: {len(north)} hard north, {len(west)} soft over the channel")
 
 
-def pin_plan(settings):
-    """Edge, pin name and position in nanometres of each pin, in the written order of the settings."""
-    pitches = {}
-    edges = tcl_list(settings["pin_edges"])
-    for edge, _layer, pitch in zip(edges[0::3], edges[1::3], edges[2::3]):
-        pitches[edge] = round(float(pitch) * 1000)
+def pin_edges(settings, units):
+    """Layer and pitch in database units of each edge's pins."""
+    words = tcl_list(settings["pin_edges"])
+    return {edge: (layer, round(float(pitch) * units)) for edge, layer, pitch in zip(words[0::3], words[1::3], words[2::3])}
+
+
+def pin_plan(settings, units=1000):
+    """Edge, name, position along the edge in database units and whether it starts a run, for each
+    pin in the written order of the settings."""
+    pitches = {edge: pitch for edge, (_, pitch) in pin_edges(settings, units).items()}
     rows = tcl_list(settings["pin_order"])
     if not rows or len(rows) % 5:
         raise SystemExit(f"check_floorplan: the pin order has {len(rows)} words, not rows of five")
@@ -131,7 +135,7 @@ def pin_plan(settings):
     run_edge, position = None, None
     for edge, port, first, last, start in zip(*(rows[index::5] for index in range(5))):
         if start != "-":
-            run_edge, position = edge, round(float(start) * 1000)
+            run_edge, position = edge, round(float(start) * units)
         elif edge != run_edge:
             raise SystemExit(f"check_floorplan: {port} continues a run on the {run_edge} edge")
         if first == "-":
@@ -180,6 +184,80 @@ def check_pins(report, design, settings):
                      f"{settings['clock_port']} {offset:.2f} um from the north centre")
     else:
         report.check(False, "clock pin", "not found")
+
+
+def check_pin_order(report, design, settings):
+    """Each pin on its edge's layer and on a track, in the written order, at the edge's pitch."""
+    units = design.units
+    plan = pin_plan(settings, units)
+    edges = pin_edges(settings, units)
+    direction = {"west": "north", "east": "north", "north": "east"}
+
+    centres = {}
+    layers = {}
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or pin["location"] is None or pin["rect"] is None:
+            continue
+        centres[plain(name)] = (pin["location"][0] + (pin["rect"][0] + pin["rect"][2]) / 2,
+                                pin["location"][1] + (pin["rect"][1] + pin["rect"][3]) / 2)
+        layers[plain(name)] = pin["layer"]
+
+    planned = {name for _, name, _, _ in plan}
+    missing = sorted(planned - set(centres))
+    extra = sorted(set(centres) - planned)
+    report.check(not missing and not extra, "pins in the order",
+                 f"{len(planned)} planned, {len(centres)} placed"
+                 + (f", not placed: {missing[:3]}" if missing else "")
+                 + (f", not in the order: {extra[:3]}" if extra else ""))
+    if missing:
+        return
+
+    def um(value):
+        return f"{value / units:.3f} um"
+
+    # Position along the edge: y on the west and east edges, x on the north edge
+    def along(edge, name):
+        return centres[name][0] if edge == "north" else centres[name][1]
+
+    wrong_layer = [f"{name} on {layers[name]}" for edge, name, _, _ in plan if layers[name] != edges[edge][0]]
+    report.check(not wrong_layer, "pin layers",
+                 ", ".join(f"{edge} on {layer}" for edge, (layer, _) in edges.items()) if not wrong_layer
+                 else f"{len(wrong_layer)} off their edge's layer: {wrong_layer[:3]}")
+
+    off_track = []
+    for edge, name, _, _ in plan:
+        axis = "X" if edge == "north" else "Y"
+        value = along(edge, name)
+        if not any((value - track["start"]) % track["step"] == 0
+                   and 0 <= (value - track["start"]) // track["step"] < track["count"]
+                   for track in design.tracks if track["axis"] == axis and edges[edge][0] in track["layers"]):
+            off_track.append(f"{name} at {um(value)}")
+    report.check(not off_track, "pin tracks",
+                 "every pin centred on a track of its layer" if not off_track
+                 else f"{len(off_track)} off the tracks of their layer: {off_track[:3]}")
+
+    for edge, (_, pitch) in edges.items():
+        rows = [(name, start, first) for row_edge, name, start, first in plan if row_edge == edge]
+        order_faults = []
+        pitch_faults = []
+        for index, (name, start, first) in enumerate(rows):
+            value = along(edge, name)
+            if first and value != start:
+                pitch_faults.append(f"{name} at {um(value)}, its run starts at {um(start)}")
+            if index == 0:
+                continue
+            previous = rows[index - 1][0]
+            if value <= along(edge, previous):
+                order_faults.append(f"{name} at {um(value)} is not {direction[edge]} of {previous} at "
+                                    f"{um(along(edge, previous))}")
+            if not first and value - along(edge, previous) != pitch:
+                pitch_faults.append(f"{name} {um(value - along(edge, previous))} from {previous}")
+        report.check(not order_faults, f"pin order {edge}",
+                     f"{len(rows)} pins in the written order" if not order_faults
+                     else f"{len(order_faults)} out of order, first: {order_faults[0]}")
+        report.check(not pitch_faults, f"pin pitch {edge}",
+                     f"{um(pitch)} within each run" if not pitch_faults
+                     else f"{len(pitch_faults)} off the pitch of {um(pitch)}, first: {pitch_faults[0]}")
 
 
 def check_scan(report, design, settings):
@@ -322,6 +400,7 @@ def main():
     figures = check_outline(report, design, settings, masters)
     check_srams(report, design, settings, masters, figures)
     check_pins(report, design, settings)
+    check_pin_order(report, design, settings)
     check_scan(report, design, settings)
     check_layers(report, design, settings)
     print(f"check_floorplan: {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failed)")

@@ -87,6 +87,7 @@ class Def:
         self.blockages = []
         self.special_wires = []
         self.nets = {}
+        self.tracks = []
         section = None
         statement = []
         with open(path) as text:
@@ -103,6 +104,15 @@ class Def:
                         self.die = (min(xs), min(ys), max(xs), max(ys))
                     elif words[0] == "ROW":
                         self.rows.append(words)
+                    elif words[0] == "TRACKS":
+                        layers = words[words.index("LAYER") + 1:]
+                        self.tracks.append({
+                            "axis": words[1],
+                            "start": int(words[2]),
+                            "count": int(words[4]),
+                            "step": int(words[6]),
+                            "layers": [layer for layer in layers if layer != ";"],
+                        })
                     elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
                         section = words[0]
                     continue
