@@ -36,7 +36,89 @@ The outline is a rectangle of 152.496 x 152.28 um. Pins sit on the edge of
 their interface as given in the cht Channel Tracker Interface, section 2: the
 west edge holds the bin, decision, guard and stall pins, the east edge the
 matrix and phasor pins, and the north edge the clock, reset, register and scan
-pins. The south edge has none, because the six SRAMs lie along it.
+pins. The south edge has none, because the six SRAMs lie along it. The order
+of the pins, which the cht Channel Tracker Interface specifies in section 10,
+is repeated in the tables below. The layer, pitch and order of each edge are
+given in the following table.
+
+=====  ====  =====  ========  ==============
+Edge   Pins  Layer  Pitch     Order
+=====  ====  =====  ========  ==============
+West   294   M4     0.384 um  south to north
+East   219   M4     0.480 um  south to north
+North  112   M5     0.192 um  west to east
+South  0
+=====  ====  =====  ========  ==============
+
+Each pin is a rectangle 0.084 um deep and 0.024 um wide at the die edge,
+centred on a routing track. Positions are those of the pin centres, measured
+from the south-west corner of the die. The pins of a bus follow each other one
+pitch apart, bit 0 first in the order of its edge, and consecutive rows continue
+at the same pitch unless the next row starts further on. The west pins are
+listed in the following table.
+
+=================  =========  =============  ============
+Port               Bits       First pin, um  Last pin, um
+=================  =========  =============  ============
+bin_data           0 to 95    35.436         71.916
+bin_index          0 to 8     72.300         75.372
+bin_valid                     75.756
+stall                         76.140
+dec_valid                     76.524
+dec_index          0 to 8     76.908         79.980
+dec_data           0 to 95    80.364         116.844
+guard_valid                   117.228
+guard_data         0 to 79    117.612        147.948
+=================  =========  =============  ============
+
+The east pins are listed in the following table.
+
+=================  =========  =============  ============
+Port               Bits       First pin, um  Last pin, um
+=================  =========  =============  ============
+mat_data           0 to 111   43.452         96.732
+mat_index          0 to 8     97.212         101.052
+mat_valid                     101.532
+phasor_valid                  102.012
+phasor_data        0 to 95    102.492        148.092
+=================  =========  =============  ============
+
+On the north edge each scan chain has its ``scan_in`` pin and, one pitch east,
+its ``scan_out`` pin over the middle of its strip of the core, and the pins of
+chains 7 and 15 join the central run of the register port, clocks and resets.
+The north pins are listed in the following table.
+
+=================  =========  =============  ============
+Port               Bits       First pin, um  Last pin, um
+=================  =========  =============  ============
+scan_in, scan_out  0          7.020          7.212
+scan_in, scan_out  1          16.860         17.052
+scan_in, scan_out  2          26.748         26.940
+scan_in, scan_out  3          36.636         36.828
+scan_in, scan_out  4          46.524         46.716
+scan_in, scan_out  5          56.412         56.604
+scan_in, scan_out  6          66.252         66.444
+reg_req                       67.452
+reg_we                        67.644
+reg_addr           0 to 7     67.836         69.180
+reg_wdata          0 to 31    69.372         75.324
+scan_in, scan_out  15         75.516         75.708
+cfg_clk                       75.900
+cfg_rst_n                     76.092
+clk                           76.284
+rst_n                         76.476
+scan_en                       76.668
+scan_in, scan_out  7          76.860         77.052
+reg_ack                       77.244
+reg_rdata          0 to 31    77.436         83.388
+scan_in, scan_out  8          86.028         86.220
+scan_in, scan_out  9          95.916         96.108
+scan_in, scan_out  10         105.804        105.996
+scan_in, scan_out  11         115.644        115.836
+scan_in, scan_out  12         125.532        125.724
+scan_in, scan_out  13         135.420        135.612
+scan_in, scan_out  14         145.308        145.500
+=================  =========  =============  ============
 
 Signals are routed on M2 to M7 inside the block. The supply pins are the 82 M9
 straps of each net, 0.48 um wide at a pitch of 1.8 um for each net, running

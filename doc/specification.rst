@@ -696,23 +696,34 @@ Cell density there   9,918 um2 of routed cells and taps, 51.9%
 ---------
 
 Pins sit on the edge of their interface, and the south edge has none. On the
-west and east edges the pins sit above the SRAM row, so the pin channels stay
-free of them. The pin spacing on each edge is derived in the following table.
+west and east edges the pins lie between 26.84 um, 2 um above the keep-out
+north of the SRAM row, and 148.12 um, 2 um below the top of the core, so the
+pin channels stay free of them. Every pitch is a whole number of routing
+tracks, and the pin spacing on each edge is given in the following table.
 
-=====  ====  ========  =======  ============
-Edge   Pins  Length    Pitch    Tracks a pin
-=====  ====  ========  =======  ============
-West   294   114.4 um  0.39 um  8 on M4
-East   219   114.4 um  0.52 um  10 on M4
-North  112   136 um    1.21 um  25 on M5
+=====  ====  ==================  ========  ============
+Edge   Pins  Span, um            Pitch     Tracks a pin
+=====  ====  ==================  ========  ============
+West   294   35.436 to 147.948   0.384 um  8 on M4
+East   219   43.452 to 148.092   0.480 um  10 on M4
+North  112   7.020 to 145.500    0.192 um  4 on M5
 South  0
-=====  ====  ========  =======  ============
+=====  ====  ==================  ========  ============
 
-On the west edge the guard pins are at the north, beside the correlators, the
-bin and decision pins below them, and ``stall`` at mid-height, nearest the core
-centre. On the east edge the matrix pins face the RLS pipeline and the phasor
-pins are at the north, nearest the CORDIC. The clock, reset and register pins
-are at the north centre.
+The order follows the units that each bus feeds. On the west edge the bin pins
+are at the south, nearest the bin banks, and ``stall`` is at mid-height (76.14
+um), nearest the core centre. The decision pins follow above it, and the guard
+pins are at the north, beside the correlators. The valid and index pins of each
+stream lie on the side of its data that faces ``stall``. On the east edge the
+matrix pins face the RLS pipeline and the phasor pins are at the north, nearest
+the CORDIC. On the north edge the register port, clocks and resets form one run
+over the register file, with ``clk`` at the north centre. The scan chains of
+``clk`` are stitched in strips from west to east by chain number, and each pair
+of scan pins sits over the middle of one of 15 strips of equal width. The pins
+of chain 7, in the middle strip, and of chain 15, on ``cfg_clk``, join the
+central run. The order is given pin by pin in the cht Channel Tracker Interface,
+section 10. The floorplan places every pin from the same table of the layout
+settings, and the floorplan check holds the placed design to it.
 
 10.4 Regions
 ------------

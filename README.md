@@ -78,7 +78,7 @@ Open, each with its reason:
 | `make finish` | clock tree, routing, ECO and the final layout with GDS (`build/pnr/final`) |
 | `make views` | hand-off views: LEF, SS and FF Liberty, SPEF, netlist, SDC, GDS (`build/views`) |
 | `make signoff` | the whole flow, the sign-off command and the own checks |
-| `make checks` | own checks on the final layout: floorplan and scan targets, SLVT share, stall slack, scan shift through every chain, four-state simulation |
+| `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, stall slack, scan shift through every chain, four-state simulation |
 | `make cases` | regenerates the testbench cases from the model |
 | `make equivalence`, `make early` | equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
 
