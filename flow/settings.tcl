@@ -110,7 +110,7 @@ set pin_width               0.024
 # a dash continues the run one pitch on. Each scan pair sits over the middle
 # of its chain's strip, one of 15 strips of equal width, and the pairs of the
 # middle strip and of the cfg_clk chain join the register port.
-#   edge   port         first  last  position
+# edge   port          first  last  position
 set pin_order {
   west   bin_data          0    95  35.436
   west   bin_index         0     8  -
