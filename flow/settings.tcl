@@ -59,10 +59,13 @@ set target_utilization      0.54
 set aspect_min              0.80
 set aspect_max              1.25
 
-# The outline of the signed-off layout (run 009), fixed so that the abstract
-# stays where the SoC's floorplan put it. The die-area goal is 23,500 um2.
-set die_width               152.496
-set die_height              152.28
+# The die is fixed so that the abstract stays where the SoC's floorplan put it.
+# The phasor change of the closure grew the synthesized cells by 14%, so the
+# 54% outline of the final netlist (about 26,600 um2) is beyond the die-area
+# goal of 23,500 um2. The die is the largest within the goal, 2,760 sites by
+# 551 rows of core: 23,478 um2, against 23,222 um2 for the outline of run 009.
+set die_width               153.36
+set die_height              153.09
 
 # A whole number of rows and sites between die and core, with room for pins
 set core_margin             2.16
@@ -72,9 +75,11 @@ set core_margin             2.16
 set placement_growth        0.13
 
 # The floorplan stops when cells with their growth, and the SRAMs, would fill
-# more of the core than this. Run 009 routed at 55.1% without overflow, and
-# the floorplan check holds the placed design to 54% +- 3%.
-set max_utilization         0.57
+# more of the core than this. The closure's netlist projects 61% after routing
+# in the die above, and its first layout routed without overflow or DRC errors
+# at 61.6% in the smaller outline of run 009; 63% leaves it that room and stops
+# a larger netlist.
+set max_utilization         0.63
 
 # South row, west to east in data-flow order. The patterns match the
 # hierarchical names whatever separator synthesis wrote.

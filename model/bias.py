@@ -42,6 +42,7 @@ def run(lam, drift_step, magnitude, seed):
     turn = cmath.exp(2j * math.pi * drift_step / FULL_TURN)
     pending = 0
     excess = 0
+    carry = arith.NO_CARRY
     h = [[(0, 0), (0, 0)], [(0, 0), (0, 0)]]
     p = (arith.DELTA_P, arith.DELTA_P, 0, 0)
     length = settle_length(lam)
@@ -60,7 +61,8 @@ def run(lam, drift_step, magnitude, seed):
         phasor, phasor_excess, applied = arith.convert(alpha, excess)
         excess = arith.next_excess(excess, phasor_excess)
         pending = (alpha - applied) & arith.ANGLE_MASK
-        h, p = arith.update(h, p, y, d, [[phasor, phasor], [phasor, phasor]], lam_reg, lam_inv)
+        h, p, carry = arith.update(h, p, y, d, [[phasor, phasor], [phasor, phasor]], lam_reg, lam_inv,
+                                   carry=carry)
         if number >= length:
             count += 1
             for r in range(2):
@@ -73,31 +75,16 @@ def run(lam, drift_step, magnitude, seed):
     return max(biases, key=abs), max(phases, key=abs)
 
 
-def carry_rotation():
-    """Experiment, not the design: each entry keeps the remainder of its rotation's rounding
-    and adds it to its next rotation, as spare state-bank bits could hold."""
-    remainders = {}
-    count = [0]
-
-    def rotate(h, phi):
-        entry = count[0] % 4
-        count[0] += 1
-        hr, hi = h
-        pr, pi = phi
-        carry_r, carry_i = remainders.get(entry, (0, 0))
-        real = hr * pr - hi * pi + carry_r
-        imag = hr * pi + hi * pr + carry_i
-        out_r, out_i = arith.rnd(real, 10), arith.rnd(imag, 10)
-        remainders[entry] = (real - (out_r << 10), imag - (out_i << 10))
-        return arith.sat(out_r, 14), arith.sat(out_i, 14)
-
-    arith.rotate = rotate
+def drop_carry():
+    """Comparison, not the design: every rotation starts without a carry."""
+    rotate = arith.rotate
+    arith.rotate = lambda h, phi, carry=(0, 0): rotate(h, phi)
 
 
 def job(arguments):
-    lam, step, magnitude, seed, experiment = arguments
-    if experiment:
-        carry_rotation()
+    lam, step, magnitude, seed, without_carry = arguments
+    if without_carry:
+        drop_carry()
     return run(lam, step, magnitude, seed)
 
 
@@ -105,14 +92,14 @@ def main():
     parser = argparse.ArgumentParser(description="magnitude bias of H over the lambda range")
     parser.add_argument("--quick", action="store_true", help="fewer channels")
     parser.add_argument("--jobs", type=int, default=4, help="processes")
-    parser.add_argument("--rotation-carry", action="store_true",
-                        help="experiment: carry each entry's rotation remainder (not in the design)")
+    parser.add_argument("--no-carry", action="store_true",
+                        help="comparison: rotations without the carry of their remainder")
     arguments = parser.parse_args()
 
     seeds = (1,) if arguments.quick else (1, 2, 3)
     magnitudes = (0.5,) if arguments.quick else (0.25, 0.5)
     steps = [int(round(drift / 360 * FULL_TURN)) for drift in DRIFT_DEGREES]
-    work = [(lam, step, magnitude, seed, arguments.rotation_carry) for lam in LAMBDAS for step in steps
+    work = [(lam, step, magnitude, seed, arguments.no_carry) for lam in LAMBDAS for step in steps
             for magnitude in magnitudes for seed in seeds]
     with multiprocessing.Pool(arguments.jobs, maxtasksperchild=1) as pool:
         results = {entry[:4]: result for entry, result in zip(work, pool.map(job, work))}

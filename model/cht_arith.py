@@ -53,11 +53,30 @@ GOLAY = [[-1 if (word >> j) & 1 else 1 for j in range(64)] for word in (GOLAY_A,
 # Recursion
 # ----------------------------------------------------------------------------
 
-def rotate(h, phi):
-    """h' = h * phi for one entry; h Q2.12, phi Q2.10."""
+CARRY_BITS = 4
+NO_CARRY = ((0, 0), (0, 0)), ((0, 0), (0, 0))
+
+
+def rotate_part(full):
+    """One part of h': the rounded value and the carry of its remainder."""
+    value = rnd(full, 10)
+    return sat(value, 14), sat(rnd(full - (value << 10), 10 - CARRY_BITS), CARRY_BITS)
+
+
+def rotate(h, phi, carry=(0, 0)):
+    """h' = h * phi for one entry, with the carry of its last rotation; h Q2.12, phi Q2.10.
+
+    The remainder of each part's rounding is kept to 4 bits and added to the
+    entry's next rotation, so that the rounding of a slowly turning entry does
+    not repeat with one sign block after block.
+    """
     hr, hi = h
     pr, pi = phi
-    return (sat(rnd(hr * pr - hi * pi, 10), 14), sat(rnd(hr * pi + hi * pr, 10), 14))
+    cr, ci = carry
+    shift = 10 - CARRY_BITS
+    real, carry_r = rotate_part(hr * pr - hi * pi + (cr << shift))
+    imag, carry_i = rotate_part(hr * pi + hi * pr + (ci << shift))
+    return (real, imag), (carry_r, carry_i)
 
 
 def error(y_chain, h_row, d):
@@ -138,14 +157,17 @@ def p_update(p, k, u, lam_inv):
     return a, m, p_new, kept
 
 
-def update(h, p, y, d, phasor, lam, lam_inv, trace=None):
+def update(h, p, y, d, phasor, lam, lam_inv, trace=None, carry=NO_CARRY):
     """One RLS update of a slot.
 
     h[r][s] = (I, Q) Q2.12, p = (p00, p11, p01r, p01i) Q1.17, y[r] Q1.11,
-    d[s] Q1.11, phasor[r][s] Q2.10. Returns (h_new, p_new). With trace (a dict)
-    every intermediate value is stored in it.
+    d[s] Q1.11, phasor[r][s] Q2.10, carry[r][s] the rotation carries of the
+    slot. Returns (h_new, p_new, carry_new). With trace (a dict) every
+    intermediate value is stored in it.
     """
-    h_rot = [[rotate(h[r][s], phasor[r][s]) for s in range(2)] for r in range(2)]
+    rotated = [[rotate(h[r][s], phasor[r][s], carry[r][s]) for s in range(2)] for r in range(2)]
+    h_rot = [[rotated[r][s][0] for s in range(2)] for r in range(2)]
+    carry_new = tuple(tuple(rotated[r][s][1] for s in range(2)) for r in range(2))
     e = [error(y[r], h_rot[r], d) for r in range(2)]
     u = p_times_d(p, d)
     sfull, s16, x = denominator(d, u, lam)
@@ -156,8 +178,8 @@ def update(h, p, y, d, phasor, lam, lam_inv, trace=None):
     if trace is not None:
         trace.update(h_rot=h_rot, e=e, u=u, sfull=sfull, s16=s16, x=x, pos=pos, xm=xm,
                      exponent=exponent, seed_index=index, r0=r0, w=w, t=t, r1=r1, k=k,
-                     h_new=h_new, a=a, m=m, p_new=p_new, kept=kept)
-    return h_new, p_new
+                     h_new=h_new, a=a, m=m, p_new=p_new, kept=kept, carry_new=carry_new)
+    return h_new, p_new, carry_new
 
 
 # ----------------------------------------------------------------------------

@@ -150,6 +150,7 @@ class Cht:
         self.active = Config()
         self.hold_request = None
         self.h = [[[(0, 0), (0, 0)], [(0, 0), (0, 0)]] for _ in range(128)]
+        self.carry = [arith.NO_CARRY for _ in range(128)]
         self.p = [(arith.DELTA_P, arith.DELTA_P, 0, 0) for _ in range(128)]
         self.buffer = [[None] * 128, [None] * 128]
         self.bank_flag = [False, False]
@@ -301,13 +302,14 @@ class Cht:
         phasors = block["phasors"]
         phasor_matrix = [[phasors[0], phasors[1]], [phasors[2], phasors[3]]]
         record = {} if self.trace is not None else None
-        h_new, p_new = arith.update(self.h[slot], self.p[slot], y, d, phasor_matrix,
-                                    block["lam"], block["lam_inv"], record)
+        h_new, p_new, carry_new = arith.update(self.h[slot], self.p[slot], y, d, phasor_matrix,
+                                               block["lam"], block["lam_inv"], record, self.carry[slot])
         if record is not None:
             record.update(line=self.line, index=index, slot=slot, h=self.h[slot], p=self.p[slot],
                           y=y, d=d, phasor=phasor_matrix, lam=block["lam"], lam_inv=block["lam_inv"])
             self.trace.append(record)
         self.h[slot] = h_new
+        self.carry[slot] = carry_new
         self.p[slot] = p_new
         self.mat_beats.append(MatrixBeat(self.line, index, h_new))
 

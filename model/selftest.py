@@ -147,7 +147,7 @@ for _ in range(2000):
     phasor = [[arith.convert(rng.randint(0, (1 << 20) - 1), 0)[0] for _ in range(2)] for _ in range(2)]
     lam = rng.randint(arith.LAMBDA_MIN, arith.LAMBDA_MAX)
     lam_inv = int(round(2 ** 32 / lam))
-    h_new, p_new = arith.update(h, p, y, d, phasor, lam, lam_inv)
+    h_new, p_new, _ = arith.update(h, p, y, d, phasor, lam, lam_inv)
     if p_new == (arith.DELTA_P, arith.DELTA_P, 0, 0):
         continue
     reference_h, reference_p = float_update(h, p, y, d, phasor, lam)

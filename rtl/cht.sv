@@ -228,6 +228,7 @@ module cht #(
   logic [55:0]  state_h_row1;
   logic [35:0]  state_p_diag;
   logic [35:0]  state_p_off;
+  logic [31:0]  state_carry;
   logic         h_write;
   logic [6:0]   h_write_addr;
   logic [55:0]  h_row0_wdata;
@@ -236,6 +237,7 @@ module cht #(
   logic [6:0]   p_write_addr;
   logic [35:0]  p_diag_wdata;
   logic [35:0]  p_off_wdata;
+  logic [31:0]  carry_wdata;
   logic         mat_valid_q;
 
   cht_bin_buffer u_bin_buffer (
@@ -267,6 +269,7 @@ module cht #(
     .state_h_row1    (state_h_row1),
     .state_p_diag    (state_p_diag),
     .state_p_off     (state_p_off),
+    .state_carry     (state_carry),
     .h_write         (h_write),
     .h_write_addr    (h_write_addr),
     .h_row0_wdata    (h_row0_wdata),
@@ -274,7 +277,8 @@ module cht #(
     .p_write         (p_write),
     .p_write_addr    (p_write_addr),
     .p_diag_wdata    (p_diag_wdata),
-    .p_off_wdata     (p_off_wdata)
+    .p_off_wdata     (p_off_wdata),
+    .carry_wdata     (carry_wdata)
   );
 
   cht_rls #(
@@ -302,6 +306,7 @@ module cht #(
     .state_h_row1    (state_h_row1),
     .state_p_diag    (state_p_diag),
     .state_p_off     (state_p_off),
+    .state_carry     (state_carry),
     .h_write         (h_write),
     .h_write_addr    (h_write_addr),
     .h_row0_wdata    (h_row0_wdata),
@@ -310,6 +315,7 @@ module cht #(
     .p_write_addr    (p_write_addr),
     .p_diag_wdata    (p_diag_wdata),
     .p_off_wdata     (p_off_wdata),
+    .carry_wdata     (carry_wdata),
     .mat_valid_q     (mat_valid_q),
     .mat_index_q     (mat_index),
     .mat_data_q      (mat_data)

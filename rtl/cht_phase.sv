@@ -677,13 +677,13 @@ module cht_phase (
 
   // Of the rounded point and its four neighbours, the first in the order (c0, s0),
   // (c0 - 1, s0), (c0 + 1, s0), (c0, s0 - 1), (c0, s0 + 1) whose excess comes nearest
-  // to cancelling the target.
+  // to cancelling the target. The points lie within 1 +- 2^-9 of the unit circle,
+  // so an excess stays within +-3,700 and a cost within 14 bits.
   logic signed [23:0] corner_excess [5];
   logic signed [23:0] corner_sum    [5];
-  logic [23:0]        corner_cost   [5];
-  logic signed [23:0] cost_excess   [5];
+  logic [13:0]        corner_cost   [5];
   logic [2:0]         corner_best;
-  logic [23:0]        best_cost;
+  logic [13:0]        best_cost;
   logic               cost_clk;
   logic               select_clk;
   logic signed [11:0] chosen_c;
@@ -711,8 +711,7 @@ module cht_phase (
 
   always_ff @(posedge cost_clk) begin
     for (int k = 0; k < 5; k++) begin
-      cost_excess[k] <= corner_excess[k];
-      corner_cost[k] <= corner_sum[k][23] ? 24'(-corner_sum[k]) : 24'(corner_sum[k]);
+      corner_cost[k] <= corner_sum[k][23] ? 14'(-corner_sum[k]) : 14'(corner_sum[k]);
     end
   end
 
@@ -736,7 +735,7 @@ module cht_phase (
 
   // Miss term x s - y c of the chosen point from the rounded point's
   always_ff @(posedge select_clk) begin
-    chosen_excess <= saturate14(cost_excess[corner_best]);
+    chosen_excess <= saturate14(corner_excess[corner_best]);
     case (corner_best)
       3'd1: begin
         chosen_c    <= corner_c - 12'sd1;

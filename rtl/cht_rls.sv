@@ -27,6 +27,7 @@ module cht_rls #(
   input  logic [55:0]  state_h_row1,
   input  logic [35:0]  state_p_diag,
   input  logic [35:0]  state_p_off,
+  input  logic [31:0]  state_carry,
   output logic         h_write,
   output logic [6:0]   h_write_addr,
   output logic [55:0]  h_row0_wdata,
@@ -35,6 +36,7 @@ module cht_rls #(
   output logic [6:0]   p_write_addr,
   output logic [35:0]  p_diag_wdata,
   output logic [35:0]  p_off_wdata,
+  output logic [31:0]  carry_wdata,
   output logic         mat_valid_q,
   output logic [8:0]   mat_index_q,
   output logic [111:0] mat_data_q
@@ -187,6 +189,7 @@ module cht_rls #(
   logic [53:0]  p_row_3 [0:3];
   logic [71:0]  p_3;
   logic [111:0] h_3;
+  logic [31:0]  carry_3;
   logic [47:0]  y_3;
   logic [95:0]  phasor_3;
   logic [15:0]  lambda_3;
@@ -199,6 +202,7 @@ module cht_rls #(
     p_row_3[2]   <= {state_p_off, state_p_diag[35:18]};
     p_row_3[3]   <= {state_p_off, state_p_diag[35:18]};
     h_3          <= {state_h_row1, state_h_row0};
+    carry_3      <= state_carry;
     y_3          <= bin_read_data;
     phasor_3     <= applied_phasor;
     lambda_3     <= blk_lambda;
@@ -513,6 +517,7 @@ module cht_rls #(
   // Unit n serves entries n * PER_UNIT onward, one a cycle from stage 3, with
   // the stage 3 registers held until the next launch L >= PER_UNIT cycles on.
   logic [27:0] result_h [0:3];
+  logic [7:0]  rotation_carry [0:3];
   logic        gain_odd;
 
   always_comb begin
@@ -526,6 +531,7 @@ module cht_rls #(
     logic        feed_valid;
     logic        feed_second;
     logic [27:0] feed_h;
+    logic [7:0]  feed_carry;
     logic [23:0] feed_phasor;
     logic [23:0] feed_d;
     logic [23:0] feed_y;
@@ -535,6 +541,7 @@ module cht_rls #(
       feed_valid  = 1'b0;
       feed_second = 1'b0;
       feed_h      = '0;
+      feed_carry  = '0;
       feed_phasor = '0;
       feed_d      = '0;
       feed_y      = '0;
@@ -543,6 +550,7 @@ module cht_rls #(
           feed_valid  = 1'b1;
           feed_second = 1'((n * PER_UNIT + j) % 2);
           feed_h      = h_3[(n * PER_UNIT + j) * 28 +: 28];
+          feed_carry  = carry_3[(n * PER_UNIT + j) * 8 +: 8];
           feed_phasor = phasor_3[(n * PER_UNIT + j) * 24 +: 24];
           feed_d      = d_carry[3][((n * PER_UNIT + j) % 2) * 24 +: 24];
           feed_y      = y_3[((n * PER_UNIT + j) / 2) * 24 +: 24];
@@ -562,12 +570,105 @@ module cht_rls #(
       .feed_valid  (feed_valid),
       .feed_second (feed_second),
       .feed_h      (feed_h),
+      .feed_carry  (feed_carry),
       .feed_phasor (feed_phasor),
       .feed_d      (feed_d),
       .feed_y      (feed_y),
-      .gain_k      (gain_k),
-      .result_h    (result_h[n])
+      .gain_k         (gain_k),
+      .rotation_carry (rotation_carry[n]),
+      .result_h       (result_h[n])
     );
+  end
+
+  // ==========================================================================
+  // Rotation carries
+  // ==========================================================================
+
+  // Entry j's carry leaves its unit in stage CARRY_STAGE + j. The carries of an
+  // update are gathered, then wait in a queue for the P write of their slot.
+  localparam int CARRY_STAGE = FEED_STAGE + 3;
+  localparam int CARRY_LAST  = CARRY_STAGE + PER_UNIT - 1;
+  localparam int QUEUE       = (WRITE_P - 1 - CARRY_LAST) / (256 / TRACKED_BINS) + 1;
+  localparam int QUEUE_BITS  = $clog2(QUEUE + 1);
+
+  logic [31:0] carry_gather;
+  logic [31:0] carry_row;
+  logic        carry_gather_load;
+  logic        carry_gather_clock;
+
+  always_comb begin
+    carry_gather_load = 1'b0;
+    for (int j = 0; j < PER_UNIT - 1; j++) begin
+      carry_gather_load = carry_gather_load | stage_valid[CARRY_STAGE + j];
+    end
+  end
+
+  cht_clock_gate u_carry_gather_gate (
+    .clk         (clk),
+    .enable      ((en & carry_gather_load) | core_rst),
+    .test_enable (scan_en),
+    .gclk        (carry_gather_clock)
+  );
+
+  always_ff @(posedge carry_gather_clock) begin
+    for (int n = 0; n < UNITS; n++) begin
+      for (int j = 0; j < PER_UNIT - 1; j++) begin
+        if (stage_valid[CARRY_STAGE + j]) begin
+          carry_gather[(n * PER_UNIT + j) * 8 +: 8] <= rotation_carry[n];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    carry_row = carry_gather;
+    for (int n = 0; n < UNITS; n++) begin
+      carry_row[(n * PER_UNIT + PER_UNIT - 1) * 8 +: 8] = rotation_carry[n];
+    end
+  end
+
+  logic [31:0]           carry_queue [QUEUE];
+  logic [QUEUE_BITS-1:0] queue_write;
+  logic [QUEUE_BITS-1:0] queue_read;
+  logic                  queue_push;
+  logic                  queue_pop;
+  logic                  queue_clock;
+
+  assign queue_push = en & stage_valid[CARRY_LAST];
+  assign queue_pop  = en & stage_valid[WRITE_P - 1];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= (queue_write == QUEUE_BITS'(QUEUE - 1)) ? '0 : queue_write + 1'b1;
+      end
+      if (queue_pop) begin
+        queue_read <= (queue_read == QUEUE_BITS'(QUEUE - 1)) ? '0 : queue_read + 1'b1;
+      end
+    end
+  end
+
+  cht_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_push | core_rst),
+    .test_enable (scan_en),
+    .gclk        (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    for (int q = 0; q < QUEUE; q++) begin
+      if (queue_write == QUEUE_BITS'(q)) begin
+        carry_queue[q] <= carry_row;
+      end
+    end
+  end
+
+  // Written with the P of the same slot
+  always_ff @(posedge stage_clock[WRITE_P]) begin
+    carry_wdata <= carry_queue[queue_read];
   end
 
   // ==========================================================================

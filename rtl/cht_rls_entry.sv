@@ -12,10 +12,12 @@ module cht_rls_entry #(
   input  logic        feed_valid,
   input  logic        feed_second,
   input  logic [27:0] feed_h,
+  input  logic [7:0]  feed_carry,
   input  logic [23:0] feed_phasor,
   input  logic [23:0] feed_d,
   input  logic [23:0] feed_y,
   input  logic [35:0] gain_k,
+  output logic [7:0]  rotation_carry,
   output logic [27:0] result_h
 );
 
@@ -135,12 +137,16 @@ module cht_rls_entry #(
   logic signed [13:0] h_im_1;
   logic signed [11:0] phasor_re_1;
   logic signed [11:0] phasor_im_1;
+  logic signed [3:0]  carry_re_1;
+  logic signed [3:0]  carry_im_1;
   logic [23:0]        d_1;
   logic [23:0]        y_1;
 
   always_ff @(posedge front_clock[1]) begin
     h_re_1      <= feed_h[13:0];
     h_im_1      <= feed_h[27:14];
+    carry_re_1  <= feed_carry[3:0];
+    carry_im_1  <= feed_carry[7:4];
     phasor_re_1 <= feed_phasor[11:0];
     phasor_im_1 <= feed_phasor[23:12];
     d_1         <= feed_d;
@@ -155,6 +161,8 @@ module cht_rls_entry #(
   logic signed [25:0] rotate_ii_2;
   logic signed [25:0] rotate_ri_2;
   logic signed [25:0] rotate_ir_2;
+  logic signed [3:0]  carry_re_2;
+  logic signed [3:0]  carry_im_2;
   logic [23:0]        d_2;
   logic [23:0]        y_2;
 
@@ -163,26 +171,50 @@ module cht_rls_entry #(
     rotate_ii_2 <= h_im_1 * phasor_im_1;
     rotate_ri_2 <= h_re_1 * phasor_im_1;
     rotate_ir_2 <= h_im_1 * phasor_re_1;
+    carry_re_2  <= carry_re_1;
+    carry_im_2  <= carry_im_1;
     d_2         <= d_1;
     y_2         <= y_1;
   end
 
-  logic signed [26:0] rotate_re;
-  logic signed [26:0] rotate_im;
+  // The carry of the entry's last rotation enters above the rounding point, and
+  // the remainder of this rounding leaves as the next carry, rounded to 4 bits.
+  logic signed [27:0] rotate_full_re;
+  logic signed [27:0] rotate_full_im;
+  logic signed [27:0] rotate_re;
+  logic signed [27:0] rotate_im;
+  logic signed [27:0] remainder_re;
+  logic signed [27:0] remainder_im;
   logic signed [13:0] rotated_re_3;
   logic signed [13:0] rotated_im_3;
+  logic signed [3:0]  carry_re_3;
+  logic signed [3:0]  carry_im_3;
   logic [23:0]        d_3;
   logic [23:0]        y_3;
 
-  assign rotate_re = (27'(rotate_rr_2) - 27'(rotate_ii_2) + 27'sd512) >>> 10;
-  assign rotate_im = (27'(rotate_ri_2) + 27'(rotate_ir_2) + 27'sd512) >>> 10;
+  function automatic logic signed [3:0] carry_of(input logic signed [27:0] remainder);
+    logic signed [27:0] rounded;
+    rounded = (remainder + 28'sd32) >>> 6;
+    return (rounded > 28'sd7) ? 4'sd7 : 4'(rounded);
+  endfunction
+
+  assign rotate_full_re = 28'(rotate_rr_2) - 28'(rotate_ii_2) + (28'(carry_re_2) <<< 6);
+  assign rotate_full_im = 28'(rotate_ri_2) + 28'(rotate_ir_2) + (28'(carry_im_2) <<< 6);
+  assign rotate_re      = (rotate_full_re + 28'sd512) >>> 10;
+  assign rotate_im      = (rotate_full_im + 28'sd512) >>> 10;
+  assign remainder_re   = rotate_full_re - (rotate_re <<< 10);
+  assign remainder_im   = rotate_full_im - (rotate_im <<< 10);
 
   always_ff @(posedge front_clock[3]) begin
     rotated_re_3 <= saturate14(40'(rotate_re));
     rotated_im_3 <= saturate14(40'(rotate_im));
+    carry_re_3   <= carry_of(remainder_re);
+    carry_im_3   <= carry_of(remainder_im);
     d_3          <= d_2;
     y_3          <= y_2;
   end
+
+  assign rotation_carry = {carry_im_3, carry_re_3};
 
   // ==========================================================================
   // Error term

@@ -16,6 +16,7 @@ module cht_state_banks (
   output logic [55:0] state_h_row1,
   output logic [35:0] state_p_diag,
   output logic [35:0] state_p_off,
+  output logic [31:0] state_carry,
   input  logic        h_write,
   input  logic [6:0]  h_write_addr,
   input  logic [55:0] h_row0_wdata,
@@ -23,10 +24,12 @@ module cht_state_banks (
   input  logic        p_write,
   input  logic [6:0]  p_write_addr,
   input  logic [35:0] p_diag_wdata,
-  input  logic [35:0] p_off_wdata
+  input  logic [35:0] p_off_wdata,
+  input  logic [31:0] carry_wdata
 );
 
-  // Bank order: h_row0, h_row1, p_diag, p_off
+  // Bank order: h_row0, h_row1, p_diag, p_off. The P banks also hold the
+  // rotation carries, those of row 0 with p_diag and of row 1 with p_off.
   localparam logic [63:0] P_DIAG_INIT = {28'd0, 18'd65536, 18'd65536};
 
   logic [3:0]  write_request;
@@ -46,8 +49,8 @@ module cht_state_banks (
   assign write_addr[3] = p_write_addr;
   assign write_data[0] = {8'd0, h_row0_wdata};
   assign write_data[1] = {8'd0, h_row1_wdata};
-  assign write_data[2] = {28'd0, p_diag_wdata};
-  assign write_data[3] = {28'd0, p_off_wdata};
+  assign write_data[2] = {12'd0, carry_wdata[15:0], p_diag_wdata};
+  assign write_data[3] = {12'd0, carry_wdata[31:16], p_off_wdata};
   assign sweep_data[0] = '0;
   assign sweep_data[1] = '0;
   assign sweep_data[2] = P_DIAG_INIT;
@@ -158,5 +161,6 @@ module cht_state_banks (
   assign state_h_row1 = bank_rdata[1][55:0];
   assign state_p_diag = bank_rdata[2][35:0];
   assign state_p_off  = bank_rdata[3][35:0];
+  assign state_carry  = {bank_rdata[3][51:36], bank_rdata[2][51:36]};
 
 endmodule
