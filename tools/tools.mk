@@ -132,3 +132,15 @@ CHT_VIEWS_CORNER=$1 CHT_VIEWS_DIR=$2 CHT_VIEWS_SDC=$3 \
   || { grep -E "^\[?ERROR|^Error" $2/views_$1.log | tail -5; tail -20 $2/views_$1.log; exit 1; }; \
 echo "layout: views at $1 took $$(( $$(date +%s) - start )) s, log $2/views_$1.log"
 endef
+
+# $(call view_constraints,STEP,MODE,CORNER,VIEWS_DIR): one mode timed on the
+# final layout at one corner. The step apply writes the constraints as applied,
+# with the clock arrivals at their reference pins, for scripts/views_sdc.py;
+# the step compare holds the plain-number constraints to them, port by port.
+define view_constraints
+mkdir -p $4/sdc && \
+CHT_VIEWS_STEP=$1 CHT_VIEWS_MODE=$2 CHT_VIEWS_CORNER=$3 CHT_VIEWS_DIR=$4 \
+  $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $4/sdc/views_sdc_$1_$2_$3.log flow/views_sdc.tcl > /dev/null \
+  && grep "^views_sdc:" $4/sdc/views_sdc_$1_$2_$3.log \
+  || { grep -E "^\[?ERROR|^Error|^views_sdc:" $4/sdc/views_sdc_$1_$2_$3.log | tail -25; exit 1; }
+endef
