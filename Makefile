@@ -186,22 +186,23 @@ checks: $(FINAL_DB)
 # ------------------------------------------------------------------------------
 # The timing models are written from a copy of the functional constraints
 # without the driving cells, which the model would otherwise count into every
-# arc. The slow session also writes the abstract and the netlist.
-VIEWS_DIR    := build/views
-VIEWS_SDC    := $(VIEWS_DIR)/$(DESIGN)_views.sdc
-VIEWS_INPUTS := $(FINAL_DB) $(VIEWS_SDC) flow/views.tcl flow/libraries.tcl flow/settings.tcl
+# arc. The slow session also writes the abstract and the netlist. The
+# integrator's constraints, one file for each mode and corner, come from a
+# session that times the final layout with that mode's constraints, with the
+# port delays turned into numbers against the clock pins.
+VIEWS_DIR         := build/views
+VIEWS_SDC         := $(VIEWS_DIR)/$(DESIGN)_views.sdc
+VIEWS_INPUTS      := $(FINAL_DB) $(VIEWS_SDC) flow/views.tcl flow/libraries.tcl flow/settings.tcl
+VIEW_MODES        := func shift
+VIEW_CORNERS      := ss ff
+VIEW_SDC_CONTEXTS := model netlist layout
+VIEW_PAIRS        := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SDCS         := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/$(DESIGN)_$(pair).sdc)
 
-.PHONY: views
+.PHONY: views check-views check-abstract check-liberty check-view-sdc
 
-views: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).gds
-	CHT_VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_init -no_splash flow/check_abstract.tcl \
-	  > $(VIEWS_DIR)/check_abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
-	grep "^abstract:" $(VIEWS_DIR)/check_abstract.log
-	for corner in ss ff; do \
-	  CHT_VIEWS_CORNER=$$corner CHT_VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit flow/check_liberty.tcl \
-	    > $(VIEWS_DIR)/check_liberty_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_liberty_$$corner.log; exit 1; }; \
-	  grep "^liberty:" $(VIEWS_DIR)/check_liberty_$$corner.log; \
-	done
+views: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN).gds
+	$(MAKE) check-views
 
 $(VIEWS_SDC): $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
@@ -214,13 +215,64 @@ $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESI
 $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEWS_DIR)/$(DESIGN)_ff.spef &: $(VIEWS_INPUTS)
 	$(call write_views,ff,$(VIEWS_DIR),$(VIEWS_SDC))
 
-$(VIEWS_DIR)/$(DESIGN).sdc: $(FUNC_SDC)
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+mode_of   = $(firstword $(subst _, ,$1))
+corner_of = $(lastword $(subst _, ,$1))
+
+# $* is MODE_CORNER
+$(VIEW_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_ss.spef $(VIEWS_DIR)/$(DESIGN)_ff.spef \
+              $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl flow/libraries.tcl flow/settings.tcl scripts/views_sdc.py
+	$(call view_constraints,apply,$(call mode_of,$*),$(call corner_of,$*),$(VIEWS_DIR))
+	python3 scripts/views_sdc.py --mode $(call mode_of,$*) --corner $(call corner_of,$*) \
+	  --applied $(VIEWS_DIR)/sdc/$(DESIGN)_$*.applied.sdc --arrivals $(VIEWS_DIR)/sdc/$(DESIGN)_$*.arrivals \
+	  --ports $(VIEWS_DIR)/sdc/$(DESIGN)_$*.ports --source constraints/$(call mode_of,$*).sdc --output $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DB)
 	mkdir -p $(VIEWS_DIR)
 	cp $(PNR_DIR)/final/$(DESIGN).gds $@
+
+# ------------------------------------------------------------------------------
+# Checks of the hand-off views
+# ------------------------------------------------------------------------------
+# They read only the views in build/views and the kit, so they run on built
+# views without remaking the layout.
+check-views: check-abstract check-liberty check-view-sdc
+
+# Abstract against the netlist's ports and the pin plan
+check-abstract:
+	CHT_VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_init -no_splash flow/check_abstract.tcl \
+	  > $(VIEWS_DIR)/check_abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
+	grep "^abstract:" $(VIEWS_DIR)/check_abstract.log
+
+# Arcs of every port in each corner's model
+check-liberty:
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHT_VIEWS_CORNER=$$corner CHT_VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit flow/check_liberty.tcl \
+	    > $(VIEWS_DIR)/check_liberty_$$corner.log 2>&1 || status=1; \
+	  grep "^liberty:" $(VIEWS_DIR)/check_liberty_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# Each constraints file read back in a plain timing session, on the abstract
+# and timing model (openroad) and on the netlist (sta), then timed on the final
+# layout against the constraints as applied there
+VIEW_SDC_CHECKS := $(addprefix check-sdc-,$(VIEW_PAIRS))
+
+.PHONY: $(VIEW_SDC_CHECKS)
+
+check-view-sdc: $(VIEW_SDC_CHECKS)
+
+$(VIEW_SDC_CHECKS): check-sdc-%:
+	@for context in $(filter model netlist,$(VIEW_SDC_CONTEXTS)); do \
+	  tool=sta; [ $$context = model ] && tool=openroad; \
+	  log=$(VIEWS_DIR)/check_sdc_$*_$$context.log; \
+	  CHT_VIEWS_DIR=$(VIEWS_DIR) CHT_VIEWS_MODE=$(call mode_of,$*) CHT_VIEWS_CORNER=$(call corner_of,$*) \
+	    CHT_SDC_CONTEXT=$$context $$tool -no_init -no_splash -exit -threads $(THREADS) scripts/check_view_sdc.tcl \
+	    > $$log 2>&1; status=$$?; \
+	  grep "^view_sdc:" $$log || tail -5 $$log; \
+	  [ $$status = 0 ] || exit 1; \
+	done
+	$(if $(filter layout,$(VIEW_SDC_CONTEXTS)),$(call view_constraints,compare,$(call mode_of,$*),$(call corner_of,$*),$(VIEWS_DIR)))
 
 # ------------------------------------------------------------------------------
 # Clean
