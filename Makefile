@@ -233,17 +233,21 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DB)
 # ------------------------------------------------------------------------------
 # Checks of the hand-off views
 # ------------------------------------------------------------------------------
-# They read only the views in build/views and the kit, so they run on built
-# views without remaking the layout.
+# They read only the views in build/views, the kit and the final DEF, so they
+# run on built views without remaking the layout.
 check-views: check-abstract check-liberty check-view-sdc
 
-# Abstract against the netlist's ports and the pin plan
+# Abstract against the netlist's ports and the pin plan, then every pin shape
+# against the final layout's
 check-abstract:
 	CHT_VIEWS_DIR=$(VIEWS_DIR) openroad -exit -no_init -no_splash flow/check_abstract.tcl \
 	  > $(VIEWS_DIR)/check_abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
 	grep "^abstract:" $(VIEWS_DIR)/check_abstract.log
+	python3 scripts/check_lef_pins.py $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/final/$(DESIGN).def \
+	  > $(VIEWS_DIR)/check_lef_pins.log; status=$$?; cat $(VIEWS_DIR)/check_lef_pins.log; exit $$status
 
-# Arcs of every port in each corner's model
+# Arcs of every port in each corner's model, then the fast model's delays
+# against the slow one's, arc by arc
 check-liberty:
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
@@ -251,6 +255,9 @@ check-liberty:
 	    > $(VIEWS_DIR)/check_liberty_$$corner.log 2>&1 || status=1; \
 	  grep "^liberty:" $(VIEWS_DIR)/check_liberty_$$corner.log || status=1; \
 	done; \
+	python3 scripts/compare_liberty.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
+	  > $(VIEWS_DIR)/compare_liberty.log || status=1; \
+	cat $(VIEWS_DIR)/compare_liberty.log; \
 	exit $$status
 
 # Each constraints file read back in a plain timing session, on the abstract
