@@ -177,7 +177,8 @@ signoff: $(FINAL_DB)
 checks: $(FINAL_DB)
 	python3 scripts/check_floorplan.py $(PNR_DIR)/final/$(DESIGN).def
 	python3 scripts/slvt_share.py $(PNR_DIR)/final/$(DESIGN).def
-	$(call lay_out_check,scripts/stall_slack.tcl,$(PNR_DIR)/final/stall_slack.log,final)
+	$(MAKE) stall-slack STALL_STAGE=final
+	$(MAKE) clock-skew
 	$(MAKE) scan-sim SCAN_DATABASE=$(FINAL_DB) SCAN_DIR=build/checks/scan_final
 	$(MAKE) xcheck
 

@@ -3,7 +3,7 @@
 # ==============================================================================
 # The commands of the simulator stand in tools/tools.mk.
 
-.PHONY: scan-sim xcheck slvt
+.PHONY: scan-sim xcheck slvt stall-slack clock-skew
 
 CHECKS_DIR := build/checks
 
@@ -66,3 +66,27 @@ SLVT_LIMIT  := 35
 
 slvt:
 	python3 scripts/slvt_share.py $(SLVT_DESIGN) --limit $(SLVT_LIMIT)
+
+# ------------------------------------------------------------------------------
+# Worst stall slack by kind of load
+# ------------------------------------------------------------------------------
+# The script prints its verdict and the session ends well either way, so the
+# verdict line decides.
+STALL_STAGE ?= final
+STALL_LOG   := $(PNR_DIR)/$(STALL_STAGE)/stall_slack.log
+
+stall-slack:
+	rm -f $(STALL_LOG)
+	$(call lay_out_check,scripts/stall_slack.tcl,$(STALL_LOG),$(STALL_STAGE))
+	grep "^stall_slack:" $(STALL_LOG)
+	grep -q "^stall_slack: PASS" $(STALL_LOG)
+
+# ------------------------------------------------------------------------------
+# Skew and insertion delay of clk on extracted wires
+# ------------------------------------------------------------------------------
+# The finish stage runs scripts/clock_skew.tcl on the final layout and logs the
+# figures, which are judged here.
+CLOCK_SKEW_LOG ?= build/pnr/finish/finish.log
+
+clock-skew:
+	python3 scripts/check_clock_skew.py $(CLOCK_SKEW_LOG)
