@@ -74,3 +74,122 @@ reason = "the snapshot is loaded before its toggle changes and held until the ec
 what   = "unread_input"
 names  = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[2*]", "reg_wdata[3*]"]
 reason = "no register has a field above bit 16; writes ignore the upper bits"
+
+# ----------------------------------------------------------------------------
+# Faults that the project's own checks catch
+# ----------------------------------------------------------------------------
+# Each command passes on the built design and fails once its build or patch has
+# planted the fault. The bad inputs stand in tests/faults/ and tests/cases/.
+
+# Floorplan, utilization and scan targets (scripts/check_floorplan.py, whose
+# utilization figure comes from scripts/utilization.py)
+[[fault]]
+name    = "floorplan_targets"
+build   = "cp tests/cases/floorplan_bad.def build/pnr/final/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+says    = "check_floorplan: FAIL  SRAM row order"
+
+[[fault]]
+name    = "scan_targets"
+build   = "cp tests/cases/floorplan_bad.def build/pnr/final/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+says    = "check_floorplan: FAIL  scan chains"
+
+[[fault]]
+name    = "utilization"
+build   = "cp tests/cases/floorplan_bad.def build/pnr/final/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+says    = "check_floorplan: FAIL  utilization"
+
+# Stall slack by kind of load (scripts/stall_slack.tcl)
+[[fault]]
+name    = "stall_slack"
+patch   = "tests/faults/stall_slack_margin.patch"
+command = "make stall-slack STALL_STAGE=final THREADS=4"
+says    = "stall_slack: FAIL"
+
+# Skew and insertion delay (scripts/clock_skew.tcl, judged by scripts/check_clock_skew.py)
+[[fault]]
+name    = "clock_skew"
+build   = "cp tests/faults/clock_skew_over.log build/pnr/finish/finish.log"
+command = "make clock-skew"
+says    = "clock_skew: FAIL  skew"
+
+# SLVT share (scripts/slvt_share.py)
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/plant.py slvt build/pnr/final/cht.def"
+command = "make slvt SLVT_DESIGN=build/pnr/final/cht.def"
+says    = "against a limit of 35.0%: FAIL"
+
+# Scan shift through every chain (scripts/scan_shift_sim.py, make scan-sim)
+[[fault]]
+name    = "scan_shift"
+build   = "python3 tests/faults/plant.py scan-cut build/pnr/final/cht.v"
+command = "make scan-sim SCAN_NETLIST=build/pnr/final/cht.v SCAN_DIR=build/checks/scan_fault"
+says    = "bits wrong"
+
+# Four-state run (make xcheck, tb/xcheck_tb.sv)
+[[fault]]
+name    = "xcheck"
+patch   = "tests/faults/xcheck_ack_reset.patch"
+command = "make xcheck"
+says    = "XCHECK reg_ack is x"
+
+# Vectors against the reference model (tests/gen/make_cases.py --check)
+[[fault]]
+name    = "model_vectors"
+build   = "python3 tests/faults/plant.py vector tests/cases/workload/expect_mat.hex"
+command = "python3 tests/gen/make_cases.py --check"
+says    = "cases differ from the generator"
+
+# Hand-off views: abstract against the netlist and the pin plan
+# (flow/check_abstract.tcl), and against the final layout's pins
+# (scripts/check_lef_pins.py)
+[[fault]]
+name    = "view_abstract_ports"
+build   = "python3 tests/faults/plant.py lef-pin-name build/views/cht.lef"
+command = "make check-abstract"
+says    = "has no pin"
+
+[[fault]]
+name    = "view_abstract_shapes"
+build   = "python3 tests/faults/plant.py lef-pin-move build/views/cht.lef"
+command = "make check-abstract"
+says    = "lef_pins: FAIL"
+
+# Hand-off views: arcs of every port (flow/check_liberty.tcl), and the fast
+# model's delays below the slow one's (scripts/compare_liberty.py)
+[[fault]]
+name    = "view_liberty_arcs"
+build   = "python3 tests/faults/plant.py liberty-setup-arc build/views/cht_ss.lib"
+command = "make check-liberty"
+says    = "has no setup arc"
+
+[[fault]]
+name    = "view_fast_model"
+build   = "python3 tests/faults/plant.py liberty-fast-as-slow build/views/cht_ss.lib build/views/cht_ff.lib"
+command = "make check-liberty"
+says    = "liberty_corners: FAIL"
+
+# Hand-off views: constraints read back in a plain session
+# (scripts/check_view_sdc.tcl), held to the applied ones on the layout
+# (flow/views_sdc.tcl, step compare), and converted only with a reason for
+# every exception (scripts/views_sdc.py)
+[[fault]]
+name    = "view_sdc_names"
+build   = "python3 tests/faults/plant.py sdc-port-name build/views/cht_func_ss.sdc"
+command = "make check-sdc-func_ss VIEW_SDC_CONTEXTS=model THREADS=4"
+says    = "view_sdc: func ss model: fault: read_sdc"
+
+[[fault]]
+name    = "view_sdc_numbers"
+build   = "python3 tests/faults/plant.py sdc-delay build/views/cht_func_ss.sdc"
+command = "make check-sdc-func_ss VIEW_SDC_CONTEXTS=layout THREADS=4"
+says    = "above the applied"
+
+[[fault]]
+name    = "view_sdc_reasons"
+build   = "python3 tests/faults/plant.py applied-exception build/views/sdc/cht_func_ss.applied.sdc"
+command = "python3 scripts/views_sdc.py --mode func --corner ss --applied build/views/sdc/cht_func_ss.applied.sdc --arrivals build/views/sdc/cht_func_ss.arrivals --ports build/views/sdc/cht_func_ss.ports --source constraints/func.sdc --output build/views/sdc/cht_func_ss.converted.sdc"
+says    = "no reason known for the exception"
