@@ -9,18 +9,21 @@ The block is delivered as a flat hard macro for the modem of the SoC. All
 views are built by ``make views`` from the final layout into ``build/views``
 and are listed in the following table.
 
-================  ==============================================================
-File              Content
-================  ==============================================================
-``cht.gds``       layout, standard cells as instances, SRAMs as their abstracts
-``cht.lef``       abstract: 152.496 x 152.28 um, 625 signal pins, VDD and VSS
-``cht_ss.lib``    timing model at SS, 0.63 V, 100 C
-``cht_ff.lib``    timing model at FF
-``cht.v``         netlist of the final layout, scan chains stitched
-``cht_ss.spef``   parasitics of the final layout (SS)
-``cht_ff.spef``   parasitics of the final layout (FF)
-``cht.sdc``       functional constraints of the block (``constraints/func.sdc``)
-================  ==============================================================
+======================  ==============================================================
+File                    Content
+======================  ==============================================================
+``cht.gds``             layout, standard cells as instances, SRAMs as their abstracts
+``cht.lef``             abstract: 152.496 x 152.28 um, 625 signal pins, VDD and VSS
+``cht_ss.lib``          timing model at SS, 0.63 V, 100 C
+``cht_ff.lib``          timing model at FF
+``cht.v``               netlist of the final layout, scan chains stitched
+``cht_ss.spef``         parasitics of the final layout (SS)
+``cht_ff.spef``         parasitics of the final layout (FF)
+``cht_func_ss.sdc``     functional-mode constraints for timing at SS
+``cht_func_ff.sdc``     functional-mode constraints for timing at FF
+``cht_shift_ss.sdc``    scan shift constraints for timing at SS
+``cht_shift_ff.sdc``    scan shift constraints for timing at FF
+======================  ==============================================================
 
 Each timing model is written in a session with only its own corner loaded, from
 the functional constraints without their driving cells, so that the fast view
@@ -28,6 +31,17 @@ carries fast clock-to-output delays. The two SPEF files hold the same
 resistance and capacitance, because the kit gives one set of extraction rules.
 Paths into and out of the SRAMs rest on the kit's typical-only SRAM view with a
 10% derate, and their figures are estimates.
+
+``make views`` checks the views before they are handed off. The abstract's pins
+must match the netlist's ports, the pin plan and the final layout's pins in
+name, direction, layer and every rectangle. Each model must have a setup and a
+hold arc at every data input and a clock-to-output arc at every output, in both
+corners. The only exceptions are ``scan_en``, held by case analysis,
+``reg_wdata[31:17]``, which no register reads, and the hold arcs of the two
+resets. Every delay of the FF model must lie below the same arc of the SS model.
+Each constraints file is read back on the abstract and timing model and on the
+netlist, and must match every object and leave no port unconstrained. The
+checks write their logs into ``build/views``.
 
 2. Placement and Supply
 =======================
@@ -56,17 +70,54 @@ Clock        Functional period        Scan shift period      Insertion inside th
 ``cfg_clk``  9.09 ns (110 MHz)        10 ns                  65.8 ps at SS (sign-off)
 ===========  =======================  =====================  ============================
 
-Port delays in the block's constraints count from the mean clock arrival at the
-port registers, as the specification's budgets do: inputs 450 ps (bins and
-guard samples), 400 ps (decisions) and 620 ps (stall); outputs 500 ps; the
-register port 4 ns on ``cfg_clk``. The timing models include the block's own
-clock tree, so the top clocks the block's ``clk`` and ``cfg_clk`` pins like
-any other sink and balances them against the modem's registers that drive and
-receive the block's ports.
+The specification's port budgets count from the mean clock arrival at the port
+registers: inputs 450 ps (bins and guard samples), 400 ps (decisions) and
+620 ps (stall); outputs 500 ps; the register port 4 ns on ``cfg_clk``; scan
+ports 40% of the period. The timing models include the block's own clock tree,
+so the top clocks the block's ``clk`` and ``cfg_clk`` pins like any other sink
+and balances them against the modem's registers that drive and receive the
+block's ports.
+
+The delivered constraints give those budgets as plain numbers against the clock
+edge at the block's clock pin. An input delay is its budget plus the clock's
+arrival at a port register near the mean, late for ``-max`` and early for
+``-min``. An output delay is its budget less that arrival, early for ``-max``
+and late for ``-min``. The arrivals differ by corner, so each mode has one file
+for each corner. The arrivals on the signed-off layout are given in the
+following table.
+
+===========  ==================  ==================
+Clock        SS, late / early    FF, late / early
+===========  ==================  ==================
+``clk``      200.1 / 170.2 ps    131.1 / 112.6 ps
+``cfg_clk``  70.6 / 60.7 ps      45.3 / 39.5 ps
+===========  ==================  ==================
+
+The numbers time every port as the sign-off constraints do on the final layout,
+or more pessimistically by the clock reconvergence credit between a port
+register and the reference register. On the signed-off layout ``make views``
+found them at most 14.6 ps more pessimistic at SS and 9.8 ps at FF.
+Each file is generated by ``make views`` from ``constraints/func.sdc`` or
+``constraints/shift.sdc`` and needs nothing of the flow. To time the block
+alone, read the kit's cells and ``fakeram7_128x64.lib`` at the corner, then the
+netlist, its parasitics and the file of the mode and corner::
+
+    read_liberty ...                 ;# kit cells and SRAM at SS
+    read_verilog cht.v
+    link_design cht
+    read_spef cht_ss.spef
+    read_sdc cht_func_ss.sdc
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held at
+1, so in scan shift mode it leaves the gated registers untimed. When timing the
+shift mode in OpenSTA, also hold the clock gates' ``SE`` pins at 0, as the check
+of ``make views`` does. The gates then still pass the clock and the scan flops
+stay in shift.
 
 The only timing exceptions are the bounded crossings between ``clk`` and
 ``cfg_clk`` and the asynchronous resets (one period, without clock latency, and
-no hold check). The stall pin has no exception.
+no hold check), each with its reason in the files. The stall pin has no
+exception.
 
 4. Resets and Start-up
 ======================
