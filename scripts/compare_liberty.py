@@ -126,6 +126,12 @@ def lookup(table, x, y):
     return row(i0) * (1 - fx) + row(i1) * fx
 
 
+def arc_name(key):
+    pin, related, kind, early, table = key
+    source = f" from {related}" if related else ""
+    return f"{pin}{source} ({kind}, {'early' if early else 'late'}, {table})"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Every delay arc of the fast model below the same arc of the slow one.")
     parser.add_argument("slow")
@@ -152,15 +158,15 @@ def main():
                 if ratio > worst[0]:
                     worst = (ratio, key, x, y, fast_value, slow_value)
                 if fast_value >= slow_value:
-                    faults.append(f"{key[0]} from {key[1]} ({key[2]}, {'early' if key[3] else 'late'}, {key[4]}): "
-                                  f"{fast_value:.1f} ps fast, {slow_value:.1f} ps slow at ({x:g}, {y:g})")
+                    faults.append(f"{arc_name(key)}: {fast_value:.1f} ps fast, {slow_value:.1f} ps slow "
+                                  f"at ({x:g}, {y:g})")
 
     arcs = len(set(slow) & set(fast))
     print(f"liberty_corners: {arguments.fast} against {arguments.slow}: {arcs} delay tables, {points} points")
     if worst[1] is not None:
         ratio, key, x, y, fast_value, slow_value = worst
-        print(f"liberty_corners: fast at most {100 * ratio:.1f}% of slow, at {key[0]} from {key[1]} "
-              f"({key[4]}, {fast_value:.1f} against {slow_value:.1f} ps)")
+        print(f"liberty_corners: fast at most {100 * ratio:.1f}% of slow, at {arc_name(key)} "
+              f"({fast_value:.1f} against {slow_value:.1f} ps)")
     if arcs == 0:
         faults.append("no delay arc in common")
     for fault in faults[:20]:
