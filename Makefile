@@ -168,9 +168,10 @@ equivalence: $(PLACED_DB) $(SYNTH_NETLIST)
 early: $(PLACED_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
-# The whole flow to GDS, the ECO included, then the sign-off command and the
-# project's own checks on the final layout
+# The whole flow to GDS, the ECO included, the hand-off views, then the sign-off
+# command and the project's own checks on the final layout
 signoff: $(FINAL_DB)
+	$(MAKE) views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) checks
 

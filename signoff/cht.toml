@@ -79,7 +79,8 @@ reason = "no register has a field above bit 16; writes ignore the upper bits"
 # Faults that the project's own checks catch
 # ----------------------------------------------------------------------------
 # Each command passes on the built design and fails once its build or patch has
-# planted the fault. The bad inputs stand in tests/faults/ and tests/cases/.
+# planted the fault. The bad inputs stand in tests/cases/, and
+# tests/gen/plant_fault.py plants the others into a built file.
 
 # Floorplan, utilization and scan targets (scripts/check_floorplan.py, whose
 # utilization figure comes from scripts/utilization.py)
@@ -104,42 +105,42 @@ says    = "check_floorplan: FAIL  utilization"
 # Stall slack by kind of load (scripts/stall_slack.tcl)
 [[fault]]
 name    = "stall_slack"
-patch   = "tests/faults/stall_slack_margin.patch"
+patch   = "tests/cases/fault_stall_slack_margin.patch"
 command = "make stall-slack STALL_STAGE=final THREADS=4"
 says    = "stall_slack: FAIL"
 
 # Skew and insertion delay (scripts/clock_skew.tcl, judged by scripts/check_clock_skew.py)
 [[fault]]
 name    = "clock_skew"
-build   = "cp tests/faults/clock_skew_over.log build/pnr/finish/finish.log"
+build   = "cp tests/cases/fault_clock_skew_over.log build/pnr/finish/finish.log"
 command = "make clock-skew"
 says    = "clock_skew: FAIL  skew"
 
 # SLVT share (scripts/slvt_share.py)
 [[fault]]
 name    = "slvt_share"
-build   = "python3 tests/faults/plant.py slvt build/pnr/final/cht.def"
+build   = "python3 tests/gen/plant_fault.py slvt build/pnr/final/cht.def"
 command = "make slvt SLVT_DESIGN=build/pnr/final/cht.def"
 says    = "against a limit of 35.0%: FAIL"
 
 # Scan shift through every chain (scripts/scan_shift_sim.py, make scan-sim)
 [[fault]]
 name    = "scan_shift"
-build   = "python3 tests/faults/plant.py scan-cut build/pnr/final/cht.v"
+build   = "python3 tests/gen/plant_fault.py scan-cut build/pnr/final/cht.v"
 command = "make scan-sim SCAN_NETLIST=build/pnr/final/cht.v SCAN_DIR=build/checks/scan_fault"
 says    = "bits wrong"
 
 # Four-state run (make xcheck, tb/xcheck_tb.sv)
 [[fault]]
 name    = "xcheck"
-patch   = "tests/faults/xcheck_ack_reset.patch"
+patch   = "tests/cases/fault_xcheck_ack_reset.patch"
 command = "make xcheck"
 says    = "XCHECK reg_ack is x"
 
 # Vectors against the reference model (tests/gen/make_cases.py --check)
 [[fault]]
 name    = "model_vectors"
-build   = "python3 tests/faults/plant.py vector tests/cases/workload/expect_mat.hex"
+build   = "python3 tests/gen/plant_fault.py vector tests/cases/workload/expect_mat.hex"
 command = "python3 tests/gen/make_cases.py --check"
 says    = "cases differ from the generator"
 
@@ -148,13 +149,13 @@ says    = "cases differ from the generator"
 # (scripts/check_lef_pins.py)
 [[fault]]
 name    = "view_abstract_ports"
-build   = "python3 tests/faults/plant.py lef-pin-name build/views/cht.lef"
+build   = "python3 tests/gen/plant_fault.py lef-pin-name build/views/cht.lef"
 command = "make check-abstract"
 says    = "has no pin"
 
 [[fault]]
 name    = "view_abstract_shapes"
-build   = "python3 tests/faults/plant.py lef-pin-move build/views/cht.lef"
+build   = "python3 tests/gen/plant_fault.py lef-pin-move build/views/cht.lef"
 command = "make check-abstract"
 says    = "lef_pins: FAIL"
 
@@ -162,13 +163,13 @@ says    = "lef_pins: FAIL"
 # model's delays below the slow one's (scripts/compare_liberty.py)
 [[fault]]
 name    = "view_liberty_arcs"
-build   = "python3 tests/faults/plant.py liberty-setup-arc build/views/cht_ss.lib"
+build   = "python3 tests/gen/plant_fault.py liberty-setup-arc build/views/cht_ss.lib"
 command = "make check-liberty"
 says    = "has no setup arc"
 
 [[fault]]
 name    = "view_fast_model"
-build   = "python3 tests/faults/plant.py liberty-fast-as-slow build/views/cht_ss.lib build/views/cht_ff.lib"
+build   = "python3 tests/gen/plant_fault.py liberty-fast-as-slow build/views/cht_ss.lib build/views/cht_ff.lib"
 command = "make check-liberty"
 says    = "liberty_corners: FAIL"
 
@@ -178,18 +179,25 @@ says    = "liberty_corners: FAIL"
 # every exception (scripts/views_sdc.py)
 [[fault]]
 name    = "view_sdc_names"
-build   = "python3 tests/faults/plant.py sdc-port-name build/views/cht_func_ss.sdc"
+build   = "python3 tests/gen/plant_fault.py sdc-port-name build/views/cht_func_ss.sdc"
 command = "make check-sdc-func_ss VIEW_SDC_CONTEXTS=model THREADS=4"
 says    = "view_sdc: func ss model: fault: read_sdc"
 
 [[fault]]
 name    = "view_sdc_numbers"
-build   = "python3 tests/faults/plant.py sdc-delay build/views/cht_func_ss.sdc"
+build   = "python3 tests/gen/plant_fault.py sdc-delay build/views/cht_func_ss.sdc"
 command = "make check-sdc-func_ss VIEW_SDC_CONTEXTS=layout THREADS=4"
 says    = "above the applied"
 
 [[fault]]
 name    = "view_sdc_reasons"
-build   = "python3 tests/faults/plant.py applied-exception build/views/sdc/cht_func_ss.applied.sdc"
+build   = "python3 tests/gen/plant_fault.py applied-exception build/views/sdc/cht_func_ss.applied.sdc"
 command = "python3 scripts/views_sdc.py --mode func --corner ss --applied build/views/sdc/cht_func_ss.applied.sdc --arrivals build/views/sdc/cht_func_ss.arrivals --ports build/views/sdc/cht_func_ss.ports --source constraints/func.sdc --output build/views/sdc/cht_func_ss.converted.sdc"
 says    = "no reason known for the exception"
+
+# Pin order (scripts/check_floorplan.py against the written order in flow/settings.tcl)
+[[fault]]
+name    = "pin_order"
+build   = "python3 tests/gen/swap_pin_buses.py build/pnr/final/cht.def build/pnr/final/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+says    = "check_floorplan: FAIL  pin order west"

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# plant.py: plants one known fault into a built file
+# plant_fault.py : plants one known fault into a built file
 # ==============================================================================
 
 import argparse
