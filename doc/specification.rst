@@ -158,13 +158,19 @@ or h'[r][0].i, denotes the real or imaginary part.
 4.1 Rotation
 ------------
 
-For r and s in {0, 1}, with (pr, pi) = phi[r][s]::
+For r and s in {0, 1}, with (pr, pi) = phi[r][s] and the carries (cr, ci) that
+the entry's last rotation left, 4-bit signed values in [-8, 7]::
 
-    hr' = sat14(rnd(hr*pr - hi*pi, 10))
-    hi' = sat14(rnd(hr*pi + hi*pr, 10))
+    fr  = hr*pr - hi*pi + cr * 2^6
+    fi  = hr*pi + hi*pr + ci * 2^6
+    hr' = sat14(rnd(fr, 10)),  cr = sat4(rnd(fr - rnd(fr, 10) * 2^10, 6))
+    hi' = sat14(rnd(fi, 10)),  ci = sat4(rnd(fi - rnd(fi, 10) * 2^10, 6))
 
-With phi = (1024, 0) the result equals h, so a block with nothing pending leaves
-H unrotated.
+The remainder of each rounding is thus kept to 4 bits and added to the entry's
+next rotation. The 32 carry bits of a slot are stored with its P (section 7),
+cleared by the initialization sweep and kept by the keep rule. With
+phi = (1024, 0) and zero carries the result equals h and the carries stay zero,
+so a block with nothing pending leaves H unrotated.
 
 4.2 Error
 ---------
@@ -285,34 +291,36 @@ forward, the angle in the pending angle and the magnitude in the running
 excess XR, so that they cancel over the following blocks instead of adding up.
 
 The worst bias for each lambda is given in the following table, as
-``python3 model/bias.py`` prints it for the model of commit 46c79c5.
-The phase error is the mean angle of h against the true entry, worst entry.
+``python3 model/bias.py`` prints it for the model of commit efec96e. The phase
+error is the mean angle of h against the true entry, worst entry.
 
 ======  ========  ==============  ==========  ===========
 lambda  static    constant step   difference  phase error
         channel   per block,      to static   with steps
                   0.05 to 20 deg
 ======  ========  ==============  ==========  ===========
-0.9     -0.38 %   +0.55 %         0.93 pp     0.22 deg
-0.92    -0.32 %   +0.62 %         0.94 pp     0.28 deg
-0.95    -0.55 %   +0.86 %         1.41 pp     0.53 deg
-0.98    -1.28 %   -2.14 %         0.86 pp     1.20 deg
-0.99    -2.17 %   -3.31 %         1.14 pp     2.21 deg
-0.995   -2.87 %   -4.73 %         1.86 pp     4.90 deg
-0.998   -3.22 %   -8.63 %         5.41 pp     11.6 deg
-0.999   -3.42 %   -10.10 %        6.68 pp     13.0 deg
+0.9     -0.38 %   -0.20 %         0.18 pp     0.10 deg
+0.92    -0.32 %   -0.34 %         0.02 pp     0.16 deg
+0.95    -0.55 %   -0.53 %         0.02 pp     0.29 deg
+0.98    -1.28 %   -1.32 %         0.03 pp     0.72 deg
+0.99    -2.17 %   -2.81 %         0.64 pp     1.42 deg
+0.995   -2.87 %   -3.08 %         0.21 pp     2.88 deg
+0.998   -3.22 %   -4.15 %         0.93 pp     6.97 deg
+0.999   -3.42 %   -5.26 %         1.84 pp     9.17 deg
 ======  ========  ==============  ==========  ===========
 
-Up to lambda 0.995 a phase step in every block biases H by at most 2
-percentage points more than a static channel. At 0.998 and 0.999 the
-difference is 5.4 and 6.7 points, against 37 and 39 points before the change.
-What remains there comes from the rounding of each rotated entry to 14 bits,
-which for a slowly turning entry repeats with the same sign over many blocks.
-The same model with the remainder of each rotation's rounding kept per entry
-and added to its next rotation (``model/bias.py --rotation-carry``, not part
-of the design) brings the difference at 0.999 to about 1.7 points, at the cost
-of 56 more state bits per slot. The equalizer must allow for the larger bias
-above lambda 0.995.
+A phase step in every block biases H by at most 1.84 percentage points more
+than a static channel over the supported range, against 39 points before the
+phasor selection (-42 % at lambda 0.999). The static column is unchanged,
+since a block with nothing pending uses the exact phasor and rotates with no
+remainder. Two mechanisms remove the bias. The phasor selection and the carried
+angle of section 5.5 remove the shortfall of the phasors. The rotation carry of
+section 4.1 removes the rest, which came from the rounding of each rotated
+entry to 14 bits: for a slowly turning entry that rounding repeats with one
+sign block after block. Without the carry (``python3 model/bias.py
+--no-carry``) the difference is 5.4 and 6.7 points at lambda 0.998 and 0.999.
+The phase error at lambda 0.998 and above comes mainly from the fixed error of
+the vectoring CORDIC for a constant step (section 5.4), which no carry removes.
 
 5. Guard Windows and Phase
 ==========================
@@ -613,11 +621,18 @@ u_state/u_h_row0      H row of chain 0   [27:0] h[0][0] (I [13:0], Q     update 
                                          [27:14]), [55:28] h[0][1]
 u_state/u_h_row1      H row of chain 1   [27:0] h[1][0], [55:28]         update start   entry update
                                          h[1][1]
-u_state/u_p_diag      p00, p11           [17:0] p00, [35:18] p11         update start   P update
-u_state/u_p_off       p01                [17:0] p01 I, [35:18] p01 Q     update start   P update
+u_state/u_p_diag      p00, p11, carries  [17:0] p00, [35:18] p11,        update start   P update
+                      of row 0           [43:36] carries of h[0][0],
+                                         [51:44] of h[0][1]
+u_state/u_p_off       p01, carries of    [17:0] p01 I, [35:18] p01 Q,    update start   P update
+                      row 1              [43:36] carries of h[1][0],
+                                         [51:44] of h[1][1]
 ====================  =================  ==============================  =============  ================
 
-Each state bank is read once and written once in every update slot. Reads of one
+A carry byte holds cr in its low and ci in its high four bits. The carries of
+an update leave the entry unit before its P is ready, so they wait for the P
+write in a queue of three entries, the most updates in flight between the
+two. Each state bank is read once and written once in every update slot. Reads of one
 bank are at least L >= 2 cycles apart, and so are writes. A read takes the port,
 and a write that meets a read waits one cycle in a holding register, one for
 each bank. A slot is updated once a block, so a read never needs the held write.
