@@ -273,8 +273,8 @@ high when the core became ready, is dropped. Consecutive windows start at least
 Each window belongs to the first bin block whose pair 0 beat comes after the
 window's last beat, and it carries the guard interval that precedes that
 block's data. The modem must send the window of bin block b so that its last
-beat comes after the pair 0 beat of bin block b - 1 and at least 198 enabled
-cycles before the pair 0 beat of bin block b. The phase step of that window is
+beat comes in or after the cycle of the pair 0 beat of bin block b - 1 and at
+least 198 enabled cycles before the pair 0 beat of bin block b. The phase step of that window is
 then committed before decision block b can start, at any decision delay of
 section 5.2, and decision block b applies it. A decision block never applies
 the step of a window owned by a later bin block (cht Channel Tracker
