@@ -11,8 +11,8 @@ module cht_tb;
   // Limits
   // ----------------------------------------------------------------------------
 
-  localparam int  MAX_LINES       = 65536;
-  localparam int  MAX_MATRIX      = 16384;
+  localparam int  MAX_LINES       = 131072;
+  localparam int  MAX_MATRIX      = 32768;
   localparam int  MAX_PHASOR      = 1024;
   localparam int  MAX_REGISTER    = 1024;
   localparam int  LATENCY_LIMIT   = 32;
@@ -93,8 +93,8 @@ module cht_tb;
 
   logic [319:0] stim          [MAX_LINES];
   logic [191:0] register_ops  [MAX_REGISTER];
-  logic [143:0] expect_matrix [MAX_MATRIX];
-  logic [111:0] expect_phasor [MAX_PHASOR];
+  logic [147:0] expect_matrix [MAX_MATRIX];
+  logic [115:0] expect_phasor [MAX_PHASOR];
   logic [31:0]  counts        [7];
 
   int line_count;
@@ -351,13 +351,13 @@ module cht_tb;
   int last_matrix_cycle = 0;
 
   task automatic check_matrix_beat();
-    logic [143:0] expected;
+    logic [147:0] expected;
     int           line;
 
     if (matrix_seen >= matrix_count)
       fail($sformatf("extra matrix beat index %0d data %h", mat_index, mat_data));
     expected = expect_matrix[matrix_seen];
-    line     = int'(expected[143:128]);
+    line     = int'(expected[147:128]);
     if (mat_index !== expected[120:112] || mat_data !== expected[111:0])
       fail($sformatf("matrix beat %0d (decision line %0d): expected index %0d data %h, got index %0d data %h %0d cycles after the last decision of its pair",
                      matrix_seen, line, expected[120:112], expected[111:0], mat_index, mat_data,
@@ -386,14 +386,14 @@ module cht_tb;
   endtask
 
   task automatic check_phasor_beat();
-    logic [111:0] expected;
+    logic [115:0] expected;
     int           line;
     int           delay;
 
     if (phasor_seen >= phasor_count)
       fail($sformatf("extra phasor beat data %h", phasor_data));
     expected = expect_phasor[phasor_seen];
-    line     = int'(expected[111:96]);
+    line     = int'(expected[115:96]);
     if (phasor_data !== expected[95:0])
       fail($sformatf("phasor beat %0d (block start line %0d): expected %h, got %h",
                      phasor_seen, line, expected[95:0], phasor_data));
