@@ -17,6 +17,8 @@ module cht_tb;
   localparam int  MAX_REGISTER    = 1024;
   localparam int  LATENCY_LIMIT   = 32;
   localparam int  SWEEP_CYCLES    = 128;
+  localparam int  READY_CYCLES    = SWEEP_CYCLES + 1;
+  localparam int  GUARD_LEAD      = 198;
   localparam int  ACK_TIMEOUT     = 64;
   localparam int  STALL_PERCENT   = 25;
   localparam real CFG_PERIOD_NS   = 9.09;
@@ -207,6 +209,8 @@ module cht_tb;
     int guard_run              = 0;
     int guard_start            = -1;
     int block                  = 0;
+    int ready_line             = 0;
+    int window_ends [$];
     int parity;
     int pair;
     string where;
@@ -220,9 +224,15 @@ module cht_tb;
       logic [319:0] line = stim[s];
       where = $sformatf("stimulus rule at line %0d", s);
 
-      if (event_of(line) == 1 || event_of(line) == 2)
+      // A window that starts before the core is ready, 129 enabled cycles after the reset line,
+      // is never taken, and a reset drops the windows still waiting for their owner, so neither
+      // is judged on ownership.
+      if (event_of(line) == 1 || event_of(line) == 2) begin
         foreach (last_bin[q, p])
           last_bin[q][p] = -1;
+        ready_line           = s + READY_CYCLES;
+        window_ends.delete();
+      end
 
       // bin blocks
       if (bin_valid_of(line)) begin
@@ -234,6 +244,13 @@ module cht_tb;
           if (bin_block_start >= 0 && int'(stim[bin_block_start][104]) == parity)
             fail({where, ": bin block parity does not alternate"});
           bin_block_start = s;
+
+          // This block owns every window that ended since the last bin block started
+          foreach (window_ends[w])
+            if (s - window_ends[w] < GUARD_LEAD)
+              fail($sformatf("%s: guard window ends %0d cycles before the bin block that owns it, less than %0d",
+                             where, s - window_ends[w], GUARD_LEAD));
+          window_ends.delete();
         end else if (previous_bin_line != s - 1 || int'(stim[s - 1][103:96]) != pair - 1 ||
                      int'(stim[s - 1][104]) != parity)
           fail({where, ": bin pairs not consecutive"});
@@ -269,6 +286,15 @@ module cht_tb;
           guard_start = s;
         end
         guard_run++;
+
+        // A window that the core takes waits for its owner, the next bin block to start, whose
+        // pair 0 checks the lead of 198 lines above. The block before the owner is the last to
+        // start at or before this line, and a start in this line counts as before the window,
+        // so the window always ends after it. After a core reset the first owner is block 0,
+        // which has no block before it, so a window ahead of it is held to its lead alone. A
+        // window that no bin block owns before the run ends can't be judged and is skipped.
+        if (guard_run == 32 && guard_start >= ready_line)
+          window_ends.push_back(s);
       end else begin
         if (guard_run != 0 && guard_run != 32)
           fail($sformatf("%s: guard burst of %0d beats", where, guard_run));
