@@ -55,8 +55,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=ownership +seed=1 +random_stalls",
+      "+test=phase_step +seed=2 +random_stalls",
       "+test=delays +seed=3 +random_stalls",
       "+test=core_reset",
       "+test=reset_in_stall",
