@@ -867,16 +867,16 @@ generator in ``tests/gen/`` writes the vectors of every testbench run into
 The self-checking SystemVerilog testbench in ``tb/`` is written from this
 specification and the interface specification by an author other than the
 RTL's. Every run checks every east beat against the vectors, asserts the stream
-rules of the interface (including the gap between decision blocks), measures the
-latency of every tracked bin in enabled cycles, and prints both latency figures.
-The runs are listed in the following table. All twelve pass on the frozen RTL.
+rules of the interface (including the gap between decision blocks and the lead
+of each guard window over the bin block that owns it), measures the latency of
+every tracked bin in enabled cycles, and prints both latency figures. The runs
+are listed in the following table. All twelve pass.
 
 ==============  ======================================================================
 Run             Content
 ==============  ======================================================================
 workload        sustained traffic over many blocks, measuring throughput and latency
                 and giving the activity for power
-stalls          random stalls, and a stall in the cycle after every kind of SRAM read
 core_reset      core reset alone in mid-traffic with decisions trailing by less and by
                 more than a block, released inside a guard burst, after a commit, then
                 a register access in the first cycle after it ends
@@ -897,6 +897,12 @@ saturation      full-scale inputs, and constant full-scale decisions at the mini
                 lambda
 commit          commits in mid-stream under each copy rule, a TAU change, a register
                 write and a second COMMIT while a commit is pending
+ownership       phase held for three blocks and then raised by 90 degrees, with decision
+                delays from 8 to 480, so each decision block turns H by the step of its
+                own bin block and by none of a later one, under random stalls
+phase_step      a constant phase step in every block at LAMBDA 65471 for 320 blocks,
+                under random stalls, which also fall in the cycle after every kind of
+                SRAM read
 ==============  ======================================================================
 
 12.3 Figures
