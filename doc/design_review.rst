@@ -12,7 +12,7 @@ following table with its failing case, its severity, the fix now in the cht
 Channel Tracker Specification and the test or layout run that covers it. No
 requirement was eased. Testbench runs are named as in the specification,
 section 12.2, and layout runs by their record in runs/. Every testbench run
-named here passes on the RTL of commit 6cdda4f, and the layout runs are those
+named here passes on the RTL of commit efec96e, and the layout runs are those
 recorded in runs/.
 
 =====  ================  ========================================  ========  ======================================  ================
@@ -146,18 +146,21 @@ listed with its outcome and the test or run that covers it.
 ====  =====================  ==========================================  ========================================  =============
 Item  Finding                Failing case                                Outcome                                   Covered by
 ====  =====================  ==========================================  ========================================  =============
-C1    Magnitude bias of H    A constant phase step every block biased    Partly fixed. Phasors are chosen among    phase_step,
-      with a step every      H by -12 % at lambda 0.99 and -42 % at      five points to cancel the running         passed;
-      block                  0.999, because every 12-bit phasor fell     magnitude excess, and the angle a         model/bias.py
-                             short of 1.0 the same way.                  phasor does not apply stays pending.
-                                                                         Within 2 points of the static column up
-                                                                         to 0.995, 5.4 and 6.7 points at 0.998
-                                                                         and 0.999 (specification, section 4.9).
+C1    Magnitude bias of H    A constant phase step every block biased    Fixed. Phasors are chosen among five      phase_step,
+      with a step every      H by -12 % at lambda 0.99 and -42 % at      points to cancel the running magnitude    passed;
+      block                  0.999, because every 12-bit phasor fell     excess, the angle a phasor does not       model/bias.py
+                             short of 1.0 the same way.                  apply stays pending, and each entry
+                                                                         carries its rotation remainder to its
+                                                                         next rotation. At most 1.84 points
+                                                                         beyond the static column at every
+                                                                         lambda (specification, section 4.9).
 C2    Guard-window owner     Case 3 of the second review.                Fixed, as case 3 above.                   ownership,
                                                                                                                    passed
 C3    Outline moved with     The floorplan derived the die from the      Fixed. The die is a floorplan setting,    floorplan
       the netlist            netlist, so an RTL change moved the LEF.    and the floorplan stops when the cells    check
-                                                                         do not fit it.
+                                                                         do not fit it. The closure's netlist      (runs 011,
+                                                                         needed the largest outline within the     012)
+                                                                         die-area goal, 153.36 x 153.09 um.
 C4    Pin order not          place_pins ordered pins within regions,     Fixed. The pin tables of the interface    pin-order
       written                so the written order was not enforced.      drive the placement of each pin, and a    check
                                                                          check compares the placed DEF with them.
@@ -219,17 +222,12 @@ fixes above. Each stays listed until it is removed.
 ================================  ==========================================================
 Weakness                          Status
 ================================  ==========================================================
-Magnitude bias of H (DR-9, C1)    With a phase step in every block the model shows -8.6 %
-                                  and -10.1 % at lambda 0.998 and 0.999, against -3.2 % and
-                                  -3.4 % on a static channel, with phase errors of 12 and 13
-                                  degrees (specification, section 4.9). The rounding of each
-                                  rotated entry to 14 bits causes it. Keeping each entry's
-                                  rotation remainder in spare state-bank bits reaches about
-                                  1.7 points in the model and is not built.
-Step measurement error (P7, P8)   The vectoring CORDIC measures a constant step with the
-                                  same error of up to 23 2^-20 turns every block, and the
-                                  applied angle can miss the point's angle by up to about
-                                  6. At lambda 0.999 this turns H by several degrees.
+Phase error of H with steps       With a phase step in every block the model's H lags its
+(P7, P8)                          true angle by up to 7.0 and 9.2 degrees at lambda 0.998
+                                  and 0.999 (specification, section 4.9). The vectoring
+                                  CORDIC measures a constant step with the same error of up
+                                  to 23 2^-20 turns every block, and the applied angle can
+                                  miss the point's angle by up to about 6; neither cancels.
 Ignored start in processing       After a core reset, an ignored decision block that starts
                                   between a window's phase snapshot and its commit leaves an
                                   earlier step to be applied one block late.

@@ -210,7 +210,45 @@ time. After ``rst_n`` rises the block writes its initial state and takes its
 first west beat 129 enabled cycles later (cht Channel Tracker Interface,
 section 8). No port takes a transfer while the logic behind it is in reset.
 
-5. Scan
+5. Stall and Stream Rules
+=========================
+
+``stall`` is taken into a port register and holds the whole core in the next
+cycle, with no timing exception. While it is high no beat is taken, the east
+valids are low, and a beat already in the east port register stays there until
+the next enabled cycle, so each beat is presented once (cht Channel Tracker
+Interface, section 4). The latency from a decision beat to its matrix beat is
+22 enabled cycles for every bin, stalls or not, and the phasor beat of a
+decision block comes 2 enabled cycles after its pair 0 beat.
+
+The modem must keep the following rules, all counted in enabled cycles. The
+testbench asserts every one of them, and the behaviour of the block outside
+them is not specified.
+
+==========================  ==================================================  ==============
+Rule                        Limit                                               Interface
+==========================  ==================================================  ==============
+Bin blocks                  256 beats with pair index 0 to 255, starts at       5.1
+                            least 288 cycles apart, parity alternating
+Decision delay              each decision beat 8 to 480 cycles after the bin    5.2
+                            beat of the same parity and pair index
+Gap between decision        pair 0 at least L = 4 cycles after pair 255 of      5.2
+blocks                      the previous decision block
+Guard bursts                32 beats, guard_valid low in the cycle before,      5.5
+                            window starts at least 256 cycles apart
+Guard-window owner          the window of bin block b ends in or after the      5.5
+                            cycle of bin block b - 1's pair 0 beat and at
+                            least 198 cycles before bin block b's pair 0 beat
+==========================  ==================================================  ==============
+
+Each guard window belongs to the next bin block, and carries the guard interval
+ahead of that block's data. A decision block applies the phase steps of the
+windows of its own bin block and earlier ones, never of a later block, at any
+decision delay in the range. At the minimum block spacing of 288 cycles a
+window must therefore end within the first 90 cycles after the pair 0 beat of
+the bin block before its own.
+
+6. Scan
 =======
 
 The block has 16 scan chains, each within one clock domain: chains 0 to 14 on
@@ -221,7 +259,7 @@ from the netlist and shifts patterns through all 16. ``scan_en`` high selects
 shift, with both clocks at 100 MHz. The four flip-flops of the two reset
 synchronizers are not on a chain.
 
-6. Static IR Drop
+7. Static IR Drop
 =================
 
 The specification's limit of 3% of the supply per rail covers the drop from the

@@ -458,9 +458,9 @@ Bank flag      bin block start and       They never meet under the stream rules,
                decision pair 0 of one    decision block starts at most 480 cycles after its
                parity                    bins and the next bin block of its parity starts at
                                          least 576 cycles after them.
-Bank flag      bin pair 255 and decision The decision pair 0 beat reads the flag as it was
-               pair 0 in one cycle       before the cycle, so after a core reset a decision
-                                         block that trails its bins by exactly 255 cycles
+Bank flag      bin pair 255 and          The decision pair 0 beat reads the flag as it was
+               decision pair 0 in one    before the cycle, so after a core reset a decision
+               cycle                     block that trails its bins by exactly 255 cycles
                                          is ignored.
 Configuration  commit copy and block     Rules a to c of section 7 decide the cycle. A commit
                boundary                  seen in the cycle of a decision block's pair 0 beat
