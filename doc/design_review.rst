@@ -60,11 +60,12 @@ DR-8   Peak lag flip     With paths of 1000 at lag 0 and 900 at    medium    The
                          the lags and the step reads -118 degrees
                          instead of +2.
 DR-9   Phasor magnitude  A Q1.11 phasor saturates 1.0 to           medium    Phasors are Q2.10 so that 1.0 is        lambda_static,
-                         2047/2048, so H settles at 0.954 of its             exact, a zero angle gives exactly (1,   passed
-                         size at lambda 0.99 and at 0.672 at                 0), and the CORDIC output never
-                         0.999, while rounded phasors above 1.0              exceeds magnitude 1.0. The
-                         let H grow until it saturates.                      specification states the worst bias
-                                                                             over the lambda range.
+                         2047/2048, so H settles at 0.954 of its             exact, and a zero angle gives exactly   phase_step,
+                         size at lambda 0.99 and at 0.672 at                 (1, 0). Since the closure a phasor may  passed
+                         0.999, while rounded phasors above 1.0              exceed 1.0 by up to 2^-10, and a
+                         let H grow until it saturates.                      running excess keeps the product of
+                                                                             the applied phasors within 2^-10 of
+                                                                             1.0 (C1).
 DR-10  Clock gates       About 310 gates of 32 flip-flops beside   medium    The gates sit at one depth beside       run 005 and
        against skew and  ungated sinks showed 84 to 330 ps of                their clusters, the ungated sinks are   sign-off
        insertion         gated against ungated skew with the tree            balanced to the gated leaves, and
