@@ -13,7 +13,7 @@ and are listed in the following table.
 File                    Content
 ======================  ==============================================================
 ``cht.gds``             layout, standard cells as instances, SRAMs as their abstracts
-``cht.lef``             abstract: 152.496 x 152.28 um, 625 signal pins, VDD and VSS
+``cht.lef``             abstract: 153.36 x 153.09 um, 625 signal pins, VDD and VSS
 ``cht_ss.lib``          timing model at SS, 0.63 V, 100 C
 ``cht_ff.lib``          timing model at FF
 ``cht.v``               netlist of the final layout, scan chains stitched
@@ -46,7 +46,7 @@ checks write their logs into ``build/views``.
 2. Placement and Supply
 =======================
 
-The outline is a rectangle of 152.496 x 152.28 um. Pins sit on the edge of
+The outline is a rectangle of 153.36 x 153.09 um. Pins sit on the edge of
 their interface as given in the cht Channel Tracker Interface, section 2: the
 west edge holds the bin, decision, guard and stall pins, the east edge the
 matrix and phasor pins, and the north edge the clock, reset, register and scan
@@ -134,8 +134,8 @@ scan_in, scan_out  13         135.420        135.612
 scan_in, scan_out  14         145.308        145.500
 =================  =========  =============  ============
 
-Signals are routed on M2 to M7 inside the block. The supply pins are the 82 M9
-straps of each net, 0.48 um wide at a pitch of 1.8 um for each net, running
+Signals are routed on M2 to M7 inside the block. The supply pins are the M9
+straps, 83 of VDD and 84 of VSS, 0.48 um wide at a pitch of 1.8 um for each net, running
 north to south over the whole block. The top connects to them on M9 or through
 its own straps above. The LEF blocks every routing layer over the whole outline.
 

@@ -504,7 +504,7 @@ East ports     matrix beat and phasor    They are separate ports and may be pres
 10. Pin Order
 =============
 
-The pins lie on three edges of the 152.496 x 152.28 um outline, and the south
+The pins lie on three edges of the 153.36 x 153.09 um outline, and the south
 edge, along which the SRAMs lie, has none. Each pin is a rectangle 0.084 um
 deep and 0.024 um wide on its layer, at the die edge and centred on a routing
 track. The layer, pitch and order of each edge are given in the following

@@ -743,43 +743,43 @@ gates and SRAM enables.
 10.1 Area and Core Size
 -----------------------
 
-The die is fixed at 152.496 x 152.28 um (23,222 um2), the outline of the
-signed-off layout of run 009, within the die-area goal of 23,500 um2. It is a
-setting of the floorplan, so a change of the netlist does not move the
-abstract. The core lies 2.16 um inside each die edge, a whole number of sites
-and rows that leaves room for the pins. The outline and its utilization are
-derived in the following table from the figures measured in runs 002 and 009.
+The die is a setting of the floorplan, so a change of the netlist does not move
+the abstract. The closure's phasor change grew the synthesized cells by 14%
+(runs 011 and 012), so the outline at 54% utilization of the final netlist,
+about 26,600 um2, lies beyond the die-area goal of 23,500 um2. The die is
+therefore the largest outline of whole sites and rows within the goal, 153.36
+x 153.09 um. The core lies 2.16 um inside each die edge, which leaves room for
+the pins. The outline and its utilization are derived in the following table
+from the figures measured in runs 012 and 013, which share one layout.
 
 =======================================  ====================================  ========
 Item                                     Figure                                Run
 =======================================  ====================================  ========
-Die                                      152.496 x 152.28 um, 23,222 um2       009
-Core, die less 2.16 um on each side      148.176 x 147.96 um, 21,924 um2       009
-Sites and rows                           2,744 sites of 0.054 um, 548 rows
+Die                                      153.36 x 153.09 um, 23,478 um2        012
+Core, die less 2.16 um on each side      149.04 x 148.77 um, 22,173 um2        012
+Sites and rows                           2,760 sites of 0.054 um, 551 rows
                                          of 0.27 um
-Core aspect ratio                        0.999, within 0.8 to 1.25
+Core aspect ratio                        0.998, within 0.8 to 1.25
 SRAMs, 6 x 16.72 x 21.6 um               2,167 um2
-Synthesized cells, flops as scan flops   55,415 cells, 8,779 um2               002
-Routed cells                             67,595 cells, 9,809 um2               009
-Taps                                     3,735 cells, 109 um2                  009
-Utilization, cells, taps and SRAMs       (9,918 + 2,167) / 21,924 = 55.1%      009
-Growth, synthesis to routed with taps    9,918 / 8,779 = 1.13                  002, 009
+Synthesized cells, flops as scan flops   63,425 cells, 10,059 um2 projected    012
+                                         as 61.0% after routing
+Placed utilization                       56.6%                                 012
+Routed cells, taps and fill left out     72,906 cells                          013
+Routed cells and 3,751 taps              76,657 cells, 11,023 um2              013
+Utilization, cells, taps and SRAMs       (11,023 + 2,167) / 22,173 = 59.5%     013
 =======================================  ====================================  ========
 
 The floorplan script sums the cell area of the netlist with its flops counted
-as scan flops, adds the growth of 13% and the SRAMs, and stops with an error
-when the sum exceeds 57% of the core. The netlist of run 002 projects to
-(8,779 x 1.13 + 2,167) / 21,924 = 55.1%, the utilization that run 009
-measured after routing. The limit of 57% is the top of the band of 54% +- 3%
-to which the floorplan check holds the placed design, and run 009 routed at
-55.1% with no overflow. The script also logs the cells alone over the core
-(40.0%) and the cells with the SRAMs (49.9%).
-
-The plan's first estimate of a 136 um square core, from 10,000 scan flops and
-38,000 other cells, fell 29% short of the first synthesis (run 001) and no
-longer applies. The growth measured at placement also set G. At G = 64, the
-smallest value that the plan allows with this hardware, the block has 67,595
-placed cells (run 009), so G stays at 64.
+as scan flops, adds a growth of 13% (measured from synthesis to routing in
+runs 002 and 009) and the SRAMs, and stops with an error when the sum exceeds
+63% of the core. The limit leaves the closure's netlist, projected at 61.0%,
+the room in which runs 011 and 012 routed without overflow or DRC markers, and
+stops a larger one. The placed design is held to 54% +- 3% by the floorplan
+check and is at 56.6%, so the target of 54% is missed by 2.6 points within the
+tolerance. The plan's first estimate of a 136 um square core, from 10,000 scan
+flops and 38,000 other cells, fell 29% short of the first synthesis (run 001).
+At G = 64, the smallest value that the plan allows with this hardware, the
+block has 72,906 placed cells (run 013), so G stays at 64.
 
 10.2 SRAM Row and Pin Channels
 ------------------------------
@@ -793,17 +793,17 @@ gives the pin nets 138 vertical tracks on M3, 104 on M5 and 78 on M7 to leave
 northwards, about 2.3 tracks a pin.
 
 The sizes of the row in the fixed core are given in the following table, with
-the cell area of run 009.
+the cell area of run 013.
 
 ===================  ======================================================================
 Item                 Size
 ===================  ======================================================================
 Macro and channel    16.72 + 5.0 = 21.72 um wide, 21.6 um high
-Row length           6 x 21.72 = 130.3 um of the 148.176 um core width, 17.8 um left at
+Row length           6 x 21.72 = 130.3 um of the 149.04 um core width, 18.7 um left at
                      the east end
-Row height           21.6 um (80 rows), 14.6% of the 147.96 um core height
-Area left for cells  21,924 - 6 x 21.72 x 21.6 = 19,109 um2
-Cell density there   9,918 um2 of routed cells and taps, 51.9%
+Row height           21.6 um (80 rows), 14.5% of the 148.77 um core height
+Area left for cells  22,173 - 6 x 21.72 x 21.6 = 19,358 um2
+Cell density there   11,023 um2 of routed cells and taps, 56.9%
 ===================  ======================================================================
 
 10.3 Pins
@@ -811,7 +811,7 @@ Cell density there   9,918 um2 of routed cells and taps, 51.9%
 
 Pins sit on the edge of their interface, and the south edge has none. On the
 west and east edges the pins lie between 26.84 um, 2 um above the keep-out
-north of the SRAM row, and 148.12 um, 2 um below the top of the core, so the
+north of the SRAM row, and 148.12 um, 2.81 um below the top of the core, so the
 pin channels stay free of them. Every pitch is a whole number of routing
 tracks, and the pin spacing on each edge is given in the following table.
 
