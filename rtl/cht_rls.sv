@@ -666,9 +666,21 @@ module cht_rls #(
     end
   end
 
-  // Written with the P of the same slot
+  // Head of the queue, written with the P of the same slot. A pointer value
+  // past the last entry never occurs and reads entry 0.
+  logic [31:0] carry_head;
+
+  always_comb begin
+    carry_head = carry_queue[0];
+    for (int q = 1; q < QUEUE; q++) begin
+      if (queue_read == QUEUE_BITS'(q)) begin
+        carry_head = carry_queue[q];
+      end
+    end
+  end
+
   always_ff @(posedge stage_clock[WRITE_P]) begin
-    carry_wdata <= carry_queue[queue_read];
+    carry_wdata <= carry_head;
   end
 
   // ==========================================================================
