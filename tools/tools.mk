@@ -70,6 +70,7 @@ endef
 # $(call simulate,TOP,FILES,PLUSARGS,LOG,SEED)
 define simulate
 $(SIMULATOR) sim --top $1 --seed $5 $2 $3 > $4 2>&1 || { tail -20 $4; exit 1; }
+grep -q "^BENCH PASS" $4 || { tail -20 $4; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
