@@ -62,7 +62,8 @@ cases:
 # Simulation
 # ------------------------------------------------------------------------------
 SIM_DIR   := build/sim
-SIM_FILES := $(wildcard sim/*.sv) $(RTL_FILES) tb/cht_tb.sv
+# The clock-gate cell's model comes from the kit
+SIM_FILES := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard sim/*.sv) $(RTL_FILES) tb/cht_tb.sv
 TEST      ?= workload
 SEED      ?= 1
 
