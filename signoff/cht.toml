@@ -86,20 +86,23 @@ reason = "no register has a field above bit 16; writes ignore the upper bits"
 # utilization figure comes from scripts/utilization.py)
 [[fault]]
 name    = "floorplan_targets"
-build   = "cp tests/cases/floorplan_bad.def build/pnr/final/cht.def"
-command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+build   = "cp tests/cases/floorplan_bad.def build/pnr/detail_place/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
+needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  SRAM row order"
 
 [[fault]]
 name    = "scan_targets"
-build   = "cp tests/cases/floorplan_bad.def build/pnr/final/cht.def"
-command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+build   = "cp tests/cases/floorplan_bad.def build/pnr/detail_place/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
+needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  scan chains"
 
 [[fault]]
 name    = "utilization"
-build   = "cp tests/cases/floorplan_bad.def build/pnr/final/cht.def"
-command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+build   = "cp tests/cases/floorplan_bad.def build/pnr/detail_place/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
+needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  utilization"
 
 # Stall slack by kind of load (scripts/stall_slack.tcl)
@@ -198,6 +201,7 @@ says    = "no reason known for the exception"
 # Pin order (scripts/check_floorplan.py against the written order in flow/settings.tcl)
 [[fault]]
 name    = "pin_order"
-build   = "python3 tests/gen/swap_pin_buses.py build/pnr/final/cht.def build/pnr/final/cht.def"
-command = "python3 scripts/check_floorplan.py build/pnr/final/cht.def"
+build   = "python3 tests/gen/swap_pin_buses.py build/pnr/detail_place/cht.def build/pnr/detail_place/cht.def"
+command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
+needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  pin order west"

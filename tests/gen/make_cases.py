@@ -740,15 +740,15 @@ def run_commit():
 
 
 class SteppedChannel(Channel):
-    """Channel whose phase rises by a fixed angle at each of a list of times."""
+    """Channel with a phase drift that also rises by a fixed angle at each of a list of times."""
 
-    def __init__(self, rng, taps, noise, jumps, jump_degrees):
-        super().__init__(rng, taps, [[0.0, 0.0], [0.0, 0.0]], noise)
+    def __init__(self, rng, taps, noise, jumps, jump_degrees, drift_degrees):
+        super().__init__(rng, taps, drift_degrees, noise)
         self.jumps = jumps
         self.jump = math.radians(jump_degrees)
 
     def phase(self, r, s, time):
-        return self.start[r][s] + self.jump * sum(1 for jump in self.jumps if time >= jump)
+        return super().phase(r, s, time) + self.jump * sum(1 for jump in self.jumps if time >= jump)
 
 
 def phasor_degrees(word, cs):
@@ -760,7 +760,10 @@ def run_ownership():
     scenario = Scenario("ownership", 1111)
     rng = scenario.rng
     jumps = []
-    channel = SteppedChannel(rng, [(0, random_matrix(rng, 0.3))], 0.002, jumps, 90.0)
+    # A drift of 1 to 2 degrees a block keeps every pending angle and phasor busy,
+    # so that each of the commit's cases converts a real step
+    drifts = [[rng.uniform(1.0, 2.0) for _ in range(2)] for _ in range(2)]
+    channel = SteppedChannel(rng, [(0, random_matrix(rng, 0.3))], 0.002, jumps, 90.0, drifts)
     modem = Modem(scenario, channel, QPSK)
 
     # Each segment holds the phase for three blocks and raises it by 90 degrees from its

@@ -153,11 +153,11 @@ def vector(path):
 
 
 def slvt(path):
-    """Every LVT cell of the layout becomes its SLVT twin."""
+    """Every LVT and RVT cell of the layout becomes its SLVT twin."""
     text = read(path)
-    count = len(re.findall(r"_ASAP7_75t_L\b", text))
-    write(path, re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_SL", text))
-    return f"{count} LVT cells of {path} swapped to SLVT"
+    count = len(re.findall(r"_ASAP7_75t_[LR]\b", text))
+    write(path, re.sub(r"_ASAP7_75t_[LR]\b", "_ASAP7_75t_SL", text))
+    return f"{count} LVT and RVT cells of {path} swapped to SLVT"
 
 
 def main():
