@@ -4,18 +4,18 @@ cht,bench_latency_max_cycles,22
 cht,bench_latency_min_cycles,22
 cht,bench_tracked_bins,64
 cht,bench_update_interval_cycles,4
-cht,cell_area_um2,9809.38
-cht,core_area_um2,21924.1
-cht,die_area_um2,23222.1
+cht,cell_area_um2,10982
+cht,core_area_um2,22173
+cht,die_area_um2,23478
 cht,excepted_endpoints,480
 cht,exceptions,14
-cht,hold_slack_ns,0.010753
+cht,hold_slack_ns,0.010201
 cht,latency_spread_cycles,0
 cht,max_delays_ns,1.136
 cht,period_ns,1.136
-cht,power_mw,48.5802
-cht,setup_slack_ns,0.039696
-cht,synth_cells,55409
-cht,timed_endpoints,40818
+cht,power_mw,48.915
+cht,setup_slack_ns,0.038005
+cht,synth_cells,63093
+cht,timed_endpoints,46826
 cht,update_slot_product,256
-cht,wire_length_um,323305
+cht,wire_length_um,367290

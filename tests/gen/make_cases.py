@@ -760,10 +760,11 @@ def run_ownership():
     scenario = Scenario("ownership", 1111)
     rng = scenario.rng
     jumps = []
-    # A drift of 1 to 2 degrees a block keeps every pending angle and phasor busy,
-    # so that each of the commit's cases converts a real step
-    drifts = [[rng.uniform(1.0, 2.0) for _ in range(2)] for _ in range(2)]
-    channel = SteppedChannel(rng, [(0, random_matrix(rng, 0.3))], 0.002, jumps, 90.0, drifts)
+    # Stream 1 drifts by 1 to 2 degrees a block, so that each of the commit's cases
+    # converts a real step, while stream 0 holds still and, with no noise, converts
+    # angles of exactly zero beside them.
+    drifts = [[0.0, rng.uniform(1.0, 2.0)] for _ in range(2)]
+    channel = SteppedChannel(rng, [(0, random_matrix(rng, 0.3))], 0.0, jumps, 90.0, drifts)
     modem = Modem(scenario, channel, QPSK)
 
     # Each segment holds the phase for three blocks and raises it by 90 degrees from its
@@ -787,10 +788,13 @@ def run_ownership():
     for number, (delay, position) in enumerate(plan):
         if position == 3:
             jumps.append(start + BLOCK * number - 32)
+    # In the first segment, where steps wait for the decision block before their
+    # owner, the second block sends no guard burst, so the third decision block finds
+    # no new phasor handed on and must apply none.
     scenario.expected_turns = []
     for number, (delay, position) in enumerate(plan):
         block_start = start + BLOCK * number
-        modem.block(block_start, delay)
+        modem.block(block_start, delay, guard=(number != 1))
         if delay is not None:
             scenario.expected_turns.append((block_start + delay, 90.0 if position == 3 else 0.0))
     scenario.finish()
