@@ -693,7 +693,10 @@ def run_saturation():
     scenario = Scenario("saturation", 808)
     rng = scenario.rng
     scenario.commit(100, lam=0.9)
-    channel = Channel(rng, [(0, random_matrix(rng, 0.3))], [[0.0, 0.0], [0.0, 0.0]], 0.0)
+
+    # Stream 1's guard drifts while stream 0's holds still with no noise, so each
+    # window converts angles of exactly zero beside angles that are not
+    channel = Channel(rng, [(0, random_matrix(rng, 0.3))], [[0.0, 3.0], [0.0, 3.0]], 0.0)
     modem = Modem(scenario, channel, QPSK)
     full_bins = [[(2047, -2048), (-2048, 2047)] for _ in range(512)]
     zero = [[(0, 0), (0, 0)] for _ in range(512)]
@@ -788,13 +791,14 @@ def run_ownership():
     for number, (delay, position) in enumerate(plan):
         if position == 3:
             jumps.append(start + BLOCK * number - 32)
-    # In the first segment, where steps wait for the decision block before their
-    # owner, the second block sends no guard burst, so the third decision block finds
+    # In the last segment, where steps wait for the decision block before their
+    # owner, its second block sends no guard burst, so a later decision block finds
     # no new phasor handed on and must apply none.
+    skipped = len(plan) - 3
     scenario.expected_turns = []
     for number, (delay, position) in enumerate(plan):
         block_start = start + BLOCK * number
-        modem.block(block_start, delay, guard=(number != 1))
+        modem.block(block_start, delay, guard=(number != skipped))
         if delay is not None:
             scenario.expected_turns.append((block_start + delay, 90.0 if position == 3 else 0.0))
     scenario.finish()
