@@ -242,6 +242,9 @@ Cell count                        The block is over the estimate of 48,000 place
                                   at the smallest G that the plan allows with the same
                                   hardware; the figure of the final layout and what it
                                   counts are in the README.
-Three mutants                     Survivors 27, 91 and 102 change registers whose new values
-                                  are never used, so no test at the ports can catch them.
+Three mutants                     Survivors 90 and 109 load registers whose new values are
+                                  never read, so no test can catch them. Survivor 104 (the
+                                  zero flag of a conversion) acts only when a measured step
+                                  cancels the pending residue exactly, which no run sets up
+                                  (run 013).
 ================================  ==========================================================

@@ -750,7 +750,7 @@ about 26,600 um2, lies beyond the die-area goal of 23,500 um2. The die is
 therefore the largest outline of whole sites and rows within the goal, 153.36
 x 153.09 um. The core lies 2.16 um inside each die edge, which leaves room for
 the pins. The outline and its utilization are derived in the following table
-from the figures measured in runs 012 and 013, which share one layout.
+from the figures measured in runs 012 and 013.
 
 =======================================  ====================================  ========
 Item                                     Figure                                Run
@@ -761,25 +761,25 @@ Sites and rows                           2,760 sites of 0.054 um, 551 rows
                                          of 0.27 um
 Core aspect ratio                        0.998, within 0.8 to 1.25
 SRAMs, 6 x 16.72 x 21.6 um               2,167 um2
-Synthesized cells, flops as scan flops   63,425 cells, 10,059 um2 projected    012
-                                         as 61.0% after routing
-Placed utilization                       56.6%                                 012
-Routed cells, taps and fill left out     72,906 cells                          013
-Routed cells and 3,751 taps              76,657 cells, 11,023 um2              013
-Utilization, cells, taps and SRAMs       (11,023 + 2,167) / 22,173 = 59.5%     013
+Synthesized cells, flops as scan flops   63,099 cells, 10,041 um2 projected    013
+                                         as 60.9% after routing
+Placed utilization                       56.5%                                 013
+Routed cells, taps and fill left out     73,813 cells                          013
+Routed cells and 3,751 taps              77,564 cells, 11,091 um2              013
+Utilization, cells, taps and SRAMs       (11,091 + 2,167) / 22,173 = 59.8%     013
 =======================================  ====================================  ========
 
 The floorplan script sums the cell area of the netlist with its flops counted
 as scan flops, adds a growth of 13% (measured from synthesis to routing in
 runs 002 and 009) and the SRAMs, and stops with an error when the sum exceeds
 63% of the core. The limit leaves the closure's netlist, projected at 61.0%,
-the room in which runs 011 and 012 routed without overflow or DRC markers, and
+the room in which runs 011 to 013 routed without overflow or DRC markers, and
 stops a larger one. The placed design is held to 54% +- 3% by the floorplan
-check and is at 56.6%, so the target of 54% is missed by 2.6 points within the
+check and is at 56.5%, so the target of 54% is missed by 2.5 points within the
 tolerance. The plan's first estimate of a 136 um square core, from 10,000 scan
 flops and 38,000 other cells, fell 29% short of the first synthesis (run 001).
 At G = 64, the smallest value that the plan allows with this hardware, the
-block has 72,906 placed cells (run 013), so G stays at 64.
+block has 73,813 placed cells (run 013), so G stays at 64.
 
 10.2 SRAM Row and Pin Channels
 ------------------------------
@@ -803,7 +803,7 @@ Row length           6 x 21.72 = 130.3 um of the 149.04 um core width, 18.7 um l
                      the east end
 Row height           21.6 um (80 rows), 14.5% of the 148.77 um core height
 Area left for cells  22,173 - 6 x 21.72 x 21.6 = 19,358 um2
-Cell density there   11,023 um2 of routed cells and taps, 56.9%
+Cell density there   11,091 um2 of routed cells and taps, 57.3%
 ===================  ======================================================================
 
 10.3 Pins

@@ -20,16 +20,24 @@ Run    Subject                              Stage        WNS (ps)    TNS (ns)  H
 008    supply mesh on M8 and M9             routing      +28.2       0         +11.8              0      55 %
 009    full sign-off                        sign-off     +39.7       0         +10.8              0      55.1 %
 010    make signoff, clean checkout         sign-off     +39.7       0         +10.8              0      55.1 %
+011    closure netlist, run 009 outline     routing      +26.1       0         +12.5              0      57.4 %
+012    largest outline within the goal      routing      +25.0       0         +11.8              0      56.6 %
+013    full sign-off of the closure         sign-off     +38.0       0         +10.2              0      59.8 %
+014    release, clean checkout              sign-off     @S14@       0         @H14@              0      @U14@
 =====  ===================================  ===========  ==========  ========  =================  =====  ===========
 
-Global route overflow was 0 in runs 006 to 010 (edges over their reserve:
-615 in run 006, 38 in run 008). Run 006's setup and hold are the sign-off
+Global route overflow was 0 in runs 006 to 014 (edges over their reserve:
+615 in run 006, 38 in run 008, 20 in run 012). Runs 011 and 012 give the
+placed utilization, runs 013 and 014 the routed one. Run 006's setup and hold are the sign-off
 command's; run 008's are the flow's own.
 
 RTL freeze
 ==========
 
-The RTL was frozen at commit 04d9efe, after the fan-out fixes of run 002.
-No RTL file has changed since; runs 003 to 010 use that RTL. A later RTL change
-needs a reason from a report, a review or a failing test, named in its commit
-message.
+The RTL was frozen at commit 04d9efe, after the fan-out fixes of run 002, and
+runs 003 to 010 use that RTL. The closure changed it for the reasons named in
+each commit: the phasor selection and the guard-window owner (4774ff6), the
+faults that the review of that change found (46c79c5), the rotation carry
+(efec96e) and the carry queue's read (9dca175). Runs 011 to 014 use the RTL of
+those commits, the last from run 013 on. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message.

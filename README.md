@@ -7,65 +7,77 @@ inverse-correlation state P of G = 64 tracked bins by exponentially weighted
 recursive least squares, rotating H by phase steps measured on the Golay guard
 interval, and sends each updated matrix and the block's four phasors to the
 equalizer. The state sits in four 128x64 SRAMs and the received bins wait in two
-more. The specification is [doc/specification.rst](doc/specification.rst) and
-the port-level behaviour [doc/interface.rst](doc/interface.rst).
+more. The specification is [doc/specification.rst](doc/specification.rst), the
+port-level behaviour [doc/interface.rst](doc/interface.rst) and the hand-off
+[doc/integration.rst](doc/integration.rst).
 
 ![Layout of cht: six SRAMs on the south edge, logic above](doc/cht_layout.png)
 
 ## Targets and results
 
-The block is signed off: the full sign-off run recorded in
-[runs/009_signoff.rst](runs/009_signoff.rst), on the layout of commit 3e5c516,
-ended in SIGNOFF PASS, and the project's own checks (`make checks`) passed on
-the same layout. `make signoff` from a clean checkout of commit 62965b9
-repeated both with identical figures
-([runs/010_clean_checkout_signoff.rst](runs/010_clean_checkout_signoff.rst)).
-The figures below come from those runs.
+The figures below come from run 013
+([runs/013_closure_signoff.rst](runs/013_closure_signoff.rst)), the sign-off
+of the layout built from the RTL and flow of commit 9dca175, and from the own
+checks of `make checks` on the same layout. Every check that judges the layout,
+the netlist and the constraints passed there; the fault check failed on two of
+its own entries, which were mended, and the fault, bench, coverage, gate-level
+and mutant checks then passed in partial runs with `--record`. The release run,
+`make signoff` from a clean checkout followed by `signoff run --release`, is
+recorded in runs/ as run 014.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +39.7 ps at SS, +373.6 ps at FF | sign-off slack |
-| Hold | met at FF and SS, 8 ps uncertainty | +10.8 ps at FF, +28.4 ps at SS | sign-off slack |
-| Configuration clock | 110 MHz, asynchronous | timed in both modes; 120 crossings, all listed and of their scheme | sign-off slack, crossings |
-| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets, port-register skew 6.5 ps | sign-off sdc, clocks |
-| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, 12 runs |
-| Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles (product 256) | testbench workload |
-| Stall | one cycle from its register to every load, no exception | slack +255.5 ps to registers, +248.2 ps to clock gates, +589.1 ps to SRAM enables | scripts/stall_slack.tcl |
-| Clock skew | at most 80 ps | 14.9 ps | sign-off clocks |
-| Insertion delay | at most 350 ps | 187.5 ps | sign-off clocks |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains | sign-off, scan shift check |
-| Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization | die 152.50 x 152.28 um, core aspect 0.999, 55.1 % | sign-off placement |
-| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 | sign-off routing, floorplan check |
-| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.6 mW | sign-off ir |
-| SLVT share | at most 35 % of cells | 10.0 % | scripts/slvt_share.py |
-| Size | about 48,000 placed instances (estimate) plus six SRAMs | 67,595 placed cells at G = 64 | sign-off placement |
-| Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.0 %, branches 97.1 %, mutants 29 of 30 and 18 of 20 | sign-off coverage, mutants |
+| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +38.0 ps at SS, +330.0 ps at TT, +366.5 ps at FF; shift mode +920.7 ps at SS | sign-off slack, run 013 |
+| Hold | met at FF and SS, 8 ps uncertainty | +10.2 ps at FF, +20.2 ps at TT, +26.8 ps at SS | sign-off slack, run 013 |
+| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme | sign-off slack and crossings, run 013 |
+| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets; delivered as numbers against the clock pins | sign-off sdc, run 013; `make views` |
+| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, 12 runs, run 013 |
+| Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload, run 013 |
+| Stall | one cycle from its register to every load, no exception | slack +266.6 ps to registers, +206.9 ps to clock gates, +354.3 ps to SRAM enables | `make checks`, run 013 |
+| Clock skew | at most 80 ps | 25.2 ps; port-register skew 13.7 ps | sign-off clocks, run 013 |
+| Insertion delay | at most 350 ps | 188.8 ps | sign-off clocks, run 013 |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains | sign-off, scan shift check, run 013 |
+| Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization; die at most 23,500 um2 (goal) | die 153.36 x 153.09 um (23,478 um2), core aspect 0.998, 56.5 % placed, 59.8 % routed | floorplan check and sign-off placement, runs 012, 013 |
+| Pin order | written for every edge | placed from the written tables, checked in order, layer, track and pitch | floorplan check, run 013 |
+| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 | sign-off routing, floorplan check, run 013 |
+| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.9 mW, 39.0 mW of it SRAMs | sign-off ir, run 013 |
+| SLVT share | at most 35 % of cells | 8.0 % | `make checks`, run 013 |
+| Size | about 48,000 placed instances (estimate) plus six SRAMs | 73,813 placed standard cells without taps and fill (77,564 with the 3,751 taps), 63,093 at synthesis | sign-off placement, run 013 |
+| Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.2 %, branches 97.0 %, mutants 30 of 30 and 17 of 20 | sign-off coverage and mutants, run 013 |
+| Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda | at most 1.84 points (lambda 0.999) | `python3 model/bias.py`, commit efec96e |
 
-DRC and LVS pass (no marker beyond a stock block's), the final netlist is
-proved equal to the synthesized one and to the RTL, and gate-level simulation
-of all twelve runs passes on both netlists. Paths through the SRAMs and the
+All figures of run 013 come from the layout of commit 9dca175 (the RTL and flow; later commits change tests and documents). DRC and LVS
+pass, the final netlist is proved equal to the RTL, and gate-level simulation
+of the twelve runs passes on the final netlist. Paths through the SRAMs and the
 SRAM power rest on the kit's typical-only SRAM view and the assumed 4 mW per
 SRAM, so those figures are estimates. `cht` is the only level, so there is no
 hierarchy to time flat.
 
 ## What is closed and what is open
 
-Closed: every check of the sign-off command and every own check listed above.
-The RTL is frozen at commit 04d9efe (runs/README.rst); later RTL changes need a
-reason from a report, a review or a failing test.
+Closed: every check of the sign-off command and every own check in the table
+above, each of which is also planted with a fault that the sign-off run shows
+it catching (`[[fault]]` entries of [signoff/cht.toml](signoff/cht.toml)). The
+findings of every review, with the test or run that covers each, are in
+[doc/design_review.rst](doc/design_review.rst).
 
 Open, each with its reason:
 
-- The cell count is 41 % over the estimate of 48,000 at G = 64, the smallest G
-  that the plan allows with this hardware (runs 001 and 003). Nothing was cut
-  to reach the estimate.
-- The second review's case 3 (trailing decisions taking a later block's phase
-  step) needs the modem's timing of guard intervals against bin blocks and is
-  not fixed (doc/design_review.rst).
+- The block has 73,813 placed standard cells (taps and fill left out), 54 % over against the estimate of 48,000 placed
+  instances, at G = 64, the smallest G that the plan allows with this hardware.
+  Nothing was cut or padded to reach the estimate. Area recovery (time-shared
+  P-update multipliers, the P, u and 1/lambda delay lines) is later work.
+- The placed utilization is 56.5 %, 2.5 points above the 54 % target and within
+  the floorplan check's tolerance of 3 points. The 54 % outline of the final
+  netlist (about 26,600 um2) lies beyond the die-area goal, so the die is the
+  largest outline within the goal (run 012).
+- H lags its true angle by up to 9 degrees at lambda 0.999 with a phase step in
+  every block, from the fixed error of the vectoring CORDIC for a constant step
+  (doc/specification.rst, section 4.9).
 - The clock gates are not at one depth, as the plan's clock structure asks;
   skew and insertion meet their limits without it (run 005).
-- The magnitude bias of H with a phase step in every block reaches -42 % at
-  lambda 0.999 (doc/specification.rst, section 4.9).
+- Weaknesses found by probes and reviews that stay listed are in
+  doc/design_review.rst, section 5.
 
 ## Building
 
@@ -74,19 +86,26 @@ Open, each with its reason:
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist `build/synth/cht.v` |
-| `make placed` | floorplan, power grid, placement and scan (`build/pnr/detail_place`) |
-| `make finish` | clock tree, routing, ECO and the final layout with GDS (`build/pnr/final`) |
-| `make views` | hand-off views: LEF, SS and FF Liberty, SPEF, netlist, SDC, GDS (`build/views`) |
-| `make signoff` | the whole flow, the sign-off command and the own checks |
-| `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, stall slack, scan shift through every chain, four-state simulation |
-| `make cases` | regenerates the testbench cases from the model |
+| `make floorplan`, `pdn`, `placed` | floorplan with the pins from the written order, power grid, placement and scan chains (`build/pnr/detail_place`) |
+| `make cts_trial`, `cts`, `route`, `eco`, `finish` | clock tree, routing, ECO and the final layout with GDS (`build/pnr/final`) |
+| `make views` | hand-off views from the final layout: GDS, LEF, SS and FF Liberty, SPEF, netlist and stand-alone constraints for both modes at both corners (`build/views`), then `make check-views` |
+| `make check-views` | checks of the views: `check-abstract` (LEF pins against the layout), `check-liberty` (arcs of every port, FF faster than SS), `check-view-sdc` (each constraints file read alone) |
+| `make signoff` | the whole flow, the views, the sign-off command and the own checks |
+| `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, `stall-slack`, `clock-skew`, `scan-sim` (shift through every chain), `xcheck` (four-state run) |
 | `make equivalence`, `make early` | equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make sim TEST=name` | one testbench run of `tests/cases/name` |
+| `make model`, `make cases` | the model's own run, and the testbench cases regenerated from the model |
+| `make picture` | `doc/cht_layout.png` from the final layout |
+
+`python3 model/selftest.py` checks the model's arithmetic against floating
+point and `python3 model/bias.py` prints the bias table of the specification.
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst); everything that names those
-tools stands in `tools/`. It also uses OpenROAD (pictures), KLayout (GDS
-merge), Verilator, Python 3 and ImageMagick. `.ci/run` is the landing check.
+tools stands in `tools/`. It also uses OpenROAD and OpenSTA (pictures and the
+view checks), KLayout (GDS merge), Verilator, Python 3 and ImageMagick.
+`.ci/run` is the landing check.
 
 ## Repository
 
@@ -94,10 +113,10 @@ merge), Verilator, Python 3 and ImageMagick. `.ci/run` is the landing check.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | the project's behavioural model of the SRAM macro |
-| `model/`, `tests/` | bit-exact Python model, case generator and generated cases |
+| `model/`, `tests/` | bit-exact Python model, case generator, fault planter, generated cases and planted bad inputs |
 | `tb/` | top-level testbench, scan shift bench, four-state bench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | layout scripts and settings by stage |
+| `flow/` | layout scripts and settings by stage, with the pin order |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
