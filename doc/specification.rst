@@ -966,12 +966,15 @@ lag_sweep       path delay moving one chip a window and TAU committed through 28
                 61 and 4, so every lag accumulator is both a peak and a reference, and
                 reference delays wrap past 32 and 64
 saturation      full-scale inputs, and constant full-scale decisions at the minimum
-                lambda
+                lambda, with a guard that drifts on stream 1 and holds still on
+                stream 0
 commit          commits in mid-stream under each copy rule, a TAU change, a register
                 write and a second COMMIT while a commit is pending
-ownership       phase held for three blocks and then raised by 90 degrees, with decision
-                delays from 8 to 480, so each decision block turns H by the step of its
-                own bin block and by none of a later one, under random stalls
+ownership       stream 1 drifting and stream 0 still, both raised by 90 degrees after
+                three blocks in each of ten segments with decision delays from 8 to
+                480, so each decision block turns H by the step of its own bin block
+                and by none of a later one; one guard burst left out where steps
+                wait; under random stalls
 phase_step      a constant phase step in every block at LAMBDA 65471 for 320 blocks,
                 under random stalls, which also fall in the cycle after every kind of
                 SRAM read
@@ -1000,5 +1003,8 @@ FIGURE latency_min_cycles N      shortest decision-to-matrix latency in the run
 
 Project scripts cover a scan shift simulation through every chain, a short
 four-state simulation in which no control output is unknown after reset, the
-worst stall slack by class (section 9), and the floorplan and scan targets of
-section 10. They are planned and have not been run.
+worst stall slack by class (section 9), clock skew and insertion, the SLVT
+share, the floorplan, pin-order and scan targets of section 10, and the checks
+of the hand-off views. ``make checks`` runs them on the final layout, and each
+is listed with a planted fault that the sign-off run shows it catching. Their
+results on the released layout are recorded in runs 013 and 014.

@@ -23,7 +23,7 @@ Run    Subject                              Stage        WNS (ps)    TNS (ns)  H
 011    closure netlist, run 009 outline     routing      +26.1       0         +12.5              0      57.4 %
 012    largest outline within the goal      routing      +25.0       0         +11.8              0      56.6 %
 013    full sign-off of the closure         sign-off     +38.0       0         +10.2              0      59.8 %
-014    release, clean checkout              sign-off     @S14@       0         @H14@              0      @U14@
+014    release, clean checkout              sign-off     +38.0       0         +10.2              0      59.8 %
 =====  ===================================  ===========  ==========  ========  =================  =====  ===========
 
 Global route overflow was 0 in runs 006 to 014 (edges over their reserve:

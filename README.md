@@ -15,15 +15,14 @@ port-level behaviour [doc/interface.rst](doc/interface.rst) and the hand-off
 
 ## Targets and results
 
-The figures below come from run 013
-([runs/013_closure_signoff.rst](runs/013_closure_signoff.rst)), the sign-off
-of the layout built from the RTL and flow of commit 9dca175, and from the own
-checks of `make checks` on the same layout. Every check that judges the layout,
-the netlist and the constraints passed there; the fault check failed on two of
-its own entries, which were mended, and the fault, bench, coverage, gate-level
-and mutant checks then passed in partial runs with `--record`. The release run,
-`make signoff` from a clean checkout followed by `signoff run --release`, is
-recorded in runs/ as run 014.
+The block is signed off and released as v1.0. `make signoff` from a clean
+checkout of commit c6e4742 rebuilt it to GDS and ended in SIGNOFF PASS (29
+checks passed), with every own check passing and every figure equal to run
+013's, and `signoff run signoff/cht.toml --release` then passed as well
+([runs/014_release.rst](runs/014_release.rst)). The figures below come from
+run 013 ([runs/013_closure_signoff.rst](runs/013_closure_signoff.rst)), the
+sign-off of the same layout in the working tree, and from `make checks` on it;
+run 014 repeated each of them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -44,7 +43,7 @@ recorded in runs/ as run 014.
 | SLVT share | at most 35 % of cells | 8.0 % | `make checks`, run 013 |
 | Size | about 48,000 placed instances (estimate) plus six SRAMs | 73,813 placed standard cells without taps and fill (77,564 with the 3,751 taps), 63,093 at synthesis | sign-off placement, run 013 |
 | Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.2 %, branches 97.0 %, mutants 30 of 30 and 17 of 20 | sign-off coverage and mutants, run 013 |
-| Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda | at most 1.84 points (lambda 0.999) | `python3 model/bias.py`, commit efec96e |
+| Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda, static column no worse | at most 1.84 points (lambda 0.999); static column unchanged | `python3 model/bias.py`, model of commit efec96e |
 
 All figures of run 013 come from the layout of commit 9dca175 (the RTL and flow; later commits change tests and documents). DRC and LVS
 pass, the final netlist is proved equal to the RTL, and gate-level simulation
