@@ -28,7 +28,7 @@ The parameters of the block are listed in the following table.
 ======  ======  ==============================================================
 Symbol  G = 64  Definition
 ======  ======  ==============================================================
-G       64      tracked bins a block, parameter TRACKED_BINS, 32, 64 or 128
+G       64      tracked bins a block, parameter TRACKED_BINS, 32 or 64
 S       8       bin spacing, 512/G
 L       4       update slot in cycles, 256/G
 U       1       entry units built, max(1, G/64)
@@ -36,7 +36,10 @@ U       1       entry units built, max(1, G/64)
 
 Throughput is one update every L enabled cycles, which is G updates in the 256
 cycles of a block's bins. G = 32 builds the same hardware as G = 64, and G is
-set after the first placement (section 10.1).
+set after the first placement (section 10.1). The update pipeline of release 1.1
+shares its multipliers and carried values over the slot of L >= 4 cycles
+(section 6.1), so the RTL is built at G = 32 or 64; G = 128, with a slot of two
+cycles, is no longer built.
 
 The ports, stream rules and registers are specified in the cht Channel Tracker
 Interface.
@@ -94,6 +97,10 @@ one H entry with three complex multipliers. It is built max(1, G/64) times, and
 each unit serves its entries in turn, so at G = 64 one unit covers the four
 entries of an update in the four-cycle slot. The gain path (u, the denominator,
 the reciprocal, k and the P update) is built once, because it sets the latency.
+The parts of it that can wait share their multipliers over the slot: k is formed
+by two multipliers, k0 in one cycle and k1 in the next, and the P update by two
+multipliers for k u^H, one for the scaling by 1/lambda and one for the keep
+rule, each serving the four parts of P in turn (section 6.1).
 
 3. Number Formats
 =================
@@ -591,8 +598,64 @@ writes back near cycle 28 and is off the latency path. The budget is 25 cycles
 at G = 32 or 64 and 23 at G = 128, where two entry units share the four entries,
 which leaves at least 7 cycles for timing fixes.
 
-The latency of the RTL is 22 enabled cycles for every bin at G = 32 or 64 and
-20 at G = 128. The testbench measures it at G = 64 in every run.
+The latency of the RTL is 22 enabled cycles for every bin at G = 32 or 64. The
+testbench measures it at G = 64 in every run.
+
+6.1 Update Schedule
+-------------------
+
+An update is in stage s in its s-th enabled cycle after its decision beat. In
+stage 1 it issues its SRAM reads, in stage 2 the read data arrives, and in stage
+22 it leaves as the matrix beat, which gives the latency of 22. A stage's
+registers load in the enabled cycle in which an update enters the stage. Tracked
+decision beats are at least L >= 4 enabled cycles apart: four within a block,
+and at least L between the last pair of one decision block and the first pair
+of the next (cht Channel Tracker Interface, section 5.2). Stalls hold every
+register. So an update enters a stage at most once in any four enabled cycles,
+and a register of stage s holds its update's value through stages s to s + 3.
+The pipeline is built on this rule in two ways.
+
+First, a value that is needed in a later stage is carried by registers four
+stages apart instead of one register a stage, and each use reads the register
+whose four stages cover it:
+
+==============  =========================  ======================================
+Value           Registers in stages        Used in stages
+==============  =========================  ======================================
+slot and index  2, 6, 10, 14, 18           1 to 22 (write addresses, matrix index)
+d               2, 3                       3 to 6 (entry unit, u = P d, Re(d^H u))
+lambda          3                          6 (denominator)
+1/lambda        3, 5, 9, 13, 17            17 to 20 (P update)
+P               3, 7, 11, 15; p01 Q in 19  3 (u = P d), 16 to 19 (P update)
+u               5, 9, 13; u1 in 17         5, 13, 14, 15 to 18
+carries         10, 14, 18, 22             23 (P write)
+==============  =========================  ======================================
+
+Second, the steps off the latency path use one set of multipliers for the parts
+of an update in turn, one part an enabled cycle. The gain k forms k0 = u0 r1 in
+stage 13 and k1 = u1 r1 in stage 14 with two multipliers, and rounds each in the
+next stage, so k0 is held in stages 15 to 18 and k1 in stages 16 to 19, where the
+entry unit takes k0 for its entries in stages 15 and 17 and k1 for those in
+stages 16 and 18. The P update (section 4.8) takes its four parts in the order
+p00, p11, p01 I, p01 Q:
+
+=====  ===============================  ==================  ===================
+Part   k u^H products, two multipliers  m = rnd(...)        p' = rnd(m / lambda)
+=====  ===============================  ==================  ===================
+p00    k0r u0r, k0i u0i in stage 15     stage 16            stage 17
+p11    k1r u1r, k1i u1i in stage 16     stage 17            stage 18
+p01 I  k0r u1r, k0i u1i in stage 17     stage 18            stage 19
+p01 Q  k0i u1r, k0r u1i in stage 18     stage 19            stage 20
+=====  ===============================  ==================  ===================
+
+Each part's p' is registered in the next stage, 18 to 21. One multiplier then
+forms the keep rule's products p00' p11' in stage 19, p01r'^2 in stage 20 and
+p01i'^2 in stage 21, and the margin is accumulated from them. The four p' and
+their range test are registered in stage 22, the keep decision in stage 23, and
+the P bank and its carries are written in stage 23 with the new P or with delta
+I. The bank accesses are those of section 7: each state bank is read in stage 1
+and written once (H in stage 22, P in stage 23) in each update, so reads of one
+bank stay L cycles apart, and so do writes; no access is added.
 
 7. Memories
 ===========
@@ -630,9 +693,8 @@ u_state/u_p_off       p01, carries of    [17:0] p01 I, [35:18] p01 Q,    update 
 ====================  =================  ==============================  =============  ================
 
 A carry byte holds cr in its low and ci in its high four bits. The carries of
-an update leave the entry unit before its P is ready, so they wait for the P
-write in a queue of three entries, the most updates in flight between the
-two. Each state bank is read once and written once in every update slot. Reads of one
+an update leave the entry unit before its P is ready, so they are carried to the
+P write in registers four stages apart (section 6.1). Each state bank is read once and written once in every update slot. Reads of one
 bank are at least L >= 2 cycles apart, and so are writes. A read takes the port,
 and a write that meets a read waits one cycle in a holding register, one for
 each bank. A slot is updated once a block, so a read never needs the held write.
