@@ -31,7 +31,7 @@ Symbol  G = 64  Definition
 G       64      tracked bins a block, parameter TRACKED_BINS, 32 or 64
 S       8       bin spacing, 512/G
 L       4       update slot in cycles, 256/G
-U       1       entry units built, max(1, G/64)
+U       1       entry units built, 1 at G = 32 or 64
 ======  ======  ==============================================================
 
 Throughput is one update every L enabled cycles, which is G updates in the 256
@@ -93,9 +93,9 @@ block takes the converted pending angles as its phasors when it starts and
 presents them once as a phasor beat.
 
 The entry unit ``cht_rls_entry`` performs the rotation, error term and update of
-one H entry with three complex multipliers. It is built max(1, G/64) times, and
-each unit serves its entries in turn, so at G = 64 one unit covers the four
-entries of an update in the four-cycle slot. The gain path (u, the denominator,
+one H entry with three complex multipliers. It is built once at G = 32 or 64 and
+serves the four entries of an update in turn, one an enabled cycle, in the
+first four cycles of the slot. The gain path (u, the denominator,
 the reciprocal, k and the P update) is built once, because it sets the latency.
 The parts of it that can wait share their multipliers over the slot: k is formed
 by two multipliers, k0 in one cycle and k1 in the next, and the P update by two
@@ -175,7 +175,8 @@ the entry's last rotation left, 4-bit signed values in [-8, 7]::
 
 The remainder of each rounding is thus kept to 4 bits and added to the entry's
 next rotation. The 32 carry bits of a slot are stored with its P (section 7),
-cleared by the initialization sweep and kept by the keep rule. With
+cleared by the initialization sweep, and the carries of an update's rotation are
+written with its P whether the keep rule writes the new P or delta I. With
 phi = (1024, 0) and zero carries the result equals h and the carries stay zero,
 so a block with nothing pending leaves H unrotated.
 
@@ -594,8 +595,8 @@ Round, saturate, east port register         1       25
 ==========================================  ======  ==========
 
 Rotation and error run beside the gain path and finish by cycle 12. The P update
-writes back near cycle 28 and is off the latency path. The budget is 25 cycles
-at G = 32 or 64 and 23 at G = 128, where two entry units share the four entries,
+is off the latency path; the plan had it write back near cycle 28, and the RTL
+writes it in stage 24 (section 6.1). The budget is 25 cycles at G = 32 or 64,
 which leaves at least 7 cycles for timing fixes.
 
 The latency of the RTL is 22 enabled cycles for every bin at G = 32 or 64. The
@@ -605,34 +606,65 @@ testbench measures it at G = 64 in every run.
 -------------------
 
 An update is in stage s in its s-th enabled cycle after its decision beat. In
-stage 1 it issues its SRAM reads, in stage 2 the read data arrives, and in stage
-22 it leaves as the matrix beat, which gives the latency of 22. A stage's
-registers load in the enabled cycle in which an update enters the stage. Tracked
-decision beats are at least L >= 4 enabled cycles apart: four within a block,
-and at least L between the last pair of one decision block and the first pair
-of the next (cht Channel Tracker Interface, section 5.2). Stalls hold every
-register. So an update enters a stage at most once in any four enabled cycles,
-and a register of stage s holds its update's value through stages s to s + 3.
-The pipeline is built on this rule in two ways.
+stage 1 it issues its SRAM reads from the slot address, in stage 2 the read data
+arrives, and in stage 22 it leaves as the matrix beat, which gives the latency of
+22. A register of stage s is written at the edge that begins stage s, from
+values present in stage s - 1. Tracked decision beats of a block are S/2 pairs
+apart, which is L enabled cycles (four at G = 64, eight at G = 32), and pair 0
+of a decision block comes at least L enabled cycles after pair 255 of the one
+before (cht Channel Tracker Interface, section 5.2). Stalls hold every register.
+So an update enters a stage at most once in any four enabled cycles, and a
+register of stage s holds its update's value through stages s to s + 3. The
+pipeline is built on this rule in two ways. It relies on the stream rules of the
+interface: two decision blocks less than L enabled cycles apart, which the
+interface does not allow, would let one update overwrite the carried values of
+the one before.
 
 First, a value that is needed in a later stage is carried by registers four
 stages apart instead of one register a stage, and each use reads the register
-whose four stages cover it:
+whose four stages cover it. The table lists every value of the gain path and of
+the P update that is held for more than one stage:
 
-==============  =========================  ======================================
-Value           Registers in stages        Used in stages
-==============  =========================  ======================================
-slot and index  2, 6, 10, 14, 18           1 to 22 (write addresses, matrix index)
-d               2, 3                       3 to 6 (entry unit, u = P d, Re(d^H u))
-lambda          3                          6 (denominator)
-1/lambda        3, 5, 9, 13, 17            17 to 20 (P update)
-P               3, 7, 11, 15; p01 Q in 19  3 (u = P d), 16 to 19 (P update)
-u               5, 9, 13; u1 in 17         5, 13, 14, 15 to 18
-carries         10, 14, 18, 22             23 (P write)
-==============  =========================  ======================================
+===============  =========================  =========================================
+Value            Registers in stages        Used in stages
+===============  =========================  =========================================
+slot and index   2, 6, 10, 14, 18           2 to 21; slot from the address in 1
+write addresses  22 (slot), 22 (index)      22 (H write, matrix index), 24 (P write)
+d                2, 3                       3 to 6 (entry unit, u = P d, Re(d^H u))
+y, H, carries    3                          3 to 6 (entry unit)
+read
+phasors          3                          3 to 6 (entry unit)
+lambda           3                          6 (denominator)
+1/lambda         3, 5, 9, 13, 17            17 to 20 (P update)
+P                3, 7, 11, 15; p01 Q in 19  3 (u = P d), 16 to 19 (P update)
+u                5, 9, 13; u1 in 17         5, 13, 14, 15 to 18
+r1 and E         13                         13 to 15 (gain)
+k0, k1           15, 16                     15 to 18, 16 to 19
+p'               18, 19, 20, 21             19 to 21 (keep operands, P candidate)
+P candidate      22                         24 (P write)
+carries written  10, 14, 18, 22             24 (P write)
+===============  =========================  =========================================
+
+LAMBDA and LAMBDA_INV reach the pipeline as a block copy, taken when a decision
+block starts at its pair 0 beat (with the value of a commit copied in that same
+cycle) and held until the next decision block starts. The stage 3 register of
+an update therefore holds the values active at the start of its decision block,
+also for the last update of a block when a commit is copied in the cycles after
+its pair 255 beat, and each update carries its own 1/lambda to its P update. The
+phasors of a decision block are taken the same way and reach the entry unit
+through the stage 3 register. The entry unit keeps its own schedule, one entry an
+enabled cycle: entry j (h[0][0], h[0][1], h[1][0], h[1][1]) is fed in stage
+3 + j, takes its gain in stage 15 + j and leaves its new H in stage 18 + j; its
+values move through one register a cycle, because a new entry arrives every
+cycle.
 
 Second, the steps off the latency path use one set of multipliers for the parts
-of an update in turn, one part an enabled cycle. The gain k forms k0 = u0 r1 in
+of an update in turn, one part an enabled cycle. Each shared unit takes its part
+from the stage valid bits of the pipeline, which are control registers cleared by
+a core reset: the k multipliers from stages 13 and 14, k u^H from 15 to 18, m from
+16 to 19, 1/lambda from 17 to 20 and the keep operands from 19 to 21. At most one
+update is in each group of stages, there is no counter of the slot's phase, and a
+unit whose stages hold no update is idle. The gain k forms k0 = u0 r1 in
 stage 13 and k1 = u1 r1 in stage 14 with two multipliers, and rounds each in the
 next stage, so k0 is held in stages 15 to 18 and k1 in stages 16 to 19, where the
 entry unit takes k0 for its entries in stages 15 and 17 and k1 for those in
@@ -649,13 +681,20 @@ p01 Q  k0i u1r, k0r u1i in stage 18     stage 19            stage 20
 =====  ===============================  ==================  ===================
 
 Each part's p' is registered in the next stage, 18 to 21. One multiplier then
-forms the keep rule's products p00' p11' in stage 19, p01r'^2 in stage 20 and
-p01i'^2 in stage 21, and the margin is accumulated from them. The four p' and
-their range test are registered in stage 22, the keep decision in stage 23, and
-the P bank and its carries are written in stage 23 with the new P or with delta
-I. The bank accesses are those of section 7: each state bank is read in stage 1
-and written once (H in stage 22, P in stage 23) in each update, so reads of one
-bank stay L cycles apart, and so do writes; no access is added.
+forms the keep rule's products from operands registered in stages 20 (p00' and
+p11'), 21 (p01r') and 22 (p01i'), so the products p00' p11', p01r'^2 and p01i'^2
+are registered in stages 21, 22 and 23, and the margin is accumulated from
+them: the margin register is loaded with p00' p11' in stage 22 and
+less p01r'^2 in stage 23, never from its own earlier value at the first product,
+and keep = range test and (margin - p01i'^2 > 0) is registered in stage 24. The
+operands are the low 18 bits of each p', which the range test makes exact: a
+p' out of range writes delta I whatever the margin. The products are exact at
+36 bits and the margin at 38. The four p' and their range test are registered in
+stage 22, the keep decision in stage 24, and the P bank and its carries are written in stage 24
+with the new P or with delta I. The bank accesses are those of section 7: each
+state bank is read in stage 1 and written once (H in stage 22, P in stage 24)
+in each update, so reads of one bank stay L cycles apart, and so do writes; no
+access is added.
 
 7. Memories
 ===========
@@ -695,9 +734,13 @@ u_state/u_p_off       p01, carries of    [17:0] p01 I, [35:18] p01 Q,    update 
 A carry byte holds cr in its low and ci in its high four bits. The carries of
 an update leave the entry unit before its P is ready, so they are carried to the
 P write in registers four stages apart (section 6.1). Each state bank is read once and written once in every update slot. Reads of one
-bank are at least L >= 2 cycles apart, and so are writes. A read takes the port,
+bank are at least L >= 4 cycles apart, and so are the writes of one bank as the
+pipeline issues them. A read takes the port,
 and a write that meets a read waits one cycle in a holding register, one for
-each bank. A slot is updated once a block, so a read never needs the held write.
+each bank, with its own address and data. A held write can therefore come L - 1
+cycles before the next write of the bank, which is harmless because the port
+takes one access a cycle. A slot is updated once a block, so a read never needs
+the held write.
 The bin buffer uses the same rule. Its minimum decision delay of 8 cycles keeps a
 read from meeting a held write to its own address, and its maximum of 480 cycles
 keeps block b+2 from overwriting block b before its decisions arrive.

@@ -48,15 +48,23 @@ module cht_rls #(
 
   // Stage s holds an update in its s-th enabled cycle after the decision
   // beat: launch (upd_*) is stage 1, the memory read data stage 2.
+  //
+  // Tracked decision beats are at least four enabled cycles apart (L >= 4 at
+  // G = 32 and 64), so an update enters a stage at most once in any four
+  // enabled cycles, and a register of stage s holds its update's value
+  // through stages s to s + 3. Carried values therefore sit in registers four
+  // stages apart, and the steps off the latency path serve the parts of an
+  // update in turn, one a cycle (specification, section 6.1).
   localparam int UNITS       = (TRACKED_BINS > 64) ? TRACKED_BINS / 64 : 1;
   localparam int PER_UNIT    = 4 / UNITS;
   localparam int FEED_STAGE  = 3;
   localparam int GAIN_STAGE  = 15;
   localparam int GAIN_DELAY  = GAIN_STAGE - FEED_STAGE;
   localparam int RESULT      = GAIN_STAGE + 3;
-  localparam int WRITE_P     = 20;
+  localparam int WRITE_P     = 24;
   localparam int MAT_STAGE   = RESULT + PER_UNIT;
   localparam int LAST        = MAT_STAGE - 1;
+  localparam int TOP         = (WRITE_P - 1 > LAST) ? WRITE_P - 1 : LAST;
 
   function automatic logic signed [17:0] saturate18(input logic signed [39:0] value);
     if (value > 40'sd131071) begin
@@ -71,26 +79,26 @@ module cht_rls #(
   // Stage control
   // ==========================================================================
 
-  logic [LAST:2]    stage_valid;
-  logic [LAST:1]    stage_load;
-  logic [LAST+1:2]  stage_clock;
+  logic [TOP:2]    stage_valid;
+  logic [TOP:1]    stage_load;
+  logic [TOP+1:2]  stage_clock;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       stage_valid <= '0;
     end else if (en) begin
-      stage_valid <= {stage_valid[LAST-1:2], upd_valid};
+      stage_valid <= {stage_valid[TOP-1:2], upd_valid};
     end
   end
 
   // Register group of stage s loads when the update of stage s - 1 moves
   assign stage_load[1] = en & upd_valid;
 
-  for (genvar s = 2; s <= LAST; s++) begin : g_stage_load
+  for (genvar s = 2; s <= TOP; s++) begin : g_stage_load
     assign stage_load[s] = en & stage_valid[s];
   end
 
-  for (genvar s = 2; s <= LAST + 1; s++) begin : g_stage_gate
+  for (genvar s = 2; s <= TOP + 1; s++) begin : g_stage_gate
     cht_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_load[s - 1] | core_rst),
@@ -103,8 +111,8 @@ module cht_rls #(
   // Memory reads
   // ==========================================================================
 
-  // The state of a slot is read here and written back from stage 20 (P) and
-  // the matrix stage (H). A slot is updated once per block and blocks are
+  // The state of a slot is read here and written back in the matrix stage (H)
+  // and in stage WRITE_P (P). A slot is updated once per block and blocks are
   // more than 250 enabled cycles apart, so no read meets a pending write of
   // its own slot and no bypass is needed.
   assign bin_read        = upd_valid;
@@ -117,67 +125,44 @@ module cht_rls #(
   // Carried fields
   // ==========================================================================
 
-  logic [8:0]  index_carry      [1:LAST];
-  logic [6:0]  slot_carry       [1:LAST];
-  logic [47:0] d_carry          [1:5];
-  logic [15:0] lambda_carry     [3:6];
-  logic [16:0] lambda_inv_carry [3:16];
-  logic [71:0] p_carry          [3:16];
-  logic [71:0] u_carry          [5:15];
+  // Index and slot in stages 2, 6, 10, 14 and 18, which cover stages 2 to 21;
+  // the write addresses are taken in stage 22
+  logic [15:0] tag_2;
+  logic [15:0] tag_6;
+  logic [15:0] tag_10;
+  logic [15:0] tag_14;
+  logic [15:0] tag_18;
 
-  assign index_carry[1] = upd_index;
-  assign slot_carry[1]  = upd_slot;
-  assign d_carry[1]     = upd_d;
-
-  for (genvar s = 2; s <= LAST; s++) begin : g_carry_tag
-    logic [8:0] index_register;
-    logic [6:0] slot_register;
-    always_ff @(posedge stage_clock[s]) begin
-      index_register <= index_carry[s - 1];
-      slot_register  <= slot_carry[s - 1];
-    end
-    assign index_carry[s] = index_register;
-    assign slot_carry[s]  = slot_register;
+  always_ff @(posedge stage_clock[2]) begin
+    tag_2 <= {upd_index, upd_slot};
   end
 
-  for (genvar s = 2; s <= 5; s++) begin : g_carry_d
-    logic [47:0] d_register;
-    always_ff @(posedge stage_clock[s]) begin
-      d_register <= d_carry[s - 1];
-    end
-    assign d_carry[s] = d_register;
+  always_ff @(posedge stage_clock[6]) begin
+    tag_6 <= tag_2;
   end
 
-  for (genvar s = 4; s <= 6; s++) begin : g_carry_lambda
-    logic [15:0] lambda_register;
-    always_ff @(posedge stage_clock[s]) begin
-      lambda_register <= lambda_carry[s - 1];
-    end
-    assign lambda_carry[s] = lambda_register;
+  always_ff @(posedge stage_clock[10]) begin
+    tag_10 <= tag_6;
   end
 
-  for (genvar s = 4; s <= 16; s++) begin : g_carry_lambda_inv
-    logic [16:0] lambda_inv_register;
-    always_ff @(posedge stage_clock[s]) begin
-      lambda_inv_register <= lambda_inv_carry[s - 1];
-    end
-    assign lambda_inv_carry[s] = lambda_inv_register;
+  always_ff @(posedge stage_clock[14]) begin
+    tag_14 <= tag_10;
   end
 
-  for (genvar s = 4; s <= 16; s++) begin : g_carry_p
-    logic [71:0] p_register;
-    always_ff @(posedge stage_clock[s]) begin
-      p_register <= p_carry[s - 1];
-    end
-    assign p_carry[s] = p_register;
+  always_ff @(posedge stage_clock[18]) begin
+    tag_18 <= tag_14;
   end
 
-  for (genvar s = 6; s <= 15; s++) begin : g_carry_u
-    logic [71:0] u_register;
-    always_ff @(posedge stage_clock[s]) begin
-      u_register <= u_carry[s - 1];
-    end
-    assign u_carry[s] = u_register;
+  // Decisions in stages 2 and 3; the stage 3 register covers stages 3 to 6
+  logic [47:0] d_2;
+  logic [47:0] d_3;
+
+  always_ff @(posedge stage_clock[2]) begin
+    d_2 <= upd_d;
+  end
+
+  always_ff @(posedge stage_clock[3]) begin
+    d_3 <= d_2;
   end
 
   // ==========================================================================
@@ -209,10 +194,53 @@ module cht_rls #(
     lambda_inv_3 <= blk_lambda_inv;
   end
 
-  assign p_3                 = {p_row_3[0][53:18], p_row_3[2][17:0], p_row_3[0][17:0]};
-  assign p_carry[3]          = p_3;
-  assign lambda_carry[3]     = lambda_3;
-  assign lambda_inv_carry[3] = lambda_inv_3;
+  // P as {p01 Q, p01 I, p11, p00}
+  assign p_3 = {p_row_3[0][53:18], p_row_3[2][17:0], p_row_3[0][17:0]};
+
+  // P in stages 7, 11 and 15, and its p01 Q part in stage 19, for the P update
+  // in stages 16 to 19
+  logic [71:0] p_7;
+  logic [71:0] p_11;
+  logic [71:0] p_15;
+  logic [17:0] p01_im_19;
+
+  always_ff @(posedge stage_clock[7]) begin
+    p_7 <= p_3;
+  end
+
+  always_ff @(posedge stage_clock[11]) begin
+    p_11 <= p_7;
+  end
+
+  always_ff @(posedge stage_clock[15]) begin
+    p_15 <= p_11;
+  end
+
+  always_ff @(posedge stage_clock[19]) begin
+    p01_im_19 <= p_15[71:54];
+  end
+
+  // 1/lambda in stages 5, 9, 13 and 17, for the P update in stages 17 to 20
+  logic [16:0] lambda_inv_5;
+  logic [16:0] lambda_inv_9;
+  logic [16:0] lambda_inv_13;
+  logic [16:0] lambda_inv_17;
+
+  always_ff @(posedge stage_clock[5]) begin
+    lambda_inv_5 <= lambda_inv_3;
+  end
+
+  always_ff @(posedge stage_clock[9]) begin
+    lambda_inv_9 <= lambda_inv_5;
+  end
+
+  always_ff @(posedge stage_clock[13]) begin
+    lambda_inv_13 <= lambda_inv_9;
+  end
+
+  always_ff @(posedge stage_clock[17]) begin
+    lambda_inv_17 <= lambda_inv_13;
+  end
 
   // ==========================================================================
   // Stages 4 and 5: u = P d
@@ -236,10 +264,10 @@ module cht_rls #(
   assign p00_3[1] = p_row_3[1][17:0];
   assign p11_3[2] = p_row_3[2][17:0];
   assign p11_3[3] = p_row_3[3][17:0];
-  assign d0_re_3  = d_carry[3][11:0];
-  assign d0_im_3  = d_carry[3][23:12];
-  assign d1_re_3  = d_carry[3][35:24];
-  assign d1_im_3  = d_carry[3][47:36];
+  assign d0_re_3  = d_3[11:0];
+  assign d0_im_3  = d_3[23:12];
+  assign d1_re_3  = d_3[35:24];
+  assign d1_im_3  = d_3[47:36];
 
   logic signed [29:0] pd_4 [0:11];
 
@@ -270,7 +298,11 @@ module cht_rls #(
     assign u_rounded[i] = u_sum[i] >>> 11;
   end
 
+  // u as {u1 Q, u1 I, u0 Q, u0 I} in stages 5, 9 and 13, and u1 in stage 17
   logic [71:0] u_5;
+  logic [71:0] u_9;
+  logic [71:0] u_13;
+  logic [35:0] u1_17;
 
   always_ff @(posedge stage_clock[5]) begin
     u_5[17:0]  <= saturate18(40'(u_rounded[0]));
@@ -279,7 +311,17 @@ module cht_rls #(
     u_5[71:54] <= saturate18(40'(u_rounded[3]));
   end
 
-  assign u_carry[5] = u_5;
+  always_ff @(posedge stage_clock[9]) begin
+    u_9 <= u_5;
+  end
+
+  always_ff @(posedge stage_clock[13]) begin
+    u_13 <= u_9;
+  end
+
+  always_ff @(posedge stage_clock[17]) begin
+    u1_17 <= u_13[71:36];
+  end
 
   // ==========================================================================
   // Stages 6 and 7: x = lambda + max(Re(d^H u), 0)
@@ -288,10 +330,10 @@ module cht_rls #(
   logic signed [29:0] du_6 [0:3];
 
   always_ff @(posedge stage_clock[6]) begin
-    du_6[0] <= signed'(d_carry[5][11:0]) * signed'(u_5[17:0]);
-    du_6[1] <= signed'(d_carry[5][23:12]) * signed'(u_5[35:18]);
-    du_6[2] <= signed'(d_carry[5][35:24]) * signed'(u_5[53:36]);
-    du_6[3] <= signed'(d_carry[5][47:36]) * signed'(u_5[71:54]);
+    du_6[0] <= signed'(d_3[11:0]) * signed'(u_5[17:0]);
+    du_6[1] <= signed'(d_3[23:12]) * signed'(u_5[35:18]);
+    du_6[2] <= signed'(d_3[35:24]) * signed'(u_5[53:36]);
+    du_6[3] <= signed'(d_3[47:36]) * signed'(u_5[71:54]);
   end
 
   // Clamp and lambda in parallel: rnd(max(s, 0), 12) is 0 exactly when
@@ -302,12 +344,12 @@ module cht_rls #(
   logic [19:0]        x_7;
 
   assign denominator_sum    = 34'(du_6[0]) + 34'(du_6[1]) + 34'(du_6[2]) + 34'(du_6[3]) + 34'sd2048;
-  assign denominator_full   = denominator_sum + 34'(signed'({1'b0, lambda_carry[6], 12'd0}));
+  assign denominator_full   = denominator_sum + 34'(signed'({1'b0, lambda_3, 12'd0}));
   assign denominator_scaled = 20'(denominator_full >>> 12);
 
   always_ff @(posedge stage_clock[7]) begin
     if (denominator_sum < 0) begin
-      x_7 <= 20'(lambda_carry[6]);
+      x_7 <= 20'(lambda_3);
     end else begin
       x_7 <= denominator_scaled;
     end
@@ -332,171 +374,268 @@ module cht_rls #(
   );
 
   // ==========================================================================
-  // Stages 14 and 15: k = u / x
+  // Stages 14 to 16: k = u / x, k0 then k1 on one pair of multipliers
   // ==========================================================================
 
-  logic signed [33:0] ur_14 [0:3];
-  logic [2:0]         recip_shift_14;
+  // Products of k0 in stage 13 and of k1 in stage 14, registered in the next
+  // stage; the reciprocal holds through stages 13 to 16.
+  logic               gain_second;
+  logic signed [17:0] gain_u_re;
+  logic signed [17:0] gain_u_im;
+  logic signed [33:0] ur_re;
+  logic signed [33:0] ur_im;
+  logic               ur_clock;
 
-  always_ff @(posedge stage_clock[14]) begin
-    for (int i = 0; i < 4; i++) begin
-      ur_14[i] <= signed'(u_carry[13][i * 18 +: 18]) * signed'({1'b0, recip_13});
-    end
-    recip_shift_14 <= recip_shift_13;
+  assign gain_second = stage_valid[14];
+  assign gain_u_re   = gain_second ? u_13[53:36] : u_13[17:0];
+  assign gain_u_im   = gain_second ? u_13[71:54] : u_13[35:18];
+
+  cht_clock_gate u_ur_gate (
+    .clk         (clk),
+    .enable      (stage_load[13] | stage_load[14] | core_rst),
+    .test_enable (scan_en),
+    .gclk        (ur_clock)
+  );
+
+  always_ff @(posedge ur_clock) begin
+    ur_re <= gain_u_re * signed'({1'b0, recip_13});
+    ur_im <= gain_u_im * signed'({1'b0, recip_13});
   end
 
   // rnd(v, 15 + shift) as ((v >>> (14 + shift)) + 1) >>> 1
-  logic signed [33:0] gain_shifted [0:3];
-  logic signed [33:0] gain_rounded [0:3];
-  logic [71:0]        k_15;
+  function automatic logic [17:0] gain_of(input logic signed [33:0] product, input logic [2:0] shift);
+    logic signed [33:0] shifted;
+    logic signed [33:0] rounded;
+    shifted = product >>> (5'd14 + 5'(shift));
+    rounded = (shifted + 34'sd1) >>> 1;
+    return saturate18(40'(rounded));
+  endfunction
 
-  for (genvar i = 0; i < 4; i++) begin : g_gain_round
-    assign gain_shifted[i] = ur_14[i] >>> (5'd14 + 5'(recip_shift_14));
-    assign gain_rounded[i] = (gain_shifted[i] + 34'sd1) >>> 1;
-  end
+  // k0 in stages 15 to 18, k1 in stages 16 to 19
+  logic [35:0] k0_15;
+  logic [35:0] k1_16;
 
   always_ff @(posedge stage_clock[15]) begin
-    for (int i = 0; i < 4; i++) begin
-      k_15[i * 18 +: 18] <= saturate18(40'(gain_rounded[i]));
-    end
+    k0_15 <= {gain_of(ur_im, recip_shift_13), gain_of(ur_re, recip_shift_13)};
   end
-
-  // ==========================================================================
-  // Stages 16 to 20: P update and keep rule
-  // ==========================================================================
-
-  logic signed [17:0] k0_re_15;
-  logic signed [17:0] k0_im_15;
-  logic signed [17:0] k1_re_15;
-  logic signed [17:0] k1_im_15;
-  logic signed [17:0] u0_re_15;
-  logic signed [17:0] u0_im_15;
-  logic signed [17:0] u1_re_15;
-  logic signed [17:0] u1_im_15;
-
-  assign k0_re_15 = k_15[17:0];
-  assign k0_im_15 = k_15[35:18];
-  assign k1_re_15 = k_15[53:36];
-  assign k1_im_15 = k_15[71:54];
-  assign u0_re_15 = u_carry[15][17:0];
-  assign u0_im_15 = u_carry[15][35:18];
-  assign u1_re_15 = u_carry[15][53:36];
-  assign u1_im_15 = u_carry[15][71:54];
-
-  // k u^H
-  logic signed [35:0] ku_16 [0:7];
 
   always_ff @(posedge stage_clock[16]) begin
-    ku_16[0] <= k0_re_15 * u0_re_15;
-    ku_16[1] <= k0_im_15 * u0_im_15;
-    ku_16[2] <= k1_re_15 * u1_re_15;
-    ku_16[3] <= k1_im_15 * u1_im_15;
-    ku_16[4] <= k0_re_15 * u1_re_15;
-    ku_16[5] <= k0_im_15 * u1_im_15;
-    ku_16[6] <= k0_im_15 * u1_re_15;
-    ku_16[7] <= k0_re_15 * u1_im_15;
+    k1_16 <= {gain_of(ur_im, recip_shift_13), gain_of(ur_re, recip_shift_13)};
   end
 
-  // m = rnd((p << 17) - a, 17)
-  logic signed [37:0] ku_sum [0:3];
-  logic signed [37:0] m_full [0:3];
-  logic signed [20:0] m_17 [0:3];
+  // ==========================================================================
+  // Stages 16 to 24: P update and keep rule, one part a cycle
+  // ==========================================================================
 
-  assign ku_sum[0] = 38'(ku_16[0]) + 38'(ku_16[1]);
-  assign ku_sum[1] = 38'(ku_16[2]) + 38'(ku_16[3]);
-  assign ku_sum[2] = 38'(ku_16[4]) + 38'(ku_16[5]);
-  assign ku_sum[3] = 38'(ku_16[6]) - 38'(ku_16[7]);
+  // Part n of an update is in its k u^H products in stage 15 + n, in m in
+  // stage 16 + n and in p' in stage 17 + n, for the parts p00, p11, p01 I and
+  // p01 Q in turn. Which stage holds an update selects the operands.
+  logic [3:0] part_product;
+  logic [3:0] part_m;
+  logic [3:0] part_scale;
 
-  for (genvar i = 0; i < 4; i++) begin : g_m_round
-    assign m_full[i] = ((38'(signed'(p_carry[16][i * 18 +: 18])) <<< 17) - ku_sum[i] + 38'sd65536) >>> 17;
-  end
+  assign part_product = stage_valid[18:15];
+  assign part_m       = stage_valid[19:16];
+  assign part_scale   = stage_valid[20:17];
 
-  always_ff @(posedge stage_clock[17]) begin
-    for (int i = 0; i < 4; i++) begin
-      m_17[i] <= m_full[i][20:0];
+  logic signed [17:0] k0_re;
+  logic signed [17:0] k0_im;
+  logic signed [17:0] k1_re;
+  logic signed [17:0] k1_im;
+  logic signed [17:0] u0_re;
+  logic signed [17:0] u0_im;
+  logic signed [17:0] u1_re;
+  logic signed [17:0] u1_im;
+
+  assign k0_re = k0_15[17:0];
+  assign k0_im = k0_15[35:18];
+  assign k1_re = k1_16[17:0];
+  assign k1_im = k1_16[35:18];
+  assign u0_re = u_13[17:0];
+  assign u0_im = u_13[35:18];
+  assign u1_re = part_product[1] ? u_13[53:36] : u1_17[17:0];
+  assign u1_im = part_product[1] ? u_13[71:54] : u1_17[35:18];
+
+  // k u^H: a = ka + kb, or ka - kb for p01 Q
+  //   p00   k0r u0r + k0i u0i      p01 I  k0r u1r + k0i u1i
+  //   p11   k1r u1r + k1i u1i      p01 Q  k0i u1r - k0r u1i
+  logic signed [17:0] ka_k;
+  logic signed [17:0] ka_u;
+  logic signed [17:0] kb_k;
+  logic signed [17:0] kb_u;
+
+  always_comb begin
+    ka_k = k0_re;
+    ka_u = u0_re;
+    kb_k = k0_im;
+    kb_u = u0_im;
+    if (part_product[1]) begin
+      ka_k = k1_re;
+      ka_u = u1_re;
+      kb_k = k1_im;
+      kb_u = u1_im;
+    end else if (part_product[2]) begin
+      ka_u = u1_re;
+      kb_u = u1_im;
+    end else if (part_product[3]) begin
+      ka_k = k0_im;
+      ka_u = u1_re;
+      kb_k = k0_re;
+      kb_u = u1_im;
     end
   end
 
-  // 1/lambda is taken once for each multiplier, to keep its fan-out short
-  logic [16:0] lambda_inv_17 [0:3];
+  logic signed [35:0] ka;
+  logic signed [35:0] kb;
+  logic               ka_clock;
 
-  always_ff @(posedge stage_clock[17]) begin
-    for (int i = 0; i < 4; i++) begin
-      lambda_inv_17[i] <= lambda_inv_carry[16];
+  cht_clock_gate u_ka_gate (
+    .clk         (clk),
+    .enable      (stage_load[15] | stage_load[16] | stage_load[17] | stage_load[18] | core_rst),
+    .test_enable (scan_en),
+    .gclk        (ka_clock)
+  );
+
+  always_ff @(posedge ka_clock) begin
+    ka <= ka_k * ka_u;
+    kb <= kb_k * kb_u;
+  end
+
+  // m = rnd((p << 17) - a, 17), with the part of P that belongs to the stage
+  logic signed [17:0] p_part;
+  logic signed [37:0] ku_sum;
+  logic signed [37:0] m_full;
+  logic signed [20:0] m;
+  logic               m_clock;
+
+  always_comb begin
+    p_part = p_15[17:0];
+    if (part_m[1]) begin
+      p_part = p_15[35:18];
+    end else if (part_m[2]) begin
+      p_part = p_15[53:36];
+    end else if (part_m[3]) begin
+      p_part = p01_im_19;
     end
   end
 
-  // p' = rnd(m / lambda, 16)
-  logic signed [39:0] scaled_full [0:3];
-  logic signed [22:0] p_next_18 [0:3];
+  assign ku_sum = part_m[3] ? 38'(ka) - 38'(kb) : 38'(ka) + 38'(kb);
+  assign m_full = ((38'(p_part) <<< 17) - ku_sum + 38'sd65536) >>> 17;
 
-  for (genvar i = 0; i < 4; i++) begin : g_p_scale
-    assign scaled_full[i] = (40'(m_17[i]) * 40'(signed'({1'b0, lambda_inv_17[i]})) + 40'sd32768) >>> 16;
+  cht_clock_gate u_m_gate (
+    .clk         (clk),
+    .enable      (stage_load[16] | stage_load[17] | stage_load[18] | stage_load[19] | core_rst),
+    .test_enable (scan_en),
+    .gclk        (m_clock)
+  );
+
+  always_ff @(posedge m_clock) begin
+    m <= m_full[20:0];
   end
 
-  always_ff @(posedge stage_clock[18]) begin
-    for (int i = 0; i < 4; i++) begin
-      p_next_18[i] <= scaled_full[i][22:0];
+  // p' = rnd(m / lambda, 16), registered per part in stages 18 to 21
+  logic signed [39:0] scaled_full;
+  logic signed [22:0] p_next [0:3];
+
+  assign scaled_full = (40'(m) * 40'(signed'({1'b0, lambda_inv_17})) + 40'sd32768) >>> 16;
+
+  for (genvar n = 0; n < 4; n++) begin : g_p_next
+    always_ff @(posedge stage_clock[18 + n]) begin
+      p_next[n] <= scaled_full[22:0];
     end
   end
 
-  // Keep rule: positive definite and inside 18 bits, or else delta I. Each
-  // product is split at bit 9 of its second factor into two short products.
-  logic               diagonal_ok;
-  logic               off_diagonal_ok;
-  logic signed [17:0] p00_18;
-  logic signed [17:0] p11_18;
-  logic signed [17:0] p01_re_18;
-  logic signed [17:0] p01_im_18;
-  logic               range_ok_19;
-  logic signed [26:0] determinant_high_19;
-  logic signed [26:0] determinant_low_19;
-  logic signed [26:0] square_re_high_19;
-  logic signed [26:0] square_re_low_19;
-  logic signed [26:0] square_im_high_19;
-  logic signed [26:0] square_im_low_19;
-  logic [71:0]        p_next_19;
+  // Keep rule on one multiplier: its operands are registered in stage 20
+  // (p00', p11'), 21 (p01r' twice) and 22 (p01i' twice), the products in the
+  // stage after, and the margin is accumulated from them.
+  logic signed [17:0] keep_a_next;
+  logic signed [17:0] keep_b_next;
+  logic signed [17:0] keep_a;
+  logic signed [17:0] keep_b;
+  logic signed [35:0] keep_product;
+  logic signed [37:0] keep_sum;
+  logic               keep_operand_clock;
+  logic               keep_product_clock;
+  logic               keep_sum_clock;
 
-  assign p00_18    = p_next_18[0][17:0];
-  assign p11_18    = p_next_18[1][17:0];
-  assign p01_re_18 = p_next_18[2][17:0];
-  assign p01_im_18 = p_next_18[3][17:0];
-
-  assign diagonal_ok     = (p_next_18[0] > 23'sd0) & (p_next_18[0] < 23'sd131072) & (p_next_18[1] > 23'sd0) & (p_next_18[1] < 23'sd131072);
-  assign off_diagonal_ok = (p_next_18[2] >= -23'sd131072) & (p_next_18[2] < 23'sd131072) & (p_next_18[3] >= -23'sd131072) & (p_next_18[3] < 23'sd131072);
-
-  always_ff @(posedge stage_clock[19]) begin
-    range_ok_19         <= diagonal_ok & off_diagonal_ok;
-    determinant_high_19 <= 27'(p00_18 * signed'(p11_18[17:9]));
-    determinant_low_19  <= 27'(p00_18 * signed'({1'b0, p11_18[8:0]}));
-    square_re_high_19   <= 27'(p01_re_18 * signed'(p01_re_18[17:9]));
-    square_re_low_19    <= 27'(p01_re_18 * signed'({1'b0, p01_re_18[8:0]}));
-    square_im_high_19   <= 27'(p01_im_18 * signed'(p01_im_18[17:9]));
-    square_im_low_19    <= 27'(p01_im_18 * signed'({1'b0, p01_im_18[8:0]}));
-    for (int i = 0; i < 4; i++) begin
-      p_next_19[i * 18 +: 18] <= p_next_18[i][17:0];
+  always_comb begin
+    keep_a_next = p_next[0][17:0];
+    keep_b_next = p_next[1][17:0];
+    if (stage_valid[20]) begin
+      keep_a_next = p_next[2][17:0];
+      keep_b_next = p_next[2][17:0];
+    end else if (stage_valid[21]) begin
+      keep_a_next = p_next[3][17:0];
+      keep_b_next = p_next[3][17:0];
     end
   end
 
-  logic signed [37:0] margin_high;
-  logic signed [37:0] margin_low;
+  cht_clock_gate u_keep_operand_gate (
+    .clk         (clk),
+    .enable      (stage_load[19] | stage_load[20] | stage_load[21] | core_rst),
+    .test_enable (scan_en),
+    .gclk        (keep_operand_clock)
+  );
+
+  always_ff @(posedge keep_operand_clock) begin
+    keep_a <= keep_a_next;
+    keep_b <= keep_b_next;
+  end
+
+  cht_clock_gate u_keep_product_gate (
+    .clk         (clk),
+    .enable      (stage_load[20] | stage_load[21] | stage_load[22] | core_rst),
+    .test_enable (scan_en),
+    .gclk        (keep_product_clock)
+  );
+
+  always_ff @(posedge keep_product_clock) begin
+    keep_product <= keep_a * keep_b;
+  end
+
+  cht_clock_gate u_keep_sum_gate (
+    .clk         (clk),
+    .enable      (stage_load[21] | stage_load[22] | core_rst),
+    .test_enable (scan_en),
+    .gclk        (keep_sum_clock)
+  );
+
+  always_ff @(posedge keep_sum_clock) begin
+    if (stage_valid[22]) begin
+      keep_sum <= keep_sum - 38'(keep_product);
+    end else begin
+      keep_sum <= 38'(keep_product);
+    end
+  end
+
+  // The four p' and their range test in stage 22
+  logic        diagonal_ok;
+  logic        off_diagonal_ok;
+  logic [71:0] p_candidate;
+  logic        range_ok;
+
+  assign diagonal_ok     = (p_next[0] > 23'sd0) & (p_next[0] < 23'sd131072) & (p_next[1] > 23'sd0) & (p_next[1] < 23'sd131072);
+  assign off_diagonal_ok = (p_next[2] >= -23'sd131072) & (p_next[2] < 23'sd131072) & (p_next[3] >= -23'sd131072) & (p_next[3] < 23'sd131072);
+
+  always_ff @(posedge stage_clock[22]) begin
+    range_ok    <= diagonal_ok & off_diagonal_ok;
+    p_candidate <= {p_next[3][17:0], p_next[2][17:0], p_next[1][17:0], p_next[0][17:0]};
+  end
+
+  // Keep decision in stage 24, where the P bank is written with the new P or
+  // with delta I
   logic signed [37:0] margin;
-  logic               keep;
+  logic               keep_24;
+  logic [71:0]        p_write_data;
 
-  assign margin_high = 38'(determinant_high_19) - 38'(square_re_high_19) - 38'(square_im_high_19);
-  assign margin_low  = 38'(determinant_low_19) - 38'(square_re_low_19) - 38'(square_im_low_19);
-  assign margin      = (margin_high <<< 9) + margin_low;
-  assign keep        = range_ok_19 & (margin > 38'sd0);
-
-  logic [71:0] p_write_data;
+  assign margin = keep_sum - 38'(keep_product);
 
   always_ff @(posedge stage_clock[WRITE_P]) begin
-    if (keep) begin
-      p_write_data <= p_next_19;
-    end else begin
-      p_write_data <= {18'd0, 18'd0, 18'd65536, 18'd65536};
-    end
-    p_write_addr <= slot_carry[WRITE_P - 1];
+    keep_24 <= range_ok & (margin > 38'sd0);
+  end
+
+  always_ff @(posedge stage_clock[22]) begin
+    p_write_addr <= tag_18[6:0];
   end
 
   always_ff @(posedge clk) begin
@@ -507,6 +646,7 @@ module cht_rls #(
     end
   end
 
+  assign p_write_data = keep_24 ? p_candidate : {18'd0, 18'd0, 18'd65536, 18'd65536};
   assign p_diag_wdata = p_write_data[35:0];
   assign p_off_wdata  = p_write_data[71:36];
 
@@ -552,13 +692,13 @@ module cht_rls #(
           feed_h      = h_3[(n * PER_UNIT + j) * 28 +: 28];
           feed_carry  = carry_3[(n * PER_UNIT + j) * 8 +: 8];
           feed_phasor = phasor_3[(n * PER_UNIT + j) * 24 +: 24];
-          feed_d      = d_carry[3][((n * PER_UNIT + j) % 2) * 24 +: 24];
+          feed_d      = d_3[((n * PER_UNIT + j) % 2) * 24 +: 24];
           feed_y      = y_3[((n * PER_UNIT + j) / 2) * 24 +: 24];
         end
       end
     end
 
-    assign gain_k = gain_odd ? k_15[71:36] : k_15[35:0];
+    assign gain_k = gain_odd ? k1_16 : k0_15;
 
     cht_rls_entry #(
       .GAIN_DELAY (GAIN_DELAY)
@@ -585,11 +725,10 @@ module cht_rls #(
   // ==========================================================================
 
   // Entry j's carry leaves its unit in stage CARRY_STAGE + j. The carries of an
-  // update are gathered, then wait in a queue for the P write of their slot.
+  // update are gathered, then carried in stages 10, 14, 18 and 22 to the P
+  // write of their slot in stage 24.
   localparam int CARRY_STAGE = FEED_STAGE + 3;
   localparam int CARRY_LAST  = CARRY_STAGE + PER_UNIT - 1;
-  localparam int QUEUE       = (WRITE_P - 1 - CARRY_LAST) / (256 / TRACKED_BINS) + 1;
-  localparam int QUEUE_BITS  = $clog2(QUEUE + 1);
 
   logic [31:0] carry_gather;
   logic [31:0] carry_row;
@@ -627,61 +766,28 @@ module cht_rls #(
     end
   end
 
-  logic [31:0]           carry_queue [QUEUE];
-  logic [QUEUE_BITS-1:0] queue_write;
-  logic [QUEUE_BITS-1:0] queue_read;
-  logic                  queue_push;
-  logic                  queue_pop;
-  logic                  queue_clock;
+  logic [31:0] carry_10;
+  logic [31:0] carry_14;
+  logic [31:0] carry_18;
+  logic [31:0] carry_22;
 
-  assign queue_push = en & stage_valid[CARRY_LAST];
-  assign queue_pop  = en & stage_valid[WRITE_P - 1];
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      queue_write <= '0;
-      queue_read  <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= (queue_write == QUEUE_BITS'(QUEUE - 1)) ? '0 : queue_write + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_read <= (queue_read == QUEUE_BITS'(QUEUE - 1)) ? '0 : queue_read + 1'b1;
-      end
-    end
+  always_ff @(posedge stage_clock[CARRY_LAST + 1]) begin
+    carry_10 <= carry_row;
   end
 
-  cht_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (queue_push | core_rst),
-    .test_enable (scan_en),
-    .gclk        (queue_clock)
-  );
-
-  always_ff @(posedge queue_clock) begin
-    for (int q = 0; q < QUEUE; q++) begin
-      if (queue_write == QUEUE_BITS'(q)) begin
-        carry_queue[q] <= carry_row;
-      end
-    end
+  always_ff @(posedge stage_clock[14]) begin
+    carry_14 <= carry_10;
   end
 
-  // Head of the queue, written with the P of the same slot. A pointer value
-  // past the last entry never occurs and reads entry 0.
-  logic [31:0] carry_head;
-
-  always_comb begin
-    carry_head = carry_queue[0];
-    for (int q = 1; q < QUEUE; q++) begin
-      if (queue_read == QUEUE_BITS'(q)) begin
-        carry_head = carry_queue[q];
-      end
-    end
+  always_ff @(posedge stage_clock[18]) begin
+    carry_18 <= carry_14;
   end
 
-  always_ff @(posedge stage_clock[WRITE_P]) begin
-    carry_wdata <= carry_head;
+  always_ff @(posedge stage_clock[22]) begin
+    carry_22 <= carry_18;
   end
+
+  assign carry_wdata = carry_22;
 
   // ==========================================================================
   // Row assembly and east port
@@ -728,8 +834,8 @@ module cht_rls #(
 
   always_ff @(posedge stage_clock[MAT_STAGE]) begin
     mat_data_q   <= row_complete;
-    mat_index_q  <= index_carry[LAST];
-    h_write_addr <= slot_carry[LAST];
+    mat_index_q  <= tag_18[15:7];
+    h_write_addr <= tag_18[6:0];
   end
 
   always_ff @(posedge clk) begin
