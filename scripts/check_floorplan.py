@@ -10,9 +10,8 @@ import sys
 
 from utilization import Def, default_lefs, read_lef_masters, read_settings, tcl_list, utilization
 
-# Targets of the specification
+# Targets of the specification; the placed utilization may not exceed its target
 TARGET_UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.03
 ASPECT_LIMITS = (0.8, 1.25)
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
@@ -50,11 +49,10 @@ def check_settings(report, settings):
 
 def check_outline(report, design, settings, masters):
     figures = utilization(design, masters)
-    target = TARGET_UTILIZATION
-    tolerance = UTILIZATION_TOLERANCE
+    limit = TARGET_UTILIZATION
     value = figures["utilization"]
-    report.check(abs(value - target) <= tolerance, "utilization",
-                 f"{value:.1%} against {target:.0%} +- {tolerance:.0%}")
+    report.check(value <= limit, "utilization",
+                 f"{value:.2%} placed, {'within' if value <= limit else 'above'} the limit of {limit:.1%}")
 
     x0, y0, x1, y1 = figures["core_um"]
     aspect = (y1 - y0) / (x1 - x0)

@@ -98,9 +98,11 @@ command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
 needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  scan chains"
 
+# The bad outline's cells fill little of its core, so the limit of the
+# utilization is planted on the built placement as extra placed area
 [[fault]]
 name    = "utilization"
-build   = "cp tests/cases/floorplan_bad.def build/pnr/detail_place/cht.def"
+build   = "python3 tests/gen/plant_fault.py def-area build/pnr/detail_place/cht.def"
 command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
 needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  utilization"

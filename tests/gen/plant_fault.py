@@ -160,11 +160,34 @@ def slvt(path):
     return f"{count} LVT and RVT cells of {path} swapped to SLVT"
 
 
+def def_area(path):
+    """Every placed logic cell of a DEF gets a placed twin at its own place, as a netlist grown past its
+    outline would; flops, taps, fill and SRAMs stay as they are, so only the placed area changes."""
+    text = read(path)
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if start < 0 or end < 0:
+        raise SystemExit(f"plant: no COMPONENTS section in {path}")
+    header_end = text.index("\n", start + 1)
+    count = int(re.match(r"\nCOMPONENTS (\d+) ;", text[start:header_end + 1]).group(1))
+    twins = []
+    for found in re.finditer(r"^\s*- (\S+) (\S+) (.*?\+ PLACED \( -?\d+ -?\d+ \) \S+) ;", text[header_end:end], re.M):
+        name, master, rest = found.groups()
+        if re.match(r"(TAPCELL|FILLER|DECAP|SDFH|fakeram)", master):
+            continue
+        twins.append(f"    - {name}_planted_twin {master} {rest} ;\n")
+    if not twins:
+        raise SystemExit(f"plant: no placed logic cell in {path}")
+    header = f"\nCOMPONENTS {count + len(twins)} ;"
+    write(path, text[:start] + header + text[header_end:end + 1] + "".join(twins) + text[end + 1:])
+    return f"{len(twins)} placed logic cells of {path} twinned"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plants one known fault into a built file.")
     parser.add_argument("fault", choices=("lef-pin-name", "lef-pin-move", "liberty-setup-arc", "liberty-fast-as-slow",
                                           "sdc-port-name", "sdc-delay", "applied-exception", "scan-cut", "vector",
-                                          "slvt"))
+                                          "slvt", "def-area"))
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
     action = {
@@ -178,6 +201,7 @@ def main():
         "scan-cut": scan_cut,
         "vector": vector,
         "slvt": slvt,
+        "def-area": def_area,
     }[arguments.fault]
     print(f"plant: {action(*arguments.files)}")
     return 0
