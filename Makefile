@@ -205,7 +205,7 @@ VIEW_SDC_CONTEXTS := model netlist layout
 VIEW_PAIRS        := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
 VIEW_SDCS         := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/$(DESIGN)_$(pair).sdc)
 
-.PHONY: views check-views check-abstract check-liberty check-view-sdc
+.PHONY: views check-views check-abstract check-lef-reference check-liberty check-view-sdc
 
 views: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN).gds
 	$(MAKE) check-views
@@ -241,7 +241,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_DB)
 # ------------------------------------------------------------------------------
 # They read only the views in build/views, the kit and the final DEF, so they
 # run on built views without remaking the layout.
-check-views: check-abstract check-liberty check-view-sdc
+check-views: check-abstract check-lef-reference check-liberty check-view-sdc
 
 # Abstract against the netlist's ports and the pin plan, then every pin shape
 # against the final layout's
@@ -251,6 +251,14 @@ check-abstract:
 	grep "^abstract:" $(VIEWS_DIR)/check_abstract.log
 	python3 scripts/check_lef_pins.py $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/final/$(DESIGN).def \
 	  > $(VIEWS_DIR)/check_lef_pins.log; status=$$?; cat $(VIEWS_DIR)/check_lef_pins.log; exit $$status
+
+# Size, pin names, directions, layers and shapes of the abstract against those
+# of release 1.0, whose outline and pins the integrator's floorplan holds
+LEF_REFERENCE := tests/cases/$(DESIGN)_v1.0_pins.txt
+
+check-lef-reference:
+	python3 scripts/compare_lef.py $(VIEWS_DIR)/$(DESIGN).lef $(LEF_REFERENCE) \
+	  > $(VIEWS_DIR)/compare_lef.log; status=$$?; tail -40 $(VIEWS_DIR)/compare_lef.log; exit $$status
 
 # Arcs of every port in each corner's model, then the fast model's delays
 # against the slow one's, arc by arc

@@ -164,6 +164,14 @@ build   = "python3 tests/gen/plant_fault.py lef-pin-move build/views/cht.lef"
 command = "make check-abstract"
 says    = "lef_pins: FAIL"
 
+# Hand-off views: abstract against the pin table of release 1.0
+# (scripts/compare_lef.py, tests/cases/cht_v1.0_pins.txt)
+[[fault]]
+name    = "view_abstract_release"
+build   = "python3 tests/gen/plant_fault.py lef-pin-move build/views/cht.lef"
+command = "make check-lef-reference"
+says    = "compare_lef: FAIL"
+
 # Hand-off views: arcs of every port (flow/check_liberty.tcl), and the fast
 # model's delays below the slow one's (scripts/compare_liberty.py)
 [[fault]]

@@ -88,7 +88,7 @@ Open, each with its reason:
 | `make floorplan`, `pdn`, `placed` | floorplan with the pins from the written order, power grid, placement and scan chains (`build/pnr/detail_place`) |
 | `make cts_trial`, `cts`, `route`, `eco`, `finish` | clock tree, routing, ECO and the final layout with GDS (`build/pnr/final`) |
 | `make views` | hand-off views from the final layout: GDS, LEF, SS and FF Liberty, SPEF, netlist and stand-alone constraints for both modes at both corners (`build/views`), then `make check-views` |
-| `make check-views` | checks of the views: `check-abstract` (LEF pins against the layout), `check-liberty` (arcs of every port, FF faster than SS), `check-view-sdc` (each constraints file read alone) |
+| `make check-views` | checks of the views: `check-abstract` (LEF pins against the layout), `check-lef-reference` (size and pins equal to release 1.0's), `check-liberty` (arcs of every port, FF faster than SS), `check-view-sdc` (each constraints file read alone) |
 | `make signoff` | the whole flow, the views, the sign-off command and the own checks |
 | `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, `stall-slack`, `clock-skew`, `scan-sim` (shift through every chain), `xcheck` (four-state run) |
 | `make equivalence`, `make early` | equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
@@ -112,7 +112,7 @@ view checks), KLayout (GDS merge), Verilator, Python 3 and ImageMagick.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | the project's behavioural model of the SRAM macro |
-| `model/`, `tests/` | bit-exact Python model, case generator, fault planter, generated cases and planted bad inputs |
+| `model/`, `tests/` | bit-exact Python model, case generator, fault planter, generated cases, planted bad inputs and the pin table of release 1.0 |
 | `tb/` | top-level testbench, scan shift bench, four-state bench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | layout scripts and settings by stage, with the pin order |
