@@ -4,32 +4,39 @@ Runs
 
 Each run that decided something has a record in this folder. The table gives
 the stage each reached and its figures at the slow corner (setup) and the fast
-corner (hold); the placement runs are timed with ideal clocks. A dash marks a
-figure that the run did not produce.
+corner (hold); the placement runs are timed with ideal clocks. The size of the
+design is given at synthesis as a cell count and an area, and in the layout as
+the utilization of the core after placement and after routing. A dash marks a
+figure that the run's record does not give.
 
-=====  ===================================  ===========  ==========  ========  =================  =====  ===========
-Run    Subject                              Stage        WNS (ps)    TNS (ns)  Hold (ps)          DRC    Area
-=====  ===================================  ===========  ==========  ========  =================  =====  ===========
-001    first synthesis, G = 64 and 128      synthesis    +1          -         -                  -      9,860 um2
-002    fan-out fixes from synthesis         synthesis    +4          -         -                  -      55,415 cells
-003    first placement                      placement    -48.3       -2.40     -1.5               -      51.2 %
-004    M9 strap pitch                       placement    -46.2       -3.70     -1.5               -      51.3 %
-005    clock-tree trial                     tree trial   -           -         -                  -      -
-006    first routed layout                  routing      +25.5       0         +10.7              81     55 %
-007    port buffers made loops              sign-off     +25.5       0         +10.7              -      55 %
-008    supply mesh on M8 and M9             routing      +28.2       0         +11.8              0      55 %
-009    full sign-off                        sign-off     +39.7       0         +10.8              0      55.1 %
-010    make signoff, clean checkout         sign-off     +39.7       0         +10.8              0      55.1 %
-011    closure netlist, run 009 outline     routing      +26.1       0         +12.5              0      57.4 %
-012    largest outline within the goal      routing      +25.0       0         +11.8              0      56.6 %
-013    full sign-off of the closure         sign-off     +38.0       0         +10.2              0      59.8 %
-014    release, clean checkout              sign-off     +38.0       0         +10.2              0      59.8 %
-=====  ===================================  ===========  ==========  ========  =================  =====  ===========
+=====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
+Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold (ps)  DRC    Synthesis  Synthesis   Placed           Routed
+                                                                                              cells      area (um2)  utilization (%)  utilization (%)
+=====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
+001    first synthesis, G = 64 and 128      synthesis   +1        \-        \-         \-     53,017     9,860       \-               \-
+002    fan-out fixes from synthesis         synthesis   +4        \-        \-         \-     55,415     10,124      \-               \-
+003    first placement                      placement   -48.3     -2.40     -1.5       \-     \-         \-          51.2             \-
+004    M9 strap pitch                       placement   -46.2     -3.70     -1.5       \-     \-         \-          \-               \-
+005    clock-tree trial                     tree trial  \-        \-        \-         \-     \-         \-          \-               \-
+006    first routed layout                  routing     +25.5     0         +10.7      81     \-         \-          \-               \-
+007    port buffers made loops              sign-off    +25.5     0         +10.7      \-     \-         \-          \-               \-
+008    supply mesh on M8 and M9             routing     +28.2     0         +11.8      0      \-         \-          \-               \-
+009    full sign-off                        sign-off    +39.7     0         +10.8      0      \-         \-          \-               55.1
+010    make signoff, clean checkout         sign-off    +39.7     0         +10.8      0      \-         \-          \-               55.1
+011    closure netlist, run 009 outline     routing     +26.1     0         +12.5      0      63,550     11,279      57.4             \-
+012    largest outline within the goal      routing     +25.0     0         +11.8      0      63,425     11,296      56.6             \-
+013    full sign-off of the closure         sign-off    +38.0     0         +10.2      0      63,093     \-          56.5             59.8
+014    release, clean checkout              sign-off    +38.0     0         +10.2      0      \-         \-          \-               59.8
+=====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
-Global route overflow was 0 in runs 006 to 014 (edges over their reserve:
-615 in run 006, 38 in run 008, 20 in run 012). Runs 011 and 012 give the
-placed utilization, runs 013 and 014 the routed one. Run 006's setup and hold are the sign-off
-command's; run 008's are the flow's own.
+The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
+those at G = 64, run 002's area is given in the record of run 011, and run
+013's cell count at synthesis is the one that the sign-off command recorded.
+The routed utilization of runs 009, 010, 013 and 014 is that of the final
+layout, which the clock tree's and hold repair's buffers raise above the placed
+one. Global route overflow was 0 in runs 006 to 014 (edges over their reserve:
+615 in run 006, 38 in run 008, 20 in run 012). Run 006's setup and hold are the
+sign-off command's; run 008's are the flow's own.
 
 RTL freeze
 ==========
