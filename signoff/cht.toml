@@ -98,9 +98,11 @@ command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
 needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  scan chains"
 
+# The bad outline's cells fill little of its core, so the limit of the
+# utilization is planted on the built placement as extra placed area
 [[fault]]
 name    = "utilization"
-build   = "cp tests/cases/floorplan_bad.def build/pnr/detail_place/cht.def"
+build   = "python3 tests/gen/plant_fault.py def-area build/pnr/detail_place/cht.def"
 command = "python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def"
 needs   = ["build/pnr/detail_place/cht.def"]
 says    = "check_floorplan: FAIL  utilization"
@@ -161,6 +163,14 @@ name    = "view_abstract_shapes"
 build   = "python3 tests/gen/plant_fault.py lef-pin-move build/views/cht.lef"
 command = "make check-abstract"
 says    = "lef_pins: FAIL"
+
+# Hand-off views: abstract against the pin table of release 1.0
+# (scripts/compare_lef.py, tests/cases/cht_v1.0_pins.txt)
+[[fault]]
+name    = "view_abstract_release"
+build   = "python3 tests/gen/plant_fault.py lef-pin-move build/views/cht.lef"
+command = "make check-lef-reference"
+says    = "compare_lef: FAIL"
 
 # Hand-off views: arcs of every port (flow/check_liberty.tcl), and the fast
 # model's delays below the slow one's (scripts/compare_liberty.py)
