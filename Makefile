@@ -288,6 +288,36 @@ $(VIEW_SDC_CHECKS): check-sdc-%:
 	$(if $(filter layout,$(VIEW_SDC_CONTEXTS)),$(call view_constraints,compare,$(call mode_of,$*),$(call corner_of,$*),$(VIEWS_DIR)))
 
 # ------------------------------------------------------------------------------
+# Area and hold measurements
+# ------------------------------------------------------------------------------
+# Cell count and area by unit, function and kind of the synthesized and final
+# netlists, hold buffers by the endpoints they feed, and the hold picture of the
+# clock-tree stage before repair. MEASURE_BUILD names the build measured, this
+# one by default; nothing is written there. MEASURE_CELLS, when given, is the
+# count of placed cells (taps and fill left out) that the final netlist must have.
+MEASURE_BUILD ?= build
+MEASURE_DIR   ?= build/measure
+MEASURE_CELLS ?=
+
+.PHONY: area-by-unit hold-before-repair
+
+hold-before-repair:
+	mkdir -p $(MEASURE_DIR)/hold
+	rm -f $(MEASURE_DIR)/hold/hold_endpoints.txt $(MEASURE_DIR)/hold/hold_paths.rpt
+	CHT_PNR_DIR=$(MEASURE_BUILD)/pnr CHT_HOLD_DIR=$(MEASURE_DIR)/hold \
+	  $(call lay_out_check,scripts/hold_before_repair.tcl,$(MEASURE_DIR)/hold/hold_before_repair.log,cts_tree)
+	grep "^hold_before_repair:" $(MEASURE_DIR)/hold/hold_before_repair.log
+	test -s $(MEASURE_DIR)/hold/hold_endpoints.txt && test -s $(MEASURE_DIR)/hold/hold_paths.rpt
+
+area-by-unit: hold-before-repair
+	python3 scripts/area_by_unit.py $(MEASURE_BUILD)/synth/$(DESIGN).v > $(MEASURE_DIR)/area_synth.txt
+	python3 scripts/area_by_unit.py $(MEASURE_BUILD)/pnr/final/$(DESIGN).v \
+	  --def $(MEASURE_BUILD)/pnr/final/$(DESIGN).def $(if $(MEASURE_CELLS),--expect-cells $(MEASURE_CELLS)) \
+	  --hold $(MEASURE_DIR)/hold/hold_endpoints.txt --paths $(MEASURE_DIR)/hold/hold_paths.rpt \
+	  > $(MEASURE_DIR)/area_final.txt
+	head -3 $(MEASURE_DIR)/area_synth.txt $(MEASURE_DIR)/area_final.txt
+
+# ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
