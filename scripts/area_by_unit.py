@@ -583,7 +583,7 @@ def main():
                 counts[key]["failing"] += 1
                 if corner == "fast":
                     by_function[(label[2], label[1])] += 1
-            worst[key] = min(worst.get(key, 0.0), slack)
+            worst[key] = min(worst.get(key, slack), slack)
             if slack < 0:
                 required[key].append(float(req))
         print(f"  {'corner':<6} {'endpoint':<44} {'<margin':>8} {'<0':>6} {'worst ps':>9}")

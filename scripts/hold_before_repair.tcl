@@ -36,7 +36,7 @@ foreach corner {slow fast} {
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin_ps \
                   -group_path_count 200000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
-    puts $out [format "%s %.2f %.2f %s %s" $corner $slack [get_property $path required] \
+    puts $out [format "%s %.6f %.3f %s %s" $corner $slack [get_property $path required] \
       [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
     incr count
     if {$slack < 0} {
