@@ -24,12 +24,15 @@ Run    Subject                              Stage        WNS (ps)    TNS (ns)  H
 012    largest outline within the goal      routing      +25.0       0         +11.8              0      56.6 %
 013    full sign-off of the closure         sign-off     +38.0       0         +10.2              0      59.8 %
 014    release, clean checkout              sign-off     +38.0       0         +10.2              0      59.8 %
+015    area and hold of release 1.0         measurement  -           -         -37.9 before       -      10,982 um2
 =====  ===================================  ===========  ==========  ========  =================  =====  ===========
 
 Global route overflow was 0 in runs 006 to 014 (edges over their reserve:
 615 in run 006, 38 in run 008, 20 in run 012). Runs 011 and 012 give the
-placed utilization, runs 013 and 014 the routed one. Run 006's setup and hold are the sign-off
-command's; run 008's are the flow's own.
+placed utilization, runs 013 and 014 the routed one. Run 006's setup and hold
+are the sign-off command's; run 008's are the flow's own. Run 015 measures the
+build of run 014: its hold figure is the clock-tree stage's at FF before repair,
+its area that of the final standard cells, taps, fill and SRAMs left out.
 
 RTL freeze
 ==========
