@@ -27,6 +27,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 012    largest outline within the goal      routing     +25.0     0         +11.8      0      63,425     11,296      56.6             \-
 013    full sign-off of the closure         sign-off    +38.0     0         +10.2      0      63,093     \-          56.5             59.8
 014    release, clean checkout              sign-off    +38.0     0         +10.2      0      \-         \-          \-               59.8
+015    area and hold of release 1.0         analysis    \-        \-        -37.9      \-     63,093     \-          \-               \-
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -36,7 +37,10 @@ The routed utilization of runs 009, 010, 013 and 014 is that of the final
 layout, which the clock tree's and hold repair's buffers raise above the placed
 one. Global route overflow was 0 in runs 006 to 014 (edges over their reserve:
 615 in run 006, 38 in run 008, 20 in run 012). Run 006's setup and hold are the
-sign-off command's; run 008's are the flow's own.
+sign-off command's; run 008's are the flow's own. Run 015 measures the build
+of run 014: its hold figure is the clock-tree stage's worst at FF before repair,
+and its cell count that of the synthesized netlist; it finds 10,982 um2 of
+standard cells in the final layout, taps, fill and SRAMs left out.
 
 RTL freeze
 ==========
