@@ -87,14 +87,38 @@ proc is_synchronizer {inst} {
 }
 
 # One chain: the west half of a strip from north to south, then its east half
-# back north, so that both ends lie under the north edge.
+# back north, so that both ends lie under the north edge. Flops that share a
+# clock net (one clock gate, or the ungated root) follow one another, group by
+# group in the order of their centres, so that a stitch mostly joins two flops
+# of one gate: a stitch has no logic in it, and across two gates the clock skew
+# alone makes it short for hold (run 015).
+proc order_half {flops south} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set centre 0.0
+    foreach flop $members {
+      set centre [expr {$centre + [lindex $flop 2]}]
+    }
+    lappend keyed [list [expr {$centre / [llength $members]}] $members]
+  }
+  set order [expr {$south ? "-decreasing" : "-increasing"}]
+  set result {}
+  foreach group [lsort -real $order -index 0 $keyed] {
+    set result [concat $result [lsort -real $order -index 2 [lindex $group 1]]]
+  }
+  return $result
+}
+
 proc order_strip {flops} {
   set by_x [lsort -real -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
-  set west [lsort -real -decreasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -real -increasing -index 2 [lrange $by_x $half end]]
+  set west [order_half [lrange $by_x 0 [expr {$half - 1}]] 1]
+  set east [order_half [lrange $by_x $half end] 0]
   set chain [concat $west $east]
-
   # A chain must not end on a synchronizer
   for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
     if {![is_synchronizer [lindex $chain $index 0]]} {
@@ -127,7 +151,8 @@ proc stitch_scan_chains {} {
     }
     set location [$inst getLocation]
     dict lappend domains $root [list $inst [expr {[lindex $location 0] / double($dbu)}] \
-                                           [expr {[lindex $location 1] / double($dbu)}]]
+                                           [expr {[lindex $location 1] / double($dbu)}] \
+                                           [[[$inst findITerm CLK] getNet] getName]]
   }
 
   # Chains by the clock that the settings give each; within a clock, strips
