@@ -118,27 +118,29 @@ UNITS = [
 
 # Update pipeline: register name (hierarchy and bit indices taken off) to
 # function, first match wins. Entry unit names start with "entry.".
+# Names of release 1.0 and of release 1.1 (registers four stages apart,
+# shared multipliers of k and of the P update) are both listed.
 FUNCTIONS = [
-    ("delay lines (pipeline)", r"^g_carry_"),
+    ("delay lines (pipeline)", r"^(g_carry_|tag_\d+$|d_2$|p_(7|11|15)$|p01_im_19$|lambda_inv_(5|9|13)$|u_(9|13)$|u1_17$|carry_(10|14|18|22)$)"),
     ("delay lines (entry unit)", r"^entry\.(g_line_|d_[123]$|y_[1234]$|carry_(re|im)_2$|rotated_(re|im)_u$)"),
     ("rotation", r"^entry\.(h_(re|im)_1|phasor_(re|im)_1|carry_(re|im)_[13]|rotate_|rotated_(re|im)_3)"),
     ("error", r"^entry\.(term_|accumulate_|error_(re|im)$)"),
     ("entry update", r"^entry\.(rotated_(re|im)_b|error_(re|im)_b|gain_(re|im)_b|update_|result_)"),
     ("entry control", r"^entry\."),
-    ("stage 3 operands", r"^(p_row_3|h_3|carry_3|y_3|phasor_3|lambda_3|lambda_inv_3)$"),
+    ("stage 3 operands", r"^(p_row_3|h_3|carry_3|y_3|phasor_3|lambda_3|lambda_inv_3|d_3)$"),
     ("u = P d", r"^(pd_4|u_5)$"),
     ("denominator", r"^(du_6|x_7)$"),
     ("reciprocal", r"^u_recip\."),
-    ("gain", r"^(ur_14|recip_shift_14|k_15)$"),
-    ("P update: k u^H and m", r"^(ku_16|m_17)$"),
-    ("P update: m / lambda", r"^(lambda_inv_17|p_next_18)$"),
-    ("P update: keep rule, write", r"^(p_next_19|determinant_.*|square_.*|range_ok_19|p_write.*)$"),
-    ("rotation carry queue", r"^(carry_gather|carry_queue|queue_read|queue_write|carry_wdata)$"),
+    ("gain", r"^(ur_14|recip_shift_14|k_15|ur_(re|im)|k0_15|k1_16|u_ur_gate)$"),
+    ("P update: k u^H and m", r"^(ku_16|m_17|ka|kb|m|u_(ka|m)_gate)$"),
+    ("P update: m / lambda", r"^(lambda_inv_17|p_next_18|p_next)$"),
+    ("P update: keep rule, write", r"^(p_next_19|determinant_.*|square_.*|range_ok_19|p_write.*|keep_.*|range_ok|p_candidate|u_keep_\w+_gate)$"),
+    ("rotation carry queue", r"^(carry_gather|carry_queue|queue_read|queue_write|carry_wdata|u_carry_gather_gate)$"),
     ("row assembly and port", r"^(row_next|mat_data_q|mat_index_q|mat_valid_q|h_write_addr)$"),
     ("stage control", r"^(stage_valid|g_stage_gate|u_row_gate|u_queue_gate|u_carry_gather_gate)"),
 ]
 
-PRODUCT = re.compile(r"^(pd_4|du_6|ur_14|ku_16|p_next_18|determinant_.*|square_.*|u_recip\.product_[35]"
+PRODUCT = re.compile(r"^(pd_4|du_6|ur_14|ku_16|p_next_18|determinant_.*|square_.*|u_recip\.product_[35]|ur_(re|im)|ka|kb|p_next|keep_product"
                      r"|entry\.(rotate_|term_|update_)\w*|u_phase\.partial_(low|high))$")
 
 FLOW_CELLS = [
