@@ -28,6 +28,8 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 013    full sign-off of the closure         sign-off    +38.0     0         +10.2      0      63,093     \-          56.5             59.8
 014    release, clean checkout              sign-off    +38.0     0         +10.2      0      \-         \-          \-               59.8
 015    area and hold of release 1.0         analysis    \-        \-        -37.9      \-     63,093     \-          \-               \-
+016    shared schedule, layout A            routing     +31.7     0         +11.9      0      51,535     9,504       47.5             \-
+016    gate-grouped chains, layout B        routing     +27.0     0         +13.5      0      51,535     9,504       47.5             \-
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -40,7 +42,8 @@ one. Global route overflow was 0 in runs 006 to 014 (edges over their reserve:
 sign-off command's; run 008's are the flow's own. Run 015 measures the build
 of run 014: its hold figure is the clock-tree stage's worst at FF before repair,
 and its cell count that of the synthesized netlist; it finds 10,982 um2 of
-standard cells in the final layout, taps, fill and SRAMs left out.
+standard cells in the final layout, taps, fill and SRAMs left out. Run
+016's setup and hold are the flow's own after routing.
 
 RTL freeze
 ==========
