@@ -138,6 +138,16 @@ def entry_update(h_rot, e_chain, k_stream):
     return (sat(hr + rnd(er * kr + ei * ki, 18), 14), sat(hi + rnd(ei * kr - er * ki, 18), 14))
 
 
+# Outcomes of the keep rule over every update since the last clear, for the
+# generator's coverage counts
+KEEP_OUTCOMES = dict(kept=0, out_of_range=0, not_positive_definite=0)
+
+
+def clear_keep_outcomes():
+    for name in KEEP_OUTCOMES:
+        KEEP_OUTCOMES[name] = 0
+
+
 def p_update(p, k, u, lam_inv):
     """P' = (P - k u^H) / lambda with the keep rule; returns (a, m, p_new, kept)."""
     (k0r, k0i), (k1r, k1i) = k
@@ -149,9 +159,10 @@ def p_update(p, k, u, lam_inv):
     m = tuple(rnd((p_old << 17) - a_term, 17) for p_old, a_term in zip(p, a))
     p_new = tuple(rnd(m_term * lam_inv, 16) for m_term in m)
     p00, p11, p01r, p01i = p_new
-    kept = (0 < p00 < (1 << 17) and 0 < p11 < (1 << 17)
-            and -(1 << 17) <= p01r < (1 << 17) and -(1 << 17) <= p01i < (1 << 17)
-            and p00 * p11 > p01r * p01r + p01i * p01i)
+    in_range = (0 < p00 < (1 << 17) and 0 < p11 < (1 << 17)
+                and -(1 << 17) <= p01r < (1 << 17) and -(1 << 17) <= p01i < (1 << 17))
+    kept = in_range and p00 * p11 > p01r * p01r + p01i * p01i
+    KEEP_OUTCOMES["kept" if kept else "not_positive_definite" if in_range else "out_of_range"] += 1
     if not kept:
         p_new = (DELTA_P, DELTA_P, 0, 0)
     return a, m, p_new, kept

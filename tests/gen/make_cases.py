@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 """Writes tests/cases/<run>/ from a channel simulation and the reference model.
 
-python3 tests/gen/make_cases.py           regenerate every run
-python3 tests/gen/make_cases.py --check   regenerate into a temporary folder and compare
+python3 tests/gen/make_cases.py                 regenerate every run
+python3 tests/gen/make_cases.py --only RUN ...  regenerate the named runs alone
+python3 tests/gen/make_cases.py --check         regenerate into a temporary folder and compare
 """
 
 import argparse
@@ -319,7 +320,8 @@ class Modem:
         self.bin_starts = []
         self.guard_starts = []
 
-    def block(self, start, delay, symbols=None, guard=True, decisions=None, values=None):
+    def block(self, start, delay, symbols=None, guard=True, decisions=None, values=None,
+              guard_offset=GUARD_OFFSET):
         scenario = self.scenario
         if symbols is None:
             symbols = random_symbols(scenario.rng, self.constellation)
@@ -328,8 +330,8 @@ class Modem:
         scenario.bin_block(start, self.parity, values)
         self.bin_starts.append(start)
         if guard:
-            scenario.guard_burst(start + GUARD_OFFSET, self.channel.guard(start + 272))
-            self.guard_starts.append(start + GUARD_OFFSET)
+            scenario.guard_burst(start + guard_offset, self.channel.guard(start + 272))
+            self.guard_starts.append(start + guard_offset)
         if delay is not None:
             assert 8 <= delay <= 480
             dec_start = start + delay
@@ -438,7 +440,10 @@ def saturation_events(trace):
 def evaluate(scenario):
     check_schedule(scenario)
     reference = run_model(scenario, Timing())
-    check_reset_clearance(scenario, reference)
+    # A run that resets the core with updates in flight on purpose relies on the model
+    # dropping every beat that would leave in or after the first cycle of the reset
+    if not getattr(scenario, "in_flight_resets", False):
+        check_reset_clearance(scenario, reference)
     if getattr(scenario, "coverage", None):
         counts = saturation_events(run_model(scenario, Timing(), trace=True).trace)
         missing = [name for name in scenario.coverage if not counts[name]]
@@ -839,6 +844,303 @@ RUNS = [run_workload, run_stalls, run_core_reset, run_cfg_reset, run_reset_in_st
 
 
 # ----------------------------------------------------------------------------
+# Runs beside the sign-off bench's twelve
+# ----------------------------------------------------------------------------
+# Each sets scenario.report, which runs the model once more and returns the
+# counts that show what the run reaches.
+
+def decision_blocks_of(model_run):
+    """Enabled decision blocks of a traced model run: (pair 0 line, offset, update records)."""
+    blocks = []
+    for record in model_run.trace:
+        pair = record["index"] >> 1
+        offset = 2 * (pair % (256 // TRACKED_BINS)) + (record["index"] & 1)
+        start = record["line"] - pair
+        if not blocks or blocks[-1][0] != start:
+            blocks.append((start, offset, []))
+        blocks[-1][2].append(record)
+    return blocks
+
+
+def keep_report(scenario):
+    arith.clear_keep_outcomes()
+    run_model(scenario, Timing())
+    counts = dict(arith.KEEP_OUTCOMES)
+    return "keep rule: %d kept, %d out of range, %d in range but not positive definite" % (
+        counts["kept"], counts["out_of_range"], counts["not_positive_definite"])
+
+
+def run_commit_edge():
+    scenario = Scenario("commit_edge", 1414)
+    channel = default_channel(scenario.rng)
+    modem = Modem(scenario, channel, QPSK)
+    # LAMBDA and LAMBDA_INV at both ends of the supported range, as section 4.9 gives them
+    low, high = (arith.LAMBDA_MIN, 72818), (arith.LAMBDA_MAX, 65602)
+
+    def commit(line, registers):
+        scenario.write(ADDR_LAMBDA, registers[0], line=max(line - 4 * OPERATION_LINES, 0))
+        scenario.write(ADDR_LAMBDA_INV, registers[1], trigger=1)
+        scenario.commit(line)
+
+    commit(100, low)
+
+    # Blocks 0 to 17 send their guard burst early, so that its window ends 50 cycles after
+    # the bin pair 0 and its phase commit comes before the decision block's pair 255 (delay
+    # 8). A commit that reaches the core in mid-block then waits for rule c, which holds
+    # from the cycle after pair 255 until the next pair 0: the copy falls in the cycle after
+    # pair 255 wherever the request arrives inside the block. Blocks 6, 7, 14 and 15 have
+    # offsets 6 and 7, so their pair 255 is tracked (bins 510 and 511, slot 63).
+    start = 300
+    for number in range(18):
+        modem.block(start + BLOCK * number, 8, guard_offset=19)
+    # register operations run in order, so each ACTIVE read comes right after its commits
+    for number, registers in ((6, high), (7, low), (14, high), (15, low)):
+        commit(start + BLOCK * number + 100, registers)
+        if number % 2:
+            scenario.read(ADDR_ACTIVE, low[0], mask=0xFFFF, line=start + BLOCK * (number + 1) + 100)
+
+    # Blocks 18 on send it late, ending 198 cycles ahead of its owner, so that a window is
+    # in progress from each decision block's end to the next one's pair 0 and a commit waits
+    # for rule b. Block 23 trails by 37 cycles, so that its pair 255 (offset 7) comes one
+    # slot before pair 0 of block 24 (offset 0), whose pair 0 update is tracked.
+    for number in range(18, 27):
+        modem.block(start + BLOCK * number, 37 if number == 23 else 8, guard_offset=59)
+    commit(start + BLOCK * 20 + 100, high)
+    scenario.read(ADDR_ACTIVE, high[0], mask=0xFFFF, line=start + BLOCK * 22 + 100)
+    commit(start + BLOCK * 23 + 100, low)
+    scenario.read(ADDR_ACTIVE, low[0], mask=0xFFFF, line=start + BLOCK * 25 + 100)
+    scenario.finish()
+
+    def report():
+        lines = []
+        copies = {}
+        for jitter in COMMIT_DELAYS:
+            model_run = run_model(scenario, Timing(), jitter)
+            # the first commit is copied in the initialization sweep as soon as it arrives
+            copies[jitter] = [line for line, _ in model_run.commit_copies[1:]]
+        assert len(set(map(tuple, copies.values()))) == 1, "commit_edge: copy cycles depend on the commit delay"
+        traced = run_model(scenario, Timing(), trace=True)
+        blocks = decision_blocks_of(traced)
+        kinds = {}
+        for line, config in traced.commit_copies:
+            kind = "in the initialization sweep"
+            for number, (block_start, offset, records) in enumerate(blocks):
+                if line == block_start:
+                    kind = "at pair 0, offset %d" % offset
+                elif line == block_start + 256:
+                    kind = "in the cycle after pair 255, offset %d" % offset
+            kinds[kind] = kinds.get(kind, 0) + 1
+            same = "" if "sweep" in kind else ", the same for commit delays %s" % "/".join(map(str, COMMIT_DELAYS))
+            lines.append("copy at line %d (LAMBDA %d) %s%s" % (line, config.lam, kind, same))
+        after = sum(count for kind, count in kinds.items() if "after pair 255" in kind)
+        at_zero = sum(count for kind, count in kinds.items() if "at pair 0" in kind)
+        assert after == 4 and at_zero == 2, "commit_edge: copies %s" % kinds
+        # The update of pair 255 right before a copy after pair 255 keeps the old values
+        updates = {record["line"]: record for record in traced.trace}
+        for line, config in traced.commit_copies:
+            if any(line == block[0] + 256 for block in blocks):
+                assert updates[line - 1]["index"] >> 1 == 255 and updates[line - 1]["lam"] != config.lam
+        last_copy = max(line for line, _ in traced.commit_copies if any(line == b[0] + 256 for b in blocks))
+        later = sum(1 for record in traced.trace if record["slot"] == 63 and record["line"] > last_copy)
+        lines.append("%d copies after pair 255, each after a tracked pair 255 update with the old LAMBDA; "
+                     "%d at pair 0; %d updates of slot 63 after the last copy after pair 255" % (after, at_zero, later))
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
+class VaryingChannel(Channel):
+    """Channel whose phase drift changes from block to block, so that each block has its own step."""
+
+    def __init__(self, rng, taps, noise, blocks):
+        super().__init__(rng, taps, [[0.0, 0.0], [0.0, 0.0]], noise)
+        self.rates = [[[math.radians(rng.choice((-1, 1)) * rng.uniform(2.0, 14.0)) for _ in range(2)]
+                       for _ in range(2)] for _ in range(blocks + 4)]
+
+    def phase(self, r, s, time):
+        number, fraction = divmod(time, BLOCK)
+        number = int(number)
+        return (self.start[r][s] + sum(self.rates[m][r][s] for m in range(number))
+                + self.rates[number][r][s] * fraction / BLOCK)
+
+
+GAP_BLOCKS = 36
+
+
+def run_block_gaps():
+    scenario = Scenario("block_gaps", 1313)
+    scenario.flags = 1
+    rng = scenario.rng
+    channel = VaryingChannel(rng, [(0, random_matrix(rng, 0.3))], 0.003, GAP_BLOCKS)
+    modem = Modem(scenario, channel, QAM16)
+
+    # Two runs of 16 boundaries with the decision delay falling by 29 - (g - 4) cycles a
+    # block, so that pair 0 of block b + 1 comes g = 4 to 7 enabled cycles after pair 255
+    # of block b. Each offset transition o -> o + 1 meets each gap once: run one gives the
+    # gaps 4 and 5, run two 6 and 7. Two blocks at the shortest delay follow.
+    gaps = {}
+    for number in range(32):
+        block = number if number < 16 else number + 1
+        gaps[block] = SLOT + number // 8
+    delays = []
+    for first, count in ((0, 17), (17, 17)):
+        run = [8]
+        for block in reversed(range(first, first + count - 1)):
+            run.insert(0, run[0] + (BLOCK - 255) - gaps[block])
+        delays += run
+    delays += [8, 8]
+    assert len(delays) == GAP_BLOCKS and max(delays) <= 480
+    start = 300
+    for number, delay in enumerate(delays):
+        modem.block(start + BLOCK * number, delay)
+    scenario.finish()
+
+    def report():
+        traced = run_model(scenario, Timing(), trace=True)
+        blocks = decision_blocks_of(traced)
+        phasors = {beat.line: beat.data() for beat in traced.phasor_beats}
+        table = {}
+        changed = 0
+        last = 0
+        for number, ((first, offset, records), (second, next_offset, next_records)) in enumerate(zip(blocks, blocks[1:])):
+            gap = second - (first + 255)
+            if gap <= SLOT + 3:
+                table.setdefault((offset, next_offset), []).append(gap)
+                changed += phasors[first] != phasors[second]
+                last = number + 1
+        lines = ["gaps by offset transition: " + ", ".join(
+            "%d->%d: %s" % (key[0], key[1], "/".join(map(str, sorted(value)))) for key, value in sorted(table.items()))]
+        complete = all(sorted(table.get((o, (o + 1) % 8), [])) == [4, 5, 6, 7] for o in range(8))
+        assert complete, "block_gaps: gaps %s" % table
+        lines.append("%d boundaries with gaps of 4 to 7 cycles, at %d of them the two blocks' phasors differ; "
+                     "%d enabled decision blocks, the last %d after the last such boundary"
+                     % (sum(map(len, table.values())), changed, len(blocks), len(blocks) - 1 - last))
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
+FULL_SCALE = (-2048, 2047)
+BUILD_BLOCKS = 9
+
+
+def keep_decisions(rng, factors, number):
+    """Decisions of one block for the keep rule: per slot, parallel then identical full-scale decisions.
+
+    A slot with a factor c gets d1 = c d0 for BUILD_BLOCKS blocks, which leaves P nearly
+    singular and large, then identical full-scale decisions on both streams for two blocks,
+    whose u = P d saturates and can give a new P in range but not positive definite, then
+    independent full-scale decisions. A slot without a factor gets zero decisions until P
+    leaves its range.
+    """
+    slots = []
+    for factor in factors:
+        d0 = (rng.choice(FULL_SCALE), rng.choice(FULL_SCALE))
+        if factor is None:
+            d1 = (rng.choice(FULL_SCALE), rng.choice(FULL_SCALE))
+            slots.append([(0, 0), (0, 0)] if number < BUILD_BLOCKS else [d0, d1])
+        elif number < BUILD_BLOCKS:
+            value = complex(*d0) * factor
+            slots.append([d0, (arith.sat(int(value.real), 12), arith.sat(int(value.imag), 12))])
+        elif number < BUILD_BLOCKS + 2:
+            slots.append([d0, d0])
+        else:
+            slots.append([d0, (rng.choice(FULL_SCALE), rng.choice(FULL_SCALE))])
+    return [slots[index // (512 // TRACKED_BINS)] for index in range(512)]
+
+
+def keep_factors(rng):
+    return [None if slot % 4 == 3 else complex(rng.uniform(-1.5, 1.5), rng.uniform(-1.5, 1.5))
+            for slot in range(TRACKED_BINS)]
+
+
+SATURATED_BINS = [[(2047, -2048), (-2048, 2047)] for _ in range(512)]
+KEEP_BLOCKS = 13
+
+
+def run_keep_margin():
+    scenario = Scenario("keep_margin", 1616)
+    rng = scenario.rng
+    scenario.commit(100, lam=0.9)
+    channel = Channel(rng, [(0, random_matrix(rng, 0.3))], [[0.0, 3.0], [0.0, 3.0]], 0.0)
+    modem = Modem(scenario, channel, QPSK)
+    factors = keep_factors(rng)
+
+    # Decisions trail by more than a block, so the first decision block is enabled
+    for number in range(KEEP_BLOCKS):
+        modem.block(300 + BLOCK * number, 300, values=SATURATED_BINS,
+                    decisions=keep_decisions(rng, factors, number))
+    scenario.finish()
+
+    def report():
+        text = keep_report(scenario)
+        assert arith.KEEP_OUTCOMES["not_positive_definite"] > 0, "keep_margin: never reaches the branch"
+        return [text]
+
+    scenario.report = report
+    return scenario
+
+
+RESET_STAGES = range(13, 25)
+SWEEP_BLOCKS = 12
+
+
+def run_reset_sweep():
+    scenario = Scenario("reset_sweep", 1515)
+    scenario.in_flight_resets = True
+    rng = scenario.rng
+    scenario.commit(100, lam=0.9)
+    channel = Channel(rng, [(0, random_matrix(rng, 0.3))], [[0.0, 3.0], [0.0, 3.0]], 0.0)
+    modem = Modem(scenario, channel, QPSK)
+    factors = keep_factors(rng)
+
+    # Each segment runs the keep rule's traffic from delta I at LAMBDA 58982 (recommitted
+    # after each reset), then resets the core while the update of a tracked pair in the
+    # middle of the last decision block is in stage j: rst_n falls in that enabled cycle,
+    # the reset acts at its closing edge, and the update never enters stage j + 1. The rest
+    # of that decision block falls in the sweep and is ignored. The last segment ends the
+    # run with no reset.
+    start = 300
+    scenario.swept = []
+    for stage in list(RESET_STAGES) + [None]:
+        modem.last_decision_start = None
+        for number in range(SWEEP_BLOCKS):
+            modem.block(start + BLOCK * number, 300, values=SATURATED_BINS,
+                        decisions=keep_decisions(rng, factors, number))
+        if stage is None:
+            break
+        offset = (SWEEP_BLOCKS - 1) % (512 // TRACKED_BINS)
+        update = modem.decision_starts[-1] + 128 + (offset >> 1)
+        reset = update + stage + 1
+        scenario.core_reset(reset)
+        scenario.swept.append((update, stage, reset))
+        start = reset + 150
+    scenario.finish()
+
+    def report():
+        traced = run_model(scenario, Timing(), trace=True)
+        updates = {record["line"] for record in traced.trace}
+        lines = []
+        for update, stage, reset in scenario.swept:
+            assert update in updates, "reset_sweep: no tracked update at line %d" % update
+            in_flight = sorted(reset - 1 - line for line in updates if reset - 25 <= line < reset)
+            lines.append("reset at line %d: update of line %d in stage %d; stages of the updates in flight %s"
+                         % (reset, update, stage, in_flight))
+        lines.append("resets by stage of the swept update: " + " ".join("%d:1" % stage for _, stage, _ in scenario.swept))
+        lines.append(keep_report(scenario))
+        assert all(arith.KEEP_OUTCOMES.values()), "reset_sweep: keep outcomes %s" % arith.KEEP_OUTCOMES
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
+EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin]
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -904,13 +1206,17 @@ def write_run(scenario, folder):
     return model
 
 
-def generate(target):
+def generate(target, names=None):
     summary = []
-    for make in RUNS:
+    for make in RUNS + EXTRA_RUNS:
+        if names and make.__name__[len("run_"):] not in names:
+            continue
         scenario = make()
         model = write_run(scenario, os.path.join(target, scenario.name))
         summary.append("%-15s %6d lines %5d matrix %3d phasor %3d register" % (
             scenario.name, len(scenario.lines), len(model.mat_beats), len(model.phasor_beats), len(scenario.regs)))
+        if getattr(scenario, "report", None):
+            summary += ["  " + line for line in scenario.report()]
     return summary
 
 
@@ -935,10 +1241,16 @@ def compare(expected, actual):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true", help="compare with the committed cases")
+    parser.add_argument("--only", nargs="+", metavar="RUN", help="regenerate only these runs")
     arguments = parser.parse_args()
 
     if not arguments.check:
-        for line in generate(CASES):
+        known = [make.__name__[len("run_"):] for make in RUNS + EXTRA_RUNS]
+        unknown = [name for name in arguments.only or [] if name not in known]
+        if unknown:
+            print("unknown runs: %s" % ", ".join(unknown))
+            return 1
+        for line in generate(CASES, arguments.only):
             print(line)
         return 0
 
