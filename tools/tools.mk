@@ -73,6 +73,13 @@ $(SIMULATOR) sim --top $1 --seed $5 $2 $3 > $4 2>&1 || { tail -20 $4; exit 1; }
 grep -q "^BENCH PASS" $4 || { tail -20 $4; exit 1; }
 endef
 
+# $(call bench_simulate,TOP,FILES,PLUSARGS,LOG,SEED): one bench run that keeps
+# the simulator's exit status beside its log, for a check to judge both
+define bench_simulate
+rm -f $4 $4.status; \
+$(SIMULATOR) sim --top $1 --seed $5 --threads 4 $2 $3 > $4 2>&1; echo $$? > $4.status
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
