@@ -186,6 +186,7 @@ checks: $(FINAL_DB)
 	$(MAKE) clock-skew
 	$(MAKE) scan-sim SCAN_DATABASE=$(FINAL_DB) SCAN_DIR=build/checks/scan_final
 	$(MAKE) xcheck
+	$(MAKE) sim-extra
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -3,7 +3,7 @@
 # ==============================================================================
 # The commands of the simulator stand in tools/tools.mk.
 
-.PHONY: scan-sim xcheck slvt stall-slack clock-skew
+.PHONY: scan-sim xcheck slvt stall-slack clock-skew sim-extra
 
 CHECKS_DIR := build/checks
 
@@ -56,6 +56,26 @@ xcheck:
 	@status=0; \
 	$(call bench_verdict,$(XCHECK_DIR)/workload.log); \
 	$(call bench_verdict,$(XCHECK_DIR)/xcheck.log); \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Bench runs beside the sign-off bench's twelve
+# ------------------------------------------------------------------------------
+# The same runs, seeds and plusargs as the [[extra_bench]] of signoff/cht.toml.
+# Every run is made, then each is judged, so one failure shows all verdicts.
+EXTRA_DIR        ?= $(CHECKS_DIR)/sim_extra
+EXTRA_TESTS      := commit_edge block_gaps reset_sweep keep_margin
+EXTRA_SEED_commit_edge := 6
+EXTRA_SEED_block_gaps  := 7
+EXTRA_SEED_reset_sweep := 8
+EXTRA_SEED_keep_margin := 9
+EXTRA_ARGS_block_gaps  := +random_stalls
+
+sim-extra:
+	mkdir -p $(EXTRA_DIR)
+	$(foreach test,$(EXTRA_TESTS),$(call bench_simulate,cht_tb,$(SIM_FILES),+test=$(test) +seed=$(EXTRA_SEED_$(test)) $(EXTRA_ARGS_$(test)),$(EXTRA_DIR)/$(test).log,$(EXTRA_SEED_$(test)));)
+	@status=0; \
+	$(foreach test,$(EXTRA_TESTS),$(call bench_verdict,$(EXTRA_DIR)/$(test).log);) \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -1047,7 +1047,8 @@ RTL's. Every run checks every east beat against the vectors, asserts the stream
 rules of the interface (including the gap between decision blocks and the lead
 of each guard window over the bin block that owns it), measures the latency of
 every tracked bin in enabled cycles, and prints both latency figures. The runs
-are listed in the following table. All twelve pass.
+are listed in the following table. The first twelve are the runs of the
+sign-off bench, and all twelve pass.
 
 ==============  ======================================================================
 Run             Content
@@ -1083,7 +1084,27 @@ ownership       stream 1 drifting and stream 0 still, both raised by 90 degrees 
 phase_step      a constant phase step in every block at LAMBDA 65471 for 320 blocks,
                 under random stalls, which also fall in the cycle after every kind of
                 SRAM read
+commit_edge     LAMBDA changed between 58982 and 65471 at decision delay 8 by commits
+                that the core copies in the cycle after pair 255 of decision blocks
+                with offsets 6 and 7 (rule c) and at pair 0 of blocks with offsets 5
+                and 0 (rule b), the one at offset 0 one slot after pair 255 of the
+                block before, with slot 63 compared in the blocks that follow
+block_gaps      gaps of L to L + 3 enabled cycles from pair 255 to the next pair 0 at
+                each of the eight offset transitions, with a different phase step in
+                every block, under random stalls
+reset_sweep     core reset while the update of a tracked pair is in each of the stages
+                13 to 24, one reset for each stage, each followed by full-scale traffic
+                at LAMBDA 58982 in which the keep rule both keeps and restarts
+keep_margin     full-scale traffic at LAMBDA 58982 whose decisions, first parallel on
+                the two streams and then identical, lead the keep rule to reject new
+                states that are in range but not positive definite
 ==============  ======================================================================
+
+The sign-off bench takes twelve runs at most, so the last four are extra runs
+beside its twelve. The sign-off command runs them as an extra bench of the same
+top for coverage and mutants, and ``make checks`` runs them with the simulator
+(``make sim-extra``), each with a fixed seed. All four pass on the RTL of
+commit 66e0e7f, in Verilator and in the simulator.
 
 12.3 Figures
 ------------

@@ -68,6 +68,17 @@ from   = ["u_sequencer.snapshot_blocks", "u_sequencer.snapshot_tau", "u_sequence
 reason = "the snapshot is loaded before its toggle changes and held until the echo returns; the register side copies it only on the synchronized toggle"
 
 # ----------------------------------------------------------------------------
+# Bench runs beside the twelve of design.json
+# ----------------------------------------------------------------------------
+# The same bench on cases of its own, for coverage and mutants; make sim-extra
+# runs them with the same seeds.
+[[extra_bench]]
+top      = "cht_tb"
+files    = ["tb/cht_tb.sv"]
+plusargs = ["+test=commit_edge +seed=6", "+test=block_gaps +seed=7 +random_stalls",
+            "+test=reset_sweep +seed=8", "+test=keep_margin +seed=9"]
+
+# ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------
 [[allow]]
