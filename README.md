@@ -76,7 +76,7 @@ Open, each with its reason:
 - The clock gates are not at one depth, as the plan's clock structure asks;
   skew and insertion meet their limits without it (run 005).
 - Weaknesses found by probes and reviews that stay listed are in
-  doc/design_review.rst, section 5.
+  doc/design_review.rst, section 6.
 
 ## Building
 
