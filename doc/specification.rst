@@ -1065,7 +1065,7 @@ reset_in_stall  core reset asserted and released while the stall pin is held hig
 delays          decision delays of 8 and 480 and changes of delay between blocks,
                 decision blocks L cycles apart, decision block starts at every point
                 of a window's processing
-lambda_static   static channel over many blocks at LAMBDA 58982 and 65471, compared
+lambda_static   static channel over many blocks at LAMBDA 58982 and 65470, compared
                 bit for bit with the model
 two_path        two-path channel whose peak moves between lags
 lag_sweep       path delay moving one chip a window and TAU committed through 28, 35,
@@ -1081,7 +1081,7 @@ ownership       stream 1 drifting and stream 0 still, both raised by 90 degrees 
                 480, so each decision block turns H by the step of its own bin block
                 and by none of a later one; one guard burst left out where steps
                 wait; under random stalls
-phase_step      a constant phase step in every block at LAMBDA 65471 for 320 blocks,
+phase_step      a constant phase step in every block at LAMBDA 65470 for 320 blocks,
                 under random stalls, which also fall in the cycle after every kind of
                 SRAM read
 commit_edge     LAMBDA changed between 58982 and 65471 at decision delay 8 by commits
