@@ -80,6 +80,10 @@ endef
 # folder, so it runs in the real folder with its inputs one folder below.
 # Scan outputs are taken off both sides and scan_en is held at 0, so the
 # functional logic is compared; the chains are tested by simulation.
+# The job runs on THREADS threads and stops with no answer, which fails, after
+# EQUIVALENCE_BUDGET_S seconds of wall time.
+EQUIVALENCE_BUDGET_S ?= 3600
+
 # $(call check_equivalence,WORK_DIR,NETLIST,TRACKED_BINS,RTL_FILES,HINTS_DIR)
 define check_equivalence
 rm -rf $1/in && mkdir -p $1/in
@@ -88,7 +92,8 @@ $(SYNTHESIS) ref --top cht -G TRACKED_BINS=$3 $(foreach lib,$(SLOW_LIBERTY),--li
   || { tail -20 $1/reference.log; exit 1; }
 python3 tools/drop_port.py scan_out < $2 > $1/in/netlist.v
 cp -r $5 $1/in/stages
-sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))|' tools/eqcheck.yaml > $1/job.yaml
+sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))|' \
+    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' tools/eqcheck.yaml > $1/job.yaml
 cd $$(realpath $1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 eqcheck.log; exit $$status
 endef
