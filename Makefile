@@ -153,13 +153,25 @@ $(eval $(call layout_stage,finish,$(FINAL_DB),$(ROUTED_DB),flow/merge_gds.py flo
 # Equivalence
 # ------------------------------------------------------------------------------
 # The placed netlist has its scan chains stitched; the check holds scan_en at 0
-# and takes scan_out off both sides.
+# and takes scan_out off both sides. equivalence-final checks the final layout,
+# after the ECO, with its tree and hold buffers; its fillers and taps have no
+# function, and the check drops them and counts them in its verdict line.
 EQUIVALENCE_DIR := build/equivalence
 
+.PHONY: equivalence-final
+
+# $(call equivalence_of,DATABASE,WORK_DIR)
+define equivalence_of
+mkdir -p $2
+$(call layout_netlist,$1,$2/$(DESIGN).v)
+$(call check_equivalence,$2,$2/$(DESIGN).v,$(TRACKED_BINS),$(RTL_FILES),$(SYNTH_DIR)/stages)
+endef
+
 equivalence: $(PLACED_DB) $(SYNTH_NETLIST)
-	mkdir -p $(EQUIVALENCE_DIR)
-	$(call layout_netlist,$<,$(EQUIVALENCE_DIR)/$(DESIGN).v)
-	$(call check_equivalence,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)/$(DESIGN).v,$(TRACKED_BINS),$(RTL_FILES),$(SYNTH_DIR)/stages)
+	$(call equivalence_of,$<,$(EQUIVALENCE_DIR))
+
+equivalence-final: $(FINAL_DB) $(SYNTH_NETLIST)
+	$(call equivalence_of,$<,$(EQUIVALENCE_DIR)/final)
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -91,7 +91,7 @@ Open, each with its reason:
 | `make check-views` | checks of the views: `check-abstract` (LEF pins against the layout), `check-liberty` (arcs of every port, FF faster than SS), `check-view-sdc` (each constraints file read alone) |
 | `make signoff` | the whole flow, the views, the sign-off command and the own checks |
 | `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, `stall-slack`, `clock-skew`, `scan-sim` (shift through every chain), `xcheck` (four-state run) |
-| `make equivalence`, `make early` | equivalence of the placed netlist with the RTL, early sign-off of the placed DEF |
+| `make equivalence`, `make equivalence-final`, `make early` | equivalence of the placed netlist with the RTL, the same for the final layout's netlist after the ECO, early sign-off of the placed DEF |
 | `make sim TEST=name` | one testbench run of `tests/cases/name` |
 | `make model`, `make cases` | the model's own run, and the testbench cases regenerated from the model |
 | `make picture` | `doc/cht_layout.png` from the final layout |
