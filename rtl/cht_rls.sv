@@ -540,9 +540,11 @@ module cht_rls #(
   assign scaled_full = (40'(m) * 40'(signed'({1'b0, lambda_inv_17})) + 40'sd32768) >>> 16;
 
   for (genvar n = 0; n < 4; n++) begin : g_p_next
+    logic signed [22:0] p_next_register;
     always_ff @(posedge stage_clock[18 + n]) begin
-      p_next[n] <= scaled_full[22:0];
+      p_next_register <= scaled_full[22:0];
     end
+    assign p_next[n] = p_next_register;
   end
 
   // Keep rule on one multiplier: its operands are registered in stage 20

@@ -133,14 +133,14 @@ FUNCTIONS = [
     ("reciprocal", r"^u_recip\."),
     ("gain", r"^(ur_14|recip_shift_14|k_15|ur_(re|im)|k0_15|k1_16|u_ur_gate)$"),
     ("P update: k u^H and m", r"^(ku_16|m_17|ka|kb|m|u_(ka|m)_gate)$"),
-    ("P update: m / lambda", r"^(lambda_inv_17|p_next_18|p_next)$"),
+    ("P update: m / lambda", r"^(lambda_inv_17|p_next_18|p_next|g_p_next\.p_next_register)$"),
     ("P update: keep rule, write", r"^(p_next_19|determinant_.*|square_.*|range_ok_19|p_write.*|keep_.*|range_ok|p_candidate|u_keep_\w+_gate)$"),
     ("rotation carry queue", r"^(carry_gather|carry_queue|queue_read|queue_write|carry_wdata|u_carry_gather_gate)$"),
     ("row assembly and port", r"^(row_next|mat_data_q|mat_index_q|mat_valid_q|h_write_addr)$"),
     ("stage control", r"^(stage_valid|g_stage_gate|u_row_gate|u_queue_gate|u_carry_gather_gate)"),
 ]
 
-PRODUCT = re.compile(r"^(pd_4|du_6|ur_14|ku_16|p_next_18|determinant_.*|square_.*|u_recip\.product_[35]|ur_(re|im)|ka|kb|p_next|keep_product"
+PRODUCT = re.compile(r"^(pd_4|du_6|ur_14|ku_16|p_next_18|determinant_.*|square_.*|u_recip\.product_[35]|ur_(re|im)|ka|kb|p_next|g_p_next\.p_next_register|keep_product"
                      r"|entry\.(rotate_|term_|update_)\w*|u_phase\.partial_(low|high))$")
 
 FLOW_CELLS = [
