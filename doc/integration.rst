@@ -155,8 +155,8 @@ are given in the following table.
 ===========  =======================  =====================  ============================
 Clock        Functional period        Scan shift period      Insertion inside the block
 ===========  =======================  =====================  ============================
-``clk``      1.136 ns (880 MHz)       10 ns                  188.8 ps at SS (run 013)
-``cfg_clk``  9.09 ns (110 MHz)        10 ns                  69.7 ps at SS (run 013)
+``clk``      1.136 ns (880 MHz)       10 ns                  187.4 ps at SS (run 017)
+``cfg_clk``  9.09 ns (110 MHz)        10 ns                  61.7 ps at SS (run 017)
 ===========  =======================  =====================  ============================
 
 The specification's port budgets count from the mean clock arrival at the port
@@ -278,6 +278,6 @@ synchronizers are not on a chain.
 The specification's limit of 3% of the supply per rail covers the drop from the
 SoC's supply to every cell, so it is shared between the SoC grid and the block.
 The block's own drop, from its M9 supply pins to its cells and SRAMs, is 0.34%
-(2.4 mV) at 48.9 mW of workload power with 4 mW assumed for each SRAM
-(sign-off ir, run 013). The SoC grid up to the block's pins may therefore drop at most
+(2.4 mV) at 48.3 mW of workload power with 4 mW assumed for each SRAM
+(sign-off ir, run 017). The SoC grid up to the block's pins may therefore drop at most
 2.66% of the supply on each rail.

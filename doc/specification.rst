@@ -849,13 +849,16 @@ gates and SRAM enables.
 -----------------------
 
 The die is a setting of the floorplan, so a change of the netlist does not move
-the abstract. The closure's phasor change grew the synthesized cells by 14%
-(runs 011 and 012), so the outline at 54% utilization of the final netlist,
-about 26,600 um2, lies beyond the die-area goal of 23,500 um2. The die is
-therefore the largest outline of whole sites and rows within the goal, 153.36
-x 153.09 um. The core lies 2.16 um inside each die edge, which leaves room for
-the pins. The outline and its utilization are derived in the following table
-from the figures measured in runs 012 and 013.
+the abstract. Release 1.0's closure grew the synthesized cells by 14% (runs 011
+and 012), so the outline at 54% utilization of its netlist, about 26,600 um2,
+lay beyond the die-area goal of 23,500 um2, and the die was set to the largest
+outline of whole sites and rows within the goal, 153.36 x 153.09 um, where that
+netlist placed at 56.5%. Release 1.1 keeps this die and every pin, and
+recovers the area at its causes instead (runs 015 and 016, section 6.1): the
+update pipeline's shared multipliers and carried values, and scan chains that
+keep the flops of one clock gate together. The core lies 2.16 um inside each
+die edge, which leaves room for the pins. The outline and its utilization are
+derived in the following table from the figures measured in runs 012 and 017.
 
 =======================================  ====================================  ========
 Item                                     Figure                                Run
@@ -866,25 +869,34 @@ Sites and rows                           2,760 sites of 0.054 um, 551 rows
                                          of 0.27 um
 Core aspect ratio                        0.998, within 0.8 to 1.25
 SRAMs, 6 x 16.72 x 21.6 um               2,167 um2
-Synthesized cells, flops as scan flops   63,099 cells, 10,041 um2 projected    013
-                                         as 60.9% after routing
-Placed utilization                       56.5%                                 013
-Routed cells, taps and fill left out     73,813 cells                          013
-Routed cells and 3,751 taps              77,564 cells, 11,091 um2              013
-Utilization, cells, taps and SRAMs       (11,091 + 2,167) / 22,173 = 59.8%     013
+Synthesized cells, flops as scan flops   51,529 cells, 8,100 um2, projected    017
+                                         as 51.1% with the growth below
+Placed utilization, cells, taps and      47.7%                                 017
+SRAMs
+Routed cells, taps and fill left out     57,359 cells, 8,663 um2               017
+Routed cells and 3,751 taps              61,110 cells                          017
+Utilization, cells, taps and SRAMs       49.3% routed                          017
 =======================================  ====================================  ========
 
 The floorplan script sums the cell area of the netlist with its flops counted
 as scan flops, adds a growth of 13% (measured from synthesis to routing in
 runs 002 and 009) and the SRAMs, and stops with an error when the sum exceeds
-63% of the core. The limit leaves the closure's netlist, projected at 61.0%,
-the room in which runs 011 to 013 routed without overflow or DRC markers, and
-stops a larger one. The placed design is held to 54% +- 3% by the floorplan
-check and is at 56.5%, so the target of 54% is missed by 2.5 points within the
-tolerance. The plan's first estimate of a 136 um square core, from 10,000 scan
-flops and 38,000 other cells, fell 29% short of the first synthesis (run 001).
-At G = 64, the smallest value that the plan allows with this hardware, the
-block has 73,813 placed cells (run 013), so G stays at 64.
+63% of the core. The floorplan check holds the placed design to the target of
+54% at most; release 1.1 places at 47.7% (release 1.0: 56.5%, which the check
+now fails).
+
+The plan estimated about 48,000 placed instances. Release 1.1 has 57,359 placed
+standard cells, taps and fill left out (run 017), which is now the planned
+size of the block at G = 64; release 1.0 had 73,813. The estimate was made from
+the architecture before the RTL, and the measured block is larger for reasons
+that run 015 and this release's measurement name: registers kept as written
+for the equivalence and RTL checks (about 5% of the cells), the closure's
+phasor selection and rotation carry (14% of the synthesized cells of release
+1.0), the scan flops' inverters, and the cells that placement adds (2,853 hold
+buffers, mostly at input ports and SRAM inputs, 3,100 repair and 164 port
+buffers, 345 clock-tree buffers). G = 64 is the smallest G that the plan
+allows with this hardware, so G stays at 64; nothing was cut from the function
+or added to reach a figure.
 
 10.2 SRAM Row and Pin Channels
 ------------------------------
@@ -898,7 +910,7 @@ gives the pin nets 138 vertical tracks on M3, 104 on M5 and 78 on M7 to leave
 northwards, about 2.3 tracks a pin.
 
 The sizes of the row in the fixed core are given in the following table, with
-the cell area of run 013.
+the cell area of run 017.
 
 ===================  ======================================================================
 Item                 Size
@@ -908,7 +920,7 @@ Row length           6 x 21.72 = 130.3 um of the 149.04 um core width, 18.7 um l
                      the east end
 Row height           21.6 um (80 rows), 14.5% of the 148.77 um core height
 Area left for cells  22,173 - 6 x 21.72 x 21.6 = 19,358 um2
-Cell density there   11,091 um2 of routed cells and taps, 57.3%
+Cell density there   8,772 um2 of routed cells and taps, 45.3%
 ===================  ======================================================================
 
 10.3 Pins
@@ -1017,8 +1029,8 @@ The built tree differs from this plan in one point. The tree builder places the
 84 gates 1 to 4 buffers below the root while every register ends 4 to 5 deep,
 and padding the gates to one depth raised the skew from 21 to 75 ps in the
 trial. The gates are therefore left where the builder balances them, and the
-tree is held to the limits instead: 187.5 ps of insertion and 14.9 ps of skew
-at sign-off. Each SRAM clock pin is driven by its own BUFx12f from a leaf of the
+tree is held to the limits instead: 187.4 ps of insertion and 15.9 ps of skew
+at sign-off (run 017). Each SRAM clock pin is driven by its own BUFx12f from a leaf of the
 register tree.
 
 ``cfg_clk`` enters beside ``clk`` and clocks the register file and the register
@@ -1104,7 +1116,8 @@ The sign-off bench takes twelve runs at most, so the last four are extra runs
 beside its twelve. The sign-off command runs them as an extra bench of the same
 top for coverage and mutants, and ``make checks`` runs them with the simulator
 (``make sim-extra``), each with a fixed seed. All four pass on the RTL of
-commit 66e0e7f, in Verilator and in the simulator.
+release 1.1, in Verilator (sign-off bench, run 017) and in the simulator
+(``make checks``, run 017).
 
 12.3 Figures
 ------------
@@ -1133,4 +1146,5 @@ worst stall slack by class (section 9), clock skew and insertion, the SLVT
 share, the floorplan, pin-order and scan targets of section 10, and the checks
 of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
-results on the released layout are recorded in runs 013 and 014.
+results on the released layout are recorded in run 017 for release 1.1 (runs
+013 and 014 for release 1.0).

@@ -1,6 +1,6 @@
-===================================================================
+======================================================================
 Run 016: Layouts of the Shared Update Schedule and Gate-Grouped Chains
-===================================================================
+======================================================================
 
 Run 015 ranked the recoverable area of release 1.0: the update pipeline's
 multipliers (the P update 1,675 um2 of them with its registers), its delay

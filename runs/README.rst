@@ -30,6 +30,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 015    area and hold of release 1.0         analysis    \-        \-        -37.9      \-     63,093     \-          \-               \-
 016    shared schedule, layout A            routing     +31.7     0         +11.9      0      51,535     9,504       47.5             \-
 016    gate-grouped chains, layout B        routing     +27.0     0         +13.5      0      51,535     9,504       47.5             \-
+017    sign-off of the recovered layout     sign-off    +37.1     0         +12.8      0      51,529     9,504       47.7             49.3
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -43,7 +44,9 @@ sign-off command's; run 008's are the flow's own. Run 015 measures the build
 of run 014: its hold figure is the clock-tree stage's worst at FF before repair,
 and its cell count that of the synthesized netlist; it finds 10,982 um2 of
 standard cells in the final layout, taps, fill and SRAMs left out. Run
-016's setup and hold are the flow's own after routing.
+016's setup and hold are the flow's own after routing. Run 017's first
+attempt, on the layout of commit 74cc4a9, stopped in the RTL and fault checks
+and is described in its record.
 
 RTL freeze
 ==========
@@ -55,3 +58,10 @@ faults that the review of that change found (46c79c5), the rotation carry
 (efec96e) and the carry queue's read (9dca175). Runs 011 to 014 use the RTL of
 those commits, the last from run 013 on. A later RTL change needs a reason from
 a report, a review or a failing test, named in its commit message.
+
+Release 1.1 changed the update pipeline for the area that run 015 measured:
+the shared schedule (e97145d), after a review of its specification, and the
+p' registers in their generate blocks (2b5c49b), which the sign-off's RTL
+reader could not take as an array written by four clocks. Runs 016 and 017 use
+that RTL, run 017 the latter. Every output is bit for bit as before: the twelve
+locked bench runs pass with their vectors unchanged.

@@ -13,68 +13,92 @@ port-level behaviour [doc/interface.rst](doc/interface.rst) and the hand-off
 
 ![Layout of cht: six SRAMs on the south edge, logic above](doc/cht_layout.png)
 
+## Releases
+
+Each release is built by `make signoff` from a clean checkout of its commit.
+This table is the record of the releases; annotated tags, where a copy of the
+repository keeps them, name the same commits.
+
+| Version | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | c6e4742 | [014](runs/014_release.rst) | first release: closure of the phasor selection, guard-window ownership and rotation carry; die 153.36 x 153.09 um; 73,813 placed cells, 56.5 % placed utilization |
+| 1.1 | this commit, before its release run | [017](runs/017_area_signoff.rst) | area recovery: the update pipeline's multipliers shared over the slot and its values carried every four stages, scan chains grouped by clock gate; same die and pins as 1.0 (abstract compared); 57,359 placed cells, 47.7 % placed utilization, 2,853 hold buffers instead of 7,032; outputs bit for bit as in 1.0; G = 128 no longer built |
+
+Release 1.0 stays buildable from its commit, with the tools of
+[tools/README.rst](tools/README.rst).
+
 ## Targets and results
 
-The block is signed off and released as v1.0. `make signoff` from a clean
-checkout of commit c6e4742 rebuilt it to GDS and ended in SIGNOFF PASS (29
-checks passed), with every own check passing and every figure equal to run
-013's, and `signoff run signoff/cht.toml --release` then passed as well
-([runs/014_release.rst](runs/014_release.rst)). The figures below come from
-run 013 ([runs/013_closure_signoff.rst](runs/013_closure_signoff.rst)), the
-sign-off of the same layout in the working tree, and from `make checks` on it;
-run 014 repeated each of them.
+Release 1.1 is signed off in the working tree. The figures below come from run
+017 ([runs/017_area_signoff.rst](runs/017_area_signoff.rst)), the whole
+sign-off of the layout of commit 2b5c49b (the RTL and flow; later commits
+change tests and documents), and from `make checks` on it. The release run from
+a clean checkout follows and is recorded in runs/.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +38.0 ps at SS, +330.0 ps at TT, +366.5 ps at FF; shift mode +920.7 ps at SS | sign-off slack, run 013 |
-| Hold | met at FF and SS, 8 ps uncertainty | +10.2 ps at FF, +20.2 ps at TT, +26.8 ps at SS | sign-off slack, run 013 |
-| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme | sign-off slack and crossings, run 013 |
-| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets; delivered as numbers against the clock pins | sign-off sdc, run 013; `make views` |
-| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, 12 runs, run 013 |
-| Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload, run 013 |
-| Stall | one cycle from its register to every load, no exception | slack +266.6 ps to registers, +206.9 ps to clock gates, +354.3 ps to SRAM enables | `make checks`, run 013 |
-| Clock skew | at most 80 ps | 25.2 ps; port-register skew 13.7 ps | sign-off clocks, run 013 |
-| Insertion delay | at most 350 ps | 188.8 ps | sign-off clocks, run 013 |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains | sign-off, scan shift check, run 013 |
-| Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization; die at most 23,500 um2 (goal) | die 153.36 x 153.09 um (23,478 um2), core aspect 0.998, 56.5 % placed, 59.8 % routed | floorplan check and sign-off placement, runs 012, 013 |
-| Pin order | written for every edge | placed from the written tables, checked in order, layer, track and pitch | floorplan check, run 013 |
-| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 | sign-off routing, floorplan check, run 013 |
-| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.9 mW, 39.0 mW of it SRAMs | sign-off ir, run 013 |
-| SLVT share | at most 35 % of cells | 8.0 % | `make checks`, run 013 |
-| Size | about 48,000 placed instances (estimate) plus six SRAMs | 73,813 placed standard cells without taps and fill (77,564 with the 3,751 taps), 63,093 at synthesis | sign-off placement, run 013 |
-| Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.2 %, branches 97.0 %, mutants 30 of 30 and 17 of 20 | sign-off coverage and mutants, run 013 |
-| Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda, static column no worse | at most 1.84 points (lambda 0.999); static column unchanged | `python3 model/bias.py`, model of commit efec96e |
+| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +37.1 ps at SS, +332.4 ps at TT, +371.3 ps at FF; shift mode +903.6 ps at SS | sign-off slack, run 017 |
+| Hold | met at FF and SS, 8 ps uncertainty | +12.8 ps at FF, +21.2 ps at TT, +31.6 ps at SS | sign-off slack, run 017 |
+| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme | sign-off slack and crossings, run 017 |
+| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets; delivered as numbers against the clock pins | sign-off sdc, run 017; `make views` |
+| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, 12 runs and 4 extra runs, run 017 |
+| Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload, run 017 |
+| Stall | one cycle from its register to every load, no exception | slack +308.8 ps to registers, +328.9 ps to clock gates, +451.6 ps to SRAM enables | `make checks`, run 017 |
+| Clock skew | at most 80 ps | 15.9 ps; port-register skew 8.9 ps | sign-off clocks, run 017 |
+| Insertion delay | at most 350 ps | 187.4 ps | sign-off clocks, run 017 |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains | sign-off, scan shift check, run 017 |
+| Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization; die at most 23,500 um2 (goal) | die 153.36 x 153.09 um (23,478 um2) as in release 1.0, core aspect 0.998, 47.7 % placed (at most 54.0 %), 49.3 % routed | floorplan check and sign-off placement, run 017 |
+| Pins | as release 1.0 | abstract equal to release 1.0's in size and every pin's name, direction, layer and shape | `make views` (check-lef-reference), run 017 |
+| Pin order | written for every edge | placed from the written tables, checked in order, layer, track and pitch | floorplan check, run 017 |
+| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 | sign-off routing, floorplan check, run 017 |
+| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.3 mW, 39.0 mW of it SRAMs | sign-off ir, run 017 |
+| SLVT share | at most 35 % of cells | 8.6 % | `make checks`, run 017 |
+| Size | about 48,000 placed instances (plan estimate) plus six SRAMs; the planned size is now the measured one (specification, section 10.1) | 57,359 placed standard cells without taps and fill (61,110 with the 3,751 taps), 51,529 at synthesis; 2,853 of them hold buffers. Release 1.0: 73,813, 63,093 and 7,032 | sign-off placement, run 017; `make area-by-unit` |
+| Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.9 %, branches 97.7 %, mutants 28 of 30 and 17 of 20 | sign-off coverage and mutants, run 017 |
+| Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda, static column no worse | at most 1.84 points (lambda 0.999); static column unchanged | `python3 model/bias.py`, model of commit efec96e (the outputs of release 1.1 are bit for bit those of 1.0) |
 
-All figures of run 013 come from the layout of commit 9dca175 (the RTL and flow; later commits change tests and documents). DRC and LVS
-pass, the final netlist is proved equal to the RTL, and gate-level simulation
-of the twelve runs passes on the final netlist. Paths through the SRAMs and the
-SRAM power rest on the kit's typical-only SRAM view and the assumed 4 mW per
-SRAM, so those figures are estimates. `cht` is the only level, so there is no
-hierarchy to time flat.
+The sign-off command's own notes say what its layout checks cover, and they
+are repeated here in its terms. DRC: the kit's deck ran on 52 of the die's 256
+windows (the windows are drawn at random; `--seed` draws others), with 0
+violations, and 155,934 markers in 17 rules that stock blocks break too, which
+are not judged. LVS: ASAP7 has no LVS deck, so the GDS's metal and vias were
+traced to the cells' pins and no device was extracted; the SRAMs were traced to
+their pins and not checked inside. RTL against the final netlist: the sign-off's RTL check compared them with `scan_en` at 0 and the scan outputs left out, and is not a full proof: 1,296 of its 27,861 compare points (`u_phase.best_lag`, `u_phase.best_score` and others) rest on 20,000 random cycles.
+The project's own equivalence run (`make equivalence-final`) proved the final
+netlist, with its tree, hold and ECO buffers, equal to the RTL at its outputs
+and SRAM pins (EQUIVALENT, 960 compare points, registers not paired one to
+one, `scan_en` held at 0, scan outputs not compared); see run 017. Gate-level
+simulation of the twelve bench runs passes on the synthesized and the final
+netlist. Paths through the SRAMs and the SRAM power rest on the kit's
+typical-only SRAM view and the assumed 4 mW per SRAM, so those figures are
+estimates. `cht` is the only level, so there is no hierarchy to time flat.
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command and every own check in the table
 above, each of which is also planted with a fault that the sign-off run shows
 it catching (`[[fault]]` entries of [signoff/cht.toml](signoff/cht.toml)). The
-findings of every review, with the test or run that covers each, are in
-[doc/design_review.rst](doc/design_review.rst).
+placed utilization target of 54 % is met in the released outline (47.7 %), and
+the floorplan check now fails above 54.0 % (it fails on release 1.0's placement,
+56.5 %). The findings of every review, with the test or run that covers each,
+are in [doc/design_review.rst](doc/design_review.rst). `tb/pending` lists no
+open item.
 
 Open, each with its reason:
 
-- The block has 73,813 placed standard cells (taps and fill left out), 54 % over against the estimate of 48,000 placed
-  instances, at G = 64, the smallest G that the plan allows with this hardware.
-  Nothing was cut or padded to reach the estimate. Area recovery (time-shared
-  P-update multipliers, the P, u and 1/lambda delay lines) is later work.
-- The placed utilization is 56.5 %, 2.5 points above the 54 % target and within
-  the floorplan check's tolerance of 3 points. The 54 % outline of the final
-  netlist (about 26,600 um2) lies beyond the die-area goal, so the die is the
-  largest outline within the goal (run 012).
+- The planned size: the plan estimated about 48,000 placed instances; release
+  1.1 has 57,359 placed standard cells (taps and fill left out), and the
+  specification's planned size (section 10.1) is now that figure, with the
+  reasons for the difference. Nothing was cut or padded to reach the estimate.
 - H lags its true angle by up to 9 degrees at lambda 0.999 with a phase step in
   every block, from the fixed error of the vectoring CORDIC for a constant step
   (doc/specification.rst, section 4.9).
 - The clock gates are not at one depth, as the plan's clock structure asks;
   skew and insertion meet their limits without it (run 005).
+- The shared update schedule relies on the interface's gap of at least L
+  cycles between decision blocks; a shorter gap would corrupt two updates'
+  state (release 1.0 tolerated it). The testbench asserts the gap.
+- The RTL is built at G = 32 or 64; every run is at G = 64.
 - Weaknesses found by probes and reviews that stay listed are in
   doc/design_review.rst, section 6.
 
@@ -95,6 +119,7 @@ Open, each with its reason:
 | `make sim TEST=name` | one testbench run of `tests/cases/name` |
 | `make model`, `make cases` | the model's own run, and the testbench cases regenerated from the model |
 | `make picture` | `doc/cht_layout.png` from the final layout |
+| `make area-by-unit`, `make hold-before-repair` | cell area by unit, function and kind and hold buffers by the endpoints they feed (`MEASURE_BUILD=` another build), hold before repair on the clock-tree stage |
 
 `python3 model/selftest.py` checks the model's arithmetic against floating
 point and `python3 model/bias.py` prints the bias table of the specification.
