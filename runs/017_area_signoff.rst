@@ -76,6 +76,24 @@ The routed utilization counts cells, taps and SRAMs over the core. The power
 barely moves because the SRAMs, at the assumed 4 mW each under the typical-only
 view, take 39.0 mW of it.
 
+Outline, pins and utilization
+=============================
+
+The floorplan check now holds the placed design to at most 54.0%. On release
+1.0's placement (run 014's build) it fails, and on this layout it passes::
+
+    $ python3 scripts/check_floorplan.py <run 014's build>/pnr/detail_place/cht.def
+    check_floorplan: FAIL  utilization            56.48% placed, above the limit of 54.0%
+    check_floorplan: FAIL (1 failed)
+    $ python3 scripts/check_floorplan.py build/pnr/detail_place/cht.def
+    check_floorplan: pass  utilization            47.69% placed, within the limit of 54.0%
+    check_floorplan: PASS (0 failed)
+
+``make views`` compared the new abstract with the pin table of release 1.0
+(size, and every pin's name, direction, use, layer and rectangles)::
+
+    compare_lef: PASS size, 627 pins and 790 pin shapes equal to tests/cases/cht_v1.0_pins.txt
+
 Worst paths
 ===========
 
