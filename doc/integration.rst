@@ -155,8 +155,8 @@ are given in the following table.
 ===========  =======================  =====================  ============================
 Clock        Functional period        Scan shift period      Insertion inside the block
 ===========  =======================  =====================  ============================
-``clk``      1.136 ns (880 MHz)       10 ns                  187.4 ps at SS (run 017)
-``cfg_clk``  9.09 ns (110 MHz)        10 ns                  61.7 ps at SS (run 017)
+``clk``      1.136 ns (880 MHz)       10 ns                  187.4 ps at SS (run 018)
+``cfg_clk``  9.09 ns (110 MHz)        10 ns                  61.7 ps at SS (run 018)
 ===========  =======================  =====================  ============================
 
 The specification's port budgets count from the mean clock arrival at the port
@@ -279,5 +279,5 @@ The specification's limit of 3% of the supply per rail covers the drop from the
 SoC's supply to every cell, so it is shared between the SoC grid and the block.
 The block's own drop, from its M9 supply pins to its cells and SRAMs, is 0.34%
 (2.4 mV) at 48.3 mW of workload power with 4 mW assumed for each SRAM
-(sign-off ir, run 017). The SoC grid up to the block's pins may therefore drop at most
+(sign-off ir, run 018). The SoC grid up to the block's pins may therefore drop at most
 2.66% of the supply on each rail.

@@ -858,7 +858,7 @@ recovers the area at its causes instead (runs 015 and 016, section 6.1): the
 update pipeline's shared multipliers and carried values, and scan chains that
 keep the flops of one clock gate together. The core lies 2.16 um inside each
 die edge, which leaves room for the pins. The outline and its utilization are
-derived in the following table from the figures measured in runs 012 and 017.
+derived in the following table from the figures measured in runs 012 and 018.
 
 =======================================  ====================================  ========
 Item                                     Figure                                Run
@@ -869,13 +869,13 @@ Sites and rows                           2,760 sites of 0.054 um, 551 rows
                                          of 0.27 um
 Core aspect ratio                        0.998, within 0.8 to 1.25
 SRAMs, 6 x 16.72 x 21.6 um               2,167 um2
-Synthesized cells, flops as scan flops   51,529 cells, 8,100 um2, projected    017
+Synthesized cells, flops as scan flops   51,529 cells, 8,100 um2, projected    018
                                          as 51.1% with the growth below
-Placed utilization, cells, taps and      47.7%                                 017
+Placed utilization, cells, taps and      47.7%                                 018
 SRAMs
-Routed cells, taps and fill left out     57,359 cells, 8,663 um2               017
-Routed cells and 3,751 taps              61,110 cells                          017
-Utilization, cells, taps and SRAMs       49.3% routed                          017
+Routed cells, taps and fill left out     57,359 cells, 8,663 um2               018
+Routed cells and 3,751 taps              61,110 cells                          018
+Utilization, cells, taps and SRAMs       49.3% routed                          018
 =======================================  ====================================  ========
 
 The floorplan script sums the cell area of the netlist with its flops counted
@@ -886,7 +886,7 @@ runs 002 and 009) and the SRAMs, and stops with an error when the sum exceeds
 now fails).
 
 The plan estimated about 48,000 placed instances. Release 1.1 has 57,359 placed
-standard cells, taps and fill left out (run 017), which is now the planned
+standard cells, taps and fill left out (run 018), which is now the planned
 size of the block at G = 64; release 1.0 had 73,813. The estimate was made from
 the architecture before the RTL, and the measured block is larger for reasons
 that run 015 and this release's measurement name: registers kept as written
@@ -910,7 +910,7 @@ gives the pin nets 138 vertical tracks on M3, 104 on M5 and 78 on M7 to leave
 northwards, about 2.3 tracks a pin.
 
 The sizes of the row in the fixed core are given in the following table, with
-the cell area of run 017.
+the cell area of run 018.
 
 ===================  ======================================================================
 Item                 Size
@@ -1030,7 +1030,7 @@ The built tree differs from this plan in one point. The tree builder places the
 and padding the gates to one depth raised the skew from 21 to 75 ps in the
 trial. The gates are therefore left where the builder balances them, and the
 tree is held to the limits instead: 187.4 ps of insertion and 15.9 ps of skew
-at sign-off (run 017). Each SRAM clock pin is driven by its own BUFx12f from a leaf of the
+at sign-off (run 018). Each SRAM clock pin is driven by its own BUFx12f from a leaf of the
 register tree.
 
 ``cfg_clk`` enters beside ``clk`` and clocks the register file and the register
@@ -1116,8 +1116,8 @@ The sign-off bench takes twelve runs at most, so the last four are extra runs
 beside its twelve. The sign-off command runs them as an extra bench of the same
 top for coverage and mutants, and ``make checks`` runs them with the simulator
 (``make sim-extra``), each with a fixed seed. All four pass on the RTL of
-release 1.1, in Verilator (sign-off bench, run 017) and in the simulator
-(``make checks``, run 017).
+release 1.1, in Verilator (sign-off bench, run 018) and in the simulator
+(``make checks``, run 018).
 
 12.3 Figures
 ------------
@@ -1146,5 +1146,5 @@ worst stall slack by class (section 9), clock skew and insertion, the SLVT
 share, the floorplan, pin-order and scan targets of section 10, and the checks
 of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
-results on the released layout are recorded in run 017 for release 1.1 (runs
-013 and 014 for release 1.0).
+results on the released layout are recorded in runs 017 and 018 for release
+1.1 (runs 013 and 014 for release 1.0).

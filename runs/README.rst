@@ -31,6 +31,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 016    shared schedule, layout A            routing     +31.7     0         +11.9      0      51,535     9,504       47.5             \-
 016    gate-grouped chains, layout B        routing     +27.0     0         +13.5      0      51,535     9,504       47.5             \-
 017    sign-off of the recovered layout     sign-off    +37.1     0         +12.8      0      51,529     9,504       47.7             49.3
+018    release 1.1, clean checkout          sign-off    +37.1     0         +12.8      0      51,529     9,504       47.7             49.3
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are

@@ -22,39 +22,42 @@ repository keeps them, name the same commits.
 | Version | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | c6e4742 | [014](runs/014_release.rst) | first release: closure of the phasor selection, guard-window ownership and rotation carry; die 153.36 x 153.09 um; 73,813 placed cells, 56.5 % placed utilization |
-| 1.1 | this commit, before its release run | [017](runs/017_area_signoff.rst) | area recovery: the update pipeline's multipliers shared over the slot and its values carried every four stages, scan chains grouped by clock gate; same die and pins as 1.0 (abstract compared); 57,359 placed cells, 47.7 % placed utilization, 2,853 hold buffers instead of 7,032; outputs bit for bit as in 1.0; G = 128 no longer built |
+| 1.1 | 0d50cac | [018](runs/018_release.rst) | area recovery: the update pipeline's multipliers shared over the slot and its values carried every four stages, scan chains grouped by clock gate; same die and pins as 1.0 (abstract compared); 57,359 placed cells, 47.7 % placed utilization, 2,853 hold buffers instead of 7,032; outputs bit for bit as in 1.0; G = 128 no longer built |
 
 Release 1.0 stays buildable from its commit, with the tools of
 [tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Release 1.1 is signed off in the working tree. The figures below come from run
-017 ([runs/017_area_signoff.rst](runs/017_area_signoff.rst)), the whole
-sign-off of the layout of commit 2b5c49b (the RTL and flow; later commits
-change tests and documents), and from `make checks` on it. The release run from
-a clean checkout follows and is recorded in runs/.
+The block is signed off and released as 1.1. `make signoff` from a clean
+checkout of commit 0d50cac rebuilt it to GDS and ended in SIGNOFF PASS (30
+checks passed, the lock check included), with every own check passing, and
+`signoff run signoff/cht.toml --release` then passed as well
+([runs/018_release.rst](runs/018_release.rst)). The figures below come from
+run 018 and from `make checks` on its build; run 017
+([runs/017_area_signoff.rst](runs/017_area_signoff.rst)), the sign-off of the
+same layout in the working tree, gave the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +37.1 ps at SS, +332.4 ps at TT, +371.3 ps at FF; shift mode +903.6 ps at SS | sign-off slack, run 017 |
-| Hold | met at FF and SS, 8 ps uncertainty | +12.8 ps at FF, +21.2 ps at TT, +31.6 ps at SS | sign-off slack, run 017 |
-| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme | sign-off slack and crossings, run 017 |
-| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets; delivered as numbers against the clock pins | sign-off sdc, run 017; `make views` |
-| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, 12 runs and 4 extra runs, run 017 |
-| Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload, run 017 |
-| Stall | one cycle from its register to every load, no exception | slack +308.8 ps to registers, +328.9 ps to clock gates, +451.6 ps to SRAM enables | `make checks`, run 017 |
-| Clock skew | at most 80 ps | 15.9 ps; port-register skew 8.9 ps | sign-off clocks, run 017 |
-| Insertion delay | at most 350 ps | 187.4 ps | sign-off clocks, run 017 |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains | sign-off, scan shift check, run 017 |
-| Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization; die at most 23,500 um2 (goal) | die 153.36 x 153.09 um (23,478 um2) as in release 1.0, core aspect 0.998, 47.7 % placed (at most 54.0 %), 49.3 % routed | floorplan check and sign-off placement, run 017 |
-| Pins | as release 1.0 | abstract equal to release 1.0's in size and every pin's name, direction, layer and shape | `make views` (check-lef-reference), run 017 |
-| Pin order | written for every edge | placed from the written tables, checked in order, layer, track and pitch | floorplan check, run 017 |
-| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 | sign-off routing, floorplan check, run 017 |
-| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.3 mW, 39.0 mW of it SRAMs | sign-off ir, run 017 |
-| SLVT share | at most 35 % of cells | 8.6 % | `make checks`, run 017 |
-| Size | about 48,000 placed instances (plan estimate) plus six SRAMs; the planned size is now the measured one (specification, section 10.1) | 57,359 placed standard cells without taps and fill (61,110 with the 3,751 taps), 51,529 at synthesis; 2,853 of them hold buffers. Release 1.0: 73,813, 63,093 and 7,032 | sign-off placement, run 017; `make area-by-unit` |
-| Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.9 %, branches 97.7 %, mutants 28 of 30 and 17 of 20 | sign-off coverage and mutants, run 017 |
+| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +37.1 ps at SS, +332.4 ps at TT, +371.3 ps at FF; shift mode +903.6 ps at SS | sign-off slack, run 018 |
+| Hold | met at FF and SS, 8 ps uncertainty | +12.8 ps at FF, +21.2 ps at TT, +31.6 ps at SS | sign-off slack, run 018 |
+| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme | sign-off slack and crossings, run 018 |
+| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets; delivered as numbers against the clock pins | sign-off sdc, run 018; `make views` |
+| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, 12 runs and 4 extra runs, run 018 |
+| Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload, run 018 |
+| Stall | one cycle from its register to every load, no exception | slack +308.8 ps to registers, +328.9 ps to clock gates, +451.6 ps to SRAM enables | `make checks`, run 018 |
+| Clock skew | at most 80 ps | 15.9 ps; port-register skew 8.9 ps | sign-off clocks, run 018 |
+| Insertion delay | at most 350 ps | 187.4 ps | sign-off clocks, run 018 |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains | sign-off, scan shift check, run 018 |
+| Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization; die at most 23,500 um2 (goal) | die 153.36 x 153.09 um (23,478 um2) as in release 1.0, core aspect 0.998, 47.7 % placed (at most 54.0 %), 49.3 % routed | floorplan check and sign-off placement, run 018 |
+| Pins | as release 1.0 | abstract equal to release 1.0's in size and every pin's name, direction, layer and shape | `make views` (check-lef-reference), run 018 |
+| Pin order | written for every edge | placed from the written tables, checked in order, layer, track and pitch | floorplan check, run 018 |
+| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 | sign-off routing, floorplan check, run 018 |
+| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.3 mW, 39.0 mW of it SRAMs | sign-off ir, run 018 |
+| SLVT share | at most 35 % of cells | 8.6 % | `make checks`, run 018 |
+| Size | about 48,000 placed instances (plan estimate) plus six SRAMs; the planned size is now the measured one (specification, section 10.1) | 57,359 placed standard cells without taps and fill (61,110 with the 3,751 taps), 51,529 at synthesis; 2,853 of them hold buffers. Release 1.0: 73,813, 63,093 and 7,032 | sign-off placement, run 018; `make area-by-unit` |
+| Verification | coverage 90 %, mutants 85 % and 70 % | lines 98.9 %, branches 97.7 %, mutants 28 of 30 and 17 of 20 | sign-off coverage and mutants, run 018 |
 | Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda, static column no worse | at most 1.84 points (lambda 0.999); static column unchanged | `python3 model/bias.py`, model of commit efec96e (the outputs of release 1.1 are bit for bit those of 1.0) |
 
 The sign-off command's own notes say what its layout checks cover, and they
