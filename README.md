@@ -62,14 +62,14 @@ same layout in the working tree, gave the same figures.
 
 The sign-off command's own notes say what its layout checks cover, and they
 are repeated here in its terms. DRC: the kit's deck ran on 52 of the die's 256
-windows (the windows are drawn at random; `--seed` draws others), with 0
+windows (`--seed` draws others), with 0
 violations, and 155,934 markers in 17 rules that stock blocks break too, which
 are not judged. LVS: ASAP7 has no LVS deck, so the GDS's metal and vias were
 traced to the cells' pins and no device was extracted; the SRAMs were traced to
 their pins and not checked inside. RTL against the final netlist: the sign-off's RTL check compared them with `scan_en` at 0 and the scan outputs left out, and is not a full proof: 1,296 of its 27,861 compare points (`u_phase.best_lag`, `u_phase.best_score` and others) rest on 20,000 random cycles.
 The project's own equivalence run (`make equivalence-final`) proved the final
 netlist, with its tree, hold and ECO buffers, equal to the RTL at its outputs
-and SRAM pins (EQUIVALENT, 960 compare points, registers not paired one to
+and SRAM pins (EQUIVALENT, 972 compare points, registers not paired one to
 one, `scan_en` held at 0, scan outputs not compared); see run 017. Gate-level
 simulation of the twelve bench runs passes on the synthesized and the final
 netlist. Paths through the SRAMs and the SRAM power rest on the kit's
