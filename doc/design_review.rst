@@ -295,10 +295,11 @@ Denominator clamp (DR-5)          No reachable state was found in which Re(d^H u
 Clock gates at one depth (DR-10)  The gates sit 1 to 4 cells below the clock port, not at one
                                   depth. Skew and insertion meet their limits (sign-off
                                   clocks: 18 ps, 189 ps), so the structure was not forced.
-Cell count                        The block is over the estimate of 48,000 placed instances
-                                  at the smallest G that the plan allows with the same
-                                  hardware; the figure of the final layout and what it
-                                  counts are in the README.
+Cell count                        The block is over the plan's estimate of 48,000 placed
+                                  instances: 57,359 placed cells in release 1.1 (73,813 in
+                                  1.0), at the smallest G that the plan allows with the same
+                                  hardware. The specification's planned size is now the
+                                  measured figure, with its reasons (section 10.1).
 Decision-block gap (S6)           The shared schedule relies on the interface's gap of at
                                   least L cycles between decision blocks; a gap of L - 1
                                   would corrupt two updates' state. The testbench asserts
@@ -306,9 +307,12 @@ Decision-block gap (S6)           The shared schedule relies on the interface's 
 G = 32 not simulated (S7)         The RTL is built at G = 32 or 64; every run is at G = 64,
                                   and nothing stops an elaboration at G = 128, which the
                                   shared schedule does not support.
-Three mutants                     Survivors 90 and 109 load registers whose new values are
+Five mutants                      Survivors 90 and 109 load registers whose new values are
                                   never read, so no test can catch them. Survivor 104 (the
                                   zero flag of a conversion) acts only when a measured step
                                   cancels the pending residue exactly, which no run sets up
-                                  (run 013).
+                                  (run 013). Survivors 11 (the default of the entry unit's
+                                  feed mux, taken only in a core reset) and 30 (the bin
+                                  buffer's holding-register gate held open) change no value
+                                  that is read either (run 017).
 ================================  ==========================================================
