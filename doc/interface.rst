@@ -236,7 +236,28 @@ set until the next core reset. A decision
 block of parity q reads the flag and the offset of bank q at its pair 0 beat. If
 the flag is clear, the whole decision block is ignored, with no phasor beat, no
 matrix beat and no state write. A decision block is enabled when its flag is
-set.
+set and it is not refused.
+
+A decision block that starts too early is refused. Its gap is the number of
+enabled cycles from the pair 255 beat of the last enabled decision block to its
+own pair 0 beat, so that a pair 0 beat in the enabled cycle right after pair 255
+has a gap of 1. A pair 0 beat whose gap is less than L, or that comes while an
+enabled decision block is still in progress (before its pair 255 beat, counted
+as a gap of 0), is refused. Pair 255 of an ignored or refused block does not
+count, since such a block makes no update. A refused decision block is ignored
+to its end like a block whose flag is clear: no phasor beat, no matrix beat, no
+state write, no change of the pending angles and no configuration copy
+(section 7), and it counts as started for the ownership of guard windows (cht
+Channel Tracker Specification, section 5.6), as an ignored block does. A block
+in progress when a refused pair 0 comes ends there, and its later pairs are not
+taken. The updates already launched finish as usual, so no bin's state is
+corrupted, and every later block is bit-exact with the model. Each refused
+block is counted in the register REFUSED (section 6.3). The first decision
+block after a core reset has no gap to judge and is never refused.
+
+Release 2.0 had no refusal: a decision block whose gap was less than L, which
+the stream rules forbid, let an update overwrite the carried values of the one
+before in the shared update schedule, and nothing showed it.
 
 5.3 Tracked Bins and Matrix Beats
 ---------------------------------
@@ -292,8 +313,11 @@ pending angles.
 ----------------
 
 The rules of sections 5.1, 5.2 and 5.5 are requirements on the modem. The
-behaviour of the tracker outside them is not specified, and the testbench
-asserts every one of them, the gap of L cycles between decision blocks included.
+behaviour of the tracker outside them is not specified, except for a decision
+block that starts less than L enabled cycles after the last enabled one, which
+is refused (section 5.2). The testbench asserts every other rule, and checks
+the outcome of each refused block against the model and the register REFUSED.
+In release 2.0 it asserted the gap as well.
 
 6. Register Port
 ================
@@ -330,6 +354,9 @@ Addr   Name        Access  Reset       Fields
 0x05   STATUS      RO      0x00000000  [0] core ready, [1] commit pending, [31:16]
                                        enabled decision blocks since core reset
 0x06   ACTIVE      RO      0x00000000  [15:0] active lambda, [21:16] active tau
+0x07   REFUSED     RO, WC  0x00000000  [0] a decision block was refused, sticky,
+                                       [15:8] refused decision blocks, saturating
+                                       at 255; a write with any data clears both
 other              RO      0x00000000  reads 0, writes ignored
 =====  ==========  ======  ==========  ==============================================
 
@@ -338,11 +365,44 @@ LAMBDA as round(2^16 lambda), so lambda 0.9 to 0.999 give 58982 to 65470 (65471
 stands for lambda 0.99902), and LAMBDA_INV as round(2^16 / lambda). TAU is the tracked
 timing in chips (cht Channel Tracker Specification, section 5.2).
 
+REFUSED is new in release 2.1; in release 2.0 address 0x07 read 0.
+
 STATUS[31:16] and ACTIVE are a snapshot, taken in the core at each decision
 block start, each configuration copy and the end of the initialization sweep.
 The snapshot crosses to ``cfg_clk`` as a whole, qualified by a synchronized
 toggle, so a read returns fields of one snapshot. STATUS[31:16] counts the
 enabled decision blocks since the core reset, modulo 2^16.
+
+6.3 Refused Decision Blocks
+---------------------------
+
+REFUSED counts the decision blocks refused since the last configuration reset
+or the last write to REFUSED. Bit 0 is set by the first such block and stays set
+until the next clear, and bits 15:8 count them up to 255, where they stay.
+
+The core flips a toggle register at the edge that ends the enabled cycle of
+each refused pair 0 beat. The toggle crosses to ``cfg_clk`` through a two-flop
+synchronizer and one more register, and the register side counts each change
+that it sees: the flag and the count take the change at the fourth or fifth
+``cfg_clk`` edge after the core's edge. A read returns the registers as they were before the
+cycle in which the request is accepted. Refused blocks whose pair 0 beats are
+64 or more ``clk`` cycles apart are each counted; the pair 0 beats of decision
+blocks of 256 beats always are.
+
+A core reset returns the toggle to 0 and does not clear REFUSED. While the
+register side sees the core's reset notice (section 7), it follows the toggle
+without counting, and the toggle takes one ``cfg_clk`` cycle more to cross than
+the notice, which lasts past the toggle's crossing, so a core reset is never
+counted as a refused block. A configuration reset clears the flag and the count.
+For the first four ``cfg_clk`` cycles after its synchronized release the
+register side follows the toggle without counting, so a toggle left at 1 by
+earlier refusals is not counted again; a refused block whose toggle change has
+not been counted when the configuration reset begins, or that reaches the
+register side in those four cycles, is not counted.
+
+A write to REFUSED that is accepted in the same ``cfg_clk`` cycle in which a
+change of the toggle is counted clears first, and the change is then counted:
+the flag reads 1 and the count 1 after it.
 
 7. Configuration Commit
 =======================
@@ -361,7 +421,8 @@ b. an enabled decision block starts, that is, its pair 0 beat is in the cycle,
 c. no decision block and no guard window is in progress.
 
 An enabled decision block is in progress from its pair 0 beat to its pair 255
-beat, and an ignored one never is. A guard window is in progress from its first
+beat, and an ignored or refused one never is. A refused block's pair 0 beat
+is no start under rule b. A guard window is in progress from its first
 beat to its phase commit (cht Channel Tracker Specification, section 5.6). After the copy the core
 acknowledges, and the snapshot of ACTIVE is taken.
 
@@ -399,6 +460,9 @@ A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
 - The register port keeps working. STATUS[0] reads 0 until the sweep is done
   and no automatic recommit is pending (section 7), and STATUS[31:16] restarts
   from 0.
+- REFUSED keeps its flag and count, and the reset is not counted as a refused
+  block (section 6.3). The gap of the first decision block after the reset is
+  not judged.
 
 8.2 Configuration Reset Alone
 -----------------------------
@@ -406,8 +470,8 @@ A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
 A reset of the ``cfg_clk`` domain alone, by ``cfg_rst_n``, has the following
 effects:
 
-- LAMBDA, LAMBDA_INV, TAU, COMMIT and the status copies return to their reset
-  values, and ``reg_ack`` is held low.
+- LAMBDA, LAMBDA_INV, TAU, COMMIT, REFUSED and the status copies return to
+  their reset values, and ``reg_ack`` is held low.
 - The core keeps its active configuration and its traffic, and the hold
   register keeps its contents.
 - A commit pending at the reset takes effect whole or not at all, because the
@@ -496,6 +560,13 @@ Hold register  COMMIT and configuration  The commit takes effect whole or not at
                reset
 Register port  two requests              Requests are served one at a time, and reg_req must
                                          drop for at least one cycle between them.
+REFUSED        clearing write and a      The write clears first and the change is counted
+               counted refusal in one    after it, so the flag reads 1 and the count 1.
+               ``cfg_clk`` cycle
+REFUSED        read and a counted        The read returns the value before the cycle.
+               refusal in one cycle
+Configuration  commit copy and a         A refused block is no start under rule b; the copy
+               refused pair 0 beat       waits for rule b or c as if no block had come.
 Snapshot       snapshot crossing and     The read returns all fields of the snapshot before
                register read             or of the one after. The order is free.
 East ports     matrix beat and phasor    They are separate ports and may be presented in the

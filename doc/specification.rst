@@ -39,7 +39,10 @@ cycles of a block's bins. G = 32 builds the same hardware as G = 64, and G is
 set after the first placement (section 10.1). The update pipeline of release 1.1
 shares its multipliers and carried values over the slot of L >= 4 cycles
 (section 6.1), so the RTL is built at G = 32 or 64; G = 128, with a slot of two
-cycles, is no longer built.
+cycles, is no longer built. From release 2.1 the top level checks TRACKED_BINS
+when it is elaborated and stops with an error at any value other than 32 or
+64; release 2.0 elaborated G = 128 and G = 16, which break the slot rule of
+section 6.1 and give no bin spacing that the ingress decodes.
 
 The ports, stream rules and registers are specified in the cht Channel Tracker
 Interface.
@@ -291,47 +294,80 @@ values outside the range are not supported.
 The initial state of every slot, written by the initialization sweep and by the
 keep rule, is H = 0 and P = delta I with delta = 0.5 (p00 = p11 = 65536).
 
-The model gives the magnitude bias of H below (model/bias.py, noise-free
-slots run to steady state with entry magnitudes of 0.25 and 0.5, three seeds).
-A static channel with nothing pending uses the exact phasor (1, 0), and its
-bias comes from the rounding of the recursion alone. With a phase step in every
-block, each 12-bit phasor misses its angle and magnitude by up to about 2^-10,
-and a miss repeated every block would build up to about that miss divided by
-1 - lambda. The conversion of section 5.5 therefore carries both misses
-forward, the angle in the pending angle and the magnitude in the running
+The model gives the magnitude bias and the phase error of H below
+(``python3 model/bias.py``: noise-free slots run to steady state with entry
+magnitudes of 0.25 and 0.5, three seeds). A static channel with nothing pending
+uses the exact phasor (1, 0), and its bias comes from the rounding of the
+recursion alone. With a phase step in every block, each step is measured as the
+phase unit measures it: the vectoring CORDIC of section 5.4 takes the product
+of two 17-bit correlation peaks one block apart, on a channel that turns by
+the step exactly. Each 12-bit phasor misses its angle and magnitude by up to
+about 2^-10, and a miss repeated every block would build up to about that miss
+divided by 1 - lambda. The conversion of section 5.5 therefore carries both
+misses forward, the angle in the pending angle and the magnitude in the running
 excess XR, so that they cancel over the following blocks instead of adding up.
 
-The worst bias for each lambda is given in the following table, as
-``python3 model/bias.py`` prints it for the model of commit efec96e. The phase
-error is the mean angle of h against the true entry, worst entry.
+The worst figure for each lambda is given in the following table, as
+``python3 model/bias.py`` prints it for the model of release 2.1 (the model
+with the patch of ECO 1 applied). The phase error is the mean angle of h
+against the true entry over the settled half of the run, worst entry and step.
 
 ======  ========  ==============  ==========  ===========
 lambda  static    constant step   difference  phase error
         channel   per block,      to static   with steps
                   0.05 to 20 deg
 ======  ========  ==============  ==========  ===========
-0.9     -0.38 %   -0.20 %         0.18 pp     0.10 deg
-0.92    -0.32 %   -0.34 %         0.02 pp     0.16 deg
-0.95    -0.55 %   -0.53 %         0.02 pp     0.29 deg
-0.98    -1.28 %   -1.32 %         0.03 pp     0.72 deg
-0.99    -2.17 %   -2.81 %         0.64 pp     1.42 deg
-0.995   -2.87 %   -3.08 %         0.21 pp     2.88 deg
-0.998   -3.22 %   -4.15 %         0.93 pp     6.97 deg
-0.999   -3.42 %   -5.26 %         1.84 pp     9.17 deg
+0.9     -0.38 %   -0.17 %         0.21 pp     0.12 deg
+0.92    -0.32 %   -0.29 %         0.03 pp     0.17 deg
+0.95    -0.55 %   -0.55 %         0.00 pp     0.30 deg
+0.98    -1.28 %   -1.37 %         0.09 pp     0.77 deg
+0.99    -2.17 %   -2.40 %         0.23 pp     1.03 deg
+0.995   -2.87 %   -3.40 %         0.53 pp     1.69 deg
+0.998   -3.22 %   -4.18 %         0.96 pp     3.35 deg
+0.999   -3.42 %   -5.28 %         1.86 pp     5.44 deg
 ======  ========  ==============  ==========  ===========
 
-A phase step in every block biases H by at most 1.84 percentage points more
-than a static channel over the supported range, against 39 points before the
-phasor selection (-42 % at lambda 0.999). The static column is unchanged,
-since a block with nothing pending uses the exact phasor and rotates with no
-remainder. Two mechanisms remove the bias. The phasor selection and the carried
-angle of section 5.5 remove the shortfall of the phasors. The rotation carry of
-section 4.1 removes the rest, which came from the rounding of each rotated
-entry to 14 bits: for a slowly turning entry that rounding repeats with one
-sign block after block. Without the carry (``python3 model/bias.py
---no-carry``) the difference is 5.4 and 6.7 points at lambda 0.998 and 0.999.
-The phase error at lambda 0.998 and above comes mainly from the fixed error of
-the vectoring CORDIC for a constant step (section 5.4), which no carry removes.
+A phase step in every block biases H by at most 1.86 percentage points more
+than a static channel over the supported range, within the target of 2 points.
+The static column is that of release 2.0, since a block with nothing pending
+uses the exact phasor and rotates with no remainder. The phase error is at
+most 1.0 degree up to lambda 0.98 and reaches 1.03 degrees at 0.99 and 5.44 at
+0.999, so the target of 1.0 degree at every supported lambda is not met above
+lambda 0.98 (listed in the README). The same run of release 2.0's model, with
+its steps measured the same way, gives the following worst figures:
+
+======  ==========  ===========
+lambda  difference  phase error
+        to static   with steps
+======  ==========  ===========
+0.99    0.02 pp     2.09 deg
+0.995   0.27 pp     4.19 deg
+0.998   3.93 pp     10.43 deg
+0.999   5.14 pp     14.46 deg
+======  ==========  ===========
+
+Release 2.0's table (9.17 degrees and 1.84 points at lambda 0.999) fed the
+conversion each step exactly, rounded to 20 bits, and left out the error of
+the vectoring CORDIC, which is the largest part at high lambda; with the steps
+measured, release 2.0 also misses the magnitude target at lambda 0.998 and
+0.999. ``python3 model/bias.py --exact-steps`` gives the comparison with exact
+steps.
+
+The phase error has three sources. The measured step misses its angle by up
+to 20.8 2^-20 turns in release 2.0 and 0.89 in release 2.1 (section 5.4). The
+angle AP that a conversion reports misses the angle that its phasor applies by
+up to 4.0 and 0.54 (section 5.5). Both repeat block after block for a constant
+step, and no carry removes them, since the pending angle balances the reported
+angles, not the applied ones. What is left in release 2.1 comes from the
+update path, as three model runs at lambda 0.999 show (entry magnitude 0.25,
+one seed): with exact steps and with AP replaced by the exact angle of each
+phasor, the error is still 5.1 degrees for a step of 0.05 degree and 1.9 for
+1 degree. A rotation carry of 9 bits instead of 4 (section 4.1) takes the
+first to 0.4 degree and leaves the second at 1.8. The remainder of a small
+rotation is thus lost in the carry's 4 bits, and the rest in the rounding of the
+update itself, whose correction e conj(k) rounds to zero at lambda 0.999 for
+errors of that size. A wider carry needs 40 more state bits a slot, which the
+state banks' words do not hold (section 7), so release 2.1 leaves both.
 
 5. Guard Windows and Phase
 ==========================
@@ -410,65 +446,112 @@ after a core reset only sets the references.
 --------------------
 
 Angles are 20-bit, with 2^20 a full turn, and wrap. The shared iterative CORDIC
-uses the 14 angles below in both modes, each round(atan(2^-i) 2^20 / 2 pi)::
+accumulates its angle with four guard bits, in 2^-24 turns, and uses the angles
+below, each round(atan(2^-i) 2^24 / 2 pi). Both modes take the first 14; the
+vectoring mode's fine stage takes the last six::
 
-    A[0..13] = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
-               326, 163, 81, 41, 20
+    A[0..19] = 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860,
+               10430, 5215, 2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5
 
 The vectoring mode turns (zr, zi) into its angle. x and y are 38 bits wide, so
 they never overflow::
 
     x = zr, y = zi, z = 0
     if x < 0:
-        if y >= 0: (x, y) = (y, -x), z = 2^18
-        else:      (x, y) = (-y, x), z = -2^18
+        if y >= 0: (x, y) = (y, -x), z = 2^22
+        else:      (x, y) = (-y, x), z = -2^22
     for i in 0..13:
         if y >= 0: (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
         else:      (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
-    angle = z mod 2^20
+    for i in 14..19:                                      fine stage, x held
+        if y >= 0: y = y - (x >>> i), z = z + A[i]
+        else:      y = y + (x >>> i), z = z - A[i]
+    angle = rnd(z, 4) mod 2^20
+
+After iteration 13, y is within about 2^-13 of x, and each further iteration
+would change x by at most 2^-27 of itself, so the fine stage holds x and only
+halves the angle left in y. It is a separate unit beside the shared CORDIC and
+runs in the six enabled cycles after the vectoring job, so the window schedule
+of section 5.6 is unchanged (section 5.7).
+
+The error of a measured step, in 2^-20 turns, has four parts. A step is
+measured once a block, and for a constant step each part repeats with one sign
+block after block, so the tracker rotates H by the sum of the errors of all
+earlier steps, and the recursion, whose memory is about 1 / (1 - lambda) blocks,
+lets H lag by about that many blocks' errors (1,024 at lambda 0.99902):
+
+=========================  =================  =================  ===========================
+Part                       Release 2.0        Release 2.1        Bound, 2^-20 turns
+=========================  =================  =================  ===========================
+angle left after the last  14 iterations      20 iterations      atan(2^-(n-1)) 2^20 / 2 pi:
+iteration                                                        20.4 (n = 14), 0.32 (20)
+rounding of the table      to 2^-20           to 2^-24           n / 2 LSB: 7.0, 0.63
+final rounding             none (exact sum)   to 20 bits         0.5
+truncation of x and y      shifts floor       shifts floor       below 0.01 for z >= 2^20
+total                                                            27.4, 1.45
+measured, constant steps   up to 20.8         up to 0.89
+of 0.05 to 20 degrees
+=========================  =================  =================  ===========================
+
+The measured figures come from ``python3 model/step_error.py``, which feeds
+the vectoring CORDIC the product C conj(RV) of section 5.3 for peaks of 8,000
+to 60,000 in magnitude at random start angles, for each step of the table of
+section 4.9. With
+release 2.0's 14 iterations a constant step is measured up to 20.8 2^-20 turns
+off, which at lambda 0.999 let H lag by up to 14.6 degrees (section 4.9).
 
 5.5 Rotation CORDIC and Phasor Selection
 ----------------------------------------
 
 The rotation mode converts a 20-bit angle alpha into a Q2.10 phasor, using a
-magnitude target Et (section 5.6). The start value 159188 is round(K 2^18) in
-Q2.18, where K = 0.607253 is the product of 1/sqrt(1 + 2^-2i) for i = 0 to 13.
-The conversion returns the phasor (c, s), its magnitude excess X and the angle
-AP that the phasor applies::
+magnitude target Et (section 5.6). It carries four guard bits in the angle, as
+the vectoring mode does, and four more fraction bits in x and y: the start
+value 2547003 is round(K 2^22) in Q2.22, where K = 0.607253 is the product of
+1/sqrt(1 + 2^-2i) for i = 0 to 13. The conversion returns the phasor (c, s),
+its magnitude excess X and the angle AP that the phasor applies::
 
     conv(alpha, Et):
     if alpha == 0: return (1024, 0), X = 0, AP = 0
     treat alpha as signed 20-bit
     if alpha >= 2^18 or alpha < -2^18: flip = 1, a = alpha - 2^19 (wrapped to signed 20-bit)
     else: flip = 0, a = alpha
-    x = 159188, y = 0, z = a
+    x = 2547003, y = 0, z = a * 2^4
     for i in 0..13:
         if z >= 0: (x, y) = (x - (y >>> i), y + (x >>> i)), z = z - A[i]
         else:      (x, y) = (x + (y >>> i), y - (x >>> i)), z = z + A[i]
     if flip: (x, y) = (-x, -y)
-    c0 = rnd(x, 8), s0 = rnd(y, 8)
+    c0 = rnd(x, 12), s0 = rnd(y, 12)
     for (c, s) in (c0, s0), (c0 - 1, s0), (c0 + 1, s0), (c0, s0 - 1), (c0, s0 + 1):
         X = c*c + s*s - 2^20
         pick the first (c, s) with the least |X + Et|
     X  = sat14(X)
     M  = x*s - y*c                                  exact
-    AP = (alpha - z + rnd(163*M, 18)) mod 2^20
+    AP = rnd(alpha * 2^4 - z + rnd(163*M, 18), 4) mod 2^20
     return (c, s), X, AP
 
-(x, y) is the phasor to 18 fraction bits, and its angle is alpha - z to within
-the rounding of the table. x and y stay within 2^18 (1 + 2^-14), so c and s
-stay within 1026 and need no saturation. Of the rounded point and its four
-neighbours, the one whose squared magnitude 1 + X 2^-20 comes nearest to
-1 - Et 2^-20 is chosen, so the magnitude error of one phasor cancels the
-running excess Et of those applied before it. Moving c or s by one changes the
-magnitude by at least 0.7 2^-10 in either direction, so a point on each side
-of the target is always among the five. The choice is a selection, not a
-narrowing, and no rounding rule applies to it. M 2^-28 is the angle in radians
-from (x, y) to the chosen point, to first order, and rnd(163 M, 18) is that
-angle in 2^-20 turns (163 / 2^18 = 1 / 1608.2, against 2^8 2 pi = 1608.5). AP is
-the angle that the chosen point applies, to within the table rounding of about
-7 2^-20 turns. The part of alpha that the point does not apply stays pending
+(x, y) is the phasor to 22 fraction bits, and its angle is alpha - z 2^-4 to
+within the rounding of the table and the floor of the shifts. x and y stay
+within 2^22 (1 + 2^-14), so c and s stay within 1026 and need no saturation. Of
+the rounded point and its four neighbours, the one whose squared magnitude
+1 + X 2^-20 comes nearest to 1 - Et 2^-20 is chosen, so the magnitude error of
+one phasor cancels the running excess Et of those applied before it. Moving c
+or s by one changes the magnitude by at least 0.7 2^-10 in either direction, so
+a point on each side of the target is always among the five. The choice is a
+selection, not a narrowing, and no rounding rule applies to it. M 2^-32 is the
+angle in radians from (x, y) to the chosen point, to first order, and
+rnd(163 M, 18) is that angle in 2^-24 turns (163 / 2^18 = 1 / 1608.2, against
+2^8 2 pi = 1608.5). AP is the angle that the chosen point applies, rounded once
+to 20 bits. The part of alpha that the point does not apply stays pending
 (section 5.6), so the selection leaves no lasting error in the applied angle.
+
+An error in AP repeats block after block for a constant step, as the error of a
+measured step does (section 5.4), since the pending angle then takes back only
+AP and H turns by the chosen point's true angle. In release 2.0, with 18
+fraction bits in x and y, a 20-bit table and AP = alpha - z + rnd(163 M, 18),
+AP missed that angle by up to 4.0 2^-20 turns on constant steps, mostly from
+the floor of the shifts, which takes up to half an LSB of 2^-18 off x or y in
+each iteration. With four more fraction bits and the guard bits it misses by
+up to 0.54 (``python3 model/step_error.py``).
 
 The magnitude of a phasor can exceed 1.0 by up to about 2^-10, so a rotation
 can grow an entry of H by that factor before the update. The running excess
@@ -505,6 +588,9 @@ started (DS[q], set by the decision pair 0 beat and cleared by the bin pair 0
 beat of that parity, the bin beat acting second in one cycle). A core reset
 clears all of this state, DS and the owner of the window in progress, and
 drops the processing of that window, so no commit follows the reset.
+
+A refused decision block (cht Channel Tracker Interface, section 5.2) is an
+ignored block here: it sets DS[q] and changes nothing else.
 
 When an enabled decision block starts (the enabled cycle of its pair 0 beat),
 it applies PH to all of its updates, presents PH once as a phasor beat, and
@@ -570,6 +656,22 @@ angle that its phasor applies. PR and PN change only by the steps, the handing
 on and the applied angles, so the sum of the angles applied and pending always
 equals the sum of the measured steps.
 
+5.7 Schedule of the Fine Stage
+------------------------------
+
+The phase unit counts the enabled cycles after a window's last beat in slots of
+15 cycles. The shared CORDIC loads job j in the last cycle of slot j and
+iterates it in the first 14 cycles of slot j + 1: the vectoring of cs = j for j
+= 0 to 3, then conversions A and B of each cs in slots 4 to 11. In release 2.0
+the angle of vectoring job cs was taken as the step at the end of slot cs + 1.
+In release 2.1 the fine stage takes x, y and the 24-bit angle of the job in that
+cycle, runs its six iterations in the first six cycles of slot cs + 2, and
+writes the rounded step in the seventh. The step of cs is first read when
+conversion A of cs loads at the end of slot cs + 4, so every step is written
+two slots before its first use, and the shared CORDIC, the phase snapshot at
+tw + DSNAP and the commit at tw + DPHASE keep their cycles. has_step is decided
+from the product as before.
+
 6. Latency
 ==========
 
@@ -621,7 +723,8 @@ register of stage s holds its update's value through stages s to s + 3. The
 pipeline is built on this rule in two ways. It relies on the stream rules of the
 interface: two decision blocks less than L enabled cycles apart, which the
 interface does not allow, would let one update overwrite the carried values of
-the one before.
+the one before, so from release 2.1 such a block is refused at its pair 0 beat
+(cht Channel Tracker Interface, section 5.2) and makes no update.
 
 First, a value that is needed in a later stage is carried by registers four
 stages apart instead of one register a stage, and each use reads the register
