@@ -244,14 +244,18 @@ own pair 0 beat, so that a pair 0 beat in the enabled cycle right after pair 255
 has a gap of 1. A pair 0 beat whose gap is less than L, or that comes while an
 enabled decision block is still in progress (before its pair 255 beat, counted
 as a gap of 0), is refused. Pair 255 of an ignored or refused block does not
-count, since such a block makes no update. A refused decision block is ignored
+count, since such a block makes no update. A pair 0 beat that comes too early
+is refused and counted whether or not its bank flag is set. A refused decision block is ignored
 to its end like a block whose flag is clear: no phasor beat, no matrix beat, no
 state write, no change of the pending angles and no configuration copy
 (section 7), and it counts as started for the ownership of guard windows (cht
-Channel Tracker Specification, section 5.6), as an ignored block does. A block
-in progress when a refused pair 0 comes ends there, and its later pairs are not
-taken. The updates already launched finish as usual, so no bin's state is
-corrupted, and every later block is bit-exact with the model. Each refused
+Channel Tracker Specification, section 5.6), as an ignored block does; a step
+that waited for it is then applied one block late. A block in progress when a
+refused pair 0 comes ends in that cycle, its later pairs are not taken, and
+the gap of the next block counts from that cycle. The updates already launched
+finish as usual, so no bin's state is corrupted, and every later block is
+bit-exact with the model; the slots of the cut block that come after the cut
+are not rotated or updated in that block. Each refused
 block is counted in the register REFUSED (section 6.3). The first decision
 block after a core reset has no gap to judge and is never refused.
 
@@ -362,7 +366,7 @@ other              RO      0x00000000  reads 0, writes ignored
 
 LAMBDA must lie in the supported range of 58982 to 65471. Software writes
 LAMBDA as round(2^16 lambda), so lambda 0.9 to 0.999 give 58982 to 65470 (65471
-stands for lambda 0.99902), and LAMBDA_INV as round(2^16 / lambda). TAU is the tracked
+stands for lambda 0.99901), and LAMBDA_INV as round(2^16 / lambda). TAU is the tracked
 timing in chips (cht Channel Tracker Specification, section 5.2).
 
 REFUSED is new in release 2.1; in release 2.0 address 0x07 read 0.
@@ -383,14 +387,26 @@ until the next clear, and bits 15:8 count them up to 255, where they stay.
 The core flips a toggle register at the edge that ends the enabled cycle of
 each refused pair 0 beat. The toggle crosses to ``cfg_clk`` through a two-flop
 synchronizer and one more register, and the register side counts each change
-that it sees: the flag and the count take the change at the fourth or fifth
-``cfg_clk`` edge after the core's edge. A read returns the registers as they were before the
-cycle in which the request is accepted. Refused blocks whose pair 0 beats are
-64 or more ``clk`` cycles apart are each counted; the pair 0 beats of decision
-blocks of 256 beats always are.
+that it sees. The synchronizer's two flops and the register after them take
+the change at the third or fourth ``cfg_clk`` edge after the core's edge, by
+whether the first flop resolves at once, and the flag and the count take it
+at the next edge, the fourth or fifth. A read returns the registers as they were before the
+cycle in which the request is accepted, that is the ``cfg_clk`` cycle that ends
+at the edge at which ``reg_req`` is first sampled high (section 6.1); a write to
+REFUSED takes effect at that edge. Refused blocks whose pair 0 beats are 64 or
+more ``clk`` cycles apart are each counted, and under the other stream rules
+pair 0 beats are 256 enabled cycles apart or more. Two refused pair 0 beats
+less than 64 ``clk`` cycles apart, which break the rule of consecutive pairs as
+well, can flip the toggle twice before the register side samples it, and are
+then not counted, nor is the flag set by them.
 
-A core reset returns the toggle to 0 and does not clear REFUSED. While the
-register side sees the core's reset notice (section 7), it follows the toggle
+A core reset returns the toggle to 0 and does not clear REFUSED. The core's
+reset notice is a register that a core reset sets and that falls in the 64th
+enabled cycle of the initialization sweep, so it stays high for at least 66
+``clk`` cycles after ``rst_n`` rises, 7 ``cfg_clk`` cycles at the nominal
+clocks, however short the reset; it crosses to ``cfg_clk`` through a two-flop
+synchronizer, and the register side also uses it for the automatic recommit
+(section 7). While the register side sees the notice, it follows the toggle
 without counting, and the toggle takes one ``cfg_clk`` cycle more to cross than
 the notice, which lasts past the toggle's crossing, so a core reset is never
 counted as a refused block. A configuration reset clears the flag and the count.

@@ -41,8 +41,8 @@ shares its multipliers and carried values over the slot of L >= 4 cycles
 (section 6.1), so the RTL is built at G = 32 or 64; G = 128, with a slot of two
 cycles, is no longer built. From release 2.1 the top level checks TRACKED_BINS
 when it is elaborated and stops with an error at any value other than 32 or
-64; release 2.0 elaborated G = 128 and G = 16, which break the slot rule of
-section 6.1 and give no bin spacing that the ingress decodes.
+64; release 2.0 elaborated G = 128, which breaks the slot rule of section 6.1,
+and G = 16, whose spacing of 32 the ingress does not decode.
 
 The ports, stream rules and registers are specified in the cht Channel Tracker
 Interface.
@@ -287,7 +287,7 @@ round(2^16 / lambda). The hardware does not check one against the other.
 The supported range of LAMBDA is 58982 to 65471. Software writes LAMBDA as
 round(2^16 lambda), so lambda 0.9 to 0.999 give LAMBDA 58982 to 65470 and
 LAMBDA_INV 72818 to 65602; 65471, the largest code of the range, stands for
-lambda 0.99902 (LAMBDA_INV 65601). The model and the vector generator use the
+lambda 0.99901 (LAMBDA_INV 65601). The model and the vector generator use the
 same codes. Below LAMBDA 2^15 the normalization of section 4.5 is undefined, so
 values outside the range are not supported.
 
@@ -478,7 +478,8 @@ The error of a measured step, in 2^-20 turns, has four parts. A step is
 measured once a block, and for a constant step each part repeats with one sign
 block after block, so the tracker rotates H by the sum of the errors of all
 earlier steps, and the recursion, whose memory is about 1 / (1 - lambda) blocks,
-lets H lag by about that many blocks' errors (1,024 at lambda 0.99902):
+lets H lag by about that many blocks' errors (1,008 at LAMBDA 65471, lambda
+0.999008):
 
 =========================  =================  =================  ===========================
 Part                       Release 2.0        Release 2.1        Bound, 2^-20 turns
@@ -487,7 +488,7 @@ angle left after the last  14 iterations      20 iterations      atan(2^-(n-1)) 
 iteration                                                        20.4 (n = 14), 0.32 (20)
 rounding of the table      to 2^-20           to 2^-24           n / 2 LSB: 7.0, 0.63
 final rounding             none (exact sum)   to 20 bits         0.5
-truncation of x and y      shifts floor       shifts floor       below 0.01 for z >= 2^20
+truncation of x and y      shifts floor       shifts floor       about 0.4 at a product of 2^20
 total                                                            27.4, 1.45
 measured, constant steps   up to 20.8         up to 0.89
 of 0.05 to 20 degrees
@@ -496,9 +497,15 @@ of 0.05 to 20 degrees
 The measured figures come from ``python3 model/step_error.py``, which feeds
 the vectoring CORDIC the product C conj(RV) of section 5.3 for peaks of 8,000
 to 60,000 in magnitude at random start angles, for each step of the table of
-section 4.9. With
+section 4.9, of either sign. The products are then 2^25 or more in magnitude,
+where the floor of the shifts adds under 0.1; it adds about 0.4 at a product
+of 2^20 and about 8 at 2^16, so weak guard correlations measure less
+precisely. What builds up block after block is the mean error of a constant
+step, which is about a tenth of the worst. The angle accumulator is 24 bits
+wide and wraps modulo a full turn, so the quadrant's start angle of -2^22 and
+the rounding at the wrap need no special case. With
 release 2.0's 14 iterations a constant step is measured up to 20.8 2^-20 turns
-off, which at lambda 0.999 let H lag by up to 14.6 degrees (section 4.9).
+off, which at lambda 0.999 let H lag by up to 14.5 degrees (section 4.9).
 
 5.5 Rotation CORDIC and Phasor Selection
 ----------------------------------------
@@ -590,7 +597,11 @@ clears all of this state, DS and the owner of the window in progress, and
 drops the processing of that window, so no commit follows the reset.
 
 A refused decision block (cht Channel Tracker Interface, section 5.2) is an
-ignored block here: it sets DS[q] and changes nothing else.
+ignored block here: it sets DS[q] and changes nothing else. So a refused block
+between a window's snapshot and its commit, or a refused block that a waiting
+step counted on as the owner's previous block, leaves the step applied one
+block late, as an ignored block after a core reset does; the balance of applied
+and pending angles holds.
 
 When an enabled decision block starts (the enabled cycle of its pair 0 beat),
 it applies PH to all of its updates, presents PH once as a phasor beat, and
@@ -649,7 +660,7 @@ starts, A when the block before that starts. An enabled start after the
 snapshot of a window whose owner's previous block had already started happens
 only outside the limits, and the commit then leaves the phasor that start
 handed on. An ignored start between the snapshot and the commit, which happens
-only after a core reset, leaves B converted for a hand-on that did not take
+only after a core reset or with a refused block, leaves B converted for a hand-on that did not take
 place, and an earlier step is then applied one block late. In every case each
 measured step is applied exactly once, since a start always subtracts the
 angle that its phasor applies. PR and PN change only by the steps, the handing
@@ -670,7 +681,10 @@ writes the rounded step in the seventh. The step of cs is first read when
 conversion A of cs loads at the end of slot cs + 4, so every step is written
 two slots before its first use, and the shared CORDIC, the phase snapshot at
 tw + DSNAP and the commit at tw + DPHASE keep their cycles. has_step is decided
-from the product as before.
+from the product as before. The snapshot takes the base angles of section 5.6
+(PR, PN, the applied angles and the excesses); each conversion adds its cs's
+step to its base when it loads, so the step of cs = 3, written after the
+snapshot, is still in time, as it was in release 2.0.
 
 6. Latency
 ==========
@@ -751,8 +765,9 @@ P candidate      22                         24 (P write)
 carries written  10, 14, 18, 22             24 (P write)
 ===============  =========================  =========================================
 
-LAMBDA and LAMBDA_INV reach the pipeline as a block copy, taken when a decision
-block starts at its pair 0 beat (with the value of a commit copied in that same
+LAMBDA and LAMBDA_INV reach the pipeline as a block copy, taken when an enabled
+decision block starts at its pair 0 beat (a refused or ignored pair 0 takes no
+copy, so the last update of the block before keeps its values) (with the value of a commit copied in that same
 cycle) and held until the next decision block starts. The stage 3 register of
 an update therefore holds the values active at the start of its decision block,
 also for the last update of a block when a commit is copied in the cycles after

@@ -187,7 +187,7 @@ index 2d9af90..4b1975d 100644
 +    applied = rnd((alpha << guard) - z + rnd(163 * miss, 18), guard) & ANGLE_MASK
      return (c, s), sat(excess, EXCESS_BITS), applied
 diff --git a/model/cht_model.py b/model/cht_model.py
-index 71a73c3..0810e48 100644
+index 71a73c3..0686a88 100644
 --- a/model/cht_model.py
 +++ b/model/cht_model.py
 @@ -120,6 +120,8 @@ class Window:
@@ -215,14 +215,15 @@ index 71a73c3..0810e48 100644
  
      def request_commit(self, config):
          self.hold_request = Config(config.lam, config.lam_inv, config.tau)
-@@ -263,10 +267,18 @@ class Cht:
+@@ -263,10 +267,19 @@ class Cht:
  
      # decisions
  
 +    def too_early(self):
 +        """A decision pair 0 beat in this line is refused: an enabled decision block is still
-+        in progress, or fewer than L enabled cycles have passed since the pair 255 beat of the
-+        last enabled decision block (cht Channel Tracker Interface, section 5.2)."""
++        in progress, or fewer than L enabled cycles have passed since the end of the last
++        enabled decision block, its pair 255 beat or the refused pair 0 beat that cut it short
++        (cht Channel Tracker Interface, section 5.2)."""
 +        if self.decision is not None and self.decision["enabled"]:
 +            return True
 +        return self.last_pair255_line is not None and self.line - self.last_pair255_line < self.spacing // 2
@@ -235,18 +236,21 @@ index 71a73c3..0810e48 100644
  
      def decision_beat(self, line):
          if not line.dec_valid:
-@@ -275,6 +287,10 @@ class Cht:
+@@ -275,6 +288,13 @@ class Cht:
          pair = line.dec_index & 0xFF
          if pair == 0:
              enabled = self.bank_flag[parity]
 +            if self.too_early():
-+                # Refused: the block is ignored to its end, and the event is counted
++                # Refused: the block is ignored to its end, and the event is counted. An
++                # enabled block in progress ends here, and the next gap counts from here.
++                if self.decision is not None and self.decision["enabled"]:
++                    self.last_pair255_line = self.line
 +                enabled = False
 +                self.refused_blocks.append(self.line)
              self.decision = dict(parity=parity, offset=self.bank_offset[parity], enabled=enabled,
                                   lam=self.active.lam, lam_inv=self.active.lam_inv, phasors=None)
              self.decision_seen[parity] = True
-@@ -288,6 +304,8 @@ class Cht:
+@@ -288,6 +308,8 @@ class Cht:
          self.next_dec_pair = pair + 1
          if pair == 255:
              self.decision = None

@@ -156,7 +156,7 @@ index ad9907d..3fd0a39 100644
    cht_clock_gate u_cordic_gate (
      .clk         (clk),
 diff --git a/rtl/cht_ingress.sv b/rtl/cht_ingress.sv
-index 4c563b4..4c07f67 100644
+index 4c563b4..b240373 100644
 --- a/rtl/cht_ingress.sv
 +++ b/rtl/cht_ingress.sv
 @@ -24,6 +24,7 @@ module cht_ingress #(
@@ -176,7 +176,7 @@ index 4c563b4..4c07f67 100644
    logic                    dec_start;
    logic                    dec_live;
    logic                    dec_tracked;
-@@ -192,20 +195,54 @@ module cht_ingress #(
+@@ -192,20 +195,55 @@ module cht_ingress #(
    assign dec_parity     = dec_index_q[8];
    assign dec_taken      = en & dec_valid_q;
    assign dec_first      = dec_taken & core_ready & (dec_pair == 8'd0);
@@ -190,10 +190,11 @@ index 4c563b4..4c07f67 100644
    assign dec_busy       = dec_active;
  
 -  // A block on a bank without a whole block of bins is ignored to its end
-+  // Gap guard: enabled cycles since the pair 255 beat of the last enabled
-+  // block, held at L. A pair 0 beat with a gap under L, or while an enabled block
-+  // is in progress, is refused: its block is ignored to its end, and the block
-+  // in progress ends there. A core reset leaves no block to judge against.
++  // Gap guard: enabled cycles since the end of the last enabled block, its pair
++  // 255 beat or the pair 0 beat that cut it short, held at L. A pair 0 beat with
++  // a gap under L, or while an enabled block is in progress, is refused: its
++  // block is ignored to its end, and the block in progress ends there. A core
++  // reset leaves no block to judge against.
 +  localparam int GAP_BITS = SPACING_BITS;
 +  localparam logic [GAP_BITS-1:0] SLOT_CYCLES = GAP_BITS'(1 << (SPACING_BITS - 1));
 +
@@ -205,7 +206,7 @@ index 4c563b4..4c07f67 100644
 +    if (core_rst) begin
 +      dec_gap <= SLOT_CYCLES;
 +    end else if (en) begin
-+      if (dec_taken & dec_active & (dec_pair == 8'd255)) begin
++      if (dec_taken & dec_active & ((dec_pair == 8'd255) | dec_first)) begin
 +        dec_gap <= GAP_BITS'(1);
 +      end else if (dec_gap != SLOT_CYCLES) begin
 +        dec_gap <= dec_gap + 1'b1;

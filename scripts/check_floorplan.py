@@ -50,13 +50,24 @@ def check_settings(report, settings):
     report.check(len(clocks) == SCAN_CHAINS, "settings chain clocks", f"{len(clocks)} chains given a clock")
 
 
-def check_outline(report, design, settings, masters):
+def check_outline(report, design, settings, masters, placement=None):
     figures = utilization(design, masters)
     low, high = LOWEST_UTILIZATION, TARGET_UTILIZATION
-    value = figures["utilization"]
+    # A layout that was changed without being placed again, such as an ECO on a
+    # routed database, keeps the placement that the target judges: its
+    # utilization is read from that placement, and the outline must be the same.
+    if placement is not None:
+        placed = utilization(placement, masters)
+        report.check(placed["core_um"] == figures["core_um"], "placement outline",
+                     f"core of the placement {placed['core_um']} against {figures['core_um']}")
+        value = placed["utilization"]
+        source = " by the kept placement"
+    else:
+        value = figures["utilization"]
+        source = ""
     where = "within" if low <= value <= high else ("below" if value < low else "above")
     report.check(low <= value <= high, "utilization",
-                 f"{value:.2%} placed, {where} the bounds of {low:.1%} to {high:.1%}")
+                 f"{value:.2%} placed{source}, {where} the bounds of {low:.1%} to {high:.1%}")
 
     x0, y0, x1, y1 = figures["core_um"]
     aspect = (y1 - y0) / (x1 - x0)
@@ -392,14 +403,17 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow settings to the floorplan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", help="LEF files; default: those of flow/settings.tcl")
+    parser.add_argument("--placement", help="placed DEF that the layout kept, for a layout changed without "
+                        "placing it again: the utilization target is judged on it")
     arguments = parser.parse_args()
 
     settings = read_settings()
     masters = read_lef_masters(arguments.lef or default_lefs(settings))
     design = Def(arguments.def_file)
+    placement = Def(arguments.placement) if arguments.placement else None
     report = Report()
     check_settings(report, settings)
-    figures = check_outline(report, design, settings, masters)
+    figures = check_outline(report, design, settings, masters, placement)
     check_srams(report, design, settings, masters, figures)
     check_pins(report, design, settings)
     check_pin_order(report, design, settings)
