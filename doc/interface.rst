@@ -255,9 +255,9 @@ refused pair 0 comes ends in that cycle, its later pairs are not taken, and
 the gap of the next block counts from that cycle. The updates already launched
 finish as usual, so no bin's state is corrupted, and every later block is
 bit-exact with the model; the slots of the cut block that come after the cut
-are not rotated or updated in that block. Each refused
-block is counted in the register REFUSED (section 6.3). The first decision
-block after a core reset has no gap to judge and is never refused.
+are not rotated or updated in that block. Each refused block is counted in the
+register REFUSED (section 6.3). A decision block with no enabled decision block
+before it since the core reset has no gap to judge and is never refused.
 
 Release 2.0 had no refusal: a decision block whose gap was less than L, which
 the stream rules forbid, let an update overwrite the carried values of the one
@@ -387,10 +387,13 @@ until the next clear, and bits 15:8 count them up to 255, where they stay.
 The core flips a toggle register at the edge that ends the enabled cycle of
 each refused pair 0 beat. The toggle crosses to ``cfg_clk`` through a two-flop
 synchronizer and one more register, and the register side counts each change
-that it sees. The synchronizer's two flops and the register after them take
-the change at the third or fourth ``cfg_clk`` edge after the core's edge, by
-whether the first flop resolves at once, and the flag and the count take it
-at the next edge, the fourth or fifth. A read returns the registers as they were before the
+that it sees. The synchronizer's two flops and a third register take the
+change at the third or fourth ``cfg_clk`` edge after the core's edge, by
+whether the first flop resolves at once; a fourth register follows the third,
+and in each cycle in which the two differ the flag and the count take the
+change, at the next edge, the fourth or fifth. The reset notice crosses through
+two flops only, so it reaches the register side at least one edge before the
+toggle's change does. A read returns the registers as they were before the
 cycle in which the request is accepted, that is the ``cfg_clk`` cycle that ends
 at the edge at which ``reg_req`` is first sampled high (section 6.1); a write to
 REFUSED takes effect at that edge. Refused blocks whose pair 0 beats are 64 or

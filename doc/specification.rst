@@ -468,7 +468,7 @@ they never overflow::
         else:      y = y + (x >>> i), z = z - A[i]
     angle = rnd(z, 4) mod 2^20
 
-After iteration 13, y is within about 2^-13 of x, and each further iteration
+After iteration 13, abs(y) is at most about 2^-13 x, and each further iteration
 would change x by at most 2^-27 of itself, so the fine stage holds x and only
 halves the angle left in y. It is a separate unit beside the shared CORDIC and
 runs in the six enabled cycles after the vectoring job, so the window schedule
@@ -915,7 +915,11 @@ configuration reset takes effect whole or not at all.
 
 Status crosses back as a snapshot, taken in the core at each decision block
 start, each configuration copy and the end of the initialization sweep, and
-qualified by a synchronized toggle. Every crossing uses ``cht_sync``.
+qualified by a synchronized toggle. The core's readiness and its reset notice
+cross as levels. From release 2.1 the toggle of refused decision blocks crosses
+as well, through a two-flop synchronizer and two more registers, one cycle
+behind the reset notice (cht Channel Tracker Interface, section 6.3). Every
+crossing uses ``cht_sync``.
 
 8.4 Modes
 ---------
