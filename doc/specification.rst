@@ -1236,9 +1236,16 @@ generator in ``tests/gen/`` writes the vectors of every testbench run into
 The self-checking SystemVerilog testbench in ``tb/`` is written from this
 specification and the interface specification by an author other than the
 RTL's. Every run checks every east beat against the vectors, asserts the stream
-rules of the interface (including the gap between decision blocks and the lead
-of each guard window over the bin block that owns it), measures the latency of
-every tracked bin in enabled cycles, and prints both latency figures. The runs
+rules of the interface (including the lead of each guard window over the bin
+block that owns it), measures the latency of every tracked bin in enabled
+cycles, and prints both latency figures. Release 2.0's bench also asserted the
+gap between decision blocks; release 2.1's checks instead that every pair 0
+beat that comes too early is one that the vectors refuse, and that it gives no
+phasor beat, and it reads the register REFUSED against the generator's values
+and its own count of the crossing's edges (cht Channel Tracker Interface,
+section 6.3). Release 2.1's bench, generator and cases are the patches of
+``eco/`` on release 2.0's, applied to a copy in the build; the generator then
+writes every case into the copy with the patched model. The runs
 are listed in the following table. The first twelve are the runs of the
 sign-off bench, and all twelve pass.
 
@@ -1290,15 +1297,53 @@ reset_sweep     core reset while the update of a tracked pair is in each of the 
 keep_margin     full-scale traffic at LAMBDA 58982 whose decisions, first parallel on
                 the two streams and then identical, lead the keep rule to reject new
                 states that are in range but not positive definite
-zero_step       stream 1 held still on both chains with no noise, so that each window
-                measures a step of 13 2^-20 turns that a phasor of 1.0 leaves
-                pending, then one guard chip of each chain moved by one step of the
-                chip format, so that stream 1 measures -13 and both its conversions
-                have an angle of exactly zero beside those of the drifting stream 0
+zero_step       release 2.0: stream 1 held still on both chains with no noise, so that
+                each window measures a step of 13 2^-20 turns that a phasor of 1.0
+                leaves pending, then one guard chip of each chain moved by one step
+                of the chip format, so that stream 1 measures -13 and both its
+                conversions have an angle of exactly zero beside those of the
+                drifting stream 0; release 2.1 measures a still stream as exactly 0,
+                so one chip of each chain is moved in one burst only: stream 1
+                measures a small step there that a phasor of 1.0 leaves pending,
+                and the next window measures the opposite step, which brings the
+                angle back to exactly zero
+phase_error     release 2.1: a constant step at lambda 0.98 for 1,200 blocks, 600 to
+                settle and 600 measured, with the true channel in the case; prints
+                ``FIGURE phase_error_mdeg``, the mean angle of h against the true
+                entry, worst entry, in millidegrees
+refusal         release 2.1: gaps of L - 1 and 1 refused, a block 2 cycles after a
+                refused block's pair 255 enabled, gap L, a block cut short after
+                tracked pair 127, clears timed against the crossing, a
+                configuration reset and a core reset each with the toggle at 1 and
+                an access in the first cycle after, reads of unmapped addresses;
+                random stalls
+gap_short       release 2.1: gap L - 1 after offsets 2, 7 and 6, with the last
+                tracked pair in flight, and a commit that waits through the refused
+                pair 0; random stalls
+gap_one         release 2.1: gap 1, a block cut short, a clear; random stalls
+gap_control     release 2.1: gap L, nothing refused, a commit copied at pair 0;
+                random stalls
+refused_core\_  release 2.1: core resets inside refused blocks with the toggle at 1
+reset           and at 0, REFUSED and STATUS read in the first cycle after
+refused_cfg\_   release 2.1: three configuration resets (toggle at 1, a refusal in
+reset           flight when the reset begins, a refusal during the reset), the first
+                access after each
+refused_clear   release 2.1: clears timed 3 to 6 ``cfg_clk`` edges after a toggle,
+                clears with several data words, reads with a refusal in flight;
+                random stalls
+refused\_       release 2.1: 262 refusals 64 cycles apart, the count held at 255,
+saturation      then cleared
+g32             release 2.1: the RTL built at G = 32 by a define of the bench, gaps
+                of 7 and 1 refused and 8 enabled; random stalls (``make eco1-g32``)
 ==============  ======================================================================
 
 The sign-off bench takes twelve runs at most, so the last five are extra runs
-beside its twelve. The sign-off command runs them as an extra bench of the same
+beside its twelve. In release 2.1 the twelve are release 2.0's with
+lambda_static and two_path replaced by phase_error and refusal, and every other
+run of the table but g32 is an extra run of the sign-off configuration
+``cht_eco1``, which ``make eco1-checks`` also runs with the simulator; g32 runs
+with the simulator alone, since the sign-off's mutant runs simulate a netlist
+without the parameter. The sign-off command runs them as an extra bench of the same
 top for coverage and mutants, and ``make checks`` runs them with the simulator
 (``make sim-extra``), each with a fixed seed. The first four pass on the RTL of
 release 1.1, in Verilator (sign-off bench, run 018) and in the simulator

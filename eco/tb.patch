@@ -577,8 +577,9 @@ index ac814c3..72bf410 100644
 @@ -63,7 +63,7 @@
        "+test=cfg_reset +seed=4",
        "+test=commit +seed=5",
-       "+test=lambda_static",
+-      "+test=lambda_static",
 -      "+test=two_path",
++      "+test=phase_error +seed=11",
 +      "+test=refusal +seed=20",
        "+test=saturation",
        "+test=lag_sweep"
