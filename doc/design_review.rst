@@ -256,10 +256,10 @@ S5    Keep margin after a core   A margin register cleared after use     Holds: 
                                  reset in stages 20 to 22.               value. Now specified, with its widths.
 S6    Decision blocks closer     A gap of L - 1, which the interface     Not changed: outside the stream rules,    none, outside
       than L (medium)            forbids, would let one update           which the testbench asserts. Listed in    the rules
-                                 overwrite the values of the one         section 7.
+                                 overwrite the values of the one         section 9.
                                  before; release 1.0 tolerated it.
 S7    G = 128 and G = 32 (low)   G = 128 would elaborate and break the   Specified: built at G = 32 or 64 only.    none
-                                 four-cycle rule; G = 32 is never        Listed in section 7.
+                                 four-cycle rule; G = 32 is never        Listed in section 9.
                                  simulated.
 S8    Stale wording (low)        G = 128 text, "L >= 2", writes "L       Reworded.                                 none
                                  apart" with a held write, the carries
@@ -332,7 +332,87 @@ F10   Gate count (low)           Section 9 planned about 310 gates, and  Correct
                                  92.                                     SRAM enables.                             run 020
 ====  =========================  ======================================  ========================================  ==============
 
-7. Weaknesses Left
+8. Review of ECO 1 (Release 2.1)
+================================
+
+Before the RTL of ECO 1 was written, the three changes (the precision of the
+phase step and of the applied angle, the refusal of a decision block that
+comes too early with its register REFUSED, and the check of G) were reviewed
+from the requirements, the changed specification and the interface alone, by
+a reviewer who had written none of them, who tried to break them with
+concrete cases and recomputed the CORDIC's figures from the pseudo-code of
+the specification. The findings, what was done with each, and the run that
+covers it are listed below; "none" means that no run exercises the case. The
+bench runs named are those of release 2.1 (specification, section 12.2), all
+of which pass in the simulator and in the sign-off's bench.
+
+====  =========================  ======================================  ========================================  ==============
+Case  Finding                    Failing case                            Outcome                                   Covered by
+====  =========================  ======================================  ========================================  ==============
+R1    Block cut short (high)     A decision delay that drops by 42       Fixed in the RTL, model and interface:    refusal,
+                                 brings pair 0 at pair 246 of the        the cut block ends in the cycle of the    gap_one (cuts);
+                                 running block: with no pair 255 it      refused pair 0, and the next gap counts   a pair 0 within
+                                 would stay in progress, or a pair 0     from that cycle.                          L of a cut:
+                                 right after the cut would be taken                                                none
+                                 2 cycles after its last update.
+R2    Block copy at a refused    At gap 1 a refused pair 0 could load    Holds: the copy of lambda, 1/lambda and   gap_short,
+      pair 0 (medium)            the pipeline's copy of lambda and the   the phasors is taken at enabled starts    gap_one,
+                                 phasors under the last update of the    only. Now specified (section 6.1).        refusal
+                                 block before.
+R3    Step one block late        A refused block between a window's      Not changed: no cheap hardware fix (a     every refusal
+      (medium)                   snapshot and its commit, or the         third conversion per cs would need 60     run, bit-exact
+                                 owner's previous block refused, leaves  more cycles). Now specified: the step is  with the model;
+                                 a step applied one block late.          applied one block late, the balance of    the timings at
+                                                                         angles holds.                             snapshot and
+                                                                                                                   commit: none
+R4    Crossing chain and its     The stated chain counted at the third   Specified register by register: two       refusal,
+      edges (medium)             edge, which would let a core reset      flops, a third register and a fourth      refused_core\_
+                                 with the toggle at 1 count as a         that follows it; the notice crosses in    reset; the
+                                 refusal when the two synchronizers      two flops, one edge ahead. The RTL had    simulator does
+                                 resolve apart.                          this chain.                               not model
+                                                                                                                   metastability
+R5    Reset notice undefined     A rst_n pulse of 2 cycles: a notice     Specified: the notice is set by a core    refused_core\_
+      (medium)                   that short would be missed by           reset and falls in the 64th enabled       reset; pulses
+                                 cfg_clk.                                cycle of the sweep, at least 66 clk       of 1 or 2
+                                                                         cycles.                                   cycles: none
+R6    Refusals a few cycles      Two refused pair 0 beats 2 cycles       Not changed: outside the rule of          none
+      apart (low)                apart flip the toggle twice, and the    consecutive pairs as well. Now
+                                 flag stays clear.                       specified as not counted.
+R7    Accepted cycle of a clear  A clear one cycle from a counted        Specified: the cycle that ends at the     refused_clear
+      (low)                      change could read 0 or 1.               edge that first samples reg_req high.     (clears 3 to 6
+                                                                                                                   edges after a
+                                                                                                                   toggle)
+R8    Verification plan          No run refused a block, read REFUSED,   Runs added: refusal and phase_error in    the runs named
+      (medium)                   ran G = 32 or showed the G check.       the twelve, eight more extra runs, g32,   here; G = 128
+                                                                         and elaboration at G = 128 and 16 seen    and 16: run 022
+                                                                         to stop.
+R9    Truncation row of the      The floor of the shifts adds about 0.4  Fixed in section 5.4: given against the   step_error.py
+      error budget (low)         at a product of 2^20, not below 0.01.   product's magnitude.                      (model)
+R10   Sampled maxima (low)       0.89 and 0.54 are sample maxima; 0.97   Stated as sample maxima, with the         step_error.py
+                                 and 0.88 over wider sweeps.             review's figures and the means.           (model)
+R11   Snapshot and step order    The step of cs = 3 is written after     Holds: each conversion adds its step      every run with
+      (low)                      the snapshot.                           when it loads. Now specified (5.7).       steps
+R12   Wrong numbers (low)        LAMBDA 65471 is lambda 0.99901; 14.6    Fixed.                                    none needed
+                                 against 14.46; G = 16 keeps the slot
+                                 rule.
+R13   Refusal and a clear flag   An early pair 0 on a bank with a clear  Specified: refused and counted whatever   refusal
+      (low)                      flag: refused or ignored?               the flag.
+R14   Slots after a cut (low)    The slots of a cut block after the cut  Specified in the interface, section 5.2.  refusal
+                                 are not rotated or updated that block.
+B1    Acknowledge edge (low)     Interface 6.1's "1 cycle after the      Not changed (release 2.0's behaviour):    every run with
+                                 edge" reads two ways; the RTL raises    the bench takes 0 or 1 cycles and needs   a register
+                                 reg_ack in the cycle that begins at     the same in every request.                access
+                                 the sampling edge. Found by the bench.
+====  =========================  ======================================  ========================================  ==============
+
+The review also checked and found holding: the fine stage's schedule against
+the slots, the snapshot, the commit and the phasor beats; the angle table and
+the conversion's start value; the budget's arithmetic; the quadrant
+pre-rotation and the rounding at the wrap (the accumulator wraps modulo a full
+turn); the gap counted in enabled cycles under stalls; refusals against the
+copy rules a to c; the count's saturation and its clear.
+
+9. Weaknesses Left
 ==================
 
 The following weaknesses were found by tests, probes or reasoning after the

@@ -497,7 +497,9 @@ of 0.05 to 20 degrees
 The measured figures come from ``python3 model/step_error.py``, which feeds
 the vectoring CORDIC the product C conj(RV) of section 5.3 for peaks of 8,000
 to 60,000 in magnitude at random start angles, for each step of the table of
-section 4.9, of either sign. The products are then 2^25 or more in magnitude,
+section 4.9, of either sign, 64 samples each; the figures are the worst of
+those samples, not bounds (the review of release 2.1, in the cht Design Review,
+section 8, reached 0.97 with 200,000 samples of its own). The products are then 2^25 or more in magnitude,
 where the floor of the shifts adds under 0.1; it adds about 0.4 at a product
 of 2^20 and about 8 at 2^16, so weak guard correlations measure less
 precisely. What builds up block after block is the mean error of a constant
@@ -558,7 +560,10 @@ fraction bits in x and y, a 20-bit table and AP = alpha - z + rnd(163 M, 18),
 AP missed that angle by up to 4.0 2^-20 turns on constant steps, mostly from
 the floor of the shifts, which takes up to half an LSB of 2^-18 off x or y in
 each iteration. With four more fraction bits and the guard bits it misses by
-up to 0.54 (``python3 model/step_error.py``).
+up to 0.54 on the samples of ``python3 model/step_error.py`` (0.88 over all
+angles in the review's sweep, cht Design Review, section 8). What repeats for
+a constant step is the mean error, about 0.1 for the step and up to about 0.3
+for AP.
 
 The magnitude of a phasor can exceed 1.0 by up to about 2^-10, so a rotation
 can grow an entry of H by that factor before the update. The running excess

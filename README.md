@@ -112,7 +112,7 @@ Open, each with its reason:
   traces both). Both keep margin; nothing was done to win them back.
 - Mutant 104 is caught only by the extra run zero_step; by the design's own
   twelve runs, which the release bars count, it survives, with 90, 109, 11 and
-  30, whose reasons are in doc/design_review.rst, section 7.
+  30, whose reasons are in doc/design_review.rst, section 9.
 - H lags its true angle by up to 9 degrees at lambda 0.999 with a phase step in
   every block, from the fixed error of the vectoring CORDIC for a constant step
   (doc/specification.rst, section 4.9).
@@ -123,7 +123,7 @@ Open, each with its reason:
   state (release 1.0 tolerated it). The testbench asserts the gap.
 - The RTL is built at G = 32 or 64; every run is at G = 64.
 - Weaknesses found by probes and reviews that stay listed are in
-  doc/design_review.rst, section 7.
+  doc/design_review.rst, section 9.
 
 ## Building
 
