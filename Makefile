@@ -182,11 +182,16 @@ early: $(PLACED_DB)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
 
 # The whole flow to GDS, the ECO included, the hand-off views, then the sign-off
-# command and the project's own checks on the final layout
+# command and the project's own checks on the final layout: release 2.0's, then
+# those of ECO 1 on release 2.0's routed database (release 2.1, eco1.mk and
+# eco1_signoff.mk)
 signoff: $(FINAL_DB)
 	$(MAKE) views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) checks
+	$(MAKE) eco1-cases
+	signoff run signoff/$(DESIGN)_eco1.toml
+	$(MAKE) eco1-checks
 
 # The floorplan check holds the placed design to the floorplan and scan targets;
 # the routed utilization, which the clock tree's and hold repair's buffers
@@ -220,8 +225,10 @@ VIEW_SDCS         := $(foreach pair,$(VIEW_PAIRS),$(VIEWS_DIR)/$(DESIGN)_$(pair)
 
 .PHONY: views check-views check-abstract check-lef-reference check-lef-order check-liberty check-view-sdc
 
+# Release 2.0's views in build/views, then release 2.1's from the ECO's layout
 views: $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN).gds
 	$(MAKE) check-views
+	$(if $(filter build/views,$(VIEWS_DIR)),$(MAKE) eco1-views)
 
 $(VIEWS_SDC): $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
@@ -363,6 +370,8 @@ area-by-unit: hold-before-repair
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR) $(SIM_DIR)
 include checks.mk
+include eco1.mk
+include eco1_signoff.mk
 
 # ------------------------------------------------------------------------------
 # Layout picture for the README

@@ -33,8 +33,10 @@ endif
 # ------------------------------------------------------------------------------
 # Four-state simulation: no unknown control output after reset
 # ------------------------------------------------------------------------------
-XCHECK_DIR ?= $(CHECKS_DIR)/xcheck
-XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_DIR  ?= $(CHECKS_DIR)/xcheck
+XCHECK_RTL  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_TB   ?= tb/cht_tb.sv
+XCHECK_ARGS ?=
 
 # A bench passes when the simulator ends with status 0 and the log's last
 # verdict is BENCH PASS. The top-level bench reports a failure with status 0.
@@ -51,7 +53,7 @@ endef
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	$(call four_state_simulate,cht_tb,$(XCHECK_RTL) tb/cht_tb.sv,+test=workload,$(XCHECK_DIR)/workload.log)
+	$(call four_state_simulate,cht_tb,$(XCHECK_RTL) $(XCHECK_TB),+test=workload $(XCHECK_ARGS),$(XCHECK_DIR)/workload.log)
 	$(call four_state_simulate,xcheck_tb,$(XCHECK_RTL) tb/xcheck_tb.sv,+seed=1,$(XCHECK_DIR)/xcheck.log)
 	@status=0; \
 	$(call bench_verdict,$(XCHECK_DIR)/workload.log); \
@@ -65,6 +67,7 @@ xcheck:
 # Every run is made, then each is judged, so one failure shows all verdicts.
 EXTRA_DIR        ?= $(CHECKS_DIR)/sim_extra
 EXTRA_TESTS      := commit_edge block_gaps reset_sweep keep_margin zero_step
+EXTRA_COMMON_ARGS ?=
 EXTRA_SEED_commit_edge := 6
 EXTRA_SEED_block_gaps  := 7
 EXTRA_SEED_reset_sweep := 8
@@ -74,7 +77,7 @@ EXTRA_ARGS_block_gaps  := +random_stalls
 
 sim-extra:
 	mkdir -p $(EXTRA_DIR)
-	$(foreach test,$(EXTRA_TESTS),$(call bench_simulate,cht_tb,$(SIM_FILES),+test=$(test) +seed=$(EXTRA_SEED_$(test)) $(EXTRA_ARGS_$(test)),$(EXTRA_DIR)/$(test).log,$(EXTRA_SEED_$(test)));)
+	$(foreach test,$(EXTRA_TESTS),$(call bench_simulate,cht_tb,$(SIM_FILES),+test=$(test) +seed=$(EXTRA_SEED_$(test)) $(EXTRA_ARGS_$(test)) $(EXTRA_COMMON_ARGS),$(EXTRA_DIR)/$(test).log,$(EXTRA_SEED_$(test)));)
 	@status=0; \
 	$(foreach test,$(EXTRA_TESTS),$(call bench_verdict,$(EXTRA_DIR)/$(test).log);) \
 	exit $$status

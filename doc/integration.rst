@@ -333,3 +333,48 @@ which is the LEF's size. A top that placed release 1.1 places release 2.0 in
 the smaller footprint and re-routes the pins of its west, east and north
 edges; the port timing moves by the figures above.
 
+
+9. Release 2.1 against Release 2.0
+==================================
+
+Release 2.1 is ECO 1 on release 2.0: three changes of function, made on
+release 2.0's routed layout by a script that takes the changed logic out and
+puts the new logic in, so that the outline, the pins and the placement of
+every other cell stay as they were. Release 2.0 stays buildable and signed off
+from the same checkout; its views are built into ``build/views`` and release
+2.1's into ``build/eco1/views``.
+
+What changes for the top:
+
+- Register map: REFUSED at 0x07 (cht Channel Tracker Interface, sections 6.2
+  and 6.3), read-only with a clearing write: bit 0 is set by a refused decision
+  block and stays set, bits 15:8 count refused blocks up to 255. It is cleared
+  by a write with any data and by the configuration reset, not by a core reset.
+  In release 2.0 address 0x07 read 0. No other register or field changes.
+- A decision block that starts less than L enabled cycles after the end of the
+  last enabled one, or while one is in progress, is refused: it is ignored to
+  its end (no phasor beat, no matrix beat, no state write) and counted in
+  REFUSED, and a block in progress ends at the refused pair 0 (interface,
+  section 5.2). Release 2.0 took such a block and corrupted the state of two
+  updates without showing it. The stream rules are unchanged; the modem that
+  keeps them sees no difference. After a refused block, a phase step can be
+  applied one block late.
+- Phase accuracy: each measured phase step is within about 1 2^-20 turn of
+  the true angle (up to 21 in release 2.0), and the angle that each phasor
+  applies is accounted to about 0.5 2^-20 turn (4 in release 2.0). With a phase
+  step in every block, H now lags its true angle by at most 0.77 degree up to
+  lambda 0.98, 1.03 at 0.99 and 5.44 at 0.999, against 1.09, 2.09 and 14.46
+  degrees in release 2.0 with its steps measured the same way (specification,
+  section 4.9). The outputs of a block with no phase step are bit for bit
+  those of release 2.0.
+- The RTL stops at elaboration at any G other than 32 or 64.
+- The Liberty models give the macro's footprint as its area (20,874 um2), as
+  a hard macro's model does; release 2.0's gave the sum of its cells' and
+  SRAMs' areas.
+
+What does not change: the abstract (``make views`` compares release 2.1's LEF
+with release 2.0's pin table in size and every pin shape), the die and core,
+every pin's name, direction, layer, edge and position, the supply straps, the
+port budgets and the constraints, the clocks, resets and scan ports, the
+latency of 22 enabled cycles and the throughput, and the phasor beat's timing.
+
