@@ -93,7 +93,7 @@ $(ECO1_DIFF_DIR)/inputs.sha256: $(ECO1_NETLIST) FORCE
 	$(call stamp,$@,$(RELEASE_NETLIST) $(RELEASE_LAYOUT_NETLIST) $(ECO1_NETLIST) scripts/eco_diff.py,)
 
 $(ECO1_CHANGES): $(ECO1_DIFF_DIR)/inputs.sha256
-	python3 scripts/eco_diff.py --old $(RELEASE_NETLIST) --new $(ECO1_NETLIST) \
+	python3 scripts/eco_diff.py --old $(RELEASE_NETLIST) --new $(ECO1_NETLIST) --no-reuse \
 	  --layout $(RELEASE_LAYOUT_NETLIST) --out $(ECO1_DIFF_DIR) > $(ECO1_DIFF_DIR)/eco_diff.log; \
 	  status=$$?; grep -v "^gate \|^input rewired" $(ECO1_DIFF_DIR)/eco_diff.log | tail -30; exit $$status
 

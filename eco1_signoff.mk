@@ -92,10 +92,13 @@ eco1-g32: eco1-cases
 # ------------------------------------------------------------------------------
 # Hand-off views of release 2.1
 # ------------------------------------------------------------------------------
-# Release 2.0's view recipes on the ECO's final layout, which is not remade
-# here (-o); the Liberty models then give the footprint as their area, and the
-# views are checked again, the abstract against release 2.0's pin table.
+# Release 2.0's view recipes on the ECO's final layout. The sub-make must not
+# remake that layout by release 2.0's stage rules (-o), so it cannot see the
+# layout change either: the views are written anew each time. The Liberty
+# models then give the footprint as their area, and the views are checked
+# again, the abstract against release 2.0's pin table.
 eco1-views: $(ECO1_FINAL_DB)
+	rm -rf $(ECO1_VIEWS_DIR)
 	$(MAKE) -o $(ECO1_FINAL_DB) views PNR_DIR=$(ECO1_PNR_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR)
 	python3 scripts/liberty_area.py --def $(ECO1_FINAL_DEF) $(ECO1_VIEWS_DIR)/$(DESIGN)_ss.lib $(ECO1_VIEWS_DIR)/$(DESIGN)_ff.lib
 	python3 scripts/liberty_area.py --check --def $(ECO1_FINAL_DEF) $(ECO1_VIEWS_DIR)/$(DESIGN)_ss.lib $(ECO1_VIEWS_DIR)/$(DESIGN)_ff.lib
@@ -121,3 +124,13 @@ eco1-sim: eco1-cases
 	mkdir -p $(ECO1_CHECKS_DIR)/sim
 	$(call bench_simulate,cht_tb,$(ECO1_SIM_FILES),+test=$(TEST) +seed=$(SEED) $(ECO1_CASES_ARG),$(ECO1_CHECKS_DIR)/sim/$(TEST).log,$(SEED))
 	@status=0; $(call bench_verdict,$(ECO1_CHECKS_DIR)/sim/$(TEST).log); exit $$status
+
+# ------------------------------------------------------------------------------
+# Equivalence of the ECO's final netlist with the patched RTL
+# ------------------------------------------------------------------------------
+# The project's own equivalence job, as equivalence-final for release 2.0, with
+# the patched RTL as reference and the hints of the patched copy's synthesis.
+equivalence-eco1: $(ECO1_FINAL_DB) $(ECO1_NETLIST)
+	mkdir -p $(EQUIVALENCE_DIR)/eco1
+	$(call layout_netlist,$(ECO1_FINAL_DB),$(EQUIVALENCE_DIR)/eco1/$(DESIGN).v)
+	$(call check_equivalence,$(EQUIVALENCE_DIR)/eco1,$(EQUIVALENCE_DIR)/eco1/$(DESIGN).v,$(TRACKED_BINS),$(call eco1_rtl_files),$(ECO1_SYNTH_DIR)/stages)

@@ -372,6 +372,29 @@ What changes for the top:
   a hard macro's model does; release 2.0's gave the sum of its cells' and
   SRAMs' areas.
 
+The timing models move by a few picoseconds, since the registers at the
+ports are those of release 2.0 on its clock tree; the figures are those of
+release 2.1's views (``make eco1-views``, run 022) against release 2.0's (run
+021).
+
+=======================  ========================================  ========================================
+Item                     Release 2.0                               Release 2.1
+=======================  ========================================  ========================================
+Liberty, SS: clk to      456.5 / 256.7 ps                          459.8 / 255.5 ps
+output late / early
+Liberty, SS: largest     61.3 / 98.0 ps                            61.9 / 98.5 ps
+clk setup / hold
+Liberty, FF: clk to      252.8 / 157.2 ps                          254.8 / 156.3 ps
+output late / early
+Liberty, FF: largest     8.9 / 86.3 ps                             9.2 / 84.4 ps
+clk setup / hold
+Liberty, SS: cfg_clk     198.3 / 536.9 ps                          204.2 / 552.3 ps
+clock to output late /
+setup
+Liberty area attribute   10,748.7 um2 (cells and SRAMs)            20,873.6 um2 (the die; cells and SRAMs
+                                                                   11,146.1 um2)
+=======================  ========================================  ========================================
+
 What does not change: the abstract (``make views`` compares release 2.1's LEF
 with release 2.0's pin table in size and every pin shape), the die and core,
 every pin's name, direction, layer, edge and position, the supply straps, the

@@ -69,7 +69,7 @@ proc find_pin {inst pin} {
 
 proc new_net_name {base} {
   set block [ord::get_db_block]
-  set name [regsub -all {[^A-Za-z0-9_.\[\]$]} $base _]
+  set name [regsub -all {[^A-Za-z0-9_.$]} $base _]
   set index 0
   set candidate $name
   while {[$block findNet $candidate] ne "NULL"} {
@@ -199,9 +199,12 @@ if {$step eq "edit"} {
     if {[$block findInst $name] ne "NULL"} {
       error "eco1: $name exists already"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # Brackets in a register's name are escaped, as the release's names have
+    # them, so that the netlist, DEF and parasitics name the cell alike
+    set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
     lappend new_cells $inst
     dict set is_new $name 1
+    dict set is_new [$inst getName] 1
     if {$origin eq "register"} {
       lappend new_registers $inst
     }
@@ -348,7 +351,7 @@ if {$step eq "edit"} {
   }
   dict for {name pins} $clock_pins {
     set inst [find_cell $name]
-    set place [dict get $positions $name]
+    set place [dict get $positions [$inst getName]]
     if {$place eq {}} {
       error "eco1: $name has no connection to place it by"
     }
@@ -547,6 +550,15 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# Places of the release's cells as the edit step left them, which no later
+# step may change
+set release_places [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $release_cells [$inst getName]]} {
+    dict set release_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
 proc is_release {inst} {
   global release_cells
   return [expr {[dict exists $release_cells [$inst getName]] || [[$inst getMaster] isBlock]}]
@@ -564,7 +576,7 @@ set new_cells {}
 set fixed {}
 foreach inst [$block getInsts] {
   if {[is_release $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
       $inst setPlacementStatus FIRM
       lappend fixed $inst
     }
@@ -641,16 +653,16 @@ foreach inst $new_cells {
   $gclk setSigType CLOCK
   puts "eco1: [$inst getName] fed from [$upper_net getName], its [llength $sinks] registers behind $groups clock buffers"
 }
+set fixed {}
 foreach inst [$block getInsts] {
-  if {[is_release $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  if {[is_release $inst] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
 }
 global_connect
 write_stage place
@@ -684,8 +696,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin_pct -cap_margin $capacitance_margin_pct
 set_case_analysis 0 [get_ports $scan_enable_port]
-repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+# The repair moves no cell, since it may not move the release's, and leaves
+# the clock tree alone
+repair_timing -setup -setup_margin $setup_margin_ps -skip_cell_moves -skip_placing_again -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin_ps -skip_cell_moves -skip_placing_again
 global_route -end_incremental -congestion_report_file $pnr_dir/repair_congestion.rpt
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
@@ -696,26 +710,120 @@ foreach inst $held_before {
 puts [format "eco1: on global routes after repair worst setup %.1f ps, worst hold %.1f ps" \
   [worst_slack -max] [worst_slack -min]]
 
-# Only new and repaired cells move: the others are locked while they are legalized
+# Only new and repaired cells move: the release's cells are fixed while they
+# are legalized, and a release cell that moved anyway stops the step
 set changed_cells 0
+set fixed {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[is_release $inst] && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  if {[is_release $inst]} {
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
     }
   } else {
     incr changed_cells
   }
 }
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+set moved {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  if {[is_release $inst] && [dict exists $release_places $name] &&
+      [dict get $release_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
   }
 }
-puts "eco1: $changed_cells new, repaired or resized cells legalized, the release's locked"
+puts "eco1: $changed_cells new, repaired or resized cells legalized, [llength $moved] cells of the release moved by repair"
+
+# Repair moves some cells that it may not resize; those of the release go back
+# to their places, fixed, and the new cells are legalized around them again
+if {[llength $moved] > 0} {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_release $inst]} {
+      continue
+    }
+    if {[dict exists $release_places $name]} {
+      set place [dict get $release_places $name]
+      $inst setLocation [lindex $place 0] [lindex $place 1]
+      $inst setOrient [lindex $place 2]
+    }
+    if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_release $inst] && [dict exists $release_places $name] &&
+        [dict get $release_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  puts "eco1: cells of the release put back and the new ones legalized again, [llength $moved] still moved"
+  # The legalizer can still trade places between release cells where new cells
+  # crowd them: those go back once more, without legalizing, and the check of
+  # the placement below judges the result
+  set restored {}
+  foreach name $moved {
+    set inst  [$block findInst $name]
+    set place [dict get $release_places $name]
+    puts "eco1:   $name at [$inst getLocation] [$inst getOrient] back to $place"
+    $inst setLocation [lindex $place 0] [lindex $place 1]
+    $inst setOrient [lindex $place 2]
+    lappend restored $inst
+  }
+  # New cells on the places given back are moved off them, and legalized
+  # again with every cell of the release fixed
+  set shift [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[is_release $inst] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach other $restored {
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+          [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        puts "eco1:   [$inst getName] moved off [$other getName]"
+        $inst setLocation [$box xMin] [expr {[$box yMin] + $shift}]
+        break
+      }
+    }
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[is_release $inst] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_release $inst] && [dict exists $release_places $name] &&
+        [dict get $release_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  check_placement -verbose
+  if {[llength $moved] > 0} {
+    error "eco1: cells of the release moved, first [lrange $moved 0 4]"
+  }
+}
 write_stage repair
 
 # ------------------------------------------------------------------------------

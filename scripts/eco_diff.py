@@ -521,7 +521,8 @@ class Layout:
 # ECO
 # ------------------------------------------------------------------------------
 class Eco:
-    def __init__(self, old, new, layout):
+    def __init__(self, old, new, layout, reuse=True):
+        self.reuse = reuse
         self.old = old
         self.new = new
         self.layout = layout
@@ -595,6 +596,8 @@ class Eco:
     def old_match(self, net):
         """An old net that carries the new net's function: same structure
         first, then the same signature over the same registers and ports."""
+        if not self.reuse:
+            return None
         nets = self.new_nets
         candidates = self.by_structure.get(nets.structure[net])
         if candidates:
@@ -893,6 +896,10 @@ def main():
     parser.add_argument('--layout', help='netlist of the routed layout that the ECO edits')
     parser.add_argument('--out', required=True, help='output folder')
     parser.add_argument('--expect-unchanged', action='store_true', help='fail unless nothing changes')
+    parser.add_argument('--no-reuse', action='store_true',
+                        help='feed the new logic from registers, SRAMs and ports only, never from an old '
+                             'gate: the layout\'s repair may have restructured the old gates that the old '
+                             'netlist names')
     args = parser.parse_args()
 
     platform = os.environ.get('PLATFORM_DIR') or os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7')
@@ -912,7 +919,7 @@ def main():
     faults = [f'old: {fault}' for fault in old.faults] + [f'new: {fault}' for fault in new.faults]
     if layout.netlist is not None:
         faults += [f'layout: {fault}' for fault in layout.netlist.faults if 'no driver' not in fault]
-    eco = Eco(old, new, layout)
+    eco = Eco(old, new, layout, reuse=not args.no_reuse)
     faults += eco.faults
     summary = write_reports(eco, args.out, args)
     print('\n'.join(line for line in summary.split('\n')
