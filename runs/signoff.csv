@@ -19,3 +19,24 @@ cht,synth_cells,51529
 cht,timed_endpoints,37662
 cht,update_slot_product,256
 cht,wire_length_um,300592
+cht_eco1,bench_cycles,3472
+cht_eco1,bench_latency_max_cycles,22
+cht_eco1,bench_latency_min_cycles,22
+cht_eco1,bench_phase_error_mdeg,88
+cht_eco1,bench_tracked_bins,64
+cht_eco1,bench_update_interval_cycles,4
+cht_eco1,cell_area_um2,9082.13
+cht_eco1,core_area_um2,19644
+cht_eco1,die_area_um2,20873.6
+cht_eco1,excepted_endpoints,484
+cht_eco1,exceptions,14
+cht_eco1,hold_slack_ns,0.012507
+cht_eco1,latency_spread_cycles,0
+cht_eco1,max_delays_ns,1.136
+cht_eco1,period_ns,1.136
+cht_eco1,power_mw,48.3682
+cht_eco1,setup_slack_ns,0.027458
+cht_eco1,synth_cells,51904
+cht_eco1,timed_endpoints,38144
+cht_eco1,update_slot_product,256
+cht_eco1,wire_length_um,322790
