@@ -421,15 +421,28 @@ fixes above. Each stays listed until it is removed.
 ================================  ==========================================================
 Weakness                          Status
 ================================  ==========================================================
-Phase error of H with steps       With a phase step in every block the model's H lags its
-(P7, P8)                          true angle by up to 7.0 and 9.2 degrees at lambda 0.998
-                                  and 0.999 (specification, section 4.9). The vectoring
-                                  CORDIC measures a constant step with the same error of up
-                                  to 23 2^-20 turns every block, and the applied angle can
-                                  miss the point's angle by up to about 6; neither cancels.
-Ignored start in processing       After a core reset, an ignored decision block that starts
-                                  between a window's phase snapshot and its commit leaves an
-                                  earlier step to be applied one block late.
+Phase error of H with steps       Release 2.0, with its steps measured: up to 10.4 and 14.5
+(P7, P8)                          degrees at lambda 0.998 and 0.999. Release 2.1 measures
+                                  each step and accounts each applied angle to about one
+                                  2^-20 turn (specification, sections 5.4 and 5.5): at most
+                                  0.77 degree up to lambda 0.98, 1.03 at 0.99 and 5.44 at
+                                  0.999, against the target of 1.0. The rest comes from the
+                                  update path (the rotation carry's 4 bits and the update's
+                                  rounding), which an ECO does not change.
+Ignored start in processing       After a core reset, or with a refused decision block
+                                  (release 2.1), an ignored block that starts between a
+                                  window's phase snapshot and its commit leaves an earlier
+                                  step to be applied one block late (review finding R3).
+Refusals close together (R6)      Two refused pair 0 beats less than 64 clk cycles apart,
+                                  outside the rule of consecutive pairs too, can flip the
+                                  toggle twice unseen, and are then not counted.
+Verilator at another G            With -Wno-fatal, as the sign-off bench builds it,
+                                  Verilator only warns at G other than 32 or 64; synthesis
+                                  and the simulator stop.
+ECO without reuse and with a      ECO 1 copies whole cones from the new netlist and reuses no
+whole route                       old gate, since release 2.0's repair restructured them,
+                                  and routes every signal net again: the incremental route
+                                  of the changed nets did not close (run 022).
 Denominator clamp (DR-5)          No reachable state was found in which Re(d^H u) is below
                                   zero with the keep rule in place, so no test drives the
                                   clamp. It stays as protection.
@@ -442,13 +455,12 @@ Cell count                        The block is over the plan's estimate of 48,00
                                   that the plan allows with the same hardware. The
                                   specification's planned size is now the measured figure,
                                   with its reasons (section 10.1).
-Decision-block gap (S6)           The shared schedule relies on the interface's gap of at
-                                  least L cycles between decision blocks; a gap of L - 1
-                                  would corrupt two updates' state. The testbench asserts
-                                  the gap; the block does not check it.
-G = 32 not simulated (S7)         The RTL is built at G = 32 or 64; every run is at G = 64,
-                                  and nothing stops an elaboration at G = 128, which the
-                                  shared schedule does not support.
+Decision-block gap (S6)           Release 2.0 only: a gap of L - 1 would corrupt two
+                                  updates' state, and its bench asserts the gap. Release 2.1
+                                  refuses such a block and counts it in REFUSED.
+G = 32 and G = 128 (S7)           Release 2.0 only: every run is at G = 64, and G = 128
+                                  elaborates. Release 2.1 stops at G other than 32 or 64 and
+                                  runs the bench at G = 32 once (g32).
 Five mutants                      Survivors 90 and 109 load registers whose new values are
                                   never read, so no test can catch them. Survivor 104 (the
                                   zero flag of a conversion) acts only when a measured step

@@ -7,7 +7,9 @@ cht Channel Tracker Integration
 
 The block is delivered as a flat hard macro for the modem of the SoC. All
 views are built by ``make views`` from the final layout into ``build/views``
-and are listed in the following table.
+and are listed in the following table; release 2.1's, the same files, come from
+the ECO's final layout into ``build/eco1/views`` (``make eco1-views``, section
+9).
 
 ======================  ==============================================================
 File                    Content

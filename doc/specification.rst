@@ -1384,6 +1384,7 @@ worst stall slack by class (section 9), clock skew and insertion, the SLVT
 share, the floorplan, pin-order and scan targets of section 10, and the checks
 of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
-results on the released layout are recorded in runs 020 and 021 for release
+results on the released layout are recorded in runs 022 and 023 for release
+2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release
 2.0, in runs 017 and 018 for release 1.1 and in runs 013 and 014 for
 release 1.0.

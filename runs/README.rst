@@ -35,6 +35,8 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 019    outline of release 2.0               routing     +29.4     0         +13.7      0      51,529     9,504       53.8             \-
 020    sign-off of the outline of 2.0       sign-off    +25.7     0         +12.1      0      51,529     9,504       53.8             55.8
 021    release 2.0, clean checkout          sign-off    +25.7     0         +12.1      0      51,529     9,504       53.8             55.8
+022    ECO 1 on release 2.0's layout        sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
+023    release 2.1, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -55,7 +57,11 @@ after routing (global route: 5 edges over the reserve, no overflow). Run
 020's row is its second attempt, on the layout of commit e28d98b; its first,
 on run 019's layout, failed on the port buffer of ``rst_n`` and on the record
 of the old outline, and is described in its record. Run 021's final DEF is
-byte for byte run 020's.
+byte for byte run 020's. Runs 022 and 023 are ECO 1 (release 2.1) on release
+2.0's layout: the ECO did not place the design again, so the placed
+utilization is release 2.0's, and the synthesis figures are those of the
+patched RTL; run 022's row is its last layout, whose earlier attempts its
+record describes.
 
 RTL freeze
 ==========
