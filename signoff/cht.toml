@@ -92,7 +92,10 @@ reason = "no register has a field above bit 16; writes ignore the upper bits"
 # ----------------------------------------------------------------------------
 # Each command passes on the built design and fails once its build or patch has
 # planted the fault. The bad inputs stand in tests/cases/, and
-# tests/gen/plant_fault.py plants the others into a built file.
+# tests/gen/plant_fault.py plants the others into a built file. A copy of a
+# project over 3 GB, as with ECO 1's build beside release 2.0's, leaves out
+# built files over 1 MB unless a fault needs them, so each fault names the
+# large files that its command reads.
 
 # Floorplan, utilization and scan targets (scripts/check_floorplan.py, whose
 # utilization figure comes from scripts/utilization.py)
@@ -124,6 +127,7 @@ says    = "check_floorplan: FAIL  utilization"
 name    = "stall_slack"
 patch   = "tests/cases/fault_stall_slack_margin.patch"
 command = "make stall-slack STALL_STAGE=final THREADS=4"
+needs   = ["build/pnr/final/cht.odb"]
 says    = "stall_slack: FAIL"
 
 # Skew and insertion delay (scripts/clock_skew.tcl, judged by scripts/check_clock_skew.py)
@@ -145,6 +149,7 @@ says    = "against a limit of 35.0%: FAIL"
 name    = "scan_shift"
 build   = "python3 tests/gen/plant_fault.py scan-cut build/pnr/final/cht.v"
 command = "make scan-sim SCAN_NETLIST=build/pnr/final/cht.v SCAN_DIR=build/checks/scan_fault"
+needs   = ["build/pnr/final/cht.v"]
 says    = "bits wrong"
 
 # Four-state run (make xcheck, tb/xcheck_tb.sv)
@@ -168,12 +173,14 @@ says    = "cases differ from the generator"
 name    = "view_abstract_ports"
 build   = "python3 tests/gen/plant_fault.py lef-pin-name build/views/cht.lef"
 command = "make check-abstract"
+needs   = ["build/views/cht.v", "build/views/cht.lef", "build/views/cht_ss.lib", "build/views/cht_ff.lib", "build/pnr/final/cht.def"]
 says    = "has no pin"
 
 [[fault]]
 name    = "view_abstract_shapes"
 build   = "python3 tests/gen/plant_fault.py lef-pin-move build/views/cht.lef"
 command = "make check-abstract"
+needs   = ["build/views/cht.v", "build/views/cht.lef", "build/views/cht_ss.lib", "build/views/cht_ff.lib", "build/pnr/final/cht.def"]
 says    = "lef_pins: FAIL"
 
 # Hand-off views: abstract against the pin table of release 2.0
@@ -198,12 +205,14 @@ says    = "west edge order differs"
 name    = "view_liberty_arcs"
 build   = "python3 tests/gen/plant_fault.py liberty-setup-arc build/views/cht_ss.lib"
 command = "make check-liberty"
+needs   = ["build/views/cht_ss.lib", "build/views/cht_ff.lib"]
 says    = "has no setup arc"
 
 [[fault]]
 name    = "view_fast_model"
 build   = "python3 tests/gen/plant_fault.py liberty-fast-as-slow build/views/cht_ss.lib build/views/cht_ff.lib"
 command = "make check-liberty"
+needs   = ["build/views/cht_ss.lib", "build/views/cht_ff.lib"]
 says    = "liberty_corners: FAIL"
 
 # Hand-off views: constraints read back in a plain session
@@ -214,12 +223,14 @@ says    = "liberty_corners: FAIL"
 name    = "view_sdc_names"
 build   = "python3 tests/gen/plant_fault.py sdc-port-name build/views/cht_func_ss.sdc"
 command = "make check-sdc-func_ss VIEW_SDC_CONTEXTS=model THREADS=4"
+needs   = ["build/views/cht.v", "build/views/cht.lef", "build/views/cht_ss.lib", "build/views/cht_ff.lib", "build/pnr/final/cht.def", "build/views/cht_func_ss.sdc"]
 says    = "view_sdc: func ss model: fault: read_sdc"
 
 [[fault]]
 name    = "view_sdc_numbers"
 build   = "python3 tests/gen/plant_fault.py sdc-delay build/views/cht_func_ss.sdc"
 command = "make check-sdc-func_ss VIEW_SDC_CONTEXTS=layout THREADS=4"
+needs   = ["build/views/cht.v", "build/views/cht.lef", "build/views/cht_ss.lib", "build/views/cht_ff.lib", "build/pnr/final/cht.def", "build/views/cht_func_ss.sdc", "build/views/cht_ss.spef", "build/pnr/final/cht.odb"]
 says    = "above the applied"
 
 [[fault]]
