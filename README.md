@@ -28,7 +28,7 @@ repository keeps them, name the same commits.
 | 1.0 | c6e4742 | [014](runs/014_release.rst) | first release: closure of the phasor selection, guard-window ownership and rotation carry; die 153.36 x 153.09 um; 73,813 placed cells, 56.5 % placed utilization |
 | 1.1 | 0d50cac | [018](runs/018_release.rst) | area recovery: the update pipeline's multipliers shared over the slot and its values carried every four stages, scan chains grouped by clock gate; same die and pins as 1.0 (abstract compared); 57,359 placed cells, 47.7 % placed utilization, 2,853 hold buffers instead of 7,032; outputs bit for bit as in 1.0; G = 128 no longer built |
 | 2.0 | db9f0ab | [021](runs/021_release.rst) | derivative outline at 54 % utilization: die 144.504 x 144.450 um (20,874 um2), 53.80 % placed and 55.8 % routed; the same RTL and netlist as 1.1; every pin kept in name, direction, layer, edge and order (abstract compared with 1.1's), at new positions (west pitch 0.336 um); 57,738 placed cells, 3,154 hold buffers; port buffers held through repair |
-| 2.1 | d7cfd3f | [023](runs/023_release.rst) | ECO 1 on release 2.0's routed database: the vectoring CORDIC's step to 24 bits with six fine iterations, the applied angle with four guard bits, a decision block closer than L to the last enabled one refused and counted in REFUSED (0x07), elaboration stopped at G other than 32 or 64; 3,159 cells out, 6,775 in, no release cell moved; release 2.0's abstract (pin table compared); Liberty area is the footprint |
+| 2.1 | d7f54eb | [023](runs/023_release.rst) | ECO 1 on release 2.0's routed database: the vectoring CORDIC's step to 24 bits with six fine iterations, the applied angle with four guard bits, a decision block closer than L to the last enabled one refused and counted in REFUSED (0x07), elaboration stopped at G other than 32 or 64; 3,159 cells out, 6,775 in, no release cell moved; release 2.0's abstract (pin table compared); Liberty area is the footprint |
 
 Releases 1.0 and 1.1 stay buildable from their commits, with the tools of
 [tools/README.rst](tools/README.rst); a fresh clone of 1.1's commit gave the
@@ -37,10 +37,13 @@ same netlist and placement in run 021.
 ## Targets and results
 
 The block is signed off and released as 2.1, ECO 1 on release 2.0. `make
-signoff` in a clean checkout rebuilt release 2.0 and ECO 1 to GDS and ended in
-SIGNOFF PASS for `cht` and for `cht_eco1`, with every own check passing on
-both layouts, and `signoff run signoff/cht_eco1.toml --release` then passed
-([runs/023_release.rst](runs/023_release.rst)). The figures below are release
+signoff` in a clean checkout with an empty build rebuilt release 2.0 and ECO 1
+to GDS, byte for byte as in runs 021 and 022; its first sign-off of release
+2.0 failed on the faults check, as the sign-off's copies of a project over
+3 GB left out files that eight faults read, which commit d7f54eb mends. In the
+same build, release 2.0's sign-off then ended in SIGNOFF PASS, every own check
+passed on both layouts, and `signoff run signoff/cht_eco1.toml --release`
+ended in SIGNOFF PASS with 31 checks ([runs/023_release.rst](runs/023_release.rst)). The figures below are release
 2.1's, from the sign-off of `cht_eco1` and `make eco1-checks` in runs 022
 ([runs/022_eco1.rst](runs/022_eco1.rst), the working tree) and 023 (the
 release), with release 2.0's where they differ; release 2.0's own are those of
