@@ -9,7 +9,9 @@ The block is delivered as a flat hard macro for the modem of the SoC. All
 views are built by ``make views`` from the final layout into ``build/views``
 and are listed in the following table; release 2.1's, the same files, come from
 the ECO's final layout into ``build/eco1/views`` (``make eco1-views``, section
-9).
+9), and release 2.2's from the spare layout into ``build/eco2/views``
+(``make eco2-views``, section 10), whose Liberty models also carry the
+block's leakage.
 
 ======================  ==============================================================
 File                    Content
@@ -403,3 +405,44 @@ every pin's name, direction, layer, edge and position, the supply straps, the
 port budgets and the constraints, the clocks, resets and scan ports, the
 latency of 22 enabled cycles and the throughput, and the phasor beat's timing.
 
+
+10. Release 2.2 against Release 2.1
+===================================
+
+Release 2.2 is ECO 2 on release 2.1: 61 clusters of spare cells, placed on
+free sites of release 2.1's routed layout and tied, as the base for later
+fixes of the metal and via layers alone (specification, section 13). Releases
+2.0 and 2.1 stay buildable and signed off from the same checkout; release
+2.2's views are built into ``build/eco2/views`` (``make eco2-views``).
+
+What changes for the top:
+
+- Nothing at the pins: the abstract is release 2.0's (``make eco2-views``
+  compares release 2.2's LEF with release 2.0's pin table in size and every pin
+  shape, and with release 1.1's in names, directions, layers, edges and
+  order). The function, the registers, the port timing and the constraints are
+  release 2.1's: no cell of release 2.1 moved, went or changed size, and no
+  wire of release 2.1 changed (the sign-off's frozen check, with every layer
+  from V3 up held wire for wire).
+- Spare cells: 732 spare cells and 122 tie cells (854 cells, 117.1 um2) in 61
+  clusters of 2 scan flops, 2 inverters, NAND2, NOR2, AOI21, OAI21, XOR2,
+  XNOR2, an AO22 (a mux with an inverter) and a BUFx4, all RVT, each with one
+  TIEHI and one TIELO; every register and gate lies within 30 um of a spare of
+  each kind. They are named ``spare_<cluster>_<kind><n>``; a picture with the
+  clusters marked is ``doc/cht_spares.png``. Their inputs are tied on M1 to
+  M3, their outputs open; the spare flops take no clock and are in no scan
+  chain, so a timer lists their 122 clock pins as unclocked. A fix that uses
+  them changes metal and via layers only, and comes as a new release with new
+  views.
+- Leakage: release 2.2's Liberty models carry the block's leakage at their
+  corner, the spares included (``cell_leakage_power``; release 2.1's carried
+  none). At SS the spares add 1.46 uW to the block's 1,369.8 uW (596.4 uW of logic,
+  773.4 uW of SRAMs), 1,371.3 uW in the slow model; 0.08 uW to 826.5 uW in the
+  fast one (``scripts/leakage.tcl``, run 024).
+- The Liberty area attribute stays the footprint (20,874 um2); the cells and
+  SRAMs within it grow by the spares' 117.1 um2.
+
+What does not change: the die, core and outline, every pin, the supply straps,
+the port budgets and constraints, the clocks, resets and scan chains (16 chains,
+the same flops in the same order), the latency and throughput, and the timing
+models' arcs (release 2.2's views against release 2.1's, run 025).

@@ -1388,3 +1388,228 @@ results on the released layout are recorded in runs 022 and 023 for release
 2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release
 2.0, in runs 017 and 018 for release 1.1 and in runs 013 and 014 for
 release 1.0.
+
+13. Spare Cells
+===============
+
+13.1 Purpose
+------------
+
+Release 2.2 is the base that later fixes of the metal and via layers start
+from. A fault found after tape-out is mended by wiring spare gates and flops
+that already stand in the layout, so that no base layer changes. Release 2.2
+is release 2.1 with clusters of spare cells added by ECO 2 (section 13.6):
+no cell of release 2.1 moves, goes or changes size, and no wire of release
+2.1 changes.
+
+13.2 One Cluster
+----------------
+
+A typical fix of some tens of gates needs a few flops (a state bit, or the two
+stages of a synchronizer), the gates of a corrected condition or a missed term
+(NAND, NOR, inverters, AND-OR and OR-AND terms), XOR and XNOR for a parity or a
+compare bit, a 2:1 mux, a buffer to drive a longer wire, and the tie cells
+that hold the unused inputs. Every cluster holds the cells of the following
+table.
+
+======  ====================  =====  ===========  ==========================================
+Kind    Cell                  Count  Inputs tied  Reason
+======  ====================  =====  ===========  ==========================================
+sdff    SDFHx1_ASAP7_75t_R    2      low          a state bit or the two stages of a
+                                                  synchronizer; the cell of the design's
+                                                  registers, so a fix can take it into a
+                                                  scan chain
+inv     INVx2_ASAP7_75t_R     2      low          inversions, and the select of the mux
+nand    NAND2x1_ASAP7_75t_R   1      high         AND terms
+nor     NOR2x1_ASAP7_75t_R    1      low          OR terms
+aoi     AOI21x1_ASAP7_75t_R   1      high         an AND-OR term in one stage
+oai     OAI21x1_ASAP7_75t_R   1      low          an OR-AND term in one stage
+xor     XOR2x1_ASAP7_75t_R    1      low          parity, compare and conditional inversion
+xnor    XNOR2x1_ASAP7_75t_R   1      high         equality compare
+mux     AO22x1_ASAP7_75t_R    1      high         a 2:1 mux with one inverter on its select;
+                                                  the kit has no mux cell
+buf     BUFx4_ASAP7_75t_R     1      low          drive for a longer wire or a larger load
+tiehi   TIEHIx1_ASAP7_75t_R   1                   drives the inputs tied high
+tielo   TIELOx1_ASAP7_75t_R   1                   drives the inputs tied low
+======  ====================  =====  ===========  ==========================================
+
+A cluster is 12 spare cells and 2 tie cells, 7.128 um of row (132 sites) and
+1.92 um2. The gates are of drive 1, the smallest that the flow's cell list
+allows (the fractional drives are barred, as in the platform), so that a gate
+put on a path loads the net that it taps least; the inverters have drive 2
+and the buffer drive 4 for the longer wires of a fix. Every spare is RVT, the
+threshold of 68.7% of release 2.1's logic cells: a fix on a path with slack
+needs no faster cell, and an unused spare should leak little; at SS the kit's
+SLVT NAND2x1 leaks about 40 times as much as the RVT one (77.6 against 1.9 nW
+with its inputs low), the LVT one about 6 times. The SLVT share of the logic stays at
+10.1%; with the spares it is 9.9% (section 13.5).
+
+The inputs are split between the two tie cells so that every output rests at
+a known level and neither tie net takes more than 18 inputs: a flop's clock,
+data, scan input and scan enable, and the inputs of the inverters, the NOR,
+the OAI, the XOR and the buffer are tied low (18 inputs); those of the NAND,
+the AOI, the XNOR and the mux high (11).
+
+13.3 Count and Distribution
+---------------------------
+
+About 1% of a block's logic cells is the usual share of spares. Release 2.1
+has 61,354 logic cells (registers and gates; fillers, taps and SRAMs left
+out), so each unit of the data flow (section 2) gets one cluster of 12 spare
+cells for every 1,200 of its cells, rounded, and at least one if it has 100
+cells or more; the cells that the layout added (hold, repair, port and clock
+buffers, whose names carry no unit) count as one more group. This gives the
+clusters of the following table, from ``scripts/spare_plan.py`` on release
+2.1's final layout (run 024).
+
+======================  ======  ========  =============================================
+Group                   Cells   Clusters  Where (section 10.4)
+======================  ======  ========  =============================================
+RLS pipeline            26,201  22        centre, above the state banks
+Phase unit              24,019  20        north-west (correlators) to north centre
+Layout's buffers        7,977   7         at the SRAM inputs, the ports and the tree
+State banks             1,041   1         above the H and P banks
+Input unit              688     1         west strip
+Register file           623     1         north centre
+Bin buffer              442     1         beside the bin banks
+Sequencer               355     1         near the core centre
+Resets                  8       0         served by the clusters around
+Added for the bound     .       7         where the clusters above leave a cell
+                                          beyond the bound: the SRAM pin channels
+                                          and the die's corners
+Total                   61,354  61        732 spare cells (1.19% of the logic cells),
+                                          122 tie cells, 854 cells
+======================  ======  ========  =============================================
+
+The clusters follow the data flow and the density of each unit. A unit's
+clusters lie inside its own cells: its cells are cut into as many parts of
+equal count as it has clusters, each cut across the longer side of its part,
+and each cluster aims at the point with room for a cluster nearest to its
+part's median point. Dense units get more clusters, and a sparse corner of a
+unit no more than its cells call for. Along the data flow (input unit,
+correlators and phase unit, RLS pipeline with the state banks, output
+registers), a fix inside a unit finds its unit's own spares, and a fix at the
+border of two units in the flow finds those of both.
+
+Every register and gate lies within 30 um of a spare of each kind, measured
+between cell centres along x plus along y. The bound comes from the wire that
+a fix on a path with slack can afford at 880 MHz (1,136 ps). A spare at the
+bound adds up to 60 um of wire to the path, to the spare and back, driven by
+a cell of drive 1 at SS:
+
+==========================================  ==========================================
+Item                                        Value
+==========================================  ==========================================
+Drive 1 at SS (NAND2x1, 20 ps input slew)   6.44 ps a fF
+Wire of M2 to M7 (layout's estimate)        0.173 fF and 32.3 ohm a um
+Load of 60 um of wire                       6.44 x 0.173 x 60 = 67 ps
+Distributed RC of 60 um                     0.5 x 0.0323 x 0.173 x 60^2 = 10 ps
+The spare's own delay at light load         about 20 ps
+Total at the bound                          about 97 ps
+Register inputs with 100 ps or more of      8,359 of 9,130 (91.6%) in release 2.1
+setup slack at SS                           (``scripts/endpoint_slack.tcl``, run 024)
+==========================================  ==========================================
+
+A fix on a path with 100 ps or more of setup slack, nine in ten of the
+register inputs, can therefore use a spare at the bound; a path with less
+needs a spare nearer than the bound or an upsized driver. A bound of 25 um was
+tried first and could not be held: cells that release 2.0's repair placed in
+the SRAM pin channels lie up to 20.5 um from the nearest free site above the
+halos, which leaves too little room for a whole cluster's spread there; three
+kinds ended 25.6 to 27.4 um from such a cell (run 024).
+
+The plan aims at 5 um inside the bound (25 um), which leaves room for the
+spread of a cluster's cells around its aim: while a logic cell lies farther
+than 25 um from every aim, one more cluster aims at the point with room,
+within 25 um of the farthest such cell, that brings the most such cells within
+25 um. Seven clusters were added so. The spares lie on free sites only: none
+in an SRAM, its halo (the 1.08 um keep-out north of the row and the 0.54 um on
+each SRAM's east side) or its pin channel (5 um west of each SRAM), and none on
+a site whose row a wire of release 2.1 crosses on M1 or M2 between the rails,
+since the spares' pins and inner shapes lie on those layers and no wire of
+release 2.1 may move for them.
+
+Within 30 um of a logic cell lie at least 1, in the median 6 and for nine in
+ten cells at least 4 clusters (run 024): a fix of some tens of gates and a few
+flops in one region fits. The spares do not serve a change of a datapath or a
+block of logic: ECO 1 added 6,775 cells, more than nine times all the spares
+of release 2.2; nor a new SRAM port, a change of the clock tree, a fix that
+needs more flops in one region than its clusters hold, or cells outside the
+mix (a full adder, a clock gate, a drive above 4) except as built from the
+mix.
+
+13.4 Connections and Names
+--------------------------
+
+Every input of every spare, a flop's clock, data, scan input and scan enable
+too, is tied by its cluster's own tie cells as section 13.2 gives; every
+output is open. The spare flops are in no scan chain and take no clock; the
+timer lists their clock pins as unclocked, and the check of the hand-off
+constraints counts them apart (122 pins). The tie nets run on M1 (pin access),
+M2 and M3 only.
+
+The names give the cluster and the kind: cluster names are the unit's (or
+``reach`` for those added for the bound) with a number, such as ``rls07``;
+the spares are ``spare_<cluster>_<kind><n>`` (``spare_rls07_nand1``), the tie
+cells ``spare_<cluster>_tiehi`` and ``spare_<cluster>_tielo``, and the tie nets
+``spare_<cluster>_tie_hi`` and ``spare_<cluster>_tie_lo``. In the database the
+spares are fixed in place (FIRM; FIXED in the DEF) and marked dont_touch, as
+their tie nets are, so that no later repair, legalization or sizing moves,
+removes or resizes them. A metal fix takes a spare's input off its tie net,
+wires it to the signals of the fix, and wires the spare's output.
+
+13.5 Figures with and without the Spares
+----------------------------------------
+
+The spares are counted apart from the logic. Each figure of the following
+table says which it is (runs 024 and 025).
+
+==========================  ================================  ================================
+Figure                      Logic (release 2.1)               With the spares (release 2.2)
+==========================  ================================  ================================
+Placed standard cells       61,354                            62,208 (732 spare cells and 122
+                                                              tie cells more)
+Cell area, SRAMs aside      9,082.1 um2                       9,199.5 um2 (117.4 um2 more)
+Routed utilization of the   57.80 %                           58.39 %
+core (sign-off placement)
+Placed utilization of the   53.80 %, release 2.0's placement  the same placement, spares added
+floorplan target            (floorplan check)                 after it on free sites
+SLVT share                  10.1 % of 61,354                  9.9 % of 62,208
+Leakage at SS (own,         596.42 uW logic, 773.40 uW SRAMs  1.46 uW more (spare and tie
+``scripts/leakage.tcl``)                                      cells), 1,371.28 uW in all
+Total power, workload at    48.368 mW (0.8718 mW leakage)     48.369 mW (0.8719 mW leakage)
+TT (sign-off)
+Wire length                 322,790 um                        323,849 um (1,060 um of tie
+                                                              wiring on M2 and M3)
+==========================  ================================  ================================
+
+The power figures of the sign-off are those of the whole layout; the spares
+take no part in the workload, so they add only their leakage and that of
+their tie wiring's load, 0.1 uW at TT and 1.46 uW at SS. The floorplan
+target of 54% placed utilization is judged on the placement that releases
+2.1 and 2.2 keep, release 2.0's.
+
+13.6 ECO 2
+----------
+
+ECO 2 is ``flow/eco2.tcl`` on release 2.1's final database (``make eco2``):
+
+- step ``sites``: the fillers taken out, the free sites found by query (rows
+  less every cell, every placement blockage and every row crossed by a wire of
+  M1 or M2 between its rails), for the plan (``scripts/spare_plan.py``);
+- step ``place``: each cluster's cells, widest first, on the free site nearest
+  to its aim, then legalization of the spares alone with every cell of the
+  release fixed, and a check that no cell of the release moved; the tie cells
+  and tie nets;
+- step ``ties``: in a scratch design read from the step's DEF, every routed
+  net of the release is made special, its wires special wires of the same
+  shapes, which the router routes around and never changes, and the tie nets
+  alone are routed on M2 and M3; a spare whose pin the held wires shut in
+  would move to the next free site;
+- step ``route``: the step place's DEF with the spares and the tie nets of
+  the scratch design spliced in (``scripts/eco_splice.py``) is read as the
+  routed design, fill is placed, and ``scripts/eco_wires.py`` stops the build
+  if any net of release 2.1 differs from the start;
+- the frozen finish (fill check, DEF, netlists, GDS, picture, timing).
+
+The three attempts that led to this route are in run 024.
