@@ -148,14 +148,22 @@ foreach name $undelayed {
 with_output_to_variable setup_messages {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
+# The spare flops of ECO 2 (specification, section 13.4) have their clock,
+# data and scan pins tied low: their pins are counted here, not faults.
 set heading ""
+set spare_pins 0
 foreach line [split $setup_messages "\n"] {
   set word [string trim $line]
   if {[string match "Warning:*" $word]} {
     set heading [string range $word 9 end]
+  } elseif {[regexp {^spare_[A-Za-z0-9_]+_sdff[0-9]+/(CLK|D|SI|SE)$} $word]} {
+    incr spare_pins
   } elseif {$word ne "" && !($context eq "model" && [regexp {^u_cht/(\S+)$} $word -> pin] && $pin in $bounded)} {
     lappend faults "check_setup: $word ($heading)"
   }
+}
+if {$spare_pins > 0} {
+  puts "$label $spare_pins pins of spare flops without a clock, tied low by design"
 }
 
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]

@@ -17,10 +17,10 @@ def masters_of_def(text):
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         raise SystemExit("slvt: no COMPONENTS section in the DEF")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
-    if len(masters) != int(section.group(1)):
-        raise SystemExit(f"slvt: {len(masters)} components read, the DEF declares {section.group(1)}")
-    return masters
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise SystemExit(f"slvt: {len(components)} components read, the DEF declares {section.group(1)}")
+    return components
 
 
 def masters_of_verilog(text):
@@ -46,17 +46,21 @@ def main():
         print(f"slvt: FAIL cannot read {arguments.design}: {error}")
         sys.exit(1)
     is_def = re.search(r"^\s*DESIGN\s+\S+\s*;", text, re.M) is not None
-    masters = masters_of_def(text) if is_def else masters_of_verilog(text)
+    # Spare cells (ECO 2, names spare_*) are counted apart from the logic
+    components = masters_of_def(text) if is_def else [("", m) for m in masters_of_verilog(text)]
 
     counts = collections.Counter()
+    spares = collections.Counter()
     excluded = 0
     others = 0
-    for master in masters:
+    for name, master in components:
         match = STANDARD_CELL.match(master)
         if not match:
             others += 1
         elif PHYSICAL_ONLY.match(master):
             excluded += 1
+        elif name.startswith("spare_"):
+            spares[match.group(2)] += 1
         else:
             counts[match.group(2)] += 1
     total = sum(counts.values())
@@ -66,11 +70,19 @@ def main():
 
     share = 100.0 * counts["SL"] / total
     print(f"slvt: {arguments.design}")
-    print(f"slvt: {total} standard cells, {excluded} taps and fill left out, {others} other instances")
+    print(f"slvt: {total} standard cells of the logic, {sum(spares.values())} spare cells, "
+          f"{excluded} taps and fill left out, {others} other instances")
     for threshold in ("L", "R", "SL"):
-        print(f"slvt:   {THRESHOLD_NAMES[threshold]:5s} {counts[threshold]:7d}  {100.0 * counts[threshold] / total:5.1f}%")
+        print(f"slvt:   {THRESHOLD_NAMES[threshold]:5s} {counts[threshold]:7d}  {100.0 * counts[threshold] / total:5.1f}%"
+              + (f"   spares {spares[threshold]:5d}" if spares else ""))
     verdict = "PASS" if share <= arguments.limit else "FAIL"
-    print(f"slvt: SLVT share {share:.1f}% against a limit of {arguments.limit:.1f}%: {verdict}")
+    print(f"slvt: SLVT share of the logic {share:.1f}% against a limit of {arguments.limit:.1f}%: {verdict}")
+    if spares:
+        with_spares = 100.0 * (counts["SL"] + spares["SL"]) / (total + sum(spares.values()))
+        spare_verdict = "PASS" if with_spares <= arguments.limit else "FAIL"
+        print(f"slvt: SLVT share with the spare cells {with_spares:.1f}% against a limit of "
+              f"{arguments.limit:.1f}%: {spare_verdict}")
+        verdict = "PASS" if verdict == spare_verdict == "PASS" else "FAIL"
     sys.exit(0 if verdict == "PASS" else 1)
 
 
