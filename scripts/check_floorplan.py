@@ -369,7 +369,14 @@ def check_scan(report, design, settings):
         report.check(passed, "scan chain", detail)
     report.check(chains == chain_count, "scan chains", f"{chains} whole chains of {chain_count}")
     left = flops - seen
-    report.check(not left, "scan coverage", f"{len(seen)} of {len(flops)} scan flops on chains"
+    # The spare flops of ECO 2 (specification, section 13.4) stand outside
+    # every chain, their scan enable on their cluster's tie-low net
+    spares = {flop for flop in left if plain(flop).startswith("spare_")
+              and plain(str(pin_net.get((flop, "SE"), ""))).startswith("spare_")
+              and plain(str(pin_net.get((flop, "SE"), ""))).endswith("_tie_lo")}
+    left -= spares
+    report.check(not left, "scan coverage", f"{len(seen)} of {len(flops) - len(spares)} scan flops on chains"
+                 + (f", {len(spares)} tied spare flops outside them" if spares else "")
                  + (f", such as {plain(sorted(left)[0])}" if left else ""))
 
 

@@ -285,11 +285,19 @@ def chains_of(netlist):
 
     scan_flops = [name for name, master in netlist.masters.items() if SCAN_FLOP.match(master)]
     orphans = sorted(set(scan_flops) - set(owner))
+    # The spare flops of ECO 2 (specification, section 13.4) stand outside
+    # every chain, their scan enable on their cluster's tie-low net
+    spares = [flop for flop in orphans if flop.startswith("spare_")
+              and str(netlist.pins[flop].get("SE", "")).startswith("spare_")
+              and str(netlist.pins[flop].get("SE", "")).endswith("_tie_lo")]
+    orphans = [flop for flop in orphans if flop not in spares]
+    if spares:
+        print(f"scan: {len(spares)} tied spare flops outside the chains, first {spares[0]}")
     if orphans:
         findings.append(f"{len(orphans)} scan flops on no chain, first {orphans[0]}")
     plain = sorted(name for name, master in netlist.masters.items()
                    if ANY_FLOP.match(master) and not SCAN_FLOP.match(master))
-    return chains, findings, len(scan_flops), plain
+    return chains, findings, len(scan_flops) - len(spares), plain
 
 
 # ------------------------------------------------------------------------------
