@@ -480,4 +480,21 @@ Five mutants                      Survivors 90 and 109 load registers whose new 
                                   taken only in a core reset) and 30 (the bin buffer's
                                   holding-register gate held open) change no value that is
                                   read either (run 017).
+Spare reach in the SRAM pin       Release 2.2 (ECO 2): cells that release 2.0's repair put
+channels                          in the SRAM pin channels lie up to 20.5 um from the
+                                  nearest free site above the halos, so the spare bound is
+                                  30 um, not the 25 um first tried (run 024); a fix on a path
+                                  there with less than about 100 ps of setup slack may need
+                                  an upsized driver.
+Spare flops without reset or      Release 2.2: the spare scan flops have no reset pin and
+clock                             take a clock only when a fix wires one from a leaf of the
+                                  tree, which changes that leaf's load and skew; a state bit
+                                  with a reset takes a spare gate in front of D, and the
+                                  fix must be timed for hold, with no spare delay cell.
+Database of release 2.2 from      ECO 2's route step reads the spliced DEF as its database
+its DEF                           (the layout tool takes no wires from a DEF into a loaded
+                                  design), so what a DEF does not carry is not in it: the
+                                  stall check's placement estimate reads up to 7.5 ps less
+                                  on it than on release 2.1's database, and as much on
+                                  release 2.1 read from its DEF (run 024).
 ================================  ==========================================================

@@ -37,6 +37,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 021    release 2.0, clean checkout          sign-off    +25.7     0         +12.1      0      51,529     9,504       53.8             55.8
 022    ECO 1 on release 2.0's layout        sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
 023    release 2.1, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
+024    ECO 2, spare cells on release 2.1    sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -61,7 +62,11 @@ byte for byte run 020's. Runs 022 and 023 are ECO 1 (release 2.1) on release
 2.0's layout: the ECO did not place the design again, so the placed
 utilization is release 2.0's, and the synthesis figures are those of the
 patched RTL; run 022's row is its last layout, whose earlier attempts its
-record describes.
+record describes. Run 024 is ECO 2 (release 2.2) on release 2.1's layout:
+release 2.1's netlist and placement with the spare and tie cells added on free
+sites, which the routed utilization counts (57.8 % without them); its
+sign-off failed on the frozen check's spare flops, which its record
+describes, and run 025 is the whole sign-off.
 
 RTL freeze
 ==========
