@@ -57,7 +57,7 @@ $(ECO2_PLAN): $(ECO2_PLAN_DIR)/inputs.sha256
 eco2-plan: $(ECO2_PLAN)
 
 # ------------------------------------------------------------------------------
-# Layout: place, tie route in the scratch design, splice, route, finish
+# Layout: place, tie route in the scratch design, route, finish
 # ------------------------------------------------------------------------------
 ECO2_PLACE_DB := $(ECO2_PNR_DIR)/place/$(DESIGN).odb
 ECO2_TIES_DEF := $(ECO2_PNR_DIR)/ties/$(DESIGN).def
@@ -84,16 +84,14 @@ $(ECO2_TIES_DEF): $(ECO2_PNR_DIR)/ties/inputs.sha256
 	grep "^eco2:" $(ECO2_PNR_DIR)/ties/eco2_ties.log
 
 $(ECO2_PNR_DIR)/route/inputs.sha256: $(ECO2_TIES_DEF) FORCE
-	$(call stamp,$@,$(ECO2_PNR_DIR)/place/$(DESIGN).def $(ECO2_TIES_DEF) scripts/eco_splice.py scripts/eco_wires.py $(ECO2_LAYOUT_SCRIPTS),$(THREADS) $(LAYOUT_VERSION))
+	$(call stamp,$@,$(ECO2_PLACE_DB) $(ECO2_PNR_DIR)/ties/tie_wires.txt $(ECO2_PNR_DIR)/ties/moves.txt scripts/eco_wires.py $(ECO2_LAYOUT_SCRIPTS),$(THREADS) $(LAYOUT_VERSION))
 
-# The route step's DEF must hold every net of release 2.1 as it was: the
-# spliced DEF read back, the fill added, no net of the start changed
+# The route step's DEF must hold every net of release 2.1 as it was: the tie
+# wires taken into the step place's database, the fill added, no net of the
+# start changed
 $(ECO2_ROUTE_DB): export CHT_PNR_DIR   := $(ECO2_PNR_DIR)
 $(ECO2_ROUTE_DB): export CHT_ECO2_STEP := route
 $(ECO2_ROUTE_DB): $(ECO2_PNR_DIR)/route/inputs.sha256
-	mkdir -p $(ECO2_PNR_DIR)/route
-	python3 scripts/eco_splice.py --base $(ECO2_PNR_DIR)/place/$(DESIGN).def --routed $(ECO2_TIES_DEF) \
-	  --components 'spare_*' --nets 'spare_*_tie_*' --output $(ECO2_PNR_DIR)/route/spliced.def
 	$(call lay_out,eco2_route,flow/eco2.tcl,$(ECO2_PNR_DIR)/route)
 	grep "^eco2:" $(ECO2_PNR_DIR)/route/eco2_route.log
 	python3 scripts/eco_wires.py $(ECO2_START_DEF) $(ECO2_PNR_DIR)/route/$(DESIGN).def \

@@ -1384,8 +1384,10 @@ worst stall slack by class (section 9), clock skew and insertion, the SLVT
 share, the floorplan, pin-order and scan targets of section 10, and the checks
 of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
-results on the released layout are recorded in runs 022 and 023 for release
-2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release
+results on the released layout are recorded in runs 024 and 025 for release
+2.2 (``make eco2-checks``, on the spare layout, with the spare check of
+section 13 and the check of the wires against release 2.1's), in runs 022 and
+023 for release 2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release
 2.0, in runs 017 and 018 for release 1.1 and in runs 013 and 014 for
 release 1.0.
 
@@ -1606,10 +1608,10 @@ ECO 2 is ``flow/eco2.tcl`` on release 2.1's final database (``make eco2``):
   shapes, which the router routes around and never changes, and the tie nets
   alone are routed on M2 and M3; a spare whose pin the held wires shut in
   would move to the next free site;
-- step ``route``: the step place's DEF with the spares and the tie nets of
-  the scratch design spliced in (``scripts/eco_splice.py``) is read as the
-  routed design, fill is placed, and ``scripts/eco_wires.py`` stops the build
-  if any net of release 2.1 differs from the start;
+- step ``route``: the step place's database takes the spares' final places
+  and the tie nets' wires, written by the step ties in the layout tool's own
+  wire code and encoded again, fill is placed, and ``scripts/eco_wires.py``
+  stops the build if any net of release 2.1 differs from the start;
 - the frozen finish (fill check, DEF, netlists, GDS, picture, timing).
 
 The three attempts that led to this route are in run 024.

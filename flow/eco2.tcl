@@ -12,8 +12,8 @@
 #     routed net of the release made special, its wires special wires that
 #     the router can neither move nor reroute, and the tie nets routed alone;
 #     a spare whose pin the held wires shut in moves to the next free site;
-#   step route: the step place's design with the spares' final places and
-#     the tie nets' wires of the step ties, spliced in its DEF, then fill.
+#   step route: the step place's database with the spares' final places and
+#     the tie nets' wires of the step ties, encoded again, then fill.
 # The frozen finish (flow/finish.tcl) then reads the step route.
 
 source [file join [file dirname [info script]] libraries.tcl]
@@ -503,7 +503,38 @@ if {$step eq "ties"} {
   }
   puts "eco2: tie route took [expr {[clock seconds] - $start}] s, [llength $moves] spares moved for pin access"
 
-  # The spares' places and the tie nets' wires, for the step route
+  # The spares' places and the tie nets' wires, for the step route: each
+  # wire as the layout tool's own wire code (paths, points, vias and patches),
+  # which the step route encodes again in the step place's database
+  set handle [open $pnr_dir/ties/moves.txt w]
+  foreach move $moves {
+    puts $handle $move
+  }
+  close $handle
+  set handle [open $pnr_dir/ties/tie_wires.txt w]
+  puts $handle "# tie nets' wires from flow/eco2.tcl step ties: net, then its wire code"
+  set decoder [odb::dbWireDecoder]
+  foreach name [lsort $tie_nets] {
+    puts $handle [list net $name]
+    $decoder begin [[$block findNet $name] getWire]
+    while {1} {
+      set opcode [$decoder next]
+      switch -- $opcode {
+        0 { puts $handle [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+        1 { puts $handle [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+        4 { puts $handle [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+        5 { puts $handle [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+        6 { puts $handle [list via [[$decoder getVia] getName] [$decoder getJunctionId]] }
+        7 { puts $handle [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]] }
+        8 { puts $handle [list rect {*}[$decoder getRect]] }
+        9 -
+        10 { }
+        12 { break }
+        default { error "eco2: wire code $opcode of $name is not taken over" }
+      }
+    }
+  }
+  close $handle
   write_def $pnr_dir/ties/$design.def
   exit
 }
@@ -511,18 +542,62 @@ if {$step eq "ties"} {
 # ==============================================================================
 # Step route
 # ==============================================================================
-# The step place's DEF with the spares' components and the tie nets taken from
-# the step ties (scripts/eco_splice.py writes it as route/spliced.def) is read
-# as the routed design: the router's wires of the tie nets and the release's
-# own wires of every other net. The router's database cannot take wires from
-# a DEF into a loaded design (read_def -incremental reads no wires).
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $sram_lef
-read_def $pnr_dir/route/spliced.def
+# The step place's database takes the spares' final places and the tie nets'
+# wires of the step ties, encoded again from their wire code; every net of the
+# release keeps the wires that it had.
+load_stage_at_corners place 1
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+set handle [open $pnr_dir/ties/moves.txt]
+foreach line [split [string trim [read $handle]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name x y orient
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
+close $handle
+
+set handle [open $pnr_dir/ties/tie_wires.txt]
+set encoder [odb::dbWireEncoder]
+set net {}
+set junctions {}
+set wired 0
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set rest [lrange $line 1 end]
+  switch -- [lindex $line 0] {
+    net {
+      if {$net ne {}} {
+        $encoder end
+      }
+      set net [$block findNet [lindex $rest 0]]
+      if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        error "eco2: tie net [lindex $rest 0] is missing or already has wires"
+      }
+      $encoder begin [odb::dbWire_create $net]
+      set junctions [dict create]
+      incr wired
+    }
+    path      { $encoder newPath [$tech findLayer [lindex $rest 0]] [lindex $rest 1] }
+    junction  { $encoder newPath [dict get $junctions [lindex $rest 0]] [lindex $rest 1] }
+    point     { dict set junctions [lindex $rest 2] [$encoder addPoint [lindex $rest 0] [lindex $rest 1]] }
+    point_ext { dict set junctions [lindex $rest 3] [$encoder addPoint {*}[lrange $rest 0 2]] }
+    via       { dict set junctions [lindex $rest 1] [$encoder addVia [$block findVia [lindex $rest 0]]] }
+    tech_via  { dict set junctions [lindex $rest 1] [$encoder addTechVia [$tech findVia [lindex $rest 0]]] }
+    rect      { $encoder addRect {*}$rest }
+    default   { error "eco2: unread line of the tie wires: $line" }
+  }
+}
+if {$net ne {}} {
+  $encoder end
+}
+close $handle
 
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -543,18 +618,15 @@ foreach net [$block getNets] {
     }
   }
 }
-if {[llength $unrouted] > 0} {
-  error "eco2: [llength $unrouted] tie nets without wires, first [lindex $unrouted 0]"
+if {[llength $unrouted] > 0 || $wired != $tie_count} {
+  error "eco2: $wired of $tie_count tie nets wired, first without wires [lindex $unrouted 0]"
 }
-puts "eco2: $spare_count spare and tie cells, $tie_count tie nets routed"
+puts "eco2: $spare_count spare and tie cells, $tie_count tie nets wired from the step ties"
 
 # ------------------------------------------------------------------------------
 # Fill and save, as the release's route step
 # ------------------------------------------------------------------------------
 filler_placement $fill_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-check_supply_pins
 check_placement -verbose
 write_stage route
