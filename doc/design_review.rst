@@ -491,10 +491,4 @@ clock                             take a clock only when a fix wires one from a 
                                   tree, which changes that leaf's load and skew; a state bit
                                   with a reset takes a spare gate in front of D, and the
                                   fix must be timed for hold, with no spare delay cell.
-Database of release 2.2 from      ECO 2's route step reads the spliced DEF as its database
-its DEF                           (the layout tool takes no wires from a DEF into a loaded
-                                  design), so what a DEF does not carry is not in it: the
-                                  stall check's placement estimate reads up to 7.5 ps less
-                                  on it than on release 2.1's database, and as much on
-                                  release 2.1 read from its DEF (run 024).
 ================================  ==========================================================

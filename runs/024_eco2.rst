@@ -121,13 +121,26 @@ release fixed; legalization moved no spare and no cell of the release moved.
 
 The tie wiring (``scripts/eco_wires.py`` on the final DEF): 592.2 um on M2,
 467.7 um on M3, 1,059.8 um in all, with 1,540 vias V1 and 2,127 vias V2, and
-the pin accesses on M1; nothing on M4 or above. The spliced route DEF and the
+the pin accesses on M1; nothing on M4 or above. The route step's DEF and the
 final DEF against release 2.1's: 0 of 67,963 nets changed or gone, 122 new,
 all tie nets; special nets unchanged.
 
-The route step reads the spliced DEF (``scripts/eco_splice.py``) as its
-database, since the router's database takes no wires from a DEF into a
-loaded design (``read_def -incremental`` read none in a trial).
+The route step first took the tie wires by reading, as its whole database,
+the place step's DEF with the scratch design's spares and tie nets spliced
+in, since the layout tool reads no wires from a DEF into a loaded design
+(``read_def -incremental`` read none in a trial). That database lacked what a
+DEF does not carry: the stall check, which estimates wires from the
+placement, read +198.0, +265.7 and +427.4 ps (release 2.1: +205.5, +271.2,
++427.6) on the same paths with the same cells, its clock-tree nets estimated
+slower (``clkbuf_0_clk`` 62.5 against 40.6 ps), and release 2.1's own final
+layout read from its DEF into a fresh database gave the same three figures.
+The route step now has the scratch design write each tie net's wire in the
+layout tool's wire code (paths, points, vias, patches) and encodes it again
+in the place step's database, which keeps all of release 2.1's database. The
+final DEF is byte for byte the same as with the splice (sha256
+``a5b14b74...``), and the stall check reads release 2.1's figures. The
+sign-off of this run was made on the splice's layout, whose DEF and GDS
+content are this one's.
 
 Sign-off
 ========
@@ -171,8 +184,8 @@ Hold slack at FF / TT / SS    +12.507 / +22.543 /     unchanged
                               +34.335 ps
 Skew, insertion (sign-off)    57.354, 188.529 ps      57.354, 188.533 ps
 Skew, insertion (flow)        63.1, 253.3 ps          63.1, 253.3 ps
-Stall slack: registers,       +205.5, +271.2,         +198.0, +265.7,
-clock gates, SRAM enables     +427.6 ps               +427.4 ps (see below)
+Stall slack: registers,       +205.5, +271.2,         +205.5, +271.2,
+clock gates, SRAM enables     +427.6 ps               +427.6 ps
 IR drop VDD / VSS             0.342 / 0.336 %         0.342 / 0.336 %
 Power, TT workload            48.3682 mW              48.3691 mW
 Leakage, TT (sign-off)        871.82 uW               871.93 uW
@@ -184,15 +197,9 @@ Routed utilization            57.80 %                 58.39 %
 ============================  ======================  ======================
 
 Setup and hold moved by at most 0.15 ps, the extraction's coupling to the
-new tie wires. The stall slack of ``make eco2-checks`` reads 7.5, 5.5 and 0.2
-ps less, on the same paths (``u_sequencer.stall_q`` to ``u_phase.slot[2]``)
-with the same cells, because the check estimates the wires from the
-placement in the layout tool and release 2.2's database is read from a DEF:
-its clock-tree nets estimate slower (``clkbuf_0_clk`` 62.5 against 40.6 ps).
-Release 2.1's own final layout read from its DEF into a fresh database gives
-the same +198.0, +265.7 and +427.4 ps, so the spares are not the cause; the
-sign-off's extracted timing of both is within 0.15 ps. The 246 more stock
-markers of the DRC deck lie in the rules that it reports on every block.
+new tie wires; the stall check, on the database of the final route step,
+reads release 2.1's figures. The 246 more stock markers of the DRC deck lie
+in the rules that it reports on every block.
 
 Own checks
 ==========
@@ -218,8 +225,7 @@ Seen to fail on a bad input: the spare check on a DEF with
 ``spare_rls01_nand1/A`` taken off its tie net (``ties: ... is on no net``);
 the wire check on a DEF with the net ``_0013_`` renamed (1 changed, 1 new not
 allowed); the leakage check with the slow model's leakage set to the logic's
-alone; the splice on a scratch DEF whose tie net lists another pin. The first
-three are ``[[fault]]`` entries of ``signoff/cht_eco2.toml``. The floorplan and
+alone. The three are ``[[fault]]`` entries of ``signoff/cht_eco2.toml``. The floorplan and
 scan checks count a spare flop apart only with its scan enable on its
 cluster's tie-low net.
 
