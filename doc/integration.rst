@@ -445,4 +445,6 @@ What changes for the top:
 What does not change: the die, core and outline, every pin, the supply straps,
 the port budgets and constraints, the clocks, resets and scan chains (16 chains,
 the same flops in the same order), the latency and throughput, and the timing
-models' arcs (release 2.2's views against release 2.1's, run 025).
+models' arcs: the figures of release 2.2's models (clock to output, setup and
+hold at each clock, at SS and FF) are within 0.08 ps of release 2.1's, the
+extraction's coupling to the tie wires (``make eco2-views``, run 024).
