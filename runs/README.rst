@@ -38,6 +38,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 022    ECO 1 on release 2.0's layout        sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
 023    release 2.1, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
 024    ECO 2, spare cells on release 2.1    sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
+025    release 2.2, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -66,7 +67,8 @@ record describes. Run 024 is ECO 2 (release 2.2) on release 2.1's layout:
 release 2.1's netlist and placement with the spare and tie cells added on free
 sites, which the routed utilization counts (57.8 % without them); its
 sign-off failed on the frozen check's spare flops, which its record
-describes, and run 025 is the whole sign-off.
+describes, and run 025, release 2.2 from a clean checkout, is the whole
+sign-off of the three releases.
 
 RTL freeze
 ==========
