@@ -256,7 +256,8 @@ the gap of the next block counts from that cycle. The updates already launched
 finish as usual, so no bin's state is corrupted, and every later block is
 bit-exact with the model; the slots of the cut block that come after the cut
 are not rotated or updated in that block. Each refused block is counted in the
-register REFUSED (section 6.3). A decision block with no enabled decision block
+register REFUSED (section 6.3; from release 2.3 refused blocks close together
+are counted as one hand-over). A decision block with no enabled decision block
 before it since the core reset has no gap to judge and is never refused.
 
 Release 2.0 had no refusal: a decision block whose gap was less than L, which
@@ -320,7 +321,8 @@ The rules of sections 5.1, 5.2 and 5.5 are requirements on the modem. The
 behaviour of the tracker outside them is not specified, except for a decision
 block that starts less than L enabled cycles after the last enabled one, which
 is refused (section 5.2). The testbench asserts every other rule, and checks
-the outcome of each refused block against the model and the register REFUSED.
+the outcome of each refused block against the model and the register REFUSED
+(from release 2.3, against the model's hand-overs, section 6.3).
 In release 2.0 it asserted the gap as well.
 
 6. Register Port
@@ -350,7 +352,8 @@ in the following table. Bits not listed read 0, and writes to them are ignored.
 =====  ==========  ======  ==========  ==============================================
 Addr   Name        Access  Reset       Fields
 =====  ==========  ======  ==========  ==============================================
-0x00   ID          RO      0x43485401  constant
+0x00   ID          RO      0x43485403  constant; [7:0] the revision of the
+                                       register map (below)
 0x01   LAMBDA      RW      0x0000FAE1  [15:0] lambda, Q0.16, 0.98 at reset
 0x02   LAMBDA_INV  RW      0x00010539  [16:0] 1/lambda, Q1.16, 66873 at reset
 0x03   TAU         RW      0x00000000  [5:0] tracked timing
@@ -359,7 +362,8 @@ Addr   Name        Access  Reset       Fields
                                        enabled decision blocks since core reset
 0x06   ACTIVE      RO      0x00000000  [15:0] active lambda, [21:16] active tau
 0x07   REFUSED     RO, WC  0x00000000  [0] a decision block was refused, sticky,
-                                       [15:8] refused decision blocks, saturating
+                                       [15:8] hand-overs of refused decision
+                                       blocks (section 6.3), saturating
                                        at 255; a write with any data clears both
 other              RO      0x00000000  reads 0, writes ignored
 =====  ==========  ======  ==========  ==============================================
@@ -369,7 +373,26 @@ LAMBDA as round(2^16 lambda), so lambda 0.9 to 0.999 give 58982 to 65470 (65471
 stands for lambda 0.99901), and LAMBDA_INV as round(2^16 / lambda). TAU is the tracked
 timing in chips (cht Channel Tracker Specification, section 5.2).
 
-REFUSED is new in release 2.1; in release 2.0 address 0x07 read 0.
+ID's bits 31:8 read 0x434854 ("CHT") and its bits 7:0 the revision of the
+register map, by release as in the following table. REFUSED is new in release
+2.1; in release 2.0 address 0x07 reads 0, as every unlisted address does, so a
+read of it is harmless on every release. Releases 2.1 and 2.2 have REFUSED but
+still read revision 0x01, so by ID software cannot tell them from release 2.0;
+revision 0x02 is not used, so that no release reads a revision that its map
+does not have. Software takes revision 0x03 or above as the map of release 2.3,
+with REFUSED counting hand-overs (section 6.3); at revision 0x01 REFUSED may or
+may not exist, and a read of 0 there proves nothing.
+
+=======  ===========  ===========================================================
+Release  ID           REFUSED (0x07)
+=======  ===========  ===========================================================
+2.0      0x43485401   reads 0 (no register)
+2.1      0x43485401   counts refused blocks; two less than two ``cfg_clk``
+                      periods apart can go unseen (section 6.4)
+2.2      0x43485401   as 2.1
+2.3      0x43485403   counts hand-overs; every refused block sets the flag but
+                      where a reset intervenes (section 6.3)
+=======  ===========  ===========================================================
 
 STATUS[31:16] and ACTIVE are a snapshot, taken in the core at each decision
 block start, each configuration copy and the end of the initialization sweep.
@@ -380,48 +403,150 @@ enabled decision blocks since the core reset, modulo 2^16.
 6.3 Refused Decision Blocks
 ---------------------------
 
-REFUSED counts the decision blocks refused since the last configuration reset
-or the last write to REFUSED. Bit 0 is set by the first such block and stays set
-until the next clear, and bits 15:8 count them up to 255, where they stay.
+This section gives release 2.3's rule; releases 2.1 and 2.2 follow the rule of
+section 6.4. The core hands refused decision blocks over to the register side
+by flips of a toggle register, each flip taking one or more refused blocks.
+Bit 0 of REFUSED is set by the first flip counted after a configuration reset
+or a clear, and stays set until the next clear; bits 15:8 count the flips
+counted since then, up to 255, where they stay. Refused blocks 32 or more
+enabled cycles apart are counted one flip each; closer ones share a flip.
 
-The core flips a toggle register at the edge that ends the enabled cycle of
-each refused pair 0 beat. The toggle crosses to ``cfg_clk`` through a two-flop
-synchronizer and one more register, and the register side counts each change
-that it sees. The synchronizer's two flops and a third register take the
-change at the third or fourth ``cfg_clk`` edge after the core's edge, by
-whether the first flop resolves at once; a fourth register follows the third,
-and in each cycle in which the two differ the flag and the count take the
-change, at the next edge, the fourth or fifth. The reset notice crosses through
-two flops only, so it reaches the register side at least one edge before the
-toggle's change does. A read returns the registers as they were before the
+**Hand-over in the core.** Three registers of the core hand the refused
+blocks over: a request bit, a hold count of 5 bits and the toggle. At the edge
+that ends an enabled cycle:
+
+- a refused pair 0 beat in the cycle sets the request;
+- if the request was set at the start of the cycle and the hold count is 0,
+  the toggle flips, the hold count loads 31 and the request clears, unless
+  the cycle holds a refused pair 0 beat, which sets it again;
+- otherwise the request keeps its value, and the hold count counts down by one
+  if it is above 0.
+
+A stalled cycle changes none of the three, as it changes no other register of
+the core. So flips are at least 32 enabled cycles apart, a flip takes every
+refused block from the cycle of the flip before up to the cycle before its
+own, and a refused block is taken by a flip 1 to 32 enabled cycles after its
+own cycle: one cycle after it if the hold count is 0, at most 32 if it comes
+in the cycle of a flip.
+
+**Numbers.** Let refused pair 0 beats come with the hold count at 0 and the
+request clear (no refused block since the last flip, and no flip in the 31
+enabled cycles before the first):
+
+- the first flips the toggle one enabled cycle after its own, at the edge that
+  ends the next enabled cycle;
+- a refused block 32 or more enabled cycles after the one before flips it one
+  cycle after its own too, so refused blocks each 32 or more enabled cycles
+  after the one before are each counted, one flip each;
+- a refused block that comes between a flip's cycle and the cycle 31 after it
+  is taken by the flip 32 enabled cycles after that one, together with every
+  other refused block in those cycles. A burst of two or more refused blocks
+  all within 32 enabled cycles of the first adds exactly two flips; in general
+  every flip adds one.
+
+In general the flips come at f(0), the cycle after the first refused block's,
+and then at f(k+1) = f(k) + 32 if a refused block came in the cycles f(k) to
+f(k) + 31, else in the cycle after the next refused block. Without stalls
+enabled cycles are ``clk`` cycles. The following table gives the count that a
+burst of n refused blocks adds, d ``clk`` cycles apart, with no stall and no
+reset or clear in the burst or in the crossing of its last flip.
+
+=======================  =============  ==========================================
+Spacing d (clk cycles)   n = 2 to 5     Flips (enabled cycles after the first
+                                        refused block)
+=======================  =============  ==========================================
+1 or 2                   2              1 and 33
+16                       2, 2, 3, 3     1, 33 (taking the blocks at 16 and 32), 65
+31                       n              1, 33, 65, 97, 129: flip k comes k + 1
+                                        cycles after block k (k from 0)
+32                       n              1, 33, 65, 97, 129: each one cycle after
+                                        its block
+63, 64 or more           n              one cycle after each refused block
+=======================  =============  ==========================================
+
+The stream rules of section 5.2 limit which bursts can come. A pair 0 beat is
+refused only while an enabled block is in progress (which it cuts) or less
+than L enabled cycles after the end of the last enabled block or cut, so
+refused blocks d < L apart come at most ceil(L / d) in a row (at G = 64, with
+L = 4: four at d = 1 and two at d = 2), and refused blocks d >= L apart each
+need an enabled block started between them, at least L after the refusal
+before, which the next refusal cuts. The table's rows hold for the refusals
+that the stream makes.
+
+**Crossing.** The toggle crosses to ``cfg_clk`` through a two-flop
+synchronizer and one more register. The synchronizer's two flops and a third
+register take the change at the third or fourth ``cfg_clk`` edge after the
+core's edge, by whether the first flop resolves at once; a fourth register
+follows the third, and in each cycle in which the two differ the flag and the
+count take the change, at the next edge, the fourth or fifth. So a refused
+block is in REFUSED by the fifth ``cfg_clk`` edge after its flip, which comes
+at most 31 enabled cycles after the block (under a stall, later in time). The
+register side sees two flips apart if they are more than two ``cfg_clk``
+periods apart: 32 ``clk`` cycles are four ``cfg_clk`` periods at the nominal
+clocks (36.4 ns against 9.09 ns), and the rule holds for any ``cfg_clk``
+period shorter than 16 ``clk`` periods (18.2 ns; a ``cfg_clk`` above 55 MHz at
+a ``clk`` of 880 MHz). A read returns the registers as they were before the
 cycle in which the request is accepted, that is the ``cfg_clk`` cycle that ends
 at the edge at which ``reg_req`` is first sampled high (section 6.1); a write to
-REFUSED takes effect at that edge. Refused blocks whose pair 0 beats are 64 or
-more ``clk`` cycles apart are each counted, and under the other stream rules
-pair 0 beats are 256 enabled cycles apart or more. Two refused pair 0 beats
-less than 64 ``clk`` cycles apart, which break the rule of consecutive pairs as
-well, can flip the toggle twice before the register side samples it, and are
-then not counted, nor is the flag set by them.
+REFUSED takes effect at that edge.
 
-A core reset returns the toggle to 0 and does not clear REFUSED. The core's
-reset notice is a register that a core reset sets and that falls in the 64th
-enabled cycle of the initialization sweep, so it stays high for at least 66
-``clk`` cycles after ``rst_n`` rises, 7 ``cfg_clk`` cycles at the nominal
+**What sets the flag.** Every refused block sets the flag by its flip, however
+close it follows another, unless one of the resets below intervenes: a core
+reset before its flip or less than three ``cfg_clk`` cycles after it, or a
+configuration reset whose settle cycles its flip reaches. The flag and the
+count take the flips that reach the register side after a clear or after the
+settle cycles of a configuration reset, so a block refused before a clear can
+be counted after it, when its flip comes after the clear.
+
+**Core reset.** A core reset clears the toggle (to 0), the request and the
+hold count, and does not clear REFUSED. A request pending at the reset is
+dropped: the refused blocks that it holds are not counted and set no flag. The
+core's reset notice is a register that a core reset sets and that falls in the
+64th enabled cycle of the initialization sweep, so it stays high for at least
+66 ``clk`` cycles after ``rst_n`` rises, 7 ``cfg_clk`` cycles at the nominal
 clocks, however short the reset; it crosses to ``cfg_clk`` through a two-flop
 synchronizer, and the register side also uses it for the automatic recommit
 (section 7). While the register side sees the notice, it follows the toggle
 without counting, and the toggle takes one ``cfg_clk`` cycle more to cross than
 the notice, which lasts past the toggle's crossing, so a core reset is never
-counted as a refused block. A configuration reset clears the flag and the count.
-For the first four ``cfg_clk`` cycles after its synchronized release the
-register side follows the toggle without counting, so a toggle left at 1 by
-earlier refusals is not counted again; a refused block whose toggle change has
-not been counted when the configuration reset begins, or that reaches the
-register side in those four cycles, is not counted.
+counted as a refused block. A flip less than three ``cfg_clk`` cycles before
+the core reset begins may reach the register side while it sees the notice,
+and is then not counted; a flip three or more cycles before is counted, by the
+fifth ``cfg_clk`` edge after the flip, which can fall after the reset ends, so
+a read in the first cycle after a core reset returns REFUSED as it was before
+or after that count. No refused block comes in the notice: a pair 0 beat is
+judged only once the core is ready and an enabled block has started. The first
+refused block after a core reset flips the toggle one enabled cycle after its
+own.
 
-A write to REFUSED that is accepted in the same ``cfg_clk`` cycle in which a
-change of the toggle is counted clears first, and the change is then counted:
-the flag reads 1 and the count 1 after it.
+**Configuration reset.** A configuration reset clears the flag and the count
+and leaves the core's registers as they are. For the first four ``cfg_clk``
+cycles after its synchronized release the register side follows the toggle
+without counting, so a toggle left at 1 by earlier flips is not counted again;
+a flip that has not been counted when the configuration reset begins, or that
+reaches the register side in those four cycles, is not counted, whether its
+blocks were refused before the reset or shortly after its release. Flips after
+that are counted, so the rest of a burst is counted by its later flips. A read
+in the first accepted cycle after a configuration reset reads REFUSED 0.
+
+**Clear.** A write to REFUSED that is accepted in the same ``cfg_clk`` cycle in
+which a flip is counted clears first, and the flip is then counted: the flag
+reads 1 and the count 1 after it. A clear accepted one cycle earlier is
+followed by the count (1 and 1 again), one accepted a cycle later clears it
+(0 and 0).
+
+6.4 Releases 2.1 and 2.2
+------------------------
+
+In releases 2.1 and 2.2 the core flips the toggle at the edge that ends the
+enabled cycle of each refused pair 0 beat, with no request or hold count;
+bits 15:8 count the flips, one for each refused block. The crossing, resets
+and clears are as in section 6.3. Two refused pair 0 beats less than two
+``cfg_clk`` periods apart (16 ``clk`` cycles at the nominal clocks) can flip the
+toggle twice before the register side samples it, and are then not counted,
+nor is the flag set by them (design review, section 8, finding R6); release
+2.3 removes this. Release 2.1's text gave 64 ``clk`` cycles as the bound, which
+holds for any ``cfg_clk`` period up to 32 ``clk`` periods.
 
 7. Configuration Commit
 =======================
