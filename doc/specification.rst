@@ -923,8 +923,10 @@ start, each configuration copy and the end of the initialization sweep, and
 qualified by a synchronized toggle. The core's readiness and its reset notice
 cross as levels. From release 2.1 the toggle of refused decision blocks crosses
 as well, through a two-flop synchronizer and two more registers, one cycle
-behind the reset notice (cht Channel Tracker Interface, section 6.3). Every
-crossing uses ``cht_sync``.
+behind the reset notice (cht Channel Tracker Interface, section 6.3). From
+release 2.3 the toggle flips at most once in 32 enabled cycles, for a request
+that the refused blocks set (section 14.2), so that the register side sees
+each flip apart. Every crossing uses ``cht_sync``.
 
 8.4 Modes
 ---------
@@ -1615,3 +1617,150 @@ ECO 2 is ``flow/eco2.tcl`` on release 2.1's final database (``make eco2``):
 - the frozen finish (fill check, DEF, netlists, GDS, picture, timing).
 
 The three attempts that led to this route are in run 024.
+
+14. Metal-only Fix (ECO 3, Release 2.3)
+=======================================
+
+14.1 What it Fixes
+------------------
+
+Release 2.3 is release 2.2 with two changes made in the metal and via layers
+alone, on spare cells of section 13:
+
+- every refused decision block sets the flag of REFUSED, however close it
+  follows another (cht Channel Tracker Interface, section 6.3). In releases
+  2.1 and 2.2 two refused pair 0 beats less than two ``cfg_clk`` periods apart
+  could flip the toggle twice before the register side sampled it, and were
+  then not seen (design review, section 8, finding R6), though the flag is
+  the block's diagnostic for just such a burst of early blocks;
+- ID's low byte is the register map's revision, 0x03 for release 2.3's map
+  (interface, section 6.2); every earlier release reads 0x43485401, so
+  software could not tell release 2.0's map from the one with REFUSED.
+
+14.2 Logic
+----------
+
+The hand-over lies in the input unit, beside the toggle, and the register
+side is unchanged: it still counts each change of the toggle that it sees.
+Three registers of the core, all reset by the core reset and all held in a
+stalled cycle, hand the refused blocks over (interface, section 6.3):
+
+==================  ====  ========================================================
+Register            Bits  Next value at the edge that ends an enabled cycle
+==================  ====  ========================================================
+refuse_request      1     a refused pair 0 beat in the cycle, or the request if the
+                          hold count is above 0
+refuse_toggle       1     flipped if the request is set and the hold count is 0
+                          (a flip)
+refuse_hold         5     31 at a flip, else one less while above 0
+==================  ====  ========================================================
+
+A flip comes at most once in 32 enabled cycles: 32 ``clk`` cycles are 36.4 ns,
+four ``cfg_clk`` periods at the nominal clocks, where the register side needs
+more than two to see two flips apart. The request is a register of its own so
+that the late refusal condition (the gap guard's compare, about 560 ps after
+the clock at SS) feeds one gate of the fix and not the hold count's chain. In
+the register file, bit 1 of the read data takes the ID read's select, so that
+ID reads 0x43485403; nothing else of the register file changes.
+
+The patched RTL, synthesized as release 2.1's was, differs from release 2.1's
+netlist in 6 registers (refuse_request and refuse_hold[4:0]) and 31 gates of
+the input unit, and in 27 gates of the register file where synthesis folds
+the new constant into the read multiplexer differently; it also merges one
+register of the RLS pipeline (u_rls.ur_im[13]) with another, as synthesis
+does not in release 2.1's run (``scripts/eco_diff.py``, run 026). The fix
+in the layout is smaller than that, since it is made by hand: 6 spare flops
+and 31 spare gates for the hand-over and one spare gate for ID.
+
+14.3 Mapping onto Spares
+------------------------
+
+``flow/eco3.tcl`` maps the fix, written in it as a table of flops and gates,
+onto the spares of release 2.2 by these rules:
+
+- taps: the fix reads signals of release 2.2 at named pins (the core reset,
+  the enable from a leaf of the stall register's buffer tree, the toggle, the
+  condition "no refusal and no core reset" that release 2.2 computes for the
+  toggle, and three terms of the register file's read path); each gate's
+  inputs are taps or outputs of the fix's flops and gates;
+- functions: each gate is one of inv, nand2, nor2, oai21, aoi21, xor2 and
+  xnor2, implemented by a spare of its own kind, or by an AOI21 or OAI21 with
+  an input tied (a NAND2 as AOI21 with B low or OAI21 with A2 low, a NOR2 as
+  OAI21 with B high or AOI21 with A2 high), or an inverter by a NAND2 or NOR2
+  with an input tied; the tie comes from the spare's own cluster;
+- choice: the flops first, each on the free spare flop nearest to its anchor
+  (the toggle register for the hand-over, bit 1 of the read-data register for
+  ID); then the gates in the order of the table, each aimed at the mean place
+  of its inputs' cells, in the nearest cluster to that aim the kind that
+  implements the function best, and in it the nearest spare; only spares
+  within 30 um (the bound of section 13.3) of the part's anchor are taken;
+- flops: a spare flop has QN only, so the request flop stores the request
+  and gives its complement, and each hold flop stores the complement of its
+  bit and gives the bit. Each takes its clock from the leaf net of the core
+  clock's tree (traced back through buffers alone to ``clk``, and reaching
+  registers, not only clock gates) with the nearest register clock pin; the
+  spares have no reset pin, so the reset is a gate in front of D (the core
+  reset forces every next value to 0); the stall holds them through their
+  next-value logic (the enable enters each next value), as it holds the
+  toggle;
+- scan: the six flops are listed apart from the scan chains, their scan
+  enable and scan input left tied low on their clusters' tie nets, so that
+  the sixteen chains and their patterns are release 2.2's; their stuck-at
+  faults are not tested by scan. The scan checks count them apart
+  (``build/eco3/pnr/edit/flops_apart.txt``).
+
+The pins of release 2.2 that the fix takes over are the toggle's D, which now
+takes the fix's next value, and bit 1 of the read-data register's D, which
+takes an OAI21 that ORs the ID read's select into the old value. The gates
+that drove them stay, each with its output on a net with no load.
+
+14.4 Routing
+------------
+
+In a scratch design read from the edit step's DEF, every net that the fix
+leaves as it was is held as special wires of its own shapes, as in ECO 2. The
+fix's new nets and the tie nets whose pins change are routed; a net of release
+2.2 that takes new pins (a tapped net) keeps its wires, and its new pins take
+a branch of their own, routed from the net's pin nearest to them (for a clock
+leaf, a register's clock pin, so that the new flops take the leaf's latency).
+Everything is routed on M2 to M4 (the tie nets on M2 and M3), so that M5 and
+up keep every wire. In the scratch design the branch's pin is split from its
+net, so the router reports, at each branch's pin and nowhere else, a short of
+the held wires with the branch and the held wires' landing under the minimum
+area; in the layout both are one net on the pin's own metal. The step takes
+those two a branch, and stops on any other violation. The route step encodes
+the wires into the edit step's database, the branches added to their nets'
+wires, and the old wires of the tie nets and of the two nets that lost their
+load taken off.
+
+14.5 Figures
+------------
+
+==========================================  ==========================================
+Item                                        Release 2.3 (run 026)
+==========================================  ==========================================
+Spares used                                 38: 6 flops, 32 gates, in 9 clusters
+                                            (phase06 10, phase07 8, rls11 8,
+                                            sequencer01 4, phase01, phase08, rls10
+                                            2 each, rls08 and phase10 1 each)
+Spares left                                 694 of 732 (see section 14.6)
+Nets changed                                63: 38 new, 8 tapped, 15 tie nets, 2
+                                            that lost their load; every other net
+                                            of release 2.2 unchanged
+Cells added, removed, moved, resized        0
+Layers changed                              M1 to M4 and V1 to V3; M5 to M9 and V4
+                                            to V8 unchanged
+==========================================  ==========================================
+
+14.6 Spares Left
+----------------
+
+694 spares stay free, 11 or 12 in most clusters; the clusters around the
+input unit have fewer: phase06 2, phase07 and rls11 4, sequencer01 8, rls10,
+phase01 and phase08 10, rls08 and phase10 11. With the used spares taken out,
+the spares left reach every register and gate within 30 um for six kinds
+(sdff, inv, nor, xnor, mux, buf); within 32.67 um for NAND2 (128 cells beyond
+30 um), 31.00 um for AOI21 (37), 30.54 um for OAI21 (9) and 30.08 um for XOR2
+(2); the farthest cell of each of those four kinds is in the phase unit. A
+later fix there takes the spares of the clusters beyond, up to 33 um away, and
+the spare check holds the reach of those left within 33 um.
