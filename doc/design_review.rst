@@ -433,9 +433,6 @@ Ignored start in processing       After a core reset, or with a refused decision
                                   (release 2.1), an ignored block that starts between a
                                   window's phase snapshot and its commit leaves an earlier
                                   step to be applied one block late (review finding R3).
-Refusals close together (R6)      Two refused pair 0 beats less than 64 clk cycles apart,
-                                  outside the rule of consecutive pairs too, can flip the
-                                  toggle twice unseen, and are then not counted.
 Verilator at another G            With -Wno-fatal, as the sign-off bench builds it,
                                   Verilator only warns at G other than 32 or 64; synthesis
                                   and the simulator stop.
@@ -491,4 +488,118 @@ clock                             take a clock only when a fix wires one from a 
                                   tree, which changes that leaf's load and skew; a state bit
                                   with a reset takes a spare gate in front of D, and the
                                   fix must be timed for hold, with no spare delay cell.
+Spare reach after ECO 3           Release 2.3: with the 38 spares that ECO 3 uses taken out,
+                                  the spares left reach every register and gate within
+                                  30 um for six kinds, within 32.67 um for NAND2 (128 cells
+                                  beyond 30), 31.00 for AOI21 (37), 30.54 for OAI21 (9) and
+                                  30.08 for XOR2 (2) (run 026).
+ECO 3's flops outside the chains  Release 2.3: the six spare flops of the hand-over are
+                                  listed apart from the scan chains, their scan pins tied,
+                                  so their stuck-at faults are not tested by scan.
+Settle cycles with no margin      The register side follows the toggle for four
+(Q9)                              ``cfg_clk`` cycles after a configuration reset, and a
+                                  toggle left at 1 reaches it in the fourth at the latest;
+                                  three would count it. Release 2.1's register side, which
+                                  ECO 3 leaves as it is.
+Flip timing at the port (B1)      A flip one ``clk`` cycle late or early is seen at the
+                                  register port only where a ``cfg_clk`` edge falls between
+                                  the two times; the bench's timed reads and the spacing of
+                                  its bursts meet the edges at every phase, and the bench
+                                  checks the flips against the model's, but the port alone
+                                  does not show the cycle.
 ================================  ==========================================================
+
+10. Review of ECO 3 (Release 2.3)
+=================================
+
+Before the fix was mapped onto spares, its rule (interface, sections 6.2 to
+6.4) was reviewed from the requirements, the specification and the interface
+alone, by a reviewer who had written none of it and read no RTL, bench or
+model, working concrete cases cycle by cycle in small scripts: bursts of 2 to
+5 refusals at 1, 2, 31, 63 and 64 ``clk`` cycles apart with and without
+stalls, a core reset between two, a configuration reset and a clear racing a
+flip, each synchronizer resolving at once or one edge late, over every phase
+of ``cfg_clk`` against ``clk``. The review worked the draft in which a flip
+came at the edge that ends the refused block's own cycle; the request was then
+made a register of its own, so that a flip comes one enabled cycle later
+(specification, section 14.2, for the layout's timing), and the text, the
+model and the bench were carried over to that rule. Findings Q1 to Q12 are the
+review's, B1 to B3 the bench's, L1 and L2 the layout's. "None" means that no
+run exercises the case. The runs named are those of release 2.3
+(specification, section 12.2).
+
+====  =========================  ======================================  ========================================  ==============
+Case  Finding                    Failing case                            Outcome                                   Covered by
+====  =========================  ======================================  ========================================  ==============
+Q1    The count meant two        Refusals in ``clk`` cycles 0, 1 and 2   Fixed in the interface: bits 15:8 count   refused_burst
+      things (high)              flip twice: 2 by the hand-over, 3 by    hand-overs (flips); sections 5.2, 5.6
+                                 "counts refused blocks".                and 6.2 say so.
+Q2    "Every refused block sets  A request pending at a core reset is    Fixed in the interface: what sets the     refused_burst\_
+      the flag" promised too     dropped, and a flip 1 to 23 ``clk``     flag, with the exceptions of each reset   core_reset,
+      much (medium)              cycles before one can be masked by the  stated.                                   refused_burst\_
+                                 notice: two close refusals then set                                               cfg_reset
+                                 nothing.
+Q3    The count had no time      A clear after two refusals but before   Fixed in the interface: the flag and      refused_clear,
+      origin (medium)            their second flip reads 1 after it; a   count take the flips that reach the       refused_burst\_
+                                 block refused after ``cfg_rst_n``       register side after a clear or the        cfg_reset
+                                 rises can be lost in the settle
+                                 cycles. settle cycles.
+Q4    No run for the new rule    No listed run loads the request,        specification).                           the five new
+      (medium)                   stalls Five runs added (section 12.2                                              runs
+                                 of the in the hold count or resets
+                                 with a request pending.
+Q5    The old rule's bound       Pairs 16 to 63 ``clk`` cycles apart     Fixed in section 6.4: two ``cfg_clk``     none (text)
+      (low)                      are never lost at the nominal clocks;   periods, 16 ``clk`` cycles at the
+                                 the text said 64.                       nominal clocks.
+Q6    Unreachable bursts (low)   At G = 64 (L = 4) refusals 1 cycle      The interface says which bursts the       refused_burst
+                                 apart come at most four in a row, 2     stream makes; the runs take the most      (G = 32
+                                 apart at most two; spacings of L or     that G = 64 allows.                       bursts: the
+                                 more need an enabled block between.                                               model's table
+                                                                                                                   check only)
+Q7    Loose premise and bounds   A request pending with the hold count   Fixed: the premise names the request; a   the
+      (low)                      at 0 breaks the table's premise; "at    burst within 32 cycles adds exactly two;  generator's
+                                 least one" could not be checked.        the bounds given exactly.                 table check
+Q8    A read after a core reset  A flip 25 to 28 ``clk`` cycles before   Specified: either value.                  refused_burst\_
+      (low)                      a core reset can be counted before or                                             core_reset
+                                 after the first access after it.
+Q9    Settle cycles with no      Three cycles would count a toggle left  Not changed: release 2.1's register       refused_cfg\_
+      margin (low)               at 1.                                   side, which a metal fix leaves; listed    reset
+                                                                         in section 9.
+Q10   The notice's figures       66 ``clk`` and 128 enabled cycles do    Not changed: release 2.1's text and RTL;  none
+      (low)                      not follow from the interface's         no effect up to a ``cfg_clk`` of 41.9
+                                 section 8.1 (64 to 65).                 MHz.
+Q11   ID's revision (low)        Revision 0x02 skipped without a word;   Fixed: bits 31:8 named, 0x02 not used,    id_revision
+                                 no rule for software.                   the rule for software given.
+Q12   No latency bound (low)     A flip can wait 31 enabled cycles, and  Fixed: counted by the fifth ``cfg_clk``   refused_burst
+                                 under a stall without limit in time.    edge after a flip 1 to 32 enabled cycles
+                                                                         after the block.
+B1    A flip one cycle off is    The bench of the draft passed the       Timed reads at the fourth ``cfg_clk``     refused_burst,
+      not seen at the port       changed RTL: the crossing's one edge    edge after a flip, and bursts spaced to   \_stalls,
+      (medium)                   of slack is about 8 ``clk`` cycles.     meet every phase; the bench checks each   \_core_reset
+                                                                         flip against the model's.
+B2    Gap after a cut (low)      The bench's stimulus check did not      Fixed in the bench.                       refusal,
+                                 count the next gap from a refused pair                                            gap_one
+                                 0 that cuts a block (interface 5.2).
+B3    A flip due at a core       Not specified which wins.               Specified: the reset; the vectors keep    none
+      reset's edge (low)                                                 flips 3 lines clear of a reset.
+L1    The late refusal in the    In the first mapping the refusal        The request made a register: the late     run 026
+      hold count's chain (high)  condition (at 560 ps at SS) fed seven   condition feeds one gate; setup through
+                                 spare gates to a hold flop: setup       the fix +232 ps.
+                                 -102.5 ps.
+L2    A leaf of clock gates      The nearest leaf net fed clock gates    Leaves must reach registers' clock pins,  run 026
+      (medium)                   only, a level above the registers: two  and a branch starts at one: skew 63.1 ps
+                                 spare flops 110 ps early (skew limit    in the flow's measure, as release 2.2.
+                                 80).
+====  =========================  ======================================  ========================================  ==============
+
+The review also checked and found holding: every row of the table of section
+6.3 that the stream allows, for n = 2 to 5; flips at least 32 enabled cycles
+apart under stalls; the arithmetic of the crossing at 110 MHz and at the
+16-period limit (which holds with no margin, so the interface now says
+"shorter than 16"); a core reset's own clear never counted, and no flip
+counted twice; the three-cycle bound before a core reset; the first refused
+block after a core reset; the clear races one cycle before, in and after the
+count; and the first accesses after each reset. It did not check physical
+metastability beyond one edge late, jitter and frequency offset, G = 32
+through the crossing, overlapping resets, saturation under the new rule, or
+the RTL, bench and model.

@@ -499,7 +499,8 @@ settle cycles of a configuration reset, so a block refused before a clear can
 be counted after it, when its flip comes after the clear.
 
 **Core reset.** A core reset clears the toggle (to 0), the request and the
-hold count, and does not clear REFUSED. A request pending at the reset is
+hold count, and does not clear REFUSED; a flip due at the edge at which the
+core reset acts does not come. A request pending at the reset is
 dropped: the refused blocks that it holds are not counted and set no flag. The
 core's reset notice is a register that a core reset sets and that falls in the
 64th enabled cycle of the initialization sweep, so it stays high for at least

@@ -1342,10 +1342,38 @@ refused\_       release 2.1: 262 refusals 64 cycles apart, the count held at 255
 saturation      then cleared
 g32             release 2.1: the RTL built at G = 32 by a define of the bench, gaps
                 of 7 and 1 refused and 8 enabled; random stalls (``make eco1-g32``)
+refused_burst   release 2.3: 16 bursts of refused blocks, 1 cycle apart (2, 3 and 4
+                blocks, the most that L = 4 allows), 2 apart (2 blocks) and 31, 63
+                and 64 apart (2 to 5 blocks, each after an enabled block that the
+                next refusal cuts); REFUSED read at the fourth ``cfg_clk`` edge
+                after each burst's last flip, again once it has crossed, and
+                between flips; ID read after the first burst
+refused\_       release 2.3: the vectors of refused_burst under random stalls
+burst_stalls
+refused\_       release 2.3: two core resets in mid-burst with a request pending, 28
+burst_core\_    and 30 cycles after a flip, REFUSED and ID as the first accesses
+reset           after each, a burst after each
+refused\_       release 2.3: two configuration resets in mid-burst (one 10 cycles
+burst_cfg\_     after a flip with the next due, one 6 cycles after the fourth flip
+reset           of a burst 64 apart), REFUSED and ID as the first accesses after
+                each, then a burst that is counted again
+id_revision     release 2.3: ID as the first access after power-up, after a write to
+                ID, after a core reset in mid-traffic and after a configuration
+                reset, and a read held through a configuration reset
 ==============  ======================================================================
 
-The sign-off bench takes twelve runs at most, so the last five are extra runs
-beside its twelve. In release 2.1 the twelve are release 2.0's with
+The five runs of release 2.3 fail on release 2.2's design under the same bench
+(``make eco3-base-runs``): the first four on a REFUSED read, id_revision on
+ID. In release 2.3 the bench runs the hand-over rule of the interface, section
+6.3, itself, checks each flip against the model's flips that the vectors
+mark, and holds each REFUSED read to the range that the flips' crossing allows;
+the generator checks the model's flips against the interface's table. Bursts
+of five refused blocks 1 cycle apart, and of three or more 2 apart, need
+G = 32 (L = 8) and are in no run; the generator's table check covers them in
+the model.
+
+The sign-off bench takes twelve runs at most, so the last five of release 2.0
+are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In release 2.1 the twelve are release 2.0's with
 lambda_static and two_path replaced by phase_error and refusal, and every other
 run of the table but g32 is an extra run of the sign-off configuration
 ``cht_eco1``, which ``make eco1-checks`` also runs with the simulator; g32 runs
@@ -1386,7 +1414,10 @@ worst stall slack by class (section 9), clock skew and insertion, the SLVT
 share, the floorplan, pin-order and scan targets of section 10, and the checks
 of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
-results on the released layout are recorded in runs 024 and 025 for release
+results on the released layout are recorded in run 026 for release 2.3
+(``make eco3-checks``, on the fix's layout, with the spare check with the used
+spares apart, the check of the changed nets against the edit step's list and
+the scan checks with the used flops listed apart), in runs 024 and 025 for release
 2.2 (``make eco2-checks``, on the spare layout, with the spare check of
 section 13 and the check of the wires against release 2.1's), in runs 022 and
 023 for release 2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release
