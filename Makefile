@@ -376,6 +376,7 @@ include checks.mk
 include eco1.mk
 include eco1_signoff.mk
 include eco2.mk
+include eco3.mk
 
 # ------------------------------------------------------------------------------
 # Layout picture for the README
