@@ -16,6 +16,8 @@ CHECKS_DIR := build/checks
 SCAN_DATABASE ?= build/pnr/detail_place/cht.odb
 SCAN_DIR      ?= $(CHECKS_DIR)/scan
 SCAN_NETLIST  ?=
+# A file of spare flops that a fix uses and lists apart from the chains
+SCAN_APART    ?=
 SCAN_SIM_NETLIST := $(or $(SCAN_NETLIST),$(SCAN_DIR)/cht.v)
 
 scan-sim:
@@ -25,7 +27,7 @@ ifeq ($(SCAN_NETLIST),)
 	test -s $(SCAN_DATABASE) || { echo "scan: no placed database $(SCAN_DATABASE)"; exit 1; }
 	$(call layout_netlist,$(SCAN_DATABASE),$(SCAN_DIR)/cht.v)
 endif
-	python3 scripts/scan_shift_sim.py prepare --netlist $(SCAN_SIM_NETLIST) --cells $(CELL_MODEL_DIR) \
+	python3 scripts/scan_shift_sim.py prepare --netlist $(SCAN_SIM_NETLIST) --cells $(CELL_MODEL_DIR) $(if $(SCAN_APART),--apart $(SCAN_APART)) \
 	  --sram $(SRAM_MODEL) --out $(SCAN_DIR)
 	$(call scan_shift_simulate,$(SCAN_DIR)/cells.v,$(SCAN_SIM_NETLIST),$(SCAN_DIR)/chains.hex,$(SCAN_DIR)/shift.log)
 	python3 scripts/scan_shift_sim.py judge --out $(SCAN_DIR) --log $(SCAN_DIR)/shift.log

@@ -273,7 +273,7 @@ def check_pin_order(report, design, settings):
                      else f"{len(pitch_faults)} off the pitch of {um(pitch)}, first: {pitch_faults[0]}")
 
 
-def check_scan(report, design, settings):
+def check_scan(report, design, settings, apart=()):
     components = design.components
     chain_count = SCAN_CHAINS
     chain_clocks = tcl_list(settings["scan_chain_clocks"])
@@ -375,8 +375,13 @@ def check_scan(report, design, settings):
               and plain(str(pin_net.get((flop, "SE"), ""))).startswith("spare_")
               and plain(str(pin_net.get((flop, "SE"), ""))).endswith("_tie_lo")}
     left -= spares
-    report.check(not left, "scan coverage", f"{len(seen)} of {len(flops) - len(spares)} scan flops on chains"
-                 + (f", {len(spares)} tied spare flops outside them" if spares else "")
+    # Spare flops that a fix uses and lists apart, their scan pins still tied
+    listed = {flop for flop in spares if plain(flop) in apart}
+    missing = set(apart) - {plain(flop) for flop in listed}
+    report.check(not left and not missing, "scan coverage", f"{len(seen)} of {len(flops) - len(spares)} scan flops on chains"
+                 + (f", {len(spares) - len(listed)} tied spare flops outside them" if spares else "")
+                 + (f", {len(listed)} spare flops of a fix listed apart" if apart else "")
+                 + (f", listed apart but not tied spare flops: {sorted(missing)[:2]}" if missing else "")
                  + (f", such as {plain(sorted(left)[0])}" if left else ""))
 
 
@@ -412,7 +417,12 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files; default: those of flow/settings.tcl")
     parser.add_argument("--placement", help="placed DEF that the layout kept, for a layout changed without "
                         "placing it again: the utilization target is judged on it")
+    parser.add_argument("--apart", help="file of spare flops that a fix uses and lists apart from the chains, a name a line")
     arguments = parser.parse_args()
+    apart = set()
+    if arguments.apart:
+        with open(arguments.apart) as handle:
+            apart = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
     settings = read_settings()
     masters = read_lef_masters(arguments.lef or default_lefs(settings))
@@ -424,7 +434,7 @@ def main():
     check_srams(report, design, settings, masters, figures)
     check_pins(report, design, settings)
     check_pin_order(report, design, settings)
-    check_scan(report, design, settings)
+    check_scan(report, design, settings, apart)
     check_layers(report, design, settings)
     print(f"check_floorplan: {'PASS' if report.failures == 0 else 'FAIL'} ({report.failures} failed)")
     return 0 if report.failures == 0 else 1

@@ -14,6 +14,11 @@
 #   - reach: every register and gate of the design (fillers, taps, SRAMs and
 #     spares left out) lies within the distance bound of section 13.3 of a
 #     spare of each kind, centre to centre, along x plus along y.
+# With --used MAP (a fix's map: fix cell, function, spare, ... a line), the
+# spares that a fix uses are checked apart: each must drive a net with a load,
+# and each of its inputs is either on a net of the fix or on its own cluster's
+# tie nets; every spare not in the map must still be tied with its outputs
+# open, and the reach is that of the spares left free.
 # Prints one line per item and a verdict; exits 1 on any failure.
 
 import argparse
@@ -120,7 +125,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_path")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--used", help="map of a fix whose spares are checked apart")
+    parser.add_argument("--bound", type=float, default=BOUND_UM,
+                        help="distance bound of the reach (um); a fix's specification gives the reach of the spares it leaves")
     args = parser.parse_args()
+    bound = args.bound
+
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            for line in handle:
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) < 3 or not words[2].startswith("spare_"):
+                    raise SystemExit(f"check_spares: FAIL  unread line of {args.used}: {line.strip()}")
+                used.add(words[2])
+        if not used:
+            raise SystemExit(f"check_spares: FAIL  {args.used} names no spare")
 
     lef = read_lef(args.lef)
     units, components, nets, blockages = read_def(args.def_path)
@@ -166,10 +188,23 @@ def main():
 
     # Ties and open outputs
     inputs = outputs = 0
+    used_found = 0
     for cluster, cells in sorted(clusters.items()):
         for name, kind, master in cells:
             if master not in lef:
                 fail("ties", f"{name}: no LEF view of {master}")
+                continue
+            if name in used:
+                used_found += 1
+                for pin, direction in lef[master][2].items():
+                    net = net_of.get((name, pin))
+                    if net is None:
+                        fail("used", f"{name}/{pin} is on no net")
+                    elif direction == "OUTPUT" and len(nets[net]) < 2:
+                        fail("used", f"{name}/{pin} drives no load")
+                    elif direction != "OUTPUT" and net.startswith("spare_") \
+                            and net not in (f"spare_{cluster}_tie_hi", f"spare_{cluster}_tie_lo"):
+                        fail("used", f"{name}/{pin} is on {net}, a tie net of another cluster")
                 continue
             for pin, direction in lef[master][2].items():
                 net = net_of.get((name, pin))
@@ -191,6 +226,11 @@ def main():
                 if len(drivers) != 1 or drivers[0][0] != f"spare_{cluster}_tie{want}" or others:
                     fail("ties", f"{name}/{pin} is on {net}, not on the tie{want} net of cluster {cluster} alone")
     print(f"check_spares: {inputs} spare inputs, {outputs} spare outputs")
+    if used:
+        if used_found != len(used):
+            fail("used", f"{len(used) - used_found} spares of the map are not spares of the DEF")
+        print(f"check_spares: {used_found} spares used by the fix, checked apart; the reach is that of the "
+              f"{sum(len(v) for v in clusters.values()) - 2 * len(clusters) - used_found} left free")
 
     # Place
     boxes = list(blockages)
@@ -207,7 +247,7 @@ def main():
             for other in boxes:
                 if box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]:
                     fail("place", f"{name} overlaps the SRAM or blockage {other}")
-            if kind in MIX:
+            if kind in MIX and name not in used:
                 spares.setdefault(kind, []).append(((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units))
 
     # Reach, by kind, over a grid of buckets
@@ -230,9 +270,12 @@ def main():
             distance = min(abs(cx - px) + abs(cy - py) for px, py in places)
             if distance > worst:
                 worst, worst_name = distance, name
-        verdict = "within" if worst <= BOUND_UM else "beyond"
-        print(f"check_spares: reach {kind:5s} farthest {worst:6.2f} um ({worst_name}), {verdict} {BOUND_UM} um")
-        if worst > BOUND_UM:
+        beyond = sum(1 for name, cx, cy in logic
+                     if min(abs(cx - px) + abs(cy - py) for px, py in places) > BOUND_UM) if worst > BOUND_UM else 0
+        verdict = "within" if worst <= bound else "beyond"
+        print(f"check_spares: reach {kind:5s} farthest {worst:6.2f} um ({worst_name}), {verdict} {bound} um"
+              + (f"; {beyond} cells beyond {BOUND_UM} um" if beyond else ""))
+        if worst > bound:
             fail("reach", f"{worst_name} lies {worst:.2f} um from the nearest spare {kind}")
 
     for line in failures[:30]:
@@ -240,7 +283,7 @@ def main():
     if failures:
         print(f"check_spares: FAIL  {len(failures)} faults")
         return 1
-    print("check_spares: PASS  count, ties, outputs, place and reach")
+    print("check_spares: PASS  count, ties, outputs, place and reach" + (", the used spares apart" if used else ""))
     return 0
 
 

@@ -154,6 +154,10 @@ class Netlist:
 # ------------------------------------------------------------------------------
 # Tracing
 # ------------------------------------------------------------------------------
+# Spare flops that a fix lists apart from the chains (--apart)
+APART = set()
+
+
 def trace_to_port(netlist, net, through_clock_gates, cache):
     """Port that drives net through buffers and inverters, and the inversions on the way."""
     path = []
@@ -291,8 +295,14 @@ def chains_of(netlist):
               and str(netlist.pins[flop].get("SE", "")).startswith("spare_")
               and str(netlist.pins[flop].get("SE", "")).endswith("_tie_lo")]
     orphans = [flop for flop in orphans if flop not in spares]
+    # Spare flops that a fix uses and lists apart, their scan pins still tied
+    listed = [flop for flop in spares if flop in APART]
     if spares:
-        print(f"scan: {len(spares)} tied spare flops outside the chains, first {spares[0]}")
+        print(f"scan: {len(spares) - len(listed)} tied spare flops outside the chains, first {spares[0]}")
+    if APART:
+        print(f"scan: {len(listed)} spare flops of a fix listed apart: {', '.join(listed)}")
+        if len(listed) != len(APART):
+            findings.append(f"listed apart but not tied spare flops: {sorted(APART - set(listed))[:2]}")
     if orphans:
         findings.append(f"{len(orphans)} scan flops on no chain, first {orphans[0]}")
     plain = sorted(name for name, master in netlist.masters.items()
@@ -393,10 +403,14 @@ def main():
     trace.add_argument("--cells", required=True, help="folder of the kit's cell models")
     trace.add_argument("--sram", required=True, help="SRAM model")
     trace.add_argument("--out", required=True)
+    trace.add_argument("--apart", help="file of spare flops that a fix uses and lists apart, a name a line")
     verdict = commands.add_parser("judge", help="judge the trace and the shift log")
     verdict.add_argument("--out", required=True)
     verdict.add_argument("--log", required=True)
     arguments = parser.parse_args()
+    if getattr(arguments, "apart", None):
+        with open(arguments.apart) as handle:
+            APART.update(line.split()[0] for line in handle if line.strip() and not line.startswith("#"))
     if arguments.command == "prepare":
         prepare(arguments)
     else:
