@@ -61,3 +61,24 @@ cht_eco2,synth_cells,51904
 cht_eco2,timed_endpoints,38144
 cht_eco2,update_slot_product,256
 cht_eco2,wire_length_um,323849
+cht_eco3,bench_cycles,3472
+cht_eco3,bench_latency_max_cycles,22
+cht_eco3,bench_latency_min_cycles,22
+cht_eco3,bench_phase_error_mdeg,88
+cht_eco3,bench_tracked_bins,64
+cht_eco3,bench_update_interval_cycles,4
+cht_eco3,cell_area_um2,9199.53
+cht_eco3,core_area_um2,19644
+cht_eco3,die_area_um2,20873.6
+cht_eco3,excepted_endpoints,484
+cht_eco3,exceptions,14
+cht_eco3,hold_slack_ns,0.011636
+cht_eco3,latency_spread_cycles,0
+cht_eco3,max_delays_ns,1.136
+cht_eco3,period_ns,1.136
+cht_eco3,power_mw,48.3804
+cht_eco3,setup_slack_ns,0.027456
+cht_eco3,synth_cells,52124
+cht_eco3,timed_endpoints,38156
+cht_eco3,update_slot_product,256
+cht_eco3,wire_length_um,324948
