@@ -448,3 +448,56 @@ the same flops in the same order), the latency and throughput, and the timing
 models' arcs: the figures of release 2.2's models (clock to output, setup and
 hold at each clock, at SS and FF) are within 0.08 ps of release 2.1's, the
 extraction's coupling to the tie wires (``make eco2-views``, run 024).
+
+11. Release 2.3 against Release 2.2
+===================================
+
+Release 2.3 is ECO 3 on release 2.2: a fix of the metal and via layers alone,
+made by wiring 38 spare cells of release 2.2 (specification, section 14).
+Releases 2.0, 2.1 and 2.2 stay buildable and signed off from the same
+checkout; release 2.3's views are built into ``build/eco3/views`` (``make
+eco3-views``).
+
+What software reads, by release (interface, sections 6.2 to 6.4):
+
+=======  ===========  =====================================================
+Release  ID           REFUSED (0x07)
+=======  ===========  =====================================================
+2.0      0x43485401   reads 0: no register
+2.1      0x43485401   bit 0 and bits 15:8 count refused blocks, one flip
+                      each; two less than two ``cfg_clk`` periods apart can
+                      go unseen, flag and count
+2.2      0x43485401   as 2.1
+2.3      0x43485403   bit 0 set by every refused block but where a reset
+                      intervenes; bits 15:8 count hand-overs: refused blocks
+                      32 or more enabled cycles apart one each, closer ones
+                      together (a burst within 32 enabled cycles adds two)
+=======  ===========  =====================================================
+
+Software that must tell the maps apart reads ID: revision 0x03 or above has
+the hand-over; at 0x01, REFUSED may be release 2.0's unmapped 0 or release
+2.1's and 2.2's register, and a read of 0 there proves nothing. A refused
+block is in REFUSED by the fifth ``cfg_clk`` edge after its flip, which comes
+1 to 32 enabled cycles after the block; a ``cfg_clk`` period shorter than 16
+``clk`` periods (above 55 MHz at 880 MHz) keeps every flip apart.
+
+What changes for the top:
+
+- Nothing at the pins: the abstract is release 2.0's (``make eco3-views``
+  compares the LEF with release 2.0's pin table and release 1.1's order). The
+  die, the placement and every cell are release 2.2's (the sign-off's frozen
+  check: placement and base layers kept, layers V4 and M5 to M9 wire for wire);
+  63 nets changed, all on M1 to M4.
+- Timing: the port budgets and constraints are release 2.2's; setup at SS is
+  unchanged (+27.5 ps), hold at FF +11.6 ps (release 2.2: +12.5 ps), skew
+  57.4 ps and insertion 188.6 ps at sign-off (run 026). The timing models'
+  figures are in run 026.
+- Scan: the sixteen chains, their order and their patterns are release 2.2's;
+  the six spare flops of the fix stand outside them, their scan pins tied, so
+  a test program of release 2.2 serves, and those six flops' faults are not
+  tested by scan.
+- Spares left: 694 of 732, 11 or 12 in most of the 61 clusters; fewer around
+  the input unit, west of the core's centre (phase06 2, phase07 and rls11 4,
+  sequencer01 8, rls10, phase01 and phase08 10, rls08 and phase10 11). The
+  spares left reach every register and gate within 30 um for six kinds and
+  within 33 um for NAND2, AOI21, OAI21 and XOR2 (specification, section 14.6).

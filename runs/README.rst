@@ -39,6 +39,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 023    release 2.1, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             57.8
 024    ECO 2, spare cells on release 2.1    sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
 025    release 2.2, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
+026    ECO 3, the fix on spares of 2.2      sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -68,7 +69,11 @@ release 2.1's netlist and placement with the spare and tie cells added on free
 sites, which the routed utilization counts (57.8 % without them); its
 sign-off failed on the frozen check's spare flops, which its record
 describes, and run 025, release 2.2 from a clean checkout, is the whole
-sign-off of the three releases.
+sign-off of the three releases. Run 026 is ECO 3 (release 2.3) on release
+2.2's layout, in the metal layers alone: the same cells in the same places,
+the synthesis figure that of ECO 3's patched RTL (the reference of its
+equivalence check; its area is not measured), whose three layout attempts its
+record describes.
 
 RTL freeze
 ==========
@@ -87,6 +92,10 @@ p' registers in their generate blocks (2b5c49b), which the sign-off's RTL
 reader could not take as an array written by four clocks. Runs 016 and 017 use
 that RTL, run 017 the latter. Every output is bit for bit as before: the twelve
 locked bench runs pass with their vectors unchanged.
+
+Release 2.3 changes the RTL by ECO 3's patch (eco/eco3), applied after ECO
+1's, for the design review's finding R6 and the register map's revision;
+run 026 uses it.
 
 Release 2.0 keeps release 1.1's RTL and synthesized netlist (runs 019 and 020
 compare the netlist's sha256); only the outline, the pin positions, the power
