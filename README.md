@@ -13,15 +13,18 @@ port-level behaviour [doc/interface.rst](doc/interface.rst) and the hand-off
 2.0's routed layout: a more precise phase step and applied angle, the refusal
 of a decision block that comes too early, counted in the register REFUSED, and
 a check of G at elaboration, with release 2.0's abstract; its changes to the
-RTL, model, bench and generator are the patches of [eco/](eco/). Release 2.2,
-the current release and the base for later fixes of the metal layers alone,
+RTL, model, bench and generator are the patches of [eco/](eco/). Release 2.2
 is ECO 2 on release 2.1's routed layout: 61 clusters of spare cells on free
 sites, their inputs tied, with nothing of release 2.1 moved, removed, resized
-or rewired (specification, section 13).
+or rewired (specification, section 13). Release 2.3, the current release, is
+ECO 3 on release 2.2's routed layout, in the metal and via layers alone: 38
+spare cells wired to a hand-over of refused decision blocks that sets
+REFUSED's flag for every refused block however close it follows another, and
+to ID's revision byte, 0x03 (specification, section 14; interface, sections
+6.2 to 6.4); its patches are those of [eco/eco3/](eco/eco3/), applied after
+ECO 1's.
 
-![Layout of cht, release 2.2: six SRAMs on the south edge, logic above](doc/cht_layout.png)
-
-![Release 2.2 with its 854 spare and tie cells marked](doc/cht_spares.png)
+![Layout of cht, release 2.3: six SRAMs on the south edge, logic above](doc/cht_layout.png)
 
 ## Releases
 
@@ -43,81 +46,87 @@ same netlist and placement in run 021.
 
 ## Targets and results
 
-The block is signed off and released as 2.2, ECO 2 on release 2.1. One
-uninterrupted `make signoff` in a clean checkout of commit 7f1a123 with an
-empty build rebuilt releases 2.0, 2.1 and 2.2 to GDS and ended with SIGNOFF
-PASS for `cht`, `cht_eco1` and `cht_eco2` and every own check passing on each
-layout, and `signoff run signoff/cht_eco2.toml --release` passed
-([runs/025_release.rst](runs/025_release.rst)). The figures below are release
-2.2's, from the sign-off of `cht_eco2` and `make eco2-checks` in runs 024
-([runs/024_eco2.rst](runs/024_eco2.rst), the working tree) and 025 (the
-release), with release 2.1's where they differ; releases 2.1 and 2.0 are still
-signed off from this checkout by `signoff/cht_eco1.toml` and
-`signoff/cht.toml` (release 2.1's figures: runs 022 and 023; release 2.0's:
-run 021). The spare cells are counted apart from the logic: each figure says
-which it is.
+The block is signed off and released as 2.3, ECO 3 on release 2.2 (the
+release run and its commit: see the releases table). Before the release, the
+working tree's layout of release 2.3 ended with SIGNOFF PASS for `cht_eco3`
+(30 checks) and every own check of `make eco3-checks` passing
+([runs/026_eco3.rst](runs/026_eco3.rst)). The figures below are release
+2.3's, from that sign-off and those checks in run 026, with release 2.2's
+where they differ; releases 2.2, 2.1 and 2.0 are still signed off from this
+checkout by `signoff/cht_eco2.toml`, `signoff/cht_eco1.toml` and
+`signoff/cht.toml` (release 2.2's figures: runs 024 and 025; release 2.1's:
+runs 022 and 023; release 2.0's: run 021). The spare cells are counted apart
+from the logic: each figure says which it is.
 
-| Target | Specification | Measured, release 2.2 | Source |
+| Target | Specification | Measured, release 2.3 | Source |
 |---|---|---|---|
-| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +27.5 ps at SS, +328.9 ps at TT, +366.8 ps at FF; shift mode +897.8 ps at SS (release 2.1: the same within 0.15 ps; release 2.0: +25.7, +326.8, +368.4, +899.7) | sign-off slack, runs 024 and 025 |
-| Hold | met at FF and SS, 8 ps uncertainty | +12.5 ps at FF, +22.5 ps at TT, +34.3 ps at SS, as release 2.1 (release 2.0: +12.1, +22.6, +34.6) | sign-off slack, runs 024 and 025 |
-| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme | sign-off slack and crossings, runs 024 and 025 |
-| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets, unchanged; delivered as numbers against the clock pins | sign-off sdc; `make eco2-views` |
-| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, twelve runs and 14 extra runs, runs 024 and 025 |
+| Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +27.5 ps at SS, +328.9 ps at TT, +366.5 ps at FF; shift mode +888.2 ps at SS; through the fix's cells +232.3 ps at SS (release 2.2: +27.5, +328.9, +366.8, +897.8; release 2.0: +25.7, +326.8, +368.4, +899.7) | sign-off slack; `make eco3-paths`, run 026 |
+| Hold | met at FF and SS, 8 ps uncertainty | +11.6 ps at FF, +21.0 ps at TT, +32.2 ps at SS; through the fix's cells +64.0 ps at FF (release 2.2: +12.5, +22.5, +34.3; release 2.0: +12.1, +22.6, +34.6) | sign-off slack, run 026 |
+| Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme; the refusal toggle flips at most once in 32 enabled cycles, so the register side sees every flip apart for a `cfg_clk` period shorter than 16 `clk` periods | sign-off slack and crossings, run 026; interface, section 6.3 |
+| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets, unchanged; delivered as numbers against the clock pins; the timing models move against release 2.2's by up to 28.1 ps on `reg_addr[2]` and 13.3 ps on `reg_addr[3]` and `reg_req` (the ID term's new path), 10.1 ps on `cfg_clk`, 9.5 ps on `guard_valid`, 6.0 ps on `rst_n`, at most 1.0 ps elsewhere | sign-off sdc; `make eco3-views` |
+| Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, twelve runs and 19 extra runs, run 026 |
 | Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload |
-| Stall | one cycle from its register to every load, no exception | slack +205.5 ps to registers, +271.2 ps to clock gates, +427.6 ps to SRAM enables, as release 2.1 (release 2.0: +266.4, +327.9, +488.5) | `make eco2-checks`, runs 024 and 025 |
-| Clock skew | at most 80 ps | 57.4 ps, as release 2.1 (release 2.0: 18.0 ps); port-register skew 7.2 ps | sign-off clocks, runs 024 and 025 |
-| Insertion delay | at most 350 ps | 188.5 ps, the sign-off's clock latency; 253.3 ps to the latest sink on the flow's extraction | sign-off clocks; `make eco2-checks` |
-| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains (9,171 flops); the 122 spare flops stand outside the chains, tied | sign-off; scan shift check |
+| Stall | one cycle from its register to every load, no exception | slack +205.5 ps to registers (357 reached, the fix's six flops among them), +271.2 ps to clock gates, +427.6 ps to SRAM enables, as releases 2.1 and 2.2 (release 2.0: +266.4, +327.9, +488.5) | `make eco3-checks`, run 026 |
+| Clock skew | at most 80 ps | 57.4 ps, as releases 2.1 and 2.2 (release 2.0: 18.0 ps); port-register skew 7.2 ps | sign-off clocks, run 026 |
+| Insertion delay | at most 350 ps | 188.6 ps, the sign-off's clock latency; 253.3 ps to the latest sink on the flow's extraction | sign-off clocks; `make eco3-checks` |
+| Modes | functional, and scan shift at 100 MHz | both timed at SS, TT and FF; shift passes through all 16 chains (9,171 flops); the 116 unused spare flops stand outside the chains, tied, and the fix's 6 flops are listed apart with their scan pins tied | sign-off; scan shift and floorplan checks |
 | Outline | rectangle, aspect 0.8 to 1.25, 54 % utilization; die at most 21,000 um2 (goal) | release 2.0's: die 144.504 x 144.450 um (20,874 um2), core 140.184 x 140.130 um; placement kept at 53.80 %; routed 57.80 % for the logic, 58.39 % with the spares | frozen and placement checks; floorplan check with the kept placement |
-| Pins | as release 2.0 (the abstract of the ECOs) | LEF equal to release 2.0's pin table in size and every pin shape, and to release 1.1's in names, directions, layers, edges and order | `make eco2-views` (check-lef-reference, check-lef-order) |
-| Frozen design | release 2.1's final database: ports, pins, pin order, outline, placement, clock tree, logic, and every wire of the layers that the tie wiring does not use | all kept; 0 cells removed, moved or resized; layers V3 and M4 to M9 with 0 changes; the 122 spare flops the only exception of the clock-tree and logic items (added registers with a tied clock) | sign-off frozen and goals, runs 024 and 025 |
-| Spare cells | about 1 % of the logic cells, a mix for a fix of some tens of gates, within a bound of every register and gate, inputs tied, outputs open, none in a halo, channel or blockage | 61 clusters, 732 spare cells (1.19 % of 61,354 logic cells) and 122 tie cells; every register and gate within 28.32 um of a spare of each kind (bound 30 um); 1,769 inputs tied, 732 outputs open | spare check (`make eco2-spare-check`), runs 024 and 025 |
-| ECO size | exactly the spares and tie cells added; none removed, moved or resized; at most the tie nets routed | 854 cells added, 0 removed, 0 moved, 0 resized, 122 nets routed (the tie nets), 0 nets of release 2.1 changed | sign-off goals; `scripts/eco_wires.py` |
-| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, tie wiring on M2 and M3 (1,060 um), supply straps on M8 and M9 | sign-off routing, floorplan check, `make eco2-wires` |
-| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.4 mW, 39.0 mW of it SRAMs | sign-off ir |
-| Power | (no limit) | 48.369 mW on the workload at TT with the spares, 48.368 mW without; leakage at SS 1,371.3 uW with the spares, of which the spares 1.46 uW | sign-off power; `scripts/leakage.tcl` |
-| SLVT share | at most 35 % of cells | 10.1 % of the logic, 9.9 % with the spares (release 2.0: 8.3 %) | `make eco2-checks` |
-| Size | about 48,000 placed instances (plan estimate) plus six SRAMs | 61,354 placed standard cells of the logic (release 2.0: 57,738) and 854 spare and tie cells, 62,208 in all; 51,904 at synthesis; 3,502 hold buffers | sign-off placement and size |
-| Verification | coverage 90 %, mutants 85 % and 70 % | release 2.1's bench on release 2.1's RTL: by the twelve runs alone lines 99.0 %, branches 97.8 %, mutants 28 of 30 and 19 of 20; with the 14 extra runs 99.4 % and 98.4 % | sign-off coverage and mutants, runs 023 and 025 |
+| Pins | as release 2.0 (the abstract of the ECOs) | LEF equal to release 2.0's pin table in size and every pin shape, and to release 1.1's in names, directions, layers, edges and order | `make eco3-views` (check-lef-reference, check-lef-order) |
+| Frozen design | release 2.2's final database: ports, pins, pin order, outline, placement, base layers, clock tree, and every wire of the layers that the fix does not use | all kept; 0 cells added, removed, moved or resized; layers V4 and M5 to M9 with 0 changes; the fix's 6 spare flops the only exception of the clock-tree item (new sinks); the logic changes by design | sign-off frozen and goals, run 026 |
+| Spare cells | about 1 % of the logic cells, a mix for a fix of some tens of gates, within a bound of every register and gate, inputs tied, outputs open, none in a halo, channel or blockage | 61 clusters, 732 spare cells and 122 tie cells; 38 used by ECO 3 (6 flops, 32 gates in 9 clusters), 694 left, tied, outputs open; the spares left reach every register and gate within 30 um for six kinds and within 32.67 um (NAND2), 31.00 (AOI21), 30.54 (OAI21) and 30.08 um (XOR2) for the others, against 30 um for all in release 2.2 | spare check with the used spares apart (`make eco3-spare-check`), run 026 |
+| ECO size | ECO 3: no cell added, removed, moved or resized, tie cells included; at most the nets that the fix changes rerouted | 0 cells added, removed, moved or resized; 63 nets changed (38 new, 8 tapped with their wires kept and a branch added, 15 tie nets, 2 that lost their load), every other net of release 2.2 unchanged | sign-off goals; `scripts/eco3_nets.py`, run 026 |
+| Layers | signals on M1 to M7, power on M8 and M9 | signals on M2 to M7, the fix's wiring on M2 to M4 (1,098 um more), tie wiring on M2 and M3, supply straps on M8 and M9 | sign-off routing, floorplan check, `make eco3-nets` |
+| Static IR drop | at most 3 % per rail, 4 mW per SRAM | 0.34 % (2.4 mV) at 48.4 mW, 39.0 mW of it SRAMs | sign-off ir, run 026 |
+| Power | (no limit) | 48.380 mW on the workload at TT (release 2.2: 48.369 mW); leakage at SS 1,371.3 uW, of which the spare and tie cells 1.46 uW | sign-off power; `scripts/leakage.tcl`, run 026 |
+| SLVT share | at most 35 % of cells | 10.1 % of the logic, 9.9 % with the spares (release 2.0: 8.3 %) | `make eco3-checks` |
+| Size | about 48,000 placed instances (plan estimate) plus six SRAMs | 61,354 placed standard cells of the logic (release 2.0: 57,738) and 854 spare and tie cells, 62,208 in all; 52,124 at the patched RTL's synthesis; 3,502 hold buffers | sign-off placement and size |
+| Verification | coverage 90 %, mutants 85 % and 70 % | release 2.3's bench on its RTL: by the twelve runs alone lines 99.0 %, branches 97.9 %, mutants 28 of 30 and 19 of 20 (survivors 12, 30 and 90, as release 2.1); the five new runs fail on release 2.2's design and pass on release 2.3's | sign-off coverage and mutants, run 026; `make eco3-base-runs` |
 | Phase error of H with a phase step every block | at most 1.0 degree at every supported lambda, steps of 0.05 to 20 degrees | bench: 0.088 degree at lambda 0.98 (phase_error run); model: at most 0.77 degree up to lambda 0.98, 1.03 at 0.99, 1.69 at 0.995, 3.35 at 0.998, 5.44 at 0.999 (release 2.0 with measured steps: 1.09, 2.09, 4.19, 10.43, 14.46); **missed above lambda 0.98**, the project's own row of `signoff/pending` | goal on the bench figure; `python3 model/bias.py` on the patched model (specification, section 4.9) |
 | Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda, static column no worse | at most 1.86 points (lambda 0.999); static column unchanged (release 2.0 with measured steps: 5.14 points at 0.999) | `python3 model/bias.py` |
-| Early decision block | refused without corrupting any bin, counted in a sticky flag and a saturating count on the register port | refused and counted in REFUSED; later blocks bit-exact with the model in the gap, reset and clear runs | testbench runs refusal, gap_short, gap_one, gap_control, refused_* |
+| Early decision block | refused without corrupting any bin, counted in a sticky flag and a saturating count on the register port | refused and handed over; every refused block sets the flag however close it follows another, but where a reset intervenes; the count counts hand-overs (refused blocks 32 or more enabled cycles apart one each); later blocks bit-exact with the model | testbench runs refusal, gap_*, refused_*, refused_burst*, run 026 |
+| Register map revision | (release 2.3) ID tells the maps apart | ID reads 0x43485403 in every access after either reset (releases 2.0 to 2.2: 0x43485401) | id_revision run, run 026 |
 | G check | elaboration stops at G other than 32 or 64 | stops at G = 128 and 16 in synthesis, the simulator and Verilator (warning only with `-Wno-fatal`); g32 run passes | run 022 |
 
 The sign-off command's own notes say what its layout checks cover, and they
-are repeated here in its terms (runs 024 and 025 for release 2.2, 022 and 023
-for release 2.1, 020 and 021 for release 2.0). DRC: the kit's deck ran on 45
-of the die's 225 windows (`--seed` draws others), with 0 violations, and
-138,597 markers (138,351 in release 2.1, 136,855 in release 2.0) in 18 rules
-that stock blocks break too, which are not judged. LVS: ASAP7 has no LVS deck,
-so the GDS's metal and vias were traced to the cells' pins and no device was
-extracted; the SRAMs were traced to their pins and not checked inside. RTL
-against the final netlist: the sign-off's RTL check compared them with
-`scan_en` at 0 and the scan outputs left out, and is not a full proof: 1,297
-of its 28,221 compare points (`u_phase.best_lag` and others) rest on 20,000
-random cycles (run 024). The sign-off's equivalence check proved the final
-netlists of releases 2.1 and 2.2 equal to the resynthesized patched RTL. The
-project's own equivalence job proved each final netlist, with its tree, hold
-and ECO buffers and, in release 2.2, the spares, equal to the RTL at its
-outputs and SRAM pins, registers not paired one to one, `scan_en` held at 0,
-scan outputs not compared: release 2.0 against the RTL (`make
-equivalence-final`, EQUIVALENT, 972 compare points, run 020), releases 2.1
-and 2.2 against the patched RTL (`make equivalence-eco1` and `make
-equivalence-eco2`, EQUIVALENT, 975 compare points each, run 024). Gate-level
-simulation of the twelve bench runs passes on the synthesized and the final
-netlist of each release. Paths through the SRAMs and the SRAM power rest on
-the kit's typical-only SRAM view and the assumed 4 mW per SRAM, so those
-figures are estimates. `cht` is the only level, so there is no hierarchy to
-time flat.
+are repeated here in its terms (run 026 for release 2.3, 024 and 025 for
+release 2.2, 022 and 023 for release 2.1, 020 and 021 for release 2.0). DRC:
+the kit's deck ran on 45 of the die's 225 windows (`--seed` draws others),
+with 0 violations, and 138,171 markers (138,597 in release 2.2, 136,855 in
+release 2.0) in 18 rules that stock blocks break too, which are not judged.
+LVS: ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the
+cells' pins and no device was extracted; the SRAMs were traced to their pins
+and not checked inside. RTL against the final netlist: the sign-off's RTL
+check compared them with `scan_en` at 0 and the scan outputs left out, and is
+not a full proof: 1,276 of its 28,239 compare points (`u_phase.best_lag` and
+others) rest on 20,000 random cycles (run 026). The sign-off's equivalence
+check proved the final netlists of releases 2.1, 2.2 and 2.3 equal to the
+resynthesized patched RTL. The project's own equivalence job proved each
+final netlist of releases 2.0 to 2.2, with its tree, hold and ECO buffers and,
+in release 2.2, the spares, equal to the RTL at its outputs and SRAM pins,
+registers not paired one to one, `scan_en` held at 0, scan outputs not
+compared: release 2.0 against the RTL (`make equivalence-final`, EQUIVALENT,
+972 compare points, run 020), releases 2.1 and 2.2 against the patched RTL
+(`make equivalence-eco1` and `make equivalence-eco2`, EQUIVALENT, 975 compare
+points each, run 024); on release 2.3 it did not decide (`make
+equivalence-eco3`, run 026: open, below). Gate-level simulation of the twelve
+bench runs passes on the synthesized and the final netlist of each release.
+Paths through the SRAMs and the SRAM power rest on the kit's typical-only
+SRAM view and the assumed 4 mW per SRAM, so those figures are estimates.
+`cht` is the only level, so there is no hierarchy to time flat.
 
 ## What is closed and what is open
 
 Closed: every check of the sign-off command and every own check in the table
 above, each of which is also planted with a fault that the sign-off run shows
 it catching (`[[fault]]` entries of [signoff/cht.toml](signoff/cht.toml) and,
-for the ECOs' own checks, of [signoff/cht_eco1.toml](signoff/cht_eco1.toml)
-and [signoff/cht_eco2.toml](signoff/cht_eco2.toml)). ECO 2 puts the specified
+for the ECOs' own checks, of [signoff/cht_eco1.toml](signoff/cht_eco1.toml),
+[signoff/cht_eco2.toml](signoff/cht_eco2.toml) and
+[signoff/cht_eco3.toml](signoff/cht_eco3.toml)). ECO 3 fixes the refusal
+count's blind spot (design review, finding R6) and gives ID the map's
+revision in the metal and via layers alone, on 38 spare cells of release 2.2,
+with no cell added, removed, moved or resized and only the 63 nets that the
+fix changes rerouted; its rule was reviewed before the mapping and its
+layout closed on the third attempt, each recorded in run 026. ECO 2 puts the specified
 spare cells into release 2.1's routed database with no cell of it moved,
 removed or resized and no net of it rerouted; its tie nets closed on the third
 route attempt, each recorded in run 024. ECO 1 is made on release 2.0's routed
@@ -133,6 +142,26 @@ review, with the test or run that covers each, are in
 list of open items, holds one row, the project's own: the phase error below.
 
 Open, each with its reason:
+
+- The project's own equivalence job did not decide release 2.3 (`make
+  equivalence-eco3`, run 026): with the settings that proved releases 2.1 and
+  2.2 it found no relation for the fix's six spare flops, which carry names of
+  their own and, for the hold count, the complement of the RTL's bits
+  (inconclusive in 240 s); the checker refuses to pair registers of either
+  polarity unless the clocks and resets are plain; from both resets held four
+  cycles it had not decided after 2,400 s and was stopped. The sign-off's
+  equivalence check proves the final netlist equal to the patched RTL's
+  synthesis, and its RTL check passes.
+- ECO 3 uses 38 spares around the input unit: the spares left reach every
+  register and gate within 30 um for six kinds, but NAND2, AOI21, OAI21 and
+  XOR2 lie up to 32.67, 31.00, 30.54 and 30.08 um from 128, 37, 9 and 2 cells
+  of the phase unit (specification, section 14.6). The fix's six flops stand
+  outside the scan chains, so their stuck-at faults are not tested by scan.
+- The register side still follows the toggle for exactly four `cfg_clk`
+  cycles after a configuration reset, with no margin (design review, finding
+  Q9), and ECO 3 leaves it; the hand-over's rule holds for a `cfg_clk` period
+  shorter than 16 `clk` periods. Bursts of five refused blocks 1 cycle apart,
+  or of three or more 2 apart, need G = 32 and are in no bench run.
 
 - The phase error of H with a phase step in every block is at most 1.0 degree
   up to lambda 0.98 but reaches 1.03 degrees at 0.99 and 5.44 at 0.999 against
@@ -179,8 +208,9 @@ Open, each with its reason:
 - Release 2.0 keeps its own weaknesses: a decision block closer than L
   corrupts two updates' state there, and its RTL elaborates at G = 128; both
   are fixed in release 2.1 only. A refused block can leave a phase step
-  applied one block late, and two refusals less than 64 cycles apart can go
-  uncounted (design review, section 8).
+  applied one block late (design review, section 8), and in releases 2.1 and
+  2.2 two refusals less than two `cfg_clk` periods apart can go uncounted,
+  which release 2.3 mends.
 - Verilator, as the sign-off bench builds it (`-Wno-fatal`), only warns at an
   unsupported G; the synthesis and the simulator stop.
 - ECO 2: the spare bound is 30 um, not the 25 um first tried: cells that
@@ -204,9 +234,9 @@ Open, each with its reason:
 | `make synth` | synthesized netlist `build/synth/cht.v` |
 | `make floorplan`, `pdn`, `placed` | floorplan with the pins from the written order, power grid, placement and scan chains (`build/pnr/detail_place`) |
 | `make cts_trial`, `cts`, `route`, `eco`, `finish` | clock tree, routing, ECO and the final layout with GDS (`build/pnr/final`) |
-| `make views` | hand-off views from the final layout: GDS, LEF, SS and FF Liberty, SPEF, netlist and stand-alone constraints for both modes at both corners (`build/views`), then `make check-views`; then release 2.1's (`make eco1-views`) and 2.2's (`make eco2-views`) |
+| `make views` | hand-off views from the final layout: GDS, LEF, SS and FF Liberty, SPEF, netlist and stand-alone constraints for both modes at both corners (`build/views`), then `make check-views`; then release 2.1's (`make eco1-views`), 2.2's (`make eco2-views`) and 2.3's (`make eco3-views`) |
 | `make check-views` | checks of the views: `check-abstract` (LEF pins against the layout), `check-lef-reference` (size and pins equal to release 2.0's pin table), `check-lef-order` (names, directions, layers, edges and order equal to release 1.1's, positions left out), `check-liberty` (arcs of every port, FF faster than SS), `check-view-sdc` (each constraints file read alone) |
-| `make signoff` | the whole flow, the views, the sign-off command and the own checks, for release 2.0 (`signoff/cht.toml`), then for ECO 1 (`signoff/cht_eco1.toml`, `make eco1-checks`) and for ECO 2 (`signoff/cht_eco2.toml`, `make eco2-checks`) |
+| `make signoff` | the whole flow, the views, the sign-off command and the own checks, for release 2.0 (`signoff/cht.toml`), then for ECO 1 (`signoff/cht_eco1.toml`, `make eco1-checks`), ECO 2 (`signoff/cht_eco2.toml`, `make eco2-checks`) and ECO 3 (`signoff/cht_eco3.toml`, `make eco3-checks`) |
 | `make eco1-src`, `eco1-synth`, `eco1-diff` | ECO 1: the patches of `eco/` applied to a copy of the sources (`build/eco1/src`), its synthesis with release 2.0's script, and the changed logic against release 2.0's netlist (`scripts/eco_diff.py`) |
 | `make eco1-layout`, `eco1-finish` | the ECO on release 2.0's final database (`flow/eco1.tcl`, steps edit and route) and the frozen finish on it (`build/eco1/pnr/final`) |
 | `make eco1-cases`, `eco1-sim TEST=name`, `eco1-g32` | the patched bench's cases written by the patched generator, one patched bench run, the run at G = 32 |
@@ -215,12 +245,17 @@ Open, each with its reason:
 | `make eco2`, `eco2-plan`, `eco2-layout`, `eco2-finish` | ECO 2 on release 2.1's final database (`flow/eco2.tcl`): the free sites (step sites), the plan of the clusters (`scripts/spare_plan.py`, `build/eco2/plan`), the spares placed and tied (step place), the tie nets routed with the release's wires held (step ties), taken into the placed database and filled (step route), the frozen finish and the picture with the spares marked (`build/eco2/pnr/final`) |
 | `make eco2-views` | release 2.2's views from the spare layout (`build/eco2/views`), the Liberty area set to the footprint and the leakage to the layout's (`scripts/leakage.tcl`), then the checks of the views |
 | `make eco2-checks`, `eco2-spare-check`, `eco2-wires` | the own checks on the spare layout: the spare cells against the specification (`scripts/check_spares.py`), the wires against release 2.1's (`scripts/eco_wires.py`), floorplan with the kept placement, SLVT, stall slack, skew, scan shift, four-state run and the 14 extra runs |
-| `make equivalence-eco1`, `equivalence-eco2` | the own equivalence job on release 2.1's and 2.2's final netlists against the patched RTL |
+| `make eco3-src`, `eco3-synth`, `eco3-cases`, `eco3-sim TEST=name SEED=n` | ECO 3: ECO 1's and then ECO 3's patches (`eco/eco3/`) applied to a copy of the sources (`build/eco3/src`), its synthesis, its vectors, one bench run |
+| `make eco3-base-runs`, `eco3-base-sim` | the five new runs on release 2.2's design (the copy without ECO 3's RTL patch), where each must fail |
+| `make eco3`, `eco3-edit`, `eco3-wires`, `eco3-layout`, `eco3-finish` | ECO 3 on release 2.2's final database (`flow/eco3.tcl`): the fix mapped onto spares (step edit, with the map, the clusters in reach, the spares left and the changed nets), the changed nets routed with every other net's wires held (step wires), taken into the edit database (step route), the frozen finish and the pictures with the fix marked (`build/eco3/pnr/final`) |
+| `make eco3-views`, `eco3-paths` | release 2.3's views (`build/eco3/views`) with the footprint and the layout's leakage, then their checks; the worst paths through the fix's cells in both clocks |
+| `make eco3-checks`, `eco3-spare-check`, `eco3-nets`, `eco3-frozen-check` | the own checks on the fix's layout: the spares with the used ones apart, the changed nets against the edit step's list, the frozen exceptions against the used flops, floorplan with the kept placement and the fix's flops listed apart, SLVT, stall slack, skew, scan shift, four-state run and the 19 extra runs |
+| `make equivalence-eco1`, `equivalence-eco2`, `equivalence-eco3` |
 | `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, `stall-slack` (worst stall slack by kind of load, with the worst paths in `stall_paths.rpt` beside its log), `clock-skew`, `scan-sim` (shift through every chain), `xcheck` (four-state run), `sim-extra` (the five bench runs beside the sign-off bench's twelve) |
 | `make equivalence`, `make equivalence-final`, `make early` | equivalence of the placed netlist with the RTL, the same for the final layout's netlist after the ECO, early sign-off of the placed DEF |
 | `make sim TEST=name` | one testbench run of `tests/cases/name` |
 | `make model`, `make cases` | the model's own run, and the testbench cases regenerated from the model |
-| `make picture` | `doc/cht_layout.png` and `doc/cht_spares.png` from release 2.2's final layout |
+| `make picture` | `doc/cht_layout.png` from release 2.3's final layout, `doc/cht_spares.png` (release 2.2's spares, run 024) and `doc/cht_fix.png` (release 2.3's fix, run 026) |
 | `make area-by-unit`, `make hold-before-repair`, `make worst-paths` | cell area by unit, function and kind and hold buffers by the endpoints they feed (`MEASURE_BUILD=` another build), hold before repair on the clock-tree stage, worst setup and hold paths of a stage (`PATHS_STAGE=`, global route by default) |
 
 `python3 model/selftest.py` checks the model's arithmetic against floating
@@ -230,7 +265,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools listed with their
 versions in [tools/README.rst](tools/README.rst); everything that names those
 tools stands in `tools/`. It also uses OpenROAD and OpenSTA (pictures, with its viewer for the spares'
-picture, and the view checks), KLayout (GDS merge), Verilator, Python 3 and ImageMagick.
+and the fix's pictures, and the view checks), KLayout (GDS merge), Verilator, Python 3 and ImageMagick.
 `.ci/run` is the landing check.
 
 ## Repository
@@ -244,8 +279,8 @@ picture, and the view checks), KLayout (GDS merge), Verilator, Python 3 and Imag
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | layout scripts and settings by stage, with the pin order |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configurations (release 2.0, ECO 1 and ECO 2), the locked limits and the list of open items (`pending`) |
-| `eco/` | ECO 1's patches on release 2.0's RTL, model, bench and generator |
+| `signoff/` | sign-off configurations (release 2.0, ECO 1, ECO 2 and ECO 3), the locked limits and the list of open items (`pending`) |
+| `eco/` | ECO 1's patches on release 2.0's RTL, model, bench and generator; ECO 3's in `eco/eco3/`, applied after them |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | tool recipes, synthesis script, tool versions |
