@@ -73,6 +73,11 @@ $(SIMULATOR) sim --top $1 --seed $5 $2 $3 > $4 2>&1 || { tail -20 $4; exit 1; }
 grep -q "^BENCH PASS" $4 || { tail -20 $4; exit 1; }
 endef
 
+# $(call netlist_sim_options,START): the simulator's options for a bench run on
+# a gate-level netlist: no timing checks of the cells (there are no delays to
+# check), and every cell flip-flop started at START (random:SEED, 0 or 1)
+netlist_sim_options = -nospecify -initreg $1
+
 # $(call bench_simulate,TOP,FILES,PLUSARGS,LOG,SEED): one bench run that keeps
 # the simulator's exit status beside its log, for a check to judge both
 define bench_simulate
