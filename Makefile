@@ -382,6 +382,7 @@ include eco1.mk
 include eco1_signoff.mk
 include eco2.mk
 include eco3.mk
+include eco3_verify.mk
 
 # ------------------------------------------------------------------------------
 # Layout picture for the README

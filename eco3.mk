@@ -242,7 +242,10 @@ eco3-paths: $(ECO3_FINAL_DB)
 	grep "^eco3_paths:" $(ECO3_CHECKS_DIR)/paths/eco3_paths.log
 
 # The runs beside the twelve of the patched design.json, with the seeds and
-# plusargs of the [[extra_bench]] of signoff/cht_eco3.toml
+# plusargs of the [[extra_bench]] of signoff/cht_eco3.toml. eco3-checks also
+# sees the five new runs fail on release 2.2's design, runs the mutants of the
+# changed logic (eco3_verify.mk) and the five new runs on the final netlist;
+# the twelve runs on the final netlist are the sign-off's gate-level check.
 ECO3_NEW_TESTS   := refused_burst refused_burst_stalls refused_burst_core_reset refused_burst_cfg_reset id_revision
 ECO3_EXTRA_TESTS := $(ECO1_EXTRA_TESTS) $(ECO3_NEW_TESTS)
 EXTRA_SEED_refused_burst            := 30
@@ -282,6 +285,9 @@ eco3-checks: $(ECO3_FINAL_DB) eco3-cases
 	  XCHECK_TB=$(ECO3_TB) XCHECK_ARGS="$(ECO3_CASES_ARG)"
 	$(MAKE) sim-extra EXTRA_DIR=$(ECO3_CHECKS_DIR)/sim_extra SIM_FILES="$(ECO3_SIM_FILES)" \
 	  EXTRA_TESTS="$(ECO3_EXTRA_TESTS)" EXTRA_COMMON_ARGS="$(ECO3_CASES_ARG)"
+	$(MAKE) eco3-base-runs
+	$(MAKE) eco3-mutants
+	$(MAKE) eco3-gatesim ECO3_GATESIM_ONLY=$(subst $(space),$(comma),$(strip $(ECO3_NEW_TESTS)))
 
 # ------------------------------------------------------------------------------
 # Hand-off views of release 2.3
