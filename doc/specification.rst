@@ -1416,8 +1416,10 @@ of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
 results on the released layout are recorded in run 026 for release 2.3
 (``make eco3-checks``, on the fix's layout, with the spare check with the used
-spares apart, the check of the changed nets against the edit step's list and
-the scan checks with the used flops listed apart), in runs 024 and 025 for release
+spares apart, the check of the changed nets against the edit step's list,
+the scan checks with the used flops listed apart, the five new runs on
+release 2.2's design, where they must fail, 122 mutants of the changed logic
+and the five new runs on the final netlist), in runs 024 and 025 for release
 2.2 (``make eco2-checks``, on the spare layout, with the spare check of
 section 13 and the check of the wires against release 2.1's), in runs 022 and
 023 for release 2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release

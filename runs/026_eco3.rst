@@ -197,6 +197,56 @@ apart; the new run refused_burst on the hand-over without its request (each
 refusal flipping at once, as release 2.2 does); and the check that the new
 runs fail on release 2.2's design, given release 2.3's RTL as the base.
 
+Mutants of the changed logic and gate-level runs
+================================================
+
+``make eco3-mutants`` (``scripts/eco3_mutants.py``): 122 mutants of the logic
+that ECO 3 changes, each one bit of an operator, condition, constant or
+register inverted or stuck, or a lost reset: 90 in the hand-over (36
+operator, 12 condition, 18 constant, 21 register, 3 lost reset) and 32 on the
+ID constant, one per bit. Each runs through 13 runs: refusal (the one of the
+twelve), the five new runs and ECO 1's gap_short, gap_one, gap_control,
+refused_core_reset, refused_cfg_reset, refused_clear and refused_saturation;
+all 13 pass with no mutant. Caught: 107 of 122 (87.7 %, bar 85 %), 75 of 90
+in control logic (83.3 %, bar 70 %), all 32 of the ID constant; no run hung;
+8 min 12 s at three mutants side by side. refused_burst_stalls alone catches
+all 107; refusal, of the twelve, catches 47 of the 90 control mutants and none
+of the ID's, and 60 are caught by the five new runs alone. The 15 survivors
+count against the bars; each carries an argument, derived by hand and not
+proved by a tool, that it changes no port: the hold count's reset value
+(bits 0 to 4 inverted) and its reset lost (the count runs down to 0 with the
+request clear before the first refusal can come, 128 enabled cycles after a
+core reset); the hold count's bits 1 to 4 read inverted (the count still takes
+31 steps from 31 to reading 0, so every flip comes in the same cycle); the
+toggle's reset value inverted and its reset lost (only the toggle's level
+changes, under the reset notice); the request's reset value inverted and its
+reset lost (one flip 63 enabled cycles before the notice falls, never
+counted while three ``cfg_clk`` periods are at most 63 ``clk`` periods); and
+the core reset's condition stuck at 0 (as the last, with a margin of 34
+``clk`` periods, so at the specified clocks only: with a ``cfg_clk`` period
+above about 11.3 ``clk`` periods the flip could be counted, which no bench run
+at the specified clocks can show). For the first two groups a scratch
+enumeration of every reachable state of the hand-over found the toggle equal;
+that enumeration is not kept in the project. Seen to fail: the runner on a
+copy whose REFUSED counted by two (the runs fail with no mutant), and on two
+survivors alone (0.0 % against both bars).
+
+``make eco3-gatesim`` (``scripts/eco3_gatesim.py``): the twelve runs and the
+five new ones on the final netlist (62,214 cells, with the kit's cell models,
+no timing checks, every cell flip-flop started from a value drawn by the run's
+seed, ``scan_en`` and ``scan_in`` held at 0): 17 of 17 pass, in 35 min 26 s at
+three runs side by side (phase_error alone 2,044 s); from every flip-flop at
+1: 16 of 16 pass (phase_error not run). The synthesized netlist: 17 of 17
+from a drawn start, from all 0 and from all 1. From an unknown start the runs
+stop on ``scan_out``, whose chains end on datapath flip-flops with no reset
+(the RTL ties it to 0). Seen to fail: the synthesized netlist with the
+toggle's AND2 swapped for an OR2 (5 of 17 fail), the final netlist with the
+toggle's spare XOR2 swapped for an XNOR2 (4 of 6 fail; refused_burst_cfg_reset
+and id_revision pass, the toggle then switching every ``clk`` cycle, which the
+register side at 8:1 samples as steady). ``make eco3-checks`` runs the mutants
+and the five new runs on the final netlist; the twelve on the final netlist
+are the sign-off's gate-level check.
+
 Equivalence
 ===========
 

@@ -80,7 +80,7 @@ from the logic: each figure says which it is.
 | Power | (no limit) | 48.380 mW on the workload at TT (release 2.2: 48.369 mW); leakage at SS 1,371.3 uW, of which the spare and tie cells 1.46 uW | sign-off power; `scripts/leakage.tcl`, run 026 |
 | SLVT share | at most 35 % of cells | 10.1 % of the logic, 9.9 % with the spares (release 2.0: 8.3 %) | `make eco3-checks` |
 | Size | about 48,000 placed instances (plan estimate) plus six SRAMs | 61,354 placed standard cells of the logic (release 2.0: 57,738) and 854 spare and tie cells, 62,208 in all; 52,124 at the patched RTL's synthesis; 3,502 hold buffers | sign-off placement and size |
-| Verification | coverage 90 %, mutants 85 % and 70 % | release 2.3's bench on its RTL: by the twelve runs alone lines 99.0 %, branches 97.9 %, mutants 28 of 30 and 19 of 20 (survivors 12, 30 and 90, as release 2.1); the five new runs fail on release 2.2's design and pass on release 2.3's | sign-off coverage and mutants, run 026; `make eco3-base-runs` |
+| Verification | coverage 90 %, mutants 85 % and 70 % | release 2.3's bench on its RTL: by the twelve runs alone lines 99.0 %, branches 97.9 %, mutants 28 of 30 and 19 of 20 (survivors 12, 30 and 90, as release 2.1); the changed logic's own mutants 107 of 122 and 75 of 90 in control logic with the refusal runs (15 survivors, each with a hand-derived argument); the five new runs fail on release 2.2's design and pass on release 2.3's, and on its final netlist | sign-off coverage and mutants, run 026; `make eco3-base-runs`, `eco3-mutants`, `eco3-gatesim` |
 | Phase error of H with a phase step every block | at most 1.0 degree at every supported lambda, steps of 0.05 to 20 degrees | bench: 0.088 degree at lambda 0.98 (phase_error run); model: at most 0.77 degree up to lambda 0.98, 1.03 at 0.99, 1.69 at 0.995, 3.35 at 0.998, 5.44 at 0.999 (release 2.0 with measured steps: 1.09, 2.09, 4.19, 10.43, 14.46); **missed above lambda 0.98**, the project's own row of `signoff/pending` | goal on the bench figure; `python3 model/bias.py` on the patched model (specification, section 4.9) |
 | Magnitude bias of H with a phase step every block | within 2 points of the static channel at every supported lambda, static column no worse | at most 1.86 points (lambda 0.999); static column unchanged (release 2.0 with measured steps: 5.14 points at 0.999) | `python3 model/bias.py` |
 | Early decision block | refused without corrupting any bin, counted in a sticky flag and a saturating count on the register port | refused and handed over; every refused block sets the flag however close it follows another, but where a reset intervenes; the count counts hand-overs (refused blocks 32 or more enabled cycles apart one each); later blocks bit-exact with the model | testbench runs refusal, gap_*, refused_*, refused_burst*, run 026 |
@@ -249,7 +249,8 @@ Open, each with its reason:
 | `make eco3-base-runs`, `eco3-base-sim` | the five new runs on release 2.2's design (the copy without ECO 3's RTL patch), where each must fail |
 | `make eco3`, `eco3-edit`, `eco3-wires`, `eco3-layout`, `eco3-finish` | ECO 3 on release 2.2's final database (`flow/eco3.tcl`): the fix mapped onto spares (step edit, with the map, the clusters in reach, the spares left and the changed nets), the changed nets routed with every other net's wires held (step wires), taken into the edit database (step route), the frozen finish and the pictures with the fix marked (`build/eco3/pnr/final`) |
 | `make eco3-views`, `eco3-paths` | release 2.3's views (`build/eco3/views`) with the footprint and the layout's leakage, then their checks; the worst paths through the fix's cells in both clocks |
-| `make eco3-checks`, `eco3-spare-check`, `eco3-nets`, `eco3-frozen-check` | the own checks on the fix's layout: the spares with the used ones apart, the changed nets against the edit step's list, the frozen exceptions against the used flops, floorplan with the kept placement and the fix's flops listed apart, SLVT, stall slack, skew, scan shift, four-state run and the 19 extra runs |
+| `make eco3-checks`, `eco3-spare-check`, `eco3-nets`, `eco3-frozen-check` | the own checks on the fix's layout: the spares with the used ones apart, the changed nets against the edit step's list, the frozen exceptions against the used flops, floorplan with the kept placement and the fix's flops listed apart, SLVT, stall slack, skew, scan shift, four-state run, the 19 extra runs, the new runs failing on release 2.2, the changed logic's mutants and the new runs on the final netlist |
+| `make eco3-mutants`, `eco3-gatesim` | the mutants of ECO 3's changed logic through the refusal runs, held to 85 % and 70 %; the twelve and the five new runs on the final netlist (`ECO3_GATESIM_NETLIST=` another, `ECO3_GATESIM_ONLY=` some runs) |
 | `make equivalence-eco1`, `equivalence-eco2`, `equivalence-eco3` |
 | `make checks` | own checks on the final layout: floorplan, pin order and scan targets, SLVT share, `stall-slack` (worst stall slack by kind of load, with the worst paths in `stall_paths.rpt` beside its log), `clock-skew`, `scan-sim` (shift through every chain), `xcheck` (four-state run), `sim-extra` (the five bench runs beside the sign-off bench's twelve) |
 | `make equivalence`, `make equivalence-final`, `make early` | equivalence of the placed netlist with the RTL, the same for the final layout's netlist after the ECO, early sign-off of the placed DEF |
