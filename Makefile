@@ -195,7 +195,7 @@ signoff: $(FINAL_DB)
 	$(MAKE) eco1-checks
 	signoff run signoff/$(DESIGN)_eco2.toml
 	$(MAKE) eco2-checks
-	$(MAKE) eco3-cases
+	$(MAKE) eco3-cases eco3-base-cases eco3-synth
 	signoff run signoff/$(DESIGN)_eco3.toml
 	$(MAKE) eco3-checks
 

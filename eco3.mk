@@ -309,7 +309,9 @@ eco3-views: $(ECO3_FINAL_DB)
 # ------------------------------------------------------------------------------
 # Sign-off of ECO 3
 # ------------------------------------------------------------------------------
-eco3-signoff: $(ECO3_FINAL_DB) eco3-cases
+# The sign-off reads the patched synthesis (its equivalence reference) and
+# both copies of the sources (the faults plant into them)
+eco3-signoff: $(ECO3_FINAL_DB) eco3-cases eco3-base-cases $(ECO3_NETLIST)
 	$(MAKE) eco3-views
 	signoff run signoff/$(DESIGN)_eco3.toml
 	$(MAKE) eco3-checks
