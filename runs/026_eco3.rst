@@ -7,7 +7,7 @@ cells of release 2.2's final database, routed in the metal layers alone and
 signed off in the working tree with the locked limits (configuration
 ``cht_eco3``). Layout runs at 8 threads on the build of runs 024 and 025,
 whose final DEF is release 2.2's (sha256 ``a5b14b74...``). Commits 04a1320
-(locked limits) to the commit of this record.
+(locked limits) to 6147158.
 
 The fix
 =======
@@ -268,6 +268,29 @@ Pictures
 x 15 to 85 um and y 60 to 135 um, with every layer off: the cells in grey,
 the 38 used spares marked and the fix's 38 new nets drawn. ``doc/cht_layout.png``
 is now release 2.3's layout.
+
+Clean runs started and stopped
+==============================
+
+Two runs of ``make signoff`` in a fresh clone beside the locked files, with
+an empty build, were started for the release and stopped by hand, so
+release 2.3 has no release run yet:
+
+1. Commit b1c8d82, from 02:33 UTC: stopped at 03:27 during release 2.0's
+   sign-off, once it was seen that ``make signoff`` built neither the patched
+   RTL's synthesis (``cht_eco3``'s equivalence reference) nor release 2.2's
+   copy under the new bench (a fault of ``cht_eco3`` plants into it), which
+   the working tree had from earlier steps; commit 6147158 builds both before
+   the sign-off.
+2. Commit 6147158, from 03:28 UTC: the views of the four releases took until
+   about 03:56; stopped at 04:09 during release 2.0's sign-off, since the
+   four sign-offs and their checks (about three hours in all) and the release
+   bars would not end within the session. Every layout it built came out byte
+   for byte as in the working tree: release 2.0's netlist ``6c924881...`` and
+   final DEF ``5baf0ba8...``, ECO 1's netlist ``541d9f82...`` and release
+   2.1's DEF ``ddc5a201...``, ECO 2's plan ``af830c31...`` and release 2.2's
+   DEF ``a5b14b74...``, ECO 3's map ``dc7ae2f0...`` and release 2.3's DEF
+   ``e12a98ef...``.
 
 What failed or went unchecked
 =============================

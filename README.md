@@ -16,8 +16,9 @@ a check of G at elaboration, with release 2.0's abstract; its changes to the
 RTL, model, bench and generator are the patches of [eco/](eco/). Release 2.2
 is ECO 2 on release 2.1's routed layout: 61 clusters of spare cells on free
 sites, their inputs tied, with nothing of release 2.1 moved, removed, resized
-or rewired (specification, section 13). Release 2.3, the current release, is
-ECO 3 on release 2.2's routed layout, in the metal and via layers alone: 38
+or rewired (specification, section 13); it is the current release. Release
+2.3, signed off in the working tree (run 026) and not yet released from a
+clean checkout, is ECO 3 on release 2.2's routed layout, in the metal and via layers alone: 38
 spare cells wired to a hand-over of refused decision blocks that sets
 REFUSED's flag for every refused block however close it follows another, and
 to ID's revision byte, 0x03 (specification, section 14; interface, sections
@@ -46,17 +47,21 @@ same netlist and placement in run 021.
 
 ## Targets and results
 
-The block is signed off and released as 2.3, ECO 3 on release 2.2 (the
-release run and its commit: see the releases table). Before the release, the
-working tree's layout of release 2.3 ended with SIGNOFF PASS for `cht_eco3`
-(30 checks) and every own check of `make eco3-checks` passing
-([runs/026_eco3.rst](runs/026_eco3.rst)). The figures below are release
-2.3's, from that sign-off and those checks in run 026, with release 2.2's
-where they differ; releases 2.2, 2.1 and 2.0 are still signed off from this
-checkout by `signoff/cht_eco2.toml`, `signoff/cht_eco1.toml` and
-`signoff/cht.toml` (release 2.2's figures: runs 024 and 025; release 2.1's:
-runs 022 and 023; release 2.0's: run 021). The spare cells are counted apart
-from the logic: each figure says which it is.
+The block is released as 2.2 (run 025, commit 7f1a123). Release 2.3, ECO 3
+on release 2.2, is signed off in the working tree: its layout (final DEF
+`e12a98ef...`, which a clean checkout of commit 6147158 rebuilt byte for
+byte, with releases 2.0 to 2.2's) ended with SIGNOFF PASS for `cht_eco3` (30
+checks) and every own check of `make eco3-checks` passing
+([runs/026_eco3.rst](runs/026_eco3.rst)); its release run, one
+uninterrupted `make signoff` in a clean checkout followed by `signoff run
+signoff/cht_eco3.toml --release`, has not been made (two clean runs were
+started and stopped, run 026 says why). The figures below are release 2.3's,
+from that sign-off and those checks in run 026, with release 2.2's where they
+differ; releases 2.2, 2.1 and 2.0 are signed off from this checkout by
+`signoff/cht_eco2.toml`, `signoff/cht_eco1.toml` and `signoff/cht.toml`
+(release 2.2's figures: runs 024 and 025; release 2.1's: runs 022 and 023;
+release 2.0's: run 021). The spare cells are counted apart from the logic:
+each figure says which it is.
 
 | Target | Specification | Measured, release 2.3 | Source |
 |---|---|---|---|
@@ -142,6 +147,11 @@ review, with the test or run that covers each, are in
 list of open items, holds one row, the project's own: the phase error below.
 
 Open, each with its reason:
+
+- Release 2.3 has no release run yet: `make signoff` in a clean checkout of
+  commit 6147158 with an empty build, then `signoff run
+  signoff/cht_eco3.toml --release`. Its sign-off and own checks pass in the
+  working tree (run 026).
 
 - The project's own equivalence job did not decide release 2.3 (`make
   equivalence-eco3`, run 026): with the settings that proved releases 2.1 and
