@@ -269,6 +269,16 @@ x 15 to 85 um and y 60 to 135 um, with every layer off: the cells in grey,
 the 38 used spares marked and the fix's 38 new nets drawn. ``doc/cht_layout.png``
 is now release 2.3's layout.
 
+Release bars in the working tree
+================================
+
+``signoff run signoff/cht_eco3.toml --release --out ...`` on the same build,
+at commit 6147158, from 04:09 to 04:35 UTC: SIGNOFF PASS, 31 passed (record
+23 of 23 against the figures recorded above; antenna, rebuilt and levels not
+applicable); the release bars on the twelve runs alone: coverage and mutants
+as above (28 of 30 and 19 of 20; survivors 12, 30 and 90). This is not the
+release run, which must start from a clean checkout.
+
 Clean runs started and stopped
 ==============================
 

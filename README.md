@@ -51,7 +51,8 @@ The block is released as 2.2 (run 025, commit 7f1a123). Release 2.3, ECO 3
 on release 2.2, is signed off in the working tree: its layout (final DEF
 `e12a98ef...`, which a clean checkout of commit 6147158 rebuilt byte for
 byte, with releases 2.0 to 2.2's) ended with SIGNOFF PASS for `cht_eco3` (30
-checks) and every own check of `make eco3-checks` passing
+checks) and every own check of `make eco3-checks` passing, and `signoff run
+signoff/cht_eco3.toml --release` passed on that build
 ([runs/026_eco3.rst](runs/026_eco3.rst)); its release run, one
 uninterrupted `make signoff` in a clean checkout followed by `signoff run
 signoff/cht_eco3.toml --release`, has not been made (two clean runs were
