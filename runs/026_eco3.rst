@@ -245,7 +245,10 @@ toggle's spare XOR2 swapped for an XNOR2 (4 of 6 fail; refused_burst_cfg_reset
 and id_revision pass, the toggle then switching every ``clk`` cycle, which the
 register side at 8:1 samples as steady). ``make eco3-checks`` runs the mutants
 and the five new runs on the final netlist; the twelve on the final netlist
-are the sign-off's gate-level check.
+are the sign-off's gate-level check. Those three steps joined ``make
+eco3-checks`` after its run above; the whole target then passed again as one
+at commit 6147158, from 04:39 to 04:48 UTC (the mutants 107 of 122 in 416 s,
+the five new runs on the final netlist 5 of 5, every other item as above).
 
 Equivalence
 ===========
