@@ -69,7 +69,7 @@ each figure says which it is.
 | Core clock | 880 MHz (1.136 ns) at SS, 0.63 V, 100 C, 5 % OCV, 35 ps setup uncertainty | setup slack +27.5 ps at SS, +328.9 ps at TT, +366.5 ps at FF; shift mode +888.2 ps at SS; through the fix's cells +232.3 ps at SS (release 2.2: +27.5, +328.9, +366.8, +897.8; release 2.0: +25.7, +326.8, +368.4, +899.7) | sign-off slack; `make eco3-paths`, run 026 |
 | Hold | met at FF and SS, 8 ps uncertainty | +11.6 ps at FF, +21.0 ps at TT, +32.2 ps at SS; through the fix's cells +64.0 ps at FF (release 2.2: +12.5, +22.5, +34.3; release 2.0: +12.1, +22.6, +34.6) | sign-off slack, run 026 |
 | Configuration clock | 110 MHz, asynchronous | timed in both modes; every crossing listed and of its scheme; the refusal toggle flips at most once in 32 enabled cycles, so the register side sees every flip apart for a `cfg_clk` period shorter than 16 `clk` periods | sign-off slack and crossings, run 026; interface, section 6.3 |
-| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets, unchanged; delivered as numbers against the clock pins; the timing models move against release 2.2's by up to 28.1 ps on `reg_addr[2]` and 13.3 ps on `reg_addr[3]` and `reg_req` (the ID term's new path), 10.1 ps on `cfg_clk`, 9.5 ps on `guard_valid`, 6.0 ps on `rst_n`, at most 1.0 ps elsewhere | sign-off sdc; `make eco3-views` |
+| Port budgets | inputs 450, 400 (decisions), 620 ps (stall); outputs 500 ps; register port 4 ns | constraints at the budgets, unchanged; delivered as numbers against the clock pins; the timing models move against release 2.2's by up to 28.1 ps on `reg_addr[2]`, 13.3 ps on `reg_addr[3]` and 12.9 ps on `reg_req` (the ID term's new path), 10.1 ps on `cfg_clk`, 9.5 ps on `guard_valid`, 6.0 ps on `rst_n`, at most 1.0 ps elsewhere | sign-off sdc; `make eco3-views` |
 | Latency | fixed, at most 32 enabled cycles | 22 enabled cycles in every run, spread 0 | testbench, twelve runs and 19 extra runs, run 026 |
 | Throughput | one update every 256/G cycles | 64 tracked bins, one every 4 cycles | testbench workload |
 | Stall | one cycle from its register to every load, no exception | slack +205.5 ps to registers (357 reached, the fix's six flops among them), +271.2 ps to clock gates, +427.6 ps to SRAM enables, as releases 2.1 and 2.2 (release 2.0: +266.4, +327.9, +488.5) | `make eco3-checks`, run 026 |
