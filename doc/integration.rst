@@ -454,8 +454,8 @@ extraction's coupling to the tie wires (``make eco2-views``, run 024).
 
 Release 2.3 is ECO 3 on release 2.2: a fix of the metal and via layers alone,
 made by wiring 38 spare cells of release 2.2 (specification, section 14). It
-is signed off in the working tree (run 026) and not yet released from a clean
-checkout; the figures below are run 026's.
+is released from a clean checkout (run 027, commit 4e7b7f2); the figures
+below are run 026's, which run 027 gave again.
 Releases 2.0, 2.1 and 2.2 stay buildable and signed off from the same
 checkout; release 2.3's views are built into ``build/eco3/views`` (``make
 eco3-views``).

@@ -286,8 +286,8 @@ Clean runs started and stopped
 ==============================
 
 Two runs of ``make signoff`` in a fresh clone beside the locked files, with
-an empty build, were started for the release and stopped by hand, so
-release 2.3 has no release run yet:
+an empty build, were started for the release and stopped by hand before
+the release run (run 027):
 
 1. Commit b1c8d82, from 02:33 UTC: stopped at 03:27 during release 2.0's
    sign-off, once it was seen that ``make signoff`` built neither the patched

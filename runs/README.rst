@@ -40,6 +40,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 024    ECO 2, spare cells on release 2.1    sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
 025    release 2.2, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
 026    ECO 3, the fix on spares of 2.2      sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
+027    release 2.3, clean checkout          sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -73,7 +74,8 @@ sign-off of the three releases. Run 026 is ECO 3 (release 2.3) on release
 2.2's layout, in the metal layers alone: the same cells in the same places,
 the synthesis figure that of ECO 3's patched RTL (the reference of its
 equivalence check; its area is not measured), whose three layout attempts its
-record describes.
+record describes. Run 027, release 2.3 from a clean
+checkout, is the whole sign-off of the four releases.
 
 RTL freeze
 ==========

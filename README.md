@@ -16,9 +16,8 @@ a check of G at elaboration, with release 2.0's abstract; its changes to the
 RTL, model, bench and generator are the patches of [eco/](eco/). Release 2.2
 is ECO 2 on release 2.1's routed layout: 61 clusters of spare cells on free
 sites, their inputs tied, with nothing of release 2.1 moved, removed, resized
-or rewired (specification, section 13); it is the current release. Release
-2.3, signed off in the working tree (run 026) and not yet released from a
-clean checkout, is ECO 3 on release 2.2's routed layout, in the metal and via layers alone: 38
+or rewired (specification, section 13). Release 2.3, the current release, is
+ECO 3 on release 2.2's routed layout, in the metal and via layers alone: 38
 spare cells wired to a hand-over of refused decision blocks that sets
 REFUSED's flag for every refused block however close it follows another, and
 to ID's revision byte, 0x03 (specification, section 14; interface, sections
@@ -40,6 +39,7 @@ repository keeps them, name the same commits.
 | 2.0 | db9f0ab | [021](runs/021_release.rst) | derivative outline at 54 % utilization: die 144.504 x 144.450 um (20,874 um2), 53.80 % placed and 55.8 % routed; the same RTL and netlist as 1.1; every pin kept in name, direction, layer, edge and order (abstract compared with 1.1's), at new positions (west pitch 0.336 um); 57,738 placed cells, 3,154 hold buffers; port buffers held through repair |
 | 2.1 | d7f54eb | [023](runs/023_release.rst) | ECO 1 on release 2.0's routed database: the vectoring CORDIC's step to 24 bits with six fine iterations, the applied angle with four guard bits, a decision block closer than L to the last enabled one refused and counted in REFUSED (0x07), elaboration stopped at G other than 32 or 64; 3,159 cells out, 6,775 in, no release cell moved; release 2.0's abstract (pin table compared); Liberty area is the footprint |
 | 2.2 | 7f1a123 | [025](runs/025_release.rst) | ECO 2 on release 2.1's routed database: 61 clusters of 12 spare cells (2 scan flops, 2 inverters, NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, AO22 as a mux, BUFx4, all RVT) with their own TIEHI and TIELO, 854 cells on free sites, every register and gate within 30 um of a spare of each kind; tie nets on M1 to M3 only; no cell of 2.1 moved, removed or resized and no net of 2.1 rerouted; release 2.0's abstract; Liberty models with the leakage |
+| 2.3 | 4e7b7f2 | [027](runs/027_release.rst) | ECO 3 on release 2.2's routed database, in the metal and via layers alone: 38 spare cells (6 flops, 32 gates in 9 clusters) wired to a 2-bit Gray hand-over of refused decision blocks, so that every refused block sets REFUSED's flag however close it follows another, and to ID's revision byte (0x03); no cell added, removed, moved or resized; 63 nets changed, on M1 to M4; 694 spares left; release 2.0's abstract; Liberty models with the leakage |
 
 Releases 1.0 and 1.1 stay buildable from their commits, with the tools of
 [tools/README.rst](tools/README.rst); a fresh clone of 1.1's commit gave the
@@ -47,18 +47,15 @@ same netlist and placement in run 021.
 
 ## Targets and results
 
-The block is released as 2.2 (run 025, commit 7f1a123). Release 2.3, ECO 3
-on release 2.2, is signed off in the working tree: its layout (final DEF
-`e12a98ef...`, which a clean checkout of commit 6147158 rebuilt byte for
-byte, with releases 2.0 to 2.2's) ended with SIGNOFF PASS for `cht_eco3` (30
-checks) and every own check of `make eco3-checks` passing, and `signoff run
-signoff/cht_eco3.toml --release` passed on that build
-([runs/026_eco3.rst](runs/026_eco3.rst)); its release run, one
-uninterrupted `make signoff` in a clean checkout followed by `signoff run
-signoff/cht_eco3.toml --release`, has not been made (two clean runs were
-started and stopped, run 026 says why). The figures below are release 2.3's,
-from that sign-off and those checks in run 026, with release 2.2's where they
-differ; releases 2.2, 2.1 and 2.0 are signed off from this checkout by
+The block is released as 2.3 (run 027, commit 4e7b7f2): one uninterrupted
+`make signoff` in a clean checkout with an empty build rebuilt releases 2.0
+to 2.3 byte for byte (release 2.3's final DEF `e12a98ef...`) and ended with
+SIGNOFF PASS for `cht`, `cht_eco1`, `cht_eco2` and `cht_eco3` and every own
+check passing, and `signoff run signoff/cht_eco3.toml --release` passed after
+it ([runs/027_release.rst](runs/027_release.rst)). The figures below are
+release 2.3's, from run 026's sign-off and checks, which run 027 gave again
+to the last digit given there, with release 2.2's where they differ;
+releases 2.2, 2.1 and 2.0 are signed off from this checkout by
 `signoff/cht_eco2.toml`, `signoff/cht_eco1.toml` and `signoff/cht.toml`
 (release 2.2's figures: runs 024 and 025; release 2.1's: runs 022 and 023;
 release 2.0's: run 021). The spare cells are counted apart from the logic:
@@ -94,7 +91,7 @@ each figure says which it is.
 | G check | elaboration stops at G other than 32 or 64 | stops at G = 128 and 16 in synthesis, the simulator and Verilator (warning only with `-Wno-fatal`); g32 run passes | run 022 |
 
 The sign-off command's own notes say what its layout checks cover, and they
-are repeated here in its terms (run 026 for release 2.3, 024 and 025 for
+are repeated here in its terms (runs 026 and 027 for release 2.3, 024 and 025 for
 release 2.2, 022 and 023 for release 2.1, 020 and 021 for release 2.0). DRC:
 the kit's deck ran on 45 of the die's 225 windows (`--seed` draws others),
 with 0 violations, and 138,171 markers (138,597 in release 2.2, 136,855 in
@@ -148,11 +145,6 @@ review, with the test or run that covers each, are in
 list of open items, holds one row, the project's own: the phase error below.
 
 Open, each with its reason:
-
-- Release 2.3 has no release run yet: `make signoff` in a clean checkout of
-  commit 6147158 with an empty build, then `signoff run
-  signoff/cht_eco3.toml --release`. Its sign-off and own checks pass in the
-  working tree (run 026).
 
 - The project's own equivalence job did not decide release 2.3 (`make
   equivalence-eco3`, run 026): with the settings that proved releases 2.1 and
