@@ -15,7 +15,8 @@ hand; run 026 says why. Nothing of them is counted here.
 The figures below were read from the run's logs and reports while the run
 ended. Those logs and the build folder lay outside the checkout, on a machine
 that was replaced afterwards, and were lost with it; what stands of them is
-this record.
+this record. Run 028 repeated this run on the new machine, with the same
+files and figures.
 
 Rebuilt
 =======

@@ -41,6 +41,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 025    release 2.2, clean checkout          sign-off    +27.5     0         +12.5      0      51,904     9,564       53.8             58.4
 026    ECO 3, the fix on spares of 2.2      sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 027    release 2.3, clean checkout          sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
+028    release 2.3 again, another machine   sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -75,7 +76,8 @@ sign-off of the three releases. Run 026 is ECO 3 (release 2.3) on release
 the synthesis figure that of ECO 3's patched RTL (the reference of its
 equivalence check; its area is not measured), whose three layout attempts its
 record describes. Run 027, release 2.3 from a clean
-checkout, is the whole sign-off of the four releases.
+checkout, is the whole sign-off of the four releases. Run 028 repeats run 027 on
+the machine that replaced its own, with the same files and figures.
 
 RTL freeze
 ==========

@@ -52,7 +52,9 @@ The block is released as 2.3 (run 027, commit 4e7b7f2): one uninterrupted
 to 2.3 byte for byte (release 2.3's final DEF `e12a98ef...`) and ended with
 SIGNOFF PASS for `cht`, `cht_eco1`, `cht_eco2` and `cht_eco3` and every own
 check passing, and `signoff run signoff/cht_eco3.toml --release` passed after
-it ([runs/027_release.rst](runs/027_release.rst)). The figures below are
+it ([runs/027_release.rst](runs/027_release.rst)); run 028 repeated both
+on another machine with the same files and figures
+([runs/028_repeat.rst](runs/028_repeat.rst)). The figures below are
 release 2.3's, from run 026's sign-off and checks, which run 027 gave again
 to the last digit given there, with release 2.2's where they differ;
 releases 2.2, 2.1 and 2.0 are signed off from this checkout by
