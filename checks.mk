@@ -65,23 +65,22 @@ xcheck:
 # ------------------------------------------------------------------------------
 # Bench runs beside the sign-off bench's twelve
 # ------------------------------------------------------------------------------
-# The same runs, seeds and plusargs as the [[extra_bench]] of signoff/cht.toml.
-# Every run is made, then each is judged, so one failure shows all verdicts.
-EXTRA_DIR        ?= $(CHECKS_DIR)/sim_extra
-EXTRA_TESTS      := commit_edge block_gaps reset_sweep keep_margin zero_step
+# The runs, seeds and plusargs of the [[extra_bench]] of signoff/cht.toml, read
+# from it. Every run is made, then each is judged, so one failure shows all
+# verdicts.
+EXTRA_DIR         ?= $(CHECKS_DIR)/sim_extra
 EXTRA_COMMON_ARGS ?=
-EXTRA_SEED_commit_edge := 6
-EXTRA_SEED_block_gaps  := 7
-EXTRA_SEED_reset_sweep := 8
-EXTRA_SEED_keep_margin := 9
-EXTRA_SEED_zero_step   := 10
-EXTRA_ARGS_block_gaps  := +random_stalls
+EXTRA_RUNS        := $(shell python3 scripts/extra_runs.py signoff/cht.toml)
+extra_test = $(word 1,$(subst :, ,$1))
+extra_seed = $(word 2,$(subst :, ,$1))
+extra_args = $(wordlist 3,99,$(subst :, ,$1))
 
 sim-extra:
+	@test -n "$(EXTRA_RUNS)" || { echo "sim-extra: no runs read from signoff/cht.toml"; exit 1; }
 	mkdir -p $(EXTRA_DIR)
-	$(foreach test,$(EXTRA_TESTS),$(call bench_simulate,cht_tb,$(SIM_FILES),+test=$(test) +seed=$(EXTRA_SEED_$(test)) $(EXTRA_ARGS_$(test)) $(EXTRA_COMMON_ARGS),$(EXTRA_DIR)/$(test).log,$(EXTRA_SEED_$(test)));)
+	$(foreach run,$(EXTRA_RUNS),$(call bench_simulate,cht_tb,$(SIM_FILES),+test=$(call extra_test,$(run)) +seed=$(call extra_seed,$(run)) $(call extra_args,$(run)) $(EXTRA_COMMON_ARGS),$(EXTRA_DIR)/$(call extra_test,$(run)).log,$(call extra_seed,$(run)));)
 	@status=0; \
-	$(foreach test,$(EXTRA_TESTS),$(call bench_verdict,$(EXTRA_DIR)/$(test).log);) \
+	$(foreach run,$(EXTRA_RUNS),$(call bench_verdict,$(EXTRA_DIR)/$(call extra_test,$(run)).log);) \
 	exit $$status
 
 # ------------------------------------------------------------------------------

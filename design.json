@@ -62,8 +62,8 @@
       "+test=reset_in_stall",
       "+test=cfg_reset +seed=4",
       "+test=commit +seed=5",
-      "+test=lambda_static",
-      "+test=two_path",
+      "+test=phase_error +seed=11",
+      "+test=refusal +seed=20",
       "+test=saturation",
       "+test=lag_sweep"
     ]

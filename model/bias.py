@@ -34,12 +34,33 @@ def settle_length(lam):
     return int(12 / (1 - lam))
 
 
-def run(lam, drift_step, magnitude, seed):
+def measured_step(rng, drift_degrees, number, start):
+    """The step that the phase unit measures in block number: the vectoring angle of
+    C conj(RV), with RV and C the 17-bit correlation peaks of two windows one block
+    apart, on a channel that turns by drift_degrees a block."""
+    amplitude = rng.uniform(8000, 60000)
+    before = cmath.rect(amplitude, start + math.radians(drift_degrees) * number)
+    after = before * cmath.exp(1j * math.radians(drift_degrees))
+    rvr, rvi = int(round(before.real)), int(round(before.imag))
+    cr, ci = int(round(after.real)), int(round(after.imag))
+    return arith.vectoring(cr * rvr + ci * rvi, ci * rvr - cr * rvi)
+
+
+def run(lam, drift, magnitude, seed, exact_steps=False):
+    """drift is the channel's turn a block in degrees."""
     rng = random.Random(seed)
     lam_reg = int(math.floor(lam * 65536 + 0.5))
     lam_inv = int(math.floor(65536 / lam + 0.5))
     truth = [[cmath.rect(magnitude, rng.uniform(-math.pi, math.pi)) for _ in range(2)] for _ in range(2)]
-    turn = cmath.exp(2j * math.pi * drift_step / FULL_TURN)
+    drift_step = int(round(drift / 360 * FULL_TURN))
+    if exact_steps:
+        turn = cmath.exp(2j * math.pi * drift_step / FULL_TURN)
+    else:
+        turn = cmath.exp(1j * math.radians(drift))
+    # The measured steps draw from their own generator, so the channel and decisions
+    # are those of the exact-step and static runs
+    step_rng = random.Random(seed + 1000)
+    start = step_rng.uniform(-math.pi, math.pi)
     pending = 0
     excess = 0
     carry = arith.NO_CARRY
@@ -57,7 +78,13 @@ def run(lam, drift_step, magnitude, seed):
             value = sum(truth[r][s] * rotation * complex(*d[s]) / 2048 for s in range(2))
             y.append((arith.sat(int(math.floor(value.real * 2048 + 0.5)), 12),
                       arith.sat(int(math.floor(value.imag * 2048 + 0.5)), 12)))
-        alpha = (pending + drift_step) & arith.ANGLE_MASK
+        if drift == 0:
+            step = 0
+        elif exact_steps:
+            step = drift_step
+        else:
+            step = measured_step(step_rng, drift, number, start)
+        alpha = (pending + step) & arith.ANGLE_MASK
         phasor, phasor_excess, applied = arith.convert(alpha, excess)
         excess = arith.next_excess(excess, phasor_excess)
         pending = (alpha - applied) & arith.ANGLE_MASK
@@ -82,10 +109,10 @@ def drop_carry():
 
 
 def job(arguments):
-    lam, step, magnitude, seed, without_carry = arguments
+    lam, drift, magnitude, seed, without_carry, exact_steps = arguments
     if without_carry:
         drop_carry()
-    return run(lam, step, magnitude, seed)
+    return run(lam, drift, magnitude, seed, exact_steps)
 
 
 def main():
@@ -94,19 +121,24 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="processes")
     parser.add_argument("--no-carry", action="store_true",
                         help="comparison: rotations without the carry of their remainder")
+    parser.add_argument("--exact-steps", action="store_true",
+                        help="comparison: each step is the drift rounded to 20 bits, not measured by the CORDIC")
+    parser.add_argument("--lambdas", help="comma-separated subset of the lambdas")
     arguments = parser.parse_args()
 
     seeds = (1,) if arguments.quick else (1, 2, 3)
     magnitudes = (0.5,) if arguments.quick else (0.25, 0.5)
-    steps = [int(round(drift / 360 * FULL_TURN)) for drift in DRIFT_DEGREES]
-    work = [(lam, step, magnitude, seed, arguments.no_carry) for lam in LAMBDAS for step in steps
+    steps = list(DRIFT_DEGREES)
+    lambdas = [float(value) for value in arguments.lambdas.split(",")] if arguments.lambdas else LAMBDAS
+    work = [(lam, step, magnitude, seed, arguments.no_carry, arguments.exact_steps) for lam in lambdas
+            for step in steps
             for magnitude in magnitudes for seed in seeds]
     with multiprocessing.Pool(arguments.jobs, maxtasksperchild=1) as pool:
         results = {entry[:4]: result for entry, result in zip(work, pool.map(job, work))}
 
     print("%-8s%10s%10s%10s%12s" % ("lambda", "static", "step", "step -", "step phase"))
     print("%-8s%10s%10s%10s%12s" % ("", "bias %", "bias %", "static pp", "error deg"))
-    for lam in LAMBDAS:
+    for lam in lambdas:
         static = max((results[(lam, 0, m, s)][0] for m in magnitudes for s in seeds), key=abs)
         drift = max((results[(lam, step, m, s)][0] for step in steps[1:] for m in magnitudes for s in seeds),
                     key=abs)

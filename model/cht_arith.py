@@ -41,7 +41,16 @@ SEED = [((1 << 24) + (129 + 2 * index)) // (2 * (129 + 2 * index)) for index in 
 ANGLE_BITS = 20
 ANGLE_MASK = (1 << ANGLE_BITS) - 1
 CORDIC_ANGLES = [131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20]
+# The CORDIC's angle accumulator carries four guard bits below the 20-bit angle:
+# round(atan(2^-i) 2^24 / 2 pi) for i = 0 to 19. The shared CORDIC runs the
+# first 14 in both modes; the vectoring mode's fine stage runs the last 6.
+ANGLE_GUARD_BITS = 4
+CORDIC_FINE_ANGLES = [2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430, 5215,
+                      2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5]
+CORDIC_MAIN_ITERATIONS = 14
 CORDIC_GAIN_START = 159188
+# Rotation start vector with the four guard bits, round(K 2^22) in Q2.22
+CORDIC_GAIN_START_FINE = 2547003
 EXCESS_BITS = 14
 
 GOLAY_A = 0xB8B7B8484748B848
@@ -248,21 +257,36 @@ def peak_lag(correlations):
 # ----------------------------------------------------------------------------
 
 def vectoring(zr, zi):
-    """Angle of z (20-bit, 2^20 = full turn)."""
+    """Angle of z (20-bit, 2^20 = full turn), measured to 24 bits and rounded.
+
+    The shared CORDIC turns (x, y) in 14 iterations with a 24-bit angle; the
+    fine stage then takes 6 more with x held, which changes x by less than
+    2^-27 of itself, and the angle is rounded to 20 bits.
+    """
+    guard = ANGLE_GUARD_BITS
     x, y, z = zr, zi, 0
     if x < 0:
         if y >= 0:
-            x, y, z = y, -x, 1 << 18
+            x, y, z = y, -x, 1 << (18 + guard)
         else:
-            x, y, z = -y, x, -(1 << 18)
-    for i, angle in enumerate(CORDIC_ANGLES):
+            x, y, z = -y, x, -(1 << (18 + guard))
+    for i in range(CORDIC_MAIN_ITERATIONS):
+        angle = CORDIC_FINE_ANGLES[i]
         if y >= 0:
             x, y = x + (y >> i), y - (x >> i)
             z += angle
         else:
             x, y = x - (y >> i), y + (x >> i)
             z -= angle
-    return z & ANGLE_MASK
+    for i in range(CORDIC_MAIN_ITERATIONS, len(CORDIC_FINE_ANGLES)):
+        angle = CORDIC_FINE_ANGLES[i]
+        if y >= 0:
+            y = y - (x >> i)
+            z += angle
+        else:
+            y = y + (x >> i)
+            z -= angle
+    return rnd(z, guard) & ANGLE_MASK
 
 
 def next_excess(excess, step):
@@ -282,8 +306,10 @@ def convert(alpha, target):
     flip = angle >= (1 << 18) or angle < -(1 << 18)
     if flip:
         angle = to_signed(angle - (1 << 19), ANGLE_BITS)
-    x, y, z = CORDIC_GAIN_START, 0, angle
-    for i, step in enumerate(CORDIC_ANGLES):
+    guard = ANGLE_GUARD_BITS
+    x, y, z = CORDIC_GAIN_START_FINE, 0, angle << guard
+    for i in range(CORDIC_MAIN_ITERATIONS):
+        step = CORDIC_FINE_ANGLES[i]
         if z >= 0:
             x, y = x - (y >> i), y + (x >> i)
             z -= step
@@ -292,7 +318,7 @@ def convert(alpha, target):
             z += step
     if flip:
         x, y = -x, -y
-    c0, s0 = rnd(x, 8), rnd(y, 8)
+    c0, s0 = rnd(x, 8 + guard), rnd(y, 8 + guard)
     best = None
     for c, s in ((c0, s0), (c0 - 1, s0), (c0 + 1, s0), (c0, s0 - 1), (c0, s0 + 1)):
         excess = c * c + s * s - (1 << 20)
@@ -300,5 +326,5 @@ def convert(alpha, target):
             best = (c, s, excess)
     c, s, excess = best
     miss = x * s - y * c
-    applied = (alpha - z + rnd(163 * miss, 18)) & ANGLE_MASK
+    applied = rnd((alpha << guard) - z + rnd(163 * miss, 18), guard) & ANGLE_MASK
     return (c, s), sat(excess, EXCESS_BITS), applied

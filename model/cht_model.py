@@ -19,6 +19,11 @@ class Timing:
     ready_offset: int = 129    # reset line to the first line the core takes
 
 
+# Hold count loaded at a flip of the refusal toggle, so flips are at least 32 enabled
+# cycles apart (cht Channel Tracker Interface, section 6.3)
+HANDOVER_HOLD = 31
+
+
 # ----------------------------------------------------------------------------
 # Port words
 # ----------------------------------------------------------------------------
@@ -95,6 +100,12 @@ class PhasorBeat:
 
 
 @dataclass
+class Flip:
+    line: int
+    refused: list
+
+
+@dataclass
 class Config:
     lam: int = arith.LAMBDA_DEFAULT
     lam_inv: int = arith.LAMBDA_INV_DEFAULT
@@ -115,11 +126,51 @@ class Window:
 
 
 # ----------------------------------------------------------------------------
+# Hand-over of refused decision blocks
+# ----------------------------------------------------------------------------
+
+class Handover:
+    """Request bit, hold count and toggle of the core, stepped once per enabled cycle
+    (cht Channel Tracker Interface, section 6.3). A refused block sets the request, and
+    a request standing at the start of a cycle with the hold count at 0 flips the toggle
+    at the end of that cycle, taking the refused blocks of the cycles before it."""
+
+    def __init__(self):
+        self.flips = []
+        self.dropped = []
+        self.waiting = []
+        self.reset()
+
+    def reset(self):
+        # A request pending at a core reset is dropped with the blocks that it holds
+        self.dropped += self.waiting
+        self.waiting = []
+        self.request = False
+        self.hold = 0
+        self.toggle = 0
+
+    def step(self, line, refused):
+        if self.request and self.hold == 0:
+            self.toggle ^= 1
+            self.flips.append(Flip(line, self.waiting))
+            self.waiting = []
+            self.hold = HANDOVER_HOLD
+            self.request = refused
+        else:
+            self.request = self.request or refused
+            self.hold = max(self.hold - 1, 0)
+        if refused:
+            self.waiting.append(line)
+
+
+# ----------------------------------------------------------------------------
 # Block model
 # ----------------------------------------------------------------------------
 
 class Cht:
     def __init__(self, tracked_bins=64, timing=None, trace=None):
+        if tracked_bins not in (32, 64):
+            raise ValueError("tracked bins G = %d: the design is built at G = 32 or 64 only" % tracked_bins)
         self.tracked_bins = tracked_bins
         self.spacing = 512 // tracked_bins
         self.timing = timing or Timing()
@@ -129,8 +180,10 @@ class Cht:
         self.lost_mat_beats = []
         self.lost_phasor_beats = []
         self.commit_copies = []
+        self.refused_blocks = []
         self.decision_blocks = 0
         self.hold_request = None
+        self.handover = Handover()
         self.line = 0
         self.previous_guard_valid = 0
         self.core_reset()
@@ -147,6 +200,7 @@ class Cht:
                              if beat.line + self.timing.phasor_latency < self.line]
 
         self.ready_line = self.line + self.timing.ready_offset
+        self.handover.reset()
         self.active = Config()
         self.hold_request = None
         self.h = [[[(0, 0), (0, 0)], [(0, 0), (0, 0)]] for _ in range(128)]
@@ -173,6 +227,7 @@ class Cht:
         self.last_bin_parity = None
         self.decision_seen = [False, False]
         self.decision_blocks = 0
+        self.last_pair255_line = None
 
     def request_commit(self, config):
         self.hold_request = Config(config.lam, config.lam_inv, config.tau)
@@ -207,6 +262,7 @@ class Cht:
         if not self.ready():
             if self.hold_request is not None:
                 self.copy_configuration()
+            self.handover.step(self.line, False)
             self.previous_guard_valid = line.guard_valid
             self.line += 1
             return
@@ -223,10 +279,12 @@ class Cht:
 
         # Decisions read the bank flags and offsets as they were before this cycle's bin beat,
         # and a window ending in this cycle sees a bin block started in it
+        refused_before = len(self.refused_blocks)
         self.decision_beat(line)
         self.bin_beat(line)
         self.guard_beat(line, tau)
         self.phase_snapshot()
+        self.handover.step(self.line, len(self.refused_blocks) > refused_before)
 
         self.previous_guard_valid = line.guard_valid
         self.line += 1
@@ -263,10 +321,19 @@ class Cht:
 
     # decisions
 
+    def too_early(self):
+        """A decision pair 0 beat in this line is refused: an enabled decision block is still
+        in progress, or fewer than L enabled cycles have passed since the end of the last
+        enabled decision block, its pair 255 beat or the refused pair 0 beat that cut it short
+        (cht Channel Tracker Interface, section 5.2)."""
+        if self.decision is not None and self.decision["enabled"]:
+            return True
+        return self.last_pair255_line is not None and self.line - self.last_pair255_line < self.spacing // 2
+
     def decision_starts(self, line):
         if not (line.dec_valid and (line.dec_index & 0xFF) == 0):
             return False
-        return self.bank_flag[line.dec_index >> 8]
+        return self.bank_flag[line.dec_index >> 8] and not self.too_early()
 
     def decision_beat(self, line):
         if not line.dec_valid:
@@ -275,6 +342,13 @@ class Cht:
         pair = line.dec_index & 0xFF
         if pair == 0:
             enabled = self.bank_flag[parity]
+            if self.too_early():
+                # Refused: the block is ignored to its end, and the event is counted. An
+                # enabled block in progress ends here, and the next gap counts from here.
+                if self.decision is not None and self.decision["enabled"]:
+                    self.last_pair255_line = self.line
+                enabled = False
+                self.refused_blocks.append(self.line)
             self.decision = dict(parity=parity, offset=self.bank_offset[parity], enabled=enabled,
                                  lam=self.active.lam, lam_inv=self.active.lam_inv, phasors=None)
             self.decision_seen[parity] = True
@@ -288,6 +362,8 @@ class Cht:
         self.next_dec_pair = pair + 1
         if pair == 255:
             self.decision = None
+            if block["enabled"]:
+                self.last_pair255_line = self.line
         if not block["enabled"]:
             return
 

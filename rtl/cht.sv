@@ -40,7 +40,14 @@ module cht #(
   output logic [15:0]  scan_out
 );
 
-  localparam int SPACING_BITS = (TRACKED_BINS == 128) ? 2 : (TRACKED_BINS == 64) ? 3 : 4;
+  localparam int SPACING_BITS = (TRACKED_BINS == 64) ? 3 : 4;
+
+  // The shared update schedule needs a slot of at least four cycles and the
+  // ingress decodes the spacings of G = 32 and 64 only (specification,
+  // section 1), so elaboration stops at any other G.
+  if (TRACKED_BINS != 32 && TRACKED_BINS != 64) begin : g_tracked_bins_check
+    $fatal(1, "cht: TRACKED_BINS = %0d is not supported; build at 32 or 64", TRACKED_BINS);
+  end
 
   // ==========================================================================
   // Resets
@@ -84,6 +91,7 @@ module cht #(
   logic                    bin_block_started;
   logic                    bin_block_parity;
   logic                    dec_busy;
+  logic                    refuse_toggle;
   logic                    window_busy;
   logic                    commit_request;
   logic [15:0]             hold_lambda;
@@ -167,6 +175,7 @@ module cht #(
     .guard_data      (guard_data),
     .bin_block_start (bin_block_start),
     .dec_busy        (dec_busy),
+    .refuse_toggle   (refuse_toggle),
     .bb_we           (bb_we),
     .bb_bank         (bb_bank),
     .bb_addr         (bb_addr),
@@ -344,7 +353,8 @@ module cht #(
     .snapshot_blocks (snapshot_blocks),
     .snapshot_lambda (snapshot_lambda),
     .snapshot_tau    (snapshot_tau),
-    .snapshot_echo   (snapshot_echo)
+    .snapshot_echo   (snapshot_echo),
+    .refuse_toggle   (refuse_toggle)
   );
 
   // ==========================================================================

@@ -16,34 +16,37 @@ module cht_cordic (
   input  logic [19:0]         load_angle,
   output logic signed [33:0]  result_x,
   output logic signed [33:0]  result_y,
-  output logic [19:0]         result_angle
+  output logic [23:0]         result_angle
 );
 
-  // Rotation start vector, round(K 2^18)
-  localparam logic signed [33:0] ROTATION_START = 34'sd159188;
+  // Rotation start vector, round(K 2^22): twelve fraction bits below the phasor's
+  // rounding point
+  localparam logic signed [33:0] ROTATION_START = 34'sd2547003;
 
   // ----------------------------------------------------------------------------
   // Arctangent table
   // ----------------------------------------------------------------------------
 
-  logic [19:0] arctangent;
+  // round(atan(2^-i) 2^24 / 2 pi): the angle carries four guard bits below the
+  // 20-bit angle in both modes
+  logic [23:0] arctangent;
 
   always_comb begin
     case (iteration)
-      4'd0:    arctangent = 20'd131072;
-      4'd1:    arctangent = 20'd77376;
-      4'd2:    arctangent = 20'd40884;
-      4'd3:    arctangent = 20'd20753;
-      4'd4:    arctangent = 20'd10417;
-      4'd5:    arctangent = 20'd5213;
-      4'd6:    arctangent = 20'd2607;
-      4'd7:    arctangent = 20'd1304;
-      4'd8:    arctangent = 20'd652;
-      4'd9:    arctangent = 20'd326;
-      4'd10:   arctangent = 20'd163;
-      4'd11:   arctangent = 20'd81;
-      4'd12:   arctangent = 20'd41;
-      default: arctangent = 20'd20;
+      4'd0:    arctangent = 24'd2097152;
+      4'd1:    arctangent = 24'd1238021;
+      4'd2:    arctangent = 24'd654136;
+      4'd3:    arctangent = 24'd332050;
+      4'd4:    arctangent = 24'd166669;
+      4'd5:    arctangent = 24'd83416;
+      4'd6:    arctangent = 24'd41718;
+      4'd7:    arctangent = 24'd20860;
+      4'd8:    arctangent = 24'd10430;
+      4'd9:    arctangent = 24'd5215;
+      4'd10:   arctangent = 24'd2608;
+      4'd11:   arctangent = 24'd1304;
+      4'd12:   arctangent = 24'd652;
+      default: arctangent = 24'd326;
     endcase
   end
 
@@ -53,7 +56,7 @@ module cht_cordic (
 
   logic signed [33:0] start_x;
   logic signed [33:0] start_y;
-  logic [19:0]        start_angle;
+  logic [23:0]        start_angle;
   logic               start_flip;
 
   // Rotation folds angles beyond a quarter turn by a half turn and negates the result.
@@ -63,19 +66,19 @@ module cht_cordic (
       start_flip  = load_angle[19] ^ load_angle[18];
       start_x     = ROTATION_START;
       start_y     = 34'sd0;
-      start_angle = {load_angle[19] ^ start_flip, load_angle[18:0]};
+      start_angle = {load_angle[19] ^ start_flip, load_angle[18:0], 4'd0};
     end else if (!load_x[33]) begin
       start_x     = load_x;
       start_y     = load_y;
-      start_angle = 20'h00000;
+      start_angle = 24'h000000;
     end else if (!load_y[33]) begin
       start_x     = load_y;
       start_y     = -load_x;
-      start_angle = 20'h40000;
+      start_angle = 24'h400000;
     end else begin
       start_x     = -load_y;
       start_y     = load_x;
-      start_angle = 20'hc0000;
+      start_angle = 24'hc00000;
     end
   end
 
@@ -86,7 +89,7 @@ module cht_cordic (
   logic               cordic_clk;
   logic signed [33:0] x_q;
   logic signed [33:0] y_q;
-  logic [19:0]        angle_q;
+  logic [23:0]        angle_q;
   logic               rotate_q;
   logic               flip_q;
   logic signed [33:0] x_shifted;
@@ -97,7 +100,7 @@ module cht_cordic (
   assign y_shifted = y_q >>> iteration;
 
   // Turning up adds x to y and takes the table angle off the residual.
-  assign turn_up = rotate_q ? ~angle_q[19] : y_q[33];
+  assign turn_up = rotate_q ? ~angle_q[23] : y_q[33];
 
   cht_clock_gate u_cordic_gate (
     .clk         (clk),

@@ -24,6 +24,7 @@ module cht_ingress #(
 
   output logic                    bin_block_start,
   output logic                    dec_busy,
+  output logic                    refuse_toggle,
 
   output logic                    bb_we,
   output logic                    bb_bank,
@@ -180,6 +181,8 @@ module cht_ingress #(
   logic                    dec_parity;
   logic                    dec_taken;
   logic                    dec_first;
+  logic                    dec_early;
+  logic                    dec_refused;
   logic                    dec_start;
   logic                    dec_live;
   logic                    dec_tracked;
@@ -192,20 +195,80 @@ module cht_ingress #(
   assign dec_parity     = dec_index_q[8];
   assign dec_taken      = en & dec_valid_q;
   assign dec_first      = dec_taken & core_ready & (dec_pair == 8'd0);
-  assign dec_start      = dec_first & bank_full[dec_parity];
-  assign dec_live       = dec_start | (dec_taken & dec_active);
+  assign dec_refused    = dec_first & dec_early;
+  assign dec_start      = dec_first & bank_full[dec_parity] & ~dec_early;
+  assign dec_live       = dec_start | (dec_taken & dec_active & ~dec_first);
   assign dec_offset_now = dec_start ? bank_offset[dec_parity] : dec_offset;
   assign dec_tracked    = dec_live & (dec_pair[SPACING_BITS-2:0] == dec_offset_now[SPACING_BITS-1:1]);
   assign dec_busy       = dec_active;
 
-  // A block on a bank without a whole block of bins is ignored to its end
+  // Gap guard: enabled cycles since the end of the last enabled block, its pair
+  // 255 beat or the pair 0 beat that cut it short, held at L. A pair 0 beat with
+  // a gap under L, or while an enabled block is in progress, is refused: its
+  // block is ignored to its end, and the block in progress ends there. A core
+  // reset leaves no block to judge against.
+  localparam int GAP_BITS = SPACING_BITS;
+  localparam logic [GAP_BITS-1:0] SLOT_CYCLES = GAP_BITS'(1 << (SPACING_BITS - 1));
+
+  logic [GAP_BITS-1:0] dec_gap;
+
+  assign dec_early = dec_active | (dec_gap < SLOT_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      dec_gap <= SLOT_CYCLES;
+    end else if (en) begin
+      if (dec_taken & dec_active & ((dec_pair == 8'd255) | dec_first)) begin
+        dec_gap <= GAP_BITS'(1);
+      end else if (dec_gap != SLOT_CYCLES) begin
+        dec_gap <= dec_gap + 1'b1;
+      end
+    end
+  end
+
+  // Refusal hand-over: a refused block sets a request, and the toggle that the
+  // register side counts flips for the request at most once in 32
+  // (2^HOLD_BITS) enabled cycles, so that the register side sees each flip
+  // apart. A flip takes the request set by every refused block before its own
+  // cycle; a refused block in the cycle of a flip sets the request again. The
+  // hold count loads 31 at a flip and counts down to 0, where the next flip
+  // may come.
+  localparam int HOLD_BITS = 5;
+  localparam logic [HOLD_BITS-1:0] HOLD_LAST = HOLD_BITS'((1 << HOLD_BITS) - 1);
+
+  logic                 refuse_request;
+  logic [HOLD_BITS-1:0] refuse_hold;
+  logic                 refuse_busy;
+  logic                 refuse_flip;
+
+  assign refuse_busy = (refuse_hold != '0);
+  assign refuse_flip = en & refuse_request & ~refuse_busy;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      refuse_toggle  <= 1'b0;
+      refuse_request <= 1'b0;
+      refuse_hold    <= '0;
+    end else if (en) begin
+      refuse_request <= dec_refused | (refuse_request & refuse_busy);
+      if (refuse_flip) begin
+        refuse_toggle <= ~refuse_toggle;
+        refuse_hold   <= HOLD_LAST;
+      end else if (refuse_busy) begin
+        refuse_hold   <= refuse_hold - 1'b1;
+      end
+    end
+  end
+
+  // A block on a bank without a whole block of bins is ignored to its end, and
+  // so is a refused block
   always_ff @(posedge clk) begin
     if (core_rst) begin
       dec_active <= 1'b0;
       dec_offset <= '0;
     end else if (dec_taken) begin
       if (dec_first) begin
-        dec_active <= bank_full[dec_parity];
+        dec_active <= bank_full[dec_parity] & ~dec_early;
         dec_offset <= bank_offset[dec_parity];
       end else if (dec_pair == 8'd255) begin
         dec_active <= 1'b0;

@@ -140,6 +140,8 @@ module cht_phase (
   logic       cordic_load;
   logic       cordic_iterate;
   logic       step_capture;
+  logic       fine_iterate;
+  logic       fine_write;
   logic       round_stage;
   logic       cost_stage;
   logic       select_stage;
@@ -164,6 +166,8 @@ module cht_phase (
   assign cordic_load          = processing & (slot <= 4'd11) & (position == 4'd14);
   assign cordic_iterate       = processing & (slot >= 4'd1) & (slot <= 4'd12) & (position <= 4'd13);
   assign step_capture         = processing & (slot >= 4'd1) & (slot <= 4'd4) & (position == 4'd14);
+  assign fine_iterate         = processing & (slot >= 4'd2) & (slot <= 4'd5) & (position <= 4'd5);
+  assign fine_write           = processing & (slot >= 4'd2) & (slot <= 4'd5) & (position == 4'd6);
   assign round_stage          = processing & (slot >= 4'd5) & (slot <= 4'd12) & (position == 4'd14);
   assign cost_stage           = processing & (slot >= 4'd6) & (position == 4'd6);
   assign select_stage         = processing & (slot >= 4'd6) & (position == 4'd7);
@@ -367,23 +371,23 @@ module cht_phase (
   logic signed [33:0] product;
   logic signed [33:0] product_r;
   logic signed [33:0] product_i;
-  logic signed [20:0] point_x;
-  logic signed [20:0] point_y;
+  logic signed [24:0] point_x;
+  logic signed [24:0] point_y;
   logic signed [11:0] corner_c;
   logic signed [11:0] corner_s;
-  logic signed [8:0]  remainder_x;
-  logic signed [8:0]  remainder_y;
+  logic signed [12:0] remainder_x;
+  logic signed [12:0] remainder_y;
 
-  // The rounded point and the remainders 256 c0 - x and 256 s0 - y
-  logic [20:0] point_x_half;
-  logic [20:0] point_y_half;
+  // The rounded point and the remainders 4096 c0 - x and 4096 s0 - y
+  logic [24:0] point_x_half;
+  logic [24:0] point_y_half;
 
-  assign point_x_half = 21'(point_x) + 21'd128;
-  assign point_y_half = 21'(point_y) + 21'd128;
-  assign corner_c     = 12'(signed'(point_x_half) >>> 8);
-  assign corner_s     = 12'(signed'(point_y_half) >>> 8);
-  assign remainder_x  = 9'sd128 - 9'(signed'({1'b0, point_x_half[7:0]}));
-  assign remainder_y  = 9'sd128 - 9'(signed'({1'b0, point_y_half[7:0]}));
+  assign point_x_half = 25'(point_x) + 25'd2048;
+  assign point_y_half = 25'(point_y) + 25'd2048;
+  assign corner_c     = 12'(signed'(point_x_half) >>> 12);
+  assign corner_s     = 12'(signed'(point_y_half) >>> 12);
+  assign remainder_x  = 13'sd2048 - 13'(signed'({1'b0, point_x_half[11:0]}));
+  assign remainder_y  = 13'sd2048 - 13'(signed'({1'b0, point_y_half[11:0]}));
 
   always_comb begin
     if (product_issue) begin
@@ -587,12 +591,12 @@ module cht_phase (
   logic [13:0]        rotation_target;
   logic signed [33:0] cordic_x;
   logic signed [33:0] cordic_y;
-  logic [19:0]        cordic_angle;
+  logic [23:0]        cordic_angle;
   logic [19:0]        job_angle;
   logic [13:0]        job_target;
   logic               job_zero;
   logic [19:0]        point_angle;
-  logic [19:0]        point_residual;
+  logic [23:0]        point_residual;
   logic [13:0]        point_target;
   logic               point_zero;
   logic               step_clk;
@@ -641,15 +645,66 @@ module cht_phase (
 
   cht_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      ((en & step_capture) | core_rst),
+    .enable      ((en & fine_write) | core_rst),
     .test_enable (scan_en),
     .gclk        (step_clk)
   );
 
+  // Fine stage of the vectoring mode: six more iterations with x held, in the
+  // first six cycles of the slot after the job, and the step rounded to 20 bits
+  // in the seventh. Step cs is first read two slots later, by conversion A.
+  localparam int FINE_SHIFT = 14;
+
+  logic               fine_clk;
+  logic [19:0]        fine_x;
+  logic signed [33:0] fine_y;
+  logic [23:0]        fine_angle;
+  logic [19:0]        fine_x_shifted;
+  logic [23:0]        fine_arctangent;
+  logic [23:0]        fine_rounded;
+
+  // x is positive after the vectoring job, so its shifts by 14 to 19 are those
+  // of its bits from 14 up
+  assign fine_x_shifted = fine_x >> position[2:0];
+
+  always_comb begin
+    case (position[2:0])
+      3'd0:    fine_arctangent = 24'd163;
+      3'd1:    fine_arctangent = 24'd81;
+      3'd2:    fine_arctangent = 24'd41;
+      3'd3:    fine_arctangent = 24'd20;
+      3'd4:    fine_arctangent = 24'd10;
+      default: fine_arctangent = 24'd5;
+    endcase
+  end
+
+  cht_clock_gate u_fine_gate (
+    .clk         (clk),
+    .enable      ((en & (step_capture | fine_iterate)) | core_rst),
+    .test_enable (scan_en),
+    .gclk        (fine_clk)
+  );
+
+  always_ff @(posedge fine_clk) begin
+    if (step_capture) begin
+      fine_x     <= 20'(cordic_x >>> FINE_SHIFT);
+      fine_y     <= cordic_y;
+      fine_angle <= cordic_angle;
+    end else if (fine_y[33]) begin
+      fine_y     <= fine_y + 34'(fine_x_shifted);
+      fine_angle <= fine_angle - fine_arctangent;
+    end else begin
+      fine_y     <= fine_y - 34'(fine_x_shifted);
+      fine_angle <= fine_angle + fine_arctangent;
+    end
+  end
+
+  assign fine_rounded = fine_angle + 24'd8;
+
   always_ff @(posedge step_clk) begin
     for (int cs = 0; cs < 4; cs++) begin
-      if (slot[1:0] == 2'(cs + 1)) begin
-        step[cs] <= cordic_angle;
+      if (slot[1:0] == 2'(cs + 2)) begin
+        step[cs] <= fine_rounded[23:4];
       end
     end
   end
@@ -663,8 +718,8 @@ module cht_phase (
 
   // The CORDIC output stays within 2^18 (1 + 2^-14), so 21 bits hold it.
   always_ff @(posedge round_clk) begin
-    point_x        <= 21'(cordic_x);
-    point_y        <= 21'(cordic_y);
+    point_x        <= 25'(cordic_x);
+    point_y        <= 25'(cordic_y);
     point_residual <= cordic_angle;
     point_angle    <= job_angle;
     point_target   <= job_target;
@@ -689,7 +744,7 @@ module cht_phase (
   logic signed [11:0] chosen_c;
   logic signed [11:0] chosen_s;
   logic [13:0]        chosen_excess;
-  logic signed [23:0] chosen_miss;
+  logic signed [27:0] chosen_miss;
 
   always_comb begin
     corner_excess[0] = 24'(product_r) - 24'sd1048576;
@@ -740,27 +795,27 @@ module cht_phase (
       3'd1: begin
         chosen_c    <= corner_c - 12'sd1;
         chosen_s    <= corner_s;
-        chosen_miss <= 24'(product_i) + 24'(point_y);
+        chosen_miss <= 28'(product_i) + 28'(point_y);
       end
       3'd2: begin
         chosen_c    <= corner_c + 12'sd1;
         chosen_s    <= corner_s;
-        chosen_miss <= 24'(product_i) - 24'(point_y);
+        chosen_miss <= 28'(product_i) - 28'(point_y);
       end
       3'd3: begin
         chosen_c    <= corner_c;
         chosen_s    <= corner_s - 12'sd1;
-        chosen_miss <= 24'(product_i) - 24'(point_x);
+        chosen_miss <= 28'(product_i) - 28'(point_x);
       end
       3'd4: begin
         chosen_c    <= corner_c;
         chosen_s    <= corner_s + 12'sd1;
-        chosen_miss <= 24'(product_i) + 24'(point_x);
+        chosen_miss <= 28'(product_i) + 28'(point_x);
       end
       default: begin
         chosen_c    <= corner_c;
         chosen_s    <= corner_s;
-        chosen_miss <= 24'(product_i);
+        chosen_miss <= 28'(product_i);
       end
     endcase
   end
@@ -774,14 +829,17 @@ module cht_phase (
   logic [13:0]        candidate_excess  [8];
   logic [19:0]        candidate_applied [8];
   logic [2:0]         candidate_index;
-  logic signed [31:0] miss_scaled;
-  logic [19:0]        miss_angle;
+  logic signed [35:0] miss_scaled;
+  logic [23:0]        miss_angle;
+  logic [23:0]        applied_fine;
   logic               candidate_clk;
 
-  // 163 / 2^18 turns the miss into 2^-20 turns
-  assign miss_scaled     = (32'(chosen_miss) <<< 7) + (32'(chosen_miss) <<< 5) + (32'(chosen_miss) <<< 1)
-                         + 32'(chosen_miss) + 32'sd131072;
-  assign miss_angle      = 20'(miss_scaled >>> 18);
+  // 163 / 2^18 turns the miss into 2^-24 turns, and the applied angle is rounded
+  // once to 20 bits
+  assign miss_scaled     = (36'(chosen_miss) <<< 7) + (36'(chosen_miss) <<< 5) + (36'(chosen_miss) <<< 1)
+                         + 36'(chosen_miss) + 36'sd131072;
+  assign miss_angle      = 24'(miss_scaled >>> 18);
+  assign applied_fine    = {point_angle, 4'd0} - point_residual + miss_angle + 24'd8;
   assign candidate_index = 3'(slot - 4'd6);
 
   cht_clock_gate u_candidate_gate (
@@ -801,7 +859,7 @@ module cht_phase (
         end else begin
           candidate[index]         <= {chosen_s, chosen_c};
           candidate_excess[index]  <= chosen_excess;
-          candidate_applied[index] <= point_angle - point_residual + miss_angle;
+          candidate_applied[index] <= applied_fine[23:4];
         end
       end
     end

@@ -28,7 +28,9 @@ module cht_regs (
   input  logic [15:0] snapshot_blocks,
   input  logic [15:0] snapshot_lambda,
   input  logic [5:0]  snapshot_tau,
-  output logic        snapshot_echo
+  output logic        snapshot_echo,
+
+  input  logic        refuse_toggle
 );
 
   localparam logic [7:0]  ADDR_ID         = 8'h00;
@@ -38,8 +40,10 @@ module cht_regs (
   localparam logic [7:0]  ADDR_COMMIT     = 8'h04;
   localparam logic [7:0]  ADDR_STATUS     = 8'h05;
   localparam logic [7:0]  ADDR_ACTIVE     = 8'h06;
+  localparam logic [7:0]  ADDR_REFUSED    = 8'h07;
 
-  localparam logic [31:0] ID_VALUE           = 32'h43485401;
+  // The low byte is the revision of the register map (interface, section 6.2)
+  localparam logic [31:0] ID_VALUE           = 32'h43485403;
   localparam logic [15:0] DEFAULT_LAMBDA     = 16'hFAE1;
   localparam logic [16:0] DEFAULT_LAMBDA_INV = 17'h10539;
   localparam logic [5:0]  DEFAULT_TAU        = 6'd0;
@@ -80,6 +84,15 @@ module cht_regs (
     .q     (toggle_seen)
   );
 
+  logic refuse_synced;
+
+  cht_sync u_refuse_sync (
+    .clk   (cfg_clk),
+    .rst_n (~cfg_rst),
+    .d     (refuse_toggle),
+    .q     (refuse_synced)
+  );
+
   // ==========================================================================
   // Request port
   // ==========================================================================
@@ -96,11 +109,15 @@ module cht_regs (
   logic [15:0] status_blocks;
   logic [15:0] active_lambda;
   logic [5:0]  active_tau;
+  logic        refused_flag;
+  logic [7:0]  refused_count;
+  logic        write_refused;
 
   // One acknowledge per request
   assign accept       = reg_req & ~served;
   assign write        = accept & reg_we;
   assign write_commit = write & (reg_addr == ADDR_COMMIT);
+  assign write_refused = write & (reg_addr == ADDR_REFUSED);
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -121,6 +138,7 @@ module cht_regs (
       ADDR_COMMIT:     read_value = {31'd0, pending};
       ADDR_STATUS:     read_value = {status_blocks, 14'd0, pending, ready};
       ADDR_ACTIVE:     read_value = {10'd0, active_tau, active_lambda};
+      ADDR_REFUSED:    read_value = {16'd0, refused_count, 7'd0, refused_flag};
       default:         read_value = 32'd0;
     endcase
   end
@@ -246,6 +264,53 @@ module cht_regs (
       status_blocks <= snapshot_blocks;
       active_lambda <= snapshot_lambda;
       active_tau    <= snapshot_tau;
+    end
+  end
+
+  // ==========================================================================
+  // Refused decision blocks
+  // ==========================================================================
+  // The core flips refuse_toggle for each refused block. One register after the
+  // synchronizer makes the toggle cross one cycle later than the reset notice,
+  // which a core reset raises in the same core cycle as it clears the toggle, so
+  // the reset's change is never counted. For four cycles after a configuration
+  // reset the register side follows the toggle without counting.
+  logic       refuse_level;
+  logic       refuse_seen;
+  logic [2:0] refuse_settle;
+  logic       refuse_event;
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      refuse_level  <= 1'b0;
+      refuse_seen   <= 1'b0;
+      refuse_settle <= 3'd0;
+    end else begin
+      refuse_level <= refuse_synced;
+      refuse_seen  <= refuse_level;
+      if (refuse_settle != 3'd4) begin
+        refuse_settle <= refuse_settle + 3'd1;
+      end
+    end
+  end
+
+  assign refuse_event = (refuse_level ^ refuse_seen) & ~notice_seen & (refuse_settle == 3'd4);
+
+  // A clearing write in the cycle of an event clears first, and the event counts
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      refused_flag  <= 1'b0;
+      refused_count <= 8'd0;
+    end else if (refuse_event) begin
+      refused_flag  <= 1'b1;
+      if (write_refused) begin
+        refused_count <= 8'd1;
+      end else if (refused_count != 8'd255) begin
+        refused_count <= refused_count + 8'd1;
+      end
+    end else if (write_refused) begin
+      refused_flag  <= 1'b0;
+      refused_count <= 8'd0;
     end
   end
 

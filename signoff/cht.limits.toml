@@ -107,10 +107,11 @@ figure = "latency_spread_cycles"
 value = "bench_max_latency_max_cycles - bench_min_latency_min_cycles"
 max = 0
 
-# Outline at 54% utilization of release 1.1: placed cells and taps of
-# 8,407 um2 with six SRAMs of 2,167 um2 (10,574 um2, 47.7% of the 22,173 um2
-# core) need a core of 19,582 um2 at 54%, and with 2.16 um margins a die of
-# about 20,810 um2. The goal leaves about 1% for whole rows and sites.
+# Outline at 54% utilization. Releases 2.0 to 2.3 place 10,568 um2 of cells,
+# taps and six SRAMs (53.80% of a 19,644 um2 core, die 20,874 um2). The speed
+# grade may place up to about 10% more (11,625 um2), which at 54% needs a core
+# of 21,528 um2 and, with 2.16 um margins, a die of about 22,820 um2. The goal
+# leaves about 1% for whole rows and sites; the same outline serves both grades.
 [[goal]]
 figure = "die_area_um2"
-max = 21000
+max = 23000

@@ -46,6 +46,11 @@ from   = ["u_regs.commit_request", "u_regs.snapshot_echo", "u_sequencer.commit_a
 reason = "four-phase commit request and acknowledge, reset notice, readiness and the snapshot toggle and echo, each through a two-flop cht_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.refuse_toggle"]
+reason = "the toggle of refused decision blocks, whose flips come at least 32 enabled cycles apart, through a two-flop cht_sync and one more register; the register side counts each change (interface, section 6.3)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.first", "u_core_reset.q"]
@@ -71,13 +76,19 @@ reason = "the snapshot is loaded before its toggle changes and held until the ec
 # Bench runs beside the twelve of design.json
 # ----------------------------------------------------------------------------
 # The same bench on cases of its own, for coverage and mutants; make sim-extra
-# runs them with the same seeds.
+# runs them with the same seeds and plusargs, read from this list.
 [[extra_bench]]
 top      = "cht_tb"
 files    = ["tb/cht_tb.sv"]
-plusargs = ["+test=commit_edge +seed=6", "+test=block_gaps +seed=7 +random_stalls",
-            "+test=reset_sweep +seed=8", "+test=keep_margin +seed=9",
-            "+test=zero_step +seed=10"]
+plusargs = ["+test=two_path", "+test=lambda_static", "+test=commit_edge +seed=6",
+            "+test=block_gaps +seed=7 +random_stalls", "+test=reset_sweep +seed=8",
+            "+test=keep_margin +seed=9", "+test=zero_step +seed=10", "+test=gap_short +seed=12 +random_stalls",
+            "+test=gap_one +seed=13 +random_stalls", "+test=gap_control +seed=14 +random_stalls",
+            "+test=refused_core_reset +seed=15", "+test=refused_cfg_reset +seed=16",
+            "+test=refused_clear +seed=17 +random_stalls", "+test=refused_saturation +seed=18",
+            "+test=refused_burst +seed=30", "+test=refused_burst_stalls +seed=31 +random_stalls",
+            "+test=refused_burst_core_reset +seed=32", "+test=refused_burst_cfg_reset +seed=33",
+            "+test=id_revision +seed=34"]
 
 # ----------------------------------------------------------------------------
 # Netlist structure
@@ -93,9 +104,8 @@ reason = "no register has a field above bit 16; writes ignore the upper bits"
 # Each command passes on the built design and fails once its build or patch has
 # planted the fault. The bad inputs stand in tests/cases/, and
 # tests/gen/plant_fault.py plants the others into a built file. A copy of a
-# project over 3 GB, as with ECO 1's build beside release 2.0's, leaves out
-# built files over 1 MB unless a fault needs them, so each fault names the
-# large files that its command reads.
+# project over 3 GB leaves out built files over 1 MB unless a fault needs them,
+# so each fault names the large files that its command reads.
 
 # Floorplan, utilization and scan targets (scripts/check_floorplan.py, whose
 # utilization figure comes from scripts/utilization.py)
