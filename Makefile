@@ -9,6 +9,11 @@ THREADS      := 8
 TRACKED_BINS ?= 64
 DESIGN       := cht
 
+# Core clock period of the functional constraints in ps: empty for the
+# specification's 880 MHz (1,136 ps), 1000 for a build of the 1,000 MHz grade
+CORE_PERIOD_PS ?=
+export CHT_CORE_PERIOD_PS := $(CORE_PERIOD_PS)
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -41,7 +46,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/func.sdc $(SYNTH_DIR)/shift.sdc
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TRACKED_BINS) $(SYNTHESIS_VERSION))
+	$(call stamp,$@,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TRACKED_BINS) $(SYNTHESIS_VERSION) period $(CORE_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	$(call synthesize,$(SYNTH_DIR),$(TRACKED_BINS),$(FUNC_SDC),$(RTL_FILES))
@@ -125,7 +130,7 @@ define layout_stage
 $(PNR_DIR)/$1/inputs.sha256: $3 FORCE
 	@test -f flow/$1.tcl || { echo "layout: flow/$1.tcl is not written yet"; exit 1; }
 	@python3 scripts/settings_digest.py flow/settings.tcl $(SECTIONS_$1) > /dev/null
-	$$(call stamp,$$@,$3 flow/$1.tcl $4 flow/libraries.tcl $(FUNC_SDC),$(THREADS) $$(LAYOUT_VERSION) settings $$(call settings_digest,$1))
+	$$(call stamp,$$@,$3 flow/$1.tcl $4 flow/libraries.tcl $(FUNC_SDC),$(THREADS) $$(LAYOUT_VERSION) period $(CORE_PERIOD_PS) settings $$(call settings_digest,$1))
 
 $2: $(PNR_DIR)/$1/inputs.sha256 $3
 	$$(call lay_out,$1,flow/$1.tcl,$(PNR_DIR)/$1)
@@ -172,6 +177,39 @@ equivalence: $(PLACED_DB) $(SYNTH_NETLIST)
 
 equivalence-final: $(FINAL_DB) $(SYNTH_NETLIST)
 	$(call equivalence_of,$<,$(EQUIVALENCE_DIR)/final)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the folded sources with release 2.3
+# ------------------------------------------------------------------------------
+# Release 2.3 (commit 4e7b7f2) built its RTL by applying ECO 1's and then ECO
+# 3's patches to release 2.0's sources. This rebuilds that patched RTL from the
+# commit (the checkout's history must hold it), synthesizes it with this
+# checkout's synthesis script and constraints, and proves the synthesis of the
+# sources here equal to it, register by register.
+RELEASE_23_COMMIT := 4e7b7f2
+RELEASE_23_DIR    := build/release_2.3
+RELEASE_23_RTL     = $(addprefix $(RELEASE_23_DIR)/src/,$(RTL_FILES))
+
+.PHONY: fold-equivalence
+$(RELEASE_23_DIR)/src/patches.txt:
+	rm -rf $(RELEASE_23_DIR)/src && mkdir -p $(RELEASE_23_DIR)/src
+	git cat-file -e $(RELEASE_23_COMMIT)^{commit} || { echo "fold-equivalence: commit $(RELEASE_23_COMMIT) is not in this checkout"; exit 1; }
+	git archive $(RELEASE_23_COMMIT) rtl eco design.json | tar -x -C $(RELEASE_23_DIR)/src
+	for patch in eco/rtl.patch eco/eco3/rtl.patch; do \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_23_DIR)/src -i $$patch > /dev/null \
+	    || { echo "fold-equivalence: $$patch does not apply"; exit 1; }; \
+	done
+	cd $(RELEASE_23_DIR)/src && sha256sum eco/rtl.patch eco/eco3/rtl.patch > patches.txt
+
+$(RELEASE_23_DIR)/synth/$(DESIGN).v: $(RELEASE_23_DIR)/src/patches.txt
+	mkdir -p $(RELEASE_23_DIR)/synth
+	$(call synthesize,$(RELEASE_23_DIR)/synth,$(TRACKED_BINS),$(FUNC_SDC),$(RELEASE_23_RTL))
+
+fold-equivalence: $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST)
+	@test -z "$(CORE_PERIOD_PS)" || { echo "fold-equivalence: compares the 880 MHz syntheses; leave CORE_PERIOD_PS empty"; exit 1; }
+	mkdir -p $(EQUIVALENCE_DIR)/fold
+	sha256sum $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST) | tee $(EQUIVALENCE_DIR)/fold/netlists.sha256
+	$(call check_netlist_equivalence,$(EQUIVALENCE_DIR)/fold,$(RELEASE_23_DIR)/synth/$(DESIGN).v,$(SYNTH_NETLIST))
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -116,3 +116,23 @@ CLOCK_SKEW_LOG ?= build/pnr/finish/finish.log
 
 clock-skew:
 	python3 scripts/check_clock_skew.py $(CLOCK_SKEW_LOG)
+
+# ------------------------------------------------------------------------------
+# Timing at the core period of the constraints, for the speed grade
+# ------------------------------------------------------------------------------
+# make grade-timing CORE_PERIOD_PS=1000 [GRADE_PNR_DIR=DIR] [GRADE_STAGE=STAGE]
+# times a saved stage of a layout folder (by default this build's final layout)
+# with the functional constraints at CORE_PERIOD_PS (scripts/grade_timing.tcl).
+# It reports and judges nothing: the figures are for the run records.
+GRADE_PNR_DIR ?= $(PNR_DIR)
+GRADE_STAGE   ?= final
+GRADE_DIR     ?= $(CHECKS_DIR)/grade_$(or $(CORE_PERIOD_PS),1136)_$(GRADE_STAGE)
+
+.PHONY: grade-timing
+grade-timing:
+	@test -f $(GRADE_PNR_DIR)/$(GRADE_STAGE)/$(DESIGN).odb || { echo "grade-timing: no $(GRADE_PNR_DIR)/$(GRADE_STAGE)/$(DESIGN).odb"; exit 1; }
+	mkdir -p $(GRADE_DIR)
+	CHT_PNR_DIR=$(GRADE_PNR_DIR) CHT_GRADE_PATHS=$(GRADE_DIR)/paths.rpt \
+	  $(call lay_out_check,scripts/grade_timing.tcl,$(GRADE_DIR)/grade_timing.log,$(GRADE_STAGE))
+	grep -E "^(grade_timing|stall_slack):" $(GRADE_DIR)/grade_timing.log
+	grep -q "^grade_timing: done" $(GRADE_DIR)/grade_timing.log

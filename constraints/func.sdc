@@ -6,7 +6,14 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-set core_period   1136
+# The core clock runs at 880 MHz (1,136 ps). A build of the 1,000 MHz speed
+# grade (specification, section 15) sets CHT_CORE_PERIOD_PS in the environment;
+# every other figure here is the same at both grades.
+if {[info exists ::env(CHT_CORE_PERIOD_PS)] && $::env(CHT_CORE_PERIOD_PS) ne ""} {
+    set core_period $::env(CHT_CORE_PERIOD_PS)
+} else {
+    set core_period 1136
+}
 set config_period 9090
 
 create_clock -name clk     -period $core_period   [get_ports clk]
