@@ -190,7 +190,7 @@ RELEASE_23_COMMIT := 4e7b7f2
 RELEASE_23_DIR    := build/release_2.3
 RELEASE_23_RTL     = $(addprefix $(RELEASE_23_DIR)/src/,$(RTL_FILES))
 
-.PHONY: fold-equivalence
+.PHONY: fold-equivalence fold-equivalence-job
 $(RELEASE_23_DIR)/src/patches.txt:
 	rm -rf $(RELEASE_23_DIR)/src && mkdir -p $(RELEASE_23_DIR)/src
 	git cat-file -e $(RELEASE_23_COMMIT)^{commit} || { echo "fold-equivalence: commit $(RELEASE_23_COMMIT) is not in this checkout"; exit 1; }
@@ -205,7 +205,12 @@ $(RELEASE_23_DIR)/synth/$(DESIGN).v: $(RELEASE_23_DIR)/src/patches.txt
 	mkdir -p $(RELEASE_23_DIR)/synth
 	$(call synthesize,$(RELEASE_23_DIR)/synth,$(TRACKED_BINS),$(FUNC_SDC),$(RELEASE_23_RTL))
 
-fold-equivalence: $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST)
+fold-equivalence:
+	@$(MAKE) --no-print-directory fold-equivalence-job \
+	  && echo "fold-equivalence: PASS, the synthesis is equal to release 2.3's" \
+	  || { echo "fold-equivalence: FAIL, the synthesis is not proven equal to release 2.3's"; exit 1; }
+
+fold-equivalence-job: $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST)
 	@test -z "$(CORE_PERIOD_PS)" || { echo "fold-equivalence: compares the 880 MHz syntheses; leave CORE_PERIOD_PS empty"; exit 1; }
 	mkdir -p $(EQUIVALENCE_DIR)/fold
 	sha256sum $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST) | tee $(EQUIVALENCE_DIR)/fold/netlists.sha256
@@ -237,6 +242,7 @@ checks: $(FINAL_DB)
 	$(MAKE) scan-sim SCAN_DATABASE=$(FINAL_DB) SCAN_DIR=build/checks/scan_final
 	$(MAKE) xcheck
 	$(MAKE) sim-extra
+	$(MAKE) g32
 
 # ------------------------------------------------------------------------------
 # Hand-off views

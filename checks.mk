@@ -136,3 +136,17 @@ grade-timing:
 	  $(call lay_out_check,scripts/grade_timing.tcl,$(GRADE_DIR)/grade_timing.log,$(GRADE_STAGE))
 	grep -E "^(grade_timing|stall_slack):" $(GRADE_DIR)/grade_timing.log
 	grep -q "^grade_timing: done" $(GRADE_DIR)/grade_timing.log
+
+# ------------------------------------------------------------------------------
+# One run of the RTL built at G = 32
+# ------------------------------------------------------------------------------
+# The sign-off bench cannot take it: its mutant runs simulate a netlist without
+# the parameter. The define sets G in the bench's instance of the design; the
+# vectors (tests/cases/g32) are the generator's at G = 32.
+G32_DIR := $(CHECKS_DIR)/g32
+
+.PHONY: g32
+g32:
+	mkdir -p $(G32_DIR)
+	$(call bench_simulate,cht_tb,+define+CHT_TB_TRACKED_BINS=32 $(SIM_FILES),+test=g32 +seed=19 +random_stalls,$(G32_DIR)/g32.log,19)
+	@status=0; $(call bench_verdict,$(G32_DIR)/g32.log); exit $$status

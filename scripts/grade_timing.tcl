@@ -21,8 +21,11 @@
 #   SRAM read      starts at an SRAM (its read data)
 #   SRAM write     ends at an SRAM pin (address, data, enables)
 #   clock gate     ends at a clock gate's enable
-#   multiplier     ends at a product register: one that the RTL loads from a
+#   multiplier     ends at a product register, one that the RTL loads from a
 #                  product (the names in product_patterns below)
+#   carry-save sum passes through two or more full-adder cells, the carry-save
+#                  tree that synthesis makes of a product or of a sum of three
+#                  or more terms (a multiply-add, an accumulator)
 #   logic          any other register to register path
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 set stage [setting_from_environment CHT_STAGE final]
@@ -87,7 +90,20 @@ foreach path [find_timing_paths -from [get_ports stall] -path_delay max -group_p
 }
 set stall_starts [lsort -unique $stall_starts]
 
-proc kind_of {start end} {
+proc full_adders_on {path} {
+  set count 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [pin_cell $pin]
+    if {$cell ne "" && [string match FAx* [get_property $cell ref_name]]} {
+      incr count
+    }
+  }
+  # Each cell shows an input and an output point
+  return [expr {$count / 2}]
+}
+
+proc kind_of {start end path} {
   set start_cell [pin_cell $start]
   set end_cell   [pin_cell $end]
   if {$start_cell eq "" || $end_cell eq ""} {
@@ -108,6 +124,9 @@ proc kind_of {start end} {
   }
   if {[name_is_product [get_full_name $end_cell]]} {
     return multiplier
+  }
+  if {[full_adders_on $path] >= 2} {
+    return "carry-save sum"
   }
   return logic
 }
@@ -146,7 +165,7 @@ set rows {}
 foreach path $setup_failing {
   set start [get_property $path startpoint]
   set end   [get_property $path endpoint]
-  set kind  [kind_of $start $end]
+  set kind  [kind_of $start $end $path]
   set end_cell [pin_cell $end]
   set unit [expr {$end_cell eq "" ? "port" : [unit_of [get_full_name $end_cell]]}]
   dict incr by_unit $unit
@@ -160,7 +179,7 @@ foreach path $setup_failing {
 foreach unit [lsort [dict keys $by_unit]] {
   puts [format "grade_timing: failing by unit  %-14s %6d" $unit [dict get $by_unit $unit]]
 }
-foreach kind {port "stall fan-out" "SRAM read" "SRAM write" "clock gate" multiplier logic} {
+foreach kind {port "stall fan-out" "SRAM read" "SRAM write" "clock gate" multiplier "carry-save sum" logic} {
   set count [expr {[dict exists $by_kind $kind] ? [dict get $by_kind $kind] : 0}]
   if {$count > 0} {
     lassign [dict get $worst_of_kind $kind] slack start end
@@ -169,6 +188,29 @@ foreach kind {port "stall fan-out" "SRAM read" "SRAM write" "clock gate" multipl
     puts [format "grade_timing: failing by kind  %-14s %6d" $kind 0]
   }
 }
+# Failing endpoints by register group: the endpoint's register name without its
+# bit index and cell suffix, with the unit path
+set by_group [dict create]
+foreach row $rows {
+  lassign $row slack start end kind
+  regsub {\$_[A-Z0-9_]+_/[A-Z]+$} $end {} group
+  regsub -all {\[[0-9]+\]$} $group {} group
+  regsub -all {\[[0-9]+\]} $group {[n]} group
+  if {![dict exists $by_group $group]} {
+    dict set by_group $group [list 0 $slack $kind]
+  }
+  lassign [dict get $by_group $group] count worst first_kind
+  dict set by_group $group [list [incr count] [expr {min($worst, $slack)}] $first_kind]
+}
+set groups {}
+dict for {group entry} $by_group {
+  lappend groups [concat [list $group] $entry]
+}
+foreach entry [lsort -real -index 2 $groups] {
+  lassign $entry group count worst kind
+  puts [format "grade_timing: failing by group %5d  worst %8.1f ps  %-14s %s" $count $worst $kind $group]
+}
+
 set rows [lsort -real -index 0 $rows]
 foreach row [lrange $rows 0 19] {
   lassign $row slack start end kind
