@@ -542,11 +542,10 @@ Q2    "Every refused block sets  A request pending at a core reset is    Fixed i
 Q3    The count had no time      A clear after two refusals but before   Fixed in the interface: the flag and      refused_clear,
       origin (medium)            their second flip reads 1 after it; a   count take the flips that reach the       refused_burst\_
                                  block refused after ``cfg_rst_n``       register side after a clear or the        cfg_reset
-                                 rises can be lost in the settle
-                                 cycles. settle cycles.
-Q4    No run for the new rule    No listed run loads the request,        specification).                           the five new
-      (medium)                   stalls Five runs added (section 12.2                                              runs
-                                 of the in the hold count or resets
+                                 rises can be lost in the settle         settle cycles.
+                                 cycles.
+Q4    No run for the new rule    No listed run loads the request,        Five runs added (section 12.2 of the      the five new
+      (medium)                   stalls in the hold count or resets      specification).                           runs
                                  with a request pending.
 Q5    The old rule's bound       Pairs 16 to 63 ``clk`` cycles apart     Fixed in section 6.4: two ``cfg_clk``     none (text)
       (low)                      are never lost at the nominal clocks;   periods, 16 ``clk`` cycles at the

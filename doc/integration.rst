@@ -5,13 +5,18 @@ cht Channel Tracker Integration
 1. Hand-off Views
 =================
 
-The block is delivered as a flat hard macro for the modem of the SoC. All
-views are built by ``make views`` from the final layout into ``build/views``
-and are listed in the following table; release 2.1's, the same files, come from
-the ECO's final layout into ``build/eco1/views`` (``make eco1-views``, section
-9), and release 2.2's from the spare layout into ``build/eco2/views``
-(``make eco2-views``, section 10), whose Liberty models also carry the
-block's leakage.
+The block is delivered as a flat hard macro for the modem of the SoC. A
+release's views are built in a checkout of its commit. ``make views`` builds
+them from the final layout into ``build/views`` and they are listed in the
+following table. Release 2.1's, the same files, come from the ECO's final
+layout into ``build/eco1/views`` (``make eco1-views`` at release 2.1's commit
+d7f54eb, section 9), release 2.2's from the spare layout into
+``build/eco2/views`` (``make eco2-views`` at release 2.2's commit 7f1a123,
+section 10), whose Liberty models also carry the block's leakage, and release
+2.3's from the fix's layout into ``build/eco3/views`` (``make eco3-views`` at
+release 2.3's commit 4e7b7f2, section 11). On main from commit 23fdb4a on,
+``make views`` builds the views of release 2.3's design folded into plain
+sources, which is not a release.
 
 ======================  ==============================================================
 File                    Content
@@ -344,9 +349,9 @@ edges; the port timing moves by the figures above.
 Release 2.1 is ECO 1 on release 2.0: three changes of function, made on
 release 2.0's routed layout by a script that takes the changed logic out and
 puts the new logic in, so that the outline, the pins and the placement of
-every other cell stay as they were. Release 2.0 stays buildable and signed off
-from the same checkout; its views are built into ``build/views`` and release
-2.1's into ``build/eco1/views``.
+every other cell stay as they were. At release 2.1's commit (d7f54eb), release
+2.0 stays buildable and signed off from the same checkout; its views are built
+into ``build/views`` and release 2.1's into ``build/eco1/views``.
 
 What changes for the top:
 
@@ -378,8 +383,8 @@ What changes for the top:
 
 The timing models move by a few picoseconds, since the registers at the
 ports are those of release 2.0 on its clock tree; the figures are those of
-release 2.1's views (``make eco1-views``, run 022) against release 2.0's (run
-021).
+release 2.1's views (``make eco1-views`` at release 2.1's commit, run 022)
+against release 2.0's (run 021).
 
 =======================  ========================================  ========================================
 Item                     Release 2.0                               Release 2.1
@@ -411,14 +416,15 @@ latency of 22 enabled cycles and the throughput, and the phasor beat's timing.
 
 Release 2.2 is ECO 2 on release 2.1: 61 clusters of spare cells, placed on
 free sites of release 2.1's routed layout and tied, as the base for later
-fixes of the metal and via layers alone (specification, section 13). Releases
-2.0 and 2.1 stay buildable and signed off from the same checkout; release
-2.2's views are built into ``build/eco2/views`` (``make eco2-views``).
+fixes of the metal and via layers alone (specification, section 13). At
+release 2.2's commit (7f1a123), releases 2.0 and 2.1 stay buildable and signed
+off from the same checkout; release 2.2's views are built into
+``build/eco2/views`` (``make eco2-views`` at release 2.2's commit).
 
 What changes for the top:
 
-- Nothing at the pins: the abstract is release 2.0's (``make eco2-views``
-  compares release 2.2's LEF with release 2.0's pin table in size and every pin
+- Nothing at the pins: the abstract is release 2.0's (``make eco2-views`` at
+  release 2.2's commit compares release 2.2's LEF with release 2.0's pin table in size and every pin
   shape, and with release 1.1's in names, directions, layers, edges and
   order). The function, the registers, the port timing and the constraints are
   release 2.1's: no cell of release 2.1 moved, went or changed size, and no
@@ -447,7 +453,8 @@ the port budgets and constraints, the clocks, resets and scan chains (16 chains,
 the same flops in the same order), the latency and throughput, and the timing
 models' arcs: the figures of release 2.2's models (clock to output, setup and
 hold at each clock, at SS and FF) are within 0.08 ps of release 2.1's, the
-extraction's coupling to the tie wires (``make eco2-views``, run 024).
+extraction's coupling to the tie wires (``make eco2-views`` at release 2.2's
+commit, run 024).
 
 11. Release 2.3 against Release 2.2
 ===================================
@@ -455,10 +462,10 @@ extraction's coupling to the tie wires (``make eco2-views``, run 024).
 Release 2.3 is ECO 3 on release 2.2: a fix of the metal and via layers alone,
 made by wiring 38 spare cells of release 2.2 (specification, section 14). It
 is released from a clean checkout (run 027, commit 4e7b7f2); the figures
-below are run 026's, which run 027 gave again.
-Releases 2.0, 2.1 and 2.2 stay buildable and signed off from the same
-checkout; release 2.3's views are built into ``build/eco3/views`` (``make
-eco3-views``).
+below are run 026's, which run 027 gave again. At release 2.3's commit
+(4e7b7f2), releases 2.0, 2.1 and 2.2 stay buildable and signed off from the
+same checkout; release 2.3's views are built into ``build/eco3/views``
+(``make eco3-views`` at release 2.3's commit).
 
 What software reads, by release (interface, sections 6.2 to 6.4):
 
@@ -485,8 +492,8 @@ block is in REFUSED by the fifth ``cfg_clk`` edge after its flip, which comes
 
 What changes for the top:
 
-- Nothing at the pins: the abstract is release 2.0's (``make eco3-views``
-  compares the LEF with release 2.0's pin table and release 1.1's order). The
+- Nothing at the pins: the abstract is release 2.0's (``make eco3-views`` at
+  release 2.3's commit compares the LEF with release 2.0's pin table and release 1.1's order). The
   die, the placement and every cell are release 2.2's (the sign-off's frozen
   check: placement and base layers kept, layers V4 and M5 to M9 wire for wire);
   63 nets changed, all on M1 to M4.

@@ -1251,9 +1251,11 @@ beat that comes too early is one that the vectors refuse, and that it gives no
 phasor beat, and it reads the register REFUSED against the generator's values
 and its own count of the crossing's edges (cht Channel Tracker Interface,
 section 6.3). Release 2.1's bench, generator and cases are the patches of
-``eco/`` on release 2.0's, applied to a copy in the build; the generator then
-writes every case into the copy with the patched model. The runs
-are listed in the following table. The first twelve are the runs of the
+``eco/`` on release 2.0's at the commits of releases 2.1 to 2.3 (d7f54eb,
+7f1a123 and 4e7b7f2), applied there to a copy in the build, and the generator
+writes every case into the copy with the patched model; from commit 23fdb4a
+on they are plain sources, with ECO 3's changes. The runs are listed in the
+following table. The first twelve are the runs of the
 sign-off bench, and all twelve pass.
 
 ==============  ======================================================================
@@ -1341,7 +1343,8 @@ refused_clear   release 2.1: clears timed 3 to 6 ``cfg_clk`` edges after a toggl
 refused\_       release 2.1: 262 refusals 64 cycles apart, the count held at 255,
 saturation      then cleared
 g32             release 2.1: the RTL built at G = 32 by a define of the bench, gaps
-                of 7 and 1 refused and 8 enabled; random stalls (``make eco1-g32``)
+                of 7 and 1 refused and 8 enabled; random stalls (at release 2.1's
+                commit d7f54eb, ``make eco1-g32``)
 refused_burst   release 2.3: 16 bursts of refused blocks, 1 cycle apart (2, 3 and 4
                 blocks, the most that L = 4 allows), 2 apart (2 blocks) and 31, 63
                 and 64 apart (2 to 5 blocks, each after an enabled block that the
@@ -1363,8 +1366,8 @@ id_revision     release 2.3: ID as the first access after power-up, after a writ
 ==============  ======================================================================
 
 The five runs of release 2.3 fail on release 2.2's design under the same bench
-(``make eco3-base-runs``): the first four on a REFUSED read, id_revision on
-ID. In release 2.3 the bench runs the hand-over rule of the interface, section
+(``make eco3-base-runs``, at release 2.3's commit 4e7b7f2): the first four on
+a REFUSED read, id_revision on ID. In release 2.3 the bench runs the hand-over rule of the interface, section
 6.3, itself, checks each flip against the model's flips that the vectors
 mark, and holds each REFUSED read to the range that the flips' crossing allows;
 the generator checks the model's flips against the interface's table. Bursts
@@ -1373,13 +1376,14 @@ G = 32 (L = 8) and are in no run; the generator's table check covers them in
 the model.
 
 The sign-off bench takes twelve runs at most, so the last five of release 2.0
-are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In release 2.1 the twelve are release 2.0's with
-lambda_static and two_path replaced by phase_error and refusal, and every other
-run of the table but g32 is an extra run of the sign-off configuration
-``cht_eco1``, which ``make eco1-checks`` also runs with the simulator; g32 runs
-with the simulator alone, since the sign-off's mutant runs simulate a netlist
-without the parameter. The sign-off command runs them as an extra bench of the same
-top for coverage and mutants, and ``make checks`` runs them with the simulator
+are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In
+release 2.1 the twelve are release 2.0's with lambda_static and two_path
+replaced by phase_error and refusal, and every other run of the table but g32
+is an extra run of the sign-off configuration ``cht_eco1`` (at release 2.1's
+commit d7f54eb), which ``make eco1-checks`` (at release 2.1's commit) also runs
+with the simulator; g32 runs with the simulator alone, since the sign-off's
+mutant runs simulate a netlist without the parameter. The sign-off command
+runs them as an extra bench of the same top for coverage and mutants, and ``make checks`` runs them with the simulator
 (``make sim-extra``), each with a fixed seed. The first four pass on the RTL of
 release 1.1, in Verilator (sign-off bench, run 018) and in the simulator
 (``make checks``, run 018). zero_step, added after run 018, passes on the same
@@ -1415,16 +1419,17 @@ share, the floorplan, pin-order and scan targets of section 10, and the checks
 of the hand-off views. ``make checks`` runs them on the final layout, and each
 is listed with a planted fault that the sign-off run shows it catching. Their
 results on the released layout are recorded in run 026 for release 2.3
-(``make eco3-checks``, on the fix's layout, with the spare check with the used
-spares apart, the check of the changed nets against the edit step's list,
-the scan checks with the used flops listed apart, the five new runs on
-release 2.2's design, where they must fail, 122 mutants of the changed logic
-and the five new runs on the final netlist), in runs 024 and 025 for release
-2.2 (``make eco2-checks``, on the spare layout, with the spare check of
-section 13 and the check of the wires against release 2.1's), in runs 022 and
-023 for release 2.1 (``make eco1-checks``, on the ECO's layout), in runs 020 and 021 for release
-2.0, in runs 017 and 018 for release 1.1 and in runs 013 and 014 for
-release 1.0.
+(``make eco3-checks`` at release 2.3's commit 4e7b7f2, on the fix's layout,
+with the spare check with the used spares apart, the check of the changed
+nets against the edit step's list, the scan checks with the used flops listed
+apart, the five new runs on release 2.2's design, where they must fail, 122
+mutants of the changed logic and the five new runs on the final netlist), in
+runs 024 and 025 for release 2.2 (``make eco2-checks`` at release 2.2's commit
+7f1a123, on the spare layout, with the spare check of section 13 and the check
+of the wires against release 2.1's), in runs 022 and 023 for release 2.1
+(``make eco1-checks`` at release 2.1's commit d7f54eb, on the ECO's layout),
+in runs 020 and 021 for release 2.0, in runs 017 and 018 for release 1.1 and
+in runs 013 and 014 for release 1.0.
 
 13. Spare Cells
 ===============
@@ -1496,8 +1501,8 @@ out), so each unit of the data flow (section 2) gets one cluster of 12 spare
 cells for every 1,200 of its cells, rounded, and at least one if it has 100
 cells or more; the cells that the layout added (hold, repair, port and clock
 buffers, whose names carry no unit) count as one more group. This gives the
-clusters of the following table, from ``scripts/spare_plan.py`` on release
-2.1's final layout (run 024).
+clusters of the following table, from ``scripts/spare_plan.py`` at release
+2.2's commit 7f1a123, on release 2.1's final layout (run 024).
 
 ======================  ======  ========  =============================================
 Group                   Cells   Clusters  Where (section 10.4)
@@ -1629,11 +1634,14 @@ target of 54% placed utilization is judged on the placement that releases
 13.6 ECO 2
 ----------
 
-ECO 2 is ``flow/eco2.tcl`` on release 2.1's final database (``make eco2``):
+ECO 2 is ``flow/eco2.tcl`` on release 2.1's final database (at release 2.2's
+commit 7f1a123, ``make eco2``; the script and the scripts named below stand at
+the commits of releases 2.2 and 2.3 and are run from a checkout of one):
 
 - step ``sites``: the fillers taken out, the free sites found by query (rows
   less every cell, every placement blockage and every row crossed by a wire of
-  M1 or M2 between its rails), for the plan (``scripts/spare_plan.py``);
+  M1 or M2 between its rails), for the plan (``scripts/spare_plan.py`` at
+  release 2.2's commit);
 - step ``place``: each cluster's cells, widest first, on the free site nearest
   to its aim, then legalization of the spares alone with every cell of the
   release fixed, and a check that no cell of the release moved; the tie cells
@@ -1646,7 +1654,8 @@ ECO 2 is ``flow/eco2.tcl`` on release 2.1's final database (``make eco2``):
 - step ``route``: the step place's database takes the spares' final places
   and the tie nets' wires, written by the step ties in the layout tool's own
   wire code and encoded again, fill is placed, and ``scripts/eco_wires.py``
-  stops the build if any net of release 2.1 differs from the start;
+  (at release 2.2's commit) stops the build if any net of release 2.1 differs
+  from the start;
 - the frozen finish (fill check, DEF, netlists, GDS, picture, timing).
 
 The three attempts that led to this route are in run 024.
@@ -1701,15 +1710,17 @@ netlist in 6 registers (refuse_request and refuse_hold[4:0]) and 31 gates of
 the input unit, and in 27 gates of the register file where synthesis folds
 the new constant into the read multiplexer differently; it also merges one
 register of the RLS pipeline (u_rls.ur_im[13]) with another, as synthesis
-does not in release 2.1's run (``scripts/eco_diff.py``, run 026). The fix
-in the layout is smaller than that, since it is made by hand: 6 spare flops
-and 31 spare gates for the hand-over and one spare gate for ID.
+does not in release 2.1's run (``scripts/eco_diff.py`` at release 2.3's
+commit 4e7b7f2, run 026). The fix in the layout is smaller than that, since it
+is made by hand: 6 spare flops and 31 spare gates for the hand-over and one
+spare gate for ID.
 
 14.3 Mapping onto Spares
 ------------------------
 
-``flow/eco3.tcl`` maps the fix, written in it as a table of flops and gates,
-onto the spares of release 2.2 by these rules:
+``flow/eco3.tcl`` (at release 2.3's commit 4e7b7f2, ``make eco3``) maps the
+fix, written in it as a table of flops and gates, onto the spares of release
+2.2 by these rules:
 
 - taps: the fix reads signals of release 2.2 at named pins (the core reset,
   the enable from a leaf of the stall register's buffer tree, the toggle, the
@@ -1740,7 +1751,7 @@ onto the spares of release 2.2 by these rules:
   enable and scan input left tied low on their clusters' tie nets, so that
   the sixteen chains and their patterns are release 2.2's; their stuck-at
   faults are not tested by scan. The scan checks count them apart
-  (``build/eco3/pnr/edit/flops_apart.txt``).
+  (``build/eco3/pnr/edit/flops_apart.txt``, built at release 2.3's commit).
 
 The pins of release 2.2 that the fix takes over are the toggle's D, which now
 takes the fix's next value, and bit 1 of the read-data register's D, which

@@ -42,6 +42,8 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 026    ECO 3, the fix on spares of 2.2      sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 027    release 2.3, clean checkout          sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 028    release 2.3 again, another machine   sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
+029    release 2.3 at 1.000 ns              analysis    -114.9    -61.06    +12.4      \-     52,130     9,602       53.8             58.4
+029    folded design at 1.000 ns, trial     sign-off    +32.2     0         +13.1      0      53,539     9,745       55.3             57.3
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -77,7 +79,11 @@ the synthesis figure that of ECO 3's patched RTL (the reference of its
 equivalence check; its area is not measured), whose three layout attempts its
 record describes. Run 027, release 2.3 from a clean
 checkout, is the whole sign-off of the four releases. Run 028 repeats run 027 on
-the machine that replaced its own, with the same files and figures.
+the machine that replaced its own, with the same files and figures. Run 029
+times release 2.3's final database at 1.000 ns (its synthesis figures are the
+folded sources' at 1,136 ps, the same netlist) and takes the folded design
+through a trial layout at 1.000 ns in release 2.0's outline; the trial's
+setup and hold are the sign-off's timing checks alone, its DRC the router's.
 
 RTL freeze
 ==========
@@ -97,10 +103,17 @@ reader could not take as an array written by four clocks. Runs 016 and 017 use
 that RTL, run 017 the latter. Every output is bit for bit as before: the twelve
 locked bench runs pass with their vectors unchanged.
 
-Release 2.3 changes the RTL by ECO 3's patch (eco/eco3), applied after ECO
-1's, for the design review's finding R6 and the register map's revision;
-run 026 uses it.
-
 Release 2.0 keeps release 1.1's RTL and synthesized netlist (runs 019 and 020
 compare the netlist's sha256); only the outline, the pin positions, the power
 grid's extent and the clock-tree stage's port buffers changed.
+
+Release 2.1 changes the RTL by ECO 1's patch (``eco/``, which stands at the
+commits of releases 2.1 to 2.3: d7f54eb, 7f1a123 and 4e7b7f2) for the phase
+step's precision, the refusal of an early decision block and the check of G
+(design review, section 8); runs 022 to 025 use it. Release 2.3 changes it by
+ECO 3's patch (``eco/eco3/``, at release 2.3's commit 4e7b7f2), applied after
+ECO 1's, for the design review's finding R6 and the register map's revision;
+runs 026 to 028 use it. Commit 23fdb4a folds both patches into the RTL,
+model, bench and generator as plain sources and removes the patches, the ECO
+make files, flow scripts and sign-off configurations, which stand at the
+release commits and are run from a checkout of one.
