@@ -7,9 +7,8 @@ measurement of the 1,000 MHz speed grade before any change for speed: release
 2.3's own final database timed at 1.000 ns with nothing else changed, and a
 trial of the folded design with the flow at 1.000 ns in a build of its own.
 All work ran on 2026-12-22 on a machine of 15 cores and 47 GB, at 4 threads
-a job unless said otherwise. The scripts are those of commit c16cc56 with
-``scripts/grade_timing.tcl`` as committed with this record (the kinds of path
-below are its final ones).
+a job unless said otherwise. The scripts are those of commit b16b7bc (the
+kinds of path below are ``scripts/grade_timing.tcl``'s of that commit).
 
 The fold and its equivalence
 ============================
