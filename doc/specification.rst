@@ -1808,3 +1808,153 @@ the spares left reach every register and gate within 30 um for six kinds
 (2); the farthest cell of each of those four kinds is in the phase unit. A
 later fix there takes the spares of the clusters beyond, up to 33 um away, and
 the spare check holds the reach of those left within 33 um.
+
+15. Speed Grade 1,000 MHz
+=========================
+
+15.1 Targets
+------------
+
+The speed grade runs the core clock ``clk`` at 1,000 MHz. Its layout is the
+one layout of the design, and the same layout is signed off at 880 MHz as
+well. The targets are listed in the following table with their source: the
+requirements, the locked limits of 880 MHz (``signoff/cht.limits.toml``) and
+the locked limits of the grade (``signoff/cht_1000.limits.toml``). Timing is
+at SS, 0.63 V, 100 C with 5 % OCV on cells and nets, and hold at FF as well.
+
+======================  ===============================================  ===========================
+Target                  Speed grade                                      Source
+======================  ===============================================  ===========================
+Core clock              1,000 MHz (1.000 ns)                             grade limits
+Core clock at 880 MHz   880 MHz (1.136 ns), signed off on the same       requirements, 880 MHz
+                        layout                                           limits
+Register clock          ``cfg_clk`` 110 MHz (9.09 ns), asynchronous      requirements, both limits
+                        to ``clk``
+Clock uncertainty       setup 35 ps, hold 8 ps                           requirements, both limits
+Input delays            bins and guard chips 450 ps, decisions 400 ps,   requirements, both limits
+                        ``stall`` 620 ps
+Output delay            matrix and phasor ports 500 ps                   requirements, both limits
+Register port           4 ns in and out, on ``cfg_clk``                  requirements, both limits
+Scan ports              40 % of their clock's period in either mode      both limits
+                        (400 ps in ``func`` at 1.000 ns)
+Port drivers and loads  BUFx4 (BUFx8 at the clock ports), 4 fF           both limits
+Latency                 fixed, at most 32 enabled cycles from a          requirements, both limits
+                        decision beat to its matrix beat; 22 in every    (goals)
+                        run of the bench (run 029)
+Throughput              one update every 256/G enabled cycles, G from    requirements, both limits
+                        32 to 128; G = 64, one update every 4            (goals)
+Stall                   one cycle from its port register to every        requirements
+                        register, clock-gate and SRAM enable, with no
+                        timing exception; every stall slack positive,
+                        reported for each kind of load
+Clock tree              skew at most 80 ps, insertion at most 350 ps     requirements
+Modes                   ``func``, and ``shift`` at 100 MHz on both       requirements, both limits
+                        clocks
+Outline                 rectangle, aspect ratio 0.8 to 1.25, 54 %        requirements; die goal of
+                        placed utilization; die at most 23,000 um2       both limits
+Layers                  signals on M1 to M7, power on M8 and M9          requirements, both limits
+Static IR drop          at most 3 % per rail, with 4.55 mW assumed for   grade limits; requirements
+                        each SRAM                                        (4 mW at 880 MHz)
+SLVT share              at most 35 % of the cells                        requirements
+Planned size            96,000 cells in the limits, twice the plan's     both limits
+                        48,000 instances
+======================  ===============================================  ===========================
+
+Every budget of a port and the clock uncertainty keeps its value in ns from
+880 MHz, so the time that a path inside the block has shrinks by the 136 ps
+of the shorter period. The scan ports' budget is a share of the period and
+shrinks with it (0.4 x 1,000 = 400 ps against 0.4 x 1,136 = 454.4 ps). The
+power assumed for an SRAM scales with the clock: 4.0 mW x 1,000 / 880 =
+4.545 mW, rounded up to 4.55 mW.
+
+15.2 Two Clocks on One Layout
+-----------------------------
+
+The grade is one RTL, one synthesized netlist and one layout. The flow builds
+them at 1.000 ns, and the sign-off judges them twice: configuration
+``cht_1000`` against the grade's limits with ``clk`` at 1.000 ns, and
+configuration ``cht`` against the 880 MHz limits with ``clk`` at 1.136 ns.
+Both read the same netlists, DEF and GDS. The functional constraints are the
+one file ``constraints/func.sdc``, which takes the core period from
+``CHT_CORE_PERIOD_PS`` (1136 when it is not set) and gives every other figure
+the same value at both clocks. What each configuration signs off is given in
+the following table.
+
+================  ==================================  ==================================
+Item              ``cht_1000``                        ``cht``
+================  ==================================  ==================================
+Limits            ``signoff/cht_1000.limits.toml``    ``signoff/cht.limits.toml``
+Timing in func    ``clk`` at 1.000 ns, at SS, TT and  ``clk`` at 1.136 ns, at SS, TT and
+                  FF                                  FF
+Scan ports        400 ps in ``func``                  454.4 ps in ``func``
+Crossing bound    one core period, 1.000 ns, on the   one core period, 1.136 ns
+                  crossings and the reset assertion
+Shift mode        10 ns on both clocks                10 ns on both clocks
+Bench             the twelve runs with ``clk`` at     the twelve runs with ``clk`` at
+                  1.000 ns                            1.136 ns
+Power, IR drop    workload at 1.000 ns, 4.55 mW for   workload at 1.136 ns, 4 mW for
+                  each SRAM                           each SRAM
+Other checks      the layout's, the decks, logic      the same, judged again
+                  and goals
+================  ==================================  ==================================
+
+A figure that depends on the clock (setup slack, stall slack, power, IR drop)
+is given for each configuration. The layout's own figures (size, utilization,
+skew and insertion, hold buffers, SLVT share) are one set for both.
+
+15.3 Clock Crossings at 1,000 MHz
+---------------------------------
+
+The rules of the register port and of the crossings are stated in ``clk``
+cycles or in ``cfg_clk`` edges, so their margins in time change with the core
+clock. At 1,000 MHz they are as follows.
+
+- The toggle of refused decision blocks flips at most once in 32 enabled
+  cycles, at least 32 ns apart, which is 3.5 ``cfg_clk`` periods; the
+  register side needs more than two (interface, section 6.3). The rule holds
+  for a ``cfg_clk`` period shorter than 16 ``clk`` periods, 16 ns at
+  1,000 MHz (a ``cfg_clk`` above 62.5 MHz) and 18.2 ns at 880 MHz.
+- The core's reset notice stays high for at least 66 ``clk`` cycles after
+  ``rst_n`` rises, 66 ns or 7.3 ``cfg_clk`` periods (75.0 ns and 8.2 periods
+  at 880 MHz), longer than the toggle's crossing of at most five ``cfg_clk``
+  edges (interface, section 6.3).
+- A commit pending at a configuration reset takes effect whole or not at all
+  (interface, section 8.2). Which of the two it takes depends on the phase of
+  ``cfg_clk`` against ``clk``, so a bench expectation of the register side
+  follows the ratio of the clocks, and the bench runs at both periods.
+- The stream rules count enabled cycles and do not change. A data block of
+  288 enabled cycles takes 288 ns at 1,000 MHz (327.2 ns at 880 MHz), and the
+  latency of 22 enabled cycles 22 ns (25.0 ns). A modem that delivers at the
+  rate of 880 MHz keeps the rules by stalling the block in the cycles between
+  its beats, on average 120 in every 1,000 cycles.
+
+15.4 What Does Not Change
+-------------------------
+
+The function is that of sections 2 to 9: the RTL, the matrix and phasor beats
+bit for bit with the model, the latency of 22 enabled cycles, the phasor beat
+2 enabled cycles after a decision block's pair 0 beat, the throughput, the
+stream rules, the ports and the register map (ID reads 0x43485403). The
+latency stays 22 unless the plan's contingency adds registers on the latency
+path, one enabled cycle for each and at most 26 in all (Plan of the 1,000 MHz
+Speed Grade, section 2.2); it stays the same for every bin and within 32.
+
+Every other limit keeps its value: ``cfg_clk`` at 110 MHz, the clock
+uncertainty, the port budgets, drivers and loads, the 5 % OCV and the 10 %
+derate of the SRAM's typical-only view, the modes and the shift clock of
+100 MHz, the skew and insertion limits, the layers, the IR drop limit of 3 %,
+the SLVT share of 35 %, the 54 % utilization and aspect ratio of the outline,
+the die goal of 23,000 um2, and the goals of throughput and latency.
+
+The grade changes the layout against release 2.3 in these points, each given
+in the plan of the speed grade (Plan of the 1,000 MHz Speed Grade, sections 5
+to 7): an outline sized at 54 % from the grade's own placement, with the pins
+of release 2.0's names, directions, layers, edges and order re-spaced along
+its edges; the SRAM row of section 10.2 on its south edge; spare cells of
+section 13's mix and share placed by the main flow, their flops clocked from
+the start and stitched into the scan chains, where sections 13.4 and 14.3
+leave release 2.2's and 2.3's spare flops without a clock and outside the
+chains; and every register of the design, the six registers of section
+14.2 among them, in the scan chains. The clock structure of section 11, the
+power grid's straps and pitches of section 10.5 and the sixteen scan chains
+stay as they are.

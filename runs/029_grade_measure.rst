@@ -124,7 +124,8 @@ setting as in the flow at 880 MHz, release 2.0's outline (die 144.504 x
 144.450 um) included. Synthesis at 1.000 ns: 53,539 cells, 9,179 of them
 registers, area 9,744.8 um2, SLVT 20.8 % (at 1.136 ns: 52,130 cells, 9,181
 registers, 9,602.0 um2, SLVT 13.3 %); synthesis's estimate met 1.000 ns with
-3 ps to spare.
+3 ps to spare. These counts hold the six SRAMs, which the sign-off's size
+figure leaves out (52,124 in runs 026 to 028 for the same netlist).
 
 =======================  ================  ================  ================
 Figure (1.000 ns)        Placement         Clock tree        Final

@@ -42,8 +42,8 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 026    ECO 3, the fix on spares of 2.2      sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 027    release 2.3, clean checkout          sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 028    release 2.3 again, another machine   sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
-029    release 2.3 at 1.000 ns              analysis    -114.9    -61.06    +12.4      \-     52,130     9,602       53.8             58.4
-029    folded design at 1.000 ns, trial     sign-off    +32.2     0         +13.1      0      53,539     9,745       55.3             57.3
+029    release 2.3 at 1.000 ns              analysis    -114.9    -61.06    +12.4      \-     52,124     9,602       53.8             58.4
+029    folded design at 1.000 ns, trial     sign-off    +32.2     0         +13.1      0      53,533     9,745       55.3             57.3
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -81,7 +81,8 @@ record describes. Run 027, release 2.3 from a clean
 checkout, is the whole sign-off of the four releases. Run 028 repeats run 027 on
 the machine that replaced its own, with the same files and figures. Run 029
 times release 2.3's final database at 1.000 ns (its synthesis figures are the
-folded sources' at 1,136 ps, the same netlist) and takes the folded design
+folded sources' at 1,136 ps, the same netlist; cell counts in this column
+leave out the six SRAMs) and takes the folded design
 through a trial layout at 1.000 ns in release 2.0's outline; the trial's
 setup and hold are the sign-off's timing checks alone, its DRC the router's.
 
