@@ -71,10 +71,11 @@ SIM_DIR   := build/sim
 SIM_FILES := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard sim/*.sv) $(RTL_FILES) tb/cht_tb.sv
 TEST      ?= workload
 SEED      ?= 1
+ARGS      ?=
 
 sim:
 	mkdir -p $(SIM_DIR)
-	$(call simulate,cht_tb,$(SIM_FILES),+test=$(TEST),$(SIM_DIR)/$(TEST).log,$(SEED))
+	$(call simulate,cht_tb,$(SIM_FILES),+test=$(TEST) +seed=$(SEED) $(ARGS),$(SIM_DIR)/$(TEST).log,$(SEED))
 
 # ------------------------------------------------------------------------------
 # Layout

@@ -36,6 +36,15 @@ module cht_tb;
   // notice and go uncounted (interface, section 6.3)
   localparam real NOTICE_NS       = 3 * CFG_PERIOD_NS;
   localparam real EDGE_TOLERANCE  = 0.0005;
+  // The generator places register accesses by stimulus lines and gives each REFUSED read the
+  // counts of the flips that have surely crossed before it and that may have, taking a
+  // cfg_clk cycle as at most 8 lines, the ratio of the specified clocks (specification,
+  // section 8.1: 9.09 ns against 1.136 ns). The interface allows any cfg_clk period shorter
+  // than 16 clk periods (interface, section 6.3). With a clk period below this one a cfg_clk
+  // cycle spans more lines and those counts no longer follow from the interface, so a REFUSED
+  // read is then held only to the range that the bench derives from the crossing's edges
+  // (refused_range), which follows the interface at any ratio that it allows.
+  localparam real VECTOR_PERIOD_NS = 1.136;
 `ifdef CHT_TB_TRACKED_BINS
   localparam int  BUILT_BINS      = `CHT_TB_TRACKED_BINS;
 `else
@@ -237,6 +246,13 @@ module cht_tb;
     wait (loaded);
     forever #(period_ns / 2.0) clk = ~clk;
   end
+
+  // Times of the cfg_clk rising edges, which the power-up reset and the REFUSED reference
+  // count; edges are numbered from 1 in this order
+  real cfg_edge_time [$];
+
+  always @(posedge cfg_clk)
+    cfg_edge_time.push_back($realtime);
 
   // The phase offset follows the seed so that runs meet the crossings at different points
   initial begin
@@ -721,12 +737,20 @@ module cht_tb;
     pins_line    = -1;
   endtask
 
-  // The configuration reset of power-up is released with the core reset of line 0
+  // The configuration reset of power-up is released with the core reset of line 0. The
+  // control flip-flops of the register side reset synchronously from its synchronized reset
+  // (specification, section 8.2), so that reset acts only at cfg_clk edges: the power-up
+  // resets stay low until two cfg_clk edges have passed, one that asserts the synchronized
+  // reset, which a simulation starts unknown, and one at which the flip-flops take it. With a
+  // fast clk or a late cfg_clk phase the cycles of line 0 can end before both, and the core
+  // would leave its reset while the commit request that it samples is still unknown.
   task automatic pulse_core_reset(input int low_cycles);
     drive_idle();
     rst_n = 1'b0;
     core_reset_time.push_back($realtime);
     repeat (low_cycles)
+      tick();
+    while (!cfg_rst_n && cfg_edge_time.size() < 2)
       tick();
     rst_n     = 1'b1;
     cfg_rst_n = 1'b1;
@@ -805,13 +829,9 @@ module cht_tb;
     int high;
   } refused_clear_t;
 
-  real            cfg_edge_time [$];
   real            cfg_reset_begin = 0.0;
   int             cfg_release_edge = 0;
   refused_clear_t refused_clears [$];
-
-  always @(posedge cfg_clk)
-    cfg_edge_time.push_back($realtime);
 
   // Edges before time t, or at or before it when inclusive
   function automatic int edges_before(input real t, input bit inclusive);
@@ -926,8 +946,9 @@ module cht_tb;
     if (reg_we && reg_rdata !== 32'd0)
       fail($sformatf("reg_rdata %h with the acknowledge of a write to register %h, not 0 (interface, section 6.1)",
                      reg_rdata, op[103:96]));
-    if (!reg_we && ((reg_rdata ^ op[63:32]) & op[95:64]) != 0 &&
-        ((reg_rdata ^ op[191:160]) & op[95:64]) != 0)
+    // A read against the vectors' values, but REFUSED only at the vectors' ratio (above)
+    if (!reg_we && (reg_addr != ADDR_REFUSED || period_ns >= VECTOR_PERIOD_NS - EDGE_TOLERANCE) &&
+        ((reg_rdata ^ op[63:32]) & op[95:64]) != 0 && ((reg_rdata ^ op[191:160]) & op[95:64]) != 0)
       fail($sformatf("register %h read %h, expected %h or %h under mask %h",
                      op[103:96], reg_rdata, op[63:32], op[191:160], op[95:64]));
     if (!reg_we && reg_addr == ADDR_REFUSED)
