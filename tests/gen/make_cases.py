@@ -1965,6 +1965,179 @@ def run_id_revision():
     return scenario
 
 
+# Cut and restart (interface, section 5.2). A refused pair 0 at line c cuts an enabled block
+# whose pair 0 came at line t with offset o, and the next enabled block may start at s = c + L
+# with offset o'. Slot k sits at pair (S/2)k + (o >> 1) of a block (interface, section 5.3), so
+# every slot that the cut block updated comes back D = s - t + (o' >> 1) - (o >> 1) enabled
+# cycles later. The cut comes after the beat of the last slot updated, so D >= L + 1 + (o' >> 1),
+# which is 5 at G = 64 with o' of 0 or 1, whatever the cut block's offset. An update reads its
+# slot in stage 1 and writes H in stage 22 and P in stage 24 (specification, section 6.1), so a
+# D of 23 or less reads P, and one of 21 or less H, before the update before has written it.
+
+# Episodes in the order sent: D; o >> 1 of the cut block and o' >> 1 of the next block; cycles
+# from the beat of the cut block's last update to the refused pair 0, less one; cycles of the
+# gap after the cut beyond L; beats of the refused block; and cycles beyond L from the refusal
+# that ends the long block before to the cut block's pair 0. Decision blocks this close read the
+# offsets of two consecutive bin blocks, so the two shifts differ by at most one, cyclically.
+# The order runs from the largest D, so that the first episode to fail shows the largest D
+# that does.
+CUT_EPISODES = [
+    (28, 3, 0, 3, 0, 1, 0),
+    (26, 1, 2, 3, 0, 4, 1),
+    (25, 1, 1, 1, 2, 2, 0),
+    (24, 2, 3, 0, 0, 1, 3),
+    (23, 3, 3, 3, 0, 4, 0),
+    (22, 0, 1, 2, 2, 6, 2),
+    (21, 1, 0, 0, 0, 1, 0),
+    (20, 2, 2, 1, 0, 3, 1),
+    (16, 2, 1, 2, 0, 4, 0),
+    (12, 0, 3, 0, 0, 1, 0),
+    (9, 0, 0, 0, 0, 2, 2),
+    (8, 0, 1, 2, 0, 4, 0),
+    (7, 1, 1, 1, 0, 4, 0),
+    (6, 2, 1, 0, 0, 1, 1),
+    (5, 3, 0, 0, 0, 1, 0),
+    (5, 0, 0, 0, 0, 4, 0),
+]
+# Beats of an enabled block before the refused pair 0 that cuts it, so that its slots come
+# back in the cut block far beyond the 24 stages of an update
+CUT_LONG_BLOCK = 48
+
+
+def run_cut_slot_reuse():
+    """Cut-and-restart episodes (interface, section 5.2): a refused pair 0 ends a long enabled
+    block, a short enabled block starts L or a few cycles later, a second refused pair 0 cuts
+    it just after one of its first tracked beats, and the next enabled block, L or a few cycles
+    after that cut, updates the same slots again D enabled cycles later. The episodes send D
+    from 28 (the first refusals 31 cycles apart, cut block with slot 0 at pair 3, next block
+    with slot 0 at pair 0) down to 5, the least that the stream rules allow, across the
+    offsets of the bank parities. The slots of the first episodes come back at D of 24 or
+    more, after both writes of the update before, and every later episode at less."""
+    scenario = Scenario("cut_slot_reuse", 3434)
+    slot = scenario.slot
+    rng = scenario.rng
+    modem, bins, free = burst_opening(scenario)
+
+    # Bin blocks without guard bursts follow every 288 cycles, sent once the decisions are
+    # placed; block b has parity b mod 2 and offset b mod S, and its bank is the one that a
+    # decision block of its parity reads
+    bin_starts = modem.bin_starts + [bins + BLOCK * number for number in range(8 * len(CUT_EPISODES) + 8)]
+    spacing = 512 // scenario.tracked_bins
+    symbols = {}
+
+    def bank(parity, line):
+        """Start and offset of the bin block in bank parity at a decision pair 0 on line, if a
+        decision there keeps the 8 to 480 cycles of delay; else None."""
+        latest = max((number for number, begin in enumerate(bin_starts)
+                      if number % 2 == parity and begin <= line), default=None)
+        if latest is None or not 8 <= line - bin_starts[latest] <= 480:
+            return None
+        return bin_starts[latest], latest % spacing
+
+    def parity_with(line, shift):
+        for parity in (0, 1):
+            entry = bank(parity, line)
+            if entry is not None and (shift is None or entry[1] >> 1 == shift):
+                return parity, entry[0]
+        return None
+
+    def send(line, parity, begin, pairs):
+        """Decisions of the bin block in the bank, or random ones for a block of the opening."""
+        if begin >= bins and begin not in symbols:
+            symbols[begin] = random_symbols(rng, QAM16)
+        block_symbols = symbols[begin] if begin >= bins else random_symbols(rng, QPSK)
+        scenario.decision_block(line, parity, quantize_symbols(block_symbols), pairs)
+
+    # The long block that the first episode's first refusal cuts
+    first = free
+    while parity_with(first, None) is None:
+        first += 1
+    parity, begin = parity_with(first, None)
+    long_start, long_parity, long_begin = first, parity, begin
+    episodes = []
+    refused = []
+    for target, shift, next_shift, extra, gap, refused_beats, lead in CUT_EPISODES:
+        tracked = target - 1 - slot - gap - next_shift - extra
+        assert tracked >= 0 and tracked % 4 == 0 and extra < slot and refused_beats <= slot + gap, \
+            "cut_slot_reuse: episode D = %d cannot be built" % target
+        last_slot = tracked // 4
+        line = long_start + CUT_LONG_BLOCK + slot + lead
+        while True:
+            cut_refusal = line - slot - lead
+            if cut_refusal > long_start + 255:
+                # The offsets wanted come later: the long block ends whole, and another starts L
+                # cycles after its pair 255
+                send(long_start, long_parity, long_begin, 256)
+                long_start += 255 + slot
+                while parity_with(long_start, None) is None:
+                    long_start += 1
+                long_parity, long_begin = parity_with(long_start, None)
+                line = long_start + CUT_LONG_BLOCK + slot + lead
+                continue
+            cut_parity = parity_with(cut_refusal, None)
+            start_bank = parity_with(line, shift)
+            cut = line + slot * last_slot + shift + 1 + extra
+            cut_bank = parity_with(cut, None)
+            restart = cut + slot + gap
+            restart_bank = parity_with(restart, next_shift)
+            if cut_parity and start_bank and cut_bank and restart_bank:
+                break
+            line += 1
+            assert line < bin_starts[-1], "cut_slot_reuse: no bank offsets for episode D = %d" % target
+
+        # Long block up to the first refusal, which also starts a refused block
+        send(long_start, long_parity, long_begin, cut_refusal - long_start)
+        send(cut_refusal, cut_parity[0], cut_parity[1], 1)
+        send(line, start_bank[0], start_bank[1], cut - line)
+        send(cut, cut_bank[0], cut_bank[1], refused_beats)
+        refused += [cut_refusal, cut]
+        episodes.append(dict(target=target, first_refusal=cut_refusal, start=line, shift=shift, cut=cut,
+                             restart=restart, next_shift=next_shift, slots=last_slot + 1))
+        long_start, long_parity, long_begin = restart, restart_bank[0], restart_bank[1]
+    send(long_start, long_parity, long_begin, 256)
+    scenario.expected_refusals = refused
+    for begin in bin_starts[len(modem.bin_starts):]:
+        if begin > long_start + 256:
+            break
+        if begin not in symbols:
+            symbols[begin] = random_symbols(rng, QAM16)
+        modem.block(begin, None, symbols=symbols[begin], guard=False)
+
+    # REFUSED once the last flip has crossed
+    flips = handover_flips(refused, [])
+    scenario.read_refused(line=flips[-1][0] + BURST_READ + 8)
+    scenario.finish()
+
+    def report():
+        traced = run_model(scenario, Timing(), trace=True)
+        offsets = {start: offset for start, offset, _ in decision_blocks_of(traced)}
+        last = {}
+        distances = {}
+        for record in traced.trace:
+            if record["slot"] in last:
+                distances.setdefault(record["line"] - last[record["slot"]], []).append(record["line"])
+            last[record["slot"]] = record["line"]
+        lines = []
+        for number, episode in enumerate(episodes):
+            assert offsets[episode["start"]] >> 1 == episode["shift"], "cut_slot_reuse: cut block offset"
+            assert offsets[episode["restart"]] >> 1 == episode["next_shift"], "cut_slot_reuse: next block offset"
+            seen = sorted(line - episode["restart"] for line in distances.get(episode["target"], [])
+                          if episode["restart"] <= line < episode["restart"] + slot * episode["slots"])
+            assert len(seen) == episode["slots"], "cut_slot_reuse: episode %d reuses %d slots at D = %d, not %d" % (
+                number, len(seen), episode["target"], episode["slots"])
+            lines.append("episode %2d: refusal %5d, cut block %5d (offset %d), refusal %5d, next block %5d "
+                         "(offset %d), slots 0 to %d at D = %d" % (
+                             number, episode["first_refusal"], episode["start"], offsets[episode["start"]],
+                             episode["cut"], episode["restart"], offsets[episode["restart"]],
+                             episode["slots"] - 1, episode["target"]))
+        lines.append("least same-slot distance %d enabled cycles, %d updates below 24" % (
+            min(distances), sum(len(found) for distance, found in distances.items() if distance < 24)))
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
 # The lag at the highest lambda whose settling, 12 / (1 - lambda) blocks as section 4.9 of the
 # specification settles the model's bias runs, fits a bench run twice over
 PHASE_ERROR_LAMBDA = 0.98
@@ -2033,7 +2206,8 @@ def arith_pair(word, width):
 EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin, run_zero_step,
               run_phase_error, run_refusal, run_gap_short, run_gap_one, run_gap_control, run_refused_core_reset,
               run_refused_cfg_reset, run_refused_clear, run_refused_saturation, run_g32, run_refused_burst,
-              run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision]
+              run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision,
+              run_cut_slot_reuse]
 SLOW_RUNS = ("run_phase_error", "run_reset_sweep", "run_phase_step", "run_ownership", "run_lag_sweep")
 
 
