@@ -602,3 +602,86 @@ count; and the first accesses after each reset. It did not check physical
 metastability beyond one edge late, jitter and frequency offset, G = 32
 through the crossing, overlapping resets, saturation under the new rule, or
 the RTL, bench and model.
+
+11. Review of the 1,000 MHz Speed Grade's Plan
+==============================================
+
+The specification's section 15 and the plan of the speed grade (Plan of the
+1,000 MHz Speed Grade) were reviewed before any change for speed, from the
+requirements, the specification and the plan alone, by a reviewer who had
+written none of them and read no RTL, bench, run record or script. The cases
+worked: the stall at 1.000 ns to the farthest clock gate and SRAM enable;
+each contingency stage under stalls of 1, 2 and many cycles and under a core
+reset mid-update; a state bank's read and held write in every slot; the
+latency and the phasor latency; the reciprocal and gain chain; hold at FF
+around new registers; the refusal hand-over at 9.09 ``clk`` periods per
+``cfg_clk`` period; the outline, rows, sites and pins; and the two
+configurations on one layout. Findings G1 to G6 are the review's; T1 to T3
+came from running the bench at other clock ratios (run 030). "Will be
+covered" names the run or check of the implementation that is to show the
+fix.
+
+====  =========================  ======================================  ========================================  ==============
+Case  Finding                    Failing case                            Outcome                                   Covered by
+====  =========================  ======================================  ========================================  ==============
+G1    Same-slot read after a     After a refused pair 0 cuts a block,    Confirmed in releases 2.1 to 2.3 by the   cut_slot_reuse,
+      cut block (high)           the next block may start L cycles       run cut_slot_reuse (run 030): D can be    a listed miss
+                                 later: a slot that the cut block        as small as L + 1 = 5; D of 23 and less   of the landing
+                                 updated comes back D enabled cycles     read stale P (21 and less stale H), and   checks until
+                                 later, against the P write in stage 24  the matrix misses the model. Open: the    the fix
+                                 (29 with the contingency), so the       grade's first step is an RTL fix
+                                 second update reads state from before   (forwarding or a hold-off), with its
+                                 the first's write.                      own review (plan, sections 2.2 and 11).
+G2    Die goal of the 880 MHz    Section 10.1 still gave 21,000 um2      Fixed in section 10.1: the goal is at     sign-off goals
+      configuration (medium)     for the die, which the grade's die of   most 23,000 um2 in both configurations'   of cht and
+                                 21,677 um2 exceeds; a 21,000 um2 die    limits; the grade's outline is sized at   cht_1000 on
+                                 holds 4.1 % too little logic.           54 % placed (plan, section 5).            one layout
+G3    Carried values of R2 and   With R2 alone the P candidate must be   Fixed in the plan: the stage-23 P         the twelve runs
+      R6b incomplete (low)       registered in stage 23; R6b needs one   candidate under R2, one more ``line_h``   on any RTL with
+                                 more ``line_h`` register.               register under R6b.                       a contingency
+                                                                                                                   point
+G4    Latency budget of section  All four latency-path points give 26    The plan amends section 6 with section    bench latency
+      6 (low)                    cycles, above section 6's budget of     15.4 when a latency-path point is taken;  figure, goal
+                                 25, within the 32-cycle bound.          none is taken now.                        latency_spread
+G5    Phase-unit positions off   The commit at slot 13, position 9 is    Open in the plan, which says so: before   phase_step,
+      by one (low)               131 cycles after the snapshot against   a phase-unit point is taken, positions    workload,
+                                 DPHASE - DSNAP = 132; position 9 is     are restated from DSNAP and DPHASE and    commit_edge
+                                 then free for a point.                  the point at the partial product judged
+                                                                         again.
+G6    Stall timing conventions   The plan counted port time from the     Fixed: section 9 names the east copy      stall-slack at
+      (low)                      mean clock arrival, section 9 from the  ``stall_east_q``; the plan uses one       the grade's
+                                 pins; ``stall_east_q`` is not in        convention; the two stall-slack figures   sign-off
+                                 section 9; the stall-slack figures of   of release 2.3 come from scripts that
+                                 release 2.3 differ by 58.6 ps to clock  model the wires differently (placement
+                                 gates between two scripts.              estimate against extraction, run 029);
+                                                                         not reconciled further.
+T1    ACTIVE answered by an      At a ``clk`` of 1.000 ns (and 0.7 ns)   Open, for the implementation: the         cfg_reset at
+      old snapshot (high)        cfg_reset reads ACTIVE 0xFAE1 where     interface is to bound a snapshot's        +period_ns=1.0,
+                                 0xF5C3 is expected: the commit is       arrival or the RTL to take a snapshot at  a listed miss
+                                 copied 6.5 ns before the configuration  each copy, then the bench's check; the    of the landing
+                                 reset, but a snapshot taken before the  run fails at the grade's clock until      checks
+                                 copy is still crossing and answers.     then.
+T2    Power-up reset and         The register side's control flops       The bench holds both power-up resets      every run at
+      ``cfg_clk`` edges (low)    reset at ``cfg_clk`` edges only; a      until two ``cfg_clk`` edges have passed;  0.57 to 1.6 ns
+                                 core reset of 16 fast ``clk`` cycles    the integration notes (section 4) state
+                                 can end before any, and the core        the rule.
+                                 samples an unknown commit request.
+T3    A survivor no run can      Release 2.3's own mutant "the hand-     Argued, and listed: with every            none
+      catch (low)                over's core-reset condition stuck at    synchronizer resolving at once the flip
+                                 0": its flip is counted only where a    comes at least 35 ``clk`` cycles before
+                                 ``cfg_clk`` period exceeds 17.5         the notice falls; only a synchronizer
+                                 ``clk`` periods, outside the            that resolves late (silicon) shows it.
+                                 interface's limit of 16.
+====  =========================  ======================================  ========================================  ==============
+
+The review also worked and found holding: the stall's one cycle at 1.000 ns
+(345 ps from pin to port register, 965 ps to registers and SRAM enables;
+the trial's +235.4 and +255.8 ps); each contingency stage held by a stall
+and cleared by a core reset; one read and one held write per slot in steady
+state; the latency 22 + n at most 26 and the phasor beat unmoved; the
+reciprocal and gain within their shared-unit groups; hold independent of the
+period; the hand-over at 9.09 ``clk`` periods per ``cfg_clk`` period (flips
+32 ns apart, 3.5 ``cfg_clk`` periods); the outline of 147.312 x 147.150 um
+(21,677.0 um2, 53.76 % placed) and the pin pitches of 0.336, 0.528 and 0.192
+um; and the 1.000 ns configuration as the binding one for every figure but
+the outline. It did not check the RTL, the bench, the model or any layout.

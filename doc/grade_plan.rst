@@ -141,7 +141,12 @@ worse at the sign-off, the measures come in this order:
 Each point lies at a worst register group of run 029, named with its failing
 endpoints and worst slack, as listed in the following table. Stages are
 those of the specification, section 6.1; positions are those of the phase
-unit's slots of 15 enabled cycles (specification, section 5.7).
+unit's slots of 15 enabled cycles (specification, section 5.7). The review
+found the positions below one cycle off against DSNAP and DPHASE (the commit
+at slot 13, position 9 is 131 cycles after the snapshot, against 132; design
+review, section 11, G5): before any point P1 to P4 is taken, every position
+is to be restated from DSNAP and DPHASE, and the point at ``partial_low`` and
+``product_i``, left out because no position seemed free, judged again.
 
 =====  ===========================  =========================================  ===========================
 Point  Group (ends, worst)          Change                                     Schedule and latency
@@ -234,22 +239,34 @@ registers four stages apart (specification, section 6.1), and each use must
 read a register whose four stages cover it. R1 alone moves nothing that
 needs a new register (the P candidate, the carries and the P write address
 of stage 22 cover stages 22 to 25). R2 needs p01 I as well as p01 Q in the
-stage 19 register, 1/lambda in a stage 21 register, and, with R1, the P
-candidate in stage 23 and the carries and P write address in a stage 26
-register. R4 needs lambda in a stage 7 register. After R3b, R4 or R5 every
+stage 19 register, 1/lambda in a stage 21 register and the P candidate in a
+stage 23 register, with or without R1 (p01 I' lands in stage 22), and, with
+R1, the carries and P write address in a stage 26 register. R4 needs lambda in a stage 7 register. After R3b, R4 or R5 every
 register of the gain path, the P update and the carried values behind the
 point move one stage later, and the entry unit's delay lines (``line_h``,
-``line_e``) take one more register each.
+``line_e``) take one more register each; R6b adds the term of h' after a
+two-stage product, so ``line_h`` takes one more register under R6b too.
 
 **State banks.** Every point keeps the rule of the specification, section 7:
 each state bank is read once in stage 1 and written once in each update, H
 in the matrix stage (22 + n) and P in its write stage (at most 29); reads of
 one bank stay L cycles apart and so do its writes, so a write meets at most
 one read and waits one cycle in the bank's holding register, and no access
-is added. The next read of a slot comes in the next decision block, at least
-256 enabled cycles later (255 - p + L + p' with p - p' at most 3 and L = 4),
-long after its write in stage 29 or its held write in stage 30, so a read
-never needs the held write. The bin buffer and its accesses do not change,
+is added. After a whole decision block the next read of a slot comes in the next
+block, at least 256 enabled cycles later (255 - p + L + p' with p - p' at
+most 3 and L = 4), long after its write in stage 29 or its held write in
+stage 30. After a block cut by a refused pair 0 it does not: the next block
+may start L enabled cycles after the cut, and a slot that the cut block
+updated comes back D = s - t + (o' >> 1) - (o >> 1) enabled cycles later
+(s and t the two blocks' pair 0 lines, o and o' their offsets), as few as
+L + 1 = 5 at G = 64. The present design reads stale P for D of 23 and less
+and stale H for 21 and less (design review, section 11, G1; run 030, the
+run cut_slot_reuse), and every stage that a contingency point adds to the P
+or H write widens that range. The grade's implementation will close it
+first (section 11, step 1): forwarding from the updates still in flight to
+a read of their slot, or a hold-off of the next block's updates of those
+slots, with the interface's rule kept; each choice with its own review,
+mutants and runs. The bin buffer and its accesses do not change,
 and the phase unit's points touch no SRAM.
 
 **Model, generator and bench.** P1 to P4, R3a and R6a change no output in
@@ -264,9 +281,10 @@ in mid-traffic, since the model drops the matrix beats still in the pipeline
 at the reset, and for reset_sweep, whose stages follow the moved ones; these
 vectors are in the lock, so the lock changes with them. The bench measures
 every bin's latency and holds it to 32 and to one value, and needs no change.
-The specification, sections 6 and 6.1, the interface, section 4.5, and the
-integration notes, section 5, then give the new latency, and the integrator's
-equalizer takes it.
+The specification, sections 6 and 6.1 (whose latency budget of 25 cycles
+then rises with n, within the 32-cycle bound of section 15), the interface,
+section 4.5, and the integration notes, section 5, then give the new latency,
+and the integrator's equalizer takes it.
 
 3. The Stall at 1.000 ns
 ========================
@@ -278,7 +296,9 @@ and every SRAM enable in the next cycle, with no timing exception
 the same edge and drives only the two east valids, so that the first
 register's net does not eat the output budget. Both are cleared by a core
 reset. The time that each path has is derived in the following table, with
-the budgets counted from the mean clock arrival at the registers, the setup
+the budgets counted from the mean clock arrival at the registers, as the
+constraints count them (the specification's section 9 counts its port
+figures from the pins, with the insertion delays added and taken off), the setup
 uncertainty of 35 ps and a clock gate's clock pin about 65 ps ahead of the
 leaves (specification, section 9).
 
@@ -684,14 +704,18 @@ table, each closed by the run or check named.
 ====  ===============================================  ===============================================
 Step  Work                                             Closed by
 ====  ===============================================  ===============================================
-1     The bench's cfg_reset run will follow the        ``signoff run`` of both configurations with
-      clock ratio: on the unchanged design it fails    ``--only lock,design,bench``; the extra runs
-      at 1.000 ns (and 0.7 ns) because its register-   at both periods; before the bench is locked
-      side expectation takes the outcome of 880 MHz,
-      where the interface, section 8.2, allows
-      either (seen in bench runs outside the run
-      records). The twelve and the nineteen runs
-      will pass at 1.136 and at 1.000 ns.
+1     The state banks after a cut block (section       the run cut_slot_reuse passing (a listed miss
+      2.2, design review, section 11, G1): an RTL      of the landing checks until then), with the
+      change with its own review, mutants and runs,    twelve and the other runs, coverage and
+      before any change for speed.                     mutants; a run record
+1a    ACTIVE after a configuration reset at 1.000 ns   cfg_reset at ``+period_ns=1.0`` passing (a
+      (design review, section 11, T1): cfg_reset       listed miss of the landing checks until then)
+      fails at 1.000 ns and 0.7 ns because a           and at 1.136 ns; the twelve and the nineteen
+      snapshot taken before the commit's copy is       runs at both periods
+      still crossing and answers the read (run 030);
+      the interface will bound a snapshot's arrival
+      or the RTL take a snapshot at each copy, with
+      its own review.
 2     A review of this plan (outline, pins, clocks,    a new section of the design review, each
       spares and scan in the flow, contingency)        finding with its failing case, fix and run
       from the requirements, the specification and

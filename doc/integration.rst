@@ -228,7 +228,10 @@ exception.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 two-stage synchronizers inside the block, so the top may release them at any
-time. After ``rst_n`` rises the block writes its initial state and takes its
+time once each clock has run: the register side's control flip-flops take
+their reset at ``cfg_clk`` edges only, so ``cfg_rst_n`` and ``rst_n`` must
+stay low over at least two rising edges of ``cfg_clk`` at power-up, or the
+core may sample an unknown commit request (design review, section 11, T2). After ``rst_n`` rises the block writes its initial state and takes its
 first west beat 129 enabled cycles later (cht Channel Tracker Interface,
 section 8). No port takes a transfer while the logic behind it is in reset.
 
@@ -466,6 +469,15 @@ below are run 026's, which run 027 gave again. At release 2.3's commit
 (4e7b7f2), releases 2.0, 2.1 and 2.2 stay buildable and signed off from the
 same checkout; release 2.3's views are built into ``build/eco3/views``
 (``make eco3-views`` at release 2.3's commit).
+
+Releases 2.1 to 2.3 miss the interface's rule after a cut block (design
+review, section 11, G1; run 030): when a refused pair 0 cuts a decision
+block and the next block starts fewer than 23 enabled cycles after the cut,
+a slot that the cut block updated can be read by the next block before that
+update's write lands, and its matrix then differs from the model's. A modem
+that starts the next decision block at least 23 enabled cycles after a cut
+keeps every slot's two updates 24 or more enabled cycles apart, which run
+030 passed.
 
 What software reads, by release (interface, sections 6.2 to 6.4):
 

@@ -941,7 +941,11 @@ domains and never ends on the first stage of a synchronizer. Clock gates take
 
 ``stall`` is registered once at the port. The stall register's output reaches
 every clock-gate enable, every enable of an ungated register and every SRAM
-enable in the next cycle, with no timing exception. The stall register itself,
+enable in the next cycle, with no timing exception. A copy of the stall
+register (``stall_east_q`` in the sequencer) takes the same pin at the same
+edge and drives only the two east valids, so that the output budget does not
+carry the main register's net; both are cleared by a core reset and held by
+no stall. The stall register itself,
 the reset synchronizers and the crossing synchronizers are the only ``clk``
 registers that it does not hold. The port-level timing is specified in the cht
 Channel Tracker Interface, section 4.
@@ -1015,7 +1019,9 @@ Core, whole sites and rows               2,596 sites of 0.054 um by 519 rows
                                          19,644 um2
 Core aspect ratio                        1.000, within 0.8 to 1.25
 Die, core plus 2.16 um on each side      144.504 x 144.450 um, 20,874 um2,
-                                         within the goal of 21,000 um2
+                                         within the goal of 21,000 um2 of
+                                         releases 2.0 to 2.3 (23,000 um2
+                                         from the speed grade, section 15)
 Placed utilization, first placement      53.80%, at placement, where the       019
                                          floorplan check holds the target
 Placed / routed utilization, released    53.80% / 55.8%, the tree's, hold and  021

@@ -44,6 +44,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 028    release 2.3 again, another machine   sign-off    +27.5     0         +11.6      0      52,124     \-          53.8             58.4
 029    release 2.3 at 1.000 ns              analysis    -114.9    -61.06    +12.4      \-     52,124     9,602       53.8             58.4
 029    folded design at 1.000 ns, trial     sign-off    +32.2     0         +13.1      0      53,533     9,745       55.3             57.3
+030    bench at other ratios, review        bench       \-        \-        \-         \-     \-         \-          \-               \-
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -85,6 +86,9 @@ folded sources' at 1,136 ps, the same netlist; cell counts in this column
 leave out the six SRAMs) and takes the folded design
 through a trial layout at 1.000 ns in release 2.0's outline; the trial's
 setup and hold are the sign-off's timing checks alone, its DRC the router's.
+Run 030 runs the bench at other ``clk`` periods and records the review of
+the grade's plan and the run cut_slot_reuse, which fails on releases 2.1 to
+2.3.
 
 RTL freeze
 ==========

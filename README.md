@@ -88,12 +88,19 @@ trial build, meets it: +32.2 ps setup and +13.1 ps hold at the sign-off's
 timing, +168.2 ps on the same layout at 880 MHz, 54.8 mW at 1,000 MHz, in
 release 2.0's outline at 55.3 % placed, so the grade needs a new outline.
 Targets: [specification](doc/specification.rst), section 15; plan:
-[doc/grade_plan.rst](doc/grade_plan.rst). The implementation is not started.
+[doc/grade_plan.rst](doc/grade_plan.rst), reviewed from the requirements, the
+specification and the plan alone (design review, section 11: six findings
+and three from bench runs at other clock ratios, two of them high and open,
+G1 and T1 below). The implementation is not started.
 
 ## Open
 
 Each item's cause and figures: [doc/history.rst](doc/history.rst).
 
+- **Releases 2.1 to 2.3 read stale state after a cut decision block**: when a refused pair 0 cuts a block and the next block starts fewer than 23 enabled cycles after the cut, a slot's second update can read its state before the first update's write lands, and the matrix misses the model (run `cut_slot_reuse` fails; [run 030](runs/030_ratio_review.rst), design review section 11, G1). Starting the next block 23 or more enabled cycles after a cut avoids it. The fix is the grade's first step; the run is a listed miss of the landing checks until then.
+- At a core clock of 1.000 ns the run cfg_reset fails: ACTIVE is answered by a snapshot taken before the commit's copy (run 030; design review section 11, T1): a listed miss of the landing checks until the interface or RTL is changed.
+- The bench's power-up resets now wait for two `cfg_clk` edges, which the integration notes (section 4) state for the top; below 1.136 ns REFUSED reads are held to the bench's edge-derived range only (run 030).
+- Release 2.3's hand-over mutant "core reset's condition stuck at 0" survives at every allowed clock ratio: in simulation it needs a `cfg_clk` period above 17.5 `clk` periods (run 030).
 - Phase error of H misses 1.0 degree above lambda 0.98 (5.44 at 0.999): a row of `signoff/pending` (run 022).
 - The project's own equivalence job did not decide release 2.3 (run 026): now a row of `signoff/pending`.
 - ECO 1 rerouted every signal net (34,814 changed) and copied its cones whole (run 022).
