@@ -1379,7 +1379,16 @@ mark, and holds each REFUSED read to the range that the flips' crossing allows;
 the generator checks the model's flips against the interface's table. Bursts
 of five refused blocks 1 cycle apart, and of three or more 2 apart, need
 G = 32 (L = 8) and are in no run; the generator's table check covers them in
-the model.
+the model. With a ``clk`` period below 1.136 ns (``+period_ns``) a REFUSED
+read is held to that range alone, since the vectors' values assume a
+``cfg_clk`` cycle of at most 8 stimulus lines (run 030).
+
+The run cut_slot_reuse (run 030) restarts decision blocks L to 28 enabled
+cycles after a block cut by a refused pair 0, so that a slot's two updates
+come 5 to 28 enabled cycles apart; it fails on the design at 23 (design
+review, section 11, G1) and stands in the landing checks as a listed miss,
+run with the simulator (``make sim TEST=cut_slot_reuse SEED=35``), outside
+the sign-off's extra runs, whose coverage check it would fail.
 
 The sign-off bench takes twelve runs at most, so the last five of release 2.0
 are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In

@@ -136,6 +136,11 @@ python3 tests/gen/make_cases.py  # vectors from the model (--check compares)
 .ci/run                          # the landing checks that CI runs
 ```
 
+`.ci/run` counts its listed misses apart from its failures: a listed miss
+must fail exactly as listed (a pass or any other failure fails the step).
+There are three now, each in the open items: the floorplan check's
+utilization, cfg_reset at 1.000 ns, and cut_slot_reuse.
+
 `make views`, `equivalence`, `fold-equivalence` (this synthesis against
 release 2.3's, rebuilt from its commit), `early`, `grade-timing` and `picture`
 are described in the Makefile and checks.mk; `CORE_PERIOD_PS=1000` builds at
