@@ -202,26 +202,34 @@ module cht_ingress #(
   assign dec_tracked    = dec_live & (dec_pair[SPACING_BITS-2:0] == dec_offset_now[SPACING_BITS-1:1]);
   assign dec_busy       = dec_active;
 
-  // Gap guard: enabled cycles since the end of the last enabled block, its pair
-  // 255 beat or the pair 0 beat that cut it short, held at L. A pair 0 beat with
-  // a gap under L, or while an enabled block is in progress, is refused: its
-  // block is ignored to its end, and the block in progress ends there. A core
-  // reset leaves no block to judge against.
-  localparam int GAP_BITS = SPACING_BITS;
-  localparam logic [GAP_BITS-1:0] SLOT_CYCLES = GAP_BITS'(1 << (SPACING_BITS - 1));
+  // Gap guard: a pair 0 beat is refused while an enabled block is in progress,
+  // or while the wait count is above 0. The count loads L - 1 at the pair 255
+  // beat of an enabled block, so the next block's gap must be at least L, and
+  // CUT_GAP - 1 at the refused pair 0 beat that cuts an enabled block short, so
+  // the next block starts at least CUT_GAP enabled cycles after the cut. Its
+  // updates then come back to a slot of the cut block at least CUT_GAP + 1
+  // enabled cycles after that block's last update, whose P write in stage 24
+  // has then landed (specification, section 6.1). It counts down by one in
+  // every enabled cycle. A core reset leaves no block to judge against.
+  localparam int WAIT_BITS = 5;
+  localparam int CUT_GAP   = 23;
+  localparam logic [WAIT_BITS-1:0] SLOT_WAIT = WAIT_BITS'((1 << (SPACING_BITS - 1)) - 1);
+  localparam logic [WAIT_BITS-1:0] CUT_WAIT  = WAIT_BITS'(CUT_GAP - 1);
 
-  logic [GAP_BITS-1:0] dec_gap;
+  logic [WAIT_BITS-1:0] dec_wait;
 
-  assign dec_early = dec_active | (dec_gap < SLOT_CYCLES);
+  assign dec_early = dec_active | (dec_wait != '0);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      dec_gap <= SLOT_CYCLES;
+      dec_wait <= '0;
     end else if (en) begin
-      if (dec_taken & dec_active & ((dec_pair == 8'd255) | dec_first)) begin
-        dec_gap <= GAP_BITS'(1);
-      end else if (dec_gap != SLOT_CYCLES) begin
-        dec_gap <= dec_gap + 1'b1;
+      if (dec_taken & dec_active & dec_first) begin
+        dec_wait <= CUT_WAIT;
+      end else if (dec_taken & dec_active & (dec_pair == 8'd255)) begin
+        dec_wait <= SLOT_WAIT;
+      end else if (dec_wait != '0) begin
+        dec_wait <= dec_wait - 1'b1;
       end
     end
   end

@@ -249,18 +249,32 @@ module cht_regs (
   // Status snapshot
   // ==========================================================================
   logic capture;
+  logic snapshot_armed;
 
-  // The core holds its snapshot until this echo has crossed back
+  // The core holds its snapshot until this echo has crossed back. After a
+  // configuration reset the first snapshot that arrives may have been taken
+  // before the reset, even before a copy of a commit that the reset followed:
+  // it is echoed but not taken, and the next one, taken after the core has
+  // seen that echo, is the first that the registers show (interface, section
+  // 6.2).
   assign capture = toggle_seen ^ snapshot_echo;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      snapshot_echo <= 1'b0;
+      snapshot_echo  <= 1'b0;
+      snapshot_armed <= 1'b0;
+    end else if (capture) begin
+      snapshot_echo  <= toggle_seen;
+      snapshot_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
       status_blocks <= 16'd0;
       active_lambda <= 16'd0;
       active_tau    <= 6'd0;
-    end else if (capture) begin
-      snapshot_echo <= toggle_seen;
+    end else if (capture && snapshot_armed) begin
       status_blocks <= snapshot_blocks;
       active_lambda <= snapshot_lambda;
       active_tau    <= snapshot_tau;
