@@ -243,7 +243,10 @@ enabled cycles from the pair 255 beat of the last enabled decision block to its
 own pair 0 beat, so that a pair 0 beat in the enabled cycle right after pair 255
 has a gap of 1. A pair 0 beat whose gap is less than L, or that comes while an
 enabled decision block is still in progress (before its pair 255 beat, counted
-as a gap of 0), is refused. Pair 255 of an ignored or refused block does not
+as a gap of 0), is refused. From the release after 2.3, when the last enabled
+block was cut short (below), the gap counts from the cut and the bound is the
+cut gap of 23 enabled cycles instead of L: a pair 0 beat less than 23 enabled
+cycles after a cut is refused as well. Pair 255 of an ignored or refused block does not
 count, since such a block makes no update. A pair 0 beat that comes too early
 is refused and counted whether or not its bank flag is set. A refused decision block is ignored
 to its end like a block whose flag is clear: no phasor beat, no matrix beat, no
@@ -251,11 +254,29 @@ state write, no change of the pending angles and no configuration copy
 (section 7), and it counts as started for the ownership of guard windows (cht
 Channel Tracker Specification, section 5.6), as an ignored block does; a step
 that waited for it is then applied one block late. A block in progress when a
-refused pair 0 comes ends in that cycle, its later pairs are not taken, and
-the gap of the next block counts from that cycle. The updates already launched
-finish as usual, so no bin's state is corrupted, and every later block is
-bit-exact with the model; the slots of the cut block that come after the cut
-are not rotated or updated in that block. Each refused block is counted in the
+refused pair 0 comes ends in that cycle (the cut), its later pairs are not
+taken, and the gap of the next block counts from that cycle. The updates
+already launched finish as usual, so no bin's state is corrupted, and every
+later block is bit-exact with the model; the slots of the cut block that come
+after the cut are not rotated or updated in that block.
+
+**Cut gap.** The cut block's last update can have been launched in the
+enabled cycle before the cut, and it writes the slot's H in its stage 22 and
+P in its stage 24 (cht Channel Tracker Specification, section 6.1). The next
+block, in another slot order, can reach that slot again in its first tracked
+beat, g + 1 enabled cycles after that update for a gap g from the cut. Its
+update reads the slot in its stage 1, so it needs g + 1 >= 24: the next block
+is accepted only with a gap of 23 or more from the cut, and a pair 0 beat
+with a smaller gap is refused, counted and flagged like every other refused
+block (section 6.3). It ends nothing, since no enabled block is then in
+progress, and the gap keeps counting from the cut. Releases 2.1 to 2.3 judge
+the gap after a cut against L alone: a block that they accept at a gap of 4
+to 22 after a cut can read a slot's state before the cut block's write of it
+lands, and its matrix beats then miss the model (design review, section 11,
+G1). With those releases the modem starts a decision block 23 or more
+enabled cycles after a cut (cht Channel Tracker Integration, section 11).
+
+Each refused block is counted in the
 register REFUSED (section 6.3; from release 2.3 refused blocks close together
 are counted as one hand-over). A decision block with no enabled decision block
 before it since the core reset has no gap to judge and is never refused.
@@ -394,11 +415,33 @@ Release  ID           REFUSED (0x07)
                       where a reset intervenes (section 6.3)
 =======  ===========  ===========================================================
 
-STATUS[31:16] and ACTIVE are a snapshot, taken in the core at each decision
-block start, each configuration copy and the end of the initialization sweep.
-The snapshot crosses to ``cfg_clk`` as a whole, qualified by a synchronized
-toggle, so a read returns fields of one snapshot. STATUS[31:16] counts the
-enabled decision blocks since the core reset, modulo 2^16.
+STATUS[31:16] and ACTIVE are a snapshot of the core's block count and
+active configuration. The snapshot crosses to ``cfg_clk`` as a whole,
+qualified by a synchronized toggle, so a read returns fields of one snapshot.
+STATUS[31:16] counts the enabled decision blocks since the core reset, modulo
+2^16. The core takes snapshots one after another: it holds each until the
+register side's echo of it has crossed back and takes the next in the first
+enabled cycle after that, so one is taken after each decision block start,
+each configuration copy and the end of the initialization sweep.
+
+**Snapshot bound.** A read returns a snapshot taken after a configuration
+copy when its request is first sampled high at the 9th ``cfg_clk`` edge after
+the core's edge of the copy or later; software that has read COMMIT[0] as 0
+after its commit may read ACTIVE 5 ``cfg_clk`` cycles after that read's
+acknowledge or later. From the release after 2.3, the register side drops
+the first snapshot that reaches it after a configuration reset, since it may
+have been taken before the reset or before a copy that came just before it;
+STATUS[31:16] and ACTIVE read 0 until the next one arrives, and a read whose
+request is first sampled high at the 8th ``cfg_clk`` edge after the first
+edge at which the register port is out of reset (section 8.4), or later,
+returns a snapshot taken after the reset. Both bounds count every
+synchronizer as resolving one edge late, and hold with no core reset in
+between, for a ``cfg_clk`` period of 4 to 16 ``clk`` periods (the bench
+checks 5.7 to 16); each stalled ``clk`` cycle while the core owes a snapshot
+delays it by one ``clk`` cycle. Releases 2.0 to 2.3 show the first snapshot
+after a configuration reset, so that there a read after the reset can return
+a configuration older than the last copy until the next snapshot arrives,
+one handshake later (design review, section 11, T1).
 
 6.3 Refused Decision Blocks
 ---------------------------
@@ -569,7 +612,8 @@ An enabled decision block is in progress from its pair 0 beat to its pair 255
 beat, and an ignored or refused one never is. A refused block's pair 0 beat
 is no start under rule b. A guard window is in progress from its first
 beat to its phase commit (cht Channel Tracker Specification, section 5.6). After the copy the core
-acknowledges, and the snapshot of ACTIVE is taken.
+acknowledges, and ACTIVE returns the new values within the snapshot bound
+(section 6.2).
 
 A guard window uses the TAU active at its first beat, and an update uses the
 LAMBDA and LAMBDA_INV active at the start of its decision block.
@@ -621,7 +665,8 @@ effects:
   register keeps its contents.
 - A commit pending at the reset takes effect whole or not at all, because the
   core copies the hold register, which has no reset.
-- STATUS[31:16] and ACTIVE read 0 until the core's next snapshot arrives, and
+- STATUS[31:16] and ACTIVE read 0 until the second snapshot to arrive after
+  the reset, the first being dropped (section 6.2, snapshot bound), and
   STATUS[0] reads 0 until the core's ready state has crossed again.
 - No automatic recommit follows a later core reset until a new commit is made.
 
