@@ -745,6 +745,32 @@ interface does not allow, would let one update overwrite the carried values of
 the one before, so from release 2.1 such a block is refused at its pair 0 beat
 (cht Channel Tracker Interface, section 5.2) and makes no update.
 
+The state banks rely on a second rule: a slot's two updates are at least 24
+enabled cycles apart, so that the second reads the slot (stage 1) after the
+first has written H (stage 22) and P (stage 24). Within a stream of whole
+blocks they are at least 256 apart. A refused pair 0 beat that cuts an
+enabled block breaks this: the next block, in another slot order, can reach
+a slot of the cut block g + 1 enabled cycles after that block's last update,
+for a gap g from the cut, as few as L + 1. From the release after 2.3 a pair
+0 beat less than 23 enabled cycles after a cut (the cut gap) is refused
+(interface, section 5.2), so g + 1 >= 24. Releases 2.1 to 2.3 judged the gap
+after a cut against L alone (design review, section 11, G1).
+
+The cut gap was chosen over forwarding. The fix had to keep the latency, the
+stall as an input (no backpressure on the west ports), the model's bit-exact
+output, the throughput of an uncut stream and one read and one write per slot
+in each bank. Forwarding can serve a second update only once the first's
+result exists: H from stage 22 and P from stage 24, used by the second update
+from its stage 3, so D of 21 to 23 at best, against D of L + 1 = 5 and up
+that a cut allows. Every D below needs a rule that the interface states and
+the model shares, and with such a rule in place forwarding would save three
+cycles of the cut gap at the cost of a bypass of H, P and the carries into
+the entry unit's and the gain path's first stages, which are among the
+paths that the speed grade of section 15 must close. The cut gap costs a
+5-bit wait count in the input unit, which replaces the gap counter, and
+touches no state bank, no pipeline stage and no uncut stream: there a block
+starts at least L after a pair 255 beat, as before.
+
 First, a value that is needed in a later stage is carried by registers four
 stages apart instead of one register a stage, and each use reads the register
 whose four stages cover it. The table lists every value of the gain path and of
@@ -865,8 +891,13 @@ pipeline issues them. A read takes the port,
 and a write that meets a read waits one cycle in a holding register, one for
 each bank, with its own address and data. A held write can therefore come L - 1
 cycles before the next write of the bank, which is harmless because the port
-takes one access a cycle. A slot is updated once a block, so a read never needs
-the held write.
+takes one access a cycle. A slot is updated once a block, and a block that follows a
+cut block starts at least 23 enabled cycles after the cut (section 6.1), so a
+slot's two updates are at least 24 enabled cycles apart: the second reads
+the slot in its stage 1, at the earliest in stage 25 of the first, after the
+first's P write in stage 24. That write waits one cycle only when a read takes
+the port in stage 24, and the next read of the bank then comes L cycles later,
+so a read never needs the held write.
 The bin buffer uses the same rule. Its minimum decision delay of 8 cycles keeps a
 read from meeting a held write to its own address, and its maximum of 480 cycles
 keeps block b+2 from overwriting block b before its decisions arrive.
@@ -918,9 +949,16 @@ rules of the cht Channel Tracker Interface, section 7. Only the request and
 acknowledge flip-flops are reset, each side its own, so a commit pending at a
 configuration reset takes effect whole or not at all.
 
-Status crosses back as a snapshot, taken in the core at each decision block
-start, each configuration copy and the end of the initialization sweep, and
-qualified by a synchronized toggle. The core's readiness and its reset notice
+Status crosses back as a snapshot qualified by a synchronized toggle. The
+core takes one snapshot after another: it holds each until the register
+side's echo has crossed back, and takes the next in the first enabled cycle
+after, so one follows each decision block start, each configuration copy and
+the end of the initialization sweep. From the release after 2.3 the register
+side drops the first snapshot that reaches it after a configuration reset,
+which may have been taken before the reset or before a copy just ahead of it,
+and shows the next; the interface (section 6.2) bounds in ``cfg_clk`` cycles
+when a read returns a snapshot taken after a copy or after a configuration
+reset. The core's readiness and its reset notice
 cross as levels. From release 2.1 the toggle of refused decision blocks crosses
 as well, through a two-flop synchronizer and two more registers, one cycle
 behind the reset notice (cht Channel Tracker Interface, section 6.3). From
