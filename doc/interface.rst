@@ -508,12 +508,17 @@ Spacing d (clk cycles)   n = 2 to 5     Flips (enabled cycles after the first
 =======================  =============  ==========================================
 
 The stream rules of section 5.2 limit which bursts can come. A pair 0 beat is
-refused only while an enabled block is in progress (which it cuts) or less
-than L enabled cycles after the end of the last enabled block or cut, so
-refused blocks d < L apart come at most ceil(L / d) in a row (at G = 64, with
-L = 4: four at d = 1 and two at d = 2), and refused blocks d >= L apart each
-need an enabled block started between them, at least L after the refusal
-before, which the next refusal cuts. The table's rows hold for the refusals
+refused only while an enabled block is in progress (which it cuts), less
+than L enabled cycles after the pair 255 beat of the last enabled block, or
+less than the cut gap of 23 enabled cycles after a cut. So refused blocks
+d apart after a pair 255 beat come at most floor((L - 1) / d) in a row (at
+G = 64, with L = 4: three at d = 1 and one at d = 2); a cut and the refused
+blocks in its cut gap come at most 1 + floor(22 / d) in a row (23 at d = 1,
+12 at d = 2; releases 2.1 to 2.3, with L after a cut too: 1 + floor((L - 1)
+/ d), four at d = 1); and longer bursts each need an enabled block started
+between their refusals, which the next refusal cuts. Every such
+burst is counted by the rule above: flips at least 32 enabled cycles apart,
+each taking all refused blocks since the flip before. The table's rows hold for the refusals
 that the stream makes.
 
 **Crossing.** The toggle crosses to ``cfg_clk`` through a two-flop
