@@ -65,18 +65,18 @@ xcheck:
 # ------------------------------------------------------------------------------
 # Bench runs beside the sign-off bench's twelve
 # ------------------------------------------------------------------------------
-# The runs, seeds and plusargs of the [[extra_bench]] of signoff/cht.toml, read
+# The runs, seeds and plusargs of the [[extra_bench]] of signoff/cht_design.toml, read
 # from it. Every run is made, then each is judged, so one failure shows all
 # verdicts.
 EXTRA_DIR         ?= $(CHECKS_DIR)/sim_extra
 EXTRA_COMMON_ARGS ?=
-EXTRA_RUNS        := $(shell python3 scripts/extra_runs.py signoff/cht.toml)
+EXTRA_RUNS        := $(shell python3 scripts/extra_runs.py signoff/cht_design.toml)
 extra_test = $(word 1,$(subst :, ,$1))
 extra_seed = $(word 2,$(subst :, ,$1))
 extra_args = $(wordlist 3,99,$(subst :, ,$1))
 
 sim-extra:
-	@test -n "$(EXTRA_RUNS)" || { echo "sim-extra: no runs read from signoff/cht.toml"; exit 1; }
+	@test -n "$(EXTRA_RUNS)" || { echo "sim-extra: no runs read from signoff/cht_design.toml"; exit 1; }
 	mkdir -p $(EXTRA_DIR)
 	$(foreach run,$(EXTRA_RUNS),$(call bench_simulate,cht_tb,$(SIM_FILES),+test=$(call extra_test,$(run)) +seed=$(call extra_seed,$(run)) $(call extra_args,$(run)) $(EXTRA_COMMON_ARGS),$(EXTRA_DIR)/$(call extra_test,$(run)).log,$(call extra_seed,$(run)));)
 	@status=0; \
