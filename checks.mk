@@ -120,19 +120,21 @@ clock-skew:
 # ------------------------------------------------------------------------------
 # Timing at the core period of the constraints, for the speed grade
 # ------------------------------------------------------------------------------
-# make grade-timing CORE_PERIOD_PS=1000 [GRADE_PNR_DIR=DIR] [GRADE_STAGE=STAGE]
+# make grade-timing CORE_PERIOD_PS=1000 [GRADE_PNR_DIR=DIR] [GRADE_STAGE=STAGE] [GRADE_REGISTERS='PATTERNS']
 # times a saved stage of a layout folder (by default this build's final layout)
 # with the functional constraints at CORE_PERIOD_PS (scripts/grade_timing.tcl).
 # It reports and judges nothing: the figures are for the run records.
 GRADE_PNR_DIR ?= $(PNR_DIR)
 GRADE_STAGE   ?= final
 GRADE_DIR     ?= $(CHECKS_DIR)/grade_$(or $(CORE_PERIOD_PS),1136)_$(GRADE_STAGE)
+# Register name patterns whose worst paths from and to are printed as well
+GRADE_REGISTERS ?=
 
 .PHONY: grade-timing
 grade-timing:
 	@test -f $(GRADE_PNR_DIR)/$(GRADE_STAGE)/$(DESIGN).odb || { echo "grade-timing: no $(GRADE_PNR_DIR)/$(GRADE_STAGE)/$(DESIGN).odb"; exit 1; }
 	mkdir -p $(GRADE_DIR)
-	CHT_PNR_DIR=$(GRADE_PNR_DIR) CHT_GRADE_PATHS=$(GRADE_DIR)/paths.rpt \
+	CHT_PNR_DIR=$(GRADE_PNR_DIR) CHT_GRADE_PATHS=$(GRADE_DIR)/paths.rpt CHT_GRADE_REGISTERS='$(GRADE_REGISTERS)' \
 	  $(call lay_out_check,scripts/grade_timing.tcl,$(GRADE_DIR)/grade_timing.log,$(GRADE_STAGE))
 	grep -E "^(grade_timing|stall_slack):" $(GRADE_DIR)/grade_timing.log
 	grep -q "^grade_timing: done" $(GRADE_DIR)/grade_timing.log

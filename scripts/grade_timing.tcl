@@ -13,7 +13,12 @@
 #     name, or "port") and by kind of path (below);
 #   - the worst failing path of each kind and the twenty worst paths;
 # then the three stall slacks of scripts/stall_slack.tcl. The full reports of
-# the worst path of each kind go to CHT_GRADE_PATHS when it is set.
+# the worst path of each kind go to CHT_GRADE_PATHS when it is set. For each
+# pattern of register names in CHT_GRADE_REGISTERS (for example the registers
+# of a change, "u_ingress.dec_wait*"), it prints the worst setup path at SS
+# and hold path at FF that start at those registers and that end at them, so
+# that the paths through a change can be judged; a pattern that matches no
+# register fails the script.
 #
 # Kinds, the first that applies, judged on the start and end of the path:
 #   port           starts at an input port or ends at an output port
@@ -30,6 +35,7 @@
 source [file join [file dirname [info script]] .. flow libraries.tcl]
 set stage [setting_from_environment CHT_STAGE final]
 set paths_report [setting_from_environment CHT_GRADE_PATHS ""]
+set register_patterns [setting_from_environment CHT_GRADE_REGISTERS ""]
 
 set routed [expr {$stage in {final eco route}}]
 set tree   [expr {$stage ni {floorplan pdn global_place scan repair detail_place place}}]
@@ -231,6 +237,29 @@ if {$paths_report ne ""} {
     report_checks -from [lindex $start 0] -to $end -path_delay max -corner slow \
       -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $paths_report
   }
+}
+
+# Worst paths from and to the registers of each pattern
+proc worst_path_line {label args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return [format "grade_timing: registers %-34s none" $label]
+  }
+  set path [lindex $paths 0]
+  return [format "grade_timing: registers %-34s %8.1f ps  %s -> %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+foreach pattern $register_patterns {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} {
+    puts "grade_timing: FAIL  no register matches $pattern"
+    exit 1
+  }
+  puts [format "grade_timing: registers %s: %d cells" $pattern [llength $cells]]
+  puts [worst_path_line "$pattern setup from" -from $cells -path_delay max -corner slow]
+  puts [worst_path_line "$pattern setup to" -to $cells -path_delay max -corner slow]
+  puts [worst_path_line "$pattern hold from" -from $cells -path_delay min -corner fast]
+  puts [worst_path_line "$pattern hold to" -to $cells -path_delay min -corner fast]
 }
 
 # The three stall slacks on the same wires
