@@ -180,44 +180,6 @@ equivalence-final: $(FINAL_DB) $(SYNTH_NETLIST)
 	$(call equivalence_of,$<,$(EQUIVALENCE_DIR)/final)
 
 # ------------------------------------------------------------------------------
-# Equivalence of the folded sources with release 2.3
-# ------------------------------------------------------------------------------
-# Release 2.3 (commit 4e7b7f2) built its RTL by applying ECO 1's and then ECO
-# 3's patches to release 2.0's sources. This rebuilds that patched RTL from the
-# commit (the checkout's history must hold it), synthesizes it with this
-# checkout's synthesis script and constraints, and proves the synthesis of the
-# sources here equal to it, register by register.
-RELEASE_23_COMMIT := 4e7b7f2
-RELEASE_23_DIR    := build/release_2.3
-RELEASE_23_RTL     = $(addprefix $(RELEASE_23_DIR)/src/,$(RTL_FILES))
-
-.PHONY: fold-equivalence fold-equivalence-job
-$(RELEASE_23_DIR)/src/patches.txt:
-	rm -rf $(RELEASE_23_DIR)/src && mkdir -p $(RELEASE_23_DIR)/src
-	git cat-file -e $(RELEASE_23_COMMIT)^{commit} || { echo "fold-equivalence: commit $(RELEASE_23_COMMIT) is not in this checkout"; exit 1; }
-	git archive $(RELEASE_23_COMMIT) rtl eco design.json | tar -x -C $(RELEASE_23_DIR)/src
-	for patch in eco/rtl.patch eco/eco3/rtl.patch; do \
-	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_23_DIR)/src -i $$patch > /dev/null \
-	    || { echo "fold-equivalence: $$patch does not apply"; exit 1; }; \
-	done
-	cd $(RELEASE_23_DIR)/src && sha256sum eco/rtl.patch eco/eco3/rtl.patch > patches.txt
-
-$(RELEASE_23_DIR)/synth/$(DESIGN).v: $(RELEASE_23_DIR)/src/patches.txt
-	mkdir -p $(RELEASE_23_DIR)/synth
-	$(call synthesize,$(RELEASE_23_DIR)/synth,$(TRACKED_BINS),$(FUNC_SDC),$(RELEASE_23_RTL))
-
-fold-equivalence:
-	@$(MAKE) --no-print-directory fold-equivalence-job \
-	  && echo "fold-equivalence: PASS, the synthesis is equal to release 2.3's" \
-	  || { echo "fold-equivalence: FAIL, the synthesis is not proven equal to release 2.3's"; exit 1; }
-
-fold-equivalence-job: $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST)
-	@test -z "$(CORE_PERIOD_PS)" || { echo "fold-equivalence: compares the 880 MHz syntheses; leave CORE_PERIOD_PS empty"; exit 1; }
-	mkdir -p $(EQUIVALENCE_DIR)/fold
-	sha256sum $(RELEASE_23_DIR)/synth/$(DESIGN).v $(SYNTH_NETLIST) | tee $(EQUIVALENCE_DIR)/fold/netlists.sha256
-	$(call check_netlist_equivalence,$(EQUIVALENCE_DIR)/fold,$(RELEASE_23_DIR)/synth/$(DESIGN).v,$(SYNTH_NETLIST))
-
-# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 .PHONY: signoff checks

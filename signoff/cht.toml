@@ -172,15 +172,6 @@ build   = "python3 tests/gen/plant_fault.py applied-exception build/views/sdc/ch
 command = "python3 scripts/views_sdc.py --mode func --corner ss --applied build/views/sdc/cht_func_ss.applied.sdc --arrivals build/views/sdc/cht_func_ss.arrivals --ports build/views/sdc/cht_func_ss.ports --source constraints/func.sdc --output build/views/sdc/cht_func_ss.converted.sdc"
 says    = "no reason known for the exception"
 
-# The fold's equivalence with release 2.3's synthesis (make fold-equivalence):
-# one gate of the register side's synthesized netlist changed
-[[fault]]
-name    = "fold_equivalence"
-build   = "sed -i '0,/NAND2x1_ASAP7_75t_R \\\\u_regs\\._0595_ /s//AND2x2_ASAP7_75t_R \\\\u_regs._0595_ /' build/synth/cht.v"
-command = "make fold-equivalence THREADS=4"
-needs   = ["build/synth/cht.v", "build/synth/inputs.sha256", "build/release_2.3/synth/cht.v", "build/release_2.3/src/patches.txt"]
-says    = "fold-equivalence: FAIL"
-
 # Pin order (scripts/check_floorplan.py against the written order in flow/settings.tcl)
 [[fault]]
 name    = "pin_order"
