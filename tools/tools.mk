@@ -110,18 +110,6 @@ cd $$(realpath $1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
-# $(call check_netlist_equivalence,WORK_DIR,REFERENCE_NETLIST,NETLIST): two
-# synthesized netlists of the same design compared register by register
-define check_netlist_equivalence
-rm -rf $1/in && mkdir -p $1/in
-python3 tools/drop_port.py scan_out < $2 > $1/in/reference.v
-python3 tools/drop_port.py scan_out < $3 > $1/in/netlist.v
-sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBERTY)))|' \
-    -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' tools/eqcheck_netlists.yaml > $1/job.yaml
-cd $$(realpath $1) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
-  status=$$?; tail -5 eqcheck.log; exit $$status
-endef
-
 empty :=
 space := $(empty) $(empty)
 comma := ,
