@@ -561,6 +561,28 @@ there is no hierarchy to time flat.
   run.
 - Run 027's build folder and logs were lost when its machine was replaced;
   what stands of them is its record, and run 028 repeated it.
+- Stale state after a cut decision block (releases 2.1 to 2.3; design
+  review, section 11, G1; run 030): when a refused pair 0 cuts a decision
+  block and the next block starts 4 to 22 enabled cycles after the cut, a
+  slot that the cut block updated can be read before that block's write of it
+  lands, and the matrix then misses the model (run ``cut_slot_reuse`` fails at
+  D = 23 and below on these releases). Rule for an integrator of these
+  releases: start a decision block at least 23 enabled cycles after a cut,
+  which keeps a slot's two updates 24 or more enabled cycles apart. Main
+  refuses such a block from commit eb34b3b on (interface, section 5.2).
+- ACTIVE and STATUS[31:16] after a configuration reset (releases 2.0 to 2.3;
+  design review, section 11, T1; run 030): the first snapshot that reaches the
+  register side after a configuration reset may have been taken before the
+  reset, even before a copy that came just before it, and is shown; a read
+  then returns the configuration before that copy until the next snapshot
+  arrives. Rule for an integrator of these releases: after a configuration
+  reset, read ACTIVE or STATUS[31:16] no earlier than the 8th ``cfg_clk``
+  edge after the first edge at which the register port is out of reset, and
+  after a copy no earlier than the 9th edge after the core's edge of the copy
+  (5 ``cfg_clk`` cycles after a read of COMMIT[0] that returns 0); from those
+  edges on the snapshot bound of the interface (section 6.2) holds for these
+  releases too. Main drops that first snapshot from commit eb34b3b on, so an
+  earlier read returns 0.
 
 7.6 Build at the Commit
 -----------------------

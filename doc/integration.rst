@@ -269,7 +269,21 @@ Guard-window owner          the window of bin block b ends in or after the      
 The gap between decision blocks matters more from release 1.1 on: the update
 pipeline carries its values in registers four stages apart and shares its
 multipliers over the slot, so a gap shorter than L would corrupt the state of
-two updates, where release 1.0 tolerated it.
+two updates, where release 1.0 tolerated it. From release 2.1 the block
+refuses a decision block that breaks the gap, and a refused pair 0 beat that
+comes while an enabled block is in progress cuts that block short. After such
+a cut:
+
+- Releases 2.1 to 2.3 accept the next block at a gap of L from the cut, but
+  a block started fewer than 23 enabled cycles after the cut can read a slot
+  before the cut block's write of it lands, and its matrix beats then differ
+  from the model's (section 11). With these releases the modem starts a
+  decision block at least 23 enabled cycles after a cut.
+- From main's next release the block refuses, counts and flags any pair 0
+  beat less than 23 enabled cycles after a cut (the cut gap, cht Channel
+  Tracker Interface, section 5.2), so the modem needs no rule of its own
+  there; a block it wants taken still starts 23 or more enabled cycles after
+  the cut.
 
 Each guard window belongs to the next bin block, and carries the guard interval
 ahead of that block's data. A decision block applies the phase steps of the
@@ -477,7 +491,19 @@ a slot that the cut block updated can be read by the next block before that
 update's write lands, and its matrix then differs from the model's. A modem
 that starts the next decision block at least 23 enabled cycles after a cut
 keeps every slot's two updates 24 or more enabled cycles apart, which run
-030 passed.
+030 passed. From main's next release the block refuses such a decision block
+itself (section 5).
+
+Releases 2.0 to 2.3 show the first status snapshot that reaches the register
+side after a configuration reset, which may have been taken before the reset
+or before a copy just ahead of it (design review, section 11, T1; run 030).
+With these releases software reads ACTIVE or STATUS[31:16] no earlier than 8
+``cfg_clk`` cycles after the register port leaves the configuration reset,
+and no earlier than 5 ``cfg_clk`` cycles after a read of COMMIT[0] that
+returns 0 after a commit (cht Channel Tracker Interface, section 6.2, snapshot
+bound, which these releases meet from those cycles on). From main's next
+release the register side drops that first snapshot, and an earlier read
+returns 0.
 
 What software reads, by release (interface, sections 6.2 to 6.4):
 
