@@ -263,15 +263,18 @@ after the cut are not rotated or updated in that block.
 **Cut gap.** The cut block's last update can have been launched in the
 enabled cycle before the cut, and it writes the slot's H in its stage 22 and
 P in its stage 24 (cht Channel Tracker Specification, section 6.1). The next
-block, in another slot order, can reach that slot again in its first tracked
-beat, g + 1 enabled cycles after that update for a gap g from the cut. Its
-update reads the slot in its stage 1, so it needs g + 1 >= 24: the next block
+block takes its slots in the same order but from its own pair 0 beat and
+offset, so it can reach that slot again in its first tracked beat, g + 1
+enabled cycles after that update for a gap g from the cut (in general
+g + 1 + u + (o' >> 1), with u the cycles from that update to the cycle
+before the cut and o' the next block's offset). Its update reads the slot in
+its stage 1, so it needs g + 1 >= 24: the next block
 is accepted only with a gap of 23 or more from the cut, and a pair 0 beat
 with a smaller gap is refused, counted and flagged like every other refused
 block (section 6.3). It ends nothing, since no enabled block is then in
 progress, and the gap keeps counting from the cut. Releases 2.1 to 2.3 judge
-the gap after a cut against L alone: a block that they accept at a gap of 4
-to 22 after a cut can read a slot's state before the cut block's write of it
+the gap after a cut against L alone: a block that they accept at a gap of L
+to 22 after a cut (4 to 22 at G = 64, 8 to 22 at G = 32) can read a slot's state before the cut block's write of it
 lands, and its matrix beats then miss the model (design review, section 11,
 G1). With those releases the modem starts a decision block 23 or more
 enabled cycles after a cut (cht Channel Tracker Integration, section 11).
@@ -339,9 +342,11 @@ pending angles.
 ----------------
 
 The rules of sections 5.1, 5.2 and 5.5 are requirements on the modem. The
-behaviour of the tracker outside them is not specified, except for a decision
-block that starts less than L enabled cycles after the last enabled one, which
-is refused (section 5.2). The testbench asserts every other rule, and checks
+behaviour of the tracker outside them is not specified, except for the
+decision blocks that section 5.2 refuses: a pair 0 beat while an enabled
+block is in progress (which it cuts), one less than L enabled cycles after the
+pair 255 beat of the last enabled block, and, from the release after 2.3, one
+less than the cut gap of 23 enabled cycles after a cut. The testbench asserts every other rule, and checks
 the outcome of each refused block against the model and the register REFUSED
 (from release 2.3, against the model's hand-overs, section 6.3).
 In release 2.0 it asserted the gap as well.
@@ -424,24 +429,48 @@ register side's echo of it has crossed back and takes the next in the first
 enabled cycle after that, so one is taken after each decision block start,
 each configuration copy and the end of the initialization sweep.
 
-**Snapshot bound.** A read returns a snapshot taken after a configuration
-copy when its request is first sampled high at the 9th ``cfg_clk`` edge after
-the core's edge of the copy or later; software that has read COMMIT[0] as 0
-after its commit may read ACTIVE 5 ``cfg_clk`` cycles after that read's
-acknowledge or later. From the release after 2.3, the register side drops
-the first snapshot that reaches it after a configuration reset, since it may
-have been taken before the reset or before a copy that came just before it;
-STATUS[31:16] and ACTIVE read 0 until the next one arrives, and a read whose
-request is first sampled high at the 8th ``cfg_clk`` edge after the first
-edge at which the register port is out of reset (section 8.4), or later,
-returns a snapshot taken after the reset. Both bounds count every
-synchronizer as resolving one edge late, and hold with no core reset in
-between, for a ``cfg_clk`` period of 4 to 16 ``clk`` periods (the bench
-checks 5.7 to 16); each stalled ``clk`` cycle while the core owes a snapshot
-delays it by one ``clk`` cycle. Releases 2.0 to 2.3 show the first snapshot
-after a configuration reset, so that there a read after the reset can return
-a configuration older than the last copy until the next snapshot arrives,
-one handshake later (design review, section 11, T1).
+**Snapshot crossing.** The core loads its snapshot registers and flips a
+toggle at the same edge. The toggle crosses to ``cfg_clk`` through a two-flop
+synchronizer; in the cycle in which its output differs from an echo register,
+the register side loads STATUS[31:16] and ACTIVE from the snapshot registers
+and sets the echo to it, at the next edge. The echo crosses back through a
+two-flop ``clk`` synchronizer, and in the first enabled cycle in which the
+core sees the echo equal to its toggle it takes the next snapshot, at the edge
+that ends that cycle. The commit's acknowledge is raised at the edge of the
+copy and crosses through a two-flop synchronizer; COMMIT[0] reads 0 from the
+edge after the register side sees it. Each synchronizer's first flop resolves
+at the first edge after its input changes, or at the second.
+
+**Snapshot bound.** A snapshot taken at the copy's own edge holds the values
+before the copy; every later one holds the new values. Counting each
+synchronizer as resolving one edge late, that old snapshot is loaded at the
+latest by the 4th ``cfg_clk`` edge after the copy, the next snapshot is taken
+at most four ``clk`` cycles later and loaded by the 8th edge. So a read
+returns a snapshot taken after the copy when its request is first sampled
+high at the 9th ``cfg_clk`` edge after the core's edge of the copy or later.
+COMMIT[0] reads 0 at the earliest at the 4th edge after the copy, so software
+that has read COMMIT[0] as 0 after its commit may read ACTIVE with a request
+first sampled 6 or more edges after the edge that first sampled that COMMIT
+read (5 would do under the structure above; one more edge is margin). From
+the release after 2.3, the register side drops the first snapshot that
+reaches it after a configuration reset, since it may have been taken before
+the reset or before a copy that came just before it; STATUS[31:16] and ACTIVE
+read 0 until the next one arrives. That first arrival is loaded at the latest
+by the 3rd edge after the first edge at which the register port is out of
+reset (section 8.4), and the next by the 7th, so a read whose request is
+first sampled high at the 8th such edge or later returns a snapshot taken
+after the reset. Both bounds hold with no core reset and no configuration
+reset between the copy or reset and the read (after a configuration reset
+only the bound from that reset applies, and COMMIT[0] reads 0 whether or not
+a commit pending at the reset was copied), for a ``cfg_clk`` period of 4 to
+16 ``clk`` periods (the four ``clk`` cycles of the echo and the next snapshot
+must end before the next ``cfg_clk`` edge; the bench runs 5.7 to 16); each
+stalled ``clk`` cycle while the core owes a snapshot delays the next one by
+one ``clk`` cycle. Releases 2.0 to 2.3 show the first snapshot after a
+configuration reset, so that there a read after the reset can return a
+configuration older than the last copy until the next snapshot arrives, one
+handshake later (design review, section 11, T1); from the 8th edge on they
+meet the bound too.
 
 6.3 Refused Decision Blocks
 ---------------------------
@@ -511,8 +540,8 @@ The stream rules of section 5.2 limit which bursts can come. A pair 0 beat is
 refused only while an enabled block is in progress (which it cuts), less
 than L enabled cycles after the pair 255 beat of the last enabled block, or
 less than the cut gap of 23 enabled cycles after a cut. So refused blocks
-d apart after a pair 255 beat come at most floor((L - 1) / d) in a row (at
-G = 64, with L = 4: three at d = 1 and one at d = 2); a cut and the refused
+d apart after a pair 255 beat come at most 1 + floor((L - 2) / d) in a row
+(at G = 64, with L = 4: three at d = 1 and two at d = 2, at gaps 1 and 3); a cut and the refused
 blocks in its cut gap come at most 1 + floor(22 / d) in a row (23 at d = 1,
 12 at d = 2; releases 2.1 to 2.3, with L after a cut too: 1 + floor((L - 1)
 / d), four at d = 1); and longer bursts each need an enabled block started
@@ -614,7 +643,8 @@ b. an enabled decision block starts, that is, its pair 0 beat is in the cycle,
 c. no decision block and no guard window is in progress.
 
 An enabled decision block is in progress from its pair 0 beat to its pair 255
-beat, and an ignored or refused one never is. A refused block's pair 0 beat
+beat, or to the refused pair 0 beat that cuts it (section 5.2), and an ignored
+or refused one never is. A refused block's pair 0 beat
 is no start under rule b. A guard window is in progress from its first
 beat to its phase commit (cht Channel Tracker Specification, section 5.6). After the copy the core
 acknowledges, and ACTIVE returns the new values within the snapshot bound
@@ -653,7 +683,13 @@ A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
   because its bank is not yet full when its pair 0 arrives.
 - The register port keeps working. STATUS[0] reads 0 until the sweep is done
   and no automatic recommit is pending (section 7), and STATUS[31:16] restarts
-  from 0.
+  from 0. Until a snapshot taken after the reset has arrived, STATUS[31:16]
+  and ACTIVE can still show the snapshot from before the reset; the reset
+  reloads the snapshot registers while it acts, so a snapshot that the
+  register side takes in those cycles can mix fields, and bits, from before
+  and after the reset. No bound is given for this (design review, section
+  12); the snapshot bound of section 6.2 applies again from the automatic
+  recommit's copy.
 - REFUSED keeps its flag and count, and the reset is not counted as a refused
   block (section 6.3). The gap of the first decision block after the reset is
   not judged.
@@ -705,8 +741,9 @@ Resource       Requests                  Outcome
 =============  ========================  ====================================================
 State bank     update read and an        The read takes the port and the write waits one
                earlier update's held     cycle in the bank's holding register. A read never
-               write                     needs the held write, because each slot is read once
-                                         a block.
+               write                     needs the held write, because a slot's two updates
+                                         come at least 24 enabled cycles apart (a block per
+                                         slot, and the cut gap after a cut, section 5.2).
 Bin bank       decision read and         The same rule applies. The minimum decision delay of
                tracked bin write         8 cycles keeps a read from meeting a held write to
                                          its own address, and the maximum of 480 keeps bin
@@ -761,7 +798,10 @@ REFUSED        clearing write and a      The write clears first and the change i
 REFUSED        read and a counted        The read returns the value before the cycle.
                refusal in one cycle
 Configuration  commit copy and a         A refused block is no start under rule b; the copy
-               refused pair 0 beat       waits for rule b or c as if no block had come.
+               refused pair 0 beat       waits for rule b or c as if no block had come. A
+                                         block that the refusal cuts is no longer in
+                                         progress from the cut, so rule c can hold from the
+                                         next cycle.
 Snapshot       snapshot crossing and     The read returns all fields of the snapshot before
                register read             or of the one after. The order is free.
 East ports     matrix beat and phasor    They are separate ports and may be presented in the
