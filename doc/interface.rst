@@ -688,8 +688,8 @@ A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
   reloads the snapshot registers while it acts, so a snapshot that the
   register side takes in those cycles can mix fields, and bits, from before
   and after the reset. No bound is given for this (design review, section
-  12); the snapshot bound of section 6.2 applies again from the automatic
-  recommit's copy.
+  12); where an automatic recommit follows (section 7), the snapshot bound
+  of section 6.2 holds from its copy.
 - REFUSED keeps its flag and count, and the reset is not counted as a refused
   block (section 6.3). The gap of the first decision block after the reset is
   not judged.
