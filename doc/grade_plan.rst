@@ -54,11 +54,15 @@ path misses, and hold at FF is unchanged. The same RTL, synthesized and laid
 out at 1.000 ns, meets the period at the sign-off's timing with +32.2 ps, at
 2.7 % more cells in synthesis (53,539 / 52,130 = 1.027) and 3.4 % more placed
 area of cells and taps (8,687.8 / 8,401 um2 = 1.034). The grade therefore
-needs no change of the RTL: synthesis and layout at 1.000 ns, in an outline
+needs no change of the RTL for speed: synthesis and layout at 1.000 ns, in an outline
 sized from that placement (section 5), with the contingency of section 2.2
 if the grade's own layout reads worse. The trial did not cover the grade's
 outline, the spare cells, the spare flops in the scan chains, or the
 sign-off's design, bench, gate-level, equivalence, deck and goal checks.
+Two changes of the RTL for function come first (section 11, steps 1 and 1a):
+the cut gap of the input unit and the register side's dropped first snapshot
+after a configuration reset (run 031); run 031 placed and built the clock
+tree of the changed RTL at 1.000 ns.
 
 2. Path Classes and the Change at Each Cause
 ============================================
@@ -255,18 +259,23 @@ one read and waits one cycle in the bank's holding register, and no access
 is added. After a whole decision block the next read of a slot comes in the next
 block, at least 256 enabled cycles later (255 - p + L + p' with p - p' at
 most 3 and L = 4), long after its write in stage 29 or its held write in
-stage 30. After a block cut by a refused pair 0 it does not: the next block
-may start L enabled cycles after the cut, and a slot that the cut block
-updated comes back D = s - t + (o' >> 1) - (o >> 1) enabled cycles later
-(s and t the two blocks' pair 0 lines, o and o' their offsets), as few as
-L + 1 = 5 at G = 64. The present design reads stale P for D of 23 and less
-and stale H for 21 and less (design review, section 11, G1; run 030, the
-run cut_slot_reuse), and every stage that a contingency point adds to the P
-or H write widens that range. The grade's implementation will close it
-first (section 11, step 1): forwarding from the updates still in flight to
-a read of their slot, or a hold-off of the next block's updates of those
-slots, with the interface's rule kept; each choice with its own review,
-mutants and runs. The bin buffer and its accesses do not change,
+stage 30. After a block cut by a refused pair 0 the next block may start
+soon after the cut, and a slot that the cut block updated comes back
+D = s - t + (o' >> 1) - (o >> 1) enabled cycles later (s and t the two
+blocks' pair 0 lines, o and o' their offsets), at least g + 1 for a gap g
+from the cut. Releases 2.1 to 2.3 accepted g = L, so D = L + 1 = 5 at
+G = 64, and read stale P for D of 23 and less (design review, section 11,
+G1; run 030). Step 1 chose the cut gap over forwarding (specification,
+section 6.1; run 031): a pair 0 beat less than 23 enabled cycles after a cut
+is refused, so D >= 24. The cut gap is the P write stage less one. Every
+contingency point that moves the P write (R1, R2, R3b, R4, R5: up to stage
+29) raises it by the same number of stages (to at most 28), with the
+interface (sections 5.2, 5.6 and 6.3), the integration notes, the model's
+bound, the generator's episodes and the vectors; the H write (at most stage
+26) then stays covered, since it comes before the P write. The run
+cut_slot_reuse holds an accepted restart at D = 24 after a cut with u = 0,
+which a P write later than stage 24 fails, so a point taken without raising
+the cut gap is caught by the runs (design review, section 12, R1). The bin buffer and its accesses do not change,
 and the phase unit's points touch no SRAM.
 
 **Model, generator and bench.** P1 to P4, R3a and R6a change no output in
@@ -650,10 +659,10 @@ Item               ``cht_1000``                           ``cht``
 =================  =====================================  =====================================
 Configuration      ``signoff/cht_1000.toml``              ``signoff/cht.toml``
 Locked limits      ``signoff/cht_1000.limits.toml``       ``signoff/cht.limits.toml``
-Design file        ``designs/cht_1000.json``, ``clk``     ``design.json``, ``clk``
+Design file        ``design_1000.json``, ``clk``          ``design.json``, ``clk``
                    period and target 1.000 ns             period and target 1.136 ns
-Mode ``func``      ``constraints/func.sdc``, vars         ``constraints/func.sdc``, vars
-                   ``CHT_CORE_PERIOD_PS = "1000"``        ``CHT_CORE_PERIOD_PS = "1136"``
+Mode ``func``      ``constraints/func.sdc``, vars         ``constraints/func.sdc``, its
+                   ``CHT_CORE_PERIOD_PS = "1000"``        default period of 1,136 ps
 Mode ``shift``     ``constraints/shift.sdc``              ``constraints/shift.sdc``
 Bench              the twelve runs at 1.000 ns            the twelve runs at 1.136 ns
 Power workload     the workload run at 1.000 ns, 4.55 mW  the workload run at 1.136 ns, 4 mW
@@ -666,18 +675,20 @@ Record             rows of ``cht_1000`` in                rows of ``cht``
 ``constraints/func.sdc`` reads the core period from ``CHT_CORE_PERIOD_PS``
 today, and the sign-off's ``[[mode]] vars`` sets such a variable for each
 mode of a configuration, so the 880 MHz timing is the same constraints with
-another value. The parts that the two share (the files, the SRAM macro, the
-scan ports, the crossings, the extra runs, the allowances and the faults)
-stand in one file that both include, since included files add up and none
-overrides another.
+another value. The parts that the two share (the SRAM macro, the scan ports,
+the crossings, the extra runs and the allowances) stand in
+``signoff/cht_design.toml``, which both include beside their locked limits,
+since included files add up and none overrides another (run 031); the files
+and faults stay in each configuration, ``cht_1000``'s pointing to the grade's
+build until release 3.0.
 
 A design file gives one period for each clock, the bench adds the first
 clock's period to every run, some run must apply each clock's period within
 1 %, and the bench holds at most twelve runs. Each period therefore has a
 design file of its own with the same twelve runs: ``design.json`` at
-1.136 ns for ``cht`` and ``designs/cht_1000.json`` at 1.000 ns for
-``cht_1000``, written from ``design.json`` by make and compared with it, but
-for the clock, by the landing checks. The power check's workload, the run
+1.136 ns for ``cht`` and ``design_1000.json`` at 1.000 ns for
+``cht_1000``, written from ``design.json`` by ``scripts/grade_design.py`` and
+compared with it, but for the clock, by the landing checks (run 031). The power check's workload, the run
 named workload, then runs at each configuration's period with no setting of
 its own. (Run 029 signed off the trial's power at 1.000 ns with ``[power]
 workload = "test=workload +period_ns=1.0"`` under the 880 MHz design file;
@@ -685,10 +696,15 @@ that form stays open.) The nineteen further runs stay extra benches of each
 configuration for coverage and mutants, and ``make checks`` runs them at both
 periods.
 
+Release 3.0 raises ID's revision to 0x04 (ID 0x43485404), so that software
+can tell the cut gap and the dropped first snapshot of run 031 from release
+2.3, whose ID main reads until then (design review, section 12, R9): the
+constant of the register file, the run id_revision's vectors and the
+interface's table of section 6.2 change with it.
+
 The flow builds the layout at 1.000 ns: the period that ``make`` gives the
-layout's stages becomes 1000, and ``make fold-equivalence``, which compares
-syntheses at 880 MHz, synthesizes this checkout at 1,136 ps in a folder of
-its own. The hand-off views carry the functional constraints at
+layout's stages becomes 1000. (``make fold-equivalence``, which compared
+syntheses at 880 MHz, was removed with the RTL's fixes, run 031.) The hand-off views carry the functional constraints at
 both periods. The release bars are ``signoff run CONFIG --release`` for each
 configuration on the same build of a clean checkout after ``make signoff``:
 coverage and mutants by each configuration's twelve runs, the record, and no
@@ -777,9 +793,10 @@ Risk  What                                          Shown by
       136 ps tighter at 1.000 ns
 8     The stall paths lose slack in the new         the stall-slack script at both periods
       outline
-9     A contingency on the latency path changes     ``FIGURE latency_max_cycles``; the lock check
-      the latency at the ports and the locked
-      vectors
+9     A contingency on the latency path changes     ``FIGURE latency_max_cycles``; the lock check;
+      the latency at the ports and the locked       cut_slot_reuse's accepted restart at D = 24
+      vectors; one that moves the P write needs
+      a larger cut gap (section 2.2)
 10    A miss in the phase unit's multiplier chain,  the failing register groups of
       where no position is free (``partial_low``,   ``make grade-timing``
       ``product_i``)

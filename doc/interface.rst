@@ -420,6 +420,13 @@ Release  ID           REFUSED (0x07)
                       where a reset intervenes (section 6.3)
 =======  ===========  ===========================================================
 
+Main after release 2.3 is no release and still reads 0x43485403: it counts
+hand-overs as release 2.3 does, and it also refuses and counts a pair 0 beat
+within the cut gap after a cut (section 5.2) and drops the first snapshot
+after a configuration reset (below), which software cannot tell from ID.
+Release 3.0 is to read 0x43485404 (Plan of the 1,000 MHz Speed Grade, section
+10).
+
 STATUS[31:16] and ACTIVE are a snapshot of the core's block count and
 active configuration. The snapshot crosses to ``cfg_clk`` as a whole,
 qualified by a synchronized toggle, so a read returns fields of one snapshot.

@@ -1975,7 +1975,8 @@ clock. At 1,000 MHz they are as follows.
   (interface, section 8.2). Which of the two it takes depends on the phase of
   ``cfg_clk`` against ``clk``, so a bench expectation of the register side
   follows the ratio of the clocks, and the bench runs at both periods.
-- The stream rules count enabled cycles and do not change. A data block of
+- The stream rules count enabled cycles and do not change with the grade's
+  clock (the cut gap of section 6.1 comes before the grade, run 031). A data block of
   288 enabled cycles takes 288 ns at 1,000 MHz (327.2 ns at 880 MHz), and the
   latency of 22 enabled cycles 22 ns (25.0 ns). A modem that delivers at the
   rate of 880 MHz keeps the rules by stalling the block in the cycles between
@@ -1987,7 +1988,13 @@ clock. At 1,000 MHz they are as follows.
 The function is that of sections 2 to 9: the RTL, the matrix and phasor beats
 bit for bit with the model, the latency of 22 enabled cycles, the phasor beat
 2 enabled cycles after a decision block's pair 0 beat, the throughput, the
-stream rules, the ports and the register map (ID reads 0x43485403). The
+stream rules, the ports and the register map. The RTL is main's after the two
+fixes that come before the grade's work (run 031): the cut gap of 23 enabled
+cycles after a cut decision block (section 6.1; interface, section 5.2) and
+the dropped first snapshot after a configuration reset (section 8.3;
+interface, section 6.2). The register map keeps its registers and fields;
+release 3.0 reads ID 0x43485404, so that software can tell the two fixes
+from release 2.3 (0x43485403, which main reads until then). The
 latency stays 22 unless the plan's contingency adds registers on the latency
 path, one enabled cycle for each and at most 26 in all (Plan of the 1,000 MHz
 Speed Grade, section 2.2); it stays the same for every bin and within 32.
