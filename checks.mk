@@ -138,15 +138,20 @@ grade-timing:
 	grep -q "^grade_timing: done" $(GRADE_DIR)/grade_timing.log
 
 # ------------------------------------------------------------------------------
-# One run of the RTL built at G = 32
+# Runs of the RTL built at G = 32
 # ------------------------------------------------------------------------------
-# The sign-off bench cannot take it: its mutant runs simulate a netlist without
-# the parameter. The define sets G in the bench's instance of the design; the
-# vectors (tests/cases/g32) are the generator's at G = 32.
+# The sign-off bench cannot take them: its mutant runs simulate a netlist
+# without the parameter. The define sets G in the bench's instance of the
+# design; the vectors (tests/cases/g32 and tests/cases/g32_cut_slot_reuse) are
+# the generator's at G = 32. Both runs are made, then each is judged.
 G32_DIR := $(CHECKS_DIR)/g32
 
 .PHONY: g32
 g32:
 	mkdir -p $(G32_DIR)
 	$(call bench_simulate,cht_tb,+define+CHT_TB_TRACKED_BINS=32 $(SIM_FILES),+test=g32 +seed=19 +random_stalls,$(G32_DIR)/g32.log,19)
-	@status=0; $(call bench_verdict,$(G32_DIR)/g32.log); exit $$status
+	$(call bench_simulate,cht_tb,+define+CHT_TB_TRACKED_BINS=32 $(SIM_FILES),+test=g32_cut_slot_reuse +seed=40,$(G32_DIR)/g32_cut_slot_reuse.log,40)
+	@status=0; \
+	$(call bench_verdict,$(G32_DIR)/g32.log); \
+	$(call bench_verdict,$(G32_DIR)/g32_cut_slot_reuse.log); \
+	exit $$status

@@ -23,6 +23,11 @@ class Timing:
 # cycles apart (cht Channel Tracker Interface, section 6.3)
 HANDOVER_HOLD = 31
 
+# Least gap of a decision block after a cut, in enabled cycles, so that an update reads a
+# slot after the cut block's last update has written its P (cht Channel Tracker Interface,
+# section 5.2, cut gap)
+CUT_GAP = 23
+
 
 # ----------------------------------------------------------------------------
 # Port words
@@ -228,6 +233,7 @@ class Cht:
         self.decision_seen = [False, False]
         self.decision_blocks = 0
         self.last_pair255_line = None
+        self.last_end_cut = False
 
     def request_commit(self, config):
         self.hold_request = Config(config.lam, config.lam_inv, config.tau)
@@ -323,12 +329,16 @@ class Cht:
 
     def too_early(self):
         """A decision pair 0 beat in this line is refused: an enabled decision block is still
-        in progress, or fewer than L enabled cycles have passed since the end of the last
-        enabled decision block, its pair 255 beat or the refused pair 0 beat that cut it short
-        (cht Channel Tracker Interface, section 5.2)."""
+        in progress, or its gap from the end of the last enabled decision block is too short.
+        After that block's pair 255 beat the bound is L; after the refused pair 0 beat that cut
+        it short it is the cut gap of 23 enabled cycles (cht Channel Tracker Interface, section
+        5.2). With no enabled block since the core reset there is no gap to judge."""
         if self.decision is not None and self.decision["enabled"]:
             return True
-        return self.last_pair255_line is not None and self.line - self.last_pair255_line < self.spacing // 2
+        if self.last_pair255_line is None:
+            return False
+        bound = CUT_GAP if self.last_end_cut else self.spacing // 2
+        return self.line - self.last_pair255_line < bound
 
     def decision_starts(self, line):
         if not (line.dec_valid and (line.dec_index & 0xFF) == 0):
@@ -344,9 +354,12 @@ class Cht:
             enabled = self.bank_flag[parity]
             if self.too_early():
                 # Refused: the block is ignored to its end, and the event is counted. An
-                # enabled block in progress ends here, and the next gap counts from here.
+                # enabled block in progress ends here (the cut), and the next gap counts from
+                # here against the cut gap. A refusal with no enabled block in progress ends
+                # nothing, and the gap keeps counting from the last end.
                 if self.decision is not None and self.decision["enabled"]:
                     self.last_pair255_line = self.line
+                    self.last_end_cut = True
                 enabled = False
                 self.refused_blocks.append(self.line)
             self.decision = dict(parity=parity, offset=self.bank_offset[parity], enabled=enabled,
@@ -364,6 +377,7 @@ class Cht:
             self.decision = None
             if block["enabled"]:
                 self.last_pair255_line = self.line
+                self.last_end_cut = False
         if not block["enabled"]:
             return
 

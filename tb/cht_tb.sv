@@ -28,6 +28,8 @@ module cht_tb;
   localparam int  ADDR_REFUSED    = 8'h07;
   localparam int  ID_VALUE        = 32'h43485403;
   localparam int  HANDOVER_HOLD   = 31;
+  // Least gap of a decision block after a cut (interface, section 5.2, cut gap)
+  localparam int  CUT_GAP         = 23;
   localparam int  COUNT_EDGE_MIN  = 4;
   localparam int  COUNT_EDGE_MAX  = 5;
   localparam int  SETTLE_EDGE_MIN = 4;
@@ -308,10 +310,13 @@ module cht_tb;
     int previous_dec_line      = -1;
     int bin_block_start        = -1;
     int enabled_pair255_line   = -1;
+    bit enabled_cut            = 1'b0;
     bit enabled_in_progress    = 1'b0;
     bit block_enabled          = 1'b0;
     int refused_lines          = 0;
     int gap;
+    int bound;
+    string gap_rule;
     int guard_run              = 0;
     int guard_start            = -1;
     int block                  = 0;
@@ -339,6 +344,7 @@ module cht_tb;
         ready_line           = s + READY_CYCLES;
         window_ends.delete();
         enabled_pair255_line = -1;
+        enabled_cut          = 1'b0;
         enabled_in_progress  = 1'b0;
         block_enabled        = 1'b0;
       end
@@ -371,26 +377,42 @@ module cht_tb;
       if (dec_valid_of(line)) begin
         parity = int'(line[212]);
         pair   = int'(line[211:204]);
-        // A pair 0 beat less than L enabled cycles after pair 255 of the last enabled block, or
-        // while an enabled block is in progress (a gap of 0), is refused. The core sees no pair
-        // 0 before it is ready, and an enabled block always has a phasor beat.
+        // A pair 0 beat less than L enabled cycles after pair 255 of the last enabled block,
+        // less than the cut gap of 23 after the refused pair 0 that cut the last enabled block
+        // short, or while an enabled block is in progress (a gap of 0), is refused (interface,
+        // section 5.2). With no enabled block since the core reset there is no gap to judge.
+        // The core sees no pair 0 before it is ready, and an enabled block always has a phasor
+        // beat.
         if (pair == 0) begin
           block++;
           if (s >= ready_line) begin
-            gap = enabled_in_progress ? 0 : (enabled_pair255_line >= 0) ? s - enabled_pair255_line : slot_cycles;
-            if (gap < slot_cycles && !refused_of(line))
-              fail($sformatf("%s: decision block starts %0d cycles after pair 255 of the last enabled block, less than L = %0d, and the vectors do not refuse it",
-                             where, gap, slot_cycles));
-            if (gap >= slot_cycles && refused_of(line))
-              fail($sformatf("%s: the vectors refuse a decision block whose gap of %0d cycles is at least L = %0d",
-                             where, gap, slot_cycles));
+            bound = enabled_cut ? CUT_GAP : slot_cycles;
+            gap   = enabled_in_progress ? 0 : (enabled_pair255_line >= 0) ? s - enabled_pair255_line : bound;
+            if (enabled_in_progress)
+              gap_rule = "while an enabled block is in progress (a gap of 0)";
+            else if (enabled_cut)
+              gap_rule = $sformatf("%0d cycles after the cut of the last enabled block, against the cut gap of %0d",
+                                   gap, CUT_GAP);
+            else
+              gap_rule = $sformatf("%0d cycles after pair 255 of the last enabled block, against L = %0d",
+                                   gap, slot_cycles);
+            if (gap < bound && !refused_of(line))
+              fail($sformatf("%s: decision block starts %s (interface, section 5.2), and the vectors do not refuse it",
+                             where, gap_rule));
+            if (gap >= bound && refused_of(line))
+              fail($sformatf("%s: the vectors refuse a decision block that starts %s (interface, section 5.2), which it meets",
+                             where, gap_rule));
             if (refused_of(line) && phasor_start.exists(s))
               fail({where, ": a refused decision block has a phasor beat in the vectors"});
           end else if (refused_of(line))
             fail({where, ": the vectors refuse a decision block that the core cannot see before it is ready"});
-          // A refused pair 0 ends the enabled block in progress, and the next gap counts from it
-          if (refused_of(line) && enabled_in_progress)
+          // A refused pair 0 ends the enabled block in progress (the cut), and the next gap
+          // counts from it against the cut gap; a refused pair 0 with no enabled block in
+          // progress ends nothing, and the gap keeps counting
+          if (refused_of(line) && enabled_in_progress) begin
             enabled_pair255_line = s;
+            enabled_cut          = 1'b1;
+          end
           block_enabled       = !refused_of(line) && phasor_start.exists(s);
           enabled_in_progress = block_enabled;
         end else begin
@@ -402,6 +424,7 @@ module cht_tb;
         end
         if (pair == 255 && block_enabled) begin
           enabled_pair255_line = s;
+          enabled_cut          = 1'b0;
           enabled_in_progress  = 1'b0;
         end
         if (refused_of(line))

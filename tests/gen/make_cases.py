@@ -1966,172 +1966,715 @@ def run_id_revision():
 
 
 # Cut and restart (interface, section 5.2). A refused pair 0 at line c cuts an enabled block
-# whose pair 0 came at line t with offset o, and the next enabled block may start at s = c + L
-# with offset o'. Slot k sits at pair (S/2)k + (o >> 1) of a block (interface, section 5.3), so
-# every slot that the cut block updated comes back D = s - t + (o' >> 1) - (o >> 1) enabled
-# cycles later. The cut comes after the beat of the last slot updated, so D >= L + 1 + (o' >> 1),
-# which is 5 at G = 64 with o' of 0 or 1, whatever the cut block's offset. An update reads its
-# slot in stage 1 and writes H in stage 22 and P in stage 24 (specification, section 6.1), so a
-# D of 23 or less reads P, and one of 21 or less H, before the update before has written it.
+# whose pair 0 came at line t with offset o, and a restart at s = c + g, g enabled cycles after
+# the cut, has offset o'. Slot k sits at pair (S/2)k + (o >> 1) of a block (interface, section
+# 5.3), so every slot that the cut block updated comes back D = s - t + (o' >> 1) - (o >> 1)
+# enabled cycles later if the restart is accepted. The cut comes after the beat of the last
+# slot updated, so D >= g + 1 + (o' >> 1). An update reads its slot in stage 1 and writes H in
+# stage 22 and P in stage 24 (specification, section 6.1), so a D of 23 or less would read P,
+# and one of 21 or less H, before the update before has written it. From the release after 2.3
+# a restart whose gap g from the cut is less than the cut gap of 23 is refused, and ends
+# nothing; the next block at a gap of 23 or more updates the slots again at a D of 24 or more.
+# Releases 2.1 to 2.3 judged g against L alone and accepted restarts at g of L to 22.
 
-# Episodes in the order sent: D; o >> 1 of the cut block and o' >> 1 of the next block; cycles
-# from the beat of the cut block's last update to the refused pair 0, less one; cycles of the
-# gap after the cut beyond L; beats of the refused block; and cycles beyond L from the refusal
-# that ends the long block before to the cut block's pair 0. Decision blocks this close read the
-# offsets of two consecutive bin blocks, so the two shifts differ by at most one, cyclically.
-# The order runs from the largest D, so that the first episode to fail shows the largest D
-# that does.
+CUT_GAP = 23
+# The core's ready point after a reset line (interface, section 8.1)
+READY_CYCLES = 129
+
+# Episodes in the order sent: D, the same-slot distance of the first restart if it were
+# accepted; o >> 1 of the cut block and o' >> 1 of the first restart; cycles from the beat of
+# the cut block's last update to the refused pair 0 that cuts it, less one; the gaps from the
+# cut of the restarts, each refused but the last, which is 23 or more and is accepted; beats
+# of each refused restart, fewer where the next restart comes sooner; and cycles beyond the cut
+# gap from the refusal that cuts the long block before to the cut block's pair 0. Decision
+# blocks this close read the offsets of two consecutive bin blocks, so the two shifts differ by
+# at most one, cyclically. The table covers every D from L + 1 = 5 to 28 with a refused
+# restart at a gap of L to 22, and D of 24 to 28 with a restart accepted at 23 or more as well.
 CUT_EPISODES = [
-    (28, 3, 0, 3, 0, 1, 0),
-    (26, 1, 2, 3, 0, 4, 1),
-    (25, 1, 1, 1, 2, 2, 0),
-    (24, 2, 3, 0, 0, 1, 3),
-    (23, 3, 3, 3, 0, 4, 0),
-    (22, 0, 1, 2, 2, 6, 2),
-    (21, 1, 0, 0, 0, 1, 0),
-    (20, 2, 2, 1, 0, 3, 1),
-    (16, 2, 1, 2, 0, 4, 0),
-    (12, 0, 3, 0, 0, 1, 0),
-    (9, 0, 0, 0, 0, 2, 2),
-    (8, 0, 1, 2, 0, 4, 0),
-    (7, 1, 1, 1, 0, 4, 0),
-    (6, 2, 1, 0, 0, 1, 1),
-    (5, 3, 0, 0, 0, 1, 0),
-    (5, 0, 0, 0, 0, 4, 0),
+    (28, 3, 0, 3, (4, 23), 1, 0),
+    (28, 0, 0, 0, (23,), 1, 1),
+    (27, 1, 1, 1, (24,), 1, 0),
+    (27, 2, 3, 3, (12, 23), 4, 2),
+    (26, 1, 2, 3, (4, 23), 4, 1),
+    (26, 3, 2, 0, (23,), 1, 0),
+    (25, 1, 1, 1, (6, 30), 2, 0),
+    (25, 0, 0, 1, (23,), 1, 2),
+    (24, 2, 3, 0, (4, 23), 1, 3),
+    (24, 0, 0, 0, (23,), 1, 0),
+    (23, 3, 3, 3, (4, 23), 4, 0),
+    (22, 0, 1, 2, (6, 23), 6, 2),
+    (21, 1, 0, 0, (20, 23), 1, 0),
+    (20, 2, 2, 1, (4, 23), 3, 1),
+    (19, 0, 1, 1, (16, 23), 2, 0),
+    (18, 1, 2, 3, (8, 23), 1, 1),
+    (17, 3, 0, 0, (12, 23), 4, 0),
+    (16, 2, 1, 2, (4, 23), 4, 0),
+    (15, 0, 0, 2, (12, 23), 1, 1),
+    (14, 1, 1, 0, (4, 9, 23), 2, 0),
+    (13, 2, 3, 1, (8, 23), 3, 0),
+    (12, 0, 3, 0, (4, 23), 1, 0),
+    (11, 3, 3, 2, (5, 23), 2, 1),
+    (10, 1, 0, 0, (9, 23), 1, 0),
+    (9, 0, 0, 0, (4, 13, 22, 23), 2, 2),
+    (8, 0, 1, 2, (4, 23), 4, 0),
+    (7, 1, 1, 1, (4, 23), 4, 0),
+    (6, 2, 1, 0, (4, 23), 1, 1),
+    (5, 3, 0, 0, (4, 23), 1, 0),
+    (5, 0, 0, 0, (4, 22, 23), 4, 0),
+]
+# The same at G = 32 (L = 8, S/2 = 8): every D from L + 1 = 9 to 28 refused at a gap of L to
+# 22, and D of 24 to 28 accepted at 23 as well
+G32_CUT_EPISODES = [
+    (28, 7, 0, 3, (8, 23), 1, 0),
+    (28, 0, 0, 4, (23,), 1, 0),
+    (27, 1, 1, 2, (23,), 1, 1),
+    (27, 2, 3, 7, (8, 23), 2, 0),
+    (26, 3, 4, 5, (16, 23), 3, 0),
+    (26, 2, 2, 0, (23,), 1, 0),
+    (25, 5, 5, 1, (10, 23), 1, 2),
+    (25, 0, 1, 0, (23,), 1, 0),
+    (24, 6, 7, 0, (8, 23), 4, 0),
+    (24, 0, 0, 0, (23,), 1, 0),
+    (23, 7, 7, 7, (8, 23), 2, 1),
+    (22, 1, 0, 0, (13, 23), 1, 0),
+    (21, 2, 2, 2, (16, 23), 6, 0),
+    (20, 3, 2, 1, (8, 23), 3, 1),
+    (19, 4, 4, 6, (8, 23), 1, 0),
+    (18, 5, 6, 3, (8, 23), 4, 0),
+    (17, 6, 5, 3, (8, 23), 2, 2),
+    (16, 7, 7, 0, (8, 23), 1, 0),
+    (15, 0, 0, 6, (8, 23), 3, 0),
+    (14, 1, 1, 4, (8, 22, 23), 2, 1),
+    (13, 2, 3, 1, (8, 23), 1, 0),
+    (12, 3, 3, 0, (8, 23), 4, 0),
+    (11, 2, 2, 0, (8, 14, 23), 2, 0),
+    (10, 0, 1, 0, (8, 23), 1, 0),
+    (9, 0, 0, 0, (8, 20, 22, 23), 4, 0),
 ]
 # Beats of an enabled block before the refused pair 0 that cuts it, so that its slots come
 # back in the cut block far beyond the 24 stages of an update
 CUT_LONG_BLOCK = 48
 
 
-def run_cut_slot_reuse():
-    """Cut-and-restart episodes (interface, section 5.2): a refused pair 0 ends a long enabled
-    block, a short enabled block starts L or a few cycles later, a second refused pair 0 cuts
-    it just after one of its first tracked beats, and the next enabled block, L or a few cycles
-    after that cut, updates the same slots again D enabled cycles later. The episodes send D
-    from 28 (the first refusals 31 cycles apart, cut block with slot 0 at pair 3, next block
-    with slot 0 at pair 0) down to 5, the least that the stream rules allow, across the
-    offsets of the bank parities. The slots of the first episodes come back at D of 24 or
-    more, after both writes of the update before, and every later episode at less."""
-    scenario = Scenario("cut_slot_reuse", 3434)
-    slot = scenario.slot
-    rng = scenario.rng
-    modem, bins, free = burst_opening(scenario)
+def cut_gap_refusals(scenario):
+    """Decision pair 0 lines that the rule of the interface (section 5.2) refuses, from the
+    stimulus alone. The core sees decisions from its ready point, READY_CYCLES lines after a
+    reset line, and a block is enabled when the flag of its bank is set, by pair 255 of a bin
+    block taken after that point, and it is not refused. A pair 0 while an enabled block is in
+    progress cuts it; one less than L after pair 255 of the last enabled block, or less than
+    the cut gap after the cut that ended it, is refused and ends nothing. With no enabled
+    block since the core reset there is no gap to judge."""
+    resets = set(scenario.core_resets)
+    refused = []
+    flags = [False, False]
+    bins_from = [False, False]
+    ready = 0
+    end = None
+    busy = False
+    for number, line in enumerate(scenario.lines):
+        if number in resets:
+            flags, bins_from, ready, end, busy = [False, False], [False, False], number + READY_CYCLES, None, False
+        if number < ready:
+            continue
+        if line.dec_valid:
+            pair = line.dec_index & 0xFF
+            if pair == 0:
+                if busy:
+                    refused.append(number)
+                    end, busy = (number, CUT_GAP), False
+                elif end is not None and number - end[0] < end[1]:
+                    refused.append(number)
+                else:
+                    busy = flags[line.dec_index >> 8]
+            elif pair == 255 and busy:
+                end, busy = (number, scenario.slot), False
+        if line.bin_valid:
+            parity = line.bin_index >> 8
+            if line.bin_index & 0xFF == 0:
+                bins_from[parity] = True
+            elif line.bin_index & 0xFF == 255 and bins_from[parity]:
+                flags[parity] = True
+    return refused
 
-    # Bin blocks without guard bursts follow every 288 cycles, sent once the decisions are
-    # placed; block b has parity b mod 2 and offset b mod S, and its bank is the one that a
-    # decision block of its parity reads
-    bin_starts = modem.bin_starts + [bins + BLOCK * number for number in range(8 * len(CUT_EPISODES) + 8)]
-    spacing = 512 // scenario.tracked_bins
-    symbols = {}
 
-    def bank(parity, line):
-        """Start and offset of the bin block in bank parity at a decision pair 0 on line, if a
+class CutTrace(Cht):
+    """Model run that keeps every decision pair 0 beat that the core sees: its line, the offset
+    and flag of its bank, whether it is refused and whether it cuts an enabled block."""
+
+    def __init__(self, *arguments, **keywords):
+        self.starts = []
+        super().__init__(*arguments, **keywords)
+
+    def core_reset(self):
+        super().core_reset()
+        self.starts.append(dict(line=self.line, reset=True))
+
+    def decision_beat(self, line):
+        if line.dec_valid and not line.dec_index & 0xFF:
+            parity = line.dec_index >> 8
+            self.starts.append(dict(line=self.line, reset=False, offset=self.bank_offset[parity],
+                                    flag=self.bank_flag[parity], refused=self.too_early(),
+                                    cut=self.decision_busy()))
+        super().decision_beat(line)
+
+
+def cut_analysis(scenario):
+    """Every cut of a run from the model: the cut block (pair 0 line, offset, its updates by
+    slot), each restart up to the next enabled block with its gap from the cut, its D and
+    whether it is refused, and the same-slot distances at which that enabled block updates the
+    cut block's slots again. Also the least distance between two updates of one slot with no
+    core reset between them, which the design needs to be 24 or more, and which is checked."""
+    model = run_model(scenario, Timing(), trace=True, model_class=CutTrace)
+    updates = {}
+    for record in model.trace:
+        updates.setdefault(record["line"] - (record["index"] >> 1), {})[record["slot"]] = record["line"]
+    cuts = []
+    enabled = None
+    for number, start in enumerate(model.starts):
+        if start["reset"]:
+            enabled = None
+            continue
+        if start["cut"]:
+            restarts = []
+            accepted = None
+            for later in model.starts[number + 1:]:
+                if later["reset"]:
+                    break
+                distance = later["line"] - enabled["line"] + (later["offset"] >> 1) - (enabled["offset"] >> 1)
+                restarts.append(dict(line=later["line"], gap=later["line"] - start["line"], D=distance,
+                                     refused=later["refused"], offset=later["offset"]))
+                if later["flag"] and not later["refused"]:
+                    accepted = later["line"]
+                    break
+            slots = updates.get(enabled["line"], {})
+            again = updates.get(accepted, {})
+            cuts.append(dict(line=start["line"], block=enabled["line"], offset=enabled["offset"],
+                             slots=sorted(slots), restarts=restarts, accepted=accepted,
+                             again=sorted(again[slot] - slots[slot] for slot in slots if slot in again),
+                             reused=all(slot in again for slot in slots)))
+        if start["flag"] and not start["refused"]:
+            enabled = start
+    distances = []
+    bounds = sorted(scenario.core_resets) + [len(scenario.lines)]
+    for begin, end in zip(bounds, bounds[1:]):
+        last = {}
+        for record in model.trace:
+            if begin <= record["line"] < end:
+                if record["slot"] in last:
+                    distances.append(record["line"] - last[record["slot"]])
+                last[record["slot"]] = record["line"]
+    below = sum(1 for distance in distances if distance <= CUT_GAP)
+    assert not below, "%s: %d updates come 23 or fewer enabled cycles after the update before of their slot" % (
+        scenario.name, below)
+    return cuts, min(distances)
+
+
+def cut_lines(scenario):
+    """The cuts of cut_analysis as report lines, and the least same-slot distance."""
+    cuts, least = cut_analysis(scenario)
+    lines = []
+    for cut in cuts:
+        restarts = ", ".join("%d at gap %d (D = %d) %s" % (restart["line"], restart["gap"], restart["D"],
+                                                             "refused" if restart["refused"] else "accepted")
+                             for restart in cut["restarts"]) or "none"
+        lines.append("cut %5d of block %5d (offset %d, %d slots updated): restarts %s%s" % (
+            cut["line"], cut["block"], cut["offset"], len(cut["slots"]), restarts,
+            "; its slots again at D = %d to %d" % (cut["again"][0], cut["again"][-1]) if cut["again"] else ""))
+    lines.append("least same-slot distance %d enabled cycles, 0 updates below 24" % least)
+    return lines
+
+
+class CutTraffic:
+    """Decision blocks of cut-and-restart episodes (CUT_EPISODES) over bin blocks without guard
+    bursts every 288 cycles. Bin block b since the core's ready point has offset b mod S and the
+    parity that alternates from the modem's; a decision block takes a bank whose latest bin
+    block started 8 to 480 cycles before its pair 0, so every beat keeps that delay. The traffic
+    starts with a long enabled block at the first line free, and each episode ends with the
+    enabled block that the next episode's first refusal cuts."""
+
+    def __init__(self, scenario, modem, known, bins, block):
+        """known: bin blocks already sent since the ready point, as (start, parity, offset); bins
+        and block: the start and the block number of the first bin block to send."""
+        self.scenario = scenario
+        self.modem = modem
+        self.half = scenario.slot
+        self.spacing = 2 * scenario.slot
+        self.known = len(known)
+        self.blocks = list(known)
+        self.bins = bins
+        self.block = block
+        self.parity = modem.parity
+        self.symbols = {}
+        self.episodes = []
+        self.last_line = 0
+        self.long = None
+
+    def start_long(self, line):
+        """The long enabled block that the first episode cuts, at the first line from this one
+        with a bank."""
+        while self.parity_with(line, None) is None:
+            line += 1
+        self.long = (line,) + self.parity_with(line, None)
+
+    def place(self, line, pairs):
+        """A decision block of the given beats at exactly this line."""
+        bank = self.parity_with(line, None)
+        assert bank is not None, "%s: no bank for a decision block at %d" % (self.scenario.name, line)
+        self.send(line, bank, pairs)
+
+    def bank(self, parity, line):
+        """Start and offset of the bin block in the bank of parity at a pair 0 on line, if a
         decision there keeps the 8 to 480 cycles of delay; else None."""
-        latest = max((number for number, begin in enumerate(bin_starts)
-                      if number % 2 == parity and begin <= line), default=None)
-        if latest is None or not 8 <= line - bin_starts[latest] <= 480:
+        while self.blocks[-1][0] <= line:
+            number = len(self.blocks) - self.known
+            self.blocks.append((self.bins + BLOCK * number, self.parity ^ (number & 1),
+                                (self.block + number) % self.spacing))
+        latest = max((entry for entry in self.blocks if entry[1] == parity and entry[0] <= line), default=None)
+        if latest is None or not 8 <= line - latest[0] <= 480:
             return None
-        return bin_starts[latest], latest % spacing
+        return latest[0], latest[2]
 
-    def parity_with(line, shift):
+    def parity_with(self, line, shift):
         for parity in (0, 1):
-            entry = bank(parity, line)
+            entry = self.bank(parity, line)
             if entry is not None and (shift is None or entry[1] >> 1 == shift):
                 return parity, entry[0]
         return None
 
-    def send(line, parity, begin, pairs):
-        """Decisions of the bin block in the bank, or random ones for a block of the opening."""
-        if begin >= bins and begin not in symbols:
-            symbols[begin] = random_symbols(rng, QAM16)
-        block_symbols = symbols[begin] if begin >= bins else random_symbols(rng, QPSK)
-        scenario.decision_block(line, parity, quantize_symbols(block_symbols), pairs)
+    def send(self, line, bank, pairs):
+        """Decisions of the bin block in the bank, or random ones for a block sent before."""
+        parity, begin = bank
+        if begin >= self.bins and begin not in self.symbols:
+            self.symbols[begin] = random_symbols(self.scenario.rng, QAM16)
+        block_symbols = self.symbols[begin] if begin >= self.bins else random_symbols(self.scenario.rng, QPSK)
+        self.scenario.decision_block(line, parity, quantize_symbols(block_symbols), pairs)
+        self.last_line = max(self.last_line, line + pairs - 1)
 
-    # The long block that the first episode's first refusal cuts
-    first = free
-    while parity_with(first, None) is None:
-        first += 1
-    parity, begin = parity_with(first, None)
-    long_start, long_parity, long_begin = first, parity, begin
-    episodes = []
-    refused = []
-    for target, shift, next_shift, extra, gap, refused_beats, lead in CUT_EPISODES:
-        tracked = target - 1 - slot - gap - next_shift - extra
-        assert tracked >= 0 and tracked % 4 == 0 and extra < slot and refused_beats <= slot + gap, \
-            "cut_slot_reuse: episode D = %d cannot be built" % target
-        last_slot = tracked // 4
-        line = long_start + CUT_LONG_BLOCK + slot + lead
+    def episode(self, target, shift, next_shift, extra, gaps, beats, lead, not_before=0):
+        """One episode of CUT_EPISODES, whose first refusal comes at not_before or later;
+        returns its lines. Where every restart is refused, no enabled block follows the cut."""
+        half = self.half
+        name = self.scenario.name
+        tracked = target - 1 - gaps[0] - next_shift - extra
+        assert tracked >= 0 and tracked % half == 0 and extra < half, "%s: episode D = %d cannot be built" % (
+            name, target)
+        assert list(gaps) == sorted(set(gaps)) and gaps[0] >= half and all(gap < CUT_GAP for gap in gaps[:-1]), \
+            "%s: episode D = %d: restarts at gaps %s" % (name, target, gaps)
+        assert beats >= 1, "%s: episode D = %d sends no refused pair 0" % (name, target)
+        accepted = gaps[-1] >= CUT_GAP
+        last_slot = tracked // half
+        long_start, long_parity, long_begin = self.long
+        line = max(long_start + CUT_LONG_BLOCK, not_before) + CUT_GAP + lead
         while True:
-            cut_refusal = line - slot - lead
-            if cut_refusal > long_start + 255:
+            first_refusal = line - CUT_GAP - lead
+            if first_refusal > long_start + 255:
                 # The offsets wanted come later: the long block ends whole, and another starts L
                 # cycles after its pair 255
-                send(long_start, long_parity, long_begin, 256)
-                long_start += 255 + slot
-                while parity_with(long_start, None) is None:
+                self.send(long_start, (long_parity, long_begin), 256)
+                long_start += 255 + half
+                while self.parity_with(long_start, None) is None:
                     long_start += 1
-                long_parity, long_begin = parity_with(long_start, None)
-                line = long_start + CUT_LONG_BLOCK + slot + lead
+                long_parity, long_begin = self.parity_with(long_start, None)
+                line = max(long_start + CUT_LONG_BLOCK, not_before) + CUT_GAP + lead
                 continue
-            cut_parity = parity_with(cut_refusal, None)
-            start_bank = parity_with(line, shift)
-            cut = line + slot * last_slot + shift + 1 + extra
-            cut_bank = parity_with(cut, None)
-            restart = cut + slot + gap
-            restart_bank = parity_with(restart, next_shift)
-            if cut_parity and start_bank and cut_bank and restart_bank:
+            first_bank = self.parity_with(first_refusal, None)
+            start_bank = self.parity_with(line, shift)
+            cut = line + half * last_slot + shift + 1 + extra
+            cut_bank = self.parity_with(cut, None)
+            restarts = [cut + gap for gap in gaps]
+            restart_banks = [self.parity_with(restart, next_shift if number == 0 else None)
+                             for number, restart in enumerate(restarts)]
+            if first_bank and start_bank and cut_bank and all(restart_banks):
                 break
             line += 1
-            assert line < bin_starts[-1], "cut_slot_reuse: no bank offsets for episode D = %d" % target
+            assert line < long_start + 4 * BLOCK * self.spacing, "%s: no bank offsets for episode D = %d" % (
+                name, target)
 
-        # Long block up to the first refusal, which also starts a refused block
-        send(long_start, long_parity, long_begin, cut_refusal - long_start)
-        send(cut_refusal, cut_parity[0], cut_parity[1], 1)
-        send(line, start_bank[0], start_bank[1], cut - line)
-        send(cut, cut_bank[0], cut_bank[1], refused_beats)
-        refused += [cut_refusal, cut]
-        episodes.append(dict(target=target, first_refusal=cut_refusal, start=line, shift=shift, cut=cut,
-                             restart=restart, next_shift=next_shift, slots=last_slot + 1))
-        long_start, long_parity, long_begin = restart, restart_bank[0], restart_bank[1]
-    send(long_start, long_parity, long_begin, 256)
-    scenario.expected_refusals = refused
-    for begin in bin_starts[len(modem.bin_starts):]:
-        if begin > long_start + 256:
-            break
-        if begin not in symbols:
-            symbols[begin] = random_symbols(rng, QAM16)
-        modem.block(begin, None, symbols=symbols[begin], guard=False)
+        # Long block up to the first refusal, which also starts a refused block; the cut block;
+        # the refused block that cuts it and the refused restarts, each sending beats until the
+        # next pair 0 or its count
+        self.send(long_start, (long_parity, long_begin), first_refusal - long_start)
+        self.send(first_refusal, first_bank, 1)
+        self.send(line, start_bank, cut - line)
+        self.send(cut, cut_bank, min(beats, gaps[0]))
+        refused = restarts[:-1] if accepted else restarts
+        for number, restart in enumerate(refused):
+            following = restarts[number + 1] if number + 1 < len(restarts) else restart + beats
+            self.send(restart, restart_banks[number], min(beats, following - restart))
+        episode = dict(target=target, first_refusal=first_refusal, start=line, shift=shift, cut=cut,
+                       restarts=restarts, next_shift=next_shift, slots=last_slot + 1, gaps=gaps)
+        self.episodes.append(episode)
+        self.long = (restarts[-1],) + restart_banks[-1] if accepted else None
+        return episode
+
+    def close(self):
+        """Sends the enabled block in progress whole and the bin blocks through the last
+        decision; returns the first line after the last decision beat and the next bin block's
+        start and number."""
+        if self.long is not None:
+            long_start, long_parity, long_begin = self.long
+            self.send(long_start, (long_parity, long_begin), 256)
+            self.long = None
+        number = 0
+        while self.bins + BLOCK * number <= self.last_line:
+            begin = self.bins + BLOCK * number
+            if begin not in self.symbols:
+                self.symbols[begin] = random_symbols(self.scenario.rng, QAM16)
+            self.modem.block(begin, None, symbols=self.symbols[begin], guard=False)
+            number += 1
+        return self.last_line + 1, self.bins + BLOCK * number, self.block + number
+
+
+def opening_blocks(scenario, modem, since=0):
+    """Bin blocks sent since the line of a core reset, as (start, parity, offset)."""
+    starts = [start for start in modem.bin_starts if start >= since]
+    spacing = 2 * scenario.slot
+    return [(start, scenario.lines[start].bin_index >> 8, number % spacing) for number, start in enumerate(starts)]
+
+
+def cut_report(scenario, traffic, coverage=None):
+    """Report lines of the episodes of a CutTraffic: each episode's refusals, restarts, D and
+    whether the restart is refused, and the enabled block that updates the cut block's slots
+    again. coverage: the D values that the refused restarts must cover."""
+    cuts, least = cut_analysis(scenario)
+    by_line = {cut["line"]: cut for cut in cuts}
+    lines = []
+    refused_targets = set()
+    for number, episode in enumerate(traffic.episodes):
+        cut = by_line[episode["cut"]]
+        name = scenario.name
+        assert cut["offset"] >> 1 == episode["shift"], "%s: episode %d: cut block offset" % (name, number)
+        assert len(cut["slots"]) == episode["slots"], "%s: episode %d: %d slots updated, not %d" % (
+            name, number, len(cut["slots"]), episode["slots"])
+        first = cut["restarts"][0]
+        assert first["line"] == episode["restarts"][0] and first["D"] == episode["target"], \
+            "%s: episode %d: first restart at D = %d, not %d" % (name, number, first["D"], episode["target"])
+        assert first["offset"] >> 1 == episode["next_shift"], "%s: episode %d: restart offset" % (name, number)
+        assert [restart["line"] for restart in cut["restarts"]] == episode["restarts"], \
+            "%s: episode %d: restarts %s" % (name, number, cut["restarts"])
+        assert [restart["refused"] for restart in cut["restarts"]] == [gap < CUT_GAP for gap in episode["gaps"]], \
+            "%s: episode %d: refusals of the restarts" % (name, number)
+        if first["refused"]:
+            refused_targets.add(episode["target"])
+        refused = [restart for restart in cut["restarts"] if restart["refused"]]
+        text = "episode %2d: refusal %5d, cut block %5d (offset %d), cut %5d, slots 0 to %d, D = %d: %s" % (
+            number, episode["first_refusal"], episode["start"], cut["offset"], episode["cut"], episode["slots"] - 1,
+            episode["target"], "restarts %s refused" % ", ".join("%d at gap %d" % (restart["line"], restart["gap"])
+                                                                for restart in refused) if refused else "accepted")
+        if cut["accepted"] is None:
+            lines.append(text + "; no enabled block after the cut before the core reset")
+            continue
+        accepted = cut["restarts"][-1]
+        assert cut["reused"] and cut["again"][0] >= CUT_GAP + 1, \
+            "%s: episode %d: the enabled block after the cut does not update its slots again" % (name, number)
+        lines.append(text + "; block %5d (offset %d) at gap %d updates them again at D = %d" % (
+            accepted["line"], accepted["offset"], accepted["gap"], cut["again"][0]))
+    if coverage is not None:
+        missing = sorted(set(coverage) - refused_targets)
+        assert not missing, "%s: no refused restart at D = %s" % (scenario.name, missing)
+    lines.append("refused episodes %d of %d; least same-slot distance %d enabled cycles, 0 updates below 24" % (
+        sum(1 for episode in traffic.episodes if episode["gaps"][0] < CUT_GAP), len(traffic.episodes), least))
+    return lines
+
+
+def cut_slot_reuse(name, seed, tracked_bins, episodes):
+    """Cut-and-restart episodes (interface, section 5.2): a refused pair 0 ends a long enabled
+    block, a short enabled block starts 23 or a few more cycles later, a second refused pair 0
+    cuts it just after one of its first tracked beats, and restarts follow: the first at D from
+    L + 1 to 28 (D as the restart would update the cut block's slots if it were accepted),
+    refused where its gap from the cut is less than 23, then at times more refused restarts
+    and the block at a gap of 23 or more that is accepted and updates the same slots again. No
+    stalls; REFUSED is read once the last flip has crossed."""
+    scenario = Scenario(name, seed, tracked_bins=tracked_bins)
+    modem, bins, free = burst_opening(scenario)
+    traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem), bins, len(modem.bin_starts))
+    traffic.start_long(free)
+    for episode in episodes:
+        traffic.episode(*episode)
+    traffic.close()
+    scenario.expected_refusals = cut_gap_refusals(scenario)
 
     # REFUSED once the last flip has crossed
-    flips = handover_flips(refused, [])
+    flips = handover_flips(scenario.expected_refusals, [])
+    scenario.read_refused(line=flips[-1][0] + BURST_READ + 8)
+    scenario.finish()
+
+    half = scenario.slot
+    scenario.report = lambda: cut_report(scenario, traffic, coverage=range(half + 1, 29))
+    return scenario
+
+
+def run_cut_slot_reuse():
+    """Cut-and-restart episodes at G = 64, D from 5 to 28 (CUT_EPISODES); the design of
+    releases 2.1 to 2.3 accepts the restarts at gaps of L to 22 after a cut."""
+    return cut_slot_reuse("cut_slot_reuse", 3434, TRACKED_BINS, CUT_EPISODES)
+
+
+def run_g32_cut_slot_reuse():
+    """The same at G = 32, D from 9 to 28 (G32_CUT_EPISODES)."""
+    return cut_slot_reuse("g32_cut_slot_reuse", 3535, 32, G32_CUT_EPISODES)
+
+
+# Cut episodes of the runs beside cut_slot_reuse, restarts under and at or above the cut gap
+CUT_STALL_EPISODES = [
+    (9, 0, 0, 0, (4, 22, 23), 2, 0),
+    (24, 0, 0, 0, (23,), 1, 0),
+    (13, 2, 3, 1, (8, 23), 3, 0),
+    (28, 3, 0, 3, (4, 23), 1, 0),
+    (25, 0, 0, 1, (23,), 1, 2),
+    (17, 3, 0, 0, (12, 23), 4, 0),
+    (5, 3, 0, 0, (4, 23), 1, 0),
+    (26, 3, 2, 0, (23,), 1, 0),
+]
+# Stalls held on the lines of each episode, as (lines after the cut, stalled cycles): on the
+# cut, on lines inside the cut gap and on the line 23 after the cut
+CUT_STALLS = [(0, 3), (1, 6), (2, 1), (7, 11), (15, 2), (22, 5), (23, 4)]
+
+
+def run_cut_stalls():
+    """Cut-and-restart episodes (CUT_STALL_EPISODES) under random stalls, with stalls of 1 to
+    11 cycles held on each cut, on lines inside its cut gap and on the line 23 after it, so
+    that the gap counts enabled cycles alone; REFUSED once the last flip has crossed."""
+    scenario = Scenario("cut_stalls", 3636)
+    scenario.flags = 1
+    modem, bins, free = burst_opening(scenario)
+    traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem), bins, len(modem.bin_starts))
+    traffic.start_long(free)
+    for episode in CUT_STALL_EPISODES:
+        record = traffic.episode(*episode)
+        for after, cycles in CUT_STALLS:
+            scenario.stall(record["cut"] + after, cycles)
+    traffic.close()
+    scenario.expected_refusals = cut_gap_refusals(scenario)
+
+    flips = handover_flips(scenario.expected_refusals, [])
     scenario.read_refused(line=flips[-1][0] + BURST_READ + 8)
     scenario.finish()
 
     def report():
-        traced = run_model(scenario, Timing(), trace=True)
-        offsets = {start: offset for start, offset, _ in decision_blocks_of(traced)}
-        last = {}
-        distances = {}
-        for record in traced.trace:
-            if record["slot"] in last:
-                distances.setdefault(record["line"] - last[record["slot"]], []).append(record["line"])
-            last[record["slot"]] = record["line"]
+        stalled = sorted(line for line, (code, _) in scenario.events.items() if code == EVENT_STALL)
+        inside = sum(1 for after, _ in CUT_STALLS if 0 < after < CUT_GAP) * len(traffic.episodes)
+        return cut_report(scenario, traffic) + ["%d stalls held on the episodes' lines, %d of them inside a cut gap"
+                                                % (len(stalled), inside)]
+
+    scenario.report = report
+    return scenario
+
+
+# Episodes before the first core reset; then for each reset an episode whose restarts before
+# the reset are all refused, the reset's line after that episode's cut, and the episodes after
+# the reset. The first reset comes 32 cycles after the episode's first refusal, before the
+# flip that would take its cut and refused restart, so that the request holding them is
+# dropped. The cut block of the second starts 10 cycles beyond the cut gap, so that the flip
+# of the first refusal has crossed before the reset and only the flip of the cut can meet the
+# reset notice (interface, section 6.3).
+CUT_RESET_EPISODES = [
+    (9, 0, 0, 0, (4, 22, 23), 2, 0),
+    (24, 0, 0, 0, (23,), 1, 0),
+]
+CUT_RESETS = [
+    ((5, 0, 0, 0, (4,), 2, 0), 8, [(12, 0, 3, 0, (4, 23), 1, 0), (25, 0, 0, 1, (23,), 1, 2)]),
+    ((6, 1, 1, 0, (4, 15), 2, 10), 22, [(20, 2, 2, 1, (4, 23), 3, 1), (24, 0, 0, 0, (23,), 1, 0)]),
+]
+
+
+def run_cut_core_reset():
+    """Core resets between a cut and its restart (interface, sections 5.2 and 8.1): 8 cycles
+    after a cut, with the cut block's last update in flight and a restart refused before it,
+    and 22 cycles after a cut, after two refused restarts. The restart at 23 cycles after the
+    cut comes in the reset and is not taken. After each reset an opening as burst_opening's
+    fills both banks again; its first two decision blocks find their bank flags clear, and the
+    third is the first enabled block, whose gap is not judged and whose updates of every slot
+    start from the swept state. Episodes with restarts under and at or above the cut gap come
+    before the first reset and after each. REFUSED is read in the first cycle after each reset
+    and once the last flip has crossed."""
+    scenario = Scenario("cut_core_reset", 3737)
+    # The resets meet the cut block's last updates in flight on purpose
+    scenario.in_flight_resets = True
+    modem, bins, free = burst_opening(scenario)
+    traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem), bins, len(modem.bin_starts))
+    traffic.start_long(free)
+    traffics = [traffic]
+    for episode in CUT_RESET_EPISODES:
+        traffic.episode(*episode)
+    resets = []
+    for cut_episode, delay, after in CUT_RESETS:
+        record = traffic.episode(*cut_episode)
+        reset = record["cut"] + delay
+        traffic.place(record["cut"] + CUT_GAP, 16)
+        _, bins, _ = traffic.close()
+        scenario.core_reset(reset)
+        resets.append((reset, record["cut"]))
+
+        # The core takes bins from the first pair 0 after its ready point, so that block is 0
+        start = max(bins, reset + READY_CLEAR[1] + 12)
+        modem.run(start, [GAP_DELAY] * BURST_OPENING)
+        traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem, reset + READY_CYCLES),
+                             start + BLOCK * BURST_OPENING, BURST_OPENING)
+        traffic.start_long(start + BLOCK * (BURST_OPENING - 1) + GAP_DELAY + 256 + 64)
+        traffics.append(traffic)
+        for episode in after:
+            traffic.episode(*episode)
+    traffic.close()
+    scenario.expected_refusals = cut_gap_refusals(scenario)
+
+    # A request pending at a core reset is dropped with the refused blocks that it holds
+    reset_lines = [reset for reset, _ in resets]
+    flips = handover_flips(scenario.expected_refusals, reset_lines)
+    taken = set(line for _, lines in flips for line in lines)
+    scenario.expected_dropped = [line for line in scenario.expected_refusals if line not in taken]
+
+    for reset in reset_lines:
+        scenario.read_refused(line=reset)
+        scenario.read(ADDR_STATUS, 0, mask=0x1, trigger=1)
+    scenario.read_refused(line=max(flips[-1][0] + BURST_READ + 8, scenario.register_free))
+    scenario.finish()
+
+    def report():
+        model = run_model(scenario, Timing(), trace=True, model_class=CutTrace)
+        updates = sorted(record["line"] for record in model.trace)
         lines = []
-        for number, episode in enumerate(episodes):
-            assert offsets[episode["start"]] >> 1 == episode["shift"], "cut_slot_reuse: cut block offset"
-            assert offsets[episode["restart"]] >> 1 == episode["next_shift"], "cut_slot_reuse: next block offset"
-            seen = sorted(line - episode["restart"] for line in distances.get(episode["target"], [])
-                          if episode["restart"] <= line < episode["restart"] + slot * episode["slots"])
-            assert len(seen) == episode["slots"], "cut_slot_reuse: episode %d reuses %d slots at D = %d, not %d" % (
-                number, len(seen), episode["target"], episode["slots"])
-            lines.append("episode %2d: refusal %5d, cut block %5d (offset %d), refusal %5d, next block %5d "
-                         "(offset %d), slots 0 to %d at D = %d" % (
-                             number, episode["first_refusal"], episode["start"], offsets[episode["start"]],
-                             episode["cut"], episode["restart"], offsets[episode["restart"]],
-                             episode["slots"] - 1, episode["target"]))
-        lines.append("least same-slot distance %d enabled cycles, %d updates below 24" % (
-            min(distances), sum(len(found) for distance, found in distances.items() if distance < 24)))
+        for traffic in traffics:
+            lines += cut_report(scenario, traffic)
+        for reset, cut in resets:
+            flight = [line for line in updates if cut > line >= reset - 24]
+            after = [start for start in model.starts if not start["reset"] and start["line"] > reset]
+            first = next(start for start in after if start["flag"] and not start["refused"])
+            early = [start["line"] for start in after if start["refused"] and start["line"] < first["line"]]
+            assert not early, "cut_core_reset: refused pair 0 %s before the first enabled block after the reset" % early
+            swept = [record for record in model.trace if record["line"] - (record["index"] >> 1) == first["line"]]
+            fresh = all(record["p"] == (arith.DELTA_P, arith.DELTA_P, 0, 0) and
+                        all(entry == (0, 0) for row in record["h"] for entry in row) for record in swept)
+            assert len(swept) == scenario.tracked_bins and fresh, "cut_core_reset: first block after the reset"
+            lines.append("core reset %5d, %2d cycles after the cut %5d, updates in flight from lines %s; first "
+                         "enabled block after it %5d (after %d ignored pair 0 beats), not refused, %d updates "
+                         "from the swept state" % (
+                             reset, reset - cut, cut, flight, first["line"],
+                             sum(1 for start in after if start["line"] < first["line"]), len(swept)))
+        lines.append("refused blocks dropped by the resets: %s" % scenario.expected_dropped)
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
+# Episodes, each with the line of a configuration reset counted from its first refusal, the
+# reset's cfg_clk cycles and the register read in the first cycle after it. Every episode's
+# first refusal flips the toggle in the next cycle, and one flip 32 cycles after that takes
+# its cut and refused restarts. Where both flips may come within the first read after the
+# reset, that read is of LAMBDA, and REFUSED is read once they have crossed.
+CUT_CFG_EPISODES = [
+    ((5, 0, 0, 0, (4, 23), 1, 0), -90, CFG_RESET_HOLD, ADDR_LAMBDA),
+    ((5, 0, 0, 0, (4, 23), 1, 0), 11, CFG_RESET_HOLD, ADDR_REFUSED),
+    ((9, 0, 1, 0, (7, 23), 2, 0), 26, CFG_RESET_HOLD, ADDR_REFUSED),
+    ((6, 0, 1, 0, (4, 8, 23), 1, 0), 2, 12, ADDR_REFUSED),
+    ((6, 0, 1, 0, (4, 23), 2, 0), 30, CFG_RESET_HOLD, ADDR_REFUSED),
+]
+CUT_CFG_SPACING = 400
+
+
+def run_cut_cfg_reset():
+    """Configuration resets during cut episodes (interface, sections 6.3 and 8.2): one whose
+    settle ends around the flip of the episode's first refusal, so that the flip of its cut
+    and refused restart is counted; one raised before the cut and one after it, each active
+    at the flip that takes the cut and the refused restart; a long one over the whole
+    episode; and one raised between the refused restart and the restart at 23. REFUSED is
+    read in the first cycle after each reset and once the episode's flips have crossed."""
+    scenario = Scenario("cut_cfg_reset", 3838)
+    modem, bins, free = burst_opening(scenario)
+    traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem), bins, len(modem.bin_starts))
+    traffic.start_long(free)
+    placed = []
+    not_before = free + CUT_CFG_SPACING
+    for episode, raised, hold, first_read in CUT_CFG_EPISODES:
+        record = traffic.episode(*episode, not_before=not_before)
+        placed.append((record, raised, hold, first_read))
+        not_before = record["first_refusal"] + CUT_CFG_SPACING
+    traffic.close()
+    scenario.expected_refusals = cut_gap_refusals(scenario)
+    flips = handover_flips(scenario.expected_refusals, [])
+
+    for record, raised, hold, first_read in placed:
+        episode_flips = [flip for flip, lines in flips if record["first_refusal"] <= lines[0] < record["restarts"][-1]]
+        scenario.cfg_reset(line=record["first_refusal"] + raised, hold=hold, refused=True)
+        if first_read == ADDR_REFUSED:
+            scenario.read_refused(trigger=1)
+        else:
+            scenario.read(ADDR_LAMBDA, arith.LAMBDA_DEFAULT, trigger=1)
+        scenario.read_refused(line=max(episode_flips[-1] + BURST_READ + 8, scenario.register_free))
+    scenario.finish()
+
+    def report():
+        lines = cut_report(scenario, traffic)
+        for record, raised, hold, _ in placed:
+            episode_flips = [flip for flip, taken in flips
+                             if record["first_refusal"] <= taken[0] < record["restarts"][-1]]
+            lines.append("configuration reset %5d (%d cfg_clk cycles) in the episode of the cut %5d; flips %s"
+                         % (record["first_refusal"] + raised, hold, record["cut"], episode_flips))
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
+# Bursts of decision blocks as (lines from the burst's start, beats); which pair 0 beats are
+# refused follows from the rule of the interface, section 5.2, and the hand-over from section
+# 6.3. The first burst: a cut of a long block flips the toggle in the next cycle, refusals
+# by the cut gap at 5 and 20 set the request again, the block at 23 is cut at 28 with the
+# request set and the hold count at 5, refusals by its cut gap at 4 and at 5 (in the cycle of
+# the flip that takes the others) and at 22 follow, and the block at 23 runs whole. The second
+# starts 2 and 3 cycles after that block's pair 255, refused by L; the block at 4 is accepted
+# against L, since no cut came, and is cut 8 cycles later with the request set; refusals by
+# its cut gap at 2 and 22 follow, and the block at 23, in the cycle of a flip, runs whole. The
+# third cuts a block, starts another at 23 and cuts it with the hold count at 1, refuses a
+# pair 0 at 1 (in the cycle of the flip) and 20 after that cut, and accepts the block at 23.
+CUT_HANDOVER_BURSTS = [
+    [(0, 64), (64, 1), (69, 3), (84, 2), (87, 5), (92, 1), (96, 1), (97, 2), (114, 1), (115, 256)],
+    [(2, 1), (3, 1), (4, 8), (12, 1), (14, 2), (34, 1), (35, 256)],
+    [(4, 40), (44, 1), (67, 9), (76, 1), (77, 2), (96, 1), (99, 256)],
+]
+CUT_HANDOVER_REFUSED = [
+    [64, 69, 84, 92, 96, 97, 114],
+    [2, 3, 12, 14, 34],
+    [44, 76, 77, 96],
+]
+
+
+def run_cut_handover():
+    """Cuts and refusals by the cut gap while the hand-over of a refusal burst is pending
+    (interface, sections 5.2 and 6.3), in the bursts of CUT_HANDOVER_BURSTS, each with REFUSED
+    read at the fourth cfg_clk edge after the flip that takes its last refused block and once
+    its last flip has crossed."""
+    scenario = Scenario("cut_handover", 3939)
+    modem, bins, free = burst_opening(scenario)
+    traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem), bins, len(modem.bin_starts))
+    line = free
+    plan = []
+    for burst, refused in zip(CUT_HANDOVER_BURSTS, CUT_HANDOVER_REFUSED):
+        for offset, beats in burst:
+            traffic.place(line + offset, beats)
+        plan.append([line + offset for offset in refused])
+        # The next burst counts from the pair 255 of the whole block that ends this one
+        last, beats = burst[-1]
+        line += last + beats - 1
+    traffic.close()
+    scenario.expected_refusals = cut_gap_refusals(scenario)
+    assert scenario.expected_refusals == [line for refused in plan for line in refused], \
+        "cut_handover: the rule refuses %s, the bursts meant %s" % (scenario.expected_refusals, plan)
+
+    flips = handover_flips(scenario.expected_refusals, [])
+    for refused in plan:
+        scenario.read_refused_at(refused[-1], COUNT_EDGES[0])
+        last = max(flip for flip, lines in flips if lines[0] <= refused[-1])
+        scenario.read_refused(line=max(last + BURST_READ + 8, scenario.register_free))
+    scenario.finish()
+
+    def report():
+        lines = cut_lines(scenario)
+        for number, refused in enumerate(plan):
+            taken = [(flip, lines_taken) for flip, lines_taken in flips if refused[0] <= lines_taken[0] <= refused[-1]]
+            lines.append("burst %d: refused %s, flips %s" % (
+                number, refused, ", ".join("%d taking %s" % (flip, list(lines_taken)) for flip, lines_taken in taken)))
         return lines
 
     scenario.report = report
@@ -2207,7 +2750,8 @@ EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin,
               run_phase_error, run_refusal, run_gap_short, run_gap_one, run_gap_control, run_refused_core_reset,
               run_refused_cfg_reset, run_refused_clear, run_refused_saturation, run_g32, run_refused_burst,
               run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision,
-              run_cut_slot_reuse]
+              run_cut_slot_reuse, run_g32_cut_slot_reuse, run_cut_stalls, run_cut_core_reset, run_cut_cfg_reset,
+              run_cut_handover]
 SLOW_RUNS = ("run_phase_error", "run_reset_sweep", "run_phase_step", "run_ownership", "run_lag_sweep")
 
 
