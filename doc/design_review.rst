@@ -632,6 +632,8 @@ G1    Same-slot read after a     After a refused pair 0 cuts a block,    Confirm
                                  (29 with the contingency), so the       grade's first step is an RTL fix
                                  second update reads state from before   (forwarding or a hold-off), with its
                                  the first's write.                      own review (plan, sections 2.2 and 11).
+                                                                         Fixed on main by the cut gap (section
+                                                                         12; run 031).
 G2    Die goal of the 880 MHz    Section 10.1 still gave 21,000 um2      Fixed in section 10.1: the goal is at     sign-off goals
       configuration (medium)     for the die, which the grade's die of   most 23,000 um2 in both configurations'   of cht and
                                  21,677 um2 exceeds; a 21,000 um2 die    limits; the grade's outline is sized at   cht_1000 on
@@ -660,7 +662,8 @@ T1    ACTIVE answered by an      At a ``clk`` of 1.000 ns (and 0.7 ns)   Open, f
                                  0xF5C3 is expected: the commit is       arrival or the RTL to take a snapshot at  a listed miss
                                  copied 6.5 ns before the configuration  each copy, then the bench's check; the    of the landing
                                  reset, but a snapshot taken before the  run fails at the grade's clock until      checks
-                                 copy is still crossing and answers.     then.
+                                 copy is still crossing and answers.     then. Fixed on main (section 12;
+                                                                         run 031).
 T2    Power-up reset and         The register side's control flops       The bench holds both power-up resets      every run at
       ``cfg_clk`` edges (low)    reset at ``cfg_clk`` edges only; a      until two ``cfg_clk`` edges have passed;  0.57 to 1.6 ns
                                  core reset of 16 fast ``clk`` cycles    the integration notes (section 4) state
@@ -685,3 +688,134 @@ period; the hand-over at 9.09 ``clk`` periods per ``cfg_clk`` period (flips
 (21,677.0 um2, 53.76 % placed) and the pin pitches of 0.336, 0.528 and 0.192
 um; and the 1.000 ns configuration as the binding one for every figure but
 the outline. It did not check the RTL, the bench, the model or any layout.
+
+12. Review of the Fixes after a Cut Block and after a Configuration Reset
+=========================================================================
+
+Two faults of section 11 were fixed on main before any change for speed
+(commit eb34b3b; run 031): G1 by the cut gap, a pair 0 beat less than 23
+enabled cycles after a cut being refused (interface, section 5.2;
+specification, sections 6.1 and 7), and T1 by the register side dropping the
+first snapshot after a configuration reset, with the snapshot bound stated
+in ``cfg_clk`` edges (interface, section 6.2). The change was reviewed from
+the requirements, the specification, the interface and the plan of the speed
+grade alone, by a reviewer who had written none of them and read no RTL,
+bench, model or run record. The cases worked: every same-slot distance D
+from L + 1 to 24 at G = 64 and G = 32 with held writes; stalls in the cut gap
+and the restart; a core reset between a cut and the restart; refused bursts
+after a cut at d = 1, 2, 16, 31 and 32 with a flip pending; the latency,
+phasor beat, pending angles and configuration copy; an uncut stream at the
+least gap; and the snapshot bounds at 5.68 and 16 ``clk`` periods a
+``cfg_clk`` period, with synchronizers resolving at once and one edge late.
+The findings, each with its failing case, its fix and the run or text that
+covers it, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 30 30 16
+
+   * - Case
+     - Finding
+     - Failing case
+     - Outcome
+     - Covered by
+   * - R1
+     - The grade's contingency points move the writes past the cut gap
+       (high)
+     - Points R1, R2, R3b, R4 and R5 of the plan move the P write to stage 29
+       at most, R3b to R6b the H write to 26: with R1 alone a restart at a
+       gap of 23 reads P in the cycle of its write and reads it stale.
+     - Fixed in the plan (section 2.2) and the specification's section 15.4:
+       the cut gap is the P write stage less one and rises with every point
+       that moves the P write, with the interface, model and vectors. No
+       point is taken now, so the gap stays 23.
+     - cut_slot_reuse's accepted restart at D = 24 with the cut right after
+       the slot's update, which a later P write fails
+   * - R2
+     - Section 5.6 of the interface gave L as the only bound (medium)
+     - A pair 0 ten cycles after a cut is refused by section 5.2 but not
+       named by section 5.6.
+     - Fixed: section 5.6 lists all three refusals.
+     - the bench's stream-rule check (both bounds)
+   * - R3
+     - The snapshot bound fails across a configuration reset (medium)
+     - A copy, then a configuration reset: a read at the 9th edge after the
+       copy returns 0; COMMIT[0] reads 0 after the reset whether or not the
+       commit was copied.
+     - Fixed in the interface, section 6.2: both bounds hold with no reset
+       in between; after a configuration reset only its own bound applies.
+     - cfg_reset, its reads placed by the bound (run 031)
+   * - R4
+     - The crossings behind the bound were not described (medium)
+     - With the acknowledge resolving at once and the toggles late, the rule
+       of 5 cycles after the acknowledge can allow a read at the 8th edge,
+       which returns the old snapshot under one reading of section 6.1.
+     - Fixed: section 6.2 gives the stages of the toggle, echo and
+       acknowledge and derives both bounds; COMMIT[0]'s rule is 6 edges after
+       the edge that sampled the COMMIT read.
+     - the cfg_reset sweep of run 031
+   * - R5
+     - Burst bound after a pair 255 beat too low (low)
+     - Gaps 1 and 3 after a pair 255 beat are two refusals 2 apart, where the
+       text gave floor((L - 1) / d) = 1.
+     - Fixed: 1 + floor((L - 2) / d) in section 6.3.
+     - text only
+   * - R6
+     - Burst sizes elsewhere stale (low)
+     - A cut and refusals at gaps 1 to 22 make 23 refused blocks at G = 64;
+       the specification's section 12.2 still said that bursts of five need
+       G = 32.
+     - Fixed: section 12.2 of the specification; the run cut_handover holds
+       a burst of 23 at d = 1 and one of 12 at d = 2 after a cut.
+     - cut_handover (run 031)
+   * - R7
+     - Runs with cuts could change outcome; no cut-gap run at G = 32;
+       cut_slot_reuse's range (low)
+     - An enabled block 4 cycles after a cut is now refused, which would
+       move the refusals of a run that starts one there.
+     - Checked: the model's change alone, applied to every run, changed no
+       vector but cut_slot_reuse's, which was then reworked (run 031); the
+       run g32_cut_slot_reuse covers the cut gap at G = 32; section 12.2
+       states the runs' gaps and distances.
+     - g32_cut_slot_reuse in ``make g32``; the vector check of the landing
+       checks
+   * - R8
+     - Old wording of the state-bank reason and of the worst case (low)
+     - Interface section 9 gave "read once a block" as the reason; section
+       5.2 said "another slot order"; "a gap of 4 to 22" held at G = 64 only.
+     - Fixed in the interface, sections 5.2 and 9.
+     - text only
+   * - R9
+     - ID cannot tell main's fixes from release 2.3 (low)
+     - Main reads 0x43485403 as release 2.3 does, but refuses in the cut gap
+       and drops the first snapshot.
+     - Fixed in the texts: section 6.2 of the interface says so, and the
+       plan (section 10) gives release 3.0 the revision 0x04; the plan's and
+       the specification's "no change of the RTL" name the two fixes.
+     - id_revision at release 3.0
+   * - R10
+     - Is a cut block in progress for the commit's rule c? (low)
+     - A commit pending, a block cut at 1,000, a guard burst at 1,005: the
+       two readings give the window different TAU values.
+     - Fixed: interface, sections 7 and 9: a cut block is no longer in
+       progress from the cut, as the model and the design have it.
+     - commit runs as before; no run holds this case
+   * - R11
+     - STATUS and ACTIVE after a core reset are not specified (low)
+     - A snapshot from before the core reset can show after it; the reset
+       reloads the snapshot registers while an arrival may be taken, so a
+       taken snapshot can mix bits from before and after the reset.
+     - Open: the interface (section 8.1) now states it with no bound; the
+       RTL is unchanged. A fix would hold the snapshot registers in the
+       reset or drop the first arrival after it.
+     - none
+
+The review also worked and found holding: every D from L + 1 to 23 refused
+and D >= 24 for every accepted block at G = 64 and 32, with no held write
+after a cut; stalls counted as enabled cycles in the gap; a core reset
+clearing the stage valid bits, with the sweep overwriting any write in the
+reset's edge; the flips of the hand-over for bursts after a cut (two for any
+burst within 32 enabled cycles); the latency of 22 and the phasor beat of 2;
+no block of an uncut stream refused at G = 64 or 32; and the snapshot bounds
+at 5.68 and 16 ``clk`` periods a ``cfg_clk`` period at several phases. It did
+not check the RTL, the bench, the model, the runs or the integration notes.
