@@ -1752,9 +1752,12 @@ def check_flips(scenario, model):
     return flips
 
 
-# Bursts of (spacing, count). At L = 4 a burst 1 cycle apart holds at most 4 refused blocks
-# and one 2 cycles apart 2, since a pair 0 L or more cycles after the cut is no longer
-# refused; a burst further apart cuts an enabled block for each refusal.
+# Bursts of (spacing, count), each starting with the cut of an enabled block (refuse_at). From
+# the release after 2.3 a cut and the refused blocks d apart in its cut gap come at most
+# 1 + floor(22 / d) in a row, 23 at d = 1 and 12 at d = 2 (interface, section 6.3), which the
+# run cut_handover sends; these keep to 4 at d = 1 and 2 at d = 2, the most that releases 2.1 to
+# 2.3 let come, judging the gap after a cut against L = 4 (1 + floor((L - 1) / d)). A burst
+# further apart cuts an enabled block for each refusal, started beyond the cut gap.
 BURSTS = [(1, 2), (1, 3), (1, 4), (2, 2)] + [(spacing, count) for spacing in (31, 63, 64) for count in range(2, 6)]
 BURST_OPENING = 4
 # Not a multiple of the 8 lines of a cfg_clk cycle, so that the bursts meet the cfg_clk edges
@@ -1782,10 +1785,10 @@ def burst_bins(modem, start, end):
 
 def refuse_at(scenario, lines):
     """Decision pair 0 beats refused at the given lines (interface, section 5.2). A line less
-    than L cycles after the last cut is refused by its gap; any other ends an enabled block
-    whose pair 0 comes in the line before. Each pair 0 takes the parity of the last bin block
-    that started 8 or more cycles before it. Returns the lines of the burst's flips."""
-    slot = scenario.slot
+    than the cut gap of 23 cycles after the last cut is refused by its gap; any other ends an
+    enabled block whose pair 0 comes in the line before, which needs that line to be 23 or
+    more after the last cut. Each pair 0 takes the parity of the last bin block that started 8
+    or more cycles before it. Returns the lines of the burst's flips."""
     cut = None
     symbols = quantize_symbols(random_symbols(scenario.rng, QPSK))
     bins = [number for number, line in enumerate(scenario.lines) if line.bin_valid and not line.bin_index & 0xFF]
@@ -1795,8 +1798,8 @@ def refuse_at(scenario, lines):
         scenario.decision_block(line, scenario.lines[latest].bin_index >> 8, symbols, pairs=1)
 
     for line in lines:
-        if cut is None or line - cut >= slot:
-            assert cut is None or line - 1 - cut >= slot, "%s: no room for an enabled block before %d" % (
+        if cut is None or line - cut >= CUT_GAP:
+            assert cut is None or line - 1 - cut >= CUT_GAP, "%s: no room for an enabled block before %d" % (
                 scenario.name, line)
             pair0(line - 1)
             cut = line
@@ -2628,23 +2631,38 @@ def run_cut_cfg_reset():
 # its cut gap at 2 and 22 follow, and the block at 23, in the cycle of a flip, runs whole. The
 # third cuts a block, starts another at 23 and cuts it with the hold count at 1, refuses a
 # pair 0 at 1 (in the cycle of the flip) and 20 after that cut, and accepts the block at 23.
+# The fourth and fifth are the longest that the stream rules let come after a cut, 1 +
+# floor(22 / d) in a row (interface, section 6.3): a block at 4 whose pair 0 is tracked (offset
+# 0 at this run's bin blocks) is cut by a refused pair 0 in the next cycle, so that its update
+# of slot 0 is launched in the cycle before the cut. In the fourth a refused pair 0 follows in
+# every cycle of the cut gap (gaps 1 to 22, 23 refused blocks in a row) and the block at gap 23
+# runs whole; in the fifth they come 2 cycles apart, each with pairs 0 and 1 (gaps 2, 4 to 22,
+# 12 in a row), and the block at gap 24 runs whole. Each accepted block updates the cut block's
+# slot again, 24 and 25 cycles after it at these offsets (the generator checks that every
+# same-slot distance is 24 or more and reports them); each burst lies within 32 cycles of its
+# first refusal, so its refusals take two flips.
 CUT_HANDOVER_BURSTS = [
     [(0, 64), (64, 1), (69, 3), (84, 2), (87, 5), (92, 1), (96, 1), (97, 2), (114, 1), (115, 256)],
     [(2, 1), (3, 1), (4, 8), (12, 1), (14, 2), (34, 1), (35, 256)],
     [(4, 40), (44, 1), (67, 9), (76, 1), (77, 2), (96, 1), (99, 256)],
+    [(4, 1)] + [(5 + gap, 1) for gap in range(CUT_GAP)] + [(5 + CUT_GAP, 256)],
+    [(4, 1)] + [(5 + gap, 2) for gap in range(0, CUT_GAP, 2)] + [(5 + CUT_GAP + 1, 256)],
 ]
 CUT_HANDOVER_REFUSED = [
     [64, 69, 84, 92, 96, 97, 114],
     [2, 3, 12, 14, 34],
     [44, 76, 77, 96],
+    [5 + gap for gap in range(CUT_GAP)],
+    [5 + gap for gap in range(0, CUT_GAP, 2)],
 ]
 
 
 def run_cut_handover():
     """Cuts and refusals by the cut gap while the hand-over of a refusal burst is pending
-    (interface, sections 5.2 and 6.3), in the bursts of CUT_HANDOVER_BURSTS, each with REFUSED
-    read at the fourth cfg_clk edge after the flip that takes its last refused block and once
-    its last flip has crossed."""
+    (interface, sections 5.2 and 6.3), and the longest bursts after a cut at d = 1 and 2, in the
+    bursts of CUT_HANDOVER_BURSTS, each with REFUSED read at the fourth cfg_clk edge after the
+    flip that takes its last refused block and once its last flip has crossed. A burst whose
+    refusals all lie within 32 cycles of its first takes exactly two flips."""
     scenario = Scenario("cut_handover", 3939)
     modem, bins, free = burst_opening(scenario)
     traffic = CutTraffic(scenario, modem, opening_blocks(scenario, modem), bins, len(modem.bin_starts))
@@ -2663,18 +2681,41 @@ def run_cut_handover():
         "cut_handover: the rule refuses %s, the bursts meant %s" % (scenario.expected_refusals, plan)
 
     flips = handover_flips(scenario.expected_refusals, [])
-    for refused in plan:
+    settled = []
+    for number, refused in enumerate(plan):
+        taken = [flip for flip, lines in flips if refused[0] <= lines[0] <= refused[-1]]
+        assert refused[-1] - refused[0] >= FLIP_SPACING or len(taken) == 2, \
+            "cut_handover: burst %d within 32 cycles takes %d flips, not two" % (number, len(taken))
         scenario.read_refused_at(refused[-1], COUNT_EDGES[0])
         last = max(flip for flip, lines in flips if lines[0] <= refused[-1])
         scenario.read_refused(line=max(last + BURST_READ + 8, scenario.register_free))
+        settled.append(scenario.regs[-1])
     scenario.finish()
+
+    def in_a_row(burst, refused):
+        """The most refused pair 0 beats of a burst with no accepted one between."""
+        most = run = 0
+        for offset, _ in burst:
+            run = run + 1 if offset in refused else 0
+            most = max(most, run)
+        return most
 
     def report():
         lines = cut_lines(scenario)
-        for number, refused in enumerate(plan):
+        cuts = {cut["line"]: cut for cut in cut_analysis(scenario)[0]}
+        for number, (burst, refused) in enumerate(zip(CUT_HANDOVER_BURSTS, plan)):
             taken = [(flip, lines_taken) for flip, lines_taken in flips if refused[0] <= lines_taken[0] <= refused[-1]]
-            lines.append("burst %d: refused %s, flips %s" % (
-                number, refused, ", ".join("%d taking %s" % (flip, list(lines_taken)) for flip, lines_taken in taken)))
+            row = in_a_row(burst, CUT_HANDOVER_REFUSED[number])
+            if row == len(refused):
+                # One cut and the refusals in its cut gap: its accepted block reuses the slots
+                cut = cuts[refused[0]]
+                assert cut["accepted"] is not None and cut["reused"] and cut["again"], \
+                    "cut_handover: burst %d: the block after the cut does not update its slots again" % number
+            lines.append("burst %d: %d refused blocks, %d in a row, %d flips; refused %s, flips %s; REFUSED 0x%04x "
+                         "(count %d) once they have crossed" % (
+                             number, len(refused), row, len(taken), refused,
+                             ", ".join("%d taking %s" % (flip, list(lines_taken)) for flip, lines_taken in taken),
+                             settled[number]["expect"], settled[number]["expect"] >> 8))
         return lines
 
     scenario.report = report
