@@ -8,6 +8,10 @@ python3 tests/gen/make_cases.py                 regenerate every run
 python3 tests/gen/make_cases.py --only RUN ...  regenerate the named runs alone
 python3 tests/gen/make_cases.py --check         regenerate into a temporary folder and compare
 python3 tests/gen/make_cases.py --jobs N        runs made side by side (default 4)
+python3 tests/gen/make_cases.py --check --snapshot-probe
+                                                place cfg_reset's ACTIVE read after its third
+                                                configuration reset one line inside the snapshot
+                                                bound, so that the generator stops on its check
 """
 
 import argparse
@@ -91,6 +95,32 @@ REFUSED_NOTICE_LINES = 3 * CFG_RATIO + 2
 # side counts one at the fourth or fifth cfg_clk edge after it
 FLIP_SPACING = 32
 COUNT_EDGES = (4, 5)
+
+# Snapshot bound (interface, section 6.2): a read returns a snapshot taken after a configuration
+# copy when the port first samples it at the 9th cfg_clk edge after the copy or later, and one
+# taken after a configuration reset from the 8th edge after the first edge at which the port is
+# out of reset (section 8.4). The vectors count these cfg_clk cycles in lines at the bench's
+# fastest clk, 0.57 ns: 9.09 / 0.57 = 15.95, so 16 lines a cycle. A read that must return a
+# copy's values comes 9 cycles (144 lines) or more after the copy's line, and one after a
+# configuration reset 8 cycles or more after the latest line at which the port is out of reset;
+# the port samples a request at least one edge after its trigger line, which is the margin.
+FAST_CFG_RATIO = 16
+SNAPSHOT_COPY_CYCLES = 9
+SNAPSHOT_RESET_CYCLES = 8
+# From the rise of cfg_rst_n to the first edge at which the port is out of reset: half a cycle to
+# the edge that first samples the release, the two flops of the port's reset synchronizer and one
+# edge more for a flop that resolves late, 3.5 cycles counted as 4
+CFG_RELEASE_CYCLES = 4
+# The bench starts an operation at the first falling cfg_clk edge after its trigger line, or at
+# the end of the operation before, and an access ends 3 cycles after it starts
+ACCESS_CYCLES = 3
+SNAPSHOT_COPY_LINES = FAST_CFG_RATIO * SNAPSHOT_COPY_CYCLES
+SNAPSHOT_RESET_LINES = FAST_CFG_RATIO * SNAPSHOT_RESET_CYCLES
+# Bits of the snapshot in STATUS (the block count) and ACTIVE; STATUS[1:0] are no snapshot fields
+SNAPSHOT_FIELDS = {ADDR_STATUS: 0xFFFF0000, ADDR_ACTIVE: 0x003FFFFF}
+# Lines by which cfg_reset's ACTIVE read after its third configuration reset comes earlier
+# than the bound allows: 0, or 1 with --snapshot-probe, which shows the check failing
+SNAPSHOT_PROBE = 0
 
 
 # ----------------------------------------------------------------------------
@@ -490,6 +520,142 @@ def check_reset_clearance(scenario, model):
             scenario.name, close, RESET_CLEAR, reset)
 
 
+def register_windows(scenario):
+    """Lines between which the port may first sample each register operation's request, and the
+    configuration resets. The earliest is the operation's trigger line, or for one that follows
+    the operation before, that operation's earliest. The latest is at the fastest clk
+    (FAST_CFG_RATIO lines a cfg_clk cycle): the bench waits for the first falling cfg_clk edge
+    after the trigger line, the request is sampled half a cycle later, and an access takes
+    ACCESS_CYCLES; a configuration reset holds cfg_rst_n low for its own cycles, and a request
+    raised before the port is out of reset is sampled at that edge. Returns the windows, one for
+    each operation (None for a configuration reset), and each configuration reset as (first
+    line, latest line of the first edge at which the port is out of reset), the power-up reset,
+    released before line 0, first."""
+    half = FAST_CFG_RATIO // 2
+    release = FAST_CFG_RATIO * CFG_RELEASE_CYCLES
+    port_out = release
+    resets = [(0, port_out)]
+    windows = []
+    early = free = 0
+    for op in scenario.regs:
+        kind = op["op"]
+        if kind in (OP_WRITE_TIMED, OP_READ_TIMED):
+            # sampled at the given edge after the flip that takes the refused line, which comes
+            # within FLIP_SPACING lines of it
+            early = max(early, op["line"])
+            sample = max(free, op["line"] + FLIP_SPACING + FAST_CFG_RATIO * op["delay"])
+            windows.append((early, sample))
+            free = sample + FAST_CFG_RATIO * ACCESS_CYCLES - half
+            continue
+        start = free
+        if op["trigger"] == 0:
+            early = max(early, op["line"])
+            start = max(free, op["line"]) + FAST_CFG_RATIO
+        start += FAST_CFG_RATIO * op["delay"]
+        if kind == OP_CFG_RESET:
+            free = start + FAST_CFG_RATIO * op["data"]
+            port_out = free + release
+            resets.append((early, port_out))
+            windows.append(None)
+            continue
+        if kind in (OP_READ_ACROSS_RESET, OP_WRITE_ACROSS_RESET):
+            port_out = start + FAST_CFG_RATIO * op["reset_hold"] + release
+            resets.append((early, port_out))
+        sample = max(start + half, port_out)
+        windows.append((early, sample))
+        free = sample + FAST_CFG_RATIO * ACCESS_CYCLES - half
+    return windows, resets
+
+
+def snapshot_reset_line(scenario):
+    """The first line at which a read keeps the snapshot bound after the last configuration
+    reset among the register operations so far."""
+    return register_windows(scenario)[1][-1][1] + SNAPSHOT_RESET_LINES
+
+
+def snapshot_timeline(scenario, model):
+    """The snapshot fields after each change in a model run, as (line, {address: value}, change):
+    each configuration copy, each enabled decision block start, which STATUS[31:16] counts, and
+    each core reset, which clears the count and returns the active configuration to its reset
+    values. The core takes no snapshot in its reset and its initialization sweep, so a change
+    there counts from the sweep's end at the latest ready offset. The register side reads 0
+    before the first snapshot."""
+    changes = [(line, 0, None) for line in scenario.core_resets]
+    changes += [(line, 1, config) for line, config in model.commit_copies]
+    changes += [(beat.line, 2, None) for beat in model.phasor_beats + model.lost_phasor_beats]
+    timeline = [(0, {ADDR_STATUS: 0, ADDR_ACTIVE: 0}, "power-up")]
+    count, active, sweep_end, reset = 0, Config(), 0, 0
+    for line, kind, config in sorted(changes, key=lambda change: change[:2]):
+        if kind == 0:
+            count, active, reset = 0, Config(), line
+            sweep_end = line + max(READY_OFFSETS)
+            change = "the end of the initialization sweep after the core reset at line %d" % line
+        elif kind == 1:
+            active = config
+            change = "the configuration copy at line %d" % line
+        else:
+            count += 1
+            change = "the decision block start at line %d" % line
+        if kind and line < sweep_end:
+            change += " in the initialization sweep after the core reset at line %d" % reset
+        values = {ADDR_STATUS: (count & 0xFFFF) << 16, ADDR_ACTIVE: active.lam | (active.tau << 16)}
+        timeline.append((max(line, sweep_end), values, change))
+    return timeline
+
+
+def check_snapshot_reads(scenario, model):
+    """Each read of the snapshot (STATUS[31:16] or ACTIVE) against the snapshot bound (interface,
+    section 6.2), with lines counted at the fastest clk (register_windows): a read whose earliest
+    line is SNAPSHOT_COPY_LINES or more after a change of the snapshot fields returns the values
+    after it, and one after a configuration reset reads 0 until SNAPSHOT_RESET_LINES after the
+    latest line at which the port is out of reset. A read within either bound, or one that may
+    be sampled after a change, may return the value before or after it, and must accept each
+    such value, as its expected value or its alternative, under its mask. Copy lines come from
+    the model at every commit delay, or at the reference timing alone for a run of one timing.
+    A read placed closer to a change than the bound, without both values, stops the generator;
+    no read is moved."""
+    snapshot_reads = [number for number, op in enumerate(scenario.regs)
+                      if op["op"] in (OP_READ, OP_READ_ACROSS_RESET) and SNAPSHOT_FIELDS.get(op["addr"], 0) & op["mask"]]
+    if not snapshot_reads:
+        return
+    models = [model]
+    if not getattr(scenario, "single_timing", False):
+        models += [run_model(scenario, Timing(), jitter) for jitter in COMMIT_DELAYS if jitter]
+    timelines = [snapshot_timeline(scenario, each) for each in models]
+    windows, resets = register_windows(scenario)
+    names = {ADDR_STATUS: "STATUS[31:16]", ADDR_ACTIVE: "ACTIVE"}
+    for number in snapshot_reads:
+        op = scenario.regs[number]
+        early, late = windows[number]
+        mask = op["mask"] & SNAPSHOT_FIELDS[op["addr"]]
+        where = "%s: %s read at line %d (sampled between lines %d and %d, the latest at the fastest clk)" % (
+            scenario.name, names[op["addr"]], op["line"], early, late)
+        accepted = "it accepts %08x or %08x under mask %08x" % (op["expect"], op["alternative"], mask)
+        possible = []
+        for begin, port_out in resets:
+            end = port_out + SNAPSHOT_RESET_LINES
+            if begin <= late and early < end:
+                possible.append((0, "lies within the snapshot bound after the configuration reset at line %d: the "
+                                    "port is out of reset by line %d and the bound ends %d cfg_clk cycles later, at "
+                                    "line %d" % (begin, port_out, SNAPSHOT_RESET_CYCLES, end)))
+        for timeline in timelines:
+            for position, (line, values, change) in enumerate(timeline):
+                if line > late:
+                    break
+                value = values[op["addr"]]
+                following, _, after = timeline[position + 1] if position + 1 < len(timeline) else (late + 1, None, None)
+                if following > late:
+                    possible.append((value, "may be sampled after %s" % change))
+                elif early < following + SNAPSHOT_COPY_LINES:
+                    possible.append((value, "lies within the snapshot bound of %s, which ends %d cfg_clk cycles "
+                                            "of %d lines later, at line %d, so it may return the value before" % (
+                                                after, SNAPSHOT_COPY_CYCLES, FAST_CFG_RATIO,
+                                                following + SNAPSHOT_COPY_LINES)))
+        for value, reason in possible:
+            assert not ((value ^ op["expect"]) & mask and (value ^ op["alternative"]) & mask), \
+                "%s %s; it may return %08x, and %s" % (where, reason, value, accepted)
+
+
 def saturation_events(trace):
     """Counts of the saturating and restarting steps among the updates of a run."""
     counts = dict(keep_restart=0, u_saturated=0, h_saturated=0, clamp=0, singular_kept=0)
@@ -609,28 +775,36 @@ def run_cfg_reset():
     scenario.read(ADDR_LAMBDA, arith.LAMBDA_DEFAULT, trigger=1)
     scenario.read(ADDR_COMMIT, 0, trigger=1)
 
-    # commit abandoned before the core copies it
+    # commit abandoned before the core copies it; ACTIVE reads 0 until the snapshot bound after
+    # the reset (interface, section 6.2), so it is read at the first line of the bound
     scenario.commit(decision[3] + 40, lam=0.92, tau=1, modelled=False)
     scenario.cfg_reset(line=decision[3] + 150)
     scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
-    scenario.read(ADDR_ACTIVE, arith.LAMBDA_DEFAULT, line=decision[4] + 40)
+    scenario.read(ADDR_ACTIVE, arith.LAMBDA_DEFAULT, line=snapshot_reset_line(scenario))
 
-    # commit copied at a decision block start, cfg reset while the handshake is open
+    # commit copied at a decision block start, cfg reset while the handshake is open; ACTIVE at
+    # the first line of the snapshot bound after the reset, which ends after the copy's
     scenario.commit(decision[5] + 40, lam=0.96)
     scenario.cfg_reset(line=decision[6] + 4, cancel=False)
     scenario.read(ADDR_LAMBDA, arith.LAMBDA_DEFAULT, trigger=1)
-    scenario.read(ADDR_ACTIVE, lambda_registers(0.96)[0], line=decision[6] + 100)
+    scenario.read(ADDR_ACTIVE, lambda_registers(0.96)[0], line=snapshot_reset_line(scenario) - SNAPSHOT_PROBE)
 
-    # commit meeting a cfg reset in idle time: whole or not at all
+    # commit meeting a cfg reset in idle time: whole or not at all, read at the first line of the
+    # snapshot bound after the reset. The next commit's register writes go ahead of that read, so
+    # that its COMMIT keeps its line; its copy comes in idle time, at the commit delay, and is
+    # read at the first line of the bound after the copy at the largest commit delay.
     idle = start + 9 * BLOCK + 200
     scenario.ensure(idle + 700)
     hold = scenario.commit(idle, lam=0.93, tau=2, modelled=False)
     scenario.cfg_reset(trigger=1, cancel=False)
     old = lambda_registers(0.96)[0]
-    scenario.read(ADDR_ACTIVE, old, mask=0x3FFFFF, line=idle + 200,
+    lam_reg, lam_inv = lambda_registers(0.97)
+    scenario.write(ADDR_LAMBDA, lam_reg, line=idle + 400 - 4 * OPERATION_LINES)
+    scenario.write(ADDR_LAMBDA_INV, lam_inv, trigger=1)
+    scenario.read(ADDR_ACTIVE, old, mask=0x3FFFFF, line=snapshot_reset_line(scenario),
                   alternative=hold.lam | (hold.tau << 16))
-    scenario.commit(idle + 400, lam=0.97)
-    scenario.read(ADDR_ACTIVE, lambda_registers(0.97)[0], mask=0x3FFFFF, line=idle + 560)
+    scenario.commit(idle + 400)
+    scenario.read(ADDR_ACTIVE, lam_reg, mask=0x3FFFFF, line=idle + 400 + max(COMMIT_DELAYS) + SNAPSHOT_COPY_LINES)
 
     # requests pending when cfg_rst_n falls, acknowledged after its release
     modem.last_decision_start = None
@@ -969,11 +1143,12 @@ def run_commit_edge():
     start = 300
     for number in range(18):
         modem.block(start + BLOCK * number, 8, guard_offset=19)
-    # register operations run in order, so each ACTIVE read comes right after its commits
+    # register operations run in order, so each ACTIVE read comes right after its commits, at
+    # the first line of the snapshot bound after the copy of the second (interface, section 6.2)
     for number, registers in ((6, high), (7, low), (14, high), (15, low)):
         commit(start + BLOCK * number + 100, registers)
         if number % 2:
-            scenario.read(ADDR_ACTIVE, low[0], mask=0xFFFF, line=start + BLOCK * (number + 1) + 100)
+            scenario.read(ADDR_ACTIVE, low[0], mask=0xFFFF, line=start + BLOCK * number + 8 + 256 + SNAPSHOT_COPY_LINES)
 
     # Blocks 18 on send it late, ending 198 cycles ahead of its owner, so that a window is
     # in progress from each decision block's end to the next one's pair 0 and a commit waits
@@ -1415,13 +1590,17 @@ def run_gap(name, seed, gap, cut=False):
 
     # LAMBDA 0.95, committed during block 2; the refused pair 0 of block 3 is no start under
     # rule b and a window is in progress until 557 cycles after bin block 2, so ACTIVE keeps
-    # the old value 72 cycles after that pair 0, where an enabled block 3 has copied it
+    # the old value 72 cycles after that pair 0. An enabled block 3 copies it at its pair 0,
+    # and ACTIVE shows it from the first line of the snapshot bound after that, behind the
+    # REFUSED read (interface, section 6.2).
     scenario.commit(starts[2] + 100, lam=0.95)
-    scenario.read(ADDR_ACTIVE, lambda_registers(0.95 if not refusing else 0.98)[0], mask=0xFFFF,
-                  line=starts[3] + 72)
+    if refusing:
+        scenario.read(ADDR_ACTIVE, lambda_registers(0.98)[0], mask=0xFFFF, line=starts[3] + 72)
 
     # REFUSED after each refusal has crossed, and once while one is in flight
     scenario.read_refused(line=starts[3] + 120)
+    if not refusing:
+        scenario.read(ADDR_ACTIVE, lambda_registers(0.95)[0], mask=0xFFFF, line=starts[3] + SNAPSHOT_COPY_LINES)
     scenario.read(ADDR_ACTIVE, lambda_registers(0.95)[0], mask=0xFFFF, line=starts[4] + 40)
     scenario.read_refused(line=starts[8] + 120)
     scenario.read_refused(line=starts[15] + 2)
@@ -2351,6 +2530,7 @@ def write_run(scenario, folder):
     refused_expectations(scenario, flips)
     if getattr(scenario, "expect_from_model", None):
         scenario.expect_from_model(model)
+    check_snapshot_reads(scenario, model)
     os.makedirs(folder, exist_ok=True)
     shared = getattr(scenario, "shared", None)
     marks = set(refused)
@@ -2424,7 +2604,13 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the committed cases")
     parser.add_argument("--only", nargs="+", metavar="RUN", help="regenerate only these runs")
     parser.add_argument("--jobs", type=int, default=4, help="runs made side by side")
+    parser.add_argument("--snapshot-probe", action="store_true",
+                        help="place cfg_reset's ACTIVE read after its third configuration reset one line inside "
+                             "the snapshot bound (interface, section 6.2), so that the generator stops on its "
+                             "check of the bound; use with --check")
     arguments = parser.parse_args()
+    global SNAPSHOT_PROBE
+    SNAPSHOT_PROBE = 1 if arguments.snapshot_probe else 0
 
     if not arguments.check:
         known = [make.__name__[len("run_"):] for make in RUNS + EXTRA_RUNS]
