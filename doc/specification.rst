@@ -1407,6 +1407,28 @@ reset           of a burst 64 apart), REFUSED and ID as the first accesses after
 id_revision     release 2.3: ID as the first access after power-up, after a write to
                 ID, after a core reset in mid-traffic and after a configuration
                 reset, and a read held through a configuration reset
+cut_slot\_      main after 2.3: 30 cut-and-restart episodes; restarts at gaps of 4
+reuse           to 22 from a cut, which would bring a slot's two updates D = 5 to 28
+                enabled cycles apart, refused (several in a row in some episodes,
+                22 refused and 23 taken), then blocks at gaps of 23 and 24 taken
+                (D = 24 to 28) that update the cut block's slots again; least
+                same-slot distance 24
+g32_cut\_       main after 2.3: the same at G = 32 (25 episodes, D = 9 to 28
+slot_reuse      refused at gaps 8 to 22, D = 24 to 28 taken at 23), made by
+                ``make g32``
+cut_stalls      main after 2.3: 8 episodes under random stalls and 56 held stalls
+                of 1 to 11 cycles at the cuts, inside the cut gaps and at the
+                cycle 23 after a cut
+cut_core\_      main after 2.3: 8 episodes, a core reset 8 cycles after a cut with
+reset           an update in flight and one 22 cycles after a cut; the first block
+                after each reset is not judged and starts from the swept state
+cut_cfg\_       main after 2.3: 5 episodes with configuration resets from 90
+reset           cycles before to 30 after the first refusal, REFUSED read first
+                after each reset and once the flips have crossed
+cut_handover    main after 2.3: cuts with the hand-over's request set and its hold
+                count at 5 and at 1, refusals in the cycle of a flip, and two long
+                bursts after a cut, 23 refused blocks at d = 1 and 12 at d = 2,
+                each counted by two flips
 ==============  ======================================================================
 
 The five runs of release 2.3 fail on release 2.2's design under the same bench
@@ -1414,19 +1436,26 @@ The five runs of release 2.3 fail on release 2.2's design under the same bench
 a REFUSED read, id_revision on ID. In release 2.3 the bench runs the hand-over rule of the interface, section
 6.3, itself, checks each flip against the model's flips that the vectors
 mark, and holds each REFUSED read to the range that the flips' crossing allows;
-the generator checks the model's flips against the interface's table. Bursts
-of five refused blocks 1 cycle apart, and of three or more 2 apart, need
-G = 32 (L = 8) and are in no run; the generator's table check covers them in
-the model. With a ``clk`` period below 1.136 ns (``+period_ns``) a REFUSED
+the generator checks the model's flips against the interface's table. After a
+pair 255 beat, bursts of four or more refused blocks 1 cycle apart, and of
+three or more 2 apart, need G = 32 (L = 8) and are in no run; after a cut the
+cut gap lets 23 come at d = 1 and 12 at d = 2 at G = 64, which cut_handover
+holds. With a ``clk`` period below 1.136 ns (``+period_ns``) a REFUSED
 read is held to that range alone, since the vectors' values assume a
 ``cfg_clk`` cycle of at most 8 stimulus lines (run 030).
 
-The run cut_slot_reuse (run 030) restarts decision blocks L to 28 enabled
-cycles after a block cut by a refused pair 0, so that a slot's two updates
-come 5 to 28 enabled cycles apart; it fails on the design at 23 (design
-review, section 11, G1) and stands in the landing checks as a listed miss,
-run with the simulator (``make sim TEST=cut_slot_reuse SEED=35``), outside
-the sign-off's extra runs, whose coverage check it would fail.
+The run cut_slot_reuse was added in run 030 to show the stale state after a
+cut (design review, section 11, G1), and it failed there on releases 2.1 to
+2.3 at D = 23. With the cut gap (main after release 2.3, run 031) it and the
+five runs after it in the table are extra runs of the sign-off configuration;
+g32_cut_slot_reuse runs with the simulator alone, in ``make g32``. Each of the
+six fails on the design of commit c7d0e28 (release 2.3's design as plain
+sources), which takes the first restart within the cut gap, and passes on
+main's at ``clk`` periods of 0.57 to 1.6 ns (run 031). The reads of STATUS and
+ACTIVE in every run keep the snapshot bound of the interface, section 6.2,
+which the generator checks for each read at the fastest ``clk`` of the
+bench's range (16 stimulus lines a ``cfg_clk`` cycle): a read within the
+bound must list every value it may return (run 031).
 
 The sign-off bench takes twelve runs at most, so the last five of release 2.0
 are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In
