@@ -610,10 +610,13 @@ def check_snapshot_reads(scenario, model):
     after it, and one after a configuration reset reads 0 until SNAPSHOT_RESET_LINES after the
     latest line at which the port is out of reset. A read within either bound, or one that may
     be sampled after a change, may return the value before or after it, and must accept each
-    such value, as its expected value or its alternative, under its mask. Copy lines come from
-    the model at every commit delay, or at the reference timing alone for a run of one timing.
-    A read placed closer to a change than the bound, without both values, stops the generator;
-    no read is moved."""
+    such value, as its expected value or its alternative, under its mask. After a configuration
+    reset only the bound from that reset applies: the register side drops the first snapshot
+    that reaches it after the reset, and the next one is taken after the reset, so a read that
+    follows the reset among the register operations returns no value that a change replaced
+    before the reset's earliest line. Copy lines come from the model at every commit delay, or
+    at the reference timing alone for a run of one timing. A read placed closer to a change
+    than the bound, without both values, stops the generator; no read is moved."""
     snapshot_reads = [number for number, op in enumerate(scenario.regs)
                       if op["op"] in (OP_READ, OP_READ_ACROSS_RESET) and SNAPSHOT_FIELDS.get(op["addr"], 0) & op["mask"]]
     if not snapshot_reads:
@@ -623,6 +626,12 @@ def check_snapshot_reads(scenario, model):
         models += [run_model(scenario, Timing(), jitter) for jitter in COMMIT_DELAYS if jitter]
     timelines = [snapshot_timeline(scenario, each) for each in models]
     windows, resets = register_windows(scenario)
+    # The earliest line of the last configuration reset at or before each operation, the
+    # power-up reset's (line 0) ahead of the first
+    since, count = [], 0
+    for op in scenario.regs:
+        count += op["op"] in (OP_CFG_RESET, OP_READ_ACROSS_RESET, OP_WRITE_ACROSS_RESET)
+        since.append(resets[count][0])
     names = {ADDR_STATUS: "STATUS[31:16]", ADDR_ACTIVE: "ACTIVE"}
     for number in snapshot_reads:
         op = scenario.regs[number]
@@ -644,6 +653,8 @@ def check_snapshot_reads(scenario, model):
                     break
                 value = values[op["addr"]]
                 following, _, after = timeline[position + 1] if position + 1 < len(timeline) else (late + 1, None, None)
+                if following < since[number]:
+                    continue
                 if following > late:
                     possible.append((value, "may be sampled after %s" % change))
                 elif early < following + SNAPSHOT_COPY_LINES:
@@ -2962,6 +2973,102 @@ def run_phase_error():
     return scenario
 
 
+# Episodes of snapshot_reset as (lines from the copy's line to the configuration reset's line,
+# cfg_clk cycles that cfg_rst_n stays low, cfg_clk cycles that the second read waits, the
+# registers read one after another from the first cycle after the reset on). Once the port is
+# out of a configuration reset, the core takes a snapshot every three or four cfg_clk cycles
+# (two synchronizer edges, the load edge and the echo's few clk cycles; interface, section
+# 6.2), so reads three cycles apart from the first edge on meet each snapshot that the register
+# side keeps for three cycles or more, the first to arrive among them. A snapshot taken before
+# the copy arrives first after the reset only where the reset falls before that snapshot has
+# been loaded, so at offsets of a few lines and at some places of the snapshot sequence alone.
+# That sequence restarts after each reset, and reset lengths of 4 to 9 cycles move the next
+# episode's copy through it a cycle at a time, so that episodes with small offsets meet it at
+# different places.
+SNAPSHOT_RESET_EPISODES = [
+    (1, 4, 0, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (16, 5, 1, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (24, 6, 2, (ADDR_STATUS, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (12, 7, 0, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (1, 8, 1, (ADDR_ACTIVE, ADDR_STATUS, ADDR_ACTIVE)),
+    (2, 9, 2, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (4, 4, 0, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_STATUS)),
+    (8, 5, 1, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (12, 6, 2, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (6, 7, 0, (ADDR_STATUS, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (4, 8, 1, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (2, 9, 2, (ADDR_ACTIVE, ADDR_ACTIVE, ADDR_ACTIVE)),
+    (1, 4, 0, (ADDR_ACTIVE, ADDR_STATUS, ADDR_ACTIVE)),
+]
+# LAMBDA committed in each episode, each unlike the one before
+SNAPSHOT_RESET_LAMBDAS = (0.95, 0.92, 0.97, 0.91, 0.96, 0.93, 0.99, 0.94, 0.90, 0.965, 0.925, 0.975, 0.915)
+
+
+def run_snapshot_reset():
+    """Configuration resets a few lines after a configuration copy (interface, sections 6.2 and
+    8.2): the register side drops the first snapshot that reaches it after the reset, which may
+    have been taken before the copy, so STATUS[31:16] and ACTIVE read 0 until the next one, taken
+    after the reset, shows the values after the copy. In each episode a commit that changes
+    LAMBDA is copied at a decision block start, and a configuration reset follows 1 to 24 lines
+    after the copy's line. ACTIVE, or STATUS in some episodes, is read in the first cycle after
+    the reset, which the port holds until it is out of reset (section 8.4), and twice more
+    within the snapshot bound, each read expecting the values after the copy or 0; ACTIVE is
+    read once more after the bound, expecting the values after the copy alone. A register side
+    that shows the first snapshot after the reset returns the values before the copy within
+    the bound at some of these episodes."""
+    scenario = Scenario("snapshot_reset", 4141)
+    channel = default_channel(scenario.rng)
+    modem = Modem(scenario, channel, QPSK)
+    # The first two decision blocks find their bank flags clear; from block 2 on each is enabled,
+    # so a commit made in one is copied at the next one's start at every commit delay
+    start = 300
+    modem.run(start, [100] * (3 * len(SNAPSHOT_RESET_EPISODES) + 3))
+    decision = modem.decision_starts
+    status_reads = []
+    episodes = []
+    for number, ((offset, reset_hold, wait, addresses), lam) in enumerate(zip(SNAPSHOT_RESET_EPISODES,
+                                                                               SNAPSHOT_RESET_LAMBDAS)):
+        copy = decision[3 * number + 3]
+        hold = scenario.commit(decision[3 * number + 2] + 40, lam=lam)
+        active = hold.lam | (hold.tau << 16)
+        # The commit's handshake is still open at the reset, which comes after the copy at every
+        # commit delay, so the model keeps the copy
+        scenario.cfg_reset(line=copy + offset, cancel=False, hold=reset_hold)
+        assert scenario.register_start == copy + offset, "snapshot_reset: reset at %d starts late" % (copy + offset)
+        first = len(scenario.regs)
+        for position, addr in enumerate(addresses):
+            delay = wait if position == 1 else 0
+            if addr == ADDR_ACTIVE:
+                scenario.read(ADDR_ACTIVE, active, mask=0x3FFFFF, trigger=1, delay=delay, alternative=0)
+            else:
+                scenario.read(ADDR_STATUS, 0, mask=0xFFFF0000, trigger=1, delay=delay, alternative=0)
+                status_reads.append((scenario.regs[-1], copy))
+        scenario.read(ADDR_ACTIVE, active, mask=0x3FFFFF, line=snapshot_reset_line(scenario))
+        episodes.append((copy, offset, reset_hold, first, len(scenario.regs)))
+    scenario.finish()
+
+    def expect_from_model(model):
+        # STATUS[31:16] counts the block that starts with the copy
+        timeline = snapshot_timeline(scenario, model)
+        for op, copy in status_reads:
+            op["expect"] = [values for line, values, _ in timeline if line <= copy][-1][ADDR_STATUS]
+
+    def report():
+        names = {ADDR_STATUS: "STATUS", ADDR_ACTIVE: "ACTIVE"}
+        windows = register_windows(scenario)[0]
+        lines = []
+        for copy, offset, reset_hold, first, end in episodes:
+            reads = ["%s %08x/%08x at %d-%d" % (names[op["addr"]], op["expect"], op["alternative"], *windows[number])
+                     for number, op in enumerate(scenario.regs[first:end], first)]
+            lines.append("copy %5d, configuration reset %5d (+%d, %d cycles); %s" % (
+                copy, copy + offset, offset, reset_hold, ", ".join(reads)))
+        return lines
+
+    scenario.expect_from_model = expect_from_model
+    scenario.report = report
+    return scenario
+
+
 def arith_pair(word, width):
     return arith.to_signed(word, width), arith.to_signed(word >> width, width)
 
@@ -2971,7 +3078,7 @@ EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin,
               run_refused_cfg_reset, run_refused_clear, run_refused_saturation, run_g32, run_refused_burst,
               run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision,
               run_cut_slot_reuse, run_g32_cut_slot_reuse, run_cut_stalls, run_cut_core_reset, run_cut_cfg_reset,
-              run_cut_handover]
+              run_cut_handover, run_snapshot_reset]
 SLOW_RUNS = ("run_phase_error", "run_reset_sweep", "run_phase_step", "run_ownership", "run_lag_sweep")
 
 
