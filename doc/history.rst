@@ -547,7 +547,9 @@ there is no hierarchy to time flat.
 7.5 Open Items
 --------------
 
-- The own equivalence job did not decide release 2.3 (section 7.4).
+- The own equivalence job did not decide release 2.3 (section 7.4); it stood
+  as a project's own row of ``signoff/pending`` until run 031 moved it here,
+  main's RTL no longer being release 2.3's.
 - ECO 3 uses 38 spares around the input unit: the spares left reach every
   register and gate within 30 um for six kinds, but NAND2, AOI21, OAI21 and
   XOR2 lie up to 32.67, 31.00, 30.54 and 30.08 um from 128, 37, 9 and 2 cells
@@ -654,3 +656,13 @@ serves both grades (release 2.3's goal: 21,000 um2). On main, ``make`` builds
 the folded design's own layout from its RTL, not release 2.3's layout, so
 main is not a release; release 2.3 stays the signed-off release. The speed
 grade of 1,000 MHz is planned on main (specification, section 15).
+
+Run 031 fixed two faults of the function on main before any change for
+speed (commit eb34b3b): the cut gap of 23 enabled cycles after a cut
+decision block (interface, section 5.2), and the register side's drop of the
+first status snapshot after a configuration reset, with the snapshot bound
+of the interface, section 6.2. Releases 2.0 to 2.3 keep both faults, with the
+rules of section 7.5 for an integrator. The fold's own equivalence with
+release 2.3 (``make fold-equivalence``, run 029) holds for commits 23fdb4a
+to c7d0e28 and was removed with the fixes; the sign-off configuration
+``cht_1000`` for the grade's clock was added beside ``cht``.

@@ -45,6 +45,8 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 029    release 2.3 at 1.000 ns              analysis    -114.9    -61.06    +12.4      \-     52,124     9,602       53.8             58.4
 029    folded design at 1.000 ns, trial     sign-off    +32.2     0         +13.1      0      53,533     9,745       55.3             57.3
 030    bench at other ratios, review        bench       \-        \-        \-         \-     \-         \-          \-               \-
+031    fixed RTL at 1.000 ns, placement     placement   -194.7    -24.67    -7.8       \-     53,783     9,768       55.3             \-
+031    fixed RTL at 1.000 ns, clock tree    tree        +16.3     0         +12.9      \-     53,783     9,768       55.3             \-
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -89,6 +91,12 @@ setup and hold are the sign-off's timing checks alone, its DRC the router's.
 Run 030 runs the bench at other ``clk`` periods and records the review of
 the grade's plan and the run cut_slot_reuse, which fails on releases 2.1 to
 2.3.
+
+Run 031 records the cut gap and the dropped first snapshot after a
+configuration reset, the vectors and runs that go with them, their sweeps
+over ``clk`` periods and review, and the fixed RTL placed and clock-tree
+built at 1.000 ns in a build of its own (its synthesis cells without the six
+SRAMs, its area with them).
 
 RTL freeze
 ==========

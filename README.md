@@ -70,57 +70,67 @@ releases 2.1 to 2.3 stand at those commits and are run from a checkout of one
 
 ## What main holds
 
-Main holds release 2.3's design as plain sources: ECO 1's and ECO 3's changes
-are folded into the RTL, model, bench and generator at commit 23fdb4a. Main
-is not yet a release of its own; `make` on main builds the folded design's
-own layout, and release 2.3 is the signed-off release. The speed grade of
-1,000 MHz is being planned: [specification](doc/specification.rst), section
-15, and the plan [doc/grade_plan.rst](doc/grade_plan.rst).
+Main holds release 2.3's design as plain sources (ECO 1's and ECO 3's changes
+folded into the RTL, model, bench and generator at commit 23fdb4a) with two
+fixes of its function, made before any change for speed ([run
+031](runs/031_cut_gap_snapshot.rst), commit eb34b3b):
+
+- **Cut gap**: a decision block that starts less than 23 enabled cycles after
+  a refused pair 0 beat cut the block before it is refused and counted, so a
+  slot's two updates are always 24 or more enabled cycles apart (interface,
+  section 5.2). Releases 2.1 to 2.3 accepted it at L and could read a slot
+  before the cut block's write landed.
+- **Snapshot after a configuration reset**: the register side drops the first
+  status snapshot after a configuration reset, which could be older than the
+  last copy, and the interface bounds in `cfg_clk` edges when a read of
+  STATUS or ACTIVE returns a snapshot taken after a copy or a reset (section
+  6.2). Release 2.3's cfg_reset read such an old snapshot at a `clk` of
+  1.000 ns.
+
+Main is no release: `make` builds its own layout, release 2.3 stays the
+signed-off release, and main's ID still reads release 2.3's revision (0x03)
+until release 3.0 (0x04). The sign-off's function checks pass on main in both
+configurations, `cht` at 880 MHz and `cht_1000` at 1,000 MHz (lock, design,
+bench, coverage, mutants; run 031); the flow to the final layout and the
+whole sign-off were not run on the fixed RTL.
 
 ## Speed grade 1,000 MHz
 
-Measured in [run 029](runs/029_grade_measure.rst), before any change for
-speed: release 2.3's own final database timed at 1.000 ns misses by 114.9 ps
-(1,112 endpoints, all register to register through multipliers and carry-save
-sums in the update and phase units; hold at FF +12.4 ps, stall +66.7 ps). The
-same RTL synthesized and laid out by the unchanged flow at 1.000 ns, in a
-trial build, meets it: +32.2 ps setup and +13.1 ps hold at the sign-off's
-timing, +168.2 ps on the same layout at 880 MHz, 54.8 mW at 1,000 MHz, in
-release 2.0's outline at 55.3 % placed, so the grade needs a new outline.
-Targets: [specification](doc/specification.rst), section 15; plan:
-[doc/grade_plan.rst](doc/grade_plan.rst), reviewed from the requirements, the
-specification and the plan alone (design review, section 11: six findings
-and three from bench runs at other clock ratios, two of them high and open,
-G1 and T1 below). The implementation is not started.
+Measured in [run 029](runs/029_grade_measure.rst): release 2.3's own final
+database timed at 1.000 ns misses by 114.9 ps (1,112 endpoints, register to
+register through multipliers and carry-save sums in the update and phase
+units), while the same RTL synthesized and laid out by the unchanged flow at
+1.000 ns met it in a trial (+32.2 ps setup and +13.1 ps hold at the sign-off's
+timing, 54.8 mW at 1,000 MHz, 55.3 % placed in release 2.0's outline, so the
+grade needs a new outline). Run 031 placed the fixed RTL at 1.000 ns through
+the clock tree in a build of its own: +16.3 ps setup and +12.9 ps hold after
+the tree (run 029's trial: +10.2 and +14.0 ps), the fixes' own registers at
++181.6 ps or more. Targets: [specification](doc/specification.rst), section
+15; plan: [doc/grade_plan.rst](doc/grade_plan.rst), reviewed twice (design
+review, sections 11 and 12). The grade's implementation (release 3.0) is not
+started.
 
 ## Open
 
-Each item's cause and figures: [doc/history.rst](doc/history.rst).
+Open on main; the items of released versions, with the rules an integrator
+needs, stand in [doc/history.rst](doc/history.rst) under each release.
 
-- **Releases 2.1 to 2.3 read stale state after a cut decision block**: when a refused pair 0 cuts a block and the next block starts fewer than 23 enabled cycles after the cut, a slot's second update can read its state before the first update's write lands, and the matrix misses the model (run `cut_slot_reuse` fails; [run 030](runs/030_ratio_review.rst), design review section 11, G1). Starting the next block 23 or more enabled cycles after a cut avoids it. The fix is the grade's first step; the run is a listed miss of the landing checks until then.
-- At a core clock of 1.000 ns the run cfg_reset fails: ACTIVE is answered by a snapshot taken before the commit's copy (run 030; design review section 11, T1): a listed miss of the landing checks until the interface or RTL is changed.
-- The bench's power-up resets now wait for two `cfg_clk` edges, which the integration notes (section 4) state for the top; below 1.136 ns REFUSED reads are held to the bench's edge-derived range only (run 030).
-- Release 2.3's hand-over mutant "core reset's condition stuck at 0" survives at every allowed clock ratio: in simulation it needs a `cfg_clk` period above 17.5 `clk` periods (run 030).
+- STATUS[31:16] and ACTIVE after a core reset: a snapshot from before the reset can still show, and one taken while the reset reloads the snapshot registers can mix bits from before and after it; no bound is given (interface, section 8.1; design review, section 12, R11).
+- ID cannot tell main's fixes from release 2.3 until release 3.0 reads revision 0x04 (design review, section 12, R9).
+- The snapshot bound is derived for synchronizers that resolve one edge late, but simulation resolves every one at the first edge, so only the early case is run; the generator's copy bound counts no stall between a read's request and its sampling edge (about 7 `clk` cycles of slack at 0.57 ns) and rests on the model's commit delay of at most 80 lines (run 031).
+- snapshot_reset catches the first snapshot after a reset shown instead of dropped at 0.57 to 1.136 ns, but not at 1.6 ns (run 031).
+- The floorplan check of main's own placement at 880 MHz fails only its utilization bound (54.41 % in release 2.0's outline, above 54.0 %): a listed miss of the landing checks until the grade's outline (run 029).
 - Phase error of H misses 1.0 degree above lambda 0.98 (5.44 at 0.999): a row of `signoff/pending` (run 022).
-- The project's own equivalence job did not decide release 2.3 (run 026): now a row of `signoff/pending`.
-- ECO 1 rerouted every signal net (34,814 changed) and copied its cones whole (run 022).
-- Clock skew 57.4 ps since ECO 1 (release 2.0: 18.0 ps), within 80 ps; stall slack to registers +205.5 ps.
-- Size: 61,354 placed logic cells against the plan's estimate of about 48,000.
-- Release 2.0's outline needs 301 more hold buffers than 1.1 (runs 019, 020).
-- Mutant 104 is caught only by the extra run zero_step; 90, 109, 11, 30 survive the twelve runs.
+- Release 2.3's hand-over mutant "core reset's condition stuck at 0" survives at every allowed clock ratio: in simulation it needs a `cfg_clk` period above 17.5 `clk` periods (design review, section 11, T3; run 030).
+- Mutants that the sign-off's draw leaves: 12, 30 and 90, each argued (design review, section 9; run 031).
+- Plan items G5 (phase-unit positions one cycle off) and G6 (two stall-slack scripts 58.6 ps apart) (design review, section 11).
+- After a pair 255 beat, bursts of four or more refused blocks 1 cycle apart, or three or more 2 apart, need G = 32 and are in no run.
 - The clock gates are not at one depth, as the plan asks (run 005).
 - A refused block can leave a phase step applied one block late (design review, section 8).
 - Verilator, as the sign-off bench builds it (`-Wno-fatal`), only warns at an unsupported G.
 - Design review Q9: four settle cycles of `cfg_clk` after a configuration reset, no margin.
 - The hand-over holds for a `cfg_clk` period shorter than 16 `clk` periods.
-- Bursts of refused blocks that need G = 32 are in no bench run.
-- The spares left reach some cells of the phase unit at up to 32.67 um, beyond the 30 um bound.
-- The fix's 6 flops stand outside the scan chains; scan does not test them.
-- Spare bound 30 um, not 25; a path under about 100 ps of slack may need a nearer spare (run 024).
-- Spare flops have no reset or clock; no spare clock gates, full adders or delay cells.
-- Release 2.0 corrupts state on an early decision block and elaborates at G = 128 (fixed in 2.1).
-- Run 027's logs were lost with the replaced machine; run 028 repeated the run.
-- Release 2.3's design placed anew by main's flow fills 54.41 % of release 2.0's core, above the floorplan check's 54.0 % (run 029): a listed miss of the landing checks until the grade's outline.
+- Size: about 61,000 placed logic cells (release 2.3: 61,354) against the plan's estimate of about 48,000.
 - Weaknesses kept from the reviews: [design review](doc/design_review.rst), section 9.
 
 ## Building
@@ -138,13 +148,13 @@ python3 tests/gen/make_cases.py  # vectors from the model (--check compares)
 
 `.ci/run` counts its listed misses apart from its failures: a listed miss
 must fail exactly as listed (a pass or any other failure fails the step).
-There are three now, each in the open items: the floorplan check's
-utilization, cfg_reset at 1.000 ns, and cut_slot_reuse.
+There is one now, in the open items: the floorplan check's utilization.
 
-`make views`, `equivalence`, `fold-equivalence` (this synthesis against
-release 2.3's, rebuilt from its commit), `early`, `grade-timing` and `picture`
-are described in the Makefile and checks.mk; `CORE_PERIOD_PS=1000` builds at
-the grade's period.
+`make views`, `equivalence`, `early`, `g32` (the runs at G = 32),
+`grade-timing` and `picture` are described in the Makefile and checks.mk;
+`CORE_PERIOD_PS=1000` builds at the grade's period. `signoff/cht.toml` signs
+off at 880 MHz and `signoff/cht_1000.toml` at 1,000 MHz (`design_1000.json`,
+written by `scripts/grade_design.py`).
 
 Tools: the machine's `signoff` command (the sign-off), make, python3,
 Verilator, and the synthesis, layout, simulation and equivalence tools named
