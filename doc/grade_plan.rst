@@ -770,6 +770,12 @@ Step  Work                                             Closed by
                                                        configurations
 ====  ===============================================  ===============================================
 
+Steps 1, 1a and 3 were taken in run 031: the cut gap and the dropped first
+snapshot after a configuration reset, each with its review (design review,
+section 12), runs and mutants, and the configurations ``cht`` and
+``cht_1000`` of section 10, whose function checks pass. Step 2 was the review
+of design review, section 11. The implementation proper starts at step 4.
+
 The risks, and what would show each, are listed in the following table.
 
 ====  ============================================  ==================================================
