@@ -315,7 +315,9 @@ design and bench of ``cht_1000`` and compare ``design_1000.json`` with
 texts aside, the sources of the landing), with an empty environment: 8
 passed, 0 failed, 1 listed miss, 6 min 51 s; the floorplan check's
 utilization now reads 54.39 % placed (54.41 % before the fixes), the lock
-check not applicable outside the project's folder.
+check not applicable outside the project's folder. Again on commit 4c4a66e
+(the same sources, the documents complete but this sentence): 8 passed, 0
+failed, 1 listed miss, 6 min 53 s.
 
 Not run
 =======
