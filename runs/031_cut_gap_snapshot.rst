@@ -9,8 +9,9 @@ ACTIVE after a configuration reset at a ``clk`` of 1.000 ns (T1). It records
 the change of the vectors, the new runs, the sweeps over ``clk`` periods, the
 review of the fixes (design review, section 12), the mutants and coverage,
 the sign-off configuration of the grade's clock, and the timing of the fixed
-RTL placed and clock-tree built at 1.000 ns. All on 2026-12-22,
-commits eb34b3b to the commit that adds this record, at 4 threads a job.
+RTL placed and clock-tree built at 1.000 ns. All on 2026-12-22
+and 23, commits eb34b3b to the commit that adds this record, at 4 threads a
+job but the whole sign-off (8).
 
 The fixes
 =========
@@ -319,11 +320,36 @@ check not applicable outside the project's folder. Again on commit 4c4a66e
 (the same sources, the documents complete but this sentence): 8 passed, 0
 failed, 1 listed miss, 6 min 53 s.
 
+Whole sign-off of main at 880 MHz
+=================================
+
+``make signoff THREADS=8`` in a clean clone of commit 4316636 beside the
+locked files, with an empty build (2026-12-22 23:45 to 2026-12-23 00:13 UTC): the flow
+at 880 MHz in release 2.0's outline, the views, then ``signoff run
+signoff/cht.toml``: SIGNOFF FAIL, 28 checks passed, 2 failed, 4 not
+applicable (frozen, antenna, rebuilt, levels); ``make checks`` did not run
+after it. Passed, among them: slack (setup +32.293 ps, hold +11.497 ps),
+clocks, electrical, corners, equiv (9,184 of 9,184 registers), rtl, gatesim
+(24 of 24), drc, lvs, power (48.18 mW on the workload at TT), IR (0.342 %
+and 0.336 %), size (52,615 cells), goals, mutants and coverage. Failed:
+
+- faults: the four faults of the floorplan check (floorplan_targets,
+  scan_targets, utilization, pin_order) cannot run, since the check fails on
+  the clean design with its one miss, the utilization of 54.39 % placed in
+  release 2.0's outline (the listed miss of the landing checks);
+- record: the figures differ from the rows of ``cht`` in
+  ``runs/signoff.csv``, which are release 2.0's (synthesis cells 52,786
+  against 51,529, cell area 8,862.6 against 8,684.8 um2, wire length 309,070
+  against 300,590 um, bench cycles 3,472 against 3,384, excepted endpoints
+  484 against 480, and the bench's phase-error figure not recorded). Main is
+  no release and its layout stays in release 2.0's outline until the grade's,
+  so the rows were not written again (``--record``).
+
 Not run
 =======
 
-The flow at 880 MHz to the final layout and the whole sign-off of ``cht``
-were not run on the fixed RTL; main is not a release. The own equivalence of
+The flow at 880 MHz was run once on the fixed RTL (above), not as a
+release. The own equivalence of
 the fold with release 2.3 (``make fold-equivalence``) no longer applies once
 the RTL differs, and was removed; it stands for commits 23fdb4a to c7d0e28
 (run 029). The landing checks keep the equivalence of the placed netlist with

@@ -91,8 +91,12 @@ Main is no release: `make` builds its own layout, release 2.3 stays the
 signed-off release, and main's ID still reads release 2.3's revision (0x03)
 until release 3.0 (0x04). The sign-off's function checks pass on main in both
 configurations, `cht` at 880 MHz and `cht_1000` at 1,000 MHz (lock, design,
-bench, coverage, mutants; run 031); the flow to the final layout and the
-whole sign-off were not run on the fixed RTL.
+bench, coverage, mutants; run 031). The whole sign-off of main's own layout
+at 880 MHz, in release 2.0's outline (run 031, commit 4316636), passes 28
+checks (setup +32.3 ps, hold +11.5 ps, 48.18 mW) and fails two: faults,
+whose four floorplan faults cannot run while the floorplan check misses its
+utilization bound (54.39 % placed), and record, since `runs/signoff.csv`
+holds release 2.0's figures; so main is not signed off.
 
 ## Speed grade 1,000 MHz
 
