@@ -124,6 +124,7 @@ needs, stand in [doc/history.rst](doc/history.rst) under each release.
 - The snapshot bound is derived for synchronizers that resolve one edge late, but simulation resolves every one at the first edge, so only the early case is run; the generator's copy bound counts no stall between a read's request and its sampling edge (about 7 `clk` cycles of slack at 0.57 ns) and rests on the model's commit delay of at most 80 lines (run 031).
 - snapshot_reset catches the first snapshot after a reset shown instead of dropped at 0.57 to 1.136 ns, but not at 1.6 ns (run 031).
 - The floorplan check of main's own placement at 880 MHz fails only its utilization bound (54.39 % in release 2.0's outline, above 54.0 %; 54.41 % before the fixes): a listed miss of the landing checks until the grade's outline (runs 029, 031).
+- Main's whole sign-off at 880 MHz fails faults (the four floorplan faults cannot run while the floorplan check misses its utilization) and record (`runs/signoff.csv` holds release 2.0's figures), both until the grade's outline and release (run 031).
 - Phase error of H misses 1.0 degree above lambda 0.98 (5.44 at 0.999): a row of `signoff/pending` (run 022).
 - Release 2.3's hand-over mutant "core reset's condition stuck at 0" survives at every allowed clock ratio: in simulation it needs a `cfg_clk` period above 17.5 `clk` periods (design review, section 11, T3; run 030).
 - Mutants that the sign-off's draw leaves: 12, 30 and 90, each argued (design review, section 9; run 031).
