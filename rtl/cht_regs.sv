@@ -56,7 +56,12 @@ module cht_regs (
   logic ready_seen;
   logic toggle_seen;
 
-  cht_sync u_ack_sync (
+  // Reset to 1: after a configuration reset the register side takes the
+  // core's acknowledge as high until it has crossed low, so it sends no request
+  // while the core may still be acknowledging one from before the reset.
+  cht_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
     .clk   (cfg_clk),
     .rst_n (~cfg_rst),
     .d     (commit_ack),
@@ -174,20 +179,41 @@ module cht_regs (
   // ==========================================================================
   // Commit handshake
   // ==========================================================================
+  // A COMMIT accepted with no commit pending loads the hold register at its
+  // write. Its request goes out at once if the handshake is idle, and otherwise
+  // waits with the hold register loaded (commit_loaded) until the register side
+  // sees neither the acknowledge of the last request nor the core's reset
+  // notice. A COMMIT accepted while one is pending is queued (commit_queued)
+  // and loads the hold register from the registers as they are when its
+  // request goes out, after the pending one has completed.
+  //
+  // The hold register loads only while no request is up. After a request
+  // that the core has acknowledged, the core copies nothing until the next
+  // one; a request that a configuration reset withdrew fell two cfg_clk
+  // cycles or more before the port leaves reset, and a request that the
+  // reset notice withdrew leaves the recommit pending. So the core never
+  // copies the hold register while it changes.
+  logic commit_loaded;
   logic commit_queued;
   logic commit_made;
   logic recommit_queued;
   logic recommit_active;
   logic handshake_idle;
   logic commit_wanted;
+  logic load_at_write;
   logic launch_commit;
+  logic launch_loaded;
   logic launch_recommit;
+  logic load_hold;
   logic finish;
 
   assign handshake_idle  = ~commit_request & ~ack_seen & ~notice_seen;
-  assign commit_wanted   = commit_queued | write_commit;
+  assign load_at_write   = write_commit & ~pending;
+  assign commit_wanted   = commit_loaded | commit_queued | write_commit;
   assign launch_commit   = handshake_idle & commit_wanted;
+  assign launch_loaded   = launch_commit & commit_loaded;
   assign launch_recommit = handshake_idle & ~commit_wanted & recommit_queued;
+  assign load_hold       = load_at_write | (launch_commit & ~commit_loaded);
   assign finish          = commit_request & ack_seen & ~notice_seen;
 
   // A core reset abandons the request, and the hold register is sent again
@@ -195,6 +221,7 @@ module cht_regs (
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       commit_request  <= 1'b0;
+      commit_loaded   <= 1'b0;
       commit_queued   <= 1'b0;
       commit_made     <= 1'b0;
       recommit_queued <= 1'b0;
@@ -208,9 +235,17 @@ module cht_regs (
         commit_request <= 1'b0;
       end
 
-      if (launch_commit) begin
+      if (launch_loaded) begin
+        commit_loaded <= 1'b0;
+      end else if (load_at_write && !handshake_idle) begin
+        commit_loaded <= 1'b1;
+      end
+
+      // A COMMIT in the cycle in which a loaded commit goes out is queued
+      // behind it; one in the cycle in which a queued commit goes out joins it.
+      if (launch_commit && !launch_loaded) begin
         commit_queued <= 1'b0;
-      end else if (write_commit) begin
+      end else if (write_commit && !load_at_write) begin
         commit_queued <= 1'b1;
       end
 
@@ -235,14 +270,14 @@ module cht_regs (
   // The hold register has no reset, so a configuration reset cannot change it
   // while the core may be copying it.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst && launch_commit) begin
+    if (!cfg_rst && load_hold) begin
       hold_lambda     <= lambda;
       hold_lambda_inv <= lambda_inv;
       hold_tau        <= tau;
     end
   end
 
-  assign pending = commit_queued | recommit_queued | commit_request;
+  assign pending = commit_loaded | commit_queued | recommit_queued | commit_request;
   assign ready   = ready_seen & ~notice_seen & ~recommit_queued & ~recommit_active;
 
   // ==========================================================================

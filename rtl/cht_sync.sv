@@ -2,7 +2,11 @@
 // cht_sync.sv   Two-flop synchronizer for one crossing bit
 // ============================================================================
 
-module cht_sync (
+module cht_sync #(
+  // Value of both flops in reset: the value that the receiving side assumes
+  // until the input has crossed
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
@@ -14,8 +18,8 @@ module cht_sync (
   // Reset of the receiving domain, applied synchronously
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first <= 1'b0;
-      q     <= 1'b0;
+      first <= RESET_VALUE;
+      q     <= RESET_VALUE;
     end else begin
       first <= d;
       q     <= first;
