@@ -82,5 +82,7 @@ plusargs = ["+test=two_path", "+test=lambda_static", "+test=commit_edge +seed=6"
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[2*]", "reg_wdata[3*]"]
+names  = ["reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field above bit 16; writes ignore the upper bits"
