@@ -798,17 +798,19 @@ covers it, are given in the following table.
      - A commit pending, a block cut at 1,000, a guard burst at 1,005: the
        two readings give the window different TAU values.
      - Fixed: interface, sections 7 and 9: a cut block is no longer in
-       progress from the cut, as the model and the design have it.
+       progress from the cycle after the cut, as the model and the design
+       have it.
      - commit runs as before; no run holds this case
    * - R11
      - STATUS and ACTIVE after a core reset are not specified (low)
      - A snapshot from before the core reset can show after it; the reset
        reloads the snapshot registers while an arrival may be taken, so a
        taken snapshot can mix bits from before and after the reset.
-     - Open: the interface (section 8.1) now states it with no bound; the
-       RTL is unchanged. A fix would hold the snapshot registers in the
-       reset or drop the first arrival after it.
-     - none
+     - Bound given, RTL unchanged: interface, sections 6.2 and 8.1: a read
+       first sampled at the 9th ``cfg_clk`` edge after the core becomes ready,
+       or later, returns a snapshot taken after the reset; an earlier read
+       can return one from before it, or a mixed one.
+     - text only: no run places its reads by this bound
 
 The review also worked and found holding: every D from L + 1 to 23 refused
 and D >= 24 for every accepted block at G = 64 and 32, with no held write

@@ -585,6 +585,20 @@ there is no hierarchy to time flat.
   edges on the snapshot bound of the interface (section 6.2) holds for these
   releases too. Main drops that first snapshot from commit eb34b3b on, so an
   earlier read returns 0.
+- Commit handshake of the register side (releases 1.0 to 2.3; run 032). A
+  COMMIT that is the first access after a configuration reset, made while a
+  stall keeps the core's acknowledge of an earlier commit high, is never
+  copied: the register side's acknowledge synchronizer reads 0 for two edges
+  after the reset, the request goes out and is withdrawn when the old
+  acknowledge arrives, and COMMIT[0] then reads 0. A COMMIT that cannot be
+  sent at once, because the register side still sees the last acknowledge or
+  the core's reset notice, loads the hold register only when it is sent, so
+  it takes values of LAMBDA, LAMBDA_INV and TAU written after it. Rules for an
+  integrator of these releases: make the first access after a configuration
+  reset one other than a write to COMMIT (a read of ID, say), and after a
+  write to COMMIT write none of LAMBDA, LAMBDA_INV and TAU until a read of
+  COMMIT[0] returns 0. Main mends both from commit dcb974e on (interface,
+  section 7).
 
 7.6 Build at the Commit
 -----------------------
@@ -662,7 +676,11 @@ speed (commit eb34b3b): the cut gap of 23 enabled cycles after a cut
 decision block (interface, section 5.2), and the register side's drop of the
 first status snapshot after a configuration reset, with the snapshot bound
 of the interface, section 6.2. Releases 2.0 to 2.3 keep both faults, with the
-rules of section 7.5 for an integrator. The fold's own equivalence with
+rules of section 7.5 for an integrator. Run 032 mended the register side's
+commit handshake (commit dcb974e): the acknowledge synchronizer resets to 1,
+and a COMMIT accepted with no commit pending loads the hold register at its
+write (interface, section 7); releases 1.0 to 2.3 keep the faults, with the
+rules of section 7.5. The fold's own equivalence with
 release 2.3 (``make fold-equivalence``, run 029) holds for commits 23fdb4a
 to c7d0e28 and was removed with the fixes; the sign-off configuration
 ``cht_1000`` for the grade's clock was added beside ``cht``.

@@ -288,7 +288,10 @@ a cut:
 Each guard window belongs to the next bin block, and carries the guard interval
 ahead of that block's data. A decision block applies the phase steps of the
 windows of its own bin block and earlier ones, never of a later block, at any
-decision delay in the range. At the minimum block spacing of 288 cycles a
+decision delay in the range, when the bin block before its own has had its
+decision block; after a bin block without one, the next decision block can
+apply the step of its own window one block late, as after a refused block,
+and the balance of applied and pending angles holds. At the minimum block spacing of 288 cycles a
 window must therefore end within the first 90 cycles after the pair 0 beat of
 the bin block before its own.
 
@@ -504,6 +507,16 @@ returns 0 after a commit (cht Channel Tracker Interface, section 6.2, snapshot
 bound, which these releases meet from those cycles on). From main's next
 release the register side drops that first snapshot, and an earlier read
 returns 0.
+
+Releases 1.0 to 2.3 can lose a COMMIT that is the first access after a
+configuration reset while a stall holds the core's acknowledge of an earlier
+commit, and a COMMIT that must wait for the last acknowledge or for the
+core's reset notice takes the register values written after it (cht Channel
+Tracker Release History, section 7.5; run 032). With these releases software makes
+its first access after a configuration reset one other than a write to
+COMMIT, and after a write to COMMIT writes none of LAMBDA, LAMBDA_INV and TAU
+until a read of COMMIT[0] returns 0. From main's next release neither rule is
+needed (cht Channel Tracker Interface, section 7).
 
 What software reads, by release (interface, sections 6.2 to 6.4):
 

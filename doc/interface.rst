@@ -222,12 +222,14 @@ the bank of the block's parity.
 5.2 Decision Blocks
 -------------------
 
-A decision block follows the same rules on the ``dec_*`` ports. Each decision
-beat is taken 8 to 480 enabled cycles after the bin beat of the same parity and
-pair index, so a decision block can trail its bins by more than a block, and the
-parity bit pairs it with its bin bank. Pair 0 of a decision block is taken at
-least L enabled cycles after pair 255 of the previous decision block, so that
-two updates are never closer than one slot.
+A decision block follows the same rules on the ``dec_*`` ports, except that
+its start is bounded by the gap below, not by 288 cycles from the start
+before. Each decision beat is taken 8 to 480 enabled cycles after the bin beat
+of the same parity and pair index, so a decision block can trail its bins by
+more than a block, and the parity bit pairs it with its bin bank. A refused
+decision block is left out of the rule that parities alternate. Pair 0 of a
+decision block is taken at least L enabled cycles after pair 255 of the
+previous decision block, so that two updates are never closer than one slot.
 
 Each bin bank has a flag. A core reset clears both flags, and the flag of bank
 q is set when pair 255 of a bin block of parity q is taken after the core is
@@ -326,8 +328,11 @@ block's data. The modem must send the window of bin block b so that its last
 beat comes in or after the cycle of the pair 0 beat of bin block b - 1 and at
 least 198 enabled cycles before the pair 0 beat of bin block b. The phase step of that window is
 then committed before decision block b can start, at any decision delay of
-section 5.2, and decision block b applies it. A decision block never applies
-the step of a window owned by a later bin block (cht Channel Tracker
+section 5.2, and decision block b applies it when bin block b - 1 has had its
+decision block; after a bin block without one, the next decision block can
+apply the step of its own window one block late, as after a refused block,
+and the balance of applied and pending angles holds. A decision block never
+applies the step of a window owned by a later bin block (cht Channel Tracker
 Specification, section 5.6).
 
 At the minimum spacing of 288 cycles the last beat therefore falls in the
@@ -359,9 +364,10 @@ In release 2.0 it asserted the gap as well.
 
 A request starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` valid. The requester holds all four until ``reg_ack``.
-``reg_ack`` is a pulse of one ``cfg_clk`` cycle, 1 cycle after the edge
-at which ``reg_req`` is first sampled high, and ``reg_rdata`` is valid in that
-cycle. ``reg_rdata`` is 0 for a write. A write has taken effect when it is
+``reg_ack`` is a pulse of one ``cfg_clk`` cycle: it is registered at the edge
+at which ``reg_req`` is first sampled high and is high for the ``cfg_clk``
+cycle that follows that edge, and ``reg_rdata`` is valid in that cycle.
+``reg_rdata`` is 0 for a write. A write has taken effect when it is
 acknowledged.
 
 Requests are served one at a time. ``reg_req`` must be low for at least one
@@ -455,6 +461,9 @@ latest by the 4th ``cfg_clk`` edge after the copy, the next snapshot is taken
 at most four ``clk`` cycles later and loaded by the 8th edge. So a read
 returns a snapshot taken after the copy when its request is first sampled
 high at the 9th ``cfg_clk`` edge after the core's edge of the copy or later.
+The same bound holds for STATUS[31:16] from the edge at which the block count
+is incremented, which ends the enabled cycle after a decision block's pair 0
+beat.
 COMMIT[0] reads 0 at the earliest at the 4th edge after the copy, so software
 that has read COMMIT[0] as 0 after its commit may read ACTIVE with a request
 first sampled 6 or more edges after the edge that first sampled that COMMIT
@@ -478,6 +487,32 @@ configuration reset, so that there a read after the reset can return a
 configuration older than the last copy until the next snapshot arrives, one
 handshake later (design review, section 11, T1); from the 8th edge on they
 meet the bound too.
+
+**After a core reset.** While a core reset acts, it holds the core's toggle
+at 0, clears the core's echo synchronizer and reloads the snapshot registers
+at every ``clk`` edge, so that from the ``clk`` cycle after its last edge they
+hold values after the reset; the register side's echo and synchronizer go on.
+The handshake then goes on as after any snapshot, since in every state either
+the core takes a snapshot in its next enabled cycle or the register side
+loads one. Counting each synchronizer as resolving one edge late, the core's
+echo synchronizer shows the register side's echo from the 3rd ``clk`` edge
+after the reset's last edge, and the core flips its toggle at most twice in
+its first four enabled cycles after that edge, or within four enabled cycles
+of a load that the register side makes in the ``clk`` cycle after it, until
+the toggle differs from the echo. So the register side makes a load later
+than that ``clk`` cycle by the 4th ``cfg_clk`` edge after the core's 5th
+enabled cycle after the reset's last edge, and that load and every later one
+hold values after the reset. The core becomes ready 129 enabled cycles after
+the first ``clk`` edge at which ``rst_n`` is sampled high (section 8.1), more
+than 120 ``clk`` cycles after that 5th enabled cycle, which is more than four
+``cfg_clk`` periods of up to 16 ``clk`` periods. So a read whose request is
+first sampled high at the 9th ``cfg_clk`` edge after the core becomes ready,
+or later, returns a snapshot taken after the reset; each stalled ``clk`` cycle
+after that point adds one ``clk`` cycle, as for a copy, and the bound has
+margin, since that snapshot has been loaded before the core is ready. An
+earlier read can return the snapshot from before the reset, or one loaded
+while the reset reloaded the snapshot registers, whose fields and bits can mix
+values from before and after it.
 
 6.3 Refused Decision Blocks
 ---------------------------
@@ -636,34 +671,55 @@ holds for any ``cfg_clk`` period up to 32 ``clk`` periods.
 7. Configuration Commit
 =======================
 
-A write to COMMIT, with any data, loads the hold register with the present
-values of LAMBDA, LAMBDA_INV and TAU and sends a request to the core. COMMIT[0]
-and STATUS[1] read 1 from that write until the core's acknowledge has crossed
-back.
+A write to COMMIT, with any data, commits the values of LAMBDA, LAMBDA_INV
+and TAU. If no commit is pending (COMMIT[0] reads 0), the write loads the hold
+register with their values at that write and sends a request to the core: at
+once, or, while the register side still sees the acknowledge of the last
+request or the core's reset notice, as soon as it sees neither. Register
+writes after the COMMIT do not change what it commits. A write to COMMIT
+while one is pending is queued (section 9). COMMIT[0] and STATUS[1] read 1
+from the write until the core's acknowledge of its request has crossed back.
+
+The request is raised at the edge that first samples the COMMIT write, or at
+which the register side sends a commit that waited, a queued commit or the
+recommit, and crosses through a two-flop synchronizer, so the core sees it
+from the second ``clk`` edge after (the third if the first flop resolves
+late). The register side sends no request while it sees the acknowledge of
+the last one high, and after a configuration reset it takes the acknowledge
+as high until it has crossed low, so an acknowledge from before the reset,
+which a stall can hold, is never taken for the answer to a new request. The
+hold register changes only while no request is up, so the core never copies
+it while it changes.
 
 The core copies the hold register into its active configuration at the first
 enabled cycle in which it sees the request and one of the following holds:
 
 a. the core is in its initialization sweep,
-b. an enabled decision block starts, that is, its pair 0 beat is in the cycle,
-   and that block uses the new values,
+b. an enabled decision block started in the enabled cycle before, that is,
+   its pair 0 beat was in that cycle, and that block uses the new values,
 c. no decision block and no guard window is in progress.
 
-An enabled decision block is in progress from its pair 0 beat to its pair 255
-beat, or to the refused pair 0 beat that cuts it (section 5.2), and an ignored
-or refused one never is. A refused block's pair 0 beat
-is no start under rule b. A guard window is in progress from its first
-beat to its phase commit (cht Channel Tracker Specification, section 5.6). After the copy the core
-acknowledges, and ACTIVE returns the new values within the snapshot bound
-(section 6.2).
+An enabled decision block is in progress from the enabled cycle after its
+pair 0 beat up to and including the cycle of its pair 255 beat, or of the
+refused pair 0 beat that cuts it (section 5.2), and an ignored or refused one
+never is; a guard window from the enabled cycle after its first beat up to and
+including the cycle of its phase commit (cht Channel Tracker Specification,
+section 5.6). A refused block's pair 0 beat is no start under rule b. So in
+the cycle of a pair 0 beat the block is not yet in progress, and rule c can
+copy there. After the copy the core acknowledges, and ACTIVE returns the new
+values within the snapshot bound (section 6.2).
 
 A guard window uses the TAU active at its first beat, and an update uses the
 LAMBDA and LAMBDA_INV active at the start of its decision block.
 
 When the register side sees the core leave a reset, it commits the hold
 register again by itself if a commit was made since the last configuration
-reset. While it sees the core in reset, it abandons a pending commit, and it
-then recommits in the same way.
+reset. While it sees the core in reset, it withdraws a request that is up and
+then recommits in the same way; a commit whose request has not gone out waits
+and is sent, with the values of its write, once the register side sees the
+core leave the reset. A request still raised when the core leaves its reset
+can be copied in the sweep before the register side sees the notice; the
+recommit then sends the same values again.
 
 8. Resets
 =========
@@ -694,9 +750,12 @@ A reset of the ``clk`` domain alone, by ``rst_n``, has the following effects:
   and ACTIVE can still show the snapshot from before the reset; the reset
   reloads the snapshot registers while it acts, so a snapshot that the
   register side takes in those cycles can mix fields, and bits, from before
-  and after the reset. No bound is given for this (design review, section
-  12); where an automatic recommit follows (section 7), the snapshot bound
-  of section 6.2 holds from its copy.
+  and after the reset. A read whose request is first sampled high at the 9th
+  ``cfg_clk`` edge after the core becomes ready, or later, returns a snapshot
+  taken after the reset; each stalled ``clk`` cycle after that point adds one
+  ``clk`` cycle (section 6.2, after a core reset). Where an automatic
+  recommit follows (section 7), the snapshot bound of section 6.2 holds from
+  its copy.
 - REFUSED keeps its flag and count, and the reset is not counted as a refused
   block (section 6.3). The gap of the first decision block after the reset is
   not judged.
@@ -708,7 +767,7 @@ A reset of the ``cfg_clk`` domain alone, by ``cfg_rst_n``, has the following
 effects:
 
 - LAMBDA, LAMBDA_INV, TAU, COMMIT, REFUSED and the status copies return to
-  their reset values, and ``reg_ack`` is held low.
+  their reset values, and ``reg_ack`` is held low (section 8.3).
 - The core keeps its active configuration and its traffic, and the hold
   register keeps its contents.
 - A commit pending at the reset takes effect whole or not at all, because the
@@ -722,20 +781,26 @@ effects:
 ------------------
 
 No port accepts a transfer while the logic behind it is in reset. From the fall
-of ``rst_n`` until the core is ready, no west beat is taken, and ``mat_valid``
-and ``phasor_valid`` stay low. While ``cfg_rst_n`` is low, and until its
-synchronized release, no register request is acknowledged.
+of ``rst_n`` until the core is ready, no west beat is taken, and from the first
+``clk`` edge after the fall ``mat_valid`` and ``phasor_valid`` stay low; a
+matrix or phasor beat registered at the last ``clk`` edge before the fall still
+shows until the first edge after it. From the first ``cfg_clk`` edge after the fall of
+``cfg_rst_n`` until its synchronized release, no register request is
+acknowledged; an acknowledge registered at the edge before the fall still
+shows until that edge.
 
 8.4 First Access After a Reset
 ------------------------------
 
 A register request raised in the first ``cfg_clk`` cycle after ``cfg_rst_n``
-rises is held by the requester and acknowledged 1 cycle after the first
-edge at which the port is out of reset and samples ``reg_req`` high. A register
-request in the first cycle after a core reset ends is served as usual, and a
-read of STATUS then shows the core as not ready. West beats offered in the first
-cycle after ``rst_n`` rises are not taken, because the core is still in its
-synchronizer or its sweep.
+rises is held by the requester and acknowledged in the cycle that follows the
+first edge at which the port is out of reset and samples ``reg_req`` high.
+The port is out of reset from the third ``cfg_clk`` edge at which
+``cfg_rst_n`` is sampled high (the fourth if the synchronizer's first flop
+resolves late). A register request in the first cycle after a core reset ends
+is served as usual, and a read of STATUS then shows the core as not ready.
+West beats offered in the first cycle after ``rst_n`` rises are not taken,
+because the core is still in its synchronizer or its sweep.
 
 9. Meeting Requests
 ===================
@@ -768,11 +833,14 @@ Bank flag      bin pair 255 and          The decision pair 0 beat reads the flag
                                          is ignored.
 Configuration  commit copy and block     Rules a to c of section 7 decide the cycle. A commit
                boundary                  seen in the cycle of a decision block's pair 0 beat
-                                         is copied there, and that block uses the new values.
-                                         A guard window or decision block already in progress
-                                         keeps the values it started with. A window whose
-                                         first beat falls in the cycle of a copy uses the
-                                         TAU active before the copy.
+                                         or in the next enabled cycle is copied by the end of
+                                         that next cycle, and that block uses the new values;
+                                         a stall between the two delays the copy and its
+                                         acknowledge to the end of the stall. A guard
+                                         window or decision block already in progress keeps
+                                         the values it started with. A window whose first
+                                         beat falls in the cycle of a copy uses the TAU
+                                         active before the copy.
 Pending angle  phase commit and          In the same cycle the commit acts first and the
                decision block start      block takes the committed phasor. For a start
                                          between the phase snapshot and the commit, the
@@ -784,19 +852,28 @@ Window owner   window's last beat and    The bin block started in that cycle cou
                                          to the bin block after it.
 Register       register write and        The write changes the register, and the hold
                pending commit            register keeps the committed copy, which the core
-                                         copies. The new value takes effect only with a
+                                         copies, whether or not the commit's request has
+                                         gone out. The new value takes effect only with a
                                          further commit.
 Hold register  second COMMIT while one   The write is acknowledged and queued. The hold
                is pending                register keeps the first commit's values until
                                          that commit completes, then loads the registers
                                          as they are and launches the second commit.
                                          COMMIT[0] and STATUS[1] read 1 until both are
-                                         done.
-Hold register  COMMIT and core reset     A commit pending while the register side sees the
-                                         core in reset is abandoned and made again by the
-                                         automatic recommit when the core leaves reset.
-Hold register  COMMIT and configuration  The commit takes effect whole or not at all.
-               reset
+                                         done. A COMMIT while the automatic recommit waits
+                                         to be sent is queued in the same way and is sent
+                                         in its place.
+Hold register  COMMIT and core reset     A commit whose request is up while the register
+                                         side sees the core in reset is abandoned and made
+                                         again by the automatic recommit when the core
+                                         leaves reset; one whose request has not gone out
+                                         waits and is sent then, with the values of its
+                                         write.
+Hold register  COMMIT and configuration  A commit pending at the reset takes effect whole
+               reset                     or not at all. A COMMIT after the reset waits while
+                                         the core still holds the acknowledge of a request
+                                         from before it, as in a stall, and is then sent
+                                         with the values of its write.
 Register port  two requests              Requests are served one at a time, and reg_req must
                                          drop for at least one cycle between them.
 REFUSED        clearing write and a      The write clears first and the change is counted
@@ -807,8 +884,8 @@ REFUSED        read and a counted        The read returns the value before the c
 Configuration  commit copy and a         A refused block is no start under rule b; the copy
                refused pair 0 beat       waits for rule b or c as if no block had come. A
                                          block that the refusal cuts is no longer in
-                                         progress from the cut, so rule c can hold from the
-                                         next cycle.
+                                         progress from the cycle after the cut, so rule c
+                                         can hold from that cycle.
 Snapshot       snapshot crossing and     The read returns all fields of the snapshot before
                register read             or of the one after. The order is free.
 East ports     matrix beat and phasor    They are separate ports and may be presented in the

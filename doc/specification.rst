@@ -577,7 +577,10 @@ Each guard window belongs to a bin block. The owner of a window is the first
 bin block whose pair 0 beat comes after the window's last beat, and the
 modem must send the window of bin block b within the limits given in the cht
 Channel Tracker Interface, section 5.5. Decision block b applies the steps of
-windows owned by bin blocks up to b, and never a step of a later block.
+windows owned by bin blocks up to b when bin block b - 1 has had its decision
+block, and never a step of a later block; after a bin block without one, the
+next decision block can apply the step of its own window one block late, as
+after a refused block, and the balance of applied and pending angles holds.
 
 Each cs keeps the following state. A core reset sets every angle and X to 0
 and both phasors to (1024, 0).
@@ -796,10 +799,11 @@ P candidate      22                         24 (P write)
 carries written  10, 14, 18, 22             24 (P write)
 ===============  =========================  =========================================
 
-LAMBDA and LAMBDA_INV reach the pipeline as a block copy, taken when an enabled
-decision block starts at its pair 0 beat (a refused or ignored pair 0 takes no
-copy, so the last update of the block before keeps its values) (with the value of a commit copied in that same
-cycle) and held until the next decision block starts. The stage 3 register of
+LAMBDA and LAMBDA_INV reach the pipeline as a block copy, taken in the enabled
+cycle after an enabled decision block's pair 0 beat (with the value of a
+commit copied in that same cycle; a refused or ignored pair 0 takes no copy,
+so the last update of the block before keeps its values) and held until the
+next decision block starts. The stage 3 register of
 an update therefore holds the values active at the start of its decision block,
 also for the last update of a block when a commit is copied in the cycles after
 its pair 255 beat, and each update carries its own 1/lambda to its P update. The
@@ -947,7 +951,11 @@ write to COMMIT loads a hold register (LAMBDA, LAMBDA_INV and TAU) that has no
 reset, and the core copies that register into its active configuration under the
 rules of the cht Channel Tracker Interface, section 7. Only the request and
 acknowledge flip-flops are reset, each side its own, so a commit pending at a
-configuration reset takes effect whole or not at all.
+configuration reset takes effect whole or not at all. The register side's
+synchronizer of the acknowledge resets to 1, so that after a configuration
+reset no request goes out before the core's acknowledge has crossed low, and
+a COMMIT accepted with no commit pending loads the hold register at its
+write, whenever its request goes out.
 
 Status crosses back as a snapshot qualified by a synchronized toggle. The
 core takes one snapshot after another: it holds each until the register
@@ -1338,9 +1346,10 @@ phase_step      a constant phase step in every block at LAMBDA 65470 for 320 blo
                 SRAM read
 commit_edge     LAMBDA changed between 58982 and 65471 at decision delay 8 by commits
                 that the core copies in the cycle after pair 255 of decision blocks
-                with offsets 6 and 7 (rule c) and at pair 0 of blocks with offsets 5
-                and 0 (rule b), the one at offset 0 one slot after pair 255 of the
-                block before, with slot 63 compared in the blocks that follow
+                with offsets 6 and 7 (rule c) and in the cycle after pair 0 of blocks
+                with offsets 5 and 0 (rule b), the one at offset 0 one slot after pair
+                255 of the block before, with slot 63 compared in the blocks that
+                follow
 block_gaps      gaps of L to L + 3 enabled cycles from pair 255 to the next pair 0 at
                 each of the eight offset transitions, with a different phase step in
                 every block, under random stalls
