@@ -75,7 +75,8 @@ plusargs = ["+test=two_path", "+test=lambda_static", "+test=commit_edge +seed=6"
             "+test=id_revision +seed=34", "+test=cut_slot_reuse +seed=35",
             "+test=cut_stalls +seed=36 +random_stalls", "+test=cut_core_reset +seed=37",
             "+test=cut_cfg_reset +seed=38", "+test=cut_handover +seed=39",
-            "+test=snapshot_reset +seed=41"]
+            "+test=snapshot_reset +seed=41", "+test=commit_cfg_reset_stall +seed=42",
+            "+test=commit_wait_values +seed=43"]
 
 # ----------------------------------------------------------------------------
 # Netlist structure

@@ -20,6 +20,7 @@ module cht_tb;
   localparam int  READY_CYCLES    = SWEEP_CYCLES + 1;
   localparam int  GUARD_LEAD      = 198;
   localparam int  ACK_TIMEOUT     = 64;
+  localparam int  STALL_LEAD      = 4;
   localparam int  STALL_PERCENT   = 25;
   localparam real CFG_PERIOD_NS   = 9.09;
   localparam int  COUNT_ENTRIES   = 11;
@@ -719,9 +720,21 @@ module cht_tb;
 
   int stall_hold = 0;
 
+  // Stall raised by the register master at the acknowledge of an operation 7 (below): it
+  // starts after register_stall_lead clk cycles and lasts register_stall cycles
+  int register_stall_lead = 0;
+  int register_stall      = 0;
+
   // Drives the stall pin for the next edge, then waits one clk cycle
   task automatic tick();
-    stall = (stall_hold > 0) || (random_stalls && $urandom_range(99) < STALL_PERCENT);
+    bit register_held = 1'b0;
+    if (register_stall_lead > 0)
+      register_stall_lead--;
+    else if (register_stall > 0) begin
+      register_held = 1'b1;
+      register_stall--;
+    end
+    stall = (stall_hold > 0) || register_held || (random_stalls && $urandom_range(99) < STALL_PERCENT);
     if (stall_hold > 0)
       stall_hold--;
     @(negedge clk);
@@ -926,7 +939,11 @@ module cht_tb;
 
   // Starts at a falling edge and ends one cfg_clk cycle after reg_req has dropped. Operations 3
   // and 4 pull cfg_rst_n low in the cycle that reg_req rises, and hold the request through the
-  // reset until its acknowledge after the release.
+  // reset until its acknowledge after the release. Operation 7 is a write that raises the stall
+  // pin for the clk cycles in bits 63:32, from the STALL_LEAD-th clk cycle after the bench sees
+  // its reg_ack. A COMMIT has sent its request when it is acknowledged, so an idle core has
+  // copied it before that stall, and still holds its acknowledge, which the register side
+  // takes two cfg_clk edges or more to see (interface, sections 6.1, 6.2 and 7).
   task automatic register_access(input logic [191:0] op);
     int  waited  = 0;
     int  sampled = cfg_edge_time.size() + 1;
@@ -935,7 +952,7 @@ module cht_tb;
     bit  in_reset = !cfg_rst_n;
     bit  held;
     reg_req   = 1'b1;
-    reg_we    = op[107:104] == 1 || op[107:104] == 4 || op[107:104] == 5;
+    reg_we    = op[107:104] == 1 || op[107:104] == 4 || op[107:104] == 5 || op[107:104] == 7;
     reg_addr  = op[103:96];
     reg_wdata = op[31:0];
     if (across) begin
@@ -950,6 +967,10 @@ module cht_tb;
       if (++waited > ACK_TIMEOUT)
         fail($sformatf("no reg_ack for register %h", op[103:96]));
     end while (reg_ack !== 1'b1);
+    if (op[107:104] == 7) begin
+      register_stall_lead = STALL_LEAD;
+      register_stall      = int'(op[63:32]);
+    end
 
     // The request is accepted at the edge that first samples it, and the acknowledge follows
     // at a fixed distance, which gives the accepting edge of a request held through a reset.

@@ -58,6 +58,9 @@ OP_READ_ACROSS_RESET = 3
 OP_WRITE_ACROSS_RESET = 4
 OP_WRITE_TIMED = 5
 OP_READ_TIMED = 6
+# A write whose acknowledge raises the stall pin; the bench holds it for the clk cycles in the
+# expect field, from a few clk cycles after it sees reg_ack
+OP_WRITE_STALL = 7
 
 ADDR_ID = 0x00
 ADDR_LAMBDA = 0x01
@@ -358,14 +361,14 @@ class Scenario:
         self.register_op(OP_READ_TIMED, ADDR_REFUSED, mask=0xFFFFFFFF, trigger=1, line=refused_line, delay=edges)
         self.register_free = refused_line + FLIP_SPACING + OPERATION_LINES + CFG_RATIO * edges
 
-    def across_cfg_reset(self, addr, value=0, expect=None, line=0, trigger=0, delay=0):
+    def across_cfg_reset(self, addr, value=0, expect=None, line=0, trigger=0, delay=0, hold=CFG_RESET_HOLD):
         """Request raised in the cycle that cfg_rst_n falls and held until its acknowledge after release."""
         if expect is None:
             self.register_op(OP_WRITE_ACROSS_RESET, addr, value, trigger=trigger, line=line, delay=delay,
-                             reset_hold=CFG_RESET_HOLD)
+                             reset_hold=hold)
         else:
             self.register_op(OP_READ_ACROSS_RESET, addr, expect=expect, mask=0xFFFFFFFF, trigger=trigger,
-                             line=line, delay=delay, reset_hold=CFG_RESET_HOLD)
+                             line=line, delay=delay, reset_hold=hold)
         self.registers = Config()
         self.committed = False
         if expect is None:
@@ -387,6 +390,41 @@ class Scenario:
         if modelled:
             self.model_event(line, "commit", self.hold, jitter=True)
         return self.hold
+
+    def commit_values(self, line, jitter=True):
+        """The model's side of a COMMIT written by hand: the hold register takes the registers as
+        they are, and the core sees the request at line, with the commit delay if jittered."""
+        self.hold = Config(self.registers.lam, self.registers.lam_inv, self.registers.tau)
+        self.committed = True
+        self.model_event(line, "commit", self.hold, jitter=jitter)
+        return self.hold
+
+    def commit_then_stall(self, line, cycles):
+        """COMMIT at line whose acknowledge raises the stall pin for the given clk cycles, from a
+        few clk cycles after the bench sees it (OP_WRITE_STALL). Returns the number of the
+        operation, for stall_holds."""
+        self.register_op(OP_WRITE_STALL, ADDR_COMMIT, 1, expect=cycles, alternative=0, line=line)
+        assert self.register_start == line, "%s: commit at %d starts late" % (self.name, line)
+        self.commit_values(line)
+        return len(self.regs) - 1
+
+    def stall_holds(self, first, cycles):
+        """Operation first and those after it, each following the one before, end within a stall
+        or core reset of the given clk cycles at the bench's fastest clk (FAST_CFG_RATIO clk
+        cycles a cfg_clk cycle) that starts at the trigger line of operation first or at its
+        acknowledge. Each access takes ACCESS_CYCLES and its delay, one held through a
+        configuration reset its reset cycles and CFG_RELEASE_CYCLES more, and the first falling
+        cfg_clk edge after the trigger line one more."""
+        used = 1 + self.regs[first]["delay"] + ACCESS_CYCLES
+        for op in self.regs[first + 1:]:
+            assert op["trigger"], "%s: operation in a hold waits for a line" % self.name
+            used += op["delay"] + ACCESS_CYCLES
+            if op["op"] in (OP_READ_ACROSS_RESET, OP_WRITE_ACROSS_RESET):
+                used += op["reset_hold"] + CFG_RELEASE_CYCLES
+            elif op["op"] == OP_CFG_RESET:
+                used += op["data"] + CFG_RELEASE_CYCLES - ACCESS_CYCLES
+        assert used * FAST_CFG_RATIO <= cycles, "%s: operations after %d take %d cfg_clk cycles, more than a hold " \
+            "of %d clk cycles at the fastest clk" % (self.name, first, used, cycles)
 
     def cfg_reset(self, line=0, trigger=0, delay=0, cancel=True, hold=CFG_RESET_HOLD, refused=False):
         self.register_op(OP_CFG_RESET, data=hold, trigger=trigger, line=line, delay=delay, refused=refused)
@@ -3069,6 +3107,191 @@ def run_snapshot_reset():
     return scenario
 
 
+# Commits that must wait (interface, sections 7, 8 and 9). A stall raised by the acknowledge of
+# a COMMIT (Scenario.commit_then_stall) starts after an idle core has copied it, since the
+# request is out when the write is acknowledged and the core sees it within three clk edges.
+# It starts before the core can lower its acknowledge, which the core does only once the
+# register side has seen it, two cfg_clk edges or more after the copy (section 6.2, snapshot
+# crossing), so the stalled core holds its acknowledge until the stall ends. At the fastest clk
+# the stall has started by this many lines after the COMMIT's trigger line: the first falling
+# cfg_clk edge, the access up to its acknowledge and the bench's lead of a few clk cycles.
+STALL_START_LINES = FAST_CFG_RATIO * (1 + ACCESS_CYCLES)
+# Lines from the latest start of a stall to a read of ACTIVE that must show the commit sent
+# after it; a stall takes no lines, and the commit then needs two handshakes' crossings
+# and the snapshot bound
+STALL_SETTLE_LINES = 400
+# Stall of the configuration reset episodes and of the held acknowledge, in clk cycles
+CFG_RESET_STALL = 640
+HELD_ACK_STALL = 3000
+# Core reset of the reset notice episode, in clk cycles: 80 cfg_clk cycles at the nominal
+# clocks and 40 at the fastest clk, so that the register operations in it end while the register
+# side still sees the core's reset notice
+NOTICE_RESET_HOLD = 640
+# LAMBDA, LAMBDA_INV and TAU of the commits copied before the configuration resets, of the
+# commits that wait, and of the writes after them; the TAU of the reset notice episode is the
+# channel's guard delay in the traffic after it
+COPIED_VALUES = [(0xF000, lambda_registers(0xF000 / 65536)[1], 5), lambda_registers(0.91) + (3,)]
+HELD_ACK_VALUES = (0xFFBF, 0x10041, 16)
+NOTICE_VALUES = (0xEF45, lambda_registers(0xEF45 / 65536)[1], 28)
+LATER_VALUES = (0xF33B, 0x10D71, 43)
+
+
+def write_values(scenario, values, line=0, trigger=1, delay=0):
+    """LAMBDA, LAMBDA_INV and TAU, the first at line (or after the operation before) and each
+    of the others after the one before."""
+    lam, lam_inv, tau = values
+    scenario.write(ADDR_LAMBDA, lam, line=line, trigger=trigger, delay=delay)
+    scenario.write(ADDR_LAMBDA_INV, lam_inv, trigger=1)
+    scenario.write(ADDR_TAU, tau, trigger=1)
+
+
+def active_word(config):
+    return config.lam | (config.tau << 16)
+
+
+def run_commit_cfg_reset_stall():
+    """A COMMIT as the first access after a configuration reset that comes while the stalled
+    core still holds the acknowledge of a commit copied before the reset (interface, sections
+    7, 8.2 and 8.4). In each episode the idle core copies a commit by rule c, and the stall
+    starts after the copy, before the core has lowered its acknowledge, and lasts past the
+    register operations of the episode. During the stall a configuration reset comes and a
+    COMMIT is the first access after it: held through a reset of two cfg_clk cycles in the
+    first episode, and raised in the first cycle after a reset of four in the second. It loads
+    the hold register with the reset values of LAMBDA, LAMBDA_INV and TAU (section 6.2), so
+    COMMIT[0] reads 1 on each of three reads in the stall, in which the core copies nothing,
+    and after the stall ACTIVE reads the reset values, 0x0000FAE1. The traffic after both
+    episodes is updated with them and checked against the model."""
+    scenario = Scenario("commit_cfg_reset_stall", 4242)
+    channel = default_channel(scenario.rng)
+    modem = Modem(scenario, channel, QPSK)
+    for number, (line, values) in enumerate(zip((400, 1400), COPIED_VALUES)):
+        write_values(scenario, values, line=line - 4 * OPERATION_LINES, trigger=0)
+        first = scenario.commit_then_stall(line, CFG_RESET_STALL)
+        if number == 0:
+            scenario.across_cfg_reset(ADDR_COMMIT, value=1, trigger=1, hold=2)
+        else:
+            scenario.cfg_reset(trigger=1, cancel=False)
+            scenario.write(ADDR_COMMIT, 1, trigger=1)
+        # the core sees this commit after the stall, which has started by this line
+        hold = scenario.commit_values(line + STALL_START_LINES)
+        assert hold == Config()
+        for _ in range(3):
+            scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+        scenario.stall_holds(first, CFG_RESET_STALL)
+        scenario.read(ADDR_ACTIVE, active_word(hold), mask=0x3FFFFF, line=line + STALL_START_LINES + STALL_SETTLE_LINES)
+        scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+
+    # the first decision block of each parity finds its bank flag clear
+    modem.run(2400, [100] * 5)
+    scenario.finish()
+    return scenario
+
+
+def run_commit_wait_values():
+    """Commits that cannot be sent when they are written (interface, sections 7 and 9). A COMMIT
+    with no commit pending (COMMIT[0] reads 0) loads the hold register with the registers as
+    they are at its write, so register writes after it take effect only with a further commit
+    (section 9, register write and pending commit):
+
+    - held acknowledge: a commit copied by rule c in idle time raises a stall before the core
+      lowers its acknowledge. COMMIT[0] reads 0 once the register side has seen the
+      acknowledge; then values B and a COMMIT are written, COMMIT[0] reads 1, and values C are
+      written. After the stall ACTIVE reads B.
+    - reset notice: after a configuration reset, so that no commit has been made since, a core
+      reset of 640 clk cycles; six cfg_clk cycles into it, while the register side sees the
+      core's reset notice (section 6.3), values B and a COMMIT are written, COMMIT[0] reads 1,
+      and values C are written. STATUS[0] reads 1 after the reset, and ACTIVE then reads B.
+    - second COMMIT while one is pending, in traffic: a COMMIT of values D written in a stall
+      that holds the pair 0 beat of a decision block in the west port register, so that the
+      core copies it there by rule b after the stall; in the stall values E, a second COMMIT
+      and values F are written, with COMMIT[0] read as 1 after each. The hold register keeps
+      D until the first commit completes, then loads the registers as they are, F, and sends
+      the second commit (section 9, second COMMIT while one is pending). The block that
+      starts at the copy is updated with D, the blocks after the next copy with F, and ACTIVE
+      reads F.
+
+    The traffic of the third episode is updated first with the reset notice episode's B, and
+    every update is checked against the model."""
+    scenario = Scenario("commit_wait_values", 4343)
+    channel = default_channel(scenario.rng)
+    modem = Modem(scenario, channel, QPSK)
+
+    # held acknowledge
+    line = 400
+    write_values(scenario, lambda_registers(0.95) + (2,), line=line - 4 * OPERATION_LINES, trigger=0)
+    first = scenario.commit_then_stall(line, HELD_ACK_STALL)
+    # The register side sees the acknowledge at the 2nd or 3rd cfg_clk edge after the copy and
+    # drops its request at the next, so a read first sampled at the 5th edge or later reads
+    # COMMIT[0] as 0 (section 6.2, snapshot crossing); the stalled core keeps its acknowledge
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1, delay=4)
+    write_values(scenario, HELD_ACK_VALUES)
+    scenario.write(ADDR_COMMIT, 1, trigger=1)
+    held = scenario.commit_values(line + STALL_START_LINES)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    write_values(scenario, LATER_VALUES)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.stall_holds(first, HELD_ACK_STALL)
+    scenario.read(ADDR_ACTIVE, active_word(held), mask=0x3FFFFF, line=line + STALL_START_LINES + STALL_SETTLE_LINES)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+
+    # reset notice
+    line = 1100
+    scenario.cfg_reset(line=line)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+    reset = line + 400
+    scenario.core_reset(reset, hold=NOTICE_RESET_HOLD)
+    assert scenario.register_free < reset - 1, "commit_wait_values: register operations run into the core reset"
+    first = len(scenario.regs)
+    write_values(scenario, NOTICE_VALUES, line=reset - 1, trigger=0, delay=6)
+    scenario.write(ADDR_COMMIT, 1, trigger=1)
+    # the register side sends it once the notice, which falls in the 64th enabled cycle of the
+    # initialization sweep, has crossed (section 6.3)
+    notice = scenario.commit_values(reset + 64)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    write_values(scenario, LATER_VALUES)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.stall_holds(first, NOTICE_RESET_HOLD)
+    scenario.read(ADDR_STATUS, 1, mask=0x1, line=reset + 400)
+    scenario.read(ADDR_ACTIVE, active_word(notice), mask=0x3FFFFF, trigger=1, delay=12)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+
+    # second COMMIT while one is pending; the first two decision blocks after the core reset
+    # find their bank flags clear
+    channel.guard_delay = notice.tau
+    decision = modem.decision_starts
+    start = reset + 600
+    modem.run(start, [100] * 7)
+    copy = decision[3]
+    scenario.stall(copy + 1, HELD_ACK_STALL)
+    write_values(scenario, lambda_registers(0.92) + (notice.tau,), line=copy - 4 * OPERATION_LINES, trigger=0)
+    first = len(scenario.regs)
+    scenario.write(ADDR_COMMIT, 1, line=copy)
+    assert scenario.register_start == copy, "commit_wait_values: commit at %d starts late" % copy
+    scenario.commit_values(copy, jitter=False)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    write_values(scenario, lambda_registers(0.985) + (notice.tau + 3,))
+    scenario.write(ADDR_COMMIT, 1, trigger=1)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    write_values(scenario, lambda_registers(0.96) + (notice.tau,))
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.stall_holds(first, HELD_ACK_STALL)
+    # The second commit goes out some handshake crossings after the copy, with the block that
+    # starts at the copy still in progress, and is copied after it (rule b or c)
+    second = scenario.commit_values(copy + 24)
+    scenario.read(ADDR_ACTIVE, active_word(second), mask=0x3FFFFF, line=decision[4] + 200)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+    scenario.finish()
+
+    def report():
+        model = run_model(scenario, Timing())
+        return ["copy at line %d: LAMBDA %04x LAMBDA_INV %05x TAU %d" % (copy_line, config.lam, config.lam_inv,
+                                                                         config.tau)
+                for copy_line, config in model.commit_copies]
+
+    scenario.report = report
+    return scenario
+
+
 def arith_pair(word, width):
     return arith.to_signed(word, width), arith.to_signed(word >> width, width)
 
@@ -3078,7 +3301,7 @@ EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin,
               run_refused_cfg_reset, run_refused_clear, run_refused_saturation, run_g32, run_refused_burst,
               run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision,
               run_cut_slot_reuse, run_g32_cut_slot_reuse, run_cut_stalls, run_cut_core_reset, run_cut_cfg_reset,
-              run_cut_handover, run_snapshot_reset]
+              run_cut_handover, run_snapshot_reset, run_commit_cfg_reset_stall, run_commit_wait_values]
 SLOW_RUNS = ("run_phase_error", "run_reset_sweep", "run_phase_step", "run_ownership", "run_lag_sweep")
 
 
