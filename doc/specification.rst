@@ -1334,8 +1334,8 @@ lag_sweep       path delay moving one chip a window and TAU committed through 28
 saturation      full-scale inputs, and constant full-scale decisions at the minimum
                 lambda, with a guard that drifts on stream 1 and holds still on
                 stream 0
-commit          commits in mid-stream under each copy rule, a TAU change, a register
-                write and a second COMMIT while a commit is pending
+commit          commits in mid-stream under each copy rule, a TAU change, and a
+                register write after a COMMIT that the copy does not take
 ownership       stream 1 drifting and stream 0 still, both raised by 90 degrees after
                 three blocks in each of ten segments with decision delays from 8 to
                 480, so each decision block turns H by the step of its own bin block
@@ -1438,6 +1438,21 @@ cut_handover    main after 2.3: cuts with the hand-over's request set and its ho
                 count at 5 and at 1, refusals in the cycle of a flip, and two long
                 bursts after a cut, 23 refused blocks at d = 1 and 12 at d = 2,
                 each counted by two flips
+snapshot\_      main after 2.3: 13 episodes of a commit copied at a decision block
+reset           start and a configuration reset 1 to 24 cycles after the copy;
+                STATUS or ACTIVE read in the first cycle after each reset and twice
+                more within the snapshot bound (the values after the copy or 0),
+                then ACTIVE after the bound (the values after the copy)
+commit_cfg\_    main after 2.3: a COMMIT held through a configuration reset, or
+reset_stall     raised just after one, while a stall from the acknowledge of the
+                commit before holds the core's acknowledge; COMMIT[0] read 1 in the
+                stall, ACTIVE the reset values after it, traffic with them after
+commit_wait\_   main after 2.3: a COMMIT written while a stalled core still holds
+values          the last acknowledge, and one written while the register side sees
+                a core reset's notice, each followed by other register values that
+                the commit must not take; a second COMMIT while one is pending,
+                copied at a decision block after a stall, with updates and ACTIVE
+                checked
 ==============  ======================================================================
 
 The five runs of release 2.3 fail on release 2.2's design under the same bench
@@ -1464,7 +1479,15 @@ main's at ``clk`` periods of 0.57 to 1.6 ns (run 031). The reads of STATUS and
 ACTIVE in every run keep the snapshot bound of the interface, section 6.2,
 which the generator checks for each read at the fastest ``clk`` of the
 bench's range (16 stimulus lines a ``cfg_clk`` cycle): a read within the
-bound must list every value it may return (run 031).
+bound must list every value it may return (run 031). snapshot_reset fails
+where the register side shows the first snapshot after a configuration
+reset (run 031). commit_cfg_reset_stall and commit_wait_values fail on the
+design of commit 2450be5, whose register side took an acknowledge from
+before a configuration reset for the answer to a new request and loaded the
+hold register only when a waiting COMMIT was sent, and pass on main's at
+``clk`` periods of 0.57 to 1.6 ns (run 032); the bench raises their stalls
+at the acknowledge of a COMMIT write, which comes after an idle core's copy
+and before the core can lower its acknowledge.
 
 The sign-off bench takes twelve runs at most, so the last five of release 2.0
 are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In
