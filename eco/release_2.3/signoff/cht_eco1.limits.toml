@@ -1,0 +1,3 @@
+# Teramo-CHT channel tracker, ECO 1: limits from the specification
+# An ECO is held to exactly the limits of the design that it changes.
+include = "signoff/cht.limits.toml"
