@@ -1453,6 +1453,11 @@ values          the last acknowledge, and one written while the register side se
                 the commit must not take; a second COMMIT while one is pending,
                 copied at a decision block after a stall, with updates and ACTIVE
                 checked
+commit_wait\_   main after 2.3: a second COMMIT while the commit before waits loaded
+second          for a stalled core's acknowledge, and a COMMIT while the automatic
+                recommit waits for a core reset's notice, each followed by other
+                values; ACTIVE must read the registers as they are when the queued
+                commit is sent, and the traffic after each is checked
 ==============  ======================================================================
 
 The five runs of release 2.3 fail on release 2.2's design under the same bench

@@ -3292,6 +3292,112 @@ def run_commit_wait_values():
     return scenario
 
 
+# Lines from a commit's model line to the second commit sent behind it in an idle core: the
+# first's acknowledge crosses to the register side, the request falls and crosses to the core,
+# and the acknowledge falls and crosses back, up to ten cfg_clk cycles at the fastest clk
+SECOND_COMMIT_LINES = FAST_CFG_RATIO * 10
+# Lines from the latest start of a stall to a read of ACTIVE that must show the second of two
+# commits sent after it: two handshakes' crossings and the snapshot bound, with margin
+SECOND_SETTLE_LINES = 640
+# LAMBDA, LAMBDA_INV and TAU of commit_wait_second: the commit whose acknowledge the stall holds,
+# the values of the commit that waits loaded, those of the second COMMIT and those written after
+# it; then those of a COMMIT while the recommit waits and those written after it
+HELD_VALUES = lambda_registers(0.94) + (6,)
+LOADED_VALUES = lambda_registers(0.97) + (9,)
+QUEUED_VALUES = lambda_registers(0.93) + (12,)
+AFTER_QUEUED_VALUES = lambda_registers(0.975) + (4,)
+RECOMMIT_QUEUED_VALUES = lambda_registers(0.955) + (20,)
+AFTER_RECOMMIT_VALUES = lambda_registers(0.985) + (7,)
+
+
+def run_commit_wait_second():
+    """A second COMMIT while one is pending and has not been sent (interface, sections 7 and 9,
+    second COMMIT while one is pending). The queued commit is sent once the pending one
+    completes, and the hold register then takes the registers as they are, not as they were at
+    the second COMMIT:
+
+    - queued behind a loaded commit: a commit copied by rule c in idle time raises a stall
+      that holds the core's acknowledge. COMMIT[0] reads 0 once the register side has seen the
+      acknowledge; then values B and a COMMIT are written, which loads the hold register and
+      waits, then values C and a second COMMIT, then values D, with COMMIT[0] read as 1 after
+      each COMMIT and after D, and STATUS[1:0] as 3 after the second. After the stall B is sent
+      and copied, then the second commit with D, so ACTIVE reads D, and the traffic after it is
+      updated with D. A second COMMIT that loads the hold register at its write gives C, and
+      one dropped when B is sent gives B.
+    - queued behind the recommit: after a commit, so that the automatic recommit is armed, a
+      core reset of 640 clk cycles; while the register side sees the core's reset notice,
+      COMMIT[0] reads 1, values B and a COMMIT are written, COMMIT[0] reads 1, and values C
+      are written. The COMMIT is sent in the recommit's place with C, so STATUS[0] reads 1
+      after the reset, ACTIVE reads C, and the traffic after it is updated with C. A COMMIT
+      that loads the hold register at its write gives B.
+
+    Every update is checked against the model."""
+    scenario = Scenario("commit_wait_second", 4444)
+    channel = default_channel(scenario.rng)
+    modem = Modem(scenario, channel, QPSK)
+
+    # queued behind a loaded commit
+    line = 400
+    write_values(scenario, HELD_VALUES, line=line - 4 * OPERATION_LINES, trigger=0)
+    first = scenario.commit_then_stall(line, HELD_ACK_STALL)
+    # COMMIT[0] reads 0 from the 5th cfg_clk edge after the copy (run_commit_wait_values)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1, delay=4)
+    write_values(scenario, LOADED_VALUES)
+    scenario.write(ADDR_COMMIT, 1, trigger=1)
+    loaded = scenario.commit_values(line + STALL_START_LINES)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    write_values(scenario, QUEUED_VALUES)
+    scenario.write(ADDR_COMMIT, 1, trigger=1)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.read(ADDR_STATUS, 0x3, mask=0x3, trigger=1)
+    write_values(scenario, AFTER_QUEUED_VALUES)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.stall_holds(first, HELD_ACK_STALL)
+    second = scenario.commit_values(line + STALL_START_LINES + SECOND_COMMIT_LINES)
+    assert second == Config(*AFTER_QUEUED_VALUES) and loaded == Config(*LOADED_VALUES)
+    scenario.read(ADDR_ACTIVE, active_word(second), mask=0x3FFFFF,
+                  line=line + STALL_START_LINES + SECOND_SETTLE_LINES)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+
+    # traffic updated with D; the first decision block of each parity finds its bank flag clear
+    channel.guard_delay = second.tau
+    end = modem.run(1300, [100] * 6)
+
+    # queued behind the recommit
+    reset = end + 400
+    scenario.core_reset(reset, hold=NOTICE_RESET_HOLD)
+    assert scenario.register_free < reset - 1, "commit_wait_second: register operations run into the core reset"
+    first = len(scenario.regs)
+    # six cfg_clk cycles into the reset the register side sees the notice (run_commit_wait_values)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, line=reset - 1, delay=6)
+    write_values(scenario, RECOMMIT_QUEUED_VALUES)
+    scenario.write(ADDR_COMMIT, 1, trigger=1)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    write_values(scenario, AFTER_RECOMMIT_VALUES)
+    scenario.read(ADDR_COMMIT, 1, mask=0x1, trigger=1)
+    scenario.stall_holds(first, NOTICE_RESET_HOLD)
+    # sent when the notice, which falls in the 64th enabled cycle of the sweep, has crossed
+    queued = scenario.commit_values(reset + 64)
+    assert queued == Config(*AFTER_RECOMMIT_VALUES)
+    scenario.read(ADDR_STATUS, 1, mask=0x1, line=reset + 400)
+    scenario.read(ADDR_ACTIVE, active_word(queued), mask=0x3FFFFF, trigger=1, delay=12)
+    scenario.read(ADDR_COMMIT, 0, mask=0x1, trigger=1)
+
+    # traffic updated with C
+    channel.guard_delay = queued.tau
+    modem.run(reset + 600, [100] * 6)
+    scenario.finish()
+
+    def report():
+        model = run_model(scenario, Timing())
+        return ["copy at line %d: LAMBDA %04x LAMBDA_INV %05x TAU %d" % (copy_line, config.lam, config.lam_inv,
+                                                                         config.tau)
+                for copy_line, config in model.commit_copies]
+
+    scenario.report = report
+    return scenario
+
+
 def arith_pair(word, width):
     return arith.to_signed(word, width), arith.to_signed(word >> width, width)
 
@@ -3301,7 +3407,8 @@ EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin,
               run_refused_cfg_reset, run_refused_clear, run_refused_saturation, run_g32, run_refused_burst,
               run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision,
               run_cut_slot_reuse, run_g32_cut_slot_reuse, run_cut_stalls, run_cut_core_reset, run_cut_cfg_reset,
-              run_cut_handover, run_snapshot_reset, run_commit_cfg_reset_stall, run_commit_wait_values]
+              run_cut_handover, run_snapshot_reset, run_commit_cfg_reset_stall, run_commit_wait_values,
+              run_commit_wait_second]
 SLOW_RUNS = ("run_phase_error", "run_reset_sweep", "run_phase_step", "run_ownership", "run_lag_sweep")
 
 
