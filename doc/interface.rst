@@ -714,8 +714,9 @@ LAMBDA and LAMBDA_INV active at the start of its decision block.
 
 When the register side sees the core leave a reset, it commits the hold
 register again by itself if a commit was made since the last configuration
-reset. While it sees the core in reset, it withdraws a request that is up and
-then recommits in the same way; a commit whose request has not gone out waits
+reset; COMMIT[0] and STATUS[1] read 1 while that recommit is pending. While
+it sees the core in reset, it withdraws a request that is up and then
+recommits in the same way; a commit whose request has not gone out waits
 and is sent, with the values of its write, once the register side sees the
 core leave the reset. A request still raised when the core leaves its reset
 can be copied in the sweep before the register side sees the notice; the

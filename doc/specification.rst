@@ -1492,7 +1492,10 @@ before a configuration reset for the answer to a new request and loaded the
 hold register only when a waiting COMMIT was sent, and pass on main's at
 ``clk`` periods of 0.57 to 1.6 ns (run 032); the bench raises their stalls
 at the acknowledge of a COMMIT write, which comes after an idle core's copy
-and before the core can lower its acknowledge.
+and before the core can lower its acknowledge. commit_wait_second holds the
+rule of a COMMIT queued while one is pending, which commit 2450be5 met as
+well; it fails on two mutants of the mend that the other runs let pass (run
+032).
 
 The sign-off bench takes twelve runs at most, so the last five of release 2.0
 are extra runs beside its twelve, and so are those of releases 2.1 and 2.3. In
