@@ -1,24 +1,25 @@
 name,figure,value
-cht,bench_cycles,3384
+cht,bench_cycles,3472
 cht,bench_latency_max_cycles,22
 cht,bench_latency_min_cycles,22
+cht,bench_phase_error_mdeg,88
 cht,bench_tracked_bins,64
 cht,bench_update_interval_cycles,4
-cht,cell_area_um2,8684.75
+cht,cell_area_um2,8809.51
 cht,core_area_um2,19644
 cht,die_area_um2,20873.6
-cht,excepted_endpoints,480
+cht,excepted_endpoints,484
 cht,exceptions,14
-cht,hold_slack_ns,0.012061
+cht,hold_slack_ns,0.012855
 cht,latency_spread_cycles,0
 cht,max_delays_ns,1.136
 cht,period_ns,1.136
-cht,power_mw,48.2622
-cht,setup_slack_ns,0.02566
-cht,synth_cells,51529
-cht,timed_endpoints,37662
+cht,power_mw,48.1875
+cht,setup_slack_ns,0.036758
+cht,synth_cells,52258
+cht,timed_endpoints,38184
 cht,update_slot_product,256
-cht,wire_length_um,300592
+cht,wire_length_um,313043
 cht_eco1,bench_cycles,3472
 cht_eco1,bench_latency_max_cycles,22
 cht_eco1,bench_latency_min_cycles,22
