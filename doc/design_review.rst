@@ -401,8 +401,9 @@ R14   Slots after a cut (low)    The slots of a cut block after the cut  Specifi
                                  are not rotated or updated that block.
 B1    Acknowledge edge (low)     Interface 6.1's "1 cycle after the      Not changed (release 2.0's behaviour):    every run with
                                  edge" reads two ways; the RTL raises    the bench takes 0 or 1 cycles and needs   a register
-                                 reg_ack in the cycle that begins at     the same in every request.                access
-                                 the sampling edge. Found by the bench.
+                                 reg_ack in the cycle that begins at     the same in every request. Interface      access
+                                 the sampling edge. Found by the bench.  sections 6.1 and 8.4 now state the RTL's
+                                                                         timing.
 ====  =========================  ======================================  ========================================  ==============
 
 The review also checked and found holding: the fine stage's schedule against

@@ -47,6 +47,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 030    bench at other ratios, review        bench       \-        \-        \-         \-     \-         \-          \-               \-
 031    fixed RTL at 1.000 ns, placement     placement   -194.7    -24.67    -7.8       \-     53,783     9,768       55.3             \-
 031    fixed RTL at 1.000 ns, clock tree    tree        +16.3     0         +12.9      \-     53,783     9,768       55.3             \-
+032    commit handshake, main at 880 MHz    sign-off    +36.8     0         +12.9      0      52,258     9,616       54.3             56.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -98,6 +99,13 @@ over ``clk`` periods and review, and the fixed RTL placed and clock-tree
 built at 1.000 ns in a build of its own (its synthesis cells without the six
 SRAMs, its area with them).
 
+Run 032 records the mend of the register side's commit handshake, its three
+runs and hand-planted mutants, the texts that go with it, and the whole
+sign-off of main's own layout at 880 MHz built anew from the mended RTL in
+release 2.0's outline (its synthesis cells without the six SRAMs, its area
+with them; the placed utilization is the floorplan check's, the routed one
+the sign-off's).
+
 RTL freeze
 ==========
 
@@ -129,4 +137,10 @@ ECO 1's, for the design review's finding R6 and the register map's revision;
 runs 026 to 028 use it. Commit 23fdb4a folds both patches into the RTL,
 model, bench and generator as plain sources and removes the patches, the ECO
 make files, flow scripts and sign-off configurations, which stand at the
-release commits and are run from a checkout of one.
+release commits and are run from a checkout of one; ``eco/`` keeps a copy
+of them as at release 2.3's commit.
+
+On main, commit eb34b3b changed the RTL for the stale state after a cut
+block and the first snapshot after a configuration reset (design review,
+section 11, G1 and T1; run 031), and commit dcb974e for the two faults of the
+register side's commit handshake that run 032 records.
