@@ -71,32 +71,49 @@ releases 2.1 to 2.3 stand at those commits and are run from a checkout of one
 ## What main holds
 
 Main holds release 2.3's design as plain sources (ECO 1's and ECO 3's changes
-folded into the RTL, model, bench and generator at commit 23fdb4a) with two
-fixes of its function, made before any change for speed ([run
-031](runs/031_cut_gap_snapshot.rst), commit eb34b3b):
+folded into the RTL, model, bench and generator at commit 23fdb4a) with three
+fixes of its function, made before any change for speed:
 
-- **Cut gap**: a decision block that starts less than 23 enabled cycles after
-  a refused pair 0 beat cut the block before it is refused and counted, so a
-  slot's two updates are always 24 or more enabled cycles apart (interface,
-  section 5.2). Releases 2.1 to 2.3 accepted it at L and could read a slot
-  before the cut block's write landed.
-- **Snapshot after a configuration reset**: the register side drops the first
-  status snapshot after a configuration reset, which could be older than the
-  last copy, and the interface bounds in `cfg_clk` edges when a read of
-  STATUS or ACTIVE returns a snapshot taken after a copy or a reset (section
-  6.2). Release 2.3's cfg_reset read such an old snapshot at a `clk` of
-  1.000 ns.
+- **Cut gap** ([run 031](runs/031_cut_gap_snapshot.rst), commit eb34b3b): a
+  decision block that starts less than 23 enabled cycles after a refused pair
+  0 beat cut the block before it is refused and counted, so a slot's two
+  updates are always 24 or more enabled cycles apart (interface, section
+  5.2). Releases 2.1 to 2.3 accepted it at L and could read a slot before the
+  cut block's write landed.
+- **Snapshot after a configuration reset** (run 031, commit eb34b3b): the
+  register side drops the first status snapshot after a configuration reset,
+  which could be older than the last copy, and the interface bounds in
+  `cfg_clk` edges when a read of STATUS or ACTIVE returns a snapshot taken
+  after a copy, a configuration reset or a core reset (section 6.2).
+- **Commit handshake** ([run 032](runs/032_commit_handshake.rst), commit
+  dcb974e): after a configuration reset the register side sends no request
+  before it has seen the core's acknowledge low, and a COMMIT with no commit
+  pending loads the hold register at its write, however long it then waits
+  (interface, section 7). Releases 1.0 to 2.3 could lose a COMMIT made as the
+  first access after a configuration reset during a stall, and a COMMIT that
+  had to wait took register values written after it; the rules for their
+  integrators stand in the release history, section 7.5.
 
 Main is no release: `make` builds its own layout, release 2.3 stays the
 signed-off release, and main's ID still reads release 2.3's revision (0x03)
-until release 3.0 (0x04). The sign-off's function checks pass on main in both
-configurations, `cht` at 880 MHz and `cht_1000` at 1,000 MHz (lock, design,
-bench, coverage, mutants; run 031). The whole sign-off of main's own layout
-at 880 MHz, in release 2.0's outline (run 031, commit 4316636), passes 28
-checks (setup +32.3 ps, hold +11.5 ps, 48.18 mW) and fails two: faults,
-whose four floorplan faults cannot run while the floorplan check misses its
-utilization bound (54.39 % placed), and record, since `runs/signoff.csv`
-holds release 2.0's figures; so main is not signed off.
+until release 3.0 (0x04). The ECO scripts and patches of releases 2.1 to 2.3
+stand in [eco/](eco/README.rst), as at release 2.3's commit, where they run.
+
+![Layout of main's own design, run 032: the same floorplan, SRAMs on the south edge](doc/main_layout.png)
+
+Main's own layout at 880 MHz, built anew from the mended RTL in release 2.0's
+outline, run 032 (clean clone of commit 1daa234, `make signoff`): 29 checks
+of the sign-off pass (setup +36.8 ps at SS, hold +12.9 ps at FF, 48.19 mW,
+IR drop 0.34 %, DRC and LVS clean, equivalence and RTL match, gate-level
+bench 24 of 24, coverage 99.63 % of lines and 98.69 % of branches, mutants
+28 of 30 and 19 of 20, record) and one fails: faults, whose four floorplan faults
+cannot run while the floorplan check misses its utilization bound (54.30 %
+placed, against 54.0 %); so main is not signed off. `runs/signoff.csv` holds
+main's figures from run 032. The project's own checks on that layout pass
+but the floorplan check's utilization (skew 23.4 ps, insertion 199.2 ps,
+stall +213.7 ps, SLVT 9.1 %, scan shift, four-state runs, the 28 extra runs,
+G = 32). The sign-off's function checks of `cht_1000`
+(1,000 MHz) pass too (lock, design, bench, coverage, mutants; run 032).
 
 ## Speed grade 1,000 MHz
 
@@ -109,7 +126,8 @@ timing, 54.8 mW at 1,000 MHz, 55.3 % placed in release 2.0's outline, so the
 grade needs a new outline). Run 031 placed the fixed RTL at 1.000 ns through
 the clock tree in a build of its own: +16.3 ps setup and +12.9 ps hold after
 the tree (run 029's trial: +10.2 and +14.0 ps), the fixes' own registers at
-+181.6 ps or more. Targets: [specification](doc/specification.rst), section
++181.6 ps or more; run 032 built the RTL with the mended commit handshake the
+same way: +16.9 ps setup and +13.9 ps hold after the tree. Targets: [specification](doc/specification.rst), section
 15; plan: [doc/grade_plan.rst](doc/grade_plan.rst), reviewed twice (design
 review, sections 11 and 12). The grade's implementation (release 3.0) is not
 started.
@@ -119,23 +137,25 @@ started.
 Open on main; the items of released versions, with the rules an integrator
 needs, stand in [doc/history.rst](doc/history.rst) under each release.
 
-- STATUS[31:16] and ACTIVE after a core reset: a snapshot from before the reset can still show, and one taken while the reset reloads the snapshot registers can mix bits from before and after it; no bound is given (interface, section 8.1; design review, section 12, R11).
+- STATUS[31:16] and ACTIVE after a core reset: the bound (9th `cfg_clk` edge after the core becomes ready) is derived, not simulated; an earlier read can return a snapshot from before the reset, or one that mixes bits from before and after it, and the RTL is unchanged (interface, sections 6.2 and 8.1; design review, section 12, R11).
 - ID cannot tell main's fixes from release 2.3 until release 3.0 reads revision 0x04 (design review, section 12, R9).
 - The snapshot bound is derived for synchronizers that resolve one edge late, but simulation resolves every one at the first edge, so only the early case is run; the generator's copy bound counts no stall between a read's request and its sampling edge (about 7 `clk` cycles of slack at 0.57 ns) and rests on the model's commit delay of at most 80 lines (run 031).
 - snapshot_reset catches the first snapshot after a reset shown instead of dropped at 0.57 to 1.136 ns, but not at 1.6 ns (run 031).
-- The floorplan check of main's own placement at 880 MHz fails only its utilization bound (54.39 % in release 2.0's outline, above 54.0 %; 54.41 % before the fixes): a listed miss of the landing checks until the grade's outline (runs 029, 031).
-- Main's whole sign-off at 880 MHz fails faults (the four floorplan faults cannot run while the floorplan check misses its utilization) and record (`runs/signoff.csv` holds release 2.0's figures), both until the grade's outline and release (run 031).
+- The floorplan check of main's own placement at 880 MHz fails only its utilization bound (54.30 % in release 2.0's outline, above 54.0 %): a listed miss of the landing checks until the grade's outline (runs 029, 031, 032).
+- Main's whole sign-off at 880 MHz fails faults: the four floorplan faults cannot run while the floorplan check misses its utilization, until the grade's outline and release (run 032).
+- The commit handshake's runs: that a waiting COMMIT is copied before the one queued behind it is not checked (the two copies come inside the snapshot bound); the runs' stalls start 6 to 21 `clk` cycles after the copy, at the COMMIT's acknowledge, not in the first enabled cycles; the copies after a stall or a reset notice are placed in the vectors by estimate, within the commit-delay spread; they run at G = 64 only (run 032).
+- The integrator rules for the commit handshake of releases 1.0 to 2.3 are reasoned from the causes and were not simulated on those releases (run 032).
 - Phase error of H misses 1.0 degree above lambda 0.98 (5.44 at 0.999): a row of `signoff/pending` (run 022).
 - Release 2.3's hand-over mutant "core reset's condition stuck at 0" survives at every allowed clock ratio: in simulation it needs a `cfg_clk` period above 17.5 `clk` periods (design review, section 11, T3; run 030).
-- Mutants that the sign-off's draw leaves: 12, 30 and 90, each argued (design review, section 9; run 031).
+- Mutants that the sign-off's draw leaves: 12, 30 and 90, each argued (design review, section 9; runs 031, 032).
 - Plan items G5 (phase-unit positions one cycle off) and G6 (two stall-slack scripts 58.6 ps apart) (design review, section 11).
 - After a pair 255 beat, bursts of four or more refused blocks 1 cycle apart, or three or more 2 apart, need G = 32 and are in no run.
 - The clock gates are not at one depth, as the plan asks (run 005).
-- A refused block can leave a phase step applied one block late (design review, section 8).
+- A refused block, or a bin block that gets no decision block, can leave a phase step applied one block late (interface, section 5.5; design review, section 8).
 - Verilator, as the sign-off bench builds it (`-Wno-fatal`), only warns at an unsupported G.
 - Design review Q9: four settle cycles of `cfg_clk` after a configuration reset, no margin.
 - The hand-over holds for a `cfg_clk` period shorter than 16 `clk` periods.
-- Size: about 61,000 placed logic cells (release 2.3: 61,354) against the plan's estimate of about 48,000.
+- Size: 58,373 placed cells on main (run 032; release 2.3: 61,354 logic cells) against the plan's estimate of about 48,000.
 - Weaknesses kept from the reviews: [design review](doc/design_review.rst), section 9.
 
 ## Building
@@ -157,7 +177,7 @@ There is one now, in the open items: the floorplan check's utilization.
 
 `make views`, `equivalence`, `early`, `g32` (the runs at G = 32),
 `grade-timing` and `picture` are described in the Makefile and checks.mk;
-`CORE_PERIOD_PS=1000` builds at the grade's period. `signoff/cht.toml` signs
+`CORE_PERIOD_PS=1000` builds at the grade's period, and `make picture PICTURE=doc/main_layout.png` draws main's own layout (run 032). `signoff/cht.toml` signs
 off at 880 MHz and `signoff/cht_1000.toml` at 1,000 MHz (`design_1000.json`,
 written by `scripts/grade_design.py`).
 
