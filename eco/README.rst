@@ -10,7 +10,7 @@ that built releases 2.1 to 2.3 by ECOs on release 2.0's routed database:
 - the ECO make files (``eco1.mk``, ``eco1_signoff.mk``, ``eco2.mk``,
   ``eco3.mk``, ``eco3_verify.mk``);
 - the layout scripts of the ECOs and their pictures (``flow/``);
-- the ECOs' own checks and helpers (``scripts/``);
+- the ECOs' own check and support scripts (``scripts/``);
 - the sign-off configurations of releases 2.1 to 2.3 with their limits
   (``signoff/cht_eco1.toml`` to ``cht_eco3.toml``).
 
