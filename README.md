@@ -109,8 +109,8 @@ bench 24 of 24, coverage 99.63 % of lines and 98.69 % of branches, mutants
 28 of 30 and 19 of 20, record) and one fails: faults, whose four floorplan faults
 cannot run while the floorplan check misses its utilization bound (54.30 %
 placed, against 54.0 %); so main is not signed off. `runs/signoff.csv` holds
-main's figures from run 032. The project's own checks on that layout pass
-but the floorplan check's utilization (skew 23.4 ps, insertion 199.2 ps,
+main's figures from run 032. The project's own checks on that layout pass,
+all but the floorplan check's utilization (skew 23.4 ps, insertion 199.2 ps,
 stall +213.7 ps, SLVT 9.1 %, scan shift, four-state runs, the 28 extra runs,
 G = 32). The sign-off's function checks of `cht_1000`
 (1,000 MHz) pass too (lock, design, bench, coverage, mutants; run 032).
