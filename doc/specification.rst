@@ -1458,6 +1458,11 @@ second          for a stalled core's acknowledge, and a COMMIT while the automat
                 recommit waits for a core reset's notice, each followed by other
                 values; ACTIVE must read the registers as they are when the queued
                 commit is sent, and the traffic after each is checked
+entry_rounding  main after 2.3: the tracked bins of two blocks moved so that in each
+                chain the 18 bits that the entry update rounds off from one entry
+                part are 2^17 - 1 (44 parts) or 2^17 (208 parts), where a rounding
+                constant one too large or too small changes the entry; both values
+                in both parts of all four entries, none saturated
 ==============  ======================================================================
 
 The five runs of release 2.3 fail on release 2.2's design under the same bench

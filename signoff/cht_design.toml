@@ -76,7 +76,8 @@ plusargs = ["+test=two_path", "+test=lambda_static", "+test=commit_edge +seed=6"
             "+test=cut_stalls +seed=36 +random_stalls", "+test=cut_core_reset +seed=37",
             "+test=cut_cfg_reset +seed=38", "+test=cut_handover +seed=39",
             "+test=snapshot_reset +seed=41", "+test=commit_cfg_reset_stall +seed=42",
-            "+test=commit_wait_values +seed=43", "+test=commit_wait_second +seed=44"]
+            "+test=commit_wait_values +seed=43", "+test=commit_wait_second +seed=44",
+            "+test=entry_rounding +seed=45"]
 
 # ----------------------------------------------------------------------------
 # Netlist structure

@@ -3398,6 +3398,154 @@ def run_commit_wait_second():
     return scenario
 
 
+# ----------------------------------------------------------------------------
+# Rounding of the entry update
+# ----------------------------------------------------------------------------
+# The entry update adds 2^17 to e conj(k) and drops its low 18 bits (specification,
+# section 4.7). A constant one too large changes the entry only where those 18 bits are
+# 2^17 - 1, and one too small only where they are 2^17, which random bins give once in
+# 2^18 products. A step of one in y[r] moves e[r] by exactly 4, and k does not depend on
+# y, so the bins of each tracked pair are moved to put one entry part at such a value.
+
+ROUNDING_BLOCKS = 2
+ROUNDING_DELAY = 300
+ROUNDING_EDGES = ((1 << 17) - 1, 1 << 17)
+ROUNDING_MASK = (1 << 18) - 1
+PART_NAMES = ("real", "imaginary")
+
+
+def rounding_sum(e_chain, k_stream, part):
+    """The product sum of one part of e[r] conj(k[s]) before its rounding."""
+    er, ei = e_chain
+    kr, ki = k_stream
+    return er * kr + ei * ki if part == 0 else ei * kr - er * ki
+
+
+def rounding_move(total, low, factors, ranges):
+    """The move (a, b) of y, least in |a| + |b| within ranges, for which the low 18 bits of
+    total + 4 (a fa + b fb) are low, or None."""
+    target = (low - total) & ROUNDING_MASK
+    if target % 4:
+        return None
+    target >>= 2
+    fa, fb = (factor & 0xFFFF for factor in factors)
+    zeros = (fa & -fa).bit_length() - 1 if fa else 16
+    modulus = 1 << (16 - zeros)
+    inverse = pow(fa >> zeros, -1, modulus) if modulus > 1 else 0
+    (a_low, a_high), (b_low, b_high) = ranges
+    best = None
+    for b in sorted(range(b_low, b_high + 1), key=abs):
+        if best is not None and abs(b) >= abs(best[0]) + abs(best[1]):
+            break
+        rest = (target - b * fb) & 0xFFFF
+        if rest % (1 << zeros):
+            continue
+        a = (rest >> zeros) * inverse % modulus
+        for choice in (a, a - modulus):
+            if a_low <= choice <= a_high and (best is None or abs(choice) + abs(b) < abs(best[0]) + abs(best[1])):
+                best = (choice, b)
+    return best
+
+
+def rounding_bins(record, counts):
+    """y of one update with each chain moved so that one of its entry parts sits at a rounding
+    edge, the edge and entry least reached so far first, and the new entry clear of saturation
+    by one either way."""
+    y = [tuple(chain) for chain in record["y"]]
+    h_rot, d, k = record["h_rot"], record["d"], record["k"]
+    for r in range(2):
+        e = arith.error(y[r], h_rot[r], d)
+        ranges = tuple((-2048 - value, 2047 - value) for value in y[r])
+        options = sorted((counts.get((part, low), 0), counts.get((r, s, part, low), 0), s, part, low)
+                         for s in range(2) for part in range(2) for low in ROUNDING_EDGES)
+        for _, _, s, part, low in options:
+            factors = k[s] if part == 0 else (-k[s][1], k[s][0])
+            move = rounding_move(rounding_sum(e, k[s], part), low, factors, ranges)
+            if move is None:
+                continue
+            chain = (y[r][0] + move[0], y[r][1] + move[1])
+            total = rounding_sum(arith.error(chain, h_rot[r], d), k[s], part)
+            value = h_rot[r][s][part] + arith.rnd(total, 18)
+            if total & ROUNDING_MASK != low or not -8191 <= value <= 8190:
+                continue
+            y[r] = chain
+            counts[(part, low)] = counts.get((part, low), 0) + 1
+            counts[(r, s, part, low)] = counts.get((r, s, part, low), 0) + 1
+            break
+    return y
+
+
+def rounding_hits(model):
+    """Entry parts of a traced model run whose product sum sits at a rounding edge:
+    (part, low) -> [(matrix beat, line, bin, r, s)]."""
+    assert len(model.trace) == len(model.mat_beats)
+    hits = {}
+    for beat, record in enumerate(model.trace):
+        for r in range(2):
+            for s in range(2):
+                for part in range(2):
+                    total = rounding_sum(record["e"][r], record["k"][s], part)
+                    low = total & ROUNDING_MASK
+                    if low not in ROUNDING_EDGES:
+                        continue
+                    value = record["h_rot"][r][s][part] + arith.rnd(total, 18)
+                    assert value == record["h_new"][r][s][part] and -8191 <= value <= 8190, \
+                        "entry_rounding: entry h%d%d of matrix beat %d saturates" % (r, s, beat)
+                    hits.setdefault((part, low), []).append((beat, record["line"], record["index"], r, s))
+    return hits
+
+
+def run_entry_rounding():
+    """Bins of every tracked pair chosen so that, in each chain, the product sum of one entry
+    part has the low 18 bits 2^17 - 1 or 2^17, where a rounding constant of the entry update
+    one too large or too small changes the matrix beat. The first enabled block rotates
+    H = 0, so its e is 4 y and its sums are multiples of 4, which reach 2^17 alone; the second
+    rotates the entries that the first wrote, and reaches both."""
+    scenario = Scenario("entry_rounding", 4545)
+    channel = default_channel(scenario.rng)
+    modem = Modem(scenario, channel, QAM16)
+
+    # Decisions trail by more than a block, so the first decision block is enabled
+    start = 300
+    values = []
+    for number in range(ROUNDING_BLOCKS):
+        symbols = random_symbols(scenario.rng, QAM16)
+        values.append(channel.bins(symbols, start + BLOCK * number + 128))
+        modem.block(start + BLOCK * number, ROUNDING_DELAY, symbols=symbols, values=values[-1])
+    scenario.finish()
+
+    # Block by block, since the rotated H of an update comes from the bins of the block before
+    counts = {}
+    for number in range(ROUNDING_BLOCKS):
+        _, _, records = decision_blocks_of(run_model(scenario, Timing(), trace=True))[number]
+        for record in records:
+            values[number][record["index"]] = rounding_bins(record, counts)
+        bin_start = modem.bin_starts[number]
+        for line in scenario.lines[bin_start:bin_start + 256]:
+            line.bin_valid = 0
+        scenario.bin_block(bin_start, number % 2, values[number])
+
+    def report():
+        traced = run_model(scenario, Timing(), trace=True)
+        hits = rounding_hits(traced)
+        lines = []
+        for part in range(2):
+            for low in ROUNDING_EDGES:
+                found = hits.get((part, low), [])
+                entries = [sum(1 for hit in found if hit[3:] == (r, s)) for r in range(2) for s in range(2)]
+                assert all(entries), "entry_rounding: %s parts with low bits %d in entries %s" % (
+                    PART_NAMES[part], low, entries)
+                beat, line, index, r, s = found[0]
+                constant = (1 << 17) + 1 if low < 1 << 17 else (1 << 17) - 1
+                lines.append("%s part, low 18 bits %d (changed by constant %d): %d entries (h00 %d, h01 %d, h10 %d, "
+                             "h11 %d), first matrix beat %d (line %d, bin %d), h%d%d"
+                             % (PART_NAMES[part], low, constant, len(found), *entries, beat, line, index, r, s))
+        return lines
+
+    scenario.report = report
+    return scenario
+
+
 def arith_pair(word, width):
     return arith.to_signed(word, width), arith.to_signed(word >> width, width)
 
@@ -3408,7 +3556,7 @@ EXTRA_RUNS = [run_commit_edge, run_block_gaps, run_reset_sweep, run_keep_margin,
               run_refused_burst_stalls, run_refused_burst_core_reset, run_refused_burst_cfg_reset, run_id_revision,
               run_cut_slot_reuse, run_g32_cut_slot_reuse, run_cut_stalls, run_cut_core_reset, run_cut_cfg_reset,
               run_cut_handover, run_snapshot_reset, run_commit_cfg_reset_stall, run_commit_wait_values,
-              run_commit_wait_second]
+              run_commit_wait_second, run_entry_rounding]
 SLOW_RUNS = ("run_phase_error", "run_reset_sweep", "run_phase_step", "run_ownership", "run_lag_sweep")
 
 
