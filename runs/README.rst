@@ -48,6 +48,7 @@ Run    Subject                              Stage       WNS (ps)  TNS (ns)  Hold
 031    fixed RTL at 1.000 ns, placement     placement   -194.7    -24.67    -7.8       \-     53,783     9,768       55.3             \-
 031    fixed RTL at 1.000 ns, clock tree    tree        +16.3     0         +12.9      \-     53,783     9,768       55.3             \-
 032    commit handshake, main at 880 MHz    sign-off    +36.8     0         +12.9      0      52,258     9,616       54.3             56.4
+033    open rows, entry rounding run        sign-off    +36.8     0         +12.9      0      52,258     9,616       54.3             56.4
 =====  ===================================  ==========  ========  ========  =========  =====  =========  ==========  ===============  ===============
 
 The synthesis area includes the six SRAMs (2,167 um2). Run 001's figures are
@@ -105,6 +106,11 @@ sign-off of main's own layout at 880 MHz built anew from the mended RTL in
 release 2.0's outline (its synthesis cells without the six SRAMs, its area
 with them; the placed utilization is the floorplan check's, the routed one
 the sign-off's).
+
+Run 033 records the rows of ``signoff/pending`` for the floorplan check's
+utilization and its four faults, the check that holds that failure to its
+row, the run entry_rounding for the rounding constants of the entry update,
+and two whole sign-offs of main's unchanged layout (SIGNOFF OPEN).
 
 RTL freeze
 ==========
