@@ -102,18 +102,23 @@ stand in [eco/](eco/README.rst), as at release 2.3's commit, where they run.
 ![Layout of main's own design, run 032: the same floorplan, SRAMs on the south edge](doc/main_layout.png)
 
 Main's own layout at 880 MHz, built anew from the mended RTL in release 2.0's
-outline, run 032 (clean clone of commit 1daa234, `make signoff`): 29 checks
-of the sign-off pass (setup +36.8 ps at SS, hold +12.9 ps at FF, 48.19 mW,
-IR drop 0.34 %, DRC and LVS clean, equivalence and RTL match, gate-level
-bench 24 of 24, coverage 99.63 % of lines and 98.69 % of branches, mutants
-28 of 30 and 19 of 20, record) and one fails: faults, whose four floorplan faults
-cannot run while the floorplan check misses its utilization bound (54.30 %
-placed, against 54.0 %); so main is not signed off. `runs/signoff.csv` holds
-main's figures from run 032. The project's own checks on that layout pass,
-all but the floorplan check's utilization (skew 23.4 ps, insertion 199.2 ps,
-stall +213.7 ps, SLVT 9.1 %, scan shift, four-state runs, the 28 extra runs,
-G = 32). The sign-off's function checks of `cht_1000`
-(1,000 MHz) pass too (lock, design, bench, coverage, mutants; run 032).
+outline, run 033 (clean clone of commit 8d1a851, `make signoff`): SIGNOFF
+OPEN, so main is not signed off. 29 checks of the sign-off pass (setup +36.8
+ps at SS, hold +12.9 ps at FF, 48.19 mW, IR drop 0.34 %, DRC and LVS clean,
+equivalence and RTL match, gate-level bench 24 of 24, coverage 99.63 % of
+lines and 98.69 % of branches, mutants 28 of 30 and 19 of 20, record) and one
+is open: faults, whose four floorplan faults stand in `signoff/pending`
+because the floorplan check fails its utilization bound on the clean layout
+(54.30 % placed, against 54.0 %). `make signoff` runs the floorplan check
+against its row `floorplan_utilization` and passes it only as that row lists
+it. `runs/signoff.csv` holds main's figures from run 032, which run 033 gave
+again. The project's own checks on that layout pass, all but the floorplan
+check's utilization (skew 23.4 ps, insertion 199.2 ps, stall +213.7 ps, SLVT
+9.1 %, scan shift, four-state runs, the 29 extra runs, G = 32). The sign-off's
+function checks of `cht_1000` (1,000 MHz) pass too (lock, design, bench,
+coverage, mutants; run 032). The extra run entry_rounding (run 033) moves
+tracked bins so that the entry update rounds off exactly 2^17 - 1 or 2^17,
+where a rounding constant one LSB off changes the matrix.
 
 ## Speed grade 1,000 MHz
 
@@ -141,8 +146,9 @@ needs, stand in [doc/history.rst](doc/history.rst) under each release.
 - ID cannot tell main's fixes from release 2.3 until release 3.0 reads revision 0x04 (design review, section 12, R9).
 - The snapshot bound is derived for synchronizers that resolve one edge late, but simulation resolves every one at the first edge, so only the early case is run; the generator's copy bound counts no stall between a read's request and its sampling edge (about 7 `clk` cycles of slack at 0.57 ns) and rests on the model's commit delay of at most 80 lines (run 031).
 - snapshot_reset catches the first snapshot after a reset shown instead of dropped at 0.57 to 1.136 ns, but not at 1.6 ns (run 031).
-- The floorplan check of main's own placement at 880 MHz fails only its utilization bound (54.30 % in release 2.0's outline, above 54.0 %): a listed miss of the landing checks until the grade's outline (runs 029, 031, 032).
-- Main's whole sign-off at 880 MHz fails faults: the four floorplan faults cannot run while the floorplan check misses its utilization, until the grade's outline and release (run 032).
+- The floorplan check of main's own placement at 880 MHz fails only its utilization bound (54.30 % in release 2.0's outline, above 54.0 %; runs 032, 033): row `floorplan_utilization` of `signoff/pending` and a listed miss of the landing checks, until an outline sized for the netlist (the grade's).
+- Main's whole sign-off at 880 MHz is SIGNOFF OPEN on faults: the four floorplan faults (floorplan_targets, scan_targets, utilization, pin_order) cannot be judged while the clean layout fails the floorplan check's utilization, and stand in `signoff/pending` (run 033).
+- A Verilator build of the bench with a random start state fails about half its seeds on the first output sample ("east valid during core reset" at 0.852 ns): the valid outputs reset synchronously and no edge has seen the reset by then (reasoned, not traced); the sign-off's gate-level runs from random starts pass (run 033).
 - The commit handshake's runs: that a waiting COMMIT is copied before the one queued behind it is not checked (the two copies come inside the snapshot bound); the runs' stalls start 6 to 21 `clk` cycles after the copy, at the COMMIT's acknowledge, not in the first enabled cycles; the copies after a stall or a reset notice are placed in the vectors by estimate, within the commit-delay spread; they run at G = 64 only (run 032).
 - The integrator rules for the commit handshake of releases 1.0 to 2.3 are reasoned from the causes and were not simulated on those releases (run 032).
 - Phase error of H misses 1.0 degree above lambda 0.98 (5.44 at 0.999): a row of `signoff/pending` (run 022).
@@ -174,6 +180,8 @@ python3 tests/gen/make_cases.py  # vectors from the model (--check compares)
 `.ci/run` counts its listed misses apart from its failures: a listed miss
 must fail exactly as listed (a pass or any other failure fails the step).
 There is one now, in the open items: the floorplan check's utilization.
+`make checks` holds the same failure to its row in `signoff/pending`
+(`scripts/pending_check.py`).
 
 `make views`, `equivalence`, `early`, `g32` (the runs at G = 32),
 `grade-timing` and `picture` are described in the Makefile and checks.mk;
